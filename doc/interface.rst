@@ -1,0 +1,553 @@
+=========================
+Tree aggregator interface
+=========================
+
+The tree aggregator takes two streams on the core clock, left luma and matching costs, and sends one stream of
+disparities back. Its registers sit on an APB3 port with a clock of its own. This document specifies everything that
+can be seen at the ports and registers, in enough detail to verify the block from it. How the block works inside is
+described in *Tree aggregator specification*, which this document cites for the two figures that its units fix, the
+builder's worst case B_MAX and the tile latency LAT.
+
+A tile is 16x16 pixels, numbered in raster order within the tile, p = 16 row + column. Tiles follow one another in
+the same order on both input streams and on the output. Disparity d runs from 0 to 95.
+
+
+Ports
+=====
+
+All stream ports are timed on ``clk``. APB ports are timed on ``pclk``. A signal is sampled on the rising edge of its
+clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 8 10 56
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 891 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - core reset, active low, asserted asynchronously
+   * - ``cost_valid``
+     - in
+     - 1
+     - ``clk``
+     - a cost beat is offered
+   * - ``cost_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the beat offered
+   * - ``cost_data``
+     - in
+     - 64
+     - ``clk``
+     - eight 8-bit costs, lane i in bits 8i+7:8i
+   * - ``luma_valid``
+     - in
+     - 1
+     - ``clk``
+     - a luma beat is offered
+   * - ``luma_ready``
+     - out
+     - 1
+     - ``clk``
+     - the block takes the beat offered
+   * - ``luma_data``
+     - in
+     - 32
+     - ``clk``
+     - four 8-bit pixels, the leftmost in bits 7:0
+   * - ``disp_valid``
+     - out
+     - 1
+     - ``clk``
+     - a disparity word is sent, with no ready
+   * - ``disp_data``
+     - out
+     - 16
+     - ``clk``
+     - disparity in bits 6:0, confidence margin in bits 15:7
+   * - ``pclk``
+     - in
+     - 1
+     -
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     - APB reset, active low, asserted asynchronously
+   * - ``apb_paddr``
+     - in
+     - 12
+     - ``pclk``
+     - byte address, bits 1:0 ignored
+   * - ``apb_psel``
+     - in
+     - 1
+     - ``pclk``
+     - APB3 select
+   * - ``apb_penable``
+     - in
+     - 1
+     - ``pclk``
+     - APB3 enable, high in the access phase
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - 1 for a write
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - the access phase completes
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - the completing access is in error
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional use
+   * - ``scan_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     -
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     -
+     - scan chain outputs
+
+The outputs ``disp_valid``, ``disp_data``, ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` come from registers.
+``cost_ready`` and ``luma_ready`` come from registers too, but fall at once with ``rst_n``, and ``apb_pready`` falls
+at once with ``presetn``.
+
+
+Cost stream
+===========
+
+Beat order
+----------
+
+A tile takes 3,072 cost beats. They come pair by pair, k = 0 to 5, and within a pair pixel by pixel in raster order,
+two beats per pixel. Beat 0 of a pixel holds the even slice 2k, disparities 16k to 16k+7. Beat 1 holds the odd slice
+2k+1, disparities 16k+8 to 16k+15. Lane i of a beat sits in bits 8i+7:8i, so disparity d is lane d mod 8 of slice
+d / 8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat within the tile
+     - Pair
+     - Pixel
+     - Disparities
+   * - 0
+     - 0
+     - 0
+     - 0 to 7
+   * - 1
+     - 0
+     - 0
+     - 8 to 15
+   * - 2
+     - 0
+     - 1
+     - 0 to 7
+   * - 511
+     - 0
+     - 255
+     - 8 to 15
+   * - 512
+     - 1
+     - 0
+     - 16 to 23
+   * - 3,071
+     - 5
+     - 255
+     - 88 to 95
+
+There is no framing signal. The block counts beats from the end of a core reset, so the first beat accepted after a
+reset is beat 0 of a tile, and the source must never drop or repeat a beat.
+
+Flow control
+------------
+
+A beat is accepted in a cycle in which both ``cost_valid`` and ``cost_ready`` are 1. The block takes one beat per
+cycle when the stream keeps pace. ``cost_ready`` is 0 only in these cases:
+
+- during a core reset and for at most 8 cycles after ``rst_n`` rises,
+- for one cycle when the last beat of a pair (beat 511 of the pair) is offered in the wrong phase, as described next,
+- while both raw cost buffers are full, which happens only when a tree is late.
+
+The source must hold a refused beat with ``cost_valid`` at 1 and unchanged data, as for any valid and ready stream.
+
+Phase rule
+----------
+
+The core keeps a free-running phase bit and accepts the last beat of each pair in one phase only. When that beat is
+offered in the other phase, ``cost_ready`` is 0 for that one cycle, and the beat is accepted in the next cycle if it
+is still offered. The phase cannot be seen from outside, so a source must always allow for this single cycle. A stream
+without gaps is refused at most once after a reset, and then never again. A gap of an odd number of cycles costs one
+more cycle at the end of its pair. No other beat is refused because of the phase.
+
+
+Luma stream
+===========
+
+Beat order
+----------
+
+A tile takes 64 luma beats in raster order. Beat b holds pixels 4b to 4b+3, with pixel 4b in bits 7:0 and pixel
+4b+3 in bits 31:24. Tiles follow one another without framing, counted from the end of a core reset, in the same order
+as the cost tiles.
+
+Flow control
+------------
+
+``luma_ready`` is 1 when an edge list buffer is free and the input can take a beat. The input writes one edge list
+word per pixel, so it takes at most one beat in four cycles. After an accepted beat ``luma_ready`` is 0 for at least
+the next three cycles, and a tile's luma takes at least 253 cycles. The block holds at most two tiles of luma that it
+has not yet built into trees, and ``luma_ready`` stays 0 while both edge list buffers are in use.
+
+Luma lead rule
+--------------
+
+The tree of a tile must be finished when the upward pass would start the tile's first pair, 512 cycles after the
+tile's first cost beat at full rate. A source meets this when the last luma beat of tile n is accepted at least
+B_MAX - 512 cycles before the first cost beat of tile n. B_MAX is the builder's worst case, given in the tree builder
+section of the specification. With the cost stream at full rate, the rule asks that each tile's luma be complete
+within 3,584 - B_MAX cycles after the first cost beat of the previous tile, and an edge list buffer is always free by
+then. The first tile after a reset needs its luma the same B_MAX - 512 cycles ahead of its costs.
+
+Luma that comes later is still correct. The upward pass then waits for the tree, the cost stream runs on into the free
+raw cost buffer, and ``cost_ready`` falls once both raw cost buffers are full. The latency counted from the last cost
+beat of the tile does not change. Costs that arrive before any luma of their tile never deadlock the block.
+
+
+Disparity stream
+================
+
+For every tile the block sends a burst of 256 words, one per cycle with ``disp_valid`` at 1 in 256 consecutive
+cycles, in raster order from pixel 0 to pixel 255. There is no ready, so the receiver must take every word. Bursts of
+different tiles never overlap, and their first words are at least 3,072 cycles apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits of ``disp_data``
+     - Content
+   * - 6:0
+     - disparity, 0 to 95, the lowest d that has the lowest aggregated cost
+   * - 15:7
+     - confidence margin, min(second - best, 511), where the second cost is the lowest over the other 95 disparities
+
+When two disparities tie for the lowest cost, the lower one wins and the margin is 0. For example disparity 37 with a
+margin of 12 is sent as 0x0625. The aggregated costs are specified bit by bit in the arithmetic section of the
+specification. ``disp_data`` carries meaning only while ``disp_valid`` is 1.
+
+Latency
+-------
+
+If the last cost beat of a tile is accepted at clock edge t, the first word of the tile's burst has ``disp_valid`` at
+1 at edge t + LAT. LAT is a constant of the design, at most 1,088, given in the aggregation section of the
+specification. It does not depend on gaps in either input stream, on refused beats or on the timing of the luma.
+
+
+APB registers
+=============
+
+The registers follow APB3 on ``pclk``. An access has a setup phase (``apb_psel`` 1, ``apb_penable`` 0) and one or
+more access cycles (``apb_psel`` and ``apb_penable`` 1), and it completes in the access cycle in which ``apb_pready``
+is 1. Address bits 11:2 are decoded and bits 1:0 are ignored. Read data reflects the registers at the clock edge that
+ends the setup phase. ``apb_pready`` is 1 in every access cycle, with no wait state, except for the commit wait below
+and while the APB side is in reset.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 14 44
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Content
+   * - 0x000
+     - ID
+     - RO
+     - 0x54410100
+     - block identifier 0x5441 in bits 31:16, version 0x0100 in bits 15:0
+   * - 0x004
+     - CONTROL
+     - WO, reads 0
+     - 0
+     - bit 0 COMMIT
+   * - 0x008
+     - STATUS
+     - RO
+     - 0
+     - bit 0 COMMIT_BUSY, bit 1 CORE_BUSY, bit 8 SATURATION
+   * - 0x00C
+     - TREE_CYCLES
+     - RO
+     - 0
+     - bits 11:0 tree time, bits 31:16 tree count
+   * - 0x100 + 4i, i = 0 to 7
+     - SIM_TABLE_i
+     - RW
+     - see below
+     - similarity entries 4i to 4i+3, entry 4i in bits 7:0
+
+Bits not named read 0. The reset value of entry w is 255 - 8w, which gives these words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Offset
+     - Reset value
+   * - SIM_TABLE_0
+     - 0x100
+     - 0xE7EFF7FF
+   * - SIM_TABLE_1
+     - 0x104
+     - 0xC7CFD7DF
+   * - SIM_TABLE_2
+     - 0x108
+     - 0xA7AFB7BF
+   * - SIM_TABLE_3
+     - 0x10C
+     - 0x878F979F
+   * - SIM_TABLE_4
+     - 0x110
+     - 0x676F777F
+   * - SIM_TABLE_5
+     - 0x114
+     - 0x474F575F
+   * - SIM_TABLE_6
+     - 0x118
+     - 0x272F373F
+   * - SIM_TABLE_7
+     - 0x11C
+     - 0x070F171F
+
+Fields
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Field
+     - Bits
+     - Meaning
+   * - CONTROL.COMMIT
+     - 0
+     - Writing 1 copies the eight SIM_TABLE registers and sends the copy to the core, where it becomes the pending
+       table. Writing 0 does nothing.
+   * - STATUS.COMMIT_BUSY
+     - 0
+     - 1 from the commit write until the handshake with the core has returned to idle.
+   * - STATUS.CORE_BUSY
+     - 1
+     - 1 while the core holds a tile, from the tile's first accepted cost beat to the last word of its burst. It is
+       synchronized from ``clk`` and so lags the core by up to three ``pclk`` cycles.
+   * - STATUS.SATURATION
+     - 8
+     - Reserved and reads 0. Writing 1 to it is ignored. A later revision makes it a sticky bit that is set when an
+       aggregation sum saturates and cleared by writing 1. With 8-bit costs on a 256-node tile it can never be set.
+   * - TREE_CYCLES, tree time
+     - 11:0
+     - Cycles of ``clk`` from the last luma beat of the most recent tile to its finished tree, saturating at 4,095.
+   * - TREE_CYCLES, tree count
+     - 31:16
+     - Trees built since the last core reset, modulo 65,536.
+
+TREE_CYCLES is updated within 4 ``pclk`` cycles after each tree finishes, with both fields from the same tree.
+
+Errors
+------
+
+An access completes with ``apb_pslverr`` at 1 when its address is not in the map (0x010 to 0x0FC and 0x120 to 0xFFC),
+when it writes to ID or TREE_CYCLES, or when it writes to STATUS with bit 8 of the data at 0. A write to STATUS with
+bit 8 at 1 completes without error and changes nothing, so that the later write-one-to-clear of SATURATION is already
+a legal access. A read in error returns 0, and a write in error changes nothing. Reads of CONTROL return 0 without
+error. ``apb_pslverr`` is 0 in every other cycle.
+
+
+Similarity table commit
+=======================
+
+Writes to SIM_TABLE change only the registers on the APB side. A table reaches the core only through a commit.
+
+1. Software writes the SIM_TABLE registers it wants to change, then writes 1 to CONTROL.COMMIT.
+2. In the cycle that this write completes, the eight registers are copied into a held table and COMMIT_BUSY is set.
+3. The copy crosses to the core by a four-phase request and acknowledge, and the core writes it into its pending
+   table as soon as it sees the request.
+4. COMMIT_BUSY returns to 0 once the handshake is back at idle. While ``clk`` runs and the core is not in reset this
+   takes at most 8 ``pclk`` cycles.
+
+A COMMIT write while COMMIT_BUSY is 1 waits with ``apb_pready`` at 0 until COMMIT_BUSY has returned to 0, and then
+completes and takes effect as in step 2, with the SIM_TABLE registers as they are in its completing cycle. Software
+that must not stall the bus reads COMMIT_BUSY first.
+
+Which tile uses a table
+-----------------------
+
+Each tile is aggregated with one whole table, the pending table at the moment the upward pass starts the tile's first
+pair.
+
+For a commit whose write completes at time c, a tile whose tree is ready in time uses the new table if the last beat
+of its pair 0 is accepted more than 20 ``clk`` cycles after c, and the old table if that beat is accepted more than 20
+cycles before c. Within 20 cycles either table may be used, but never a mix of the two. The window holds because the
+upward pass takes its table a fixed number of cycles, at most 14, after that beat, and a committed table reaches the
+pending table within 6 ``clk`` cycles of c. When a tree is late, the tile takes its table when the tree is ready,
+which is later, so it may use the new table even though its beat came before the commit.
+
+
+Where requests meet
+===================
+
+The table gives the outcome wherever two requests meet on one register, table or buffer, or a request meets a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - SIM_TABLE write while a commit is in flight
+     - The register changes, and the held table being sent does not. The new value reaches the core with the next
+       commit.
+   * - COMMIT write while COMMIT_BUSY is 1
+     - The write waits with ``apb_pready`` at 0 until the earlier commit has finished, then takes effect with the
+       registers as they are when it completes.
+   * - Commit while the core is in reset
+     - The request waits, and COMMIT_BUSY stays 1 until the core reset has ended and the core has taken the table. A
+       second COMMIT write meanwhile waits on the bus for as long.
+   * - Core reset during or after a commit
+     - The core's pending table returns to the reset table. A commit whose request is still raised when the core
+       reset ends is carried out then. A commit that had finished before the reset is lost, so software commits again
+       after a core reset.
+   * - APB reset during a commit
+     - COMMIT_BUSY clears and the SIM_TABLE registers return to the reset table. The core's pending table holds either
+       the table before the commit or the committed one, never a mix.
+   * - Commit while a tile is between the starts of its upward and downward passes
+     - No effect on that tile, because its downward pass copies the upward pass's table and not the pending one. The
+       next tile uses the new table.
+   * - Commit near the start of a tile
+     - As given under "Which tile uses a table". No tile mixes two tables.
+   * - Read of STATUS while a bit changes
+     - Each bit reads either its old or its new value. COMMIT_BUSY and CORE_BUSY are sampled independently.
+   * - Read of TREE_CYCLES while a new tree's value arrives
+     - Either the old or the new value, both fields from the same tree.
+   * - Last cost beat of a pair offered in the wrong phase
+     - Refused for one cycle and accepted in the next, as given under "Phase rule".
+   * - Cost beat offered while both raw cost buffers are full
+     - Refused until the upward pass releases a buffer.
+   * - Cost beats of a tile whose tree is not ready
+     - Accepted into both raw cost buffers, then refused until the tree is ready. LAT is unchanged.
+   * - Luma beat while both edge list buffers are in use
+     - Refused until the builder releases one.
+   * - Write to ID or TREE_CYCLES, a write to STATUS with bit 8 at 0, or any access outside the map
+     - Completes with ``apb_pslverr`` at 1 and changes nothing. A read returns 0.
+   * - Write to STATUS with bit 8 at 1
+     - Completes without error and changes nothing.
+   * - Stream beat offered in the first cycle after ``rst_n`` rises
+     - Either refused or accepted correctly as beat 0 of a tile.
+   * - APB access that starts during or just after an APB reset
+     - Waits with ``apb_pready`` at 0 until the APB side has left reset, at most three ``pclk`` cycles after
+       ``presetn`` rises, then completes normally.
+   * - APB accesses while the core is in reset
+     - Complete normally. CORE_BUSY reads 0 and COMMIT_BUSY as given above.
+   * - Core reset during a burst
+     - The burst stops within the reset and its remaining words are never sent.
+
+APB transfers are serialized by the protocol, so two register accesses never meet. Both passes share the tree order
+buffer and the winner buffer inside the block, and the phase rule is all that this sharing shows at the ports.
+
+
+Resets
+======
+
+Each reset acts on its own domain. The minimum lengths and what each reset does inside are given in the resets section
+of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - While ``rst_n`` is 0
+     - After ``rst_n`` rises
+   * - ``cost_ready``, ``luma_ready``
+     - 0 at once, so no beat is accepted
+     - 1 within 8 cycles, when the block can take a beat
+   * - ``disp_valid``
+     - 0 from the end of the minimum reset length at the latest
+     - 0 until the first burst of a tile sent after the reset
+   * - APB ports
+     - unaffected, and registers keep their values
+     - unaffected
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - While ``presetn`` is 0
+     - After ``presetn`` rises
+   * - ``apb_pready``
+     - 0 at once, so no access completes
+     - 1 in access cycles once the APB side has left reset
+   * - ``apb_pslverr``, ``apb_prdata``
+     - 0
+     - as given under "APB registers"
+   * - stream ports
+     - unaffected
+     - unaffected
+
+When both resets are applied together, every register returns to its reset value and both sides behave as above.
+After a core reset both input streams restart at the first beat of a tile. The tile that was in flight is lost, and
+any luma or costs that the source had sent for it must be sent again.
+
+
+Scan
+====
+
+``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` serve manufacturing test only. They are 0 in functional use.
+With ``scan_mode`` at 1 the reset synchronizers are bypassed and every clock gate is open, and the block's functional
+behaviour is not specified. In the RTL the scan outputs are tied to 0, and the chains are stitched during layout.

@@ -1,0 +1,910 @@
+=============================
+Tree aggregator specification
+=============================
+
+The tree aggregator filters stereo matching costs over a minimum spanning tree of the left image. For each 16x16 tile
+it builds the tree on the left luma, aggregates the costs of 96 disparities over that tree from the leaves to the root
+and back, and sends the winning disparity of every pixel with a confidence margin. It sits between the matching-cost
+block and the left-right check of the stereo vision processor. Each chip carries two of them, one per camera pair.
+
+The block is one flat level, ``tree_aggregator``, in ASAP7. Its core clock ``clk`` runs at 891 MHz, twelve times the
+74.25 MHz sensor pixel clock. The registers are reached over APB3 on ``pclk`` at 100 MHz, which is asynchronous to
+``clk``. Everything that is seen at the ports and registers is specified in *Tree aggregator interface*. This document
+describes how the block works inside, how it is laid out and how it is clocked and powered.
+
+
+Sizes and rates
+===============
+
+The lane count L sets the size of the block, and we build L = 8. A slice is L disparities, so a tile needs
+S = 96 / L = 12 slices. Slices travel in pairs, six pairs to a tile, and the two slices of a pair are interleaved node
+by node. Each pass takes one node of one slice per cycle. A pass over one pair therefore takes 2 x 256 = 512 cycles,
+and every pixel costs one cycle per slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Figure
+     - Derivation
+     - Value at L = 8
+   * - Cycles per pixel
+     - one per slice, S
+     - 12
+   * - Tile period P
+     - 256 S
+     - 3,072 cycles
+   * - Cost beats per tile
+     - 2 beats x 256 pixels x 6 pairs, one per cycle
+     - 3,072
+   * - Tiles per frame
+     - 120 x 68, the last tile row padded upstream
+     - 8,160
+   * - Frame time
+     - 8,160 x 3,072 cycles at 891 MHz
+     - 28.1 ms
+   * - Frame budget at 30 fps
+     - 1 / 30 s
+     - 33.3 ms
+   * - Tile latency bound
+     - 1,024 issue cycles and at most 64 pipeline cycles
+     - 1,088 cycles
+
+At 30 fps the block is busy 84% of the time, so the streams may pause for about 5.2 ms of every frame without falling
+behind. L = 7 on the same macros would also be acceptable after trial synthesis (14 slices, seven pairs, 3,584
+cycles a tile and 32.8 ms a frame, with the last two lanes of the last slice as padding that never wins). Only L = 8
+is built and simulated.
+
+The latency bound follows from the schedule below. Once the last cost beat of a tile has arrived, the upward pass over
+the last pair needs 512 cycles, and the downward pass over it needs another 512, because it starts from the root that
+the upward pass reaches last. The output burst starts after the downward pass has written its last node, since the
+raster order of the output and the breadth-first order of the passes are unrelated. The pipelines of both passes,
+the winner selection and the output together must therefore stay within 64 cycles. The exact latency LAT is a
+constant of the design, given in the aggregation section below.
+
+
+Data flow
+=========
+
+Each tile goes through the units below in this order. Luma arrives a tile ahead of the costs, so the tree of one tile
+is built while the costs of the previous tile are aggregated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - Unit
+     - Work
+     - Memories
+   * - ``luma_input``
+     - takes four pixels a beat, computes the 5-bit weight of each pixel's left and upper edge, and pushes each edge
+       onto the list of its weight bucket
+     - edge list (two, by tile)
+   * - ``tree_builder``
+     - Kruskal's algorithm over the buckets in ascending weight with union-find, then a breadth-first walk from
+       pixel 0 that writes node, parent, weight and flags in order
+     - union-find, tree order (two, by tile)
+   * - ``cost_input``
+     - packs the two beats of a pixel into one 128-bit word of a slice pair
+     - raw cost (two, by pair)
+   * - ``upward_pass``
+     - L lanes, leaf to root over the breadth-first order reversed
+     - upward accumulator, upward result (two, by pair)
+   * - ``downward_pass``
+     - L lanes, root to leaf in breadth-first order
+     - downward cost, upward result
+   * - ``winner_select``
+     - per pixel, the lowest and second-lowest aggregated cost over all slices and the disparity of the lowest
+     - winner (two, by tile)
+   * - ``disparity_output``
+     - a raster burst of 256 words per tile, one a cycle
+     - winner
+   * - ``apb_registers``
+     - APB3 slave in the ``pclk`` domain with control, status and the 32-entry similarity table
+     - none
+
+The ``sequencer`` starts the passes and hands the buffers over. Every memory, clock gate and synchronizer sits behind
+a wrapper named by its use.
+
+
+Schedule
+========
+
+Pass pipeline
+-------------
+
+The passes run as a three-stage pipeline with a rhythm of 512 cycles. While the costs of pair k+1 fill one raw cost
+buffer, the upward pass reads pair k from the other and writes its results into one upward result buffer, and the
+downward pass reads pair k-1 from the other upward result buffer. An upward pass starts once the last cost beat of its
+pair has been accepted, because the first node that it needs, the last one in breadth-first order, can be any pixel.
+A downward pass starts once the upward pass of the same pair has finished the root.
+
+With the cost stream at full rate, the slots of 512 cycles around a tile boundary look like this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slot
+     - Cost input fills
+     - Upward pass
+     - Downward pass
+     - Output
+   * - 0
+     - tile n, pair 0
+     - tile n-1, pair 5
+     - tile n-1, pair 4
+     -
+   * - 1
+     - tile n, pair 1
+     - tile n, pair 0
+     - tile n-1, pair 5
+     -
+   * - 2
+     - tile n, pair 2
+     - tile n, pair 1
+     - tile n, pair 0
+     - burst of tile n-1
+   * - 5
+     - tile n, pair 5
+     - tile n, pair 4
+     - tile n, pair 3
+     -
+   * - 6
+     - tile n+1, pair 0
+     - tile n, pair 5
+     - tile n, pair 4
+     -
+   * - 7
+     - tile n+1, pair 1
+     - tile n+1, pair 0
+     - tile n, pair 5
+     -
+   * - 8
+     - tile n+1, pair 2
+     - tile n+1, pair 1
+     - tile n+1, pair 0
+     - burst of tile n
+
+Slots 3 and 4 continue the pattern. In slot 1 the upward pass starts the new tile while the downward pass finishes the
+old one, so the two passes read different tree order buffers. The last cost beat of tile n ends slot 5, and its burst
+leaves early in slot 8, LAT cycles later.
+
+Buffer alternation
+------------------
+
+Every double buffer alternates by a running toggle, which flips each time its unit moves on to the next pair or
+tile, and never by the index of the pair within its tile. At L = 8 the two agree because a tile has six pairs. At
+L = 7 a tile has seven, and the pair index would put two pairs in a row into the same buffer. Every toggle starts at
+buffer 0 after a core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffers
+     - Alternate by
+     - Written by
+     - Read by
+   * - raw cost 0 and 1
+     - pair
+     - ``cost_input``
+     - upward pass
+   * - upward result 0 and 1
+     - pair
+     - upward pass
+     - downward pass
+   * - edge list 0 and 1
+     - tile
+     - ``luma_input``
+     - tree builder
+   * - tree order 0 and 1
+     - tile
+     - tree builder
+     - both passes
+   * - winner 0 and 1
+     - tile
+     - winner selection
+     - ``disparity_output``
+
+The upward accumulator and the downward cost memory are single, because each serves one pass at a time and every
+entry is written before it is read within that pass.
+
+Release on last read
+--------------------
+
+Two hand-overs have only a few cycles to spare, both because pixel 0 is the root. The upward pass reads the root
+last, while the costs of the pair after next write into the same raw cost buffer in raster order, pixel 0 first.
+Likewise the downward pass reads breadth-first position 255 last, while the upward pass of the pair after next writes
+position 255 first into the same upward result buffer. Each buffer is therefore released to its next writer in the
+cycle of its last read, and not at the end of the pass. The legal start offsets that follow from this are given in the
+aggregation section.
+
+Sharing the tree order buffer
+-----------------------------
+
+A pass reads the tree order once per node, which is every other cycle, because the two slices of a pair share each
+node. The upward pass of pair k and the downward pass of pair k-1 read the same tree order buffer, so together they
+fill its single port, each on its own cycles. The winner buffer is full in the same way, because the downward pass
+reads and rewrites the winner entry of one pixel for every node.
+
+The passes stay on opposite cycles only if every upward pass starts in the same phase. The core therefore keeps a
+free-running phase bit and accepts the last cost beat of each pair in one phase only. A last beat offered in the
+other phase is refused for that cycle and accepted in the next. Once it is aligned, a stream without gaps always
+brings these beats in the accepting phase and loses nothing. A gap of an odd number of cycles moves the stream to the
+other phase, which costs one more cycle at the end of that pair. Without the rule, a single one-cycle gap in the cost
+stream would make both passes read the tree order buffer in the same cycles.
+
+Late trees and draining
+-----------------------
+
+The schedule never waits for the next tile's data, so the last tile drains when the input stops. If a tree is late
+because its luma came too late, the upward pass waits for it. The cost stream goes on into the free raw cost buffer
+until both raw cost buffers are full, and ``cost_ready`` then falls. This delays the last cost beat of the tile, but
+the latency counted from that beat stays LAT. The output has no ready, so the left-right check must take every burst.
+
+
+Arithmetic
+==========
+
+Costs and similarity
+--------------------
+
+Raw costs C are 8 bits, and aggregated costs are 16 bits. The similarity of an edge of weight w is s(w), entry w of a
+table of 32 8-bit values, read as s/256. After reset the table holds s(w) = 255 - 8w, from 255 for neighbours of equal
+luma down to 7 for w = 31. The weighted product of a similarity s and a cost x is
+
+::
+
+   wp(s, x) = floor((s * x + 128 * r) / 256)
+
+where r is 0 in the base design. ECO A sets r to 1, so that products round to nearest instead of truncating.
+
+Passes
+------
+
+For a node v with parent p, and with w_v the weight of the edge between them, the passes compute
+
+::
+
+   U(v)    = C(v) + sum over the children c of v of wp(s(w_c), U(c))
+   D(root) = U(root)
+   D(v)    = U(v) + wp(s(w_v), max(0, D(p) - wp(s(w_v), U(v))))
+
+separately for every disparity. Every addition saturates at 65,535, and the saturating adder keeps its carry out as a
+named ``clip`` net. Because every term is non-negative, saturating addition stays associative, so the order of the
+children does not change U.
+
+Both passes must use one table for a whole tile. The upward pass copies the table when it starts the first pair of a
+tile, and the downward pass copies the upward pass's copy when it starts the first pair of the same tile. The
+difference matters. Take a tree of two nodes, a root with C = 0 and a child with C = 100, joined by an edge whose
+similarity is changed from 255 to 128 between the passes. The upward pass gives U(root) = wp(255, 100) = 99, and the
+downward pass with the new table gives D(child) = 100 + wp(128, 99 - 50) = 124. Either table alone gives 100.
+
+Winner
+------
+
+For each pixel the winner selection compares D over the 96 disparities. The best cost is the lowest. The disparity
+is the lowest d that has the best cost. The second cost is the lowest over the other 95 disparities, and it equals the
+best when two disparities tie. The margin is min(second - best, 511). Disparity d is lane d mod 8 of slice d / 8.
+
+Saturation bound
+----------------
+
+No addition in either pass can clip with 8-bit costs on a 256-node tile. We keep the saturation logic anyway, as the
+requirements ask. Let T(v) be the sum of the raw costs in the subtree of v, and T = T(root) the tile total, which is
+at most 256 x 255 = 65,280.
+
+1. wp(s, x) <= x for every s <= 255 and x >= 0, with r = 0 or 1, because s x + 128 r <= 255 x + 128 < 256 (x + 1).
+2. U(v) <= T(v). This holds at the leaves, and for an inner node
+   U(v) = C(v) + sum wp(s(w_c), U(c)) <= C(v) + sum T(c) = T(v).
+   Every partial sum of the upward pass is at most U(v), so U(v) <= 65,280 and no upward addition clips.
+3. The clamp at 0 never acts. U(p) contains wp(s(w_v), U(v)) as one of its non-negative terms, and D(p) >= U(p),
+   so D(p) - wp(s(w_v), U(v)) >= 0.
+4. Let R(v) = D(p) - wp(s(w_v), U(v)), the part of the parent's cost that is handed down to v. Removing the term of
+   v from U(p) leaves C(p) and the products of the other children, so by steps 1 and 2
+   U(p) - wp(s(w_v), U(v)) <= T(p) - T(v). For a child of the root, D(p) = U(p), so R(v) <= T - T(v). For a deeper
+   node, D(p) <= U(p) + R(p) by steps 1 and 3, and R(p) <= T - T(p) by induction from the root, so
+   R(v) <= T(p) - T(v) + T - T(p) = T - T(v).
+5. Hence D(v) <= U(v) + R(v) <= T(v) + T - T(v) = T <= 65,280.
+
+Every sum in both passes therefore stays at or below 65,280, and D(v) stays below 65,535 with 255 to spare. The only
+property of the weighted product that the proof uses is step 1, so it holds with ECO A's rounding too. As a consequence the saturation bit that ECO B adds can never
+be set with these widths. A formal property that no ``clip`` net ever rises is the written reason for excluding the
+saturation logic from coverage and mutants.
+
+The pass loop
+-------------
+
+A child can issue two cycles after its parent, so each pass has a loop through its own lane that must close in two
+cycles: the weighted product, the bypass of a value still in flight and the saturating add. Every signal that enters
+the loop is registered. The similarity, the raw or upward cost and the memory data arrive from pipeline registers, and
+the bypass selects are decoded from the tree order one node ahead, because the parent of every node is known before
+the node issues. The loop then holds only the 8x16 multiply, two adds and the saturation multiplexer of one lane.
+
+Breadth-first order puts the children of a node next to each other. The upward pass sums a sibling group in a
+register and writes the upward accumulator once per group. The downward pass reads the parent's cost once per sibling
+group and writes each node that has children. So every single-port memory sees at most two accesses per node in each
+pass of 512 cycles.
+
+
+Tree builder
+============
+
+Edges and weights
+-----------------
+
+Pixels are numbered in raster order within the tile, p = 16 row + column. Every pixel with column > 0 has a left edge
+to p - 1, and every pixel with row > 0 has an upper edge to p - 16, which makes 480 edges. The weight of the edge
+between pixels a and b is w = min(abs(Y(a) - Y(b)), 31) on the 8-bit luma Y. Edge e = 2p + direction is the left
+edge of p for direction 0 and its upper edge for direction 1.
+
+``luma_input`` pushes the edges in raster order of their later pixel, the left edge of a pixel before its upper edge,
+each onto the list of its weight. Each list is last in, first out.
+
+Spanning tree
+-------------
+
+Kruskal's algorithm takes the buckets in ascending weight from 0 to 31, and each list from its head, so the last edge
+pushed is taken first. An edge is accepted when its two pixels are in different sets, and the builder stops after 255
+accepted edges. With equal weights the spanning tree is not unique, so this order is part of the function, and the
+reference model follows it.
+
+Union-find keeps a root label and a link to the next member of the set for every node, four nodes to a 64-bit word of
+the union-find memory, with a root flag register for each node. The entry of a root holds its set size. A union
+relabels the smaller set by walking its member list. A find is one read, and the relabeling over a whole tile takes
+at most (256 / 2) log2 256 = 1,024 steps. Which set is relabeled does not change which edges are accepted.
+
+Breadth-first order
+-------------------
+
+The tree is rooted at pixel 0. The walk uses the tree order buffer as its queue. For each node taken from the queue,
+its neighbours are examined in the order up (p - 16), left (p - 1), right (p + 1) and down (p + 16), and every
+neighbour that is joined to it by a tree edge and is not its parent is appended. Position 0 holds the root. The root
+has at most two children and every other node at most three.
+
+Each entry of the tree order buffer is a 32-bit word, addressed by breadth-first position.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - 7:0
+     - node (pixel index)
+   * - 15:8
+     - parent pixel (0 for the root)
+   * - 20:16
+     - weight of the edge to the parent (0 for the root)
+   * - 24
+     - first child: the node comes first among its siblings in breadth-first order (1 for the root)
+   * - 25
+     - last child: the node comes last among its siblings (1 for the root)
+   * - 26
+     - the node has at least one child
+   * - 27
+     - root
+   * - 31:28
+     - 0
+
+Timing
+------
+
+Kruskal cannot start before the last luma beat of a tile, because a weight-0 edge can come from pixel 255. It needs at
+most about 2,600 cycles, and the walk about 520. The exact worst case B_MAX, the number of cycles from the last luma
+beat of a tile to its finished tree when the builder is idle at that beat, is given with the builder's own
+description below. The tree edge flags are kept twice, so the walk of one tile overlaps Kruskal of the next, and the
+builder needs at most P cycles per tile.
+
+The upward pass needs the tree when the last cost beat of the tile's first pair arrives, 512 cycles after its first
+cost beat. A tile's last luma beat must therefore come at least B_MAX - 512 cycles before its first cost beat. The
+interface states this as the luma lead rule. A source that is later stalls the cost stream but never changes the
+latency.
+
+Worked example
+--------------
+
+The rules are easiest to follow on a small grid. This example uses a 3x3 grid with the same rules, so the upper
+neighbour is p - 3 here instead of p - 16.
+
+::
+
+   pixel (luma)                 edge weights
+
+   0 (20)   1 (20)   2 (50)     0 ---0--- 1 --30--- 2
+   3 (20)   4 (20)   5 (52)     |         |         |
+   6 (21)   7 (60)   8 (57)     0         0         2
+                                |         |         |
+                                3 ---0--- 4 --31--- 5
+                                |         |         |
+                                1         31        5
+                                |         |         |
+                                6 --31--- 7 ---3--- 8
+
+The pushes in raster order fill these buckets, head first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weight
+     - List, head first
+   * - 0
+     - (1,4), (3,4), (0,3), (0,1)
+   * - 1
+     - (3,6)
+   * - 2
+     - (2,5)
+   * - 3
+     - (7,8)
+   * - 5
+     - (5,8)
+   * - 30
+     - (1,2)
+   * - 31
+     - (4,7), (6,7), (4,5)
+
+Kruskal accepts (1,4), (3,4) and (0,3) from bucket 0 and then rejects (0,1), because pixels 0 and 1 are already
+joined through 3 and 4. Had the list been taken first in, first out, (0,1) would be in the tree and (1,4) out. It
+then accepts (3,6), (2,5), (7,8), (5,8) and (1,2), which makes eight edges, and stops before bucket 31. The walk from
+pixel 0 gives this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Node
+     - Parent
+     - Weight
+     - First, last, has child
+   * - 0
+     - 0
+     - 0
+     - 0
+     - 1, 1, 1
+   * - 1
+     - 3
+     - 0
+     - 0
+     - 1, 1, 1
+   * - 2
+     - 4
+     - 3
+     - 0
+     - 1, 0, 1
+   * - 3
+     - 6
+     - 3
+     - 1
+     - 0, 1, 0
+   * - 4
+     - 1
+     - 4
+     - 0
+     - 1, 1, 1
+   * - 5
+     - 2
+     - 1
+     - 30
+     - 1, 1, 1
+   * - 6
+     - 5
+     - 2
+     - 2
+     - 1, 1, 1
+   * - 7
+     - 8
+     - 5
+     - 5
+     - 1, 1, 1
+   * - 8
+     - 7
+     - 8
+     - 3
+     - 1, 1, 0
+
+Nodes 4 and 6 form a sibling group under 3. With the reset table and the costs C = 40, 10, 0, 30, 20, 50, 60, 0, 10
+for pixels 0 to 8 at one disparity, the upward pass gives U(1) = 10 + wp(15, 54) = 13, U(4) = 20 + wp(255, 13) = 32 and
+U(3) = 30 + wp(255, 32) + wp(247, 60) = 30 + 31 + 57 = 118, and U(root) = 157. The downward pass gives
+D(3) = 118 + wp(255, 157 - wp(255, 118)) = 118 + wp(255, 40) = 157. Across the weak edge (1,2), with s(30) = 15,
+little passes in either direction: D(2) = 63 against U(2) = 54.
+
+.. include:: spec/tree_builder.rst
+
+
+Aggregation core
+================
+
+The aggregation core takes the cost stream, runs both passes over each pair, selects the winners and sends the
+bursts. Its units are ``cost_input``, ``upward_pass``, ``downward_pass``, ``weighted_product``, ``saturating_adder``,
+``winner_select``, ``disparity_output`` and the ``sequencer``. Their pipelines, the start offsets of the passes and the
+latency LAT are described below.
+
+.. include:: spec/aggregation.rst
+
+
+Memories
+========
+
+All thirteen memories are the ASAP7 platform's fake macros, each behind a wrapper named by its use, with the macro as
+instance ``u_macro`` inside. The shipped model of the union-find register file has the wrong ports, so we wrote our
+own. The timing views of all macros exist at the typical corner only, so they carry a 10% derate, and every figure
+that depends on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 16 14 26
+
+   * - Instance
+     - Macro
+     - Words x bits
+     - Size (um)
+     - Content
+   * - ``u_raw_cost_0``, ``_1``
+     - fakeram_256x128
+     - 256 x 128
+     - 16.72 x 84
+     - the 16 raw costs of a pixel for one slice pair
+   * - ``u_upward_result_0``, ``_1``
+     - fakeram7_256x256
+     - 256 x 256
+     - 33.25 x 84
+     - U of a node for both slices of a pair
+   * - ``u_upward_accum``
+     - fakeram7_256x256
+     - 256 x 256
+     - 33.25 x 84
+     - the summed children of a node
+   * - ``u_downward_cost``
+     - fakeram7_256x256
+     - 256 x 256
+     - 33.25 x 84
+     - D of a node, for its children
+   * - ``u_tree_order_0``, ``_1``
+     - fakeram7_256x32
+     - 256 x 32
+     - 8.36 x 42
+     - node, parent, weight and flags in breadth-first order
+   * - ``u_edge_list_0``, ``_1``
+     - fakeram7_256x32
+     - 256 x 32
+     - 8.36 x 42
+     - each pixel's left and upper edge, weight and bucket link
+   * - ``u_union_find``
+     - fakeregfile_64x64
+     - 64 x 64, 1R1W
+     - 8.36 x 28
+     - root label and member link of four nodes
+   * - ``u_winner_0``, ``_1``
+     - fakeram_256x64
+     - 256 x 64
+     - 16.72 x 42
+     - lowest and second cost and the disparity of a pixel
+
+Together the macros cover 17,024 um2. The single-port macros take one access per cycle, return read data in the cycle
+after the access (clock to output about 0.22 ns at the typical corner), need 50 ps of setup and hold on their inputs
+and have no write mask. The union-find file has separate read and write ports on one clock and a write mask. A read
+of an address that is written in the same cycle returns the old data. No design behaviour relies on write-through.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function
+     - Period in func mode
+     - Period in shift mode
+     - Uncertainty (setup, hold)
+   * - ``clk``
+     - core, streams
+     - 1.122 ns (891 MHz)
+     - 10 ns
+     - 35 ps, 8 ps
+   * - ``pclk``
+     - APB registers
+     - 10 ns (100 MHz)
+     - 10 ns
+     - 35 ps, 8 ps
+
+The two clocks are asynchronous. Setup is timed at the slow corner (SS, 0.63 V, 100 C) and hold at both the slow and
+the fast corner. The block has two modes. In ``func`` the clocks run as above. In ``shift``, ``scan_en`` and
+``scan_mode`` are 1 and both clocks come from the tester at 100 MHz.
+
+Scan uses the kit's SDFH flip-flops in eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk``
+domain, so no chain crosses clocks. The kit's scan flip-flop has only an inverting output, so the chains invert. The
+flip-flops are swapped and stitched by the layout scripts, and the RTL has only the scan ports. In scan mode the reset
+synchronizers are bypassed and every clock gate is opened by its test input.
+
+Clock gates (the kit's ICG cell behind a wrapper) stop the tree builder, the passes and the output when they are idle.
+
+
+Resets
+======
+
+Each domain has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``, both active low. Each passes
+through a reset synchronizer that asserts asynchronously and releases on its own clock after two flip-flops. All
+other flip-flops reset synchronously from the synchronized reset, or not at all, because ASAP7 has no scan flip-flop
+with an asynchronous reset. The core's synchronized reset may be pipelined on its way to the units.
+
+A gated flip-flop with a synchronous reset sees no edge while its gate is closed, and the idle sequencer closes every
+gate. Each clock gate is therefore held open while its domain's reset is asserted. ``cost_ready`` and ``luma_ready``
+fall with the asynchronous reset itself, because a ready taken straight from a synchronously reset flip-flop would
+still accept one beat after the reset asserts. ``apb_pready`` is held low during an APB reset in the same way.
+
+Minimum lengths
+---------------
+
+``rst_n`` must stay low for at least 16 ``clk`` cycles, and ``presetn`` for at least 4 ``pclk`` cycles, with both
+clocks running. In the core the reset has to pass the pipeline of the synchronized reset, open the clock gates, whose
+latches follow their enable only while the clock is low, and then reach every gated flip-flop on one more edge. The
+depth of the reset pipeline plus these two cycles must not exceed 16. In the APB domain the two-flop synchronizer
+releases last, and the acknowledge of a table commit that was in flight must return to 0 through its own synchronizer
+(about one core cycle to see the request fall, then two ``pclk`` edges), which fits within four cycles.
+
+What each reset does
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Every tile in flight is discarded and every buffer toggle returns to buffer 0. The pending, upward and downward
+       tables return to the reset table. The APB registers keep their values, and so does TREE_CYCLES, until the next
+       tree finishes. A commit whose request is still raised when the core reset ends is carried out then. The
+       streams restart at the first beat of a tile.
+   * - ``presetn`` alone
+     - The APB registers return to their reset values and COMMIT_BUSY clears. The core keeps its pending table, which
+       holds either the table before an interrupted commit or the committed one, never a mix. The streams are not
+       disturbed.
+   * - both
+     - Everything returns to its reset value.
+
+Crossing recovery
+-----------------
+
+A crossing must recover when only one of its sides is reset. Two rules make that work. First, held data on the
+sending side of a crossing (the held table, the held TREE_CYCLES value) has no reset, so it never changes while the
+other side may still be copying it. Second, the receiving side of a toggle crossing takes the synchronized flag as its
+reference while its own domain is in reset, so the end of a reset never looks like a toggle.
+
+For the table commit, a core reset clears the core side of the four-phase handshake. If the APB side still holds the
+request high, the core side sees it once its reset ends, copies the held table and acknowledges. If the APB side had
+already dropped the request, it sees the acknowledge low and finishes. An APB reset drops the request. A core side that
+has already seen the request copies the held table, which is still stable, and the handshake then returns to idle.
+
+For TREE_CYCLES, a core reset returns the core's toggle flag to 0. If it was 1, the APB side sees a toggle and
+captures the held value, which has not changed, so the register keeps its value. An APB reset returns TREE_CYCLES to
+0, and the register is updated again when the next tree finishes.
+
+
+Clock-domain crossings
+======================
+
+Every crossing has a wrapper, and every path between the domains carries a maximum delay of one core period,
+1.122 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - table request
+     - ``pclk``
+     - ``clk``
+     - two-flop synchronizer
+   * - held table, 256 bits
+     - ``pclk``
+     - ``clk``
+     - held data, qualified by the synchronized request
+   * - table acknowledge
+     - ``clk``
+     - ``pclk``
+     - two-flop synchronizer
+   * - core busy
+     - ``clk``
+     - ``pclk``
+     - two-flop synchronizer of a level
+   * - tree cycles flag
+     - ``clk``
+     - ``pclk``
+     - two-flop synchronizer of a toggle
+   * - held tree cycles and count, 28 bits
+     - ``clk``
+     - ``pclk``
+     - held data, qualified by the synchronized flag
+   * - ``rst_n``
+     - pin
+     - ``clk``
+     - reset synchronizer, bypassed in scan mode
+   * - ``presetn``
+     - pin
+     - ``pclk``
+     - reset synchronizer, bypassed in scan mode
+
+A commit copies the eight SIM_TABLE registers into the held table in the ``pclk`` domain and raises the request. The
+core side synchronizes the request, copies the held table into the pending table and raises the acknowledge, which
+the APB side synchronizes before it drops the request. The core side then drops the acknowledge, and the APB side
+clears COMMIT_BUSY when it sees that. Table writes during a commit change only the SIM_TABLE registers.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of about 2.5:1, long from west to east, sized so that cells, taps and macros fill 47% of
+the core at the start. With about 40,000 cells of 0.13 um2 each (5,200 um2) and 17,024 um2 of macros, the core
+needs 22,224 / 0.47 = 47,300 um2, about 345 x 138 um. The final figure comes from the first synthesis and is frozen at
+RTL freeze. Routing uses M1 to M7, and nothing goes above M7.
+
+Macro row
+---------
+
+All signal pins of a macro lie on one vertical edge in M4, and the macros block M1 to M4. Routing over them uses M5 to
+M7, and the only horizontal layer there is M6. The 84 um tall macros cannot be stacked in a 138 um core, so we place
+all of them in one row along the south edge, flush with it, in the order of the data flow. A logic band runs along the
+north edge, and a channel lies at every edge with macro pins. Each macro faces the channel of the unit that drives
+its address, and a bus that must reach a macro from its far side crosses over it on M6. In the LEF the pins are on the
+west edge, so a macro that faces east is mirrored about its vertical axis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 48
+
+   * - West to east
+     - Macros
+     - Pins face
+     - Channel holds
+   * - 1
+     - ``u_edge_list_0``, ``_1`` and ``u_union_find``, stacked
+     - west
+     - luma input and tree builder
+   * - 2
+     - ``u_raw_cost_0``
+     - east
+     - cost input and the raw cost read multiplexer
+   * - 3
+     - ``u_raw_cost_1``
+     - west
+     - (shares the channel of column 2)
+   * - 4
+     - ``u_tree_order_0``, ``_1``, stacked
+     - east
+     - upward lanes
+   * - 5
+     - ``u_upward_accum``
+     - west
+     - (shares the channel of column 4)
+   * - 6
+     - ``u_upward_result_0``
+     - east
+     - upward result write and read multiplexer
+   * - 7
+     - ``u_upward_result_1``
+     - west
+     - (shares the channel of column 6)
+   * - 8
+     - ``u_downward_cost``
+     - east
+     - downward lanes and winner selection
+   * - 9
+     - ``u_winner_0``, ``_1``, stacked
+     - west
+     - (shares the channel of column 8)
+
+Neighbouring columns meet back to back wherever they do not share a channel, which leaves five channels: west of
+column 1 and between columns 2 and 3, 4 and 5, 6 and 7, and 8 and 9. A channel is at least 15 um wide, because rows
+shorter than that beside a macro get no taps. The macros are 199.9 um wide together, so the row with five channels is
+about 275 um long, and about 70 um of the core width is left for the output logic at the east end and for wider
+channels. Column 1 is the tallest stack at 112 um, which leaves a north band of 26 um above it against 54 um above the
+84 um columns. A first placement and global route decide the channel widths, and the congestion map is read before
+any macro moves.
+
+Control, the sequencer and the APB registers sit in the north band, next to the APB and scan pins. The pins follow
+the data flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - west
+     - cost and luma streams
+   * - east
+     - disparity output
+   * - north
+     - ``clk``, ``rst_n``, APB with ``pclk`` and ``presetn``, scan
+
+
+Power grid
+==========
+
+The grid has rails on M1 and M2, straps on M5 and M6, and straps on M7 that carry the block's supply pins, since
+nothing may go above M7. The macros' supply pins on M4 join the M5 straps over each macro. The chip feeds the block
+where its M8 straps cross the block's M7 straps, and these crossings are the feed points for sign-off.
+
+Static IR drop must stay within 3% of the supply on each rail, measured from those feed points. At the typical
+corner, where power is taken, that is 21 mV of 0.7 V. The macros are counted at the powers that the requirements give.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Count
+     - Power each
+     - Power
+   * - 256x256
+     - 4
+     - 3 mW
+     - 12 mW
+   * - others
+     - 9
+     - 2 mW
+     - 18 mW
+   * - total
+     - 13
+     -
+     - 30 mW
+
+The logic's share comes from the activity of the sustained workload on the final netlist. Because the macro views are
+typical only, the power and drop figures are estimates.
+
+
+Clock tree
+==========
+
+The ``clk`` tree starts at the pin on the north edge, runs as a trunk along the north band and branches down each of
+the five channels. The ``pclk`` tree is small and stays in the north band with the APB registers.
+
+Macro inputs need 50 ps of hold at every corner. We meet that by scheduling the macro clock pins early against the
+registers that drive them, rather than by adding hold buffers in the channels.
+
+The constraints limit the slew on every clock path to 70 ps, and the tree is built to meet that limit at the slow
+corner on every pin of the tree: buffers, clock gates and the clock pins of registers and macros. Sign-off holds the
+register clock pins to 60 ps at the typical corner as well. From the typical to the slow corner the output slew of a
+clock buffer grows by a factor of 1.33 to 1.6 at leaf loads, so a tree that meets 70 ps at the slow corner has at most
+about 53 ps from its cells at the typical corner and leaves room for the wire. A script of our own reads the slew on
+every pin of the tree on the final layout at every corner and mode, and fails ``make signoff`` where one is over the
+limit. The leaves that ECO B will load are named when the tree is built and keep their margin at the slow corner,
+because the tree is frozen for the ECOs.
+
+
+ECOs designed in
+================
+
+Both ECOs are scripts on the routed database, with the macros, pins, power grid and clock tree frozen and at most 600
+instances added, resized or moved in each. New flip-flops join existing clock leaves and scan chains. We prepare both
+in the base design so that each stays within its limit.
+
+ECO A, rounding
+---------------
+
+ECO A rounds every weighted product to nearest, wp = floor((s x + 128) / 256), because truncation biases long tree
+paths low. It touches every weighted product, L in the upward pass and 2L in the downward pass, 24 in all. With 600
+instances that leaves at most 25 for each product, and it uses the whole limit, so any repair outside the products
+must come out of those 25. Each product is its own module, ``weighted_product``, with a
+one-bit ``round`` input that every instance ties to 0 in the base. Synthesis keeps each product as its own level and
+does not carry the constant into it. Its partial-product reduction leaves an open place where the rounding bit enters
+column 7, so the ECO turns one cell there into the rounding adder and resizes what timing then needs.
+
+ECO B, saturation status
+------------------------
+
+ECO B adds a sticky saturation bit, set when any saturating add of either pass clips, read over APB and cleared by
+writing 1, with its synchronizers. The base design keeps the carry out of every saturating adder as a named ``clip``
+net and reserves STATUS bit 8, which reads 0. It holds no OR of the clips, because that would be logic without a load.
+
+ECO B adds the OR tree over the clip nets of each pass, a register for each pass in the ``clk`` domain that holds a
+clip until it is cleared, the sticky bit in the ``pclk`` domain and the synchronizers between them. The two held flags
+cross to ``pclk`` through two-flop synchronizers and set the sticky bit. Writing 1 to bit 8 clears the sticky bit and
+sends a clear back to the two flags through a synchronizer into ``clk``. The new flip-flops join existing leaves of
+both clock trees, and scan chain 7 for the ``pclk`` flip-flops and chains 0 to 6 for the others. As shown under the saturation bound, the bit can never be set with
+8-bit costs on a 256-node tile.
