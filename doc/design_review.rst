@@ -1,0 +1,115 @@
+=============
+Design review
+=============
+
+Before any design work the plan was reviewed by readers who had no part in it and had only the requirements and the
+plan. They worked concrete cases through it and reported the faults that they could show. A second review of the
+fixed plan found three more. Every fault below is fixed in the specification, and each names the testbench run or
+check that covers it. The testbench runs are workload, slow_luma, builder_worst, table_switch, resets, backpressure,
+degenerate, apb and random.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The two passes took their copies of the similarity table about 520 cycles apart. A table change that reached
+       the core 300 cycles after the upward pass started tile n was seen only by the downward pass. On a two-node
+       tree with C = 0 and 100 and s going from 255 to 128, that gives D = 124 where either table alone gives 100.
+       About one table change in six made while streaming split a tile.
+     - high
+     - The upward pass copies the table when it starts a tile's first pair, and the downward pass copies the upward
+       pass's copy when it starts the same tile. Any field used by both passes follows the same rule.
+     - table_switch, with commits at random times while tiles stream, inside that window too, and a scoreboard that
+       accepts either table near a tile's start but never a mix
+   * - R2
+     - Clock gates were closed during reset, so the synchronously reset flip-flops behind them were never reset. With
+       ``rst_n`` low and ``clk`` running, the sequencer went idle and closed every gate. ``disp_valid`` stayed unknown
+       in four-state simulation and could start at 1 in silicon.
+     - high
+     - Every clock gate is held open while its domain's reset is asserted. The minimum reset length covers the gate
+       latch and the reset pipeline.
+     - the four-state reset simulation, and resets, from a random start state, in mid-traffic and while idle, at the
+       minimum length, alone and together
+   * - R3
+     - The tree builder's budget was counted from a tile's first luma beat, but Kruskal cannot start before the last.
+       Luma sent at the cost pace, one beat per 48 cycles, ends 3,024 cycles in and gives the tree about 6,100 cycles
+       in, 2,560 cycles late on every tile. A luma source that stalls with the cost stream then gives 22 cycles per
+       pixel and 52 ms a frame.
+     - high
+     - The budget is counted from the last luma beat. The interface states the luma lead rule, B_MAX - 512 cycles
+       between a tile's last luma beat and its first cost beat, and ``luma_ready`` is high whenever an edge list
+       buffer is free.
+     - workload, with luma at the slowest pacing that the rule allows, holding 12 cycles per pixel; slow_luma, which
+       shows a stalled cost stream with unchanged latency; builder_worst, which measures the worst tile against B_MAX
+   * - R4
+     - No saturating add can clip, so ECO B's sticky bit is always 0, and the OR registers planned in the base had no
+       load. With every raw cost at 255 and every s at 255, U stays at or below 65,280 and D below 65,535.
+     - medium
+     - The specification states the bound with its proof. The base keeps every clip signal as a named net and holds
+       no OR of them. ECO B builds the OR, and the integration notes say that the bit cannot be set.
+     - a formal property that no clip net ever rises, which is the written reason for the coverage and mutant
+       exclusions of the saturation logic; this property is not written yet
+   * - R5
+     - The clock slew target and ECO B's room at the leaves were set at the typical corner only. A leaf sized to 55 ps
+       at typical reads over 60 ps at the slow corner, the macro clock pins and gate outputs had no target, and ECO B
+       then loads those frozen leaves.
+     - medium
+     - The constraints limit slew on clock paths, and the tree meets the limit at the slow corner on every pin of the
+       tree. The leaves set aside for ECO B keep their margin at the slow corner.
+     - the clock slew script on the final layout at every corner and mode, in ``make signoff``, seen to fail once on
+       a bad input, and the same script on the ECO B database
+   * - S1
+     - Pixel 0 is the root, so the upward pass reads it last while the costs of the pair after next write it first,
+       and the downward pass reads position 255 last while the next upward pass writes it first.
+     - medium
+     - Each buffer is released on its last read, and the specification gives the legal start offsets.
+     - workload and backpressure
+   * - S2
+     - The tree order buffer runs at its full port rate when both passes read it, and the winner buffer's
+       read-modify-write also fills its port.
+     - medium
+     - The passes read the tree order buffer on opposite cycles.
+     - workload and backpressure
+   * - S3
+     - At L = 7 a tile has seven pairs, so buffers chosen by pair index would put two pairs in a row into one buffer.
+     - low
+     - Buffers alternate by a running toggle.
+     - workload and random cross many tile boundaries at L = 8; L = 7 is not built, so no run shows the odd case
+   * - S4
+     - A ready output taken straight from a synchronously reset flip-flop accepts one beat after the reset asserts.
+     - medium
+     - ``cost_ready`` and ``luma_ready`` fall with the asynchronous reset itself.
+     - resets, which offers beats while the reset asserts and checks that none is accepted
+   * - S5
+     - The root has at most two children and every other node at most three, which sizes the sibling sums.
+     - low
+     - None needed, since it is a property of the grid.
+     - the reference model on the trees of random and degenerate
+   * - C1
+     - A one-cycle gap in the cost stream moved the upward pass by one cycle, so both passes read the tree order
+       buffer in the same cycles.
+     - high
+     - The core accepts the last cost beat of each pair in one phase of a free-running phase bit only, and refuses it
+       for one cycle in the other phase.
+     - backpressure, with one-cycle gaps at a pair's last beat
+   * - C2
+     - Similarity table writes either changed data that the core was sampling or held APB in wait states until a tile
+       started, up to a whole tile period.
+     - high
+     - A commit register copies the table into a held copy in the APB domain and sends it by a four-phase handshake
+       into a pending table in the core domain. The write is acknowledged at once, and the passes copy the pending
+       table as in R1.
+     - table_switch and apb
+   * - C3
+     - The mapping from 8-bit luma to the 5-bit weight and the order of a pixel's two edges were undefined, so the
+       model and the RTL could build different trees from the same tile.
+     - medium
+     - The weight is min(abs(a - b), 31). A pixel's left edge is pushed before its upper edge, and each bucket is
+       last in, first out.
+     - the reference model and every bench run

@@ -1,0 +1,170 @@
+=================
+Integration notes
+=================
+
+The tree aggregator is hardened as one flat block, ``tree_aggregator``, and placed twice on the chip, once per camera
+pair, between the matching-cost block and the left-right check. These notes list what the chip must provide and what
+the block hands over. The ports and registers are specified in *Tree aggregator interface*, and the block's inner
+workings in *Tree aggregator specification*.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 56
+
+   * - Pin
+     - Functional mode
+     - Notes
+   * - ``clk``
+     - 891 MHz (1.122 ns)
+     - core and all stream ports; 100 MHz from the tester in scan shift
+   * - ``pclk``
+     - 100 MHz (10 ns)
+     - APB port; asynchronous to ``clk``; 100 MHz from the tester in scan shift
+
+The block is timed with 35 ps of setup and 8 ps of hold uncertainty on both clocks, setup at SS (0.63 V, 100 C) and
+hold at SS and FF. Port budgets count from the mean arrival of the clock at the block's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Side
+     - Input budget
+     - Output budget
+   * - cost stream
+     - west
+     - 450 ps
+     - 450 ps
+   * - luma stream
+     - west
+     - 560 ps
+     - 450 ps
+   * - disparity stream
+     - east
+     -
+     - 450 ps
+   * - APB
+     - north
+     - 4.5 ns
+     - 4.5 ns
+   * - scan, in shift mode
+     - north
+     - 4.5 ns
+     - 4.5 ns
+
+Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to carry 10 fF. ``clk``, ``pclk`` and
+both resets enter on the north edge.
+
+
+Resets
+======
+
+Both resets are active low and asserted asynchronously. Each is released inside the block through its own reset
+synchronizer, so the chip may release them at any time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Minimum low time
+     - Condition
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - ``clk`` and ``pclk`` running
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - ``clk`` and ``pclk`` running
+
+At power-up both resets must be applied. Afterwards either may be applied alone. A core reset discards the tiles in
+flight, so the sources of both streams must restart at the first beat of a tile. It also returns the core to the
+reset similarity table, so software commits its table again once the core reset has ended. An APB reset alone leaves
+the streams undisturbed.
+
+
+Streams
+=======
+
+The cost source sends one 64-bit beat per cycle at full rate and must allow a single refused cycle at the last beat
+of any slice pair, which the block uses to keep its passes in phase. The luma source must meet the luma lead rule of
+the interface. The last luma beat of a tile must be accepted at least B_MAX - 512 cycles before the tile's first cost
+beat, with B_MAX as given in the tree builder section of the specification. Later luma costs a stall of the cost
+stream but never changes the latency.
+
+The disparity output has no ready. The left-right check must take every burst of 256 consecutive words, one per
+cycle, and the first word of each tile comes a fixed LAT cycles after that tile's last cost beat. LAT is given in the
+aggregation section of the specification and is at most 1,088 cycles. The left-right check's delay line is sized
+for it.
+
+
+Saturation status
+=================
+
+STATUS bit 8 is reserved in this revision and reads 0. The ECO B revision turns it into a sticky saturation bit for
+the next stepping. With 8-bit costs on a 256-node tile that bit can never be set, because no aggregated sum can
+exceed 256 x 255 = 65,280. The proof is in the specification, section Arithmetic, under Saturation bound.
+
+
+Power
+=====
+
+The block's supply pins are its M7 straps, and nothing of the block lies above M7. The chip feeds the block where its
+own M8 straps cross those M7 straps. These crossings are the feed points at which the block's static IR drop is
+measured, 3% of the supply on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Feed points
+     - crossings of the chip's M8 straps with the block's M7 straps
+   * - M8 strap pitch over the block
+     - open, to be set equal to the pitch of the block's M7 straps once the power grid script is written
+   * - IR drop inside the block
+     - at most 3% per rail from the feed points
+   * - Macro power counted
+     - 30 mW (four 256x256 macros at 3 mW and nine others at 2 mW)
+
+The drop above the feed points, in the chip's grid down to M8, adds to the block's own. The chip's IR budget must
+therefore keep its own share for that part. The logic power comes from the sustained workload, and because the macro
+models are typical only, every power and IR figure of the block is an estimate.
+
+
+Layout
+======
+
+The block is a rectangle of about 345 x 138 um, long from west to east. This is an estimate from the plan, and the
+outline is fixed after the first synthesis and frozen at RTL freeze. Signal routing inside the block uses M1 to M7,
+so chip wiring may pass over it only above M7. The thirteen SRAM macros lie in one row along the south edge.
+
+
+Hand-off views
+==============
+
+The Makefile builds the hand-off views of each revision (base, ECO A and ECO B) from the routed database. None of
+them has been produced yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+   * - GDS
+     - the routed layout with the macros as placed
+   * - LEF
+     - the abstract with pins and routing obstructions
+   * - Liberty
+     - timing views at the slow, typical and fast corners
+   * - netlist
+     - the routed netlist with scan
+   * - SPEF
+     - parasitics extracted from the routed layout
+   * - SDC
+     - constraints for the functional and the scan shift mode
+
+The timing views rest on SRAM models that exist at the typical corner only, so their slow and fast figures are
+estimates.
