@@ -6,6 +6,7 @@
 module apb_registers (
   input  logic         pclk,
   input  logic         reset,
+  input  logic         reset_active_async,
 
   // APB3 slave
   input  logic [11:2]  apb_paddr,
@@ -105,21 +106,27 @@ module apb_registers (
   assign write_complete = transfer_complete & apb_pwrite & !apb_pslverr;
 
   // Response
+  // pready falls with the reset pin itself, so that no access completes
+  // in the cycles before the synchronized reset reaches the registers.
+  logic ready;
+
   always_ff @(posedge pclk) begin
     if (reset) begin
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end else if (transfer_open) begin
-      apb_pready <= !commit_wait;
+      ready <= !commit_wait;
       apb_pslverr <= error;
       apb_prdata <= (error | apb_pwrite) ? 32'd0 : read_data;
     end else begin
-      apb_pready <= 1'b0;
+      ready <= 1'b0;
       apb_pslverr <= 1'b0;
       apb_prdata <= 32'd0;
     end
   end
+
+  assign apb_pready = ready & !reset_active_async;
 
   // Similarity table, entry w resets to 255 - 8w
   always_ff @(posedge pclk) begin
