@@ -160,6 +160,24 @@ class TreeOrder(unittest.TestCase):
             self.assertEqual(tree.order, flat.order)
             self.assertEqual(tree.parent, flat.parent)
 
+    def test_three_by_three_grid(self):
+        luma = [20, 20, 50, 20, 20, 52, 21, 60, 57]
+        heads = [[(edge[1], edge[2]) for edge in bucket] for bucket in model.buckets(luma, 3)]
+        self.assertEqual(heads[0], [(1, 4), (3, 4), (0, 3), (0, 1)])
+        self.assertEqual(heads[31], [(4, 7), (6, 7), (4, 5)])
+
+        tree = model.build_tree(luma, 3)
+        self.assertEqual(tree.order, [0, 3, 4, 6, 1, 2, 5, 8, 7])
+        self.assertEqual([tree.parent[node] for node in tree.order[1:]], [0, 3, 3, 4, 1, 2, 5, 8])
+        self.assertEqual([tree.weight[node] for node in tree.order[1:]], [0, 0, 1, 0, 30, 2, 5, 3])
+        flags = [entry >> 24 for entry in tree.entries()]
+        self.assertEqual(flags, [0xF, 0x7, 0x5, 0x2, 0x7, 0x7, 0x7, 0x7, 0x3])
+
+        cost = np.array([[40], [10], [0], [30], [20], [50], [60], [0], [10]])
+        result = model.aggregate(tree, cost, model.reset_table())
+        self.assertEqual(result.upward.ravel().tolist(), [157, 13, 54, 118, 32, 58, 60, 0, 10])
+        self.assertEqual(result.downward.ravel().tolist(), [157, 157, 63, 157, 157, 66, 156, 52, 58])
+
     def test_weight_is_capped(self):
         self.assertEqual(model.edge_weight(0, 255), 31)
         self.assertEqual(model.edge_weight(200, 169), 31)

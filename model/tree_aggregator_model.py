@@ -36,33 +36,36 @@ def edge_weight(first, second):
     return min(abs(int(first) - int(second)), WEIGHT_MAX)
 
 
-def push_order(luma):
+# A smaller square grid than the tile is allowed, for worked examples.
+
+def push_order(luma, width=TILE_WIDTH):
     """Edges (id, pixel a, pixel b, weight) in the order they are pushed."""
     edges = []
-    for pixel in range(PIXELS):
-        row, column = divmod(pixel, TILE_WIDTH)
+    for pixel in range(width * width):
+        row, column = divmod(pixel, width)
         if column > 0:
             neighbour = pixel - 1
             edges.append((2 * pixel, neighbour, pixel, edge_weight(luma[neighbour], luma[pixel])))
         if row > 0:
-            neighbour = pixel - TILE_WIDTH
+            neighbour = pixel - width
             edges.append((2 * pixel + 1, neighbour, pixel, edge_weight(luma[neighbour], luma[pixel])))
     return edges
 
 
-def buckets(luma):
+def buckets(luma, width=TILE_WIDTH):
     """Bucket lists, each head first (last pushed edge first)."""
     lists = [[] for _ in range(WEIGHTS)]
-    for edge in push_order(luma):
+    for edge in push_order(luma, width):
         lists[edge[3]].insert(0, edge)
     return lists
 
 
 # Kruskal
 
-def kruskal(luma):
+def kruskal(luma, width=TILE_WIDTH):
     """Accepted edges in the order they are accepted."""
-    label = list(range(PIXELS))
+    nodes = width * width
+    label = list(range(nodes))
 
     def find(pixel):
         while label[pixel] != pixel:
@@ -71,7 +74,7 @@ def kruskal(luma):
         return pixel
 
     accepted = []
-    for bucket in buckets(luma):
+    for bucket in buckets(luma, width):
         for edge in bucket:
             root_a = find(edge[1])
             root_b = find(edge[2])
@@ -79,7 +82,7 @@ def kruskal(luma):
                 continue
             label[root_a] = root_b
             accepted.append(edge)
-            if len(accepted) == PIXELS - 1:
+            if len(accepted) == nodes - 1:
                 return accepted
     raise AssertionError("tile graph is not connected")
 
@@ -141,34 +144,35 @@ class Tree:
         return max(level.values())
 
 
-def neighbours(pixel):
-    row, column = divmod(pixel, TILE_WIDTH)
+def neighbours(pixel, width=TILE_WIDTH):
+    row, column = divmod(pixel, width)
     found = []
     if row > 0:
-        found.append(pixel - TILE_WIDTH)
+        found.append(pixel - width)
     if column > 0:
         found.append(pixel - 1)
-    if column < TILE_WIDTH - 1:
+    if column < width - 1:
         found.append(pixel + 1)
-    if row < TILE_WIDTH - 1:
-        found.append(pixel + TILE_WIDTH)
+    if row < width - 1:
+        found.append(pixel + width)
     return found
 
 
-def breadth_first(accepted):
+def breadth_first(accepted, width=TILE_WIDTH):
     edge_weights = {}
     for _, first, second, weight in accepted:
         edge_weights[(first, second)] = weight
         edge_weights[(second, first)] = weight
 
-    parent = [0] * PIXELS
-    weight = [0] * PIXELS
+    nodes = width * width
+    parent = [0] * nodes
+    weight = [0] * nodes
     order = [0]
     position = 0
     while position < len(order):
         node = order[position]
         position += 1
-        for neighbour in neighbours(node):
+        for neighbour in neighbours(node, width):
             if (node, neighbour) not in edge_weights:
                 continue
             if node != 0 and neighbour == parent[node]:
@@ -176,12 +180,12 @@ def breadth_first(accepted):
             parent[neighbour] = node
             weight[neighbour] = edge_weights[(node, neighbour)]
             order.append(neighbour)
-    assert len(order) == PIXELS
+    assert len(order) == nodes
     return Tree(order, parent, weight)
 
 
-def build_tree(luma):
-    return breadth_first(kruskal(luma))
+def build_tree(luma, width=TILE_WIDTH):
+    return breadth_first(kruskal(luma, width), width)
 
 
 # Arithmetic
