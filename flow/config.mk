@@ -1,0 +1,43 @@
+# Layout settings of tree_aggregator for the ORFS make flow
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = tree_aggregator
+export DESIGN_NICKNAME = tree_aggregator
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+# Netlist and constraints
+# Synthesis gives the netlist (SYNTH_NETLIST_FILES) and the functional SDC (SDC_FILE); both are set
+# by the make fragment that starts the flow.
+export CORNER       = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+
+# Memories
+MACROS = fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeregfile_64x64 fakeram_256x64
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Floorplan
+# The outline follows from the netlist (47% of the core at the start, 2.5 wide for 1 high) unless
+# DIE_AREA and CORE_AREA are given.
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# Routing layers
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# Placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/io_placement.tcl
+export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl
+export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl
+export PLACE_DENSITY                 = 0.40
+export SKIP_REPORT_METRICS           = 1
