@@ -1,0 +1,84 @@
+# Layout (laypnr in the ORFS make flow), included by the Makefile
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_NETLIST ?= build/syn/tree_aggregator.v
+FLOW_SDC ?= constraints/tree_aggregator_func.sdc
+FLOW_VARIANT ?= base
+FLOW_CORES ?= 8
+FLOW_CPUS ?= 7-14
+FLOW_WORK := $(abspath build/flow)
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/tree_aggregator/$(FLOW_VARIANT)
+LAYPNR := $(shell command -v laypnr)
+
+# Stock flow
+# The netlist and SDC stand in the results folder as if the flow had made them, and -o keeps make from
+# redoing synthesis. The platform's bars are given on the command line, where they override the
+# platform's own list: DFFHQx4 has no scan twin.
+FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+    NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(LAYPNR) \
+    SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
+    DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
+    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+.PHONY: flow-synth flow-floorplan flow-place flow-def flow-clean flow-check flow-picture flow-run
+
+# A new netlist or SDC starts the flow afresh.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	cp $< $@
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard constraints/*.sdc)
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
+	echo "source $(abspath $(FLOW_SDC))" > $@
+
+# Constraints that match nothing are only warnings of the timer (STA-0349 and its kin), so the log
+# of the step that first reads the SDC is searched for them.
+flow-synth: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) synth
+	! grep -E 'STA-0(34[0-9]|35[0-9]|36[0-9]|471)' $(FLOW_LOGS)/1_synth.log
+
+flow-floorplan: flow-synth
+	$(FLOW_MAKE) floorplan
+	$(MAKE) --no-print-directory -f tools/flow.mk flow-def
+
+flow-place: flow-synth
+	$(FLOW_MAKE) place
+	$(MAKE) --no-print-directory -f tools/flow.mk flow-def
+
+# Floorplan and scan targets, and a picture of the placed layout
+FLOW_CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+
+flow-check:
+	CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$(FLOW_CHECK_DEF) \
+	    openroad -exit scripts/check_floorplan.tcl
+
+flow-picture:
+	LAYOUT_DEF=$(FLOW_CHECK_DEF) LAYOUT_PNG=$(FLOW_WORK)/$(FLOW_VARIANT)_$(notdir $(FLOW_CHECK_DEF:.def=.png)) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit scripts/layout_picture.tcl
+
+# DEF of every stage
+flow-def: $(patsubst %.odb,%.def,$(wildcard $(FLOW_RESULTS)/[23]_*.odb))
+
+$(FLOW_RESULTS)/%.def: $(FLOW_RESULTS)/%.odb
+	ODB_FILE=$< DEF_FILE=$@ taskset -c $(FLOW_CPUS) $(LAYPNR) -exit -no_init $(FLOW_HOME)/scripts/write_def.tcl \
+	    > $(FLOW_LOGS)/$*_def.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/$*_def.log; exit 1; }
+
+# Restart from a stage: make flow-clean FLOW_FROM=3_1
+flow-clean:
+	test -n "$(FLOW_FROM)"
+	for stage in $(FLOW_STAGES); do \
+	    case $$stage in $(FLOW_FROM)*) found=1;; esac; \
+	    if [ -n "$$found" ]; then rm -f $(FLOW_RESULTS)/$$stage.* $(FLOW_LOGS)/$$stage.log; fi; \
+	done
+	rm -f $(FLOW_RESULTS)/2_floorplan.* $(FLOW_RESULTS)/3_place.*
+
+# A script of one's own in the flow's settings: make -f tools/flow.mk flow-run FLOW_SCRIPT=x.tcl
+flow-run:
+	$(FLOW_MAKE) RUN_SCRIPT=$(abspath $(FLOW_SCRIPT)) RUN_LOG_NAME_STEM=run run
