@@ -123,7 +123,7 @@ measured, 3% of the supply on each rail.
    * - Feed points
      - crossings of the chip's M8 straps with the block's M7 straps
    * - M8 strap pitch over the block
-     - open, to be set equal to the pitch of the block's M7 straps once the power grid script is written
+     - 10.8 um, the pitch of the block's M7 straps (0.544 um wide, VDD and VSS 0.128 um apart)
    * - IR drop inside the block
      - at most 3% per rail from the feed points
    * - Macro power counted

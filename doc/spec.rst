@@ -828,7 +828,8 @@ Power grid
 ==========
 
 The grid has rails on M1 and M2, straps on M5 and M6, and straps on M7 that carry the block's supply pins, since
-nothing may go above M7. The macros' supply pins on M4 join the M5 straps over each macro. The chip feeds the block
+nothing may go above M7. The M5 and M6 straps repeat every 5.4 um and the M7 straps every 10.8 um for each net. The
+macros' supply pins on M4 join the M5 straps over each macro. The chip feeds the block
 where its M8 straps cross the block's M7 straps, and these crossings are the feed points for sign-off.
 
 Static IR drop must stay within 3% of the supply on each rail, measured from those feed points. At the typical
