@@ -68,6 +68,7 @@ module aggregation_core #(
   localparam int PAIRS = 48 / LANES;
 
   // Sequencer
+  logic       last_beat_offered;
   logic       pair_complete;
   logic       last_beat_allowed_next;
   logic       cost_receiving;
@@ -85,6 +86,7 @@ module aggregation_core #(
   sequencer #(.PAIRS(PAIRS)) u_sequencer (
     .clk                    (clk),
     .reset                  (reset),
+    .last_beat_offered      (last_beat_offered),
     .pair_complete          (pair_complete),
     .tree_valid             (tree_valid),
     .last_beat_allowed_next (last_beat_allowed_next),
@@ -115,6 +117,7 @@ module aggregation_core #(
     .cost_ready             (cost_ready),
     .cost_data              (cost_data),
     .last_beat_allowed_next (last_beat_allowed_next),
+    .last_beat_offered      (last_beat_offered),
     .pair_complete          (pair_complete),
     .receiving              (cost_receiving),
     .raw_we                 (input_raw_we),

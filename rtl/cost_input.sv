@@ -15,6 +15,7 @@ module cost_input (
 
   // Sequencer and upward pass
   input  logic              last_beat_allowed_next,
+  output logic              last_beat_offered,
   output logic              pair_complete,
   output logic              receiving,
 
@@ -27,15 +28,20 @@ module cost_input (
   localparam logic [8:0] LAST_BEAT = 9'd511;
 
   // Beat count within the pair: pixel in the upper bits, slice in bit 0
+  // The stream's valid arrives late in the cycle, so every next state is prepared for both outcomes and valid only
+  // chooses between them.
   logic       ready;
   logic       accept;
   logic [8:0] beat;
-  logic [8:0] beat_next;
   logic       write_buffer;
+  logic       ready_if_taken;
+  logic       ready_if_held;
 
   assign accept = cost_valid && ready;
-  assign pair_complete = accept && beat == LAST_BEAT;
-  assign beat_next = accept ? beat + 9'd1 : beat;
+  assign last_beat_offered = ready && beat == LAST_BEAT;
+  assign pair_complete = cost_valid && last_beat_offered;
+  assign ready_if_taken = beat != LAST_BEAT - 9'd1 || last_beat_allowed_next;
+  assign ready_if_held = beat != LAST_BEAT || last_beat_allowed_next;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -43,9 +49,13 @@ module cost_input (
       beat <= '0;
       write_buffer <= 1'b0;
     end else begin
-      ready <= beat_next != LAST_BEAT || last_beat_allowed_next;
-      beat <= beat_next;
-      write_buffer <= write_buffer ^ pair_complete;
+      ready <= accept ? ready_if_taken : ready_if_held;
+      if (accept) begin
+        beat <= beat + 9'd1;
+      end
+      if (pair_complete) begin
+        write_buffer <= !write_buffer;
+      end
     end
   end
 

@@ -55,7 +55,7 @@ module disparity_output (
   // Read data and output registers
   logic        read_pending;
   logic        word_valid;
-  logic [63:0] word;
+  logic [38:0] word;
   logic [15:0] margin;
 
   always_ff @(posedge clk) begin
@@ -84,7 +84,7 @@ module disparity_output (
 
   always_ff @(posedge gated_clk) begin
     if (read_pending) begin
-      word <= winner_rdata[tile_buffer];
+      word <= winner_rdata[tile_buffer][38:0];
     end
     if (reset) begin
       disp_data <= '0;

@@ -89,13 +89,14 @@ module downward_pass #(
   // Stage k holds the node whose tree order read was k cycles ago, as in the upward pass. Stage 3 reads the upward
   // result and the parent's cost, 5 is the operand stage of slice A, 6 and 7 stage X, 7 and 8 stage Y, 9 and 10
   // hand slices A and B to the winner selection, and 10 writes the node's cost.
+  // Each field is carried only as far as its last use.
   logic [STAGES-1:0] stage_valid;
-  logic [7:0]        stage_item [STAGES];
-  logic              stage_pair_buffer [STAGES];
-  logic              stage_tile_buffer [STAGES];
-  logic [2:0]        stage_pair_index [STAGES];
-  logic              stage_first_pair [STAGES];
-  logic              stage_last_pair [STAGES];
+  logic [7:0]        stage_item [10];
+  logic              stage_pair_buffer [5];
+  logic              stage_tile_buffer [10];
+  logic [2:0]        stage_pair_index [10];
+  logic              stage_first_pair [10];
+  logic              stage_last_pair [10];
 
   logic       issue_next;
   logic [7:0] issue_item_next;
@@ -118,12 +119,22 @@ module downward_pass #(
     stage_pair_index[0] <= start ? start_pair_index : pass_pair_index;
     stage_first_pair[0] <= start ? start_first_pair : pass_first_pair;
     stage_last_pair[0] <= start ? start_last_pair : pass_last_pair;
-    for (int k = 1; k < STAGES; k++) begin
+    for (int k = 1; k < 10; k++) begin
       stage_item[k] <= stage_item[k-1];
+    end
+    for (int k = 1; k < 5; k++) begin
       stage_pair_buffer[k] <= stage_pair_buffer[k-1];
+    end
+    for (int k = 1; k < 10; k++) begin
       stage_tile_buffer[k] <= stage_tile_buffer[k-1];
+    end
+    for (int k = 1; k < 10; k++) begin
       stage_pair_index[k] <= stage_pair_index[k-1];
+    end
+    for (int k = 1; k < 10; k++) begin
       stage_first_pair[k] <= stage_first_pair[k-1];
+    end
+    for (int k = 1; k < 10; k++) begin
       stage_last_pair[k] <= stage_last_pair[k-1];
     end
   end
@@ -280,30 +291,31 @@ module downward_pass #(
   end
 
   // Lane controls
-  logic       operand_slice;
-  logic       operand_memory;
-  logic       operand_history_2;
-  logic       operand_history_3;
-  logic [7:0] operand_similarity;
-  logic       loop_bypass;
-  logic       loop_root;
-  logic [7:0] loop_similarity;
-
-  assign operand_slice = !stage_valid[5];
+  // Each control is loaded when its node reaches the stage before and holds for both slices. Every lane has its own
+  // copy, so that no register drives the operand multiplexers or the partial products of all lanes.
+  logic [LANES-1:0]      operand_slice;
+  logic [LANES-1:0]      operand_memory;
+  logic [LANES-1:0]      operand_history_2;
+  logic [LANES-1:0]      operand_history_3;
+  logic [LANES-1:0][7:0] operand_similarity;
+  logic [LANES-1:0]      loop_bypass;
+  logic [LANES-1:0]      loop_root;
+  logic [LANES-1:0][7:0] loop_similarity;
 
   always_ff @(posedge gated_clk) begin
+    operand_slice <= {LANES{!stage_valid[4]}};
     if (stage_valid[4]) begin
-      operand_memory <= node_memory[4];
-      operand_history_2 <= node_history_2[4];
-      operand_history_3 <= node_history_3[4];
-      operand_similarity <= node_similarity[4];
+      operand_memory <= {LANES{node_memory[4]}};
+      operand_history_2 <= {LANES{node_history_2[4]}};
+      operand_history_3 <= {LANES{node_history_3[4]}};
+      operand_similarity <= {LANES{node_similarity[4]}};
     end
     if (stage_valid[5]) begin
-      loop_bypass <= node_bypass[5];
-      loop_root <= node_root[5];
+      loop_bypass <= {LANES{node_bypass[5]}};
+      loop_root <= {LANES{node_root[5]}};
     end
     if (stage_valid[6]) begin
-      loop_similarity <= node_similarity[6];
+      loop_similarity <= {LANES{node_similarity[6]}};
     end
   end
 
@@ -314,15 +326,15 @@ module downward_pass #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     downward_lane u_lane (
       .clk                   (gated_clk),
-      .upward_value          (result_word[128*operand_slice + 16*lane +: 16]),
-      .memory_value          (cost_word[128*operand_slice + 16*lane +: 16]),
-      .use_memory            (operand_memory),
-      .use_history_2         (operand_history_2),
-      .use_history_3         (operand_history_3),
-      .operand_similarity    (operand_similarity),
-      .bypass_parent         (loop_bypass),
-      .root                  (loop_root),
-      .similarity            (loop_similarity),
+      .upward_value          (result_word[128*operand_slice[lane] + 16*lane +: 16]),
+      .memory_value          (cost_word[128*operand_slice[lane] + 16*lane +: 16]),
+      .use_memory            (operand_memory[lane]),
+      .use_history_2         (operand_history_2[lane]),
+      .use_history_3         (operand_history_3[lane]),
+      .operand_similarity    (operand_similarity[lane]),
+      .bypass_parent         (loop_bypass[lane]),
+      .root                  (loop_root[lane]),
+      .similarity            (loop_similarity[lane]),
       .downward_cost         (lane_cost[lane]),
       .downward_cost_delayed (lane_cost_delayed[lane])
     );

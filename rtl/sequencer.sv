@@ -8,6 +8,7 @@ module sequencer #(
   input  logic        clk,
   input  logic        reset,
 
+  input  logic        last_beat_offered,
   input  logic        pair_complete,
   input  logic [1:0]  tree_valid,
   output logic        last_beat_allowed_next,
@@ -52,19 +53,25 @@ module sequencer #(
   end
 
   // Pair count and toggles
+  // The last beat's valid arrives late in the cycle, so it only enables updates prepared from registers.
   logic [2:0] fill_pair;
   logic       pair_toggle;
   logic       tile_toggle;
   logic       pending;
-  logic       start_now;
+  logic       beat_would_start;
+  logic       beat_would_wait;
   logic       start_pending;
+  logic       start_now;
   logic [2:0] start_index;
+
+  assign beat_would_start = last_beat_offered && (fill_pair != 3'd0 || tree_valid[tile_toggle]);
+  assign beat_would_wait = last_beat_offered && fill_pair == 3'd0 && !tree_valid[tile_toggle];
 
   // A first pair waits only when its last beat was taken, so the slot is already free; it still has to start on the
   // same phase as any other start.
   assign start_pending = pending && tree_valid[tile_toggle] && phase;
-  assign start_now = (pair_complete && (fill_pair != 3'd0 || tree_valid[tile_toggle])) || start_pending;
-  assign start_index = start_pending ? 3'd0 : fill_pair;
+  assign start_now = (pair_complete && beat_would_start) || start_pending;
+  assign start_index = pending ? 3'd0 : fill_pair;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -77,7 +84,7 @@ module sequencer #(
       if (pair_complete) begin
         fill_pair <= (fill_pair == LAST_PAIR) ? 3'd0 : fill_pair + 3'd1;
       end
-      if (pair_complete && fill_pair == 3'd0 && !tree_valid[tile_toggle]) begin
+      if (pair_complete && beat_would_wait) begin
         pending <= 1'b1;
       end else if (start_pending) begin
         pending <= 1'b0;

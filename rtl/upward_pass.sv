@@ -92,13 +92,14 @@ module upward_pass #(
   // Stage k holds the node whose tree order read was k cycles ago. Nodes are two cycles apart, so every other
   // stage is empty. Stage 0 is the tree order read, 3 the raw cost and accumulator reads, 5 the operand stage of
   // slice A, 6 and 7 stage X, 7 and 8 stage Y, 8 the result write and 10 the accumulator write.
+  // Each field is carried only as far as its last use.
   logic [STAGES-1:0] stage_valid;
-  logic [7:0]        stage_item [STAGES];
-  logic              stage_pair_buffer [STAGES];
-  logic              stage_tile_buffer [STAGES];
-  logic [2:0]        stage_pair_index [STAGES];
-  logic              stage_first_pair [STAGES];
-  logic              stage_last_pair [STAGES];
+  logic [7:0]        stage_item [8];
+  logic              stage_pair_buffer [8];
+  logic              stage_tile_buffer [6];
+  logic [2:0]        stage_pair_index [6];
+  logic              stage_first_pair [6];
+  logic              stage_last_pair [6];
 
   logic       issue_next;
   logic [7:0] issue_item_next;
@@ -121,12 +122,22 @@ module upward_pass #(
     stage_pair_index[0] <= start ? start_pair_index : pass_pair_index;
     stage_first_pair[0] <= start ? start_first_pair : pass_first_pair;
     stage_last_pair[0] <= start ? start_last_pair : pass_last_pair;
-    for (int k = 1; k < STAGES; k++) begin
+    for (int k = 1; k < 8; k++) begin
       stage_item[k] <= stage_item[k-1];
+    end
+    for (int k = 1; k < 8; k++) begin
       stage_pair_buffer[k] <= stage_pair_buffer[k-1];
+    end
+    for (int k = 1; k < 6; k++) begin
       stage_tile_buffer[k] <= stage_tile_buffer[k-1];
+    end
+    for (int k = 1; k < 6; k++) begin
       stage_pair_index[k] <= stage_pair_index[k-1];
+    end
+    for (int k = 1; k < 6; k++) begin
       stage_first_pair[k] <= stage_first_pair[k-1];
+    end
+    for (int k = 1; k < 6; k++) begin
       stage_last_pair[k] <= stage_last_pair[k-1];
     end
   end
@@ -290,29 +301,29 @@ module upward_pass #(
   end
 
   // Lane controls
-  // Each control is loaded when its node reaches the stage before and holds for both slices.
-  logic       operand_slice;
-  logic       operand_accum;
-  logic       operand_history_2;
-  logic       operand_history_3;
-  logic       loop_bypass;
-  logic       loop_last;
-  logic [7:0] loop_similarity;
-
-  assign operand_slice = !stage_valid[5];
+  // Each control is loaded when its node reaches the stage before and holds for both slices. Every lane has its own
+  // copy, so that no register drives the operand multiplexers or the partial products of all lanes.
+  logic [LANES-1:0]      operand_slice;
+  logic [LANES-1:0]      operand_accum;
+  logic [LANES-1:0]      operand_history_2;
+  logic [LANES-1:0]      operand_history_3;
+  logic [LANES-1:0]      loop_bypass;
+  logic [LANES-1:0]      loop_last;
+  logic [LANES-1:0][7:0] loop_similarity;
 
   always_ff @(posedge gated_clk) begin
+    operand_slice <= {LANES{!stage_valid[4]}};
     if (stage_valid[4]) begin
-      operand_accum <= node_accum[4];
-      operand_history_2 <= node_history_2[4];
-      operand_history_3 <= node_history_3[4];
+      operand_accum <= {LANES{node_accum[4]}};
+      operand_history_2 <= {LANES{node_history_2[4]}};
+      operand_history_3 <= {LANES{node_history_3[4]}};
     end
     if (stage_valid[5]) begin
-      loop_bypass <= node_bypass[5];
-      loop_last <= node_last[5];
+      loop_bypass <= {LANES{node_bypass[5]}};
+      loop_last <= {LANES{node_last[5]}};
     end
     if (stage_valid[6]) begin
-      loop_similarity <= node_similarity[6];
+      loop_similarity <= {LANES{node_similarity[6]}};
     end
   end
 
@@ -324,14 +335,14 @@ module upward_pass #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     upward_lane u_lane (
       .clk               (gated_clk),
-      .raw_cost          (raw_word[64*operand_slice + 8*lane +: 8]),
-      .accum_value       (accum_word[128*operand_slice + 16*lane +: 16]),
-      .use_accum         (operand_accum),
-      .use_history_2     (operand_history_2),
-      .use_history_3     (operand_history_3),
-      .bypass_group      (loop_bypass),
-      .last_sibling      (loop_last),
-      .similarity        (loop_similarity),
+      .raw_cost          (raw_word[64*operand_slice[lane] + 8*lane +: 8]),
+      .accum_value       (accum_word[128*operand_slice[lane] + 16*lane +: 16]),
+      .use_accum         (operand_accum[lane]),
+      .use_history_2     (operand_history_2[lane]),
+      .use_history_3     (operand_history_3[lane]),
+      .bypass_group      (loop_bypass[lane]),
+      .last_sibling      (loop_last[lane]),
+      .similarity        (loop_similarity[lane]),
       .result_value      (lane_result[lane]),
       .group_sum         (lane_group_sum[lane]),
       .group_sum_delayed (lane_group_sum_delayed[lane])

@@ -193,7 +193,7 @@ module winner_select #(
 
   // Stage 2: stored winner read, data registered in stage 3
   // Reads come from stage 1 and writes from stage 4, which never hold a node in the same cycle.
-  logic [63:0] stored_word;
+  logic [38:0] stored_word;
   logic        read_stored;
 
   assign read_stored = stage_valid[1] && !stage_first_pair[1];
@@ -213,7 +213,7 @@ module winner_select #(
 
   always_ff @(posedge gated_clk) begin
     if (stage_valid[3] && !stage_first_pair[3]) begin
-      stored_word <= winner_rdata[stage_tile_buffer[3]];
+      stored_word <= winner_rdata[stage_tile_buffer[3]][38:0];
     end
   end
 
