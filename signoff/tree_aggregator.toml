@@ -1,0 +1,57 @@
+include = "signoff/tree_aggregator.limits.toml"
+name = "tree_aggregator-$variant"
+design = "design.json"
+patience = 3
+
+[vars]
+variant = "base"
+
+[files]
+synth = "build/syn/tree_aggregator.v"
+def = "build/flow/results/asap7/tree_aggregator/$variant/6_final.def"
+gds = "build/flow/results/asap7/tree_aggregator/$variant/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/tree_aggregator_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tree_aggregator_shift.sdc"]
+
+# Macros: the kit's views with our own simulation models, since the shipped
+# models OR their writes and the register file's has the wrong ports
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/sram/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/sram/fakeram7_256x256.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/sram/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/sram/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/sram/fakeram_256x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps every flop for a scan flop and stitches eight chains after placement"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous reset pins, each released through its own domain's reset synchronizer"
