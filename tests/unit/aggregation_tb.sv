@@ -788,6 +788,66 @@ module aggregation_tb;
     if (!reset && disp_valid && !core_busy) fail("core_busy low during a burst");
   end
 
+  // Arithmetic units alone
+  // The weighted product is checked with the rounding input at 0 and at 1, which ECO A will set, and the adder's
+  // clip net against the carry of the exact sum.
+  logic [7:0]  check_similarity;
+  logic [15:0] check_value;
+  logic        check_round;
+  logic [15:0] check_product;
+  logic [15:0] check_a;
+  logic [15:0] check_b;
+  logic [15:0] check_sum;
+
+  weighted_product u_check_product (
+    .similarity (check_similarity),
+    .value      (check_value),
+    .round      (check_round),
+    .product    (check_product)
+  );
+
+  saturating_adder u_check_adder (
+    .a   (check_a),
+    .b   (check_b),
+    .sum (check_sum)
+  );
+
+  task automatic check_arithmetic();
+    int checked;
+    checked = 0;
+    for (int similarity = 0; similarity < 256; similarity++) begin
+      for (int step = 0; step < 2048; step++) begin
+        int value;
+        value = (step < 16) ? 65535 - step : (step < 32) ? step - 16 : $urandom_range(0, 65535);
+        for (int round = 0; round < 2; round++) begin
+          check_similarity = 8'(similarity);
+          check_value = 16'(value);
+          check_round = round[0];
+          #0.001;
+          if (int'(check_product) != (similarity * value + 128 * round) / 256) begin
+            fail($sformatf("weighted product of %0d and %0d with rounding %0d gave %0d", similarity, value, round,
+                           check_product));
+          end
+          checked++;
+        end
+      end
+    end
+    for (int k = 0; k < 200000; k++) begin
+      int a;
+      int b;
+      a = (k % 4 == 0) ? 65535 - $urandom_range(0, 300) : $urandom_range(0, 65535);
+      b = (k % 4 == 1) ? 65535 - $urandom_range(0, 300) : $urandom_range(0, 65535);
+      check_a = 16'(a);
+      check_b = 16'(b);
+      #0.001;
+      if (int'(check_sum) != ((a + b > 65535) ? 65535 : a + b) || u_check_adder.clip != (a + b > 65535)) begin
+        fail($sformatf("saturating sum of %0d and %0d gave %0d, clip %b", a, b, check_sum, u_check_adder.clip));
+      end
+      checked++;
+    end
+    $display("test arithmetic seed %0d: %0d operand sets", seed, checked);
+  endtask
+
   // Runs
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "random";
@@ -804,6 +864,13 @@ module aggregation_tb;
     end
 
     case (test_name)
+      "arithmetic": begin
+        tiles = 0;
+        check_arithmetic();
+        if (errors == 0) $display("BENCH PASS");
+        else $display("BENCH FAIL");
+        $finish;
+      end
       "case": begin
         if (!$value$plusargs("case=%s", case_dir)) case_dir = "tests/cases/random";
         tiles = load_case(case_dir, $test$plusargs("alternate"));
