@@ -91,13 +91,13 @@ Streams
 The cost source sends one 64-bit beat per cycle at full rate and must allow a single refused cycle at the last beat
 of any slice pair, which the block uses to keep its passes in phase. The luma source must meet the luma lead rule of
 the interface. The last luma beat of a tile must be accepted at least B_MAX - 512 cycles before the tile's first cost
-beat, with B_MAX as given in the tree builder section of the specification. Later luma costs a stall of the cost
+beat, with B_MAX as given in the specification, section Tree builder. Later luma costs a stall of the cost
 stream but never changes the latency.
 
 The disparity output has no ready. The left-right check must take every burst of 256 consecutive words, one per
 cycle, and the first word of each tile comes a fixed LAT cycles after that tile's last cost beat. LAT is given in the
-aggregation section of the specification and is at most 1,088 cycles. The left-right check's delay line is sized
-for it.
+interface, section Disparity stream, and is within the required 1,088 cycles. The left-right check's delay line is
+sized for it.
 
 
 Saturation status

@@ -5,8 +5,8 @@ Tree aggregator interface
 The tree aggregator takes two streams on the core clock, left luma and matching costs, and sends one stream of
 disparities back. Its registers sit on an APB3 port with a clock of its own. This document specifies everything that
 can be seen at the ports and registers, in enough detail to verify the block from it. How the block works inside is
-described in *Tree aggregator specification*, which this document cites for the two figures that its units fix, the
-builder's worst case B_MAX and the tile latency LAT.
+described in *Tree aggregator specification*, which this document cites for the builder's worst case B_MAX and for
+the derivation of the tile latency LAT.
 
 A tile is 16x16 pixels, numbered in raster order within the tile, p = 16 row + column. Tiles follow one another in
 the same order on both input streams and on the output. Disparity d runs from 0 to 95.
@@ -207,7 +207,8 @@ cycle when the stream keeps pace. ``cost_ready`` is 0 only in these cases:
 
 - during a core reset and for at most 8 cycles after ``rst_n`` rises,
 - for one cycle when the last beat of a pair (beat 511 of the pair) is offered in the wrong phase, as described next,
-- while both raw cost buffers are full, which happens only when a tree is late.
+- for the last beat of a pair while both raw cost buffers are full, until the upward pass has finished its slot of
+  512 cycles, which holds the stream back only after a tree was late.
 
 The source must hold a refused beat with ``cost_valid`` at 1 and unchanged data, as for any valid and ready stream.
 
@@ -244,8 +245,8 @@ Luma lead rule
 
 The tree of a tile must be finished when the upward pass would start the tile's first pair, 512 cycles after the
 tile's first cost beat at full rate. A source meets this when the last luma beat of tile n is accepted at least
-B_MAX - 512 cycles before the first cost beat of tile n. B_MAX is the builder's worst case, given in the tree builder
-section of the specification. With the cost stream at full rate, the rule asks that each tile's luma be complete
+B_MAX - 512 cycles before the first cost beat of tile n. B_MAX is the builder's worst case, given in the
+specification, section Tree builder. With the cost stream at full rate, the rule asks that each tile's luma be complete
 within 3,584 - B_MAX cycles after the first cost beat of the previous tile, and an edge list buffer is always free by
 then. The first tile after a reset needs its luma the same B_MAX - 512 cycles ahead of its costs.
 
@@ -280,8 +281,9 @@ Latency
 -------
 
 If the last cost beat of a tile is accepted at clock edge t, the first word of the tile's burst has ``disp_valid`` at
-1 at edge t + LAT. LAT is a constant of the design, at most 1,088, given in the aggregation section of the
-specification. It does not depend on gaps in either input stream, on refused beats or on the timing of the luma.
+1 at edge t + LAT, with LAT = 1,047 cycles. LAT is a constant of the design, derived in the specification, section
+Aggregation core, under Latency, and it stays within the required bound of 1,088. It does not depend on gaps in either
+input stream, on refused beats or on the timing of the luma.
 
 
 APB registers
@@ -433,8 +435,8 @@ pair.
 For a commit whose write completes at time c, a tile whose tree is ready in time uses the new table if the last beat
 of its pair 0 is accepted more than 20 ``clk`` cycles after c, and the old table if that beat is accepted more than 20
 cycles before c. Within 20 cycles either table may be used, but never a mix of the two. The window holds because the
-upward pass takes its table a fixed number of cycles, at most 14, after that beat, and a committed table reaches the
-pending table within 6 ``clk`` cycles of c. When a tree is late, the tile takes its table when the tree is ready,
+upward pass takes its table three cycles after that beat, and a committed table reaches the pending table within 6
+``clk`` cycles of c. When a tree is late, the tile takes its table when the tree is ready,
 which is later, so it may use the new table even though its beat came before the commit.
 
 
@@ -476,10 +478,11 @@ The table gives the outcome wherever two requests meet on one register, table or
      - Either the old or the new value, both fields from the same tree.
    * - Last cost beat of a pair offered in the wrong phase
      - Refused for one cycle and accepted in the next, as given under "Phase rule".
-   * - Cost beat offered while both raw cost buffers are full
-     - Refused until the upward pass releases a buffer.
+   * - Last beat of a pair offered before the previous pair's upward pass has had its slot of 512 cycles
+     - Refused until that slot is over, so the raw cost buffer being read is never overwritten.
    * - Cost beats of a tile whose tree is not ready
-     - Accepted into both raw cost buffers, then refused until the tree is ready. LAT is unchanged.
+     - Pair 0 and pair 1 up to its last beat are accepted. That last beat is refused until the upward pass of pair 0,
+       which waits for the tree, has had its slot of 512 cycles. LAT is unchanged.
    * - Luma beat while both edge list buffers are in use
      - Refused until the builder releases one.
    * - Write to ID or TREE_CYCLES, a write to STATUS with bit 8 at 0, or any access outside the map

@@ -60,7 +60,7 @@ the last pair needs 512 cycles, and the downward pass over it needs another 512,
 the upward pass reaches last. The output burst starts after the downward pass has written its last node, since the
 raster order of the output and the breadth-first order of the passes are unrelated. The pipelines of both passes,
 the winner selection and the output together must therefore stay within 64 cycles. The exact latency LAT is a
-constant of the design, given in the aggregation section below.
+constant of the design, derived under Latency in the aggregation core section below.
 
 
 Data flow
@@ -514,8 +514,7 @@ Aggregation core
 ================
 
 The aggregation core takes the cost stream, runs both passes over each pair, selects the winners and sends the
-bursts. Its units are ``cost_input``, ``upward_pass``, ``downward_pass``, ``weighted_product``, ``saturating_adder``,
-``winner_select``, ``disparity_output`` and the ``sequencer``. Their pipelines, the start offsets of the passes and the
+bursts. Its structure, the pipelines and loops of the passes, the start offsets that the hand-overs allow and the
 latency LAT are described below.
 
 .. include:: spec/aggregation.rst
