@@ -65,7 +65,8 @@ module aggregation_core #(
   input  logic [1:0][63:0]     winner_rdata
 );
 
-  localparam int PAIRS = 48 / LANES;
+  localparam int SLICES = (96 + LANES - 1) / LANES;
+  localparam int PAIRS = (SLICES + 1) / 2;
 
   // Sequencer
   logic       last_beat_offered;

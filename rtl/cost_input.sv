@@ -1,8 +1,7 @@
 // Cost input: takes the cost stream, two beats a pixel, and writes each pixel's sixteen costs as one word into the
 // raw cost buffer of its pair. The last beat of a pair is taken only when the sequencer allows it, which is when the
 // upward pass can start on the pair in the next cycle. That pass also frees the buffer that the pair after next
-// fills, because it reads its root two cycles before the first write there can arrive, so no buffer needs a full
-// flag.
+// fills, because it reads its root before the first write there can arrive, so no buffer needs a full flag.
 module cost_input (
   input  logic              clk,
   input  logic              reset,

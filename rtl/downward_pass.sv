@@ -85,7 +85,7 @@ module downward_pass #(
     end
   end
 
-  // Item pipeline
+  // Node pipeline
   // Stage k holds the node whose tree order read was k cycles ago, as in the upward pass. Stage 3 reads the upward
   // result and the parent's cost, 5 is the operand stage of slice A, 6 and 7 stage X, 7 and 8 stage Y, 9 and 10
   // hand slices A and B to the winner selection, and 10 writes the node's cost.
@@ -260,8 +260,9 @@ module downward_pass #(
     end
   end
 
-  // Stage 3: upward result and parent cost reads; stage 10: cost write
-  // Reads come from stage 2 and writes from stage 9, never in the same cycle.
+  // Stage 3 reads and stage 10 write
+  // The port registers take a read from stage 2 and a write from stage 9, which never hold a node in the same
+  // cycle.
   always_ff @(posedge clk) begin
     if (reset) begin
       result_ce <= '0;

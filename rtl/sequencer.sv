@@ -34,7 +34,7 @@ module sequencer #(
   localparam logic [2:0] LAST_PAIR = 3'(PAIRS - 1);
 
   // Phase and upward slot
-  // The slot count is the number of cycles since the last start; a pass occupies 512 of them.
+  // The slot count is the number of cycles since the last start, and a pass occupies 512 of them.
   logic       phase;
   logic [9:0] slot_count;
 
@@ -67,7 +67,7 @@ module sequencer #(
   assign beat_would_start = last_beat_offered && (fill_pair != 3'd0 || tree_valid[tile_toggle]);
   assign beat_would_wait = last_beat_offered && fill_pair == 3'd0 && !tree_valid[tile_toggle];
 
-  // A first pair waits only when its last beat was taken, so the slot is already free; it still has to start on the
+  // A first pair waits only when its last beat was taken, so the slot is already free. It still has to start on the
   // same phase as any other start.
   assign start_pending = pending && tree_valid[tile_toggle] && phase;
   assign start_now = (pair_complete && beat_would_start) || start_pending;
@@ -107,8 +107,8 @@ module sequencer #(
     end
   end
 
-  // Last beat admission for the next cycle: that cycle must be in the accepting phase, and a start in the cycle
-  // after it must find the slot free.
+  // Last beat admission for the next cycle
+  // That cycle must be in the accepting phase, and a start in the cycle after it must find the slot free.
   assign last_beat_allowed_next = !phase && !pending && !up_start && slot_count >= 10'd510;
 
   always_ff @(posedge clk) begin

@@ -88,7 +88,7 @@ module upward_pass #(
     end
   end
 
-  // Item pipeline
+  // Node pipeline
   // Stage k holds the node whose tree order read was k cycles ago. Nodes are two cycles apart, so every other
   // stage is empty. Stage 0 is the tree order read, 3 the raw cost and accumulator reads, 5 the operand stage of
   // slice A, 6 and 7 stage X, 7 and 8 stage Y, 8 the result write and 10 the accumulator write.
@@ -269,9 +269,9 @@ module upward_pass #(
     end
   end
 
-  // Stage 3: raw cost and accumulator reads; stage 10: accumulator write
-  // Reads come from stage 2 and writes from stage 9, which never hold a node in the same cycle, so the
-  // accumulator sees reads on one phase and writes on the other.
+  // Stage 3 reads and stage 10 write
+  // The port registers take a read from stage 2 and a write from stage 9, which never hold a node in the same
+  // cycle, so the accumulator sees reads on one phase and writes on the other.
   always_ff @(posedge clk) begin
     if (reset) begin
       raw_ce <= '0;

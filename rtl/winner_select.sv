@@ -192,7 +192,8 @@ module winner_select #(
   end
 
   // Stage 2: stored winner read, data registered in stage 3
-  // Reads come from stage 1 and writes from stage 4, which never hold a node in the same cycle.
+  // The port registers take a read from stage 1 and a write from stage 4, which never hold a node in the same
+  // cycle.
   logic [38:0] stored_word;
   logic        read_stored;
 
@@ -244,7 +245,7 @@ module winner_select #(
     end
   end
 
-  // Stage 5: write; the burst starts with it and reads from the next cycle on
+  // Stage 5: write and burst start
   always_ff @(posedge clk) begin
     if (reset) begin
       burst_start <= 1'b0;
