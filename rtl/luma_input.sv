@@ -86,8 +86,10 @@ module luma_input (
     end
   end
 
+  // The beat register loads whenever the input is ready, so luma_valid drives only the few
+  // control registers. A load without a beat is never used.
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (ready_register) begin
       beat_data <= luma_data;
       beat_index <= beat_count;
       beat_buffer <= fill_buffer;

@@ -366,6 +366,8 @@ module union_find_unit (
 
   // Writes
   // Member labels go out as the walk reads them, then the smaller root's entry, then the larger's.
+  // The port is not registered: the larger root's entry must land before the next union can read
+  // it without forwarding, three cycles after its walk ends.
   always_comb begin
     write_enable = 1'b0;
     write_addr = last_small[7:2];
