@@ -501,8 +501,8 @@ and the balanced build trades it for area. These figures have no layout behind t
 Unit testbench
 --------------
 
-The core has its own testbench, which builds in the simulator with ``make unit-aggregation`` and in four states with
-``make unit-aggregation-poppy``. It places the core among the memory wrappers and their models, plays the tree builder
+The core has its own testbench, which runs in the simulator with ``make unit-aggregation``, each run from a random
+start state of its own, and in four states from an unknown start with ``make unit-aggregation-poppy``. It places the core among the memory wrappers and their models, plays the tree builder
 by writing each tile's tree order into the free buffer and answering ``tree_release``, and compares every output word
 with a reference of both passes and the winner selection computed from the same tree, costs and table. The table of a
 tile is the one that ``pending_table`` held when the upward pass copied it. Every run also checks the following.
@@ -547,7 +547,8 @@ tile is the one that ``pending_table`` held when the upward pass copied it. Ever
      - the weighted product for every similarity, with ``round`` at 0 and at 1, and the saturating adder with its
        ``clip`` net
 
-All 24 runs pass in the simulator and in four states. The runs were seen to fail on planted faults: a lost bypass of
+All 24 runs pass in the simulator and in four states, and in the simulator also from two more random starts and
+from all ones. The runs were seen to fail on planted faults: a lost bypass of
 the group sum, a tie given to the higher disparity, the parent's cost taken from the wrong history register, the
 downward pass started a cycle early or late, a downward table copied for every pair, the last beat admitted without
 the phase or two cycles before the slot is free, and the rounding bit entered in column 8.

@@ -30,6 +30,15 @@ module aggregation_tb;
   assign reset = reset_stages[1];
 
   longint cycle = 0;
+  logic   reset_seen = 1'b0;
+  logic   bench_reset;
+
+  // Nothing is judged before the first reset has reached the core, whatever the start state.
+  always @(posedge clk) begin
+    if (reset) reset_seen <= 1'b1;
+  end
+
+  assign bench_reset = reset || !reset_seen;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -564,7 +573,7 @@ module aggregation_tb;
   assign build_buffer = (build_tile - tile_base) % 2;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (bench_reset) begin
       tree_valid <= 2'b00;
       build_state <= 0;
       build_tile <= tile_base;
@@ -623,7 +632,7 @@ module aggregation_tb;
   endfunction
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (bench_reset) begin
       cost_valid <= 1'b0;
       drive_tile <= tile_base;
       drive_beat <= 0;
@@ -669,7 +678,7 @@ module aggregation_tb;
   longint       table_change_cycle = -1;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (bench_reset) begin
       copy_tile <= tile_base;
     end else if (u_core.u_upward_pass.stage_valid[1] && u_core.u_upward_pass.stage_item[1] == 8'd0
                  && u_core.u_upward_pass.stage_first_pair[1]) begin
@@ -687,7 +696,7 @@ module aggregation_tb;
   logic [255:0] table_at_copy;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (bench_reset) begin
       between_copies <= 1'b0;
     end else if (u_core.u_upward_pass.stage_valid[1] && u_core.u_upward_pass.stage_item[1] == 8'd0
                  && u_core.u_upward_pass.stage_first_pair[1]) begin
@@ -722,7 +731,7 @@ module aggregation_tb;
   int     bursts = 0;
 
   always @(posedge clk) begin
-    if (reset) begin
+    if (bench_reset) begin
       burst_tile <= tile_base;
       burst_pixel <= 0;
       if (disp_valid && reset_cycles > 1) fail("disp_valid during reset");
@@ -766,7 +775,7 @@ module aggregation_tb;
   // Port checks
   // No two units may use one single-port memory in the same cycle, and the builder never meets the core.
   always @(posedge clk) begin
-    if (!reset) begin
+    if (!bench_reset) begin
       for (int b = 0; b < 2; b++) begin
         if (u_core.input_raw_we[b] && u_core.up_raw_ce[b]) fail($sformatf("raw cost buffer %0d: write meets read", b));
         if (u_core.up_result_ce[b] && u_core.down_result_ce[b]) fail($sformatf("upward result %0d: both passes", b));
@@ -785,7 +794,7 @@ module aggregation_tb;
       end
     end
     if (reset_pin && cost_ready) fail("cost_ready high during reset");
-    if (!reset && disp_valid && !core_busy) fail("core_busy low during a burst");
+    if (!bench_reset && disp_valid && !core_busy) fail("core_busy low during a burst");
   end
 
   // Arithmetic units alone
