@@ -1,5 +1,5 @@
 # Four-state runs of the aggregation core's unit testbench in poppy, included by the Makefile
-# Every line of tests/unit/aggregation_runs.txt runs once from an unknown start; outputs go to build/rtl_core/poppy.
+# Every line of RTL_CORE_RUNS runs once from an unknown start, with its outputs in build/rtl_core/poppy.
 
 RTL_CORE_POPPY_DIR ?= build/rtl_core/poppy
 RTL_CORE_POPPY_THREADS ?= 2
@@ -19,5 +19,5 @@ unit-aggregation-poppy:
 	    else \
 	        echo "FAIL  $$arguments  (see $(RTL_CORE_POPPY_DIR)/$$name.log)"; failed=1; \
 	    fi; \
-	done < tests/unit/aggregation_runs.txt; \
+	done < $(RTL_CORE_RUNS); \
 	exit $$failed
