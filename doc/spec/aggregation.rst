@@ -21,7 +21,7 @@ memory to two units in one cycle.
      - beat count, word assembly, raw cost writes
      - raw cost (write)
    * - ``upward_pass`` with eight ``upward_lane``
-     - the upward pass, and the start of the downward pass 517 cycles after its own start
+     - the upward pass, and the start of the downward pass 517 cycles after its own first tree order read
      - tree order, raw cost, upward accumulator, upward result (write)
    * - ``downward_pass`` with eight ``downward_lane``
      - the downward pass, the release of each tree
@@ -243,8 +243,8 @@ per-lane copies loaded when the node reached the stage before, and the bypass se
 stage 2.
 
 In the upward lane, stage X first adds the product of the previous node to the group sum held for this slice,
-which gives the previous node's complete group sum G. It then forms U = C + children's sum, taking G itself when the
-previous node was the first child of this node, and clears the held group sum when this node is the last child of its
+which gives G, the sum of the previous node's sibling group up to and including that node. It then forms
+U = C + children's sum, taking G itself when the previous node was the first child of this node, and clears the held group sum when this node is the last child of its
 parent, because a new sibling group starts there. Stage Y computes wp(s, U) for the node's own edge. The loop holds two
 saturating adders, a two-way multiplexer and one weighted product.
 
