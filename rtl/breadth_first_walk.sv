@@ -248,7 +248,7 @@ module breadth_first_walk #(
       end else if (second_write) begin
         second_valid <= 1'b0;
       end
-      queue_count <= queue_count - popped + (fetch & (from_recent ? bypass_mask != 4'd0 : 1'b1) ? 3'd1 : 3'd0);
+      queue_count <= queue_count - popped + (fetch ? 3'd1 : 3'd0);
       fetched_valid <= fetch_read;
       resolved_valid <= fetched_valid;
     end

@@ -232,8 +232,10 @@ module union_find_unit (
     end
   end
 
+  // The port reads in every cycle of a run, since a read that nothing uses does no harm and the
+  // read data would otherwise decide its own enable.
   assign edge_pop = next_edge & edge_valid;
-  assign read_enable = next_read != ReadNone && next_read != ReadWait;
+  assign read_enable = mode == ModeRun;
   assign read_addr = next_addr;
 
   assign flag_set = accept;
