@@ -541,6 +541,16 @@ module tree_builder_tb;
     end
   end
 
+  // The builder touches a tree order buffer only while the core holds no tree in it.
+  always @(posedge clk) begin
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      if (!reset && builder_order_ce[buffer] && tree_valid[buffer]) begin
+        $display("builder access to tree order buffer %0d while it holds a tree", buffer);
+        errors++;
+      end
+    end
+  end
+
   // Tree edge flags at the start of each walk
 
   always @(posedge clk) begin
