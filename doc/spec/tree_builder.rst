@@ -110,7 +110,7 @@ Luma input and edge lists
 ``luma_input`` takes a beat at most every fourth cycle. ``luma_ready`` is registered and is high when the edge list
 buffer of the tile being received is free and the previous beat has reached its last pixel, and it falls at once
 with ``reset_active_async``. A source that holds ``luma_valid`` high therefore sends a beat every four cycles, and a
-tile takes at least 253 cycles from its first beat to its last.
+tile takes at least 252 cycles from its first beat to its last.
 
 The pixels of a beat are handled one a cycle. A 16-pixel shift register holds the previous row, so the upper
 neighbour of each pixel is the pixel that left it 16 pixels earlier, and the left neighbour is the previous pixel.
