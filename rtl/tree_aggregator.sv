@@ -53,7 +53,9 @@ module tree_aggregator (
   // Core reset
   // The synchronized reset reaches the units through one register each,
   // which keeps its fan-out within a cycle. The ready outputs fall with
-  // the pin itself, because the units see the reset a few edges later.
+  // the synchronizer's output, which asserts with the pin itself, because
+  // the units see the reset a few edges later. The raw pin reaches nothing
+  // but the synchronizer.
   logic core_reset;
   logic reset_active_async;
   logic builder_reset;
@@ -67,7 +69,7 @@ module tree_aggregator (
     .reset     (core_reset)
   );
 
-  assign reset_active_async = !rst_n | core_reset;
+  assign reset_active_async = core_reset;
 
   always_ff @(posedge clk) begin
     builder_reset <= core_reset;
@@ -86,7 +88,7 @@ module tree_aggregator (
     .reset     (apb_reset)
   );
 
-  assign apb_reset_active_async = !presetn | apb_reset;
+  assign apb_reset_active_async = apb_reset;
 
   // Registers and crossings
   logic         commit_start;

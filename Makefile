@@ -1,0 +1,55 @@
+# tree_aggregator: RTL to placed layout, checks and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+export TMPDIR := /tmp
+
+SIGNOFF_CONFIG := signoff/tree_aggregator.toml
+VARIANT ?= base
+
+# Tool commands (synthesis, layout, simulation, equivalence)
+include tools/tools.mk
+include tools/flow.mk
+include tools/xcheck.mk
+include tools/unit_poppy.mk
+include tests/unit/aggregation.mk
+include tests/unit/tree_builder.mk
+
+.PHONY: help cases model-test function early check-floorplan placed ci signoff
+
+help:
+	@echo "make ci           landing checks: model, bench, mutants, synthesis, placement, equivalence, early sign-off"
+	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make synth        synthesis to build/syn"
+	@echo "make flow-place   floorplan and placement to build/flow"
+	@echo "make signoff      every level from a clean checkout, and the whole sign-off"
+
+# Reference model and test cases
+cases:
+	python3 model/make_cases.py
+
+model-test:
+	python3 -m pytest -q model
+
+# Bench, mutants and the locked limits
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+
+# Placement and its checks
+PLACED_DEF = $(FLOW_RESULTS)/3_place.def
+
+placed: synth
+	$(MAKE) --no-print-directory flow-place
+
+early: placed
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+check-floorplan: placed
+	$(MAKE) --no-print-directory flow-check
+
+# Landing checks
+ci: model-test function placed check-floorplan eqcheck early slvt-share xcheck
+
+signoff:
+	@echo "The routed flow and the whole sign-off are not built yet; see the README's open items."
+	@false
