@@ -79,6 +79,19 @@ def product_luma():
     return (row * column).reshape(-1)
 
 
+def builder_worst_luma():
+    """Blocks merge level by level, each one node short where it holds pixel 255, whose edges weigh 31."""
+    row, column = grid()
+
+    def bit(value, position):
+        return (value >> position) & 1
+
+    luma = (2 * bit(row, 1) + 6 * bit(row, 2) + 14 * bit(row, 3)
+            + bit(column, 0) + 4 * bit(column, 1) + 10 * bit(column, 2) + 22 * bit(column, 3))
+    luma[15, 15] = 255
+    return luma.reshape(-1)
+
+
 def tied_cost(rng):
     """Whole cost planes copied, so that D ties exactly at every pixel."""
     cost = rng.integers(100, 256, (model.PIXELS, model.DISPARITIES))
@@ -129,7 +142,9 @@ class Case:
         disp_words = []
         alternate_words = []
         clipped = False
+        cycles = []
         for luma, cost in self.tiles:
+            cycles.append(model.builder_cycles(luma))
             tree = model.build_tree(luma)
             result = model.aggregate(tree, cost, self.table, round_bit)
             clipped = clipped or result.clipped
@@ -148,6 +163,7 @@ class Case:
             f"round {round_bit}",
             f"table_alt {int(self.alternate is not None)}",
             f"clip {int(clipped)}",
+            "builder_cycles " + " ".join(str(value) for value in cycles),
             f"description {self.description}",
         ]
         with open(os.path.join(folder, "case.txt"), "w") as handle:
@@ -216,6 +232,15 @@ def table_switch():
     return case
 
 
+def builder_worst():
+    case = Case("builder_worst", "the tile that takes the builder longest, then two image-like tiles")
+    rng = np.random.default_rng(1006)
+    case.add(builder_worst_luma(), image_tile(rng)[1])
+    for _ in range(2):
+        case.add(*image_tile(rng))
+    return case
+
+
 def short():
     case = Case("short", "two image-like tiles for reset and register runs")
     rng = np.random.default_rng(1007)
@@ -225,7 +250,7 @@ def short():
 
 
 def all_cases():
-    return [sustained(), random_case(), degenerate(), saturation(), table_switch(), short()]
+    return [sustained(), random_case(), degenerate(), saturation(), table_switch(), builder_worst(), short()]
 
 
 def write_all(root, round_bit):

@@ -9,6 +9,7 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
+import make_cases  # noqa: E402
 import tree_aggregator_model as model  # noqa: E402
 
 
@@ -192,6 +193,33 @@ class TreeOrder(unittest.TestCase):
             for position, node in enumerate(tree.order[1:], start=1):
                 self.assertLess(tree.order.index(tree.parent[node]), position)
                 self.assertEqual(tree.weight[node], model.edge_weight(luma[node], luma[tree.parent[node]]))
+
+
+class BuilderCycles(unittest.TestCase):
+
+    def test_flat_tile(self):
+        # 465 edges taken (all but the 15 left edges of row 0): 240 upper edges at 2 reads and
+        # 15 rows of left edges at 12 x 1 + 3 x 2. Every union adds a single node, at 2 cycles.
+        _, cycles = model.kruskal_steps(np.zeros(model.PIXELS, dtype=np.int64))
+        self.assertEqual(cycles, 480 + 15 * 18 + 254 * 2)
+        self.assertEqual(model.builder_cycles(np.zeros(model.PIXELS, dtype=np.int64)), 521 + 1258)
+
+    def test_worst_tile_reaches_the_bound(self):
+        luma = make_cases.builder_worst_luma()
+        accepted, cycles = model.kruskal_steps(luma)
+        self.assertEqual(cycles, 2037)
+        self.assertEqual(accepted[-1][:3], (511, 239, 255))
+        self.assertEqual(model.builder_cycles(luma), model.BUILDER_WORST_CYCLES)
+
+    def test_other_tiles_stay_below_the_bound(self):
+        rng = np.random.default_rng(13)
+        for _ in range(20):
+            luma = rng.integers(0, 256, model.PIXELS)
+            self.assertLess(model.builder_cycles(luma), model.BUILDER_WORST_CYCLES)
+
+    def test_tree_cycles_field_saturates(self):
+        self.assertEqual(model.tree_cycles_field(2558), 2558)
+        self.assertEqual(model.tree_cycles_field(5000), 4095)
 
 
 class Streams(unittest.TestCase):

@@ -10,6 +10,12 @@ WEIGHTS = 32
 WEIGHT_MAX = 31
 COST_MAX = 65535
 MARGIN_MAX = 511
+UNION_FIND_NODES_PER_WORD = 4
+
+# Builder timing: 8 cycles to the first union-find read, 1 to the walk's start and 512 for the walk
+BUILDER_FIXED_CYCLES = 521
+BUILDER_WORST_CYCLES = 2558
+TREE_CYCLES_MAX = 4095
 
 
 # Sizes and rates
@@ -62,10 +68,15 @@ def buckets(luma, width=TILE_WIDTH):
 
 # Kruskal
 
-def kruskal(luma, width=TILE_WIDTH):
-    """Accepted edges in the order they are accepted."""
+def kruskal_steps(luma, width=TILE_WIDTH):
+    """Accepted edges in the order they are accepted, and the builder's data-dependent cycles K.
+
+    Each edge taken costs one union-find read when both pixels share a word and two otherwise. Each union
+    but the last costs two root reads and one read per member of the smaller set after its root.
+    """
     nodes = width * width
     label = list(range(nodes))
+    size = [1] * nodes
 
     def find(pixel):
         while label[pixel] != pixel:
@@ -74,17 +85,37 @@ def kruskal(luma, width=TILE_WIDTH):
         return pixel
 
     accepted = []
+    cycles = 0
     for bucket in buckets(luma, width):
         for edge in bucket:
-            root_a = find(edge[1])
-            root_b = find(edge[2])
+            first, second = edge[1], edge[2]
+            same_word = first // UNION_FIND_NODES_PER_WORD == second // UNION_FIND_NODES_PER_WORD
+            cycles += 1 if same_word else 2
+            root_a = find(first)
+            root_b = find(second)
             if root_a == root_b:
                 continue
-            label[root_a] = root_b
             accepted.append(edge)
             if len(accepted) == nodes - 1:
-                return accepted
+                return accepted, cycles
+            smaller, larger = sorted((root_a, root_b), key=lambda root: size[root])
+            cycles += 1 + size[smaller]
+            label[smaller] = larger
+            size[larger] += size[smaller]
     raise AssertionError("tile graph is not connected")
+
+
+def kruskal(luma, width=TILE_WIDTH):
+    return kruskal_steps(luma, width)[0]
+
+
+def builder_cycles(luma):
+    """Cycles from the last luma beat to the finished tree, builder idle and tree order buffer free."""
+    return BUILDER_FIXED_CYCLES + kruskal_steps(luma)[1]
+
+
+def tree_cycles_field(cycles):
+    return min(cycles, TREE_CYCLES_MAX)
 
 
 # Breadth-first order
