@@ -90,9 +90,8 @@ Streams
 
 The cost source sends one 64-bit beat per cycle at full rate and must allow a single refused cycle at the last beat
 of any slice pair, which the block uses to keep its passes in phase. The luma source must meet the luma lead rule of
-the interface. The last luma beat of a tile must be accepted at least B_MAX - 512 cycles before the tile's first cost
-beat, with B_MAX as given in the specification, section Tree builder. Later luma costs a stall of the cost
-stream but never changes the latency.
+the interface, section Luma stream, which asks for the last luma beat of each tile a fixed lead ahead of the tile's
+first cost beat. Later luma costs a stall of the cost stream but never changes the latency.
 
 The disparity output has no ready. The left-right check must take every burst of 256 consecutive words, one per
 cycle, and the first word of each tile comes a fixed LAT cycles after that tile's last cost beat. LAT is given in the

@@ -5,8 +5,8 @@ Tree aggregator interface
 The tree aggregator takes two streams on the core clock, left luma and matching costs, and sends one stream of
 disparities back. Its registers sit on an APB3 port with a clock of its own. This document specifies everything that
 can be seen at the ports and registers, in enough detail to verify the block from it. How the block works inside is
-described in *Tree aggregator specification*, which this document cites for the builder's worst case B_MAX and for
-the derivation of the tile latency LAT.
+described in *Tree aggregator specification*, which this document cites for the derivations of the builder's worst
+case B_MAX and the tile latency LAT.
 
 A tile is 16x16 pixels, numbered in raster order within the tile, p = 16 row + column. Tiles follow one another in
 the same order on both input streams and on the output. Disparity d runs from 0 to 95.
@@ -237,7 +237,7 @@ Flow control
 
 ``luma_ready`` is 1 when an edge list buffer is free and the input can take a beat. The input writes one edge list
 word per pixel, so it takes at most one beat in four cycles. After an accepted beat ``luma_ready`` is 0 for at least
-the next three cycles, and a tile's luma takes at least 253 cycles. The block holds at most two tiles of luma that it
+the next three cycles, and the last beat of a tile comes at least 252 cycles after its first. The block holds at most two tiles of luma that it
 has not yet built into trees, and ``luma_ready`` stays 0 while both edge list buffers are in use.
 
 Luma lead rule
@@ -245,10 +245,11 @@ Luma lead rule
 
 The tree of a tile must be finished when the upward pass would start the tile's first pair, 512 cycles after the
 tile's first cost beat at full rate. A source meets this when the last luma beat of tile n is accepted at least
-B_MAX - 512 cycles before the first cost beat of tile n. B_MAX is the builder's worst case, given in the
-specification, section Tree builder. With the cost stream at full rate, the rule asks that each tile's luma be complete
-within 3,584 - B_MAX cycles after the first cost beat of the previous tile, and an edge list buffer is always free by
-then. The first tile after a reset needs its luma the same B_MAX - 512 cycles ahead of its costs.
+B_MAX - 512 = 2,046 cycles before the first cost beat of tile n. B_MAX = 2,558 cycles is the builder's worst case
+from a tile's last luma beat to its finished tree, derived in the specification, section Tree builder, under Worst
+case. With the cost stream at full rate, the rule asks that each tile's luma be complete within 3,584 - B_MAX = 1,026
+cycles after the first cost beat of the previous tile, and an edge list buffer is always free by then. The first tile
+after a reset needs its luma the same 2,046 cycles ahead of its costs.
 
 Luma that comes later is still correct. The upward pass then waits for the tree, the cost stream runs on into the free
 raw cost buffer, and ``cost_ready`` falls once both raw cost buffers are full. The latency counted from the last cost

@@ -389,11 +389,11 @@ Each entry of the tree order buffer is a 32-bit word, addressed by breadth-first
 Timing
 ------
 
-Kruskal cannot start before the last luma beat of a tile, because a weight-0 edge can come from pixel 255. It needs at
-most about 2,600 cycles, and the walk about 520. The exact worst case B_MAX, the number of cycles from the last luma
-beat of a tile to its finished tree when the builder is idle at that beat, is given with the builder's own
-description below. The tree edge flags are kept twice, so the walk of one tile overlaps Kruskal of the next, and the
-builder needs at most P cycles per tile.
+Kruskal cannot start before the last luma beat of a tile, because a weight-0 edge can come from pixel 255. Its time
+depends on the tile, and the walk that follows takes a fixed 512 cycles. The worst case B_MAX, the number of cycles
+from the last luma beat of a tile to its finished tree when the builder is idle at that beat, is derived with the
+builder's own description below, together with a tile that reaches it. The tree edge flags are kept twice, so the walk
+of one tile overlaps Kruskal of the next, and the builder needs less than P cycles per tile.
 
 The upward pass needs the tree when the last cost beat of the tile's first pair arrives, 512 cycles after its first
 cost beat. A tile's last luma beat must therefore come at least B_MAX - 512 cycles before its first cost beat. The
