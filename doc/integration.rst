@@ -144,8 +144,8 @@ so chip wiring may pass over it only above M7. The thirteen SRAM macros lie in o
 Hand-off views
 ==============
 
-The Makefile builds the hand-off views of each revision (base, ECO A and ECO B) from the routed database. None of
-them has been produced yet.
+The views below are handed over for each revision (base, ECO A and ECO B), built by the Makefile from the routed
+database. None of them has been produced yet, and the Makefile has no target for them so far.
 
 .. list-table::
    :header-rows: 1
