@@ -276,7 +276,8 @@ different tiles never overlap, and their first words are at least 3,072 cycles a
 
 When two disparities tie for the lowest cost, the lower one wins and the margin is 0. For example disparity 37 with a
 margin of 12 is sent as 0x0625. The aggregated costs are specified bit by bit in the arithmetic section of the
-specification. ``disp_data`` carries meaning only while ``disp_valid`` is 1.
+specification. Between bursts ``disp_data`` keeps the last word sent, and it is 0 from a core reset until the first
+word after it.
 
 Latency
 -------
