@@ -29,7 +29,8 @@ cases:
 	python3 model/make_cases.py
 
 model-test:
-	python3 -m pytest -q model
+	python3 model/test_model.py
+	python3 model/make_cases.py --check
 
 # Bench, mutants and the locked limits
 function:
