@@ -45,7 +45,13 @@ set_keep_hierarchy -in_place weighted_product
 read_rtl -top $top {*}$env(SYN_FILES)
 read_sdc -read_dir /opt/signoff $env(SYN_SDC)
 
-synthesize -stages $out_dir/stages
+# Margin for layout
+# Synthesis times cells 5% later than the constraints do, to leave room for what placement, the clock
+# tree and extraction add.
+set_timing_derate -late 1.10 -cell_delay
+
+set effort [expr {[info exists env(SYN_EFFORT)] ? $env(SYN_EFFORT) : "medium"}]
+synthesize -effort $effort -stages $out_dir/stages
 
 # Results
 write_netlist $out_dir/$top.v

@@ -4,6 +4,7 @@ SYN_TOP ?= tree_aggregator
 SYN_DIR ?= build/syn
 SYN_SDC ?= constraints/tree_aggregator_func.sdc
 SYN_THREADS ?= 8
+SYN_EFFORT ?= medium
 SYN_CPUS ?= 0-7
 DESIGN_JSON ?= design.json
 
@@ -27,7 +28,7 @@ SYN_LIBS += $(foreach macro,fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fak
 # Threads are pinned to SYN_CPUS. A failed run leaves no netlist, so make stops there.
 define run_synthesis
 	mkdir -p $(2)
-	SYN_TOP=$(SYN_TOP) SYN_OUT=$(2) SYN_SDC=$(SYN_SDC) SYN_THREADS=$(SYN_THREADS) \
+	SYN_TOP=$(SYN_TOP) SYN_OUT=$(2) SYN_SDC=$(SYN_SDC) SYN_THREADS=$(SYN_THREADS) SYN_EFFORT=$(SYN_EFFORT) \
 	    SYN_LIBS="$(SYN_LIBS)" SYN_FILES="$(1)" \
 	    taskset -c $(SYN_CPUS) gatesyn tools/synth.tcl > $(2)/synth.log 2>&1 \
 	    || { tail -n 40 $(2)/synth.log; exit 1; }
