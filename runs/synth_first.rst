@@ -91,6 +91,25 @@ minimum input delay of 0; they are left to hold repair after the clock tree. In 
 5,397 endpoints behind the clock gates untimed, since the gates' test enable is held at 1; the sign-off
 times them, and the flow's own reports do not.
 
+Synthesis margin
+----------------
+
+Synthesis gives up every picosecond that the constraints leave, so the netlist reaches layout with no room
+for wires and the clock tree. After this run the synthesis script times cells with a late derate of 10%,
+5% over the constraints' own, which the sign-off never sees. On the same RTL:
+
+=========================  ==========  ===========  ======  ===================================
+Synthesis                  Cells       Area (um2)   SLVT    Closest core paths (estimate)
+=========================  ==========  ===========  ======  ===================================
+medium effort, 5% derate   42,377      22,818.6     5.66%   27, 47, 51 ps
+medium effort, 10% derate  43,180      22,828.0     6.82%   24, 35, 40 ps, against the 10% bound
+high effort, 10% derate    41,876      22,749.2     7.14%   42 ps short (``luma_valid`` input)
+=========================  ==========  ===========  ======  ===================================
+
+The derate costs 803 cells but under 10 um2, and medium effort stays the default. High effort saves area
+by spending the slack, and misses the tighter bound on the path from ``luma_valid`` into the luma input's
+ready register.
+
 Equivalence and checks
 ----------------------
 
