@@ -66,13 +66,13 @@ set_max_delay 1122 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Asynchronous resets
-# rst_n and presetn assert at any time and are released through the reset synchronizers. Both also
-# gate their domain's ready outputs directly. Their paths are bounded by one core period and have no
-# hold check.
+# rst_n and presetn assert at any time and are released through the reset synchronizers, whose outputs
+# assert with the pins and drop their domain's ready outputs at once. Their paths are bounded by one
+# core period and have no hold check.
 set_max_delay 1122 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # presetn also resets the APB master, which samples nothing while it is low, so the moment apb_pready
 # falls with it is no timing requirement. The bound above less the 4.5 ns output budget could never
-# be met, so this one path is cut; presetn keeps its bound into the registers.
+# be met, so this one path is cut. presetn keeps its bound into the registers.
 set_false_path -from [get_ports presetn] -to [get_ports apb_pready]
