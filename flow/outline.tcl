@@ -34,12 +34,12 @@ set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
 # Shape
 # The die is 2.5 times as wide as it is high. The core is inset by 2.16 um, a whole number of rows
 # (0.27 um) and of M4 tracks (0.048 um), so that macros on the core's south edge have their M4 pins on
-# track. Widths are whole multiples of 0.432 um (8 sites, 9 M5 tracks).
+# track. The core is a whole number of rows high and of 0.432 um (8 sites, 9 M5 tracks) wide.
 set aspect 2.5
 set margin 2.16
 set core_height [expr {(sqrt(4.0 * $margin * $margin * ($aspect - 1) * ($aspect - 1) \
     + 4.0 * $aspect * $core_area) - 2.0 * $margin * ($aspect - 1)) / (2.0 * $aspect)}]
-set core_height [expr {round($core_height / 2.16) * 2.16}]
+set core_height [expr {round($core_height / 0.27) * 0.27}]
 set core_width [expr {round(($core_area / $core_height) / 0.432) * 0.432}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]

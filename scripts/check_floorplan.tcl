@@ -374,11 +374,11 @@ proc functional_loads {net depth} {
       lappend loads "$kind:$pin"
       continue
     }
-    set out [[$inst findITerm Y] getNet]
-    if {$out eq "NULL"} {
-      continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend loads {*}[functional_loads [$output getNet] [expr {$depth + 1}]]
+      }
     }
-    lappend loads {*}[functional_loads $out [expr {$depth + 1}]]
   }
   foreach bterm [$net getBTerms] {
     if {![string match scan_out* [$bterm getName]]} {
