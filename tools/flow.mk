@@ -20,12 +20,12 @@ FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
     NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(LAYPNR) \
     SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
-    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
     3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: flow-synth flow-floorplan flow-place flow-def flow-clean flow-check flow-picture flow-run
+.PHONY: flow-synth flow-floorplan flow-place flow-def flow-clean flow-check flow-picture flow-report flow-congestion flow-run
 
 # A new netlist or SDC starts the flow afresh.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -77,7 +77,18 @@ flow-clean:
 	    case $$stage in $(FLOW_FROM)*) found=1;; esac; \
 	    if [ -n "$$found" ]; then rm -f $(FLOW_RESULTS)/$$stage.* $(FLOW_LOGS)/$$stage.log; fi; \
 	done
-	rm -f $(FLOW_RESULTS)/2_floorplan.* $(FLOW_RESULTS)/3_place.*
+	case $(FLOW_FROM) in 2*) rm -f $(FLOW_RESULTS)/2_floorplan.*;; esac
+	rm -f $(FLOW_RESULTS)/3_place.*
+
+# Placed timing, area and cells, and a trial global route for the congestion estimate
+flow-report:
+	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/place_report.tcl) RUN_LOG_NAME_STEM=place_report run > /dev/null
+	cat $(FLOW_WORK)/reports/asap7/tree_aggregator/$(FLOW_VARIANT)/place_summary.txt
+
+flow-congestion:
+	$(FLOW_MAKE) RUN_SCRIPT=$(abspath flow/congestion.tcl) RUN_LOG_NAME_STEM=congestion run > /dev/null
+	grep -E 'GRT-(9038|9011|0018)' $(FLOW_LOGS)/congestion.log | tail -n 3
+	sed -n '/Final congestion report/,/^Total/p' $(FLOW_LOGS)/congestion.log
 
 # A script of one's own in the flow's settings: make -f tools/flow.mk flow-run FLOW_SCRIPT=x.tcl
 flow-run:
