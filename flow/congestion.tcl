@@ -6,4 +6,3 @@ source $::env(FASTROUTE_TCL)
 
 set report_file $::env(REPORTS_DIR)/place_congestion.rpt
 global_route -allow_congestion -congestion_report_file $report_file -verbose
-write_db $::env(RESULTS_DIR)/3_place_trial_route.odb
