@@ -55,3 +55,23 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "asynchronous reset pins, each released through its own domain's reset synchronizer"
+
+# Scan ports in functional mode
+# The chip's test controller holds the chains in functional mode, and the functional SDC keeps each chain
+# port on the budget of its clock's streams (0.45 ns on clk, 4.5 ns for chain 7 on pclk), so that no path
+# to or from a chain is left unconstrained.
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
