@@ -146,7 +146,7 @@ module tree_aggregator_tb;
   real clk_period_ns;
   real pclk_period_ns;
   real pclk_phase_ns;
-  bit clocks_configured;
+  bit clocks_configured = 1'b0;
   int watchdog_cycles;
   int sweep_step;
   int sweep_first;
@@ -1440,12 +1440,22 @@ module tree_aggregator_tb;
         @(posedge clk);
       cost_not_before = luma_last_at[first] + LUMA_LEAD;
       queue_cost(tile_id(0, i), check_events());
+
+      // TREE_CYCLES is read as soon as it must hold the new tree, while the costs stream
+      if (i < case_builder_count) begin
+        while (cycle < luma_last_at[first] + case_builder_cycles[i])
+          @(posedge clk);
+        wait_pclk(TREE_UPDATE_PCLK);
+        apb_back_to_back = 1'b1;
+      end else begin
+        wait_cycles(BUILD_CYCLES_MAX);
+        wait_pclk(TREE_UPDATE_PCLK);
+      end
+      check_tree_cycles(trees_since_core_reset + 1, 1'b1, tree_cycles);
       wait_drained(3 * TILE_BEATS);
       if (stall_of[first] > 1)
         fail($sformatf("tile %0d: cost refused %0d times with luma at the lead rule's limit, first beat %0d at cycle %0d",
                        i, stall_of[first], first_refused_beat[first], first_refused_cycle[first]));
-      wait_pclk(TREE_UPDATE_PCLK + 2);
-      check_tree_cycles(trees_since_core_reset + 1, 1'b1, tree_cycles);
       trees_since_core_reset++;
       note($sformatf("tile %0d: tree built in %0d cycles", i, tree_cycles));
       if (i < case_builder_count && tree_cycles != case_builder_cycles[i])
@@ -1906,6 +1916,7 @@ module tree_aggregator_tb;
 
   // Register map, errors, commit waits and random accesses
   task automatic run_apb();
+    int start_pclk;
     logic [31:0] value;
     logic [31:0] read_data;
     logic [11:0] address;
@@ -1955,8 +1966,19 @@ module tree_aggregator_tb;
     apb_read_check(ADDRESS_CONTROL, 32'h0, 32'hFFFF_FFFF, 1'b0);
     check_table_registers();
 
-    // Two commits back to back, the second waiting, and table writes while it runs
+    // COMMIT_BUSY clears within its bound
     write_table(alt_table_id(0));
+    commit(done, waits);
+    start_pclk = pclk_cycle;
+    do begin
+      apb_back_to_back = 1'b1;
+      apb_read(ADDRESS_STATUS, value);
+    end while (value[0] && pclk_cycle - start_pclk <= 4 * COMMIT_PCLK_MAX);
+    note($sformatf("COMMIT_BUSY read 0 %0d pclk cycles after the commit", pclk_cycle - 1 - start_pclk));
+    if (pclk_cycle - 1 - start_pclk > COMMIT_PCLK_MAX + 1)
+      fail($sformatf("COMMIT_BUSY still 1 %0d pclk cycles after the commit", pclk_cycle - 1 - start_pclk));
+
+    // Two commits back to back, the second waiting, and table writes while it runs
     commit(done, waits);
     if (waits != 0)
       fail($sformatf("commit from idle waited %0d cycles", waits));
