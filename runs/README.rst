@@ -1,0 +1,38 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS, 0.63 V, 100 C) in functional mode
+unless the record says otherwise. Timing before the clock tree uses ideal clocks and rests on the SRAMs'
+typical views with a 10% derate, so every figure here is an estimate until sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 10 10 10 10 8 14
+
+   * - Run (record)
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - First synthesis (synth_first.rst)
+     - 9033897
+     - synthesis
+     - -93.7
+     - -2,999
+     - -20.3
+     - n/a
+     - n/a
+     - 22,818.6
+   * - First placement (layout_first_placement.rst)
+     - fb25b29
+     - detailed placement
+     - +39.4
+     - 0
+     - not run
+     - 0 (trial route)
+     - not run
+     - core 50,913, 47.2% used
