@@ -13,7 +13,7 @@ module tree_aggregator_tb;
   localparam int WEIGHTS = 32;
   localparam int TABLE_REGISTERS = 8;
 
-  // Figures from the specification
+  // Design figures
   localparam int BUILD_CYCLES_MAX = 2558;
   localparam int LUMA_LEAD = BUILD_CYCLES_MAX - 512;
   localparam int LATENCY = 1047;
