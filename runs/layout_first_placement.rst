@@ -97,8 +97,9 @@ Floorplan check                    pass
 
 The placement checks of the flow passed: every macro fixed, inside the core and apart, every supply pin on
 its net with one connected grid, and no unconstrained endpoint. ``signoff run --early`` on the placed DEF
-passed lock, placement (taps), constrained and exceptions. Its sdc check failed because the locked limits give
-no budget for the scan ports in functional mode, which the functional SDC constrains.
+passed lock, placement (taps), constrained and exceptions. Its sdc check first failed on the scan ports'
+functional budgets, and passed once the constraints gave them their clock's stream budget (SIGNOFF PARTIAL,
+5 of 5 checks passed).
 
 The floorplan check was seen to fail on a copy of the placed DEF with ``u_raw_cost_0`` turned to R0 and
 ``cost_data[5]`` moved to the north edge, with a settings file routing to M8: it reported the macro's pins
