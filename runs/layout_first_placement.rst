@@ -101,10 +101,23 @@ passed lock, placement (taps), constrained and exceptions. Its sdc check first f
 functional budgets, and passed once the constraints gave them their clock's stream budget (SIGNOFF PARTIAL,
 5 of 5 checks passed).
 
-The floorplan check was seen to fail on a copy of the placed DEF with ``u_raw_cost_0`` turned to R0 and
-``cost_data[5]`` moved to the north edge, with a settings file routing to M8: it reported the macro's pins
-facing west, its channel at 1.6 um, the pin off its edge and the routing layer, and exited 1. A copy with one
-SI pin taken off its net failed on the broken chain 7.
+Checks seen to fail
+-------------------
+
+Each check of the layout was run once on a damaged input and failed as it should.
+
+=====================================  ============================================  ===========================================
+Check                                  Damage                                        Outcome
+=====================================  ============================================  ===========================================
+``scripts/check_floorplan.tcl``        ``u_raw_cost_0`` turned to R0,                exit 1: pins facing west, channel 1.6 um,
+                                       ``cost_data[5]`` on the north edge,           pin off the west edge, MAX_ROUTING_LAYER
+                                       settings routing to M8                        not M7
+``scripts/check_floorplan.tcl``        one SI pin taken off its net                  exit 1: chain 7 broken, its flops on no chain
+``flow/place_checks.tcl``              a macro turned and unfixed, another on top    FLW-0930: macros not fixed, turned,
+                                       of it, one cell's VDD pin disconnected        overlapping; pin off VDD; grids in parts
+``flow/place_checks.tcl``              the output delay of ``disp_valid`` removed    FLW-0930: one unconstrained endpoint
+``make flow-synth``                    a false path from a port that is not there    stops on STA-0366 and STA-0471
+=====================================  ============================================  ===========================================
 
 Not run or checked here: hold, the clock tree, routing, IR drop and the power grid's via spacing, which
 come with the later stages. Timing rests on the macros' typical views with a 10% derate and is an estimate.
