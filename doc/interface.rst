@@ -243,13 +243,13 @@ has not yet built into trees, and ``luma_ready`` stays 0 while both edge list bu
 Luma lead rule
 --------------
 
-The tree of a tile must be finished when the upward pass would start the tile's first pair, 512 cycles after the
-tile's first cost beat at full rate. A source meets this when the last luma beat of tile n is accepted at least
-B_MAX - 512 = 2,046 cycles before the first cost beat of tile n. B_MAX = 2,558 cycles is the builder's worst case
+The tree of a tile must be finished when the sequencer decides to start the tile's first pair, which is the cycle of
+that pair's last cost beat, 511 cycles after the tile's first cost beat at full rate. A source meets this when the last
+luma beat of tile n is accepted at least B_MAX - 511 = 2,047 cycles before the first cost beat of tile n. B_MAX = 2,558 cycles is the builder's worst case
 from a tile's last luma beat to its finished tree, derived in the specification, section Tree builder, under Worst
-case. With the cost stream at full rate, the rule asks that each tile's luma be complete within 3,584 - B_MAX = 1,026
+case. With the cost stream at full rate, the rule asks that each tile's luma be complete within 3,583 - B_MAX = 1,025
 cycles after the first cost beat of the previous tile, and an edge list buffer is always free by then. The first tile
-after a reset needs its luma the same 2,046 cycles ahead of its costs.
+after a reset needs its luma the same 2,047 cycles ahead of its costs.
 
 Luma that comes later is still correct. The upward pass then waits for the tree, the cost stream runs on into the free
 raw cost buffer, and ``cost_ready`` falls once both raw cost buffers are full. The latency counted from the last cost

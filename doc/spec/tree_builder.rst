@@ -271,7 +271,7 @@ and accepted as the 255th edge. Only the left edge of pixel 255, inside a word, 
 builds this tile and measures 2,558 cycles.
 
 A tile's tree is therefore finished at most 2,558 cycles after its last luma beat when the builder is idle at that
-beat, and the luma lead rule asks for the last beat of tile n at least B_MAX - 512 = 2,046 cycles before its first
+beat, and the luma lead rule asks for the last beat of tile n at least B_MAX - 511 = 2,047 cycles before its first
 cost beat.
 
 Buffers and throughput
