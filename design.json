@@ -35,24 +35,77 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.122, "target_ns": 1.122},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.122,
+      "target_ns": 1.122
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "tree_aggregator_tb",
-    "files": ["tb/tree_aggregator_tb.sv"],
+    "files": [
+      "tb/tree_aggregator_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=slow_luma",
+      "+test=builder_worst",
+      "+test=table_switch +seed=4",
+      "+test=resets +part=1 +seed=5",
+      "+test=resets +part=2 +seed=6",
+      "+test=resets +part=3 +seed=7",
+      "+test=backpressure +seed=8",
+      "+test=degenerate",
+      "+test=apb +seed=10",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tree_aggregator_model.py",
-  "macros": ["fakeram_256x128", "fakeram7_256x256", "fakeram7_256x32", "fakeregfile_64x64", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x256",
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/tree_aggregator_func.sdc"]},
-  "goal": {"figure": "bench_pixel_cycles", "claimed": 12},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/tree_aggregator_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_pixel_cycles",
+    "claimed": 12
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -15,7 +15,7 @@ module tree_aggregator_tb;
 
   // Design figures
   localparam int BUILD_CYCLES_MAX = 2558;
-  localparam int LUMA_LEAD = BUILD_CYCLES_MAX - 512;
+  localparam int LUMA_LEAD = BUILD_CYCLES_MAX - 511;
   localparam int LATENCY = 1047;
   localparam int LATENCY_MAX = 1088;
   localparam real PIXEL_CYCLES_MAX = 12.0;
