@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   }
 }
 set utilization 0.47
-set tap_share 0.0045
+set tap_share 0.0033
 set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
 
 # Shape

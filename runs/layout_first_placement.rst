@@ -13,9 +13,10 @@ Floorplan
 ---------
 
 The outline is sized from the netlist so that cells, taps and macros fill 47% of the core at the start. The
-die is 364.18 x 145.80 um (2.50:1) and the core 359.86 x 141.48 um. The macros stand in one row along the
-south edge, in the order of the plan, and the five channels that their pins face are 28.7, 28.7, 34.4, 28.7
-and 34.4 um wide (west to east). Tapcell placed 1,882 taps and 3,834 end caps, and signoff's early run found
+die is 363.74 x 145.53 um (2.50:1) and the core 359.42 x 141.21 um. The macros stand in one row along the
+south edge, in the order of the plan, and the five channels that their pins face are 28.6, 28.6, 34.3, 28.6
+and 34.3 um wide (west to east). Tapcell placed 1,875 taps and 3,832 end caps (0.33% of the core, which the sizing now allows for in place
+of a first guess of 0.45%), and signoff's early run found
 every cell within reach of a tap.
 
 ==========================  =====  ==========  ============
@@ -24,13 +25,13 @@ Macro                       Turn   x (um)      Pins face
 u_edge_list_0, _1           R0     30.672      west
 u_union_find                R0     30.672      west
 u_raw_cost_0                MY     40.608      east
-u_raw_cost_1                R0     85.968      west
+u_raw_cost_1                R0     85.536      west
 u_tree_order_0, _1          MY     103.680     east
 u_upward_accum              R0     146.448     west
 u_upward_result_0           MY     181.008     east
-u_upward_result_1           R0     243.216     west
-u_downward_cost             MY     277.776     east
-u_winner_0, _1              R0     345.296     west
+u_upward_result_1           R0     242.784     west
+u_downward_cost             MY     277.344     east
+u_winner_0, _1              R0     344.864     west
 ==========================  =====  ==========  ============
 
 Scan
@@ -38,9 +39,11 @@ Scan
 
 All 9,224 flops became SDFH after the floorplan; the four flops of the two reset synchronizers have an
 asynchronous clear and stay out of the chains. After the first global placement the flops were stitched into
-chains 0 to 6 (1,233 to 1,235 flops each, on ``clk``) and chain 7 (586 flops, on ``pclk``). The four
+chains 0 to 6 (1,234 flops each, on ``clk``) and chain 7 (586 flops, on ``pclk``). The four
 synchronizers each sit as first and second stage next to each other in their chain, and no chain ends on a
-first stage. Chains 2 to 5 have an odd length and end on an inverter, the others on a buffer.
+first stage. Every chain has an even length and ends on a buffer; an odd one would end on an inverter. The
+order of each chain, with the polarity that each flop holds against its scan input, is written to
+``scan_chains.tsv`` beside the placed database.
 
 Legalization loss
 -----------------
@@ -64,8 +67,8 @@ Placement                                       Draw            WNS (ps)    TNS 
 5% overflow, repair after legalization          4               +45.9       0
 ==============================================  ==============  ==========  ============
 
-The repair resized 4,704 cells of the final run (2,306 of them to another threshold) and took 0.3% of area
-off. The SLVT share stays at 4.07% of cells (``tclsh scripts/slvt_share.tcl``).
+The repair of the final run resized 5,211 cells (2,826 of them to another threshold), added 569 buffers,
+removed 952 and took 0.4% of area off. The SLVT share stays at 4.64% of cells (``tclsh scripts/slvt_share.tcl``).
 
 Channel widths and density
 --------------------------
@@ -83,15 +86,15 @@ Result
 =================================  =====================================
 Figure                             Value
 =================================  =====================================
-Die, core                          364.18 x 145.80 um, 359.86 x 141.48 um
-Utilization at the start           46.9%
-Utilization placed                 47.2%
-Placed cells (no taps, macros)     45,415 (9,224 scan flops, 5 clock gates)
-Worst setup slack at SS, ``clk``   +39.4 ps
-Worst setup slack at SS, ``pclk``  +4,723.4 ps
+Die, core                          363.74 x 145.53 um, 359.42 x 141.21 um
+Utilization at the start           47.0%
+Utilization placed                 47.3%
+Placed cells (no taps, macros)     45,196 (9,224 scan flops, 5 clock gates)
+Worst setup slack at SS, ``clk``   +42.9 ps
+Worst setup slack at SS, ``pclk``  +4,775.4 ps
 Total negative slack               0
 Trial global route                 no overflow, 10.8% of tracks used
-Tightest gcell                     92%, over the south end of u_upward_result_0
+Tightest gcell                     92%, over the south end of u_upward_result_1
 Floorplan check                    pass
 =================================  =====================================
 
