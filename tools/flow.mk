@@ -25,7 +25,7 @@ FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
     3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
 
-.PHONY: flow-synth flow-floorplan flow-place flow-def flow-clean flow-check flow-picture flow-report flow-congestion flow-run
+.PHONY: flow-stale flow-synth flow-floorplan flow-place flow-def flow-clean flow-check flow-picture flow-report flow-congestion flow-run
 
 # A new netlist or SDC starts the flow afresh.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -38,9 +38,26 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard constraints/*.sdc)
 	rm -f $(FLOW_RESULTS)/1_synth.* $(FLOW_RESULTS)/[2-6]_*
 	echo "source $(abspath $(FLOW_SDC))" > $@
 
+# Hooks that the stock flow does not list as prerequisites of their stage: a newer hook removes its
+# stage's results and all that follow.
+FLOW_HOOKS = 2_1_floorplan:flow/config.mk,flow/outline.tcl,flow/scan_swap.tcl \
+    3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_2_place_iop:flow/io_placement.tcl \
+    3_3_place_gp:flow/place_checks.tcl 3_5_place_dp:flow/place_repair.tcl,flow/place_checks.tcl
+
+flow-stale:
+	@for entry in $(FLOW_HOOKS); do \
+	    stage=$${entry%%:*}; \
+	    for hook in $$(echo $${entry#*:} | tr , ' '); do \
+	        if [ -f $(FLOW_RESULTS)/$$stage.odb ] && [ $$hook -nt $(FLOW_RESULTS)/$$stage.odb ]; then \
+	            echo "$$hook changed: the flow restarts at $$stage"; \
+	            $(MAKE) --no-print-directory -f tools/flow.mk flow-clean FLOW_FROM=$$stage; \
+	        fi; \
+	    done; \
+	done
+
 # Constraints that match nothing are only warnings of the timer (STA-0349 and its kin), so the log
 # of the step that first reads the SDC is searched for them.
-flow-synth: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+flow-synth: flow-stale $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) synth
 	! grep -E 'STA-0(34[0-9]|35[0-9]|36[0-9]|471)' $(FLOW_LOGS)/1_synth.log
 
