@@ -15,8 +15,8 @@ Floorplan
 The outline is sized from the netlist so that cells, taps and macros fill 47% of the core at the start. The
 die is 363.74 x 145.53 um (2.50:1) and the core 359.42 x 141.21 um. The macros stand in one row along the
 south edge, in the order of the plan, and the five channels that their pins face are 28.6, 28.6, 34.3, 28.6
-and 34.3 um wide (west to east). Tapcell placed 1,875 taps and 3,832 end caps (0.33% of the core, which the sizing now allows for in place
-of a first guess of 0.45%), and signoff's early run found
+and 34.3 um wide (west to east). Tapcell placed 1,875 taps and 3,832 end caps. They take 0.33% of the
+core, which the sizing now allows for in place of a first guess of 0.45%, and signoff's early run found
 every cell within reach of a tap.
 
 ==========================  =====  ==========  ============
