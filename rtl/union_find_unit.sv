@@ -101,18 +101,19 @@ module union_find_unit (
   // A node or label equal to the last smaller root is stale and stands for the last larger root,
   // and the larger root's own entry comes from the forwarding registers until it is written.
   function automatic logic [9:0] resolve(input logic [7:0] node, input logic root_flag,
-                                         input logic [7:0] label);
+                                         input logic [7:0] label, input logic forward_valid,
+                                         input logic [7:0] stale_root, input logic [7:0] forward_root);
     logic [7:0] root;
     source_t source;
-    if (last_valid && node == last_small) begin
-      root = last_large;
+    if (forward_valid && node == stale_root) begin
+      root = forward_root;
       source = SourceForward;
     end else if (root_flag) begin
       root = node;
-      source = last_valid && node == last_large ? SourceForward : SourceOwn;
+      source = forward_valid && node == forward_root ? SourceForward : SourceOwn;
     end else begin
-      root = last_valid && label == last_small ? last_large : label;
-      source = last_valid && root == last_large ? SourceForward : SourceMemory;
+      root = forward_valid && label == stale_root ? forward_root : label;
+      source = forward_valid && root == forward_root ? SourceForward : SourceMemory;
     end
     return {source, root};
   endfunction
@@ -127,8 +128,8 @@ module union_find_unit (
 
   assign slot_a = slot(read_data, node_a[1:0]);
   assign slot_b = slot(read_data, node_b[1:0]);
-  assign resolved_a = resolve(node_a, root_flag_a, slot_a[7:0]);
-  assign resolved_b = resolve(node_b, root_flag_b, slot_b[7:0]);
+  assign resolved_a = resolve(node_a, root_flag_a, slot_a[7:0], last_valid, last_small, last_large);
+  assign resolved_b = resolve(node_b, root_flag_b, slot_b[7:0], last_valid, last_small, last_large);
   assign found_a = read_kind == ReadFindBoth ? resolved_a[7:0] : root_a;
   assign found_b = resolved_b[7:0];
   assign accept = (read_kind == ReadFindBoth || read_kind == ReadFindB) && found_a != found_b;
