@@ -90,7 +90,7 @@ module union_find_unit (
   logic        large_pending;
 
   // Relabel walk
-  logic [7:0]  member;
+  logic [1:0]  member_slot;
   logic [7:0]  member_count;
 
   function automatic logic [15:0] slot(input logic [63:0] word, input logic [1:0] index);
@@ -173,7 +173,7 @@ module union_find_unit (
   logic [7:0] member_link;
 
   assign last_edge = accepted == 8'd254;
-  assign member_link = slot(read_data, member[1:0])[15:8];
+  assign member_link = slot(read_data, member_slot)[15:8];
 
   always_comb begin
     next_edge = 1'b0;
@@ -346,11 +346,11 @@ module union_find_unit (
         last_large_size <= entry_a[7:0] + entry_b[7:0] + 8'd1;
         last_large_link <= small_link;
         last_small_link <= large_link;
-        member <= small_link;
+        member_slot <= small_link[1:0];
         member_count <= small_size;
       end
       ReadMember: begin
-        member <= member_link;
+        member_slot <= member_link[1:0];
         member_count <= member_count - 8'd1;
       end
       default: begin
@@ -369,34 +369,107 @@ module union_find_unit (
 
   // Writes
   // Member labels go out as the walk reads them, then the smaller root's entry, then the larger's.
-  // The port is not registered: the larger root's entry must land before the next union can read
-  // it without forwarding, three cycles after its walk ends.
+  // The port registers load the write of the next cycle, decided from the state and read data of
+  // this one, so the write lands in the same cycle as from combinational logic: the larger root's
+  // entry must be written before the next union reads it, three cycles after its walk ends.
+  logic        next_write_enable;
+  logic [5:0]  next_write_addr;
+  logic [7:0]  next_write_label;
+  logic [7:0]  next_write_link;
+  logic        next_write_init;
+  logic [3:0]  next_label_mask;
+  logic [3:0]  next_link_mask;
+  logic        next_init;
+  logic [5:0]  next_init_word;
+  logic        write_init;
+  logic [7:0]  write_label;
+  logic [7:0]  write_link;
+  logic [3:0]  label_mask;
+  logic [3:0]  link_mask;
+
+  function automatic logic [3:0] slot_select(input logic [1:0] index);
+    return 4'b0001 << index;
+  endfunction
+
+  assign next_init = (mode == ModeDrain && !small_pending && !large_pending && !clear_root)
+                   || (mode == ModeInit && init_word != 6'd63);
+  assign next_init_word = mode == ModeInit ? init_word + 6'd1 : 6'd0;
+
   always_comb begin
-    write_enable = 1'b0;
-    write_addr = last_small[7:2];
-    write_data = {4{8'd0, last_large}};
-    write_mask = '0;
-    if (read_kind == ReadMember) begin
-      write_enable = 1'b1;
-      write_addr = member[7:2];
-      write_mask[16 * member[1:0] +: 8] = 8'hff;
-    end else if (small_pending) begin
-      write_enable = 1'b1;
-      write_data = {4{last_small_link, last_large}};
-      write_mask[16 * last_small[1:0] +: 16] = 16'hffff;
-    end else if (large_pending) begin
-      write_enable = 1'b1;
-      write_addr = last_large[7:2];
-      write_data = {4{last_large_link, last_large_size}};
-      write_mask[16 * last_large[1:0] +: 16] = 16'hffff;
-    end else if (mode == ModeInit) begin
-      write_enable = 1'b1;
-      write_addr = init_word;
-      write_mask = '1;
-      for (int index = 0; index < 4; index++) begin
-        write_data[16 * index +: 16] = {init_word, 2'(index), 8'd0};
+    next_write_enable = 1'b0;
+    next_write_addr = last_small[7:2];
+    next_write_label = last_large;
+    next_write_link = 8'd0;
+    next_write_init = 1'b0;
+    next_label_mask = 4'd0;
+    next_link_mask = 4'd0;
+    if (read_kind == ReadRootB) begin
+      next_write_enable = 1'b1;
+      next_write_label = large_root;
+      if (small_size != 8'd0) begin
+        next_write_addr = small_link[7:2];
+        next_label_mask = slot_select(small_link[1:0]);
+      end else begin
+        next_write_addr = small_root[7:2];
+        next_write_link = large_link;
+        next_label_mask = slot_select(small_root[1:0]);
+        next_link_mask = slot_select(small_root[1:0]);
       end
+    end else if (read_kind == ReadMember) begin
+      next_write_enable = 1'b1;
+      if (member_count != 8'd1) begin
+        next_write_addr = member_link[7:2];
+        next_label_mask = slot_select(member_link[1:0]);
+      end else begin
+        next_write_link = last_small_link;
+        next_label_mask = slot_select(last_small[1:0]);
+        next_link_mask = slot_select(last_small[1:0]);
+      end
+    end else if (small_pending && large_pending) begin
+      next_write_enable = 1'b1;
+      next_write_addr = last_large[7:2];
+      next_write_label = last_large_size;
+      next_write_link = last_large_link;
+      next_label_mask = slot_select(last_large[1:0]);
+      next_link_mask = slot_select(last_large[1:0]);
+    end else if (next_init) begin
+      next_write_enable = 1'b1;
+      next_write_addr = next_init_word;
+      next_write_label = 8'd0;
+      next_write_link = {next_init_word, 2'd0};
+      next_write_init = 1'b1;
+      next_label_mask = 4'b1111;
+      next_link_mask = 4'b1111;
     end
+  end
+
+  // After a reset the memory is re-initialized from word 0.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_enable <= 1'b1;
+      write_addr <= 6'd0;
+      write_label <= 8'd0;
+      write_link <= 8'd0;
+      write_init <= 1'b1;
+      label_mask <= 4'b1111;
+      link_mask <= 4'b1111;
+    end else begin
+      write_enable <= next_write_enable;
+      write_addr <= next_write_addr;
+      write_label <= next_write_label;
+      write_link <= next_write_link;
+      write_init <= next_write_init;
+      label_mask <= next_label_mask;
+      link_mask <= next_link_mask;
+    end
+  end
+
+  // An initial word links each node to itself.
+  for (genvar index = 0; index < 4; index++) begin : g_slot
+    assign write_data[16 * index +: 16] = {write_link[7:2], write_init ? 2'(index) : write_link[1:0],
+                                           write_label};
+    assign write_mask[16 * index +: 8] = {8{label_mask[index]}};
+    assign write_mask[16 * index + 8 +: 8] = {8{link_mask[index]}};
   end
 
   assign ready = mode == ModeIdle;

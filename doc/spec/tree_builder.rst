@@ -181,11 +181,13 @@ The first read of the next edge follows the last read of the walk, or the second
 single node.
 
 The writes of a union go out on the write port behind its reads: each member's label in the cycle after it is read,
-then the smaller root's entry and then the larger root's entry. The next edge may read a word before its write has
-landed. A find therefore takes the last smaller root, as a node or as a label, to mean the last larger root, and the
-last larger root's entry comes from registers. The next union reads its roots at least three cycles after the
-walk ends, when every write has landed, so forwarding from one union suffices. The read data drives the next read
-address through at most a multiplexer, an 8-bit comparison or an 8-bit size comparison.
+then the smaller root's entry and then the larger root's entry. The write port is driven from registers, which take
+each write one cycle ahead from the unit's state and read data, so the mask and data reach the memory from flip-flops
+with no loss of a cycle. The next edge may read a word before its write has landed. A find therefore takes the last
+smaller root, as a node or as a label, to mean the last larger root, and the last larger root's entry comes from
+registers. The next union reads its roots at least three cycles after the walk ends, when every write has landed, so
+forwarding from one union suffices. The read data drives the next read address through at most a multiplexer, an 8-bit
+comparison or an 8-bit size comparison.
 
 The unit stops at the decision of the 255th accepted edge. That union is not carried out, because the tree is
 complete.
