@@ -101,7 +101,6 @@ module luma_input (
 
   // Weights, one pixel a cycle
   logic [7:0]  pixel;
-  logic [7:0]  pixel_left;
   logic [7:0]  pixel_up;
   logic [7:0]  previous_pixel;
   logic [7:0]  row_buffer [16];
@@ -110,7 +109,6 @@ module luma_input (
   logic [4:0]  weight_up;
 
   assign pixel = beat_data[8 * beat_step +: 8];
-  assign pixel_left = beat_step == 2'd0 ? previous_pixel : beat_data[8 * 32'(beat_step - 2'd1) +: 8];
   assign pixel_up = row_buffer[0];
   assign pixel_index = {beat_index, beat_step};
 
@@ -120,7 +118,9 @@ module luma_input (
     return difference > 8'd31 ? 5'd31 : difference[4:0];
   endfunction
 
-  assign weight_left = edge_weight(pixel, pixel_left);
+  // The pixels of a beat are handled in consecutive cycles, so the left neighbour is always the
+  // pixel of the cycle before, from this beat or the previous one.
+  assign weight_left = edge_weight(pixel, previous_pixel);
   assign weight_up = edge_weight(pixel, pixel_up);
 
   logic       stage_valid;
