@@ -67,7 +67,12 @@ module luma_input (
     end
   end
 
-  // A beat may be taken on the edge that samples pixel 3 of the previous one.
+  // A beat may be taken on the edge that samples pixel 3 of the previous one. A beat taken always
+  // clears ready, so luma_valid only gates the rest at the end of the path.
+  logic ready_without_beat;
+
+  assign ready_without_beat = (!beat_valid || beat_step >= 2'd2) && buffer_free[fill_buffer];
+
   always_ff @(posedge clk) begin
     if (reset) begin
       ready_register <= 1'b0;
@@ -76,7 +81,7 @@ module luma_input (
       beat_count <= 6'd0;
       fill_buffer <= 1'b0;
     end else begin
-      ready_register <= (!next_beat_valid | next_beat_step == 2'd3) & buffer_free[next_fill_buffer];
+      ready_register <= ready_without_beat && !accept;
       beat_valid <= next_beat_valid;
       beat_step <= next_beat_step;
       fill_buffer <= next_fill_buffer;
