@@ -107,7 +107,7 @@ module winner_select #(
   logic [HALVES-1:0][2:0]  half_disparity;
   logic [HALVES-1:0][15:0] half_best_held;
   logic [HALVES-1:0][15:0] half_second_held;
-  logic [HALVES-1:0][2:0]  half_disparity_held;
+  logic [HALVES-1:0][1:0]  half_disparity_held;
 
   for (genvar h = 0; h < HALVES; h++) begin : g_half
     winner_merge #(.DISPARITY_BITS(3)) u_merge (
@@ -123,10 +123,13 @@ module winner_select #(
     );
   end
 
+  // Bit 2 of a half's disparity is the half's own index, so only bits 1:0 are held.
   always_ff @(posedge gated_clk) begin
     half_best_held <= half_best;
     half_second_held <= half_second;
-    half_disparity_held <= half_disparity;
+    for (int h = 0; h < HALVES; h++) begin
+      half_disparity_held[h] <= half_disparity[h][1:0];
+    end
   end
 
   // Halves to a slice, one cycle behind the lanes
@@ -143,10 +146,10 @@ module winner_select #(
   winner_merge #(.DISPARITY_BITS(3)) u_slice_merge (
     .low_best       (half_best_held[0]),
     .low_second     (half_second_held[0]),
-    .low_disparity  (half_disparity_held[0]),
+    .low_disparity  ({1'b0, half_disparity_held[0]}),
     .high_best      (half_best_held[1]),
     .high_second    (half_second_held[1]),
-    .high_disparity (half_disparity_held[1]),
+    .high_disparity ({1'b1, half_disparity_held[1]}),
     .best           (slice_best),
     .second         (slice_second),
     .disparity      (slice_disparity)
