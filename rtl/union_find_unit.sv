@@ -122,17 +122,39 @@ module union_find_unit (
   logic [15:0] slot_b;
   logic [9:0]  resolved_a;
   logic [9:0]  resolved_b;
-  logic [7:0]  found_a;
-  logic [7:0]  found_b;
   logic        accept;
 
   assign slot_a = slot(read_data, node_a[1:0]);
   assign slot_b = slot(read_data, node_b[1:0]);
   assign resolved_a = resolve(node_a, root_flag_a, slot_a[7:0], last_valid, last_small, last_large);
   assign resolved_b = resolve(node_b, root_flag_b, slot_b[7:0], last_valid, last_small, last_large);
-  assign found_a = read_kind == ReadFindBoth ? resolved_a[7:0] : root_a;
-  assign found_b = resolved_b[7:0];
-  assign accept = (read_kind == ReadFindBoth || read_kind == ReadFindB) && found_a != found_b;
+
+  // Accept decision
+  // The decision compares the roots as read, each against the other and against the last larger
+  // root, beside the stale checks rather than behind them, since the read data drives the next
+  // read address through it. Root A of a two-word find was resolved in the cycle before.
+  logic [7:0] direct_a;
+  logic [7:0] direct_b;
+  logic       stale_a;
+  logic       stale_b;
+  logic       same_root;
+
+  assign direct_a = read_kind != ReadFindBoth ? root_a : root_flag_a ? node_a : slot_a[7:0];
+  assign direct_b = root_flag_b ? node_b : slot_b[7:0];
+  assign stale_a = read_kind == ReadFindBoth && last_valid
+                && (node_a == last_small || (!root_flag_a && slot_a[7:0] == last_small));
+  assign stale_b = last_valid && (node_b == last_small || (!root_flag_b && slot_b[7:0] == last_small));
+
+  always_comb begin
+    case ({stale_a, stale_b})
+      2'b00:   same_root = direct_a == direct_b;
+      2'b01:   same_root = direct_a == last_large;
+      2'b10:   same_root = direct_b == last_large;
+      default: same_root = 1'b1;
+    endcase
+  end
+
+  assign accept = (read_kind == ReadFindBoth || read_kind == ReadFindB) && !same_root;
 
   // Union
   logic [15:0] entry_b;
