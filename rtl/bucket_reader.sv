@@ -70,13 +70,19 @@ module bucket_reader (
   end
 
   // Queue
+  // The pop comes late in the cycle, from the union-find's decision, so the queue's next state is
+  // formed both with and without it and the pop selects between the two last.
   logic [Depth-1:0][8:0] queue;
   logic [$clog2(Depth+1)-1:0] count;
   logic push;
   logic pop;
+  logic push_with_pop;
+  logic push_without_pop;
 
   assign pop = edge_pop & edge_valid;
-  assign push = candidate_valid & (count < 3'(Depth) || pop) & !stop;
+  assign push_with_pop = candidate_valid & !stop;
+  assign push_without_pop = candidate_valid & count < 3'(Depth) & !stop;
+  assign push = pop ? push_with_pop : push_without_pop;
   assign edge_valid = count != 0;
   assign edge_pixel = queue[0][8:1];
   assign edge_direction = queue[0][0];
@@ -103,16 +109,24 @@ module bucket_reader (
       link_direction <= candidate[0];
       held_valid <= candidate_valid & !push;
       held_edge <= candidate;
-      count <= count + (push ? 3'd1 : 3'd0) - (pop ? 3'd1 : 3'd0);
+      if (pop) begin
+        count <= push_with_pop ? count : count - 3'd1;
+      end else begin
+        count <= push_without_pop ? count + 3'd1 : count;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int slot = 0; slot < Depth; slot++) begin
-      if (push && 3'(slot) == count - (pop ? 3'd1 : 3'd0)) begin
+      if (pop) begin
+        if (push_with_pop && 3'(slot + 1) == count) begin
+          queue[slot] <= candidate;
+        end else if (slot < Depth - 1) begin
+          queue[slot] <= queue[slot + 1];
+        end
+      end else if (push_without_pop && 3'(slot) == count) begin
         queue[slot] <= candidate;
-      end else if (pop && slot < Depth - 1) begin
-        queue[slot] <= queue[slot + 1];
       end
     end
   end

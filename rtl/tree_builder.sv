@@ -279,19 +279,23 @@ module tree_builder #(
 
   // Memory ports
   // A buffer belongs to the luma input until its tile is complete, then to the bucket reader,
-  // then to the walk, so at most one of them drives it in any cycle.
+  // then to the walk, so at most one of them drives it in any cycle. The reader's address is
+  // selected for the whole of Kruskal's algorithm rather than by its read enable, which comes
+  // late from the union-find's decision.
   always_comb begin
     for (int buffer = 0; buffer < 2; buffer++) begin
       logic luma_access;
+      logic reader_owns;
       logic reader_access;
       logic walk_access;
       luma_access = luma_write_enable & luma_write_buffer == 1'(buffer);
+      reader_owns = kruskal_active & kruskal_buffer == 1'(buffer);
       reader_access = reader_read_enable & kruskal_buffer == 1'(buffer);
       walk_access = weight_read_enable & walk_buffer == 1'(buffer);
       edge_list_ce[buffer] = luma_access | reader_access | walk_access;
       edge_list_we[buffer] = luma_access;
       edge_list_addr[buffer] = luma_access ? luma_write_addr
-                             : reader_access ? reader_read_addr
+                             : reader_owns ? reader_read_addr
                              : weight_read_addr;
       edge_list_wdata[buffer] = luma_write_data;
       order_ce[buffer] = walk_order_ce & walk_buffer == 1'(buffer);
