@@ -15,7 +15,7 @@ include tools/unit_poppy.mk
 include tests/unit/aggregation.mk
 include tests/unit/tree_builder.mk
 
-.PHONY: help cases model-test function early check-floorplan placed ci signoff
+.PHONY: help cases model-test function early check-floorplan placed placed-eqcheck ci signoff
 
 help:
 	@echo "make ci           landing checks: model, bench, mutants, synthesis, placement, equivalence, early sign-off"
@@ -42,6 +42,16 @@ PLACED_DEF = $(FLOW_RESULTS)/3_place.def
 placed: synth
 	$(MAKE) --no-print-directory flow-place
 
+PLACED_NETLIST = $(FLOW_RESULTS)/3_place.v
+
+$(PLACED_NETLIST): $(PLACED_DEF)
+	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -exit flow/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+
+# The last netlist of the flow against the RTL
+placed-eqcheck: placed
+	$(MAKE) --no-print-directory $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+
 early: placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
@@ -49,7 +59,7 @@ check-floorplan: placed
 	$(MAKE) --no-print-directory flow-check
 
 # Landing checks
-ci: model-test function placed check-floorplan eqcheck early slvt-share xcheck
+ci: model-test function placed check-floorplan placed-eqcheck early slvt-share xcheck
 
 signoff:
 	@echo "The routed flow and the whole sign-off are not built yet; see the README's open items."
