@@ -36,3 +36,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0 (trial route)
      - not run
      - core 50,913, 47.2% used
+   * - Placement with the outline sized for the taps (layout_first_placement.rst)
+     - 8ba4c6d
+     - detailed placement
+     - +42.9
+     - 0
+     - not run
+     - 0 (trial route)
+     - not run
+     - core 50,754, 47.3% used
