@@ -307,8 +307,9 @@ new tile's last beat can arrive. ``luma_ready`` rises again in the second cycle 
 Size
 ~~~~
 
-The builder holds about 2,510 registers: 960 tree edge flags, 576 bucket head bits, 256 root flags, the 128-bit row
-buffer and about 590 others. A trial synthesis of the builder alone at the slow corner gave about 13,300 cells and met
-1,122 ps by the synthesis estimate with 2 ps to spare. These figures are estimates, since the macros' timing views
-are typical only, and the closest paths run from the read data of the union-find and edge list macros to their next
-read address and through the tree edge flag lookups of the walk.
+The builder holds about 2,535 registers: 960 tree edge flags, 576 bucket head bits, 256 root flags, the 128-bit row
+buffer and about 615 others, 32 of them for the union-find write port. A trial synthesis of the builder alone at the
+slow corner gave about 13,300 cells and met 1,122 ps by the synthesis estimate with 2 ps to spare. These figures are
+estimates, since the macros' timing views are typical only. The closest paths run from the union-find read data
+through the accept decision to the next union-find read address and into the bucket reader's queue, and from the
+walk's reorder queue to the edge list address.
