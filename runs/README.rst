@@ -45,3 +45,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0 (trial route)
      - not run
      - core 50,754, 47.3% used
+   * - Synthesis after the builder timing fixes (synth_builder_fixes.rst)
+     - 90ebfb1
+     - synthesis
+     - +101.0
+     - 0
+     - -20.3
+     - n/a
+     - n/a
+     - 22,768.8
