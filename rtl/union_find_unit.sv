@@ -391,9 +391,9 @@ module union_find_unit (
 
   // Writes
   // Member labels go out as the walk reads them, then the smaller root's entry, then the larger's.
-  // The port registers load the write of the next cycle, decided from the state and read data of
-  // this one, so the write lands in the same cycle as from combinational logic: the larger root's
-  // entry must be written before the next union reads it, three cycles after its walk ends.
+  // The port registers take each write a cycle ahead, from this cycle's state and read data, so
+  // the mask leaves flip-flops and no write is late: the larger root's entry must land before the
+  // next union reads it, three cycles after its walk ends.
   logic        next_write_enable;
   logic [5:0]  next_write_addr;
   logic [7:0]  next_write_label;
