@@ -70,7 +70,11 @@ module xcheck_tb;
     end
   endtask
 
+  // Each check waits 10 ps after the falling edge, because the reset
+  // tasks move the pins on that edge and the ready outputs follow them
+  // through the synchronizers' asynchronous clear a few steps later.
   always @(negedge clk) begin
+    #0.01;
     if (rst_n === 1'b0) begin
       if (cost_ready !== 1'b0) report($sformatf("cost_ready is %b during the core reset", cost_ready));
       if (luma_ready !== 1'b0) report($sformatf("luma_ready is %b during the core reset", luma_ready));
@@ -94,6 +98,7 @@ module xcheck_tb;
   end
 
   always @(negedge pclk) begin
+    #0.01;
     if (presetn === 1'b0 && apb_pready !== 1'b0) report($sformatf("apb_pready is %b during the APB reset", apb_pready));
     if (apb_checking) begin
       apb_samples++;
