@@ -11,6 +11,15 @@ FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 # by the make fragment that starts the flow.
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
+export FLOW_SDC_FILE := $(SDC_FILE)
+
+# Corners
+# Setup is judged at the slow corner and hold at both. The macros have a typical view only, which
+# stands in at each corner.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Memories
 MACROS = fakeram_256x128 fakeram7_256x256 fakeram7_256x32 fakeregfile_64x64 fakeram_256x64
@@ -42,3 +51,20 @@ export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl
 export PLACE_DENSITY                 = 0.40
 export GLOBAL_PLACEMENT_ARGS        ?= -overflow 0.05
 export SKIP_REPORT_METRICS           = 1
+
+# Clock tree
+# Timing is repaired in the POST_CTS hook, once the port budgets have followed the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_macro_detach.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+
+# Global route
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
+
+# Detailed route and fill
+# The kit has no antenna rules, so there is nothing to repair. Filler cells close every row, with the
+# taps kept.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
