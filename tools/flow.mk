@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_NETLIST ?= build/syn/tree_aggregator.v
-FLOW_SDC ?= constraints/tree_aggregator_func.sdc
+FLOW_SDC ?= constraints/tree_aggregator_layout.sdc
 FLOW_VARIANT ?= base
 FLOW_CORES ?= 8
 FLOW_CPUS ?= 7-14
@@ -22,10 +22,13 @@ FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
     -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
 
-FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
-    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+# Stages in order, with the copies that close each step
+FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
+    3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp 3_place \
+    4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final 6_report
 
-.PHONY: flow-stale flow-synth flow-floorplan flow-place flow-def flow-clean flow-check flow-picture flow-report flow-congestion flow-run
+.PHONY: flow-stale flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-finish flow-def flow-clean \
+    flow-check flow-picture flow-report flow-congestion flow-run
 
 # A new netlist or SDC starts the flow afresh.
 $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
@@ -42,7 +45,9 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard constraints/*.sdc)
 # stage's results and all that follow.
 FLOW_HOOKS = 2_1_floorplan:flow/config.mk,flow/outline.tcl,flow/scan_swap.tcl \
     3_1_place_gp_skip_io:flow/scan_stitch.tcl 3_2_place_iop:flow/io_placement.tcl \
-    3_3_place_gp:flow/place_checks.tcl 3_5_place_dp:flow/place_repair.tcl,flow/place_checks.tcl
+    3_3_place_gp:flow/place_checks.tcl 3_5_place_dp:flow/place_repair.tcl,flow/place_checks.tcl \
+    4_1_cts:flow/parasitics.tcl,flow/cts_macro_detach.tcl,flow/cts_macro_attach.tcl,flow/cts_repair.tcl,flow/timing_summary.tcl \
+    5_1_grt:flow/grt_report.tcl
 
 flow-stale:
 	@for entry in $(FLOW_HOOKS); do \
@@ -69,6 +74,23 @@ flow-place: flow-synth
 	$(FLOW_MAKE) place
 	$(MAKE) --no-print-directory -f tools/flow.mk flow-def
 
+# Clock tree, global route, detailed route with fill, and the final database, DEF and GDS. Each step
+# goes on from the saved database of the one before.
+flow-cts: flow-place
+	$(FLOW_MAKE) cts
+	$(MAKE) --no-print-directory -f tools/flow.mk $(FLOW_RESULTS)/4_cts.def
+	cat $(FLOW_WORK)/reports/asap7/tree_aggregator/$(FLOW_VARIANT)/cts_summary.txt
+
+flow-grt: flow-cts
+	$(FLOW_MAKE) grt
+	cat $(FLOW_WORK)/reports/asap7/tree_aggregator/$(FLOW_VARIANT)/grt_summary.txt
+
+flow-route: flow-grt
+	$(FLOW_MAKE) route
+
+flow-finish: flow-route
+	$(FLOW_MAKE) finish
+
 # Floorplan and scan targets, and a picture of the placed layout
 FLOW_CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
 
@@ -94,8 +116,6 @@ flow-clean:
 	    case $$stage in $(FLOW_FROM)*) found=1;; esac; \
 	    if [ -n "$$found" ]; then rm -f $(FLOW_RESULTS)/$$stage.* $(FLOW_LOGS)/$$stage.log; fi; \
 	done
-	case $(FLOW_FROM) in 2*) rm -f $(FLOW_RESULTS)/2_floorplan.*;; esac
-	rm -f $(FLOW_RESULTS)/3_place.*
 
 # Placed timing, area and cells, and a trial global route for the congestion estimate
 flow-report:
