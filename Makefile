@@ -32,9 +32,9 @@ model-test:
 	python3 model/test_model.py
 	python3 model/make_cases.py --check
 
-# Bench, mutants and the locked limits
+# Bench, coverage, mutants and the locked limits
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # Placement and its checks
 PLACED_DEF = $(FLOW_RESULTS)/3_place.def
@@ -59,7 +59,10 @@ check-floorplan: placed
 	$(MAKE) --no-print-directory flow-check
 
 # Landing checks
-ci: model-test function placed check-floorplan placed-eqcheck early slvt-share xcheck
+CI_STEPS = model-test function placed check-floorplan placed-eqcheck early slvt-share xcheck
+
+ci: $(CI_STEPS)
+	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
 signoff:
 	@echo "The routed flow and the whole sign-off are not built yet; see the README's open items."
