@@ -6,10 +6,11 @@ costs of 96 disparities over that tree in an upward and a downward pass, and sen
 every pixel with a confidence margin. It is one flat block in ASAP7 at 891 MHz, with about 50,000 placed cells
 and 13 SRAM macros, and it sits between the matching-cost block and the left-right check, two per chip.
 
-![Placed layout](runs/layout_first_placement.png)
+![Placed layout](runs/placed_5238331.png)
 
-The picture shows the floorplan of the first placement: the macro row along the south edge, in the order of
-the data flow, with the logic band along the north edge (`runs/layout_first_placement.rst`).
+The picture shows the placed design of commit `5238331` (`make ci`, drawn by `scripts/layout_view.py`): the
+macro row along the south edge in the order of the data flow, the logic band along the north edge and the lane
+logic in the channels that the macro pins face, under the M5 to M7 supply straps.
 
 **Status: not signed off.** The design is placed, not yet routed, and no whole sign-off has run. The figures
 below come from the landing checks (`make ci`) run on a clean clone of commit `5238331`, except where the table
