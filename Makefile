@@ -10,12 +10,13 @@ VARIANT ?= base
 # Tool commands (synthesis, layout, simulation, equivalence)
 include tools/tools.mk
 include tools/flow.mk
+include tools/scan.mk
 include tools/xcheck.mk
 include tools/unit_poppy.mk
 include tests/unit/aggregation.mk
 include tests/unit/tree_builder.mk
 
-.PHONY: help cases model-test function early check-floorplan placed placed-eqcheck ci signoff
+.PHONY: help cases model-test function early check-floorplan placed placed-eqcheck placed-scan ci signoff
 
 help:
 	@echo "make ci           landing checks: model, bench, mutants, synthesis, placement, equivalence, early sign-off"
@@ -52,6 +53,11 @@ placed-eqcheck: placed
 	$(MAKE) --no-print-directory $(PLACED_NETLIST)
 	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST)
 
+# Every scan chain of the placed netlist shifts its pattern through
+placed-scan: placed
+	$(MAKE) --no-print-directory $(PLACED_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(PLACED_NETLIST)
+
 early: placed
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
@@ -59,7 +65,7 @@ check-floorplan: placed
 	$(MAKE) --no-print-directory flow-check
 
 # Landing checks
-CI_STEPS = model-test function placed check-floorplan placed-eqcheck early slvt-share xcheck
+CI_STEPS = model-test function placed check-floorplan placed-eqcheck placed-scan early slvt-share xcheck
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
