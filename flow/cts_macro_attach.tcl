@@ -9,6 +9,8 @@
 # never put straight on a tree net.
 set macro_clock_lead 40.0
 set feeder_step 40.0
+set taps_per_net 3
+set taps [dict create]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -60,13 +62,63 @@ proc leaf_buffers {block net_name} {
   return $leaves
 }
 
+# Feeders
+# A macro's buffer is fed from the tap through a chain of buffers: the first beside the tree buffer that the
+# tap net drives, then one every feeder_step at most, so that no tree net gets a long branch and every
+# clock edge stays sharp. A tap next to the macro feeds its buffer straight.
+proc feed_macro_clock {block tree_inst buffer name step} {
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [$tree_inst getLocation] start_x start_y
+  lassign [$buffer getLocation] end_x end_y
+  set distance [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
+  set count [expr {$distance > $step / 2 ? int(ceil($distance / $step)) : 0}]
+  set feeders {}
+  set net [[$tree_inst findITerm A] getNet]
+  for {set k 0} {$k < $count} {incr k} {
+    set feeder [odb::dbInst_create $block [$buffer getMaster] ${name}_feed_${k}_buffer]
+    set feeder_net [odb::dbNet_create $block ${name}_feed_$k]
+    $feeder_net setSigType CLOCK
+    [$feeder findITerm A] connect $net
+    [$feeder findITerm Y] connect $feeder_net
+    $feeder setLocation [expr {round($start_x + ($end_x - $start_x) * $k / double($count))}] \
+        [expr {round($start_y + ($end_y - $start_y) * $k / double($count))}]
+    $feeder setPlacementStatus PLACED
+    lappend feeders $feeder $feeder_net
+    set net $feeder_net
+  }
+  [$buffer findITerm A] connect $net
+  estimate_parasitics -placement
+  return $feeders
+}
+
+proc remove_feeders {buffer feeders} {
+  [$buffer findITerm A] disconnect
+  foreach {feeder feeder_net} $feeders {
+    odb::dbInst_destroy $feeder
+    odb::dbNet_destroy $feeder_net
+  }
+}
+
 set macros [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
   dict lappend macros $inst_name [list $pin_name $net_name]
 }
 
+# Order
+# The macros at the ends of the row are furthest from the upper levels of the tree, so they choose their
+# taps first, before the nets near the middle are taken.
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set order {}
 dict for {inst_name pins} $macros {
+  set box [[$block findInst $inst_name] getBBox]
+  lappend order [list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle)}] $inst_name]
+}
+
+foreach entry [lsort -real -decreasing -index 0 $order] {
+  set inst_name [lindex $entry 1]
+  set pins [dict get $macros $inst_name]
   set inst [$block findInst $inst_name]
   set net_name [lindex $pins 0 1]
   set leaves [leaf_buffers $block $net_name]
@@ -126,51 +178,47 @@ dict for {inst_name pins} $macros {
   $buffer setPlacementStatus PLACED
 
   # Tap point
-  # Up from the nearest leaf's input net, one level at a time, until the macro is early enough. A tap
-  # further than feeder_step from the macro's buffer feeds it through a chain of buffers, the first beside
-  # the tree buffer that the tap net drives and one at least every feeder_step, so that no tree net gets a
-  # long branch and every clock edge stays sharp.
+  # Up from the nearest leaf's input net, one level at a time, until the macro is early enough; failing
+  # that, the tap that clocked it earliest. The port's own net, with its weak driver, is never a tap, and
+  # no net takes more than taps_per_net macros.
   set clock_pin [get_pins $inst_name/[lindex $pins 0 0]]
+  set candidates {}
   set tree_inst $nearest
-  set level 0
-  set feeders {}
   while {1} {
     set tree_net [[$tree_inst findITerm A] getNet]
-    lassign [$tree_inst getLocation] start_x start_y
-    lassign [$buffer getLocation] end_x end_y
-    set distance [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
-    set count [expr {$distance > $feeder_step ? int(ceil($distance / $feeder_step)) : 0}]
-    set net $tree_net
-    for {set k 0} {$k < $count} {incr k} {
-      set feeder [odb::dbInst_create $block [$nearest getMaster] ${name}_feed_${k}_buffer]
-      set feeder_net [odb::dbNet_create $block ${name}_feed_$k]
-      $feeder_net setSigType CLOCK
-      [$feeder findITerm A] connect $net
-      [$feeder findITerm Y] connect $feeder_net
-      $feeder setLocation [expr {round($start_x + ($end_x - $start_x) * $k / double($count))}] \
-          [expr {round($start_y + ($end_y - $start_y) * $k / double($count))}]
-      $feeder setPlacementStatus PLACED
-      lappend feeders $feeder $feeder_net
-      set net $feeder_net
-    }
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    set arrival [get_property $clock_pin arrival_max_rise]
-    incr level
     set driver [net_driver $tree_net]
-    if {$arrival <= $driver_clock - $macro_clock_lead || $driver eq "" \
-        || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
       break
     }
-    [$buffer findITerm A] disconnect
-    foreach {feeder feeder_net} $feeders {
-      odb::dbInst_destroy $feeder
-      odb::dbNet_destroy $feeder_net
+    if {![dict exists $taps [$tree_net getName]] || [dict get $taps [$tree_net getName]] < $taps_per_net} {
+      lappend candidates $tree_inst
     }
-    set feeders {}
     set tree_inst [$driver getInst]
   }
-  puts [format "Macro %s clocked at %.1f ps from %s over %d feeders, %d levels above leaf %s; earliest driver %.1f ps" \
-      $inst_name $arrival [$tree_net getName] [expr {[llength $feeders] / 2}] $level [$nearest getName] $driver_clock]
+  if {[llength $candidates] == 0} {
+    utl::error FLW 943 "No tap on the clock tree is left for macro $inst_name."
+  }
+  set best ""
+  foreach tree_inst $candidates {
+    set feeders [feed_macro_clock $block $tree_inst $buffer $name $feeder_step]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$best eq "" || $arrival < [lindex $best 1]} {
+      set best [list $tree_inst $arrival]
+    }
+    if {$arrival <= $driver_clock - $macro_clock_lead} {
+      break
+    }
+    remove_feeders $buffer $feeders
+    set feeders ""
+  }
+  if {$feeders eq ""} {
+    lassign $best tree_inst
+    set feeders [feed_macro_clock $block $tree_inst $buffer $name $feeder_step]
+    set arrival [get_property $clock_pin arrival_max_rise]
+  }
+  set tree_net [[$tree_inst findITerm A] getNet]
+  dict incr taps [$tree_net getName]
+  puts [format "Macro %s clocked at %.1f ps from %s over %d feeders, above leaf %s; earliest driver %.1f ps" \
+      $inst_name $arrival [$tree_net getName] [expr {[llength $feeders] / 2}] [$nearest getName] $driver_clock]
 }
 global_connect
