@@ -54,3 +54,30 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - n/a
      - n/a
      - 22,768.8
+   * - First route, shift-mode hold missed (layout_first_route.rst)
+     - ed79471
+     - GDS
+     - +34.3
+     - 0
+     - -72.8 (shift)
+     - 0
+     - 0
+     - core 50,815, 48% used
+   * - Route with the layout SDC fixed (layout_first_route.rst)
+     - f1eeade
+     - GDS
+     - +41.0
+     - 0
+     - +9.2
+     - 0
+     - 0
+     - core 50,815, 48% used
+   * - Route with fed macro clock taps (layout_first_route.rst)
+     - d26a118
+     - GDS
+     - +56.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - core 50,815, 48% used
