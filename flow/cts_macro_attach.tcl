@@ -199,6 +199,7 @@ foreach entry [lsort -real -decreasing -index 0 $order] {
     utl::error FLW 943 "No tap on the clock tree is left for macro $inst_name."
   }
   set best ""
+  set early 0
   foreach tree_inst $candidates {
     set feeders [feed_macro_clock $block $tree_inst $buffer $name $feeder_step]
     set arrival [get_property $clock_pin arrival_max_rise]
@@ -206,12 +207,12 @@ foreach entry [lsort -real -decreasing -index 0 $order] {
       set best [list $tree_inst $arrival]
     }
     if {$arrival <= $driver_clock - $macro_clock_lead} {
+      set early 1
       break
     }
     remove_feeders $buffer $feeders
-    set feeders ""
   }
-  if {$feeders eq ""} {
+  if {!$early} {
     lassign $best tree_inst
     set feeders [feed_macro_clock $block $tree_inst $buffer $name $feeder_step]
     set arrival [get_property $clock_pin arrival_max_rise]
