@@ -136,8 +136,8 @@ GDS                                       13.2 s
 Sign-off: slack, electrical, clocks       about 7 min
 ========================================  ============
 
-``signoff run signoff/tree_aggregator.toml --only placement,macros,grid,routing`` passed on the layout of
-f1eeade (routing: 6 of 6 items, 382,380 um of wire).
+``signoff run signoff/tree_aggregator.toml --only placement,macros,grid,routing`` passed on the layouts of
+f1eeade and d26a118 (routing: 6 of 6 items, 382,380 and 382,770 um of wire).
 
 Not checked here
 ----------------
