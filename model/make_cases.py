@@ -114,6 +114,92 @@ def alternate_table():
     return [255 >> min(weight, 8) for weight in range(model.WEIGHTS)]
 
 
+def unfiltered_table():
+    """The reset table with weight 31 at 0, so that a checkerboard tile keeps its raw costs."""
+    table = model.reset_table()
+    table[model.WEIGHT_MAX] = 0
+    return table
+
+
+# Where the best, the second and a close third cost of a pixel sit, as (slice, lane) each. Each
+# kind makes one merge of the winner selection decide the second cost: within a lane pair, between
+# the lane pairs of a half, between the halves of a slice, between the two slices of a pair, and
+# between pairs. The third cost stands where the merge must not take it from.
+MERGE_KINDS = 9
+
+
+def merge_places(rng, kind):
+    slice_index = int(rng.integers(0, model.DISPARITIES // model.LANES))
+    pair_lane = 2 * int(rng.integers(0, 4))
+    half_lane = 4 * int(rng.integers(0, 2))
+    low = int(rng.integers(0, 2))
+    high = int(rng.integers(0, 2))
+    if kind == 0:
+        lanes = (pair_lane + 1, pair_lane, (pair_lane + 2) % model.LANES)
+    elif kind == 1:
+        lanes = (pair_lane, pair_lane + 1, (pair_lane + 3) % model.LANES)
+    elif kind == 2:
+        lanes = (half_lane + 2 + high, half_lane + low, half_lane + 3 - high)
+    elif kind == 3:
+        lanes = (half_lane + 2 + high, half_lane + 3 - high, half_lane + low)
+    elif kind == 4:
+        lanes = (4 + int(rng.integers(0, 4)), int(rng.integers(0, 4)), 4 + int(rng.integers(0, 4)))
+    elif kind == 5:
+        lanes = (int(rng.integers(0, 4)), 4 + int(rng.integers(0, 4)), int(rng.integers(0, 4)))
+    if kind <= 5:
+        places = [(slice_index, lane) for lane in lanes]
+    elif kind <= 7:
+        pair = slice_index // 2
+        best_slice = 2 * pair + (1 if kind == 6 else 0)
+        other_slice = 2 * pair + (0 if kind == 6 else 1)
+        places = [(best_slice, int(rng.integers(0, model.LANES))),
+                  (other_slice, int(rng.integers(0, model.LANES))),
+                  (best_slice, int(rng.integers(0, model.LANES)))]
+    else:
+        pairs = rng.choice(model.DISPARITIES // model.LANES // 2, 3, replace=False)
+        places = [(2 * int(pair) + int(rng.integers(0, 2)), int(rng.integers(0, model.LANES))) for pair in pairs]
+    disparities = [model.LANES * slice_index + lane for slice_index, lane in places]
+    if len(set(disparities)) < 3:
+        return merge_places(rng, kind)
+    return disparities
+
+
+def merge_cost(rng):
+    """Raw costs that set every margin from 0 to 255 once, through each merge of the winner selection in turn."""
+    cost = np.zeros((model.PIXELS, model.DISPARITIES), dtype=np.int64)
+    margins = rng.permutation(model.PIXELS)
+    for pixel in range(model.PIXELS):
+        margin = int(margins[pixel])
+        best = int(rng.integers(0, 256 - margin))
+        second = best + margin
+        third = min(second + int(rng.integers(0, 3)), 255)
+        cost[pixel] = rng.integers(min(third + 1, 255), 256, model.DISPARITIES)
+        best_at, second_at, third_at = merge_places(rng, pixel % MERGE_KINDS)
+        cost[pixel, best_at] = best
+        cost[pixel, second_at] = second
+        cost[pixel, third_at] = third
+    return cost
+
+
+def ramp_margin_cost(rng, top):
+    """Two low planes that differ by a ramp from 0 to top across the tile, so that the filtered margins spread."""
+    cost = rng.integers(200, 256, (model.PIXELS, model.DISPARITIES))
+    best, second = rng.choice(model.DISPARITIES, 2, replace=False)
+    cost[:, best] = rng.integers(0, 60, model.PIXELS)
+    cost[:, second] = cost[:, best] + np.rint(top * np.arange(model.PIXELS) / (model.PIXELS - 1)).astype(np.int64)
+    return cost
+
+
+def half_tie_cost(rng):
+    """A low plane copied into the other half of its slice, and a second slice pair with a copy one step higher."""
+    cost = rng.integers(120, 256, (model.PIXELS, model.DISPARITIES))
+    cost[:, 17] = rng.integers(0, 80, model.PIXELS)
+    cost[:, 22] = cost[:, 17]
+    cost[:, 70] = cost[:, 17] + 1
+    cost[:, 93] = cost[:, 17] + rng.integers(1, 5, model.PIXELS)
+    return cost
+
+
 # Files
 
 def write_lines(path, values, digits):
@@ -249,8 +335,21 @@ def short():
     return case
 
 
+def margins():
+    case = Case("margins", "raw margins 0 to 255 through every merge of the winner selection, then filtered margins "
+                "up to the saturated 511 and exact ties between halves", table=unfiltered_table())
+    rng = np.random.default_rng(1008)
+    for _ in range(2):
+        case.add(checkerboard_luma(), merge_cost(rng))
+    case.add(ramp_luma(8), ramp_margin_cost(rng, 60))
+    case.add(image_tile(rng)[0], ramp_margin_cost(rng, 12))
+    case.add(image_tile(rng)[0], half_tie_cost(rng))
+    return case
+
+
 def all_cases():
-    return [sustained(), random_case(), degenerate(), saturation(), table_switch(), builder_worst(), short()]
+    return [sustained(), random_case(), degenerate(), saturation(), table_switch(), builder_worst(), short(),
+            margins()]
 
 
 def write_all(root, round_bit):
