@@ -30,6 +30,8 @@ module tree_aggregator_tb;
   localparam int BUSY_LAG_PCLK = 3;
   localparam int APB_RESET_WAIT_PCLK = 3;
   localparam int APB_WAIT_LIMIT = 64;
+  localparam int FIRST_TREE_TILE = 1;
+  localparam int SECOND_TREE_TILE = 3;
 
   // Inputs change this long after the clock edge. Verilator lets a process's non-blocking write at an edge
   // reach registers clocked by that same edge, so every input is driven clear of the edge instead.
@@ -465,6 +467,11 @@ module tree_aggregator_tb;
   int cost_stall_total;
   int cost_pair_end_at;
   int cost_tiles_sent;
+  int cost_accepted_at;
+  int pair_end_offered_at;
+  int pair_end_gap;
+  int pair_end_single_gaps;
+  int pair_end_single_gaps_refused;
 
   // Luma source
   luma_item_t luma_queue [$];
@@ -533,6 +540,12 @@ module tree_aggregator_tb;
         end
         if (cost_beat == PAIR_BEATS - 1)
           cost_pair_end_at = cycle;
+        if (cost_beat % PAIR_BEATS == PAIR_BEATS - 1 && pair_end_gap == 1) begin
+          pair_end_single_gaps++;
+          if (cycle > pair_end_offered_at)
+            pair_end_single_gaps_refused++;
+        end
+        cost_accepted_at = cycle;
         if (cost_beat == TILE_BEATS - 1) begin
           expect_t entry;
           entry.tile = cost_item.tile;
@@ -599,6 +612,10 @@ module tree_aggregator_tb;
               cost_gap_left = random_range(1, cost_gap_max, RANDOM_COST) - 1;
           end else begin
             offer = 1'b1;
+            if (cost_beat % PAIR_BEATS == PAIR_BEATS - 1) begin
+              pair_end_gap = cycle - cost_accepted_at;
+              pair_end_offered_at = cycle + 1;
+            end
           end
         end
       end
@@ -1681,6 +1698,105 @@ module tree_aggregator_tb;
     wait_commit_idle();
     queue_tiles(0, 1, 1, check_files(FILE_ALT));
     wait_drained(4 * TILE_BEATS);
+
+    note("core reset as a tree finishes");
+    run_reset_at_tree_finish();
+  endtask
+
+  // Core reset as a tree finishes
+  // A tree finishes at the edge that comes its tree time after the edge that took its last luma beat. The reset
+  // falls within the cycle that starts offset edges after that one, so offset -1 is the last cycle before the
+  // finish. The tree is the first after a core reset, with TREE_CYCLES cleared by an APB reset before it, or the
+  // second, and the outcome is 0 for the old register value and 1 for the new tree's.
+  task automatic send_luma_tile(input int tile, output int last_at);
+    int sent;
+    sent = luma_tiles_sent;
+    queue_luma(tile_id(0, tile), 1'b0, 0, 0, -1);
+    while (luma_tiles_sent == sent)
+      @(posedge clk);
+    last_at = luma_last_at[luma_serial];
+  endtask
+
+  task automatic reset_at_tree_finish(input int trees, input int offset, output int outcome);
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] value;
+    real fraction;
+    int last_at;
+    int tree_time;
+    int tree_cycles;
+
+    core_reset();
+    if (trees == 1) begin
+      apb_reset();
+      apb_back_to_back = 1'b1;
+      apb_read_check(ADDRESS_TREE, 32'h0, 32'hFFFF_FFFF, 1'b0);
+      old_value = 32'h0;
+      tree_time = case_builder_cycles[FIRST_TREE_TILE];
+      send_luma_tile(FIRST_TREE_TILE, last_at);
+    end else begin
+      send_luma_tile(FIRST_TREE_TILE, last_at);
+      wait_cycles(case_builder_cycles[FIRST_TREE_TILE] + 8);
+      wait_pclk(TREE_UPDATE_PCLK);
+      check_tree_cycles(1, 1'b1, tree_cycles);
+      if (tree_cycles != case_builder_cycles[FIRST_TREE_TILE])
+        fail($sformatf("TREE_CYCLES tree time %0d, the model gives %0d", tree_cycles,
+                       case_builder_cycles[FIRST_TREE_TILE]));
+      old_value = tree_word_shadow;
+      tree_time = case_builder_cycles[SECOND_TREE_TILE];
+      send_luma_tile(SECOND_TREE_TILE, last_at);
+    end
+    new_value = {16'(trees), 4'h0, 12'(tree_time)};
+
+    while (cycle < last_at + tree_time + offset - 1)
+      @(posedge clk);
+    fraction = real'(random_range(5, 95)) / 100.0;
+    core_reset_fall(fraction);
+    repeat (RESET_CYCLES - 1) @(posedge clk);
+    core_reset_rise(fraction);
+    wait_pclk(TREE_UPDATE_PCLK + 2);
+    apb_read(ADDRESS_TREE, value);
+    tree_word_shadow = value;
+    if (value == old_value) begin
+      outcome = 0;
+    end else if (value == new_value) begin
+      outcome = 1;
+    end else begin
+      outcome = -1;
+      fail($sformatf("TREE_CYCLES reads %h after a core reset %0d cycles from the finish of tree %0d, expected %h or %h",
+                     value, offset, trees, old_value, new_value));
+    end
+  endtask
+
+  // A tree that has not finished when the reset falls is lost. A finished tree shows in TREE_CYCLES, except that
+  // the first tree after a core reset may be lost to a reset within one pclk period of its finish: its toggle and
+  // the reset's toggle back can both fall between two pclk edges.
+  task automatic run_reset_at_tree_finish();
+    int offsets [7] = '{-2, -1, 0, 1, 2, 3, 12};
+    int race_cycles;
+    int outcome;
+    string line;
+    string offset_list;
+
+    race_cycles = int'(pclk_period_ns / clk_period_ns) + 2;
+    offset_list = "";
+    foreach (offsets[i])
+      offset_list = {offset_list, $sformatf(" %0d", offsets[i])};
+    for (int trees = 1; trees <= 2; trees++) begin
+      line = "";
+      foreach (offsets[i]) begin
+        reset_at_tree_finish(trees, offsets[i], outcome);
+        line = {line, $sformatf(" %0d", outcome)};
+        if (offsets[i] < 0 && outcome == 1)
+          fail($sformatf("tree %0d after a core reset shows in TREE_CYCLES, with the reset %0d cycles before its finish",
+                         trees, -offsets[i]));
+        if (offsets[i] >= 0 && outcome == 0 && (trees == 2 || offsets[i] >= race_cycles))
+          fail($sformatf("tree %0d after a core reset is lost from TREE_CYCLES, with the reset %0d cycles after its finish",
+                         trees, offsets[i]));
+      end
+      note($sformatf("tree %0d after a core reset, reset at offsets%s from its finish, old 0 or new 1:%s", trees,
+                     offset_list, line));
+    end
   endtask
 
   // Core reset swept across a commit
@@ -1866,6 +1982,12 @@ module tree_aggregator_tb;
     if (tiles_checked != tiles)
       fail($sformatf("%0d of %0d tiles checked", tiles_checked, tiles));
     note($sformatf("cost stream refused %0d beats", cost_stall_total));
+
+    // A one-cycle gap before a pair's last beat moves the pair by one cycle, which the phase rule must answer
+    note($sformatf("%0d pair ends after a one-cycle gap, %0d of them refused for the phase", pair_end_single_gaps,
+                   pair_end_single_gaps_refused));
+    if (pair_end_single_gaps_refused == 0)
+      fail("no pair's last beat came after a one-cycle gap in the phase that refuses it");
   endtask
 
   task automatic run_random();
@@ -1895,8 +2017,9 @@ module tree_aggregator_tb;
       fail($sformatf("%0d of %0d tiles checked", tiles_checked, tiles));
   endtask
 
-  // Degenerate tiles, then the largest sums with every similarity at 255
+  // Degenerate tiles, the largest sums with every similarity at 255, then margins of every size
   task automatic run_degenerate();
+    int tiles;
     load_case(0, "degenerate");
     load_case(1, "saturation");
     if (case_tiles[0] == 0 || case_tiles[1] == 0)
@@ -1910,8 +2033,19 @@ module tree_aggregator_tb;
     hold_costs_for_lead();
     queue_tiles(1, 0, case_tiles[1], check_events());
     wait_drained(int'(case_tiles[1] + 3) * TILE_BEATS);
-    if (tiles_checked != case_tiles[0] + case_tiles[1])
-      fail($sformatf("%0d of %0d tiles checked", tiles_checked, case_tiles[0] + case_tiles[1]));
+    tiles = case_tiles[0] + case_tiles[1];
+
+    // The slot of the first case is free again once its tiles are out
+    load_case(0, "margins");
+    if (case_tiles[0] == 0)
+      return;
+    ensure_case_table(0);
+    hold_costs_for_lead();
+    queue_tiles(0, 0, case_tiles[0], check_events());
+    wait_drained(int'(case_tiles[0] + 3) * TILE_BEATS);
+    tiles += case_tiles[0];
+    if (tiles_checked != tiles)
+      fail($sformatf("%0d of %0d tiles checked", tiles_checked, tiles));
   endtask
 
   // Register map, errors, commit waits and random accesses
@@ -2098,7 +2232,7 @@ module tree_aggregator_tb;
       "table_switch": watchdog_cycles = 60000;
       "resets": watchdog_cycles = 2000000;
       "backpressure": watchdog_cycles = 80000;
-      "degenerate": watchdog_cycles = 60000;
+      "degenerate": watchdog_cycles = 90000;
       "apb": watchdog_cycles = 60000;
       "random": watchdog_cycles = 150000;
       default: watchdog_cycles = 1000;
@@ -2124,6 +2258,10 @@ module tree_aggregator_tb;
     last_file_used = FILE_BASE;
     last_used_event = 0;
     cost_not_before = 0;
+    cost_accepted_at = 0;
+    pair_end_gap = 0;
+    pair_end_single_gaps = 0;
+    pair_end_single_gaps_refused = 0;
     cost_active = 1'b0;
     luma_active = 1'b0;
     in_burst = 1'b0;
