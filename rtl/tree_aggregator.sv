@@ -78,6 +78,10 @@ module tree_aggregator (
   end
 
   // APB reset
+  // As on the core side, the synchronized reset reaches the registers
+  // through one more register, so that the synchronizer's second stage
+  // feeds a single flip-flop.
+  logic apb_reset_sync;
   logic apb_reset;
   logic apb_reset_active_async;
 
@@ -85,10 +89,14 @@ module tree_aggregator (
     .clk       (pclk),
     .reset_n   (presetn),
     .scan_mode (scan_mode),
-    .reset     (apb_reset)
+    .reset     (apb_reset_sync)
   );
 
-  assign apb_reset_active_async = apb_reset;
+  always_ff @(posedge pclk) begin
+    apb_reset <= apb_reset_sync;
+  end
+
+  assign apb_reset_active_async = apb_reset_sync;
 
   // Registers and crossings
   logic         commit_start;

@@ -75,3 +75,26 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_table_crossing.request", "u_table_crossing.acknowledge", "u_status_crossing.tree_flag", "u_aggregation_core.u_sequencer.core_busy"]
+reason = "the commit handshake's request and acknowledge, the tree statistics' toggle flag and the core's busy level, each a single register into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_registers.held_table"]
+to = ["u_table_crossing.pending_table"]
+reason = "the held table stays still from the commit write until the acknowledge returns, and the core loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status_crossing.tree_status"]
+to = ["u_status_crossing.tree_cycles_register"]
+reason = "the tree statistics are held in the core domain from the tree's finish, and the APB domain captures them only on a change of the synchronized toggle flag"
+
+# Netlist structure
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are word aligned and the byte offset of an APB address is ignored, as the interface states"
