@@ -101,13 +101,15 @@ module apb_registers (
 
   assign commit_request = apb_pwrite & select_control & apb_pwdata[0];
   assign commit_wait = commit_request & commit_busy;
-  assign transfer_open = apb_psel & !(apb_penable & apb_pready);
-  assign transfer_complete = apb_psel & apb_penable & apb_pready;
+  assign transfer_open = apb_psel & !(apb_penable & ready);
+  assign transfer_complete = apb_psel & apb_penable & ready;
   assign write_complete = transfer_complete & apb_pwrite & !apb_pslverr;
 
   // Response
   // pready falls with the reset pin itself, so that no access completes
   // in the cycles before the synchronized reset reaches the registers.
+  // The transfer logic reads the registered ready, not the port, so that
+  // the raw reset reaches no register but through its synchronizer.
   logic ready;
 
   always_ff @(posedge pclk) begin
