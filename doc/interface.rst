@@ -478,6 +478,9 @@ The table gives the outcome wherever two requests meet on one register, table or
      - Each bit reads either its old or its new value. COMMIT_BUSY and CORE_BUSY are sampled independently.
    * - Read of TREE_CYCLES while a new tree's value arrives
      - Either the old or the new value, both fields from the same tree.
+   * - Core reset within one ``pclk`` cycle and two ``clk`` cycles after a tree finishes
+     - TREE_CYCLES may keep its old value instead of taking that tree's, because the reset can clear the toggle flag
+       before the APB side has seen it change. A tree that had not finished when ``rst_n`` fell never shows.
    * - Last cost beat of a pair offered in the wrong phase
      - Refused for one cycle and accepted in the next, as given under "Phase rule".
    * - Last beat of a pair offered before the previous pair's upward pass has had its slot of 512 cycles
