@@ -11,12 +11,13 @@ VARIANT ?= base
 include tools/tools.mk
 include tools/flow.mk
 include tools/scan.mk
+include scripts/clock.mk
 include tools/xcheck.mk
 include tools/unit_poppy.mk
 include tests/unit/aggregation.mk
 include tests/unit/tree_builder.mk
 
-.PHONY: help cases model-test function early check-floorplan placed placed-eqcheck placed-scan ci signoff
+.PHONY: help cases model-test function early check-floorplan placed placed-eqcheck placed-scan ci routed signoff
 
 help:
 	@echo "make ci           landing checks: model, bench, mutants, synthesis, placement, equivalence, early sign-off"
@@ -70,6 +71,16 @@ CI_STEPS = model-test function placed check-floorplan placed-eqcheck placed-scan
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-signoff:
-	@echo "The routed flow and the whole sign-off are not built yet; see the README's open items."
-	@false
+# Whole sign-off of the base design from a clean build, then the project's own checks on the final layout
+ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
+
+routed: synth
+	$(MAKE) --no-print-directory flow-finish
+
+signoff: routed
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tree_aggregator-$(VARIANT)
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory xcheck
+	tclsh scripts/slvt_share.tcl $(ROUTED_DEF)
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(ROUTED_DEF)
+	$(MAKE) --no-print-directory -j 4 clock-slew clock-skew
