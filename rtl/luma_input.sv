@@ -46,8 +46,11 @@ module luma_input (
   logic [1:0]  next_beat_step;
   logic        next_fill_buffer;
 
+  // The port's ready falls with the reset pin; the unit itself takes a beat on
+  // its registered ready, so the raw reset reaches no register but through its
+  // synchronizer. A beat taken as the reset falls is discarded with the tile.
   assign luma_ready = ready_register & !reset_active_async;
-  assign accept = luma_valid & luma_ready;
+  assign accept = luma_valid & ready_register;
 
   always_comb begin
     next_beat_valid = beat_valid;
