@@ -28,8 +28,10 @@ export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(ma
 export GDS_ALLOW_EMPTY = fake.*
 
 # Floorplan
-# The outline follows from the netlist (47% of the core at the start, 2.5 wide for 1 high) unless
-# DIE_AREA and CORE_AREA are given.
+# The outline followed from the netlist (47% of the core at the start, 2.5 wide for 1 high) until RTL
+# freeze, when outline.tcl gave these figures for the netlist of c358bd6. It keeps them from now on.
+export DIE_AREA            = 0 0 364.608 145.530
+export CORE_AREA           = 2.160 2.160 362.448 143.370
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

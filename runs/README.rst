@@ -81,3 +81,21 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - core 50,815, 48% used
+   * - First whole sign-off, structure and crossings failed (signoff_first.rst)
+     - 16ae40c
+     - sign-off
+     - +56.8
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - core 50,815, 48% used
+   * - Whole sign-off, SIGNOFF PASS (signoff_first.rst)
+     - c358bd6
+     - sign-off
+     - +41.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - core 50,876, 48.1% used
