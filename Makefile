@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/flow.mk
 include tools/scan.mk
 include scripts/clock.mk
+include tests/formal/formal.mk
 include tools/xcheck.mk
 include tools/unit_poppy.mk
 include tests/unit/aggregation.mk
@@ -84,3 +85,4 @@ signoff: routed
 	tclsh scripts/slvt_share.tcl $(ROUTED_DEF)
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(ROUTED_DEF)
 	$(MAKE) --no-print-directory -j 4 clock-slew clock-skew
+	$(MAKE) --no-print-directory formal

@@ -53,8 +53,9 @@ degenerate, apb and random.
      - medium
      - The specification states the bound with its proof. The base keeps every clip signal as a named net and holds
        no OR of them. ECO B builds the OR, and the integration notes say that the bit cannot be set.
-     - a formal property that no clip net ever rises, which is the written reason for the coverage and mutant
-       exclusions of the saturation logic; this property is not written yet
+     - formal proofs (``make formal``, runs/formal_no_clip.rst) that no clip rises on a sum that belongs to a node,
+       with the tree induction on paper; a clip can rise on the lanes' leftover values outside a pass, so ECO B
+       qualifies each clip by its pipeline stage
    * - R5
      - The clock slew target and ECO B's room at the leaves were set at the typical corner only. A leaf sized to 55 ps
        at typical reads over 60 ps at the slow corner, the macro clock pins and gate outputs had no target, and ECO B

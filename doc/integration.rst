@@ -103,8 +103,11 @@ Saturation status
 =================
 
 STATUS bit 8 is reserved in this revision and reads 0. The ECO B revision turns it into a sticky saturation bit for
-the next stepping. With 8-bit costs on a 256-node tile that bit can never be set, because no aggregated sum can
-exceed 256 x 255 = 65,280. The proof is in the specification, section Arithmetic, under Saturation bound.
+the next stepping. With 8-bit costs on a 256-node tile no sum that belongs to a node can exceed 256 x 255 = 65,280,
+so the bit is never set by a tile. The proof is in the specification, section Arithmetic, under Saturation bound.
+The adders also run in the cycles before a pass's first node and after its last, on whatever the lanes held, and
+a clip can rise there after a core reset, so ECO B must take each clip only in the pipeline stages in which its
+sum belongs to a node.
 
 
 Power

@@ -307,9 +307,11 @@ at most 256 x 255 = 65,280.
 5. Hence D(v) <= U(v) + R(v) <= T(v) + T - T(v) = T <= 65,280.
 
 Every sum in both passes therefore stays at or below 65,280, and D(v) stays below 65,535 with 255 to spare. The only
-property of the weighted product that the proof uses is step 1, so it holds with ECO A's rounding too. As a consequence the saturation bit that ECO B adds can never
-be set with these widths. A formal property that no ``clip`` net ever rises is the written reason for excluding the
-saturation logic from coverage and mutants.
+property of the weighted product that the proof uses is step 1, so it holds with ECO A's rounding too. As a consequence no clip rises on a sum
+that belongs to a node, with these widths. The adders also add the lanes' leftover values before a pass's first node
+and after its last, where a clip can rise after a core reset, so ECO B takes each clip only in the stages in which
+its sum belongs to a node. The formal proofs of this property (``make formal``) are the written reason for excluding
+the saturation logic from coverage and mutants.
 
 The pass loop
 -------------
@@ -907,5 +909,5 @@ ECO B adds the OR tree over the clip nets of each pass, a register for each pass
 clip until it is cleared, the sticky bit in the ``pclk`` domain and the synchronizers between them. The two held flags
 cross to ``pclk`` through two-flop synchronizers and set the sticky bit. Writing 1 to bit 8 clears the sticky bit and
 sends a clear back to the two flags through a synchronizer into ``clk``. The new flip-flops join existing leaves of
-both clock trees, and scan chain 7 for the ``pclk`` flip-flops and chains 0 to 6 for the others. As shown under the saturation bound, the bit can never be set with
-8-bit costs on a 256-node tile.
+both clock trees, and scan chain 7 for the ``pclk`` flip-flops and chains 0 to 6 for the others. As shown under the saturation bound, no tile sets the bit with
+8-bit costs on a 256-node tile, provided each clip is qualified by its pipeline stage.
