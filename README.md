@@ -83,7 +83,9 @@ Open:
 - ECO A and ECO B, each with its own sign-off variant, and the hand-off views (LEF, Liberty, netlist, SPEF, SDC).
   The dry count on the routed layout of c358bd6 gives 29 instances for ECO A (tie swaps, no timing change) and
   about 78 for ECO B, whose upward OR tree needs a register stage (`runs/eco_dry_count.rst`).
-- The formal property that no saturation clip can rise (see `runs/` once recorded).
+- The formal proofs (`make formal`, `runs/formal_no_clip.rst`) show no clip on a sum that belongs to a node; a clip
+  can rise on the lanes' leftover values after a core reset, which ECO B must mask by stage. The exact formula of
+  the weighted product is not proved (the proof times out); only its bound is.
 - The IR drop is fed over the whole M7 supply pins; the integration notes' M8 crossings are not named as feed points.
 - A core reset within a pclk period of a tree's finish can leave TREE_CYCLES at its old value; the interface now
   states it.
