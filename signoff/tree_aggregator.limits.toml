@@ -82,3 +82,8 @@ max = 1088
 [[goal]]
 figure = "bench_tile_latency_spread"
 max = 0
+
+# Outline fixed at RTL freeze: 364.608 x 145.530 um, from the 47% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 53062
