@@ -501,8 +501,8 @@ and the balanced build trades it for area. These figures have no layout behind t
 Unit testbench
 --------------
 
-The core has its own testbench, which runs in the simulator with ``make unit-aggregation``, each run from a random
-start state of its own, and in four states from an unknown start with ``make unit-aggregation-poppy``. It places the core among the memory wrappers and their models, plays the tree builder
+The core has its own testbench, which runs in the simulator with ``make unit-aggregation``, every run once in four
+states from an unknown start and once from a random start state of the core. It places the core among the memory wrappers and their models, plays the tree builder
 by writing each tile's tree order into the free buffer and answering ``tree_release``, and compares every output word
 with a reference of both passes and the winner selection computed from the same tree, costs and table. The table of a
 tile is the one that ``pending_table`` held when the upward pass copied it. Every run also checks the following.

@@ -270,7 +270,7 @@ highest changed column bit is j weighs 1, 3, 5 or 7, and both edges of pixel 255
 equal blocks level by level, in which every block that would hold pixel 255 is one node short, so the smaller sets
 add up to S(255). Bucket 31 holds only pixel 255's edges, and the upper one, pushed last, is taken first
 and accepted as the 255th edge. Only the left edge of pixel 255, inside a word, is left. The builder's unit testbench
-builds this tile and measures 2,558 cycles.
+(``make unit-tree-builder``) builds this tile and measures 2,558 cycles.
 
 A tile's tree is therefore finished at most 2,558 cycles after its last luma beat when the builder is idle at that
 beat, and the luma lead rule asks for the last beat of tile n at least B_MAX - 511 = 2,047 cycles before its first
