@@ -130,3 +130,29 @@ flow-congestion:
 # A script of one's own in the flow's settings: make -f tools/flow.mk flow-run FLOW_SCRIPT=x.tcl
 flow-run:
 	$(FLOW_MAKE) RUN_SCRIPT=$(abspath $(FLOW_SCRIPT)) RUN_LOG_NAME_STEM=run run
+
+# ECO stage on a routed database
+# The start is the final database of FLOW_FROM, copied into this variant's results as 6_0_start. The
+# ECO script ends with 6_1_fill.odb, from which the stock final report writes 6_final.* and the GDS.
+# The run target pipes its log through tee, so the script's own last line tells success.
+ECO_FROM ?= base
+ECO_SCRIPT ?= flow/eco_a.tcl
+ECO_SYNTH_NETLIST ?= build/syn/tree_aggregator.v
+ECO_START = $(FLOW_WORK)/results/asap7/tree_aggregator/$(ECO_FROM)
+
+.PHONY: flow-eco
+
+flow-eco:
+	test -f $(ECO_START)/6_final.odb
+	rm -rf $(FLOW_RESULTS) $(FLOW_LOGS) $(FLOW_WORK)/reports/asap7/tree_aggregator/$(FLOW_VARIANT)
+	mkdir -p $(FLOW_RESULTS) $(FLOW_LOGS)
+	cp $(ECO_START)/6_final.odb $(FLOW_RESULTS)/6_0_start.odb
+	cp $(ECO_START)/6_final.sdc $(FLOW_RESULTS)/6_0_start.sdc
+	cp $(ECO_START)/scan_chains.tsv $(FLOW_RESULTS)/scan_chains.tsv
+	$(FLOW_MAKE) RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_0_eco \
+	    ECO_SYNTH_NETLIST=$(abspath $(ECO_SYNTH_NETLIST)) ECO_SCRIPTS_DIR=$(abspath scripts/eco) run > /dev/null
+	grep -E '^eco(_[ab])?: ' $(FLOW_LOGS)/6_0_eco.log
+	grep -q '^eco: done' $(FLOW_LOGS)/6_0_eco.log
+	cp $(FLOW_RESULTS)/6_1_fill.sdc $(FLOW_RESULTS)/6_final.sdc
+	$(FLOW_MAKE) do-6_report do-gds
+	test -s $(FLOW_RESULTS)/6_final.gds && test -s $(FLOW_RESULTS)/6_final.def && test -s $(FLOW_RESULTS)/6_final.v
