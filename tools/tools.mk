@@ -35,7 +35,7 @@ define run_synthesis
 	grep -E 'FLOW-04[0-2]|PROOF-001' $(2)/synth.log
 endef
 
-.PHONY: synth synth-stub slvt-share eqcheck
+.PHONY: synth synth-stub slvt-share equivalence
 
 synth: $(SYN_DIR)/$(SYN_TOP).v
 
@@ -63,7 +63,7 @@ EQ_BUDGET_S ?= 3600
 comma := ,
 space := $(subst ,, )
 
-eqcheck: $(EQ_NETLIST)
+equivalence: $(EQ_NETLIST)
 	test -n "$(realpath build)" && test -d $(EQ_STAGES)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
