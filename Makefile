@@ -18,7 +18,7 @@ include tools/unit_poppy.mk
 include tests/unit/aggregation.mk
 include tests/unit/tree_builder.mk
 
-.PHONY: help cases model-test function early check-floorplan placed placed-eqcheck placed-scan ci routed signoff
+.PHONY: help cases model-test function early check-floorplan placed placed-equivalence placed-scan ci routed signoff
 
 help:
 	@echo "make ci           landing checks: model, bench, mutants, synthesis, placement, equivalence, early sign-off"
@@ -51,9 +51,9 @@ $(PLACED_NETLIST): $(PLACED_DEF)
 	NETLIST_DEF=$< NETLIST_OUT=$@ openroad -exit flow/write_netlist.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 
 # The last netlist of the flow against the RTL
-placed-eqcheck: placed
+placed-equivalence: placed
 	$(MAKE) --no-print-directory $(PLACED_NETLIST)
-	$(MAKE) --no-print-directory eqcheck EQ_NETLIST=$(PLACED_NETLIST)
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(PLACED_NETLIST)
 
 # Every scan chain of the placed netlist shifts its pattern through
 placed-scan: placed
@@ -67,7 +67,7 @@ check-floorplan: placed
 	$(MAKE) --no-print-directory flow-check
 
 # Landing checks
-CI_STEPS = model-test function placed check-floorplan placed-eqcheck placed-scan early slvt-share xcheck
+CI_STEPS = model-test function placed check-floorplan placed-equivalence placed-scan early slvt-share xcheck
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"

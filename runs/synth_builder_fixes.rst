@@ -76,7 +76,7 @@ synthesis spends the slack that it is given. The ideal-clock slack of paths with
 way, which is why the walk's select and the bucket reader show little gain or a loss. The synthesis estimate met the
 clock with 1 ps to spare, with the latest path in the upward lanes. At high effort the estimate met it with 3 ps to
 spare, and its latest path moved from the union-find read data into the edge list address to the upward lanes.
-``make eqcheck`` proved the new netlist equal to the RTL.
+``make equivalence`` proved the new netlist equal to the RTL.
 
 Open points
 -----------

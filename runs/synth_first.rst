@@ -5,7 +5,7 @@ The first synthesis of the complete RTL ran on commit 9033897, whose RTL is that
 ``make synth``. It maps to the slow corner (SS, 0.63 V, 100 C) of the ASAP7 cells in LVT, RVT and SLVT,
 with the macros' typical views, under the functional constraints. The same netlist was then timed with
 OpenSTA at SS, with ideal clocks and no wire load, in both modes, and proved equal to the RTL with
-``make eqcheck``.
+``make equivalence``.
 
 Cells and area
 --------------
@@ -113,7 +113,7 @@ ready register.
 Equivalence and checks
 ----------------------
 
-``make eqcheck`` proved the netlist equal to the RTL in 10 s, with the 13 macros compared at their pins,
+``make equivalence`` proved the netlist equal to the RTL in 10 s, with the 13 macros compared at their pins,
 the scan outputs removed and ``scan_en`` held low. A copy of an earlier trial netlist with one AND2 turned into
 an OR2 ended without a proof after 13.5 minutes (no answer, not a pass), so the target failed, as it must. The SLVT script
 passed at 5.66% and failed on a copy with every RVT cell renamed to SLVT (77.63%), and on a file without
