@@ -64,8 +64,8 @@ eco-a-model: $(ECO_A_SOURCE)/.patched
 	cd $(ECO_A_SOURCE) && PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --check
 
 eco-a-unit: $(ECO_A_SOURCE)/.patched
-	taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -C $(ECO_A_SOURCE) -f tests/unit/aggregation.mk \
-	    unit-aggregation RTL_CORE_DIR=$(abspath build/eco/a/unit)
+	$(MAKE) --no-print-directory -C $(ECO_A_SOURCE) -f $(abspath tools/unit_poppy.mk) -f tests/unit/aggregation.mk \
+	    unit-aggregation UNIT_AGGREGATION_DIR=$(abspath build/eco/a/unit) UNIT_CPUS=$(ECO_CPUS)
 
 # The base's proof tasks on the patched lanes, and the lanes' rounding cover. The same cover on the base RTL
 # must fail, because its products truncate.
