@@ -99,3 +99,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - core 50,876, 48.1% used
+   * - IR drop at the chip's M8 crossings, 1.78% VDD and 1.76% VSS (ir_feed_points.rst)
+     - 4383f80
+     - sign-off, power and ir only
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - core 50,876

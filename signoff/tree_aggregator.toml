@@ -1,15 +1,11 @@
-include = "signoff/tree_aggregator.limits.toml"
+# Each revision (base, eco_a, eco_b) adds its sources, files and own items in signoff/$variant.toml:
+#   signoff run signoff/tree_aggregator.toml -D variant=eco_a
+include = ["signoff/tree_aggregator.limits.toml", "signoff/feed_points.toml", "signoff/$variant.toml"]
 name = "tree_aggregator-$variant"
-design = "design.json"
 patience = 3
 
 [vars]
 variant = "base"
-
-[files]
-synth = "build/syn/tree_aggregator.v"
-def = "build/flow/results/asap7/tree_aggregator/$variant/6_final.def"
-gds = "build/flow/results/asap7/tree_aggregator/$variant/6_final.gds"
 
 # Modes
 [[mode]]
