@@ -58,14 +58,15 @@ $(ECO_B_SYN_DIR)/$(SYN_TOP).v: $(ECO_B_SOURCE)/.patched $(wildcard constraints/*
 	$(call run_synthesis,$(call eco_files,$(ECO_B_SOURCE)),$(ECO_B_SYN_DIR))
 
 # Checks of the ECO A copy
-# The model's own checks and the aggregation unit bench run inside the copy, so they read its cases.
+# The model's own checks and the aggregation unit bench run inside the copy, so they read its sources and cases.
+# Includes that the copy lacks come from the repository (-I).
 eco-a-model: $(ECO_A_SOURCE)/.patched
 	cd $(ECO_A_SOURCE) && PYTHONDONTWRITEBYTECODE=1 python3 model/test_model.py
 	cd $(ECO_A_SOURCE) && PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --check
 
 eco-a-unit: $(ECO_A_SOURCE)/.patched
-	$(MAKE) --no-print-directory -C $(ECO_A_SOURCE) -f $(abspath tools/unit_poppy.mk) -f tests/unit/aggregation.mk \
-	    unit-aggregation UNIT_AGGREGATION_DIR=$(abspath build/eco/a/unit) UNIT_CPUS=$(ECO_CPUS)
+	$(MAKE) --no-print-directory -C $(ECO_A_SOURCE) -I $(CURDIR) -f $(CURDIR)/Makefile unit-aggregation \
+	    UNIT_AGGREGATION_DIR=$(abspath build/eco/a/unit) UNIT_CPUS=$(ECO_CPUS)
 
 # The base's proof tasks on the patched lanes, and the lanes' rounding cover. The same cover on the base RTL
 # must fail, because its products truncate.
