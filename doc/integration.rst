@@ -114,26 +114,32 @@ Power
 =====
 
 The block's supply pins are its M7 straps, and nothing of the block lies above M7. The chip feeds the block where its
-own M8 straps cross those M7 straps. These crossings are the feed points at which the block's static IR drop is
-measured, 3% of the supply on each rail.
+own M8 straps cross those M7 straps, and these crossings are the feed points at which the block's static IR drop is
+measured.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Value
+   * - Block's M7 straps
+     - north to south, 0.544 um wide, one of each rail every 10.8 um (VDD and VSS 0.128 um apart)
+   * - Chip's M8 straps over the block
+     - west to east, 1.6 um wide, one of each rail every 10.8 um, VDD at 2.7 um and VSS at 8.1 um of each period
+       from the block's lower edge
    * - Feed points
-     - crossings of the chip's M8 straps with the block's M7 straps
-   * - M8 strap pitch over the block
-     - 10.8 um, the pitch of the block's M7 straps (0.544 um wide, VDD and VSS 0.128 um apart)
+     - every crossing of an M8 strap with an M7 strap of its rail: 476 for VDD and 442 for VSS
    * - IR drop inside the block
-     - at most 3% per rail from the feed points
+     - 1.78% on VDD and 1.76% on VSS at TT with the sustained workload, against the block's own 3%
    * - Macro power counted
      - 30 mW (four 256x256 macros at 3 mW and nine others at 2 mW)
 
-The drop above the feed points, in the chip's grid down to M8, adds to the block's own. The chip's IR budget must
-therefore keep its own share for that part. The logic power comes from the sustained workload, and because the macro
-models are typical only, every power and IR figure of the block is an estimate.
+The drop figures come from the sign-off's ir check on the base layout (``runs/ir_feed_points.rst``). The chip's
+static IR budget must keep its own share for the drop from the bumps down to its M8 straps, since that adds to the
+block's own: with 3% reserved for the block, a chip budget of 5% leaves 2% above the M8 straps. A chip grid coarser
+than the one above leaves fewer feed points and raises the block's drop, so it must be checked again. The logic power
+comes from the sustained workload, and because the macro models are typical only, every power and IR figure of the
+block is an estimate.
 
 
 Layout
