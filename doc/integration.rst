@@ -135,8 +135,8 @@ measured.
      - 30 mW (four 256x256 macros at 3 mW and nine others at 2 mW)
 
 The drop figures come from the sign-off's ir check on the base layout (``runs/ir_feed_points.rst``). The chip's
-static IR budget must keep its own share for the drop from the bumps down to its M8 straps, since that adds to the
-block's own: with 3% reserved for the block, a chip budget of 5% leaves 2% above the M8 straps. A chip grid coarser
+static IR budget must give the block a share of 3% on each rail, from the feed points down, and keep its own share
+for the drop from the bumps down to its M8 straps, since the two add. A chip grid coarser
 than the one above leaves fewer feed points and raises the block's drop, so it must be checked again. The logic power
 comes from the sustained workload, and because the macro models are typical only, every power and IR figure of the
 block is an estimate.
