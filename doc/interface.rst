@@ -321,7 +321,7 @@ Register map
      - bit 0 COMMIT
    * - 0x008
      - STATUS
-     - RO
+     - RO, bit 8 W1C in ECO B
      - 0
      - bit 0 COMMIT_BUSY, bit 1 CORE_BUSY, bit 8 SATURATION
    * - 0x00C
@@ -391,8 +391,9 @@ Fields
        synchronized from ``clk`` and so lags the core by up to three ``pclk`` cycles.
    * - STATUS.SATURATION
      - 8
-     - Reserved and reads 0. Writing 1 to it is ignored. A later revision makes it a sticky bit that is set when an
-       aggregation sum saturates and cleared by writing 1. With 8-bit costs on a 256-node tile it can never be set.
+     - In the base and ECO A revisions reserved, reads 0, and writing 1 to it is ignored. In the ECO B revision a
+       sticky bit that is set when a sum of either aggregation pass saturates and cleared by writing 1, as given
+       under "Saturation status". With 8-bit costs on a 256-node tile it is never set.
    * - TREE_CYCLES, tree time
      - 11:0
      - Cycles of ``clk`` from the last luma beat of the most recent tile to its finished tree, saturating at 4,095.
@@ -407,8 +408,8 @@ Errors
 
 An access completes with ``apb_pslverr`` at 1 when its address is not in the map (0x010 to 0x0FC and 0x120 to 0xFFC),
 when it writes to ID or TREE_CYCLES, or when it writes to STATUS with bit 8 of the data at 0. A write to STATUS with
-bit 8 at 1 completes without error and changes nothing, so that the later write-one-to-clear of SATURATION is already
-a legal access. A read in error returns 0, and a write in error changes nothing. Reads of CONTROL return 0 without
+bit 8 at 1 completes without error. It changes nothing in the base and ECO A revisions and clears SATURATION in the
+ECO B revision. A read in error returns 0, and a write in error changes nothing. Reads of CONTROL return 0 without
 error. ``apb_pslverr`` is 0 in every other cycle.
 
 
@@ -440,6 +441,80 @@ cycles before c. Within 20 cycles either table may be used, but never a mix of t
 upward pass takes its table three cycles after that beat, and a committed table reaches the pending table within 6
 ``clk`` cycles of c. When a tree is late, the tile takes its table when the tree is ready,
 which is later, so it may use the new table even though its beat came before the commit.
+
+
+Saturation status
+=================
+
+This section holds for the ECO B revision. Every addition of both aggregation passes saturates at 65,535, as the
+arithmetic section of the specification gives, and SATURATION records that such an addition has saturated on a sum
+that belongs to a node since the bit was last cleared. With 8-bit costs on a 256-node tile no such sum exceeds
+65,280, so the bit stays 0 for every input that the ports can carry. Only a fault inside the block, such as a
+corrupted memory word, can set it, or in simulation a saturation forced inside a pass.
+
+Setting
+-------
+
+Each pass keeps a saturation in a flag of its own on ``clk`` until it is cleared. The flags reach SATURATION through
+two-flop synchronizers into ``pclk``. The bit is set at most 4 ``pclk`` cycles after the saturation, and every read
+whose setup phase ends later returns 1. It then stays 1 until it is cleared or the APB side is reset.
+
+Clearing
+--------
+
+A write of 1 to STATUS bit 8 that completes at ``pclk`` edge W clears SATURATION at W, also when a flag would set it
+in the same cycle. The write also clears both flags in the core, by a four-phase handshake between the clocks:
+
+1. At W the clear request rises.
+2. Two to three ``clk`` cycles after W the core sees the request. For as long as it sees it, it holds both flags
+   clear.
+3. At W + 2 the acknowledge has come back, and at W + 3 the request falls.
+4. Two to three ``clk`` cycles after W + 3 the core sees the request fall and stops clearing the flags.
+5. At W + 5 the acknowledge has fallen and the handshake is over.
+
+Until W + 5 no flag can set SATURATION, because a flag seen during the handshake may be older than the write. With
+``clk`` at 891 MHz and ``pclk`` at 100 MHz, a saturation has this outcome:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Saturation
+     - Outcome
+   * - before W + 3
+     - cleared with the older ones, it never sets the bit
+   * - from W + 3 to 4 ``clk`` cycles after it
+     - either cleared or kept
+   * - later
+     - kept in its flag, it sets SATURATION at W + 6 at the earliest and at most 4 ``pclk`` cycles after the
+       saturation
+
+A saturation in a cycle in which the core still sees the request sets its flag all the same, so a saturation that
+lasts past step 4 is always kept. A write while a handshake is running clears SATURATION again, and the core then
+keeps its flags clear until at least one ``pclk`` cycle after that write. Every saturation before the completion of
+the last write is therefore cleared.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - SATURATION and the clear
+   * - ``rst_n`` alone
+     - Both flags clear. SATURATION keeps its value, and a read in the first cycle after the reset returns it. A
+       handshake in progress finishes normally, because its synchronizers have no reset and ``clk`` keeps running.
+       No saturation counts from the reset until the passes take a node again.
+   * - ``presetn`` alone
+     - SATURATION and the clear request return to 0, and the core keeps its flags. A flag still held sets the bit
+       again at the end of the first cycle after the APB side has left reset, unless a handshake is still finishing,
+       so a read whose setup phase is that first cycle returns 0 and a later read returns 1. A handshake cut short by the reset
+       has reached the core, because the request stays up for at least two ``pclk`` cycles, and SATURATION is not
+       set until its acknowledge has fallen.
+   * - both
+     - SATURATION, the request and both flags return to 0.
 
 
 Where requests meet
@@ -493,7 +568,19 @@ The table gives the outcome wherever two requests meet on one register, table or
    * - Write to ID or TREE_CYCLES, a write to STATUS with bit 8 at 0, or any access outside the map
      - Completes with ``apb_pslverr`` at 1 and changes nothing. A read returns 0.
    * - Write to STATUS with bit 8 at 1
-     - Completes without error and changes nothing.
+     - Completes without error. It changes nothing in the base and ECO A revisions and clears SATURATION in the ECO B
+       revision.
+   * - Write of 1 to SATURATION in the cycle in which a flag would set it (ECO B)
+     - The write wins and SATURATION reads 0. The flag is cleared if its saturation came before W + 3, as given under
+       "Saturation status".
+   * - Write of 1 to SATURATION while a clear is in progress (ECO B)
+     - SATURATION is cleared again, and every saturation before that write is cleared.
+   * - Saturation in a ``clk`` cycle in which the core sees the clear (ECO B)
+     - The saturation sets its flag.
+   * - Clear of SATURATION during a core reset (ECO B)
+     - The handshake finishes, the flags stay clear, and SATURATION stays 0 until a later saturation.
+   * - APB reset while a clear of SATURATION is in progress (ECO B)
+     - As given under "Saturation status", section Resets.
    * - Stream beat offered in the first cycle after ``rst_n`` rises
      - Either refused or accepted correctly as beat 0 of a tile.
    * - APB access that starts during or just after an APB reset
