@@ -164,11 +164,11 @@
    assign sum = raw_sum | {16{clip}};
 --- /dev/null
 +++ b/rtl/saturation_status.sv
-@@ -0,0 +1,90 @@
+@@ -0,0 +1,93 @@
 +// Sticky saturation status. A qualified clip of either pass sets that pass's held flag in the clk domain, and the
 +// flags cross to pclk, where they set the sticky SATURATION bit. Writing 1 to the bit clears it at once and clears
 +// the flags through a four-phase handshake with the core. Flags seen while the handshake runs may be older than the
-+// write, so they cannot set the bit until the acknowledge has returned low.
++// write, so they cannot set the bit until the handshake has finished.
 +module saturation_status (
 +  // Core side
 +  input  logic clk,
@@ -186,6 +186,7 @@
 +  logic upward_flag;
 +  logic downward_flag;
 +  logic clear_request;
++  logic clear_request_delayed;
 +  logic clear_sync;
 +  logic clear_acknowledge;
 +  logic clear_pending;
@@ -224,14 +225,16 @@
 +  );
 +
 +  // Clear handshake
-+  // A write wins over the acknowledge, so that a write late in a handshake still reaches the core.
++  // A write wins over the acknowledge, so that a write late in a handshake still reaches the core. Its request
++  // then meets the old acknowledge and lasts one cycle, and the new acknowledge rises two cycles after it, so the
++  // request is kept one cycle longer for the pending state to cover that gap.
 +  always_ff @(posedge pclk) begin
 +    if (apb_reset) begin
 +      clear_request <= 1'b0;
-+    end else if (clear) begin
-+      clear_request <= 1'b1;
-+    end else if (clear_acknowledge) begin
-+      clear_request <= 1'b0;
++      clear_request_delayed <= 1'b0;
++    end else begin
++      clear_request <= clear | (clear_request & !clear_acknowledge);
++      clear_request_delayed <= clear_request;
 +    end
 +  end
 +
@@ -241,7 +244,7 @@
 +    .data_out (clear_acknowledge)
 +  );
 +
-+  assign clear_pending = clear_request | clear_acknowledge;
++  assign clear_pending = clear_request | clear_request_delayed | clear_acknowledge;
 +
 +  // Sticky bit
 +  always_ff @(posedge pclk) begin
