@@ -905,9 +905,68 @@ ECO B adds a sticky saturation bit, set when any saturating add of either pass c
 writing 1, with its synchronizers. The base design keeps the carry out of every saturating adder as a named ``clip``
 net and reserves STATUS bit 8, which reads 0. It holds no OR of the clips, because that would be logic without a load.
 
-ECO B adds the OR tree over the clip nets of each pass, a register for each pass in the ``clk`` domain that holds a
-clip until it is cleared, the sticky bit in the ``pclk`` domain and the synchronizers between them. The two held flags
-cross to ``pclk`` through two-flop synchronizers and set the sticky bit. Writing 1 to bit 8 clears the sticky bit and
-sends a clear back to the two flags through a synchronizer into ``clk``. The new flip-flops join existing leaves of
-both clock trees, and scan chain 7 for the ``pclk`` flip-flops and chains 0 to 6 for the others. As shown under the saturation bound, no tile sets the bit with
-8-bit costs on a 256-node tile, provided each clip is qualified by its pipeline stage.
+ECO B brings each clip out of its lane, and the pass takes it only while its adder works on a node: the upward cost
+adder in stages 6 and 7, and the upward group adder and the downward cost adder in stages 8 and 9. In the first
+node's slot stages 8 and 9 hold no node, and outside a pass the adders add what the lanes held before it, which can
+clip after a core reset. As shown under the saturation bound, no clip taken this way can rise with 8-bit costs on a
+256-node tile. The upward cost clips settle late in their cycle, and a flag fed by them in the same cycle missed
+setup by 66 ps on the routed base (*ECO dry count on the first routed layout*, section ECO B). Each group of four
+lanes' cost clips is therefore registered once, and the upward group clips and the downward clips reach their flags
+in the same cycle.
+
+Each pass's qualified clip sets its flag, which holds until the core sees a clear. The flags cross to ``pclk``
+through two-flop synchronizers and set SATURATION, STATUS bit 8. A write of 1 to the bit clears it at once and raises
+a clear request. The core synchronizes the request, holds both flags clear while it sees it (a clip in the same
+cycle still sets its flag), and the synchronized request returns as the acknowledge through a synchronizer into
+``pclk``. The request falls when the acknowledge arrives, and a later write wins over the acknowledge. No
+synchronized flag can set SATURATION while the request, the request one cycle late or the acknowledge is 1, because
+until then a synchronized flag may be older than the write. We need the late copy of the request for a write that
+arrives while the previous acknowledge is still 1. Its request then lasts one cycle, and the new acknowledge rises
+only two cycles later, so without the copy SATURATION could be set in between by a flag that the write was meant to
+clear. The interface gives the cycles of the handshake and the outcome of each case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 8 42
+
+   * - Register
+     - Clock
+     - Reset
+     - Next state
+   * - ``u_aggregation_core.u_upward_pass.cost_clip_stage[g]``, g = 0, 1
+     - ``clk``
+     - core
+     - a cost clip of lanes 4g to 4g + 3 while stage 6 or 7 holds a node
+   * - ``u_saturation_status.upward_flag``, ``downward_flag``
+     - ``clk``
+     - core
+     - the pass's qualified clip, or the flag while the clear is not seen
+   * - ``u_saturation_status.u_clear_sync`` (two stages)
+     - ``clk``
+     - none
+     - the clear request
+   * - ``u_saturation_status.u_upward_flag_sync``, ``u_downward_flag_sync`` (two stages each)
+     - ``pclk``
+     - none
+     - the flag
+   * - ``u_saturation_status.u_clear_acknowledge_sync`` (two stages)
+     - ``pclk``
+     - none
+     - the synchronized clear request, which is the acknowledge
+   * - ``u_saturation_status.clear_request``
+     - ``pclk``
+     - APB
+     - 1 on a write of 1 to SATURATION, else 0 once the acknowledge is 1
+   * - ``u_saturation_status.clear_request_delayed``
+     - ``pclk``
+     - APB
+     - the request one cycle late
+   * - ``u_saturation_status.saturation``
+     - ``pclk``
+     - APB
+     - 0 on a write of 1, else 1 once a synchronized flag is 1 while no clear is pending
+
+The flags take the passes' reset. The three new crossings are single registers into two-flop synchronizers: each
+flag into ``pclk``, the clear request into ``clk``, and the synchronized request back into ``pclk``. The 15 new
+flip-flops join existing leaves of both clock trees, and scan chain 7 for the nine ``pclk`` flip-flops and chains 0
+to 6 for the six others.
