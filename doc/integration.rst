@@ -102,12 +102,21 @@ sized for it.
 Saturation status
 =================
 
-STATUS bit 8 is reserved in this revision and reads 0. The ECO B revision turns it into a sticky saturation bit for
-the next stepping. With 8-bit costs on a 256-node tile no sum that belongs to a node can exceed 256 x 255 = 65,280,
-so the bit is never set by a tile. The proof is in the specification, section Arithmetic, under Saturation bound.
-The adders also run in the cycles before a pass's first node and after its last, on whatever the lanes held, and
-a clip can rise there after a core reset, so ECO B must take each clip only in the pipeline stages in which its
-sum belongs to a node.
+STATUS bit 8, SATURATION, reads 0 in the base and ECO A revisions. The ECO B revision, for the next stepping, makes
+it a sticky bit that is set when a sum of either pass saturates and is cleared by writing 1 to it. *Tree aggregator
+interface*, section Saturation status, gives its timing and what each reset does to it.
+
+No legal input can set the bit. With 8-bit costs on a 256-node tile no sum that belongs to a node exceeds
+256 x 255 = 65,280, below the saturation point of 65,535, whatever the similarity table holds, and the ports carry
+nothing wider. The proof is in *Tree aggregator specification*, section Arithmetic, under Saturation bound, and it
+holds for ECO A's rounding too, because a rounded product is still at most its operand. Formal proofs on the lanes'
+RTL back it (*Formal proof that no saturation clip rises*). The adders also run before a pass's first node and after
+its last, on whatever the lanes held, and a clip can rise there after a core reset. ECO B counts a clip only in the
+pipeline stages in which its sum belongs to a node, so a reset cannot set the bit either.
+
+What can set it is a fault inside the block that makes a sum too large, such as a corrupted SRAM word or a timing
+failure, and in simulation a saturation forced inside a pass. Software can treat SATURATION at 1 as a fault of the
+block, and the left-right check's results for the frames since the last clear as suspect.
 
 
 Power
