@@ -116,7 +116,7 @@ pipeline stages in which its sum belongs to a node, so a reset cannot set the bi
 
 What can set it is a fault inside the block that makes a sum too large, such as a corrupted SRAM word or a timing
 failure, and in simulation a saturation forced inside a pass. Software can treat SATURATION at 1 as a fault of the
-block, and the left-right check's results for the frames since the last clear as suspect.
+block, and the disparities sent since the last clear as suspect.
 
 
 Power
