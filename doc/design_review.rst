@@ -6,7 +6,9 @@ Before any design work the plan was reviewed by readers who had no part in it an
 plan. They worked concrete cases through it and reported the faults that they could show. A second review of the
 fixed plan found three more. Every fault below is fixed in the specification, and each names the testbench run or
 check that covers it. The testbench runs are workload, slow_luma, builder_worst, table_switch, resets, backpressure,
-degenerate, apb and random.
+degenerate, apb and random. ECO B's design changed the plan in three places, E1 to E3 at the end of the table. They
+came from the formal proofs, the ECO dry count and the design of the clear, and readers outside the design have not
+reviewed them yet.
 
 .. list-table::
    :header-rows: 1
@@ -114,3 +116,27 @@ degenerate, apb and random.
      - The weight is min(abs(a - b), 31). A pixel's left edge is pushed before its upper edge, and each bucket is
        last in, first out.
      - the reference model and every bench run
+   * - E1
+     - The plan's OR tree took every clip in every cycle. Outside a pass, and in the first node's slot, the adders add
+       what the lanes held before, and after a core reset that can clip (upward group adder 41,472 + 47,849,
+       downward cost adder 57,346 + 9,727), so a core reset could set SATURATION.
+     - high
+     - Each clip counts only while its adder works on a node: the upward cost adder in stages 6 and 7, the upward
+       group adder and the downward cost adder in stages 8 and 9.
+     - the formal proofs' first_node tasks, which show the clips; the ECO B unit testbench's clips outside the
+       qualified stages; sign-off's equivalence of the ECO B layout with the patched RTL
+   * - E2
+     - The plan gave each pass one register after its OR tree. The upward cost clips settle at about 1,128 ps on the
+       routed base at SS, and a flag fed by a four-input OR tree in the same cycle missed setup by 66 ps.
+     - medium
+     - The upward cost clips of each group of four lanes are registered once before the flag. The group clips and
+       the downward clips still reach their flags in the same cycle.
+     - sign-off's timing of the ECO B layout at every corner
+   * - E3
+     - The plan sent the clear back to the flags through a synchronizer alone. After a write of 1 at W, the
+       synchronized flags still read 1 until the clear has reached the core and the cleared flags have come back, so
+       SATURATION set again in the cycle after W from the saturation that the write cleared.
+     - medium
+     - A four-phase handshake, during which no synchronized flag sets SATURATION, and the request kept one cycle
+       longer for a write that meets the previous acknowledge.
+     - the ECO B unit testbench, with clears in each cycle of the handshake and random clears against random clips
