@@ -99,6 +99,20 @@ interface, section Disparity stream, and is within the required 1,088 cycles. Th
 sized for it.
 
 
+Rounding in the ECO A revision
+==============================
+
+The ECO A revision rounds every weighted product of both passes to nearest, floor((s x + 128) / 256), where the base
+truncates (*Tree aggregator specification*, section Arithmetic). Its ports, registers, port budgets, throughput and
+latency LAT are those of the base, so the left-right check's delay line and the stream sources need no change.
+
+Only the disparity words differ for the same input. In the sustained workload's eight image-like tiles, 1,751 of the
+2,048 words change (reference model, run record *ECO A, function side*). Of these, 1,728 change only their margin, by 1 to 15 and mostly by 5 or less, and 23 change their
+disparity. A chip-level test that compares the block's output with stored results therefore takes them from the
+reference model of the same revision. Rounding does not make saturation possible, as the next section explains, and
+SATURATION still reads 0 in this revision.
+
+
 Saturation status
 =================
 

@@ -898,6 +898,63 @@ one-bit ``round`` input that every instance ties to 0 in the base. Synthesis kee
 does not carry the constant into it. Its partial-product reduction leaves an open place where the rounding bit enters
 column 7, so the ECO turns one cell there into the rounding adder and resizes what timing then needs.
 
+In the RTL of the ECO A revision exactly those 24 ``round`` inputs are tied to 1: ``u_product`` of each upward lane,
+and ``u_share`` and ``u_product`` of each downward lane. The reference model takes the same bit, so the revision's
+cases are written with r = 1, and the aggregation unit testbench's own reference rounds too. These changes are kept as
+one patch on the frozen sources. ``make eco-a-source`` applies it to a copy of the sources in ``build/eco/a/src``,
+writes the copy's cases from the patched model and points the copy's design description at them, and
+``make eco-a-synth`` synthesizes the copy with the base's recipe into ``build/eco/a/syn``.
+
+Rounding changes values and nothing else. The schedule, the pipeline depths, the 12 cycles per pixel and the tile
+latency LAT are those of the base. A rounded product is the truncated one or one more, so U and D grow by a few units
+along a path, and the output words change, mostly in the margin. The table compares the reference model's output
+for the same inputs in both revisions (run record *ECO A, function side*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Output words
+     - Words that differ
+     - Disparities that differ
+   * - ``sustained``
+     - 2,048
+     - 1,751
+     - 23
+   * - ``random``
+     - 1,024
+     - 604
+     - 47
+   * - ``degenerate``
+     - 1,792
+     - 367
+     - 19
+   * - ``saturation``
+     - 768
+     - 236
+     - 0
+   * - ``table_switch``
+     - 1,536
+     - 1,137
+     - 5
+   * - ``builder_worst``
+     - 768
+     - 655
+     - 8
+   * - ``short``
+     - 512
+     - 440
+     - 7
+   * - ``margins``
+     - 1,280
+     - 349
+     - 0
+
+No sum that belongs to a node can clip in the ECO A revision either, because step 1 of the saturation bound holds for
+r = 1. The largest sum of the cases grows from 62,489 to 62,500 (D in the ``saturation`` case) and stays below the
+bound of 65,280. The formal proofs of the bound pass on the rounded lanes, and a cover shows that every product of both
+lanes rounds up where truncation would not (``make eco-a-formal``).
+
 ECO B, saturation status
 ------------------------
 
