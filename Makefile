@@ -17,6 +17,7 @@ include tools/xcheck.mk
 include tools/unit_poppy.mk
 include tests/unit/aggregation.mk
 include tests/unit/tree_builder.mk
+include eco/eco.mk
 
 .PHONY: help cases model-test function early check-floorplan placed placed-equivalence placed-scan ci routed signoff
 
@@ -25,7 +26,9 @@ help:
 	@echo "make cases        regenerate tests/cases from the reference model"
 	@echo "make synth        synthesis to build/syn"
 	@echo "make flow-place   floorplan and placement to build/flow"
-	@echo "make signoff      every level from a clean checkout, and the whole sign-off"
+	@echo "make eco-a        ECO A: patched copy, its synthesis, and the stage on the base's routed database"
+	@echo "make eco-b        ECO B on ECO A's routed database"
+	@echo "make signoff      every revision from a clean checkout, the whole sign-off and the own checks of each"
 
 # Reference model and test cases
 cases:
@@ -72,17 +75,59 @@ CI_STEPS = model-test function placed check-floorplan placed-equivalence placed-
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
 
-# Whole sign-off of the base design from a clean build, then the project's own checks on the final layout
+# Routed base
 ROUTED_DEF = $(FLOW_RESULTS)/6_final.def
 
 routed: synth
 	$(MAKE) --no-print-directory flow-finish
 
-signoff: routed
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/tree_aggregator-$(VARIANT)
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory xcheck
-	tclsh scripts/slvt_share.tcl $(ROUTED_DEF)
-	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(ROUTED_DEF)
-	$(MAKE) --no-print-directory -j 4 clock-slew clock-skew
-	$(MAKE) --no-print-directory formal
+# Supply feed points of the IR check: the chip's M8 crossings over the base's M7 straps
+feed-points: routed
+	python3 scripts/feed_points.py $(ROUTED_DEF) signoff/feed_points.toml
+
+# ECO revisions, each a script on a routed database: A on the base, B on A
+ECO_STAGE = $(MAKE) --no-print-directory -f tools/flow.mk flow-eco
+
+eco-a: routed eco-a-synth
+	$(ECO_STAGE) FLOW_VARIANT=eco_a ECO_FROM=base ECO_SCRIPT=flow/eco_a.tcl
+
+eco-b: eco-a eco-b-synth
+	$(ECO_STAGE) FLOW_VARIANT=eco_b ECO_FROM=eco_a ECO_SCRIPT=flow/eco_b.tcl \
+	    ECO_SYNTH_NETLIST=$(ECO_B_SYN_DIR)/$(SYN_TOP).v
+
+# Whole sign-off of every revision from a clean build, then the project's own checks on each final layout.
+# Every revision is judged even when one fails, and the target fails at the end if any did.
+REVISIONS = base eco_a eco_b
+SIGNOFF_CPUS ?= 7-14
+SIGNOFF_ARGS ?=
+
+signoff: routed eco-a eco-b
+	@failed=""; \
+	for revision in $(REVISIONS); do \
+	    taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) -D variant=$$revision -j 8 $(SIGNOFF_ARGS) \
+	        --out build/signoff/tree_aggregator-$$revision || failed="$$failed $$revision:signoff"; \
+	    $(MAKE) --no-print-directory revision-checks REVISION=$$revision || failed="$$failed $$revision:own-checks"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every revision passed the sign-off command and the project's own checks"
+
+# Own checks of one revision: scan shift through every chain of the final netlist, the four-state reset
+# check on its RTL, SLVT share, floorplan and scan targets, clock-path slew and skew in every mode and
+# corner, and the revision's proofs and unit benches.
+REVISION ?= base
+REVISION_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(REVISION)
+REVISION_DESIGN = $(if $(filter base,$(REVISION)),design.json,build/eco/$(subst eco_,,$(REVISION))/src/design.json)
+REVISION_TESTS_base = formal
+REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
+REVISION_TESTS_eco_b =
+
+.PHONY: feed-points eco-a eco-b revision-checks
+
+revision-checks:
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=build/scan/$(REVISION) \
+	    SCAN_CPUS=$(SIGNOFF_CPUS)
+	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(REVISION_DESIGN) XCHECK_DIR=build/xcheck/$(REVISION)
+	tclsh scripts/slvt_share.tcl $(REVISION_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(REVISION_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory -j 4 clock-slew clock-skew CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(SIGNOFF_CPUS)
+	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(SIGNOFF_CPUS))
