@@ -895,8 +895,10 @@ paths low. It touches every weighted product, L in the upward pass and 2L in the
 instances that leaves at most 25 for each product, and it uses the whole limit, so any repair outside the products
 must come out of those 25. Each product is its own module, ``weighted_product``, with a
 one-bit ``round`` input that every instance ties to 0 in the base. Synthesis keeps each product as its own level and
-does not carry the constant into it. Its partial-product reduction leaves an open place where the rounding bit enters
-column 7, so the ECO turns one cell there into the rounding adder and resizes what timing then needs.
+does not carry the constant into it, so the rounding bit stays a live input of the first reduction level (a full
+adder or an XOR in column 7). The layout ECO therefore changes no logic cell: it replaces the tie-low cell on each of
+the 29 rounding pins by a tie-high cell in the same place and routes those short nets again. A tie output starts no
+timing path, so no repair follows.
 
 In the RTL of the ECO A revision exactly those 24 ``round`` inputs are tied to 1: ``u_product`` of each upward lane,
 and ``u_share`` and ``u_product`` of each downward lane. The reference model takes the same bit, so the revision's

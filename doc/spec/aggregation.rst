@@ -553,5 +553,6 @@ the group sum, a tie given to the higher disparity, the parent's cost taken from
 downward pass started a cycle early or late, a downward table copied for every pair, the last beat admitted without
 the phase or two cycles before the slot is free, and the rounding bit entered in column 8.
 
-The testbench does not cover the rounding of ECO A in the passes, a reset of the core alone while the APB side holds a
-commit, or any lane count other than 8. Timing is covered only by the trial synthesis above.
+On the base RTL the testbench checks the passes with truncated products. The ECO A copy runs the same 24 runs with
+rounded products against its patched reference (``make eco-a-unit``). The testbench does not cover a reset of the core
+alone while the APB side holds a commit, or any lane count other than 8. Timing is covered only by the trial synthesis above.
