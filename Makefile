@@ -18,6 +18,7 @@ include tools/unit_poppy.mk
 include tests/unit/aggregation.mk
 include tests/unit/tree_builder.mk
 include eco/eco.mk
+include scripts/picture.mk
 
 .PHONY: help cases model-test function early check-floorplan placed placed-equivalence placed-scan ci routed signoff
 
@@ -28,6 +29,7 @@ help:
 	@echo "make flow-place   floorplan and placement to build/flow"
 	@echo "make eco-a        ECO A: patched copy, its synthesis, and the stage on the base's routed database"
 	@echo "make eco-b        ECO B on ECO A's routed database"
+	@echo "make picture      picture of a routed revision's units (PICTURE_REVISION=base|eco_a|eco_b)"
 	@echo "make signoff      every revision from a clean checkout, the whole sign-off and the own checks of each"
 
 # Reference model and test cases
