@@ -18,7 +18,7 @@ UNIT_RUN_FUNCTION = unit_run() { \
         fi; \
     }
 
-.PHONY: unit-aggregation unit-tree-builder
+.PHONY: unit-aggregation unit-tree-builder unit-saturation-status eco-b-unit
 
 # Every line of the runs file goes twice: in four states from an unknown start, and in two states from a
 # random start of the core, drawn from the line's number.
@@ -51,3 +51,37 @@ unit-tree-builder:
 	        --two-state=random:$$seed --two-state-module $(UNIT_TREE_BUILDER_UNIT); \
 	done; \
 	exit $$failed
+
+# Saturation status bench of the ECO B revision, whose test patch brings the bench, its file list and its runs,
+# so it runs inside the ECO B copy. A run line starts with its start state: unknown for four states, or random:N
+# for a random two-state start of the whole block.
+UNIT_SATURATION_DIR ?= build/unit/saturation_status
+UNIT_SATURATION_SOURCES ?= tests/unit/saturation_status.f
+UNIT_SATURATION_TOP ?= saturation_status_tb
+UNIT_SATURATION_UNIT ?= tree_aggregator
+UNIT_SATURATION_RUNS ?= tests/unit/saturation_status_runs.txt
+
+unit-saturation-status:
+	@mkdir -p $(UNIT_SATURATION_DIR)
+	@test -s $(UNIT_SATURATION_RUNS) || { echo "FAIL  no runs in $(UNIT_SATURATION_RUNS) (the ECO B copy holds them)"; exit 1; }
+	@$(UNIT_RUN_FUNCTION); \
+	failed=0; number=0; \
+	while read -r start arguments; do \
+	    number=$$((number + 1)); \
+	    name=$$(echo $$start $$arguments | tr -d '+' | tr ' =/:' '_-__'); \
+	    common="-f $(UNIT_SATURATION_SOURCES) --top $(UNIT_SATURATION_TOP) --seed $$number"; \
+	    case $$start in \
+	        unknown) unit_run $(UNIT_SATURATION_DIR) $$name $$common $$arguments ;; \
+	        random:*) unit_run $(UNIT_SATURATION_DIR) $$name $$common \
+	            --two-state=$$start --two-state-module $(UNIT_SATURATION_UNIT) $$arguments ;; \
+	        *) echo "FAIL  run $$number starts with '$$start', not unknown or random:N"; failed=1 ;; \
+	    esac; \
+	done < $(UNIT_SATURATION_RUNS); \
+	echo "unit-saturation-status: $$number runs"; \
+	exit $$failed
+
+# Both unit benches of the ECO B copy, run inside it so that they read its sources and runs
+eco-b-unit: eco-b-source
+	$(MAKE) --no-print-directory -k -C $(ECO_B_SOURCE) -I $(CURDIR) -f $(CURDIR)/Makefile unit-aggregation \
+	    unit-saturation-status UNIT_AGGREGATION_DIR=$(abspath build/unit/eco_b_aggregation) \
+	    UNIT_SATURATION_DIR=$(abspath $(UNIT_SATURATION_DIR)) UNIT_CPUS=$(UNIT_CPUS)
