@@ -1,0 +1,49 @@
+# Worst slack at each group of ports, for the flat design and for its timing model alike
+
+set port_groups {
+    cost_in      {cost_valid cost_data[*]}
+    cost_out     {cost_ready}
+    luma_in      {luma_valid luma_data[*]}
+    luma_out     {luma_ready}
+    disparity    {disp_valid disp_data[*]}
+    apb_in       {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}
+    apb_out      {apb_prdata[*] apb_pready apb_pslverr}
+    scan_in      {scan_in[*]}
+    scan_out     {scan_out[*]}
+    resets       {rst_n presetn}
+}
+
+# Lines "port GROUP CHECK SLACK PORT", slack in ps, for the worst setup and hold path from or to the
+# group. A port delay that counts from some other clock arrival than the run's own is moved by the
+# offset that is given for its clock (a dict of clock, check and ps).
+proc report_port_slacks {{offsets {}}} {
+    foreach {group names} $::port_groups {
+        set ports [get_ports $names]
+        set input [expr {[get_property [lindex $ports 0] direction] eq "input"}]
+        foreach {check delay} {setup max hold min} {
+            if {$input} {
+                set ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            } else {
+                set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+            }
+            set sign [expr {($input == ($check eq "setup")) ? -1 : 1}]
+            set worst ""
+            foreach end $ends {
+                set slack [get_property $end slack]
+                # An input without a port delay (the resets) starts on no clock and keeps its slack.
+                if {![catch {get_name [get_property $end [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]} clock]
+                    && [dict exists $offsets $clock $check]} {
+                    set slack [expr {$slack + $sign * [dict get $offsets $clock $check]}]
+                }
+                if {$worst eq "" || $slack < [lindex $worst 0]} {
+                    set worst [list $slack [get_full_name [get_property $end [expr {$input ? "startpoint" : "endpoint"}]]]]
+                }
+            }
+            if {$worst eq ""} {
+                puts "port $group $check none"
+            } else {
+                puts [format "port %s %s %.1f %s" $group $check {*}$worst]
+            }
+        }
+    }
+}
