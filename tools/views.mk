@@ -1,0 +1,98 @@
+# Hand-off views of one revision, from its routed database (laypnr, and sta for the checks)
+#   make views REVISION=base|eco_a|eco_b
+
+FLOW_HOME ?= /opt/orfs/flow
+REVISION ?= base
+VIEWS_LAYOUT = build/flow/results/asap7/tree_aggregator/$(REVISION)
+VIEWS_DIR = build/views/$(REVISION)
+VIEWS_WORK = $(VIEWS_DIR)/work
+VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+VIEWS_CORNERS = SS TT FF
+VIEWS_CONSTRAINTS ?= constraints
+VIEWS_CPUS ?= 6
+VIEWS_TIMEOUT ?= 1800
+VIEWS_LAYPNR := $(shell command -v laypnr)
+
+VIEWS_GDS = $(VIEWS_DIR)/tree_aggregator.gds
+VIEWS_LEF = $(VIEWS_DIR)/tree_aggregator.lef
+VIEWS_NETLIST = $(VIEWS_DIR)/tree_aggregator.v
+VIEWS_PINS = $(VIEWS_DIR)/reports/pins.tsv
+VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tree_aggregator_$(corner).lib)
+VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tree_aggregator_$(corner).spef)
+VIEWS_SDC = $(foreach mode,func shift common,$(VIEWS_DIR)/sdc/tree_aggregator_$(mode).sdc)
+VIEWS_FLAT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/flat_$(corner).txt)
+VIEWS_PORTS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/ports_$(corner).txt)
+VIEWS_ALL = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PINS) \
+    $(VIEWS_FLAT) $(VIEWS_PORTS)
+
+# Functional constraints for the timing models, without the driving cells
+VIEWS_MODEL_SDC = $(VIEWS_WORK)/model_sdc/tree_aggregator_func.sdc
+
+.PHONY: views
+
+views: $(VIEWS_ALL)
+	@for file in $(VIEWS_ALL); do \
+	    if [ ! -s $$file ]; then echo "views: $$file is missing or empty"; exit 1; fi; \
+	done
+	@echo "views: $(words $(VIEWS_ALL)) files of revision $(REVISION) in $(VIEWS_DIR)"
+
+# One tool session: $(1) environment, $(2) tool, $(3) script, $(4) log, $(5) files to remove on failure.
+# A log line that reports an error fails the session even when the tool ends with 0.
+define views_session
+	mkdir -p $(VIEWS_DIR)/logs $(VIEWS_DIR)/reports $(VIEWS_WORK)
+	$(1) VIEWS_PLATFORM=$(VIEWS_PLATFORM) timeout $(VIEWS_TIMEOUT) taskset -c $(VIEWS_CPUS) \
+	    $(2) -no_splash -threads 1 -exit $(3) > $(4) 2>&1 \
+	    && ! grep -E '^(\[ERROR|Error)' $(4) \
+	    || { tail -n 20 $(4); rm -f $(5); echo "views: session failed, see $(4)"; exit 1; }
+endef
+
+$(VIEWS_GDS): $(VIEWS_LAYOUT)/6_final.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PINS) &: $(VIEWS_LAYOUT)/6_final.odb scripts/views_layout.tcl
+	$(call views_session,VIEWS_ODB=$< VIEWS_LEF=$(VIEWS_LEF) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_PINS=$(VIEWS_PINS),\
+	    $(VIEWS_LAYPNR),scripts/views_layout.tcl,$(VIEWS_DIR)/logs/layout.log,$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PINS))
+
+# Block constraints by mode, as committed
+$(VIEWS_DIR)/sdc/%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# The functional SDC sources the common one from its own folder, so both are copied, and every
+# set_driving_cell command is dropped with its continuation lines.
+$(VIEWS_MODEL_SDC): $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc $(VIEWS_CONSTRAINTS)/tree_aggregator_common.sdc
+	mkdir -p $(@D)
+	for file in $^; do \
+	    sed '/^[[:space:]]*set_driving_cell/{:more;/\\$$/{N;bmore};d}' $$file > $(@D)/$$(basename $$file); \
+	done
+	! grep -n set_driving_cell $(@D)/*.sdc || { rm -f $(@D)/*.sdc; exit 1; }
+
+# Parasitics and timing model of each corner, one session a corner
+$(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/tree_aggregator_%.spef &: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_MODEL_SDC) \
+    scripts/views_corner.tcl scripts/views_libraries.tcl
+	$(call views_session,VIEWS_CORNER=$* VIEWS_ODB=$< VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
+	        VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$*.spef VIEWS_LIBERTY=$(VIEWS_DIR)/tree_aggregator_$*.lib,\
+	    $(VIEWS_LAYPNR),scripts/views_corner.tcl,$(VIEWS_DIR)/logs/corner_$*.log,\
+	    $(VIEWS_DIR)/tree_aggregator_$*.lib $(VIEWS_DIR)/tree_aggregator_$*.spef)
+
+# Checks of each corner's views
+# The hand-off netlist and SPEF are timed flat with the functional SDC, and the timing model in a
+# wrapper under the same SDC. The model's worst slack at each group of ports may exceed the flat one by
+# at most VIEWS_MODEL_MARGIN_PS.
+VIEWS_MODEL_MARGIN_PS ?= 2
+
+$(VIEWS_DIR)/reports/flat_%.txt: $(VIEWS_NETLIST) $(VIEWS_DIR)/tree_aggregator_%.spef $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc \
+    scripts/views_flat.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
+	$(call views_session,VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$*.spef \
+	        VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc,\
+	    sta,scripts/views_flat.tcl,$(VIEWS_DIR)/logs/flat_$*.log,$@)
+	grep -E '^(annotation|clock_arrival|port) ' $(VIEWS_DIR)/logs/flat_$*.log > $@
+
+$(VIEWS_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/reports/flat_%.txt $(VIEWS_PINS) \
+    $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc scripts/views_model.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
+	$(call views_session,VIEWS_CORNER=$* VIEWS_LIBERTY=$< VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_$*.txt \
+	        VIEWS_PINS=$(VIEWS_PINS) VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc \
+	        VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$*.v VIEWS_MODEL_MARGIN_PS=$(VIEWS_MODEL_MARGIN_PS) VIEWS_REPORT=$@,\
+	    sta,scripts/views_model.tcl,$(VIEWS_DIR)/logs/model_$*.log,$@)
+	cat $@
