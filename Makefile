@@ -14,7 +14,7 @@ include tools/scan.mk
 include scripts/clock.mk
 include tests/formal/formal.mk
 include tools/xcheck.mk
-include tools/unit_poppy.mk
+include tools/unit.mk
 include tests/unit/aggregation.mk
 include tests/unit/tree_builder.mk
 include eco/eco.mk
@@ -119,9 +119,9 @@ signoff: routed eco-a eco-b
 REVISION ?= base
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(REVISION)
 REVISION_DESIGN = $(if $(filter base,$(REVISION)),design.json,build/eco/$(subst eco_,,$(REVISION))/src/design.json)
-REVISION_TESTS_base = formal
+REVISION_TESTS_base = formal unit-aggregation unit-tree-builder
 REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
-REVISION_TESTS_eco_b =
+REVISION_TESTS_eco_b = eco-b-unit
 
 .PHONY: feed-points eco-a eco-b revision-checks
 
