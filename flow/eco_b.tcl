@@ -144,10 +144,10 @@ proc connect_d {name net} {
 }
 
 # Clip nets
-# A net's name in the layout does not tell its polarity: where the flow turned a pair of inverters around,
-# the name "clip" moved onto the complement (two upward group clips of the first layout). Each clip is
-# therefore traced in the synthesized netlist back through buffers and inverters to the logic cell that
-# makes it, and taken in the layout from that cell's output, which keeps its name and function.
+# A net's name in the layout does not tell its polarity: where the flow turned a pair of inverters
+# around, the name "clip" moved onto the complement, as on two upward group clips. Each clip is therefore
+# traced in the synthesized netlist back through buffers and inverters to the logic cell that makes it,
+# and taken in the layout from that cell's output, which keeps its name and function.
 proc synthesized_drivers {file} {
     set drivers [dict create]
     set inputs [dict create]
