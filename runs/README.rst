@@ -108,3 +108,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - not run
      - core 50,876
+   * - ECO B on a copy of ECO A's layout, 88 instances, equivalence passed (eco_b_layout.rst)
+     - 750fe2f
+     - ECO stage, sign-off slack, equiv, rtl, crossings, frozen only
+     - +41.0
+     - 0
+     - +8.1
+     - n/a
+     - 0 (router)
+     - core 50,876
