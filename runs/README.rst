@@ -109,7 +109,7 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - not run
      - core 50,876
    * - ECO B on a copy of ECO A's layout, 88 instances, equivalence passed (eco_b_layout.rst)
-     - 750fe2f
+     - 8183dfe
      - ECO stage, sign-off slack, equiv, rtl, crossings, frozen only
      - +41.0
      - 0

@@ -1,7 +1,7 @@
 ECO B on ECO A's routed layout
 ==============================
 
-We ran ECO B's layout script (``flow/eco_b.tcl`` of commit 750fe2f, RTL patch of 44aa91f) through the ECO stage on a
+We ran ECO B's layout script (``flow/eco_b.tcl`` of commit 8183dfe, RTL patch of 44aa91f) through the ECO stage on a
 copy of ECO A's routed database, in a work folder of its own, and checked the result with parts of the sign-off
 command under a configuration outside the repository that names the ECO B copy, its synthesis and this layout. The
 script adds 85 cells and swaps 3 scan chain ends, 88 instances against the limit of 600, and the result is equal to
