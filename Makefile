@@ -71,8 +71,14 @@ early: placed
 check-floorplan: placed
 	$(MAKE) --no-print-directory flow-check
 
+# The ECO revisions' patched sources against the locked limits and their bench
+eco-function: eco-a-source eco-b-source
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco_a --only lock,design,bench --out build/signoff/eco_a-function
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco_b --only lock,design,bench --out build/signoff/eco_b-function
+
 # Landing checks
-CI_STEPS = model-test function placed check-floorplan placed-equivalence placed-scan early slvt-share xcheck
+CI_STEPS = model-test function unit-aggregation unit-tree-builder eco-function placed check-floorplan \
+    placed-equivalence placed-scan early slvt-share xcheck
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -94,8 +100,7 @@ eco-a: routed eco-a-synth
 	$(ECO_STAGE) FLOW_VARIANT=eco_a ECO_FROM=base ECO_SCRIPT=flow/eco_a.tcl
 
 eco-b: eco-a eco-b-synth
-	$(ECO_STAGE) FLOW_VARIANT=eco_b ECO_FROM=eco_a ECO_SCRIPT=flow/eco_b.tcl \
-	    ECO_SYNTH_NETLIST=$(ECO_B_SYN_DIR)/$(SYN_TOP).v
+	$(ECO_STAGE) FLOW_VARIANT=eco_b ECO_FROM=eco_a ECO_SCRIPT=flow/eco_b.tcl
 
 # Whole sign-off of every revision from a clean build, then the project's own checks on each final layout.
 # Every revision is judged even when one fails, and the target fails at the end if any did.
@@ -123,7 +128,7 @@ REVISION_TESTS_base = formal unit-aggregation unit-tree-builder
 REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
 REVISION_TESTS_eco_b = eco-b-unit
 
-.PHONY: feed-points eco-a eco-b revision-checks
+.PHONY: feed-points eco-a eco-b eco-function revision-checks
 
 revision-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=build/scan/$(REVISION) \
