@@ -3,7 +3,8 @@ ECO B tests
 
 ECO B's sticky SATURATION bit can never be set by a legal input, so the top-level testbench can only show that it
 stays 0 and that its write-one-to-clear is a legal access. Its set, hold and clear, the clear's handshake and the
-resets are checked by two unit testbenches that drive the clips themselves. All three benches come with
+resets are checked by two unit testbenches that drive the clips themselves. These benches, and the sign-off bench
+below, come with
 ``eco/eco_b_tests.patch``, applied to the ECO B copy after ``eco_a.patch`` and ``eco_b_rtl.patch`` (the RTL of
 commit 44aa91f). The expectations come from the interface, section Saturation status, and the specification,
 section ECO B, saturation status.
@@ -146,6 +147,116 @@ The register stage of the upward cost clips without its reset survived every ben
 cycle of a core reset, because the reset clears the stage valid bits, and the flags are held clear for the whole
 reset, so with a reset of at least two cycles the missing reset cannot be seen at any port or register that the
 benches read.
+
+Sign-off bench with a memory fault
+----------------------------------
+
+The whole sign-off of ECO B failed its mutants check with the top-level bench alone, 25 of 30 caught (83.3%, bar
+85%). Three of the five survivors are in the status logic, which no port input can reach: the STATUS write
+condition of the clear inverted (``apb_registers.sv`` line 149, survivor 13), the first stage of the clear
+acknowledge's synchronizer stuck at 1 (survivor 17), and the clear request's late copy reset to 1 (survivor 22). The
+other two are the base's.
+
+The saturation status bench cannot count for mutants. Tried as an extra bench in a configuration outside the
+repository, it passed in Verilator on the RTL, but the mutants check runs every bench on a flattened netlist of the
+design, in which only the macros and the clock gate cells remain as instances, and the bench did not build there::
+
+    Can't find definition of 'u_saturation_status' in dotted scope/variable: 'dut.u_saturation_status'
+
+To build in Verilator at all, which takes no sequence before an implication, that bench now checks the rule that
+SATURATION rises only from a synchronized flag outside a clear in a process. The process was seen to fail on a copy
+that sets the bit without the pending term. The 52 aggregation runs and 9 saturation status runs of
+``make eco-b-unit`` pass on the new patch.
+
+``eco_b_tests.patch`` therefore adds a second top-level bench, ``tb/saturation_fault_tb.sv``, which checks the bit
+at the ports and makes the saturation with the fault that the interface names, a corrupted memory word. A module
+bound into the 256x256 macro model by its module name forces the upward accumulator's read data to all ones while
+the bench asks for it, so the cost adder of every node that reads its children's sum saturates. The macro models
+stay instances in every build, so the bind finds the accumulator by its path in the RTL and in the flattened netlist
+alike, and the bench fails unless it finds exactly one. Both streams carry random beats in every cycle, which is
+always a legal stream. A run checks that:
+
+- SATURATION reads 0 through 6,000 clk cycles of traffic without the fault,
+- it reads 1 within 20,000 clk cycles of the fault (53 to 81 were seen), and still 1 after 6,000 cycles for the
+  saturated sums to drain, 60 idle pclk cycles with bit 8 of the write data at 1, two STATUS writes with bit 8 at 0
+  (both in error) and an identity read,
+- a clear reads 0 at once and for the next 2,000 clk cycles,
+- a core reset alone keeps the bit, also for a read in the first pclk cycle after it,
+- after each of six APB resets alone over a held flag, a read started k pclk edges after ``presetn`` rises (k = 1
+  to 6) returns 0 when its data were taken at the first edge at which the APB side acts, and 1 when taken later.
+  The data edges were 4, 4, 4, 5, 6 and 7.
+
+A run simulates 36 us in about 0.4 s, so the twelve top-level runs and the two runs of this bench (``+seed=1`` and
+``+seed=2``, which draw different clock phases) took 17.5 s together in the mutants check. The runs below used a
+configuration outside the repository that includes the ECO B sign-off and adds:
+
+.. code-block:: toml
+
+   [[extra_bench]]
+   top = "saturation_fault_tb"
+   files = ["build/eco/b/src/tb/saturation_fault_tb.sv"]
+   timescale = "1ns/1ps"
+   plusargs = ["+seed=1", "+seed=2"]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - Top-level bench alone (whole sign-off)
+     - With the fault bench (``--only mutants``, ``--only coverage``)
+   * - mutants, all
+     - 25 of 30, 83.3%, fail
+     - 28 of 30, 93.3%, pass
+   * - mutants, control logic
+     - 19 of 20, 95%
+     - 19 of 20, 95%
+   * - lines, branches
+     - 99.7%, 99.2%
+     - 99.9%, 99.4%
+
+The first run of the fault bench (``+seed=1``) caught the three survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Survivor
+     - First failure
+   * - 13
+     - ``60 pclk cycles after the fault, with bit 8 on the idle bus: SATURATION reads 0, expected 1``
+   * - 17
+     - ``first fault: SATURATION still 0 20000 clk cycles into the fault``
+   * - 22
+     - ``read from pclk edge 4 after an APB reset over a held flag, taken at edge 5: SATURATION 0, expected 1``
+
+Both runs failed with the same three messages on RTL copies that carry a hand-made equivalent of each change (for
+survivor 17, the acknowledge synchronizer's input tied to 1). Survivors 0, 20 and 94 remain, the base's winner merge
+constant, table crossing acknowledge and union-find busy. The design and bench checks still pass with the extra
+bench in the configuration (design 14 of 14, bench 16 of 16).
+
+An extra bench counts for the mutants and coverage checks but not at a release. The check notes ``83.3% by the
+design's own bench alone, which is what binds at a release``, so a release run of ECO B still misses the mutants bar
+by one mutant. The top-level bench must not reach inside the block, and without that it cannot see the status logic.
+
+Clear at clock ratios below 2
+-----------------------------
+
+Built in Verilator (``--binary --timing``, the files of ``tests/unit/saturation_status.f``), the saturation status
+bench fails at clk to pclk ratios below 2. With the clocks of its run 15 (3,331 and 4,637 ps) 15 of 40 seeds failed,
+at 3,331 and 6,500 ps 2 of 40, and none of 40 at 3,331 and 8,000 ps, 2,718 and 10,000 ps or 1,122 and 10,000 ps. Run
+15 itself fails in the second-clear sweep::
+
+    ERROR at 9288574, clk 2788, pclk 2004: SATURATION set by a clip older than the last clear write
+
+A second clear write at W that meets the first handshake's acknowledge raises the request for one pclk cycle, and
+the late copy covers the next. When two clk periods are longer than a pclk period, the core's synchronizer can take
+more than the first cycle to pass the request, the new acknowledge rises only at W + 3, and the pending state is 0
+at that edge. A flag from a clip before W that is already through its synchronizer then sets SATURATION. At the
+specification's clocks (ratio 8.9) the core sees the request within the first cycle, as steps 2 and 3 of the
+interface's clearing sequence have it, so this cannot happen there, but the interface states no minimum ratio. The
+simulator's runs at ratio 1.39 pass because the clock phases that their seeds draw never produce the case. This miss
+is open: the RTL was not changed, and the sign-off bench runs at the specification's clocks only.
 
 What was not checked
 --------------------
