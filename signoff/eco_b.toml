@@ -43,3 +43,13 @@ max = 600
 scheme = "synchroniser"
 from = ["u_saturation_status.upward_flag", "u_saturation_status.downward_flag", "u_saturation_status.clear_request", "u_saturation_status.u_clear_sync.stages[1]"]
 reason = "each pass's held saturation flag, the clear request, and the synchronized request returned as the acknowledge, each a single register into a two-flop synchronizer"
+
+# Saturation through the ports
+# No legal input can set SATURATION, so the design's own bench never sees the status logic set. This bench
+# sets it through a fault that the interface names, a corrupted word of the upward accumulator, forced in
+# the macro's simulation model, and checks set, hold, clear and each reset at the ports.
+[[extra_bench]]
+top = "saturation_fault_tb"
+files = ["build/eco/b/src/tb/saturation_fault_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
