@@ -59,25 +59,61 @@ hold at SS and FF. Port budgets count from the mean arrival of the clock at the 
 Every input is assumed to be driven by a BUFx4_ASAP7_75t_R and every output to carry 10 fF. ``clk``, ``pclk`` and
 both resets enter on the north edge.
 
+The clock trees inside the block delay each clock as below. The earliest and latest figures are the timing models'
+shortest and longest clock tree path from the pin, at the slew that the BUFx4 driver leaves there, and without
+derates. The earliest ``clk`` sinks are SRAM clock pins, which are clocked ahead of the registers on purpose. The
+register mean is the point that the port budgets count from. It comes from the flat timing of the hand-off netlist
+and SPEF, as the mean of early and late arrival, and it counts from the driver's input, so it holds the driver's own
+delay and the 5% derates. All figures are from ``make views`` on the base (*Hand-off
+views of the base*).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest (ps)
+     - Register mean (ps)
+     - Latest (ps)
+   * - ``clk``
+     - SS
+     - 146.5
+     - 253.5
+     - 266.9
+   * - ``clk``
+     - TT
+     - 109.9
+     - 185.3
+     - 198.9
+   * - ``clk``
+     - FF
+     - 89.7
+     - 148.3
+     - 163.6
+   * - ``pclk``
+     - SS
+     - 75.7
+     - 85.8
+     - 84.4
+   * - ``pclk``
+     - TT
+     - 56.3
+     - 63.2
+     - 62.7
+   * - ``pclk``
+     - FF
+     - 45.4
+     - 50.9
+     - 50.5
+
 
 Resets
 ======
 
 Both resets are active low and asserted asynchronously. Each is released inside the block through its own reset
-synchronizer, so the chip may release them at any time.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Pin
-     - Minimum low time
-     - Condition
-   * - ``rst_n``
-     - 16 ``clk`` cycles
-     - ``clk`` and ``pclk`` running
-   * - ``presetn``
-     - 4 ``pclk`` cycles
-     - ``clk`` and ``pclk`` running
+synchronizer, so the chip may release them at any time. The minimum low time of each, with both clocks running, is
+given in *Tree aggregator specification*, section Resets, under Minimum lengths, and what the ports do during and
+after each reset in *Tree aggregator interface*, section Resets.
 
 At power-up both resets must be applied. Afterwards either may be applied alone. A core reset discards the tiles in
 flight, so the sources of both streams must restart at the first beat of a tile. It also returns the core to the
@@ -168,34 +204,177 @@ block is an estimate.
 Layout
 ======
 
-The block is a rectangle of about 345 x 138 um, long from west to east. This is an estimate from the plan, and the
-outline is fixed after the first synthesis and frozen at RTL freeze. Signal routing inside the block uses M1 to M7,
-so chip wiring may pass over it only above M7. The thirteen SRAM macros lie in one row along the south edge.
+The block is a rectangle of 364.608 x 145.530 um, long from west to east, with its origin at the lower left corner.
+Signal routing inside the block uses M1 to M7, and the abstract blocks all of M1 to M7 over the whole outline, so
+chip wiring may pass over it only on M8 and above. The thirteen SRAM macros lie in one row along the south edge.
+
+Every signal pin is a shape of 0.024 x 0.084 um on the block's edge, and the chip's wire reaches it from outside the
+outline on the pin's layer. The positions below are the pins' centres along their edge, read from the abstract of the
+base (*Hand-off views of the base*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 8 42
+
+   * - Pins
+     - Side
+     - Layer
+     - Position along the edge (um)
+   * - ``cost_data[63:0]``
+     - west
+     - M4
+     - y = 10.5 to 44.8
+   * - ``cost_valid``, ``cost_ready``
+     - west
+     - M4
+     - y = 139.0, 140.9
+   * - ``luma_data[31:0]``
+     - west
+     - M4
+     - y = 2.3 to 8.4
+   * - ``luma_valid``, ``luma_ready``
+     - west
+     - M4
+     - y = 53.6, 135.0
+   * - ``disp_valid``, ``disp_data[15:0]``
+     - east
+     - M4
+     - y = 91.4 to 92.9
+   * - ``clk``, ``rst_n``, ``presetn``, ``pclk``
+     - north
+     - M5
+     - x = 164.7, 172.7, 173.6, 194.6
+   * - APB (``apb_*``)
+     - north
+     - M5
+     - x = 174.1 to 217.3, except the unread ``apb_paddr[1:0]`` at 0.8 and 0.9
+   * - ``scan_en``, ``scan_mode``
+     - north
+     - M5
+     - x = 175.2, 190.2
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north
+     - M5
+     - x = 50.4 to 330.8, spread along the edge
+   * - ``VDD``, ``VSS``
+     - over the core
+     - M7
+     - 34 straps of each, north to south, as given under Power
 
 
 Hand-off views
 ==============
 
-The views below are handed over for each revision (base, ECO A and ECO B), built by the Makefile from the routed
-database. None of them has been produced yet, and the Makefile has no target for them so far.
+``make views REVISION=base`` (or ``eco_a``, ``eco_b``) writes the views of one revision from its routed database
+into ``build/views/REVISION/``. They are built, never committed. The target fails when a view is missing or empty or
+when one of its sessions reports an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 50
+
+   * - View
+     - File
+     - Content
+   * - GDS
+     - ``tree_aggregator.gds``
+     - the routed layout as the flow streamed it, macros as placed
+   * - LEF
+     - ``tree_aggregator.lef``
+     - the abstract: outline, signal pins, ``VDD`` and ``VSS`` on the M7 straps, M1 to M7 blocked over the outline
+   * - Liberty
+     - ``tree_aggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one cell, ``tree_aggregator``, for each corner, each written in a session of its own
+   * - netlist
+     - ``tree_aggregator.v``
+     - the routed netlist with scan chains and clock trees, without taps, fill and decaps
+   * - SPEF
+     - ``tree_aggregator_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics extracted from the routed layout, the same values in all three because the kit's rules hold one RC
+       corner
+   * - SDC
+     - ``sdc/tree_aggregator_func.sdc``, ``_shift.sdc``, ``_common.sdc``
+     - the block's constraints by mode, as committed; both modes source the common file and the sign-off command's
+       helper for the mean clock arrival
+
+``reports/`` beside them holds the pin table and the port timing below.
+
+Timing models
+-------------
+
+Each model is written from the routed database with the parasitics of its corner and the functional constraints
+without their ``set_driving_cell`` lines, so that no driver is counted into the model's arcs. The chip times its own
+drivers. Three rules follow from how the models were written and checked.
+
+* The setup and hold checks at the inputs already hold the block's derates, but the delay arcs (clock to output and
+  the reset arcs) do not. The chip derates the block's cell like any other cell, by 5% early and late, as the check
+  below does.
+* The models keep no exception that names a path's end. The arcs from ``presetn`` to ``apb_pready`` and from
+  ``rst_n`` to ``cost_ready`` and ``luma_ready`` are in the model as plain arcs. The block's functional SDC cuts the
+  first and bounds the reset paths by one core period, and the chip's constraints must do the same.
+* The SRAMs have typical views only, so every figure of the slow and fast models is an estimate. The ``area`` of the
+  Liberty cell is the area of its cells and macros (24,004 um2), not of the outline.
+
+For each group of ports the table gives the worst slack of the SS model in a one-instance wrapper under the
+functional SDC (drivers, loads and derates included), the flat timing of the hand-off netlist and SPEF under the same
+SDC, and sign-off's flat figure where its report names a port of the group. The wrapper's port budgets count from the
+clock pin, so the flat run's reference register arrival is added back. All three timed the base layout, and the
+models of TT and FF agree with the flat timing as closely (*Hand-off views of the base*).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Content
-   * - GDS
-     - the routed layout with the macros as placed
-   * - LEF
-     - the abstract with pins and routing obstructions
-   * - Liberty
-     - timing views at the slow, typical and fast corners
-   * - netlist
-     - the routed netlist with scan
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - constraints for the functional and the scan shift mode
+   * - Ports, check at SS
+     - Model (ps)
+     - Flat views (ps)
+     - Sign-off (ps)
+   * - cost in, setup / hold
+     - 193.4 / 78.4
+     - 193.6 / 78.7
+     -
+   * - ``cost_ready``, setup / hold
+     - 312.7 / 240.5
+     - 313.9 / 246.7
+     -
+   * - luma in, setup / hold
+     - 180.1 / 83.3
+     - 180.9 / 82.7
+     -
+   * - ``luma_ready``, setup / hold
+     - 253.3 / 243.9
+     - 254.5 / 252.8
+     - 256.6 / (not the worst)
+   * - disparity, setup / hold
+     - 338.7 / 173.9
+     - 339.9 / 173.6
+     -
+   * - APB in, setup / hold
+     - 4,673.3 / 50.7
+     - 4,674.0 / 51.0
+     -
+   * - APB out, setup / hold
+     - 5,207.3 / 138.8
+     - 5,210.5 / 138.5
+     -
+   * - scan in, setup / hold
+     - 343.9 / 48.0
+     - 343.3 / 48.3
+     -
+   * - scan out, setup / hold
+     - 424.2 / 98.7
+     - 425.4 / 98.2
+     - (not the worst) / 98.9
 
-The timing views rest on SRAM models that exist at the typical corner only, so their slow and fast figures are
-estimates.
+The model never reads more than 0.7 ps better than the flat timing at any corner, and ``make views`` fails where it
+reads more than 2 ps better, because an optimistic model would hide a miss at the chip. Against sign-off's flat
+figures the model's worst output setup reads 0.9 to 3.3 ps worse at the three corners, and its worst output hold at
+most 0.4 ps better, about the difference between the two extractions.
+
+Two instances
+-------------
+
+The chip places the block twice, once per camera pair, from the same views. Flat timing at the chip reads the same
+netlist for both instances and the SPEF once for each of them, under its own instance path (``read_spef -path``).
+Each instance has its own clock, reset, stream, APB and scan pins, so the chip wires two sets, and its test plan
+counts sixteen scan chains. Each instance draws its supply from the feed points above it, and the chip's IR analysis
+counts both.
