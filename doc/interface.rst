@@ -494,6 +494,11 @@ lasts past step 4 is always kept. A write while a handshake is running clears SA
 keeps its flags clear until at least one ``pclk`` cycle after that write. Every saturation before the completion of
 the last write is therefore cleared.
 
+These timings need ``clk`` at least twice as fast as ``pclk``, as at the block's clocks (8.9 times). At a ratio
+below 2 a second write that meets the acknowledge of the first can end the pending state one ``pclk`` cycle before
+the core has cleared its flags, and a saturation older than that write can set the bit. The saturation status
+bench sees this at ratios of 1.4 and 1.95 (run record *ECO B tests*).
+
 Resets
 ------
 
