@@ -117,3 +117,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - n/a
      - 0 (router)
      - core 50,876
+   * - Hand-off views of the base, models within 0.7 ps of flat timing (handoff_views.rst)
+     - ceb82e9
+     - hand-off views, sign-off parasitics, slack and clocks only
+     - +41.0
+     - 0
+     - +8.0
+     - n/a
+     - not run
+     - n/a

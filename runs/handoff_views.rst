@@ -1,0 +1,254 @@
+Hand-off views of the base
+==========================
+
+We built the hand-off views of the base revision from the routed layout of the flow's results folder (DEF SHA-256
+``cb2026cd...``, the rebuild of 03:34 UTC on the RTL frozen at ``c358bd6``), at commit ``ceb82e9``, with the view
+scripts of ``1bbc8cc`` and the make include of ``72ff9f0``. The Makefile does not include ``tools/views.mk`` yet, so
+the include was given on the command line:
+
+.. code-block:: text
+
+   make -f Makefile -f tools/views.mk views REVISION=base
+
+The run took 3 min 55 s on CPU 6, every session on one thread, and ended with
+``views: 19 files of revision base in build/views/base``.
+
+How the views are built
+-----------------------
+
+The layout tool reads its own database, so it writes the views that come from it. One session writes the abstract
+(``write_abstract_lef -bloat_occupied_layers``, which blocks M1 to M7 over the outline), the netlist without taps,
+fill and decaps, and a pin table with each pin's side and layer. One session for each corner loads that corner's
+libraries and the database, extracts the wires with the platform's rules, writes the SPEF, reads it back and writes
+the timing model. The constraints of the models are the functional SDC and its common file, copied with every
+``set_driving_cell`` line removed, and the copy fails when one is left. The GDS and the three SDC files are copied.
+
+Then the timer checks each corner's views twice. The flat run reads the hand-off netlist and SPEF with the committed
+functional SDC, fails on any loaded net without parasitics, and reports the worst setup and hold slack of each group
+of ports, with the arrival of the register that the SDC's port budgets count from. The model run puts the model in a
+one-instance wrapper under the same SDC and reports the same groups. The wrapper has no registers, so its budgets count
+from the clock pin, and the flat run's reference arrival is added back, late for setup and early for hold. The run
+fails where the model reads more than 2 ps (``VIEWS_MODEL_MARGIN_PS``) better than the flat design.
+
+What decided the method
+-----------------------
+
+The first model run gave the model's instance no derate, on the idea that the model already held the block's 5%. Its
+outputs then read 15 to 30 ps better than the flat design at SS, while the inputs agreed within 1 ps. The path
+reports showed why: the model's clock-to-output arcs are not derated (``cost_ready`` at 490.5 ps early and 556.8 ps
+late from the pin, against 470.2 and 581.0 ps in the flat design), but its setup and hold checks are. With the SDC's
+5% applied to the model's cell as to any other, the outputs agree within 9 ps, the model being the pessimistic one.
+The integration notes now ask the chip to derate the block's cell.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports at SS, model less flat
+     - Model not derated (ps)
+     - Model derated 5% (ps)
+   * - ``cost_ready``, setup / hold
+     - +26.7 / +18.3
+     - -1.2 / -6.2
+   * - ``luma_ready``, setup / hold
+     - +29.5 / +15.8
+     - -1.2 / -8.9
+   * - disparity, setup / hold
+     - +25.5 / +21.3
+     - -1.2 / +0.3
+   * - APB out, setup / hold
+     - +13.2 / +11.9
+     - -3.2 / +0.3
+   * - scan out, setup / hold
+     - +21.3 / +18.0
+     - -1.2 / +0.5
+
+Two faults of the comparison itself were found on the way. Adding the mean register arrival (253.5 ps at SS) in place
+of the reference register's early (230.9 ps) and late (276.1 ps) arrival moved every port by up to 40 ps. And taking
+the worst path of a group before adding the offset mixed ``clk`` and ``pclk`` ports, which put ``scan_out[7]`` in
+place of ``scan_out[6]`` and showed the model 8.2 ps optimistic where the same port agrees within 0.5 ps.
+
+The layout writes flat names that hold a ``/``, for example ``u_aggregation_core.u_downward_pass.g_lane[0].u_lane.
+u_product/_001_``, and the SPEF writes them bare. Read back into the layout tool's database and into the timer with
+the hand-off netlist, the file annotates every loaded net (157 unannotated drivers, all unloaded: full-adder ``CON``
+outputs and unread SRAM data bits). A copy with each ``/`` escaped left 10,625 drivers bare in the layout tool, so the
+file is handed over as written. Every session of the models warns ``write_timing_model leaves out path exceptions
+with -through or -to``. The exceptions concerned are the bounds between the clocks, which touch no port, and the cut
+from ``presetn`` to ``apb_pready``, which the integration notes list with the reset arcs.
+
+Figures
+-------
+
+Worst slack of each group of ports, model and flat views (``reports/ports_*.txt``), in ps. A positive difference is
+an optimistic model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check
+     - SS model / flat
+     - TT model / flat
+     - FF model / flat
+   * - cost in, setup
+     - 193.4 / 193.6
+     - 337.6 / 337.7
+     - 414.5 / 414.6
+   * - cost in, hold
+     - 78.4 / 78.7
+     - 40.8 / 41.4
+     - 19.1 / 19.6
+   * - ``cost_ready``, setup
+     - 312.7 / 313.9
+     - 414.3 / 418.5
+     - 464.4 / 468.4
+   * - ``cost_ready``, hold
+     - 240.5 / 246.7
+     - 169.8 / 174.3
+     - 128.3 / 131.7
+   * - luma in, setup
+     - 180.1 / 180.9
+     - 295.4 / 296.1
+     - 355.7 / 356.3
+   * - luma in, hold
+     - 83.3 / 82.7
+     - 50.4 / 50.0
+     - 25.7 / 26.6
+   * - ``luma_ready``, setup
+     - 253.3 / 254.5
+     - 369.0 / 370.5
+     - 434.6 / 435.9
+   * - ``luma_ready``, hold
+     - 243.9 / 252.8
+     - 170.3 / 179.6
+     - 128.7 / 136.6
+   * - disparity, setup
+     - 338.7 / 339.9
+     - 440.5 / 441.7
+     - 496.6 / 497.5
+   * - disparity, hold
+     - 173.9 / 173.6
+     - 118.5 / 117.9
+     - 86.5 / 86.2
+   * - APB in, setup
+     - 4,673.3 / 4,674.0
+     - 4,938.6 / 4,939.1
+     - 5,079.8 / 5,079.7
+   * - APB in, hold
+     - 50.7 / 51.0
+     - 29.5 / 29.8
+     - 18.6 / 18.8
+   * - APB out, setup
+     - 5,207.3 / 5,210.5
+     - 5,297.2 / 5,299.6
+     - 5,342.9 / 5,346.4
+   * - APB out, hold
+     - 138.8 / 138.5
+     - 90.5 / 90.2
+     - 62.6 / 62.4
+   * - scan in, setup
+     - 343.9 / 343.3
+     - 448.5 / 447.8
+     - 504.3 / 503.7
+   * - scan in, hold
+     - 48.0 / 48.3
+     - 25.8 / 26.0
+     - 13.2 / 13.4
+   * - scan out, setup
+     - 424.2 / 425.4
+     - 491.1 / 492.3
+     - 528.1 / 529.1
+   * - scan out, hold
+     - 98.7 / 98.2
+     - 69.0 / 68.8
+     - 47.5 / 47.3
+   * - resets, bound
+     - 391.2 / 395.8
+     - 476.1 / 479.0
+     - 523.3 / 525.7
+
+No sign-off run of this layout existed, so sign-off's slack, clocks and parasitics checks were run on it, on CPU 6, in
+19.5 minutes (``SIGNOFF PARTIAL``, all three passed):
+
+.. code-block:: text
+
+   taskset -c 6 signoff run signoff/tree_aggregator.toml -j 1 --only parasitics,slack,clocks --out build/views/signoff_base
+
+Its report names a port at these items. The flat views agree within 2.3 ps and the model within 3.3 ps, and the model
+is never more than 0.4 ps better.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Sign-off (ps)
+     - Flat views (ps)
+     - Model (ps)
+   * - output_setup/func/SS, ``luma_ready``
+     - 256.6
+     - 254.5
+     - 253.3
+   * - output_setup/func/TT, ``luma_ready``
+     - 371.5
+     - 370.5
+     - 369.0
+   * - output_setup/func/FF, ``luma_ready``
+     - 435.5
+     - 435.9
+     - 434.6
+   * - output_hold/func/SS, ``scan_out[6]``
+     - 98.9
+     - 98.2
+     - 98.7
+   * - output_hold/func/TT, ``scan_out[7]``
+     - 68.6
+     - 68.8
+     - 69.0
+   * - output_hold/func/FF, ``scan_out[7]``
+     - 47.2
+     - 47.3
+     - 47.5
+   * - setup/func/FF, from ``luma_valid``
+     - 358.6
+     - 356.3
+     - 355.7
+   * - mean ``clk`` arrival SS / TT / FF
+     - 255.4 / 187.1 / 149.9
+     - 253.5 / 185.3 / 148.3
+     -
+   * - mean ``pclk`` arrival SS / TT / FF
+     - 85.5 / 63.1 / 50.8
+     - 85.8 / 63.2 / 50.9
+     -
+
+The models' clock tree paths from the pin, at the slew of the BUFx4 driver (37.0 ps for ``clk`` at SS), are 146.5 to
+266.9 ps for ``clk`` and 75.7 to 84.4 ps for ``pclk`` at SS, 109.9 to 198.9 and 56.3 to 62.7 ps at TT, and 89.7 to
+163.6 and 45.4 to 50.5 ps at FF. The abstract is 364.608 x 145.530 um with 220 signal pins and the two supplies: cost and luma on M4 at the west
+edge, disparity on M4 at the east edge, clocks, resets, APB and scan on M5 at the north edge, and ``VDD`` and ``VSS``
+as 34 M7 straps each.
+
+The same target ran on the ECO A layout of 03:37 UTC and the ECO B layout of 04:31 UTC. Both passed. ECO A gave the
+base's figures, and ECO B's models read at most 0.6 ps better than its flat timing.
+
+Checks seen to fail
+-------------------
+
+Each was run against a bad input in its own folder under ``build/views/``:
+
+* a margin of 0 ps on the base (``VIEWS_MODEL_MARGIN_PS=0``): ``the model's slack exceeds the flat one by more than
+  0 ps at: luma_in hold, disparity hold, apb_out hold, scan_in setup, scan_out hold``, and the report was removed;
+* a SPEF with the net of ``_45287_/Y`` taken out: ``1 drivers of loaded nets have no parasitics``;
+* a database with the wires of that net destroyed: the extraction stops with ``RCX-0577 1 faults of the layout; no
+  parasitics are kept``, and neither the model nor the SPEF is left;
+* a database with the shapes of ``disp_valid`` removed: ``pin disp_valid has no shape``;
+* an empty ``6_final.gds``: ``views: build/views/empty_gds/tree_aggregator.gds is missing or empty``;
+* a common SDC whose ``set_driving_cell`` sits inside a ``foreach``: the filter leaves it, the guard prints the line
+  and fails, and the models' SDC is removed.
+
+What was not checked
+--------------------
+
+No router or DRC deck has read the abstract at a chip, and the GDS was not compared with it. The Liberty models were
+loaded only by the timer, in the wrapper. Models were written for the functional mode only; the shift mode has its SDC
+but no model. The views were not timed with two instances at once. The copied SDC files were not read outside the
+repository, where they need the sign-off command's helper for the mean clock arrival. The Liberty cell's area is the
+area of its cells and macros, 24,004 um2, not the outline's 53,062 um2. Every slow and fast figure rests on the SRAMs'
+typical views and is an estimate.
