@@ -78,9 +78,12 @@ Closed:
 - Constraints for both modes, synthesis, placement, scan, clock tree, routing and GDS on the designed floorplan.
 - The whole sign-off of the base revision (SIGNOFF PASS), with the scan shift, reset, SLVT, floorplan and clock
   checks passing on the same layout.
+- Hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode) of each revision by
+  `make views REVISION=base` (`tools/views.mk`); on the base the timing models agree with flat timing within 0.7 ps
+  on the optimistic side and with sign-off's port figures within 3.3 ps (`runs/handoff_views.rst`).
 
 Open:
-- ECO A and ECO B, each with its own sign-off variant, and the hand-off views (LEF, Liberty, netlist, SPEF, SDC).
+- ECO A and ECO B, each with its own sign-off variant.
   The dry count on the routed layout of c358bd6 gives 29 instances for ECO A (tie swaps, no timing change) and
   about 78 for ECO B, whose upward OR tree needs a register stage (`runs/eco_dry_count.rst`).
 - The formal proofs (`make formal`, `runs/formal_no_clip.rst`) show no clip on a sum that belongs to a node; a clip
