@@ -10,6 +10,7 @@ VARIANT ?= base
 # Tool commands (synthesis, layout, simulation, equivalence)
 include tools/tools.mk
 include tools/flow.mk
+include tools/views.mk
 include tools/scan.mk
 include scripts/clock.mk
 include tests/formal/formal.mk
@@ -29,6 +30,7 @@ help:
 	@echo "make flow-place   floorplan and placement to build/flow"
 	@echo "make eco-a        ECO A: patched copy, its synthesis, and the stage on the base's routed database"
 	@echo "make eco-b        ECO B on ECO A's routed database"
+	@echo "make views        hand-off views of a revision to build/views/REVISION (REVISION=base|eco_a|eco_b)"
 	@echo "make picture      picture of a routed revision's units (PICTURE_REVISION=base|eco_a|eco_b)"
 	@echo "make signoff      every revision from a clean checkout, the whole sign-off and the own checks of each"
 
