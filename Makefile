@@ -122,7 +122,7 @@ signoff: routed eco-a eco-b
 
 # Own checks of one revision: scan shift through every chain of the final netlist, the four-state reset
 # check on its RTL, SLVT share, floorplan and scan targets, clock-path slew and skew in every mode and
-# corner, and the revision's proofs and unit benches.
+# corner, the hand-off views with their timing against flat timing, and the revision's proofs and unit benches.
 REVISION ?= base
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(REVISION)
 REVISION_DESIGN = $(if $(filter base,$(REVISION)),design.json,build/eco/$(subst eco_,,$(REVISION))/src/design.json)
@@ -139,4 +139,5 @@ revision-checks:
 	tclsh scripts/slvt_share.tcl $(REVISION_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(REVISION_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory -j 4 clock-slew clock-skew CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(SIGNOFF_CPUS)
+	$(MAKE) --no-print-directory views REVISION=$(REVISION) VIEWS_CPUS=$(SIGNOFF_CPUS)
 	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(SIGNOFF_CPUS))
