@@ -7,9 +7,9 @@
 # that without hold buffers. Register to macro paths pay for it in setup, and they have far more to spare
 # than the macro read paths that gain it. A macro's clock pin loads as much as 25 registers, so it is
 # never put straight on a tree net.
-set macro_clock_lead 40.0
+set macro_clock_lead 75.0
 set feeder_step 40.0
-set taps_per_net 3
+set taps_per_net 5
 set taps [dict create]
 
 set block [ord::get_db_block]

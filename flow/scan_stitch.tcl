@@ -75,6 +75,35 @@ proc follower {inst} {
   return ""
 }
 
+# Clock gate above a flop, or its port for an ungated flop
+proc flop_domain {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set ports [$net getBTerms]
+    if {[llength $ports] > 0} {
+      return [[lindex $ports 0] getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set master_name [[$driver getMaster] getName]
+    if {[string match ICG* $master_name]} {
+      return [$driver getName]
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master_name]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return ""
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -138,7 +167,7 @@ set core_units {}
 set apb_units {}
 foreach unit $units {
   lassign [center [lindex $unit 0]] x y
-  set item [list $x $y $unit]
+  set item [list $x $y $unit [flop_domain [lindex $unit 0]]]
   if {[dict get $clock_of [lindex $unit 0]] eq "clk"} {
     lappend core_units $item
   } else {
@@ -167,13 +196,25 @@ dict set strips $apb_chain $apb_units
 # Down the western half of the chain's area and back up the eastern half, in bands of 2.16 um that
 # alternate in direction, so that each chain starts and ends near the scan pins on the north edge.
 proc chain_order {items dbu} {
+  set groups [dict create]
+  foreach item $items {
+    dict lappend groups [lindex $item 3] $item
+  }
+  set order {}
+  foreach domain [lsort [dict keys $groups]] {
+    lappend order {*}[chain_order_one [dict get $groups $domain] $dbu]
+  }
+  return $order
+}
+
+proc chain_order_one {items dbu} {
   set xs [lsort -integer [lmap item $items {lindex $item 0}]]
   set middle [lindex $xs [expr {[llength $xs] / 2}]]
   set band [expr {round(2.16 * $dbu)}]
   set west {}
   set east {}
   foreach item $items {
-    lassign $item x y unit
+    lassign $item x y unit domain
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
     if {$x < $middle} {

@@ -56,3 +56,5 @@ puts "Scan swap: $swapped flops replaced by SDFH, [llength $kept] flops with asy
 foreach name $kept {
   puts "  not scanned: $name"
 }
+
+source [file join [file dirname [info script]] keep_clips.tcl]
