@@ -266,7 +266,9 @@ set apb_side_reset_n [nearest_copy $apb_reset_n 0 $apb_place]
 
 # Pass windows
 # A cost clip of the upward pass counts in stages 6 and 7 of a node, a group clip of the upward pass and
-# a cost clip of the downward pass in stages 8 and 9.
+# a cost clip of the downward pass in stages 8 and 9. Each window sits at its pass's stage registers and
+# drives a long net to the OR trees: with NAND2xp5 the downward one reached 345 ps of slew at SS, over the
+# 320 ps limit, so the windows take NAND2x1.
 proc stage_valid_n {pass stage} {
     return [register_complement "u_aggregation_core.u_${pass}_pass.stage_valid\[$stage\]\$_SDFF_PP0_"]
 }
@@ -276,13 +278,13 @@ proc register_place {name} {
     return [location_of [$block findInst $name]]
 }
 
-set upward_cost_window [cell eco_b_upward_cost_window NAND2xp5 \
+set upward_cost_window [cell eco_b_upward_cost_window NAND2x1 \
     [register_place {u_aggregation_core.u_upward_pass.stage_valid[6]$_SDFF_PP0_}] \
     [list A [stage_valid_n upward 6] B [stage_valid_n upward 7]]]
-set upward_group_window [cell eco_b_upward_group_window NAND2xp5 \
+set upward_group_window [cell eco_b_upward_group_window NAND2x1 \
     [register_place {u_aggregation_core.u_upward_pass.stage_valid[8]$_SDFF_PP0_}] \
     [list A [stage_valid_n upward 8] B [stage_valid_n upward 9]]]
-set downward_window [cell eco_b_downward_window NAND2xp5 \
+set downward_window [cell eco_b_downward_window NAND2x1 \
     [register_place {u_aggregation_core.u_downward_pass.stage_valid[8]$_SDFF_PP0_}] \
     [list A [stage_valid_n downward 8] B [stage_valid_n downward 9]]]
 
