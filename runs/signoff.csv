@@ -3,16 +3,34 @@ tree_aggregator-base,bench_pixel_cycles,12
 tree_aggregator-base,bench_tile_latency_cycles,1047
 tree_aggregator-base,bench_tile_latency_spread,0
 tree_aggregator-base,bench_tree_cycles,2558
-tree_aggregator-base,cell_area_um2,7263.35
+tree_aggregator-base,cell_area_um2,7128.91
 tree_aggregator-base,core_area_um2,50876.3
 tree_aggregator-base,die_area_um2,53061.4
 tree_aggregator-base,excepted_endpoints,1179
 tree_aggregator-base,exceptions,15
-tree_aggregator-base,hold_slack_ns,0.008037
+tree_aggregator-base,hold_slack_ns,0.009849
 tree_aggregator-base,max_delays_ns,1.122
 tree_aggregator-base,period_ns,1.122
-tree_aggregator-base,power_mw,86.1076
-tree_aggregator-base,setup_slack_ns,0.041049
+tree_aggregator-base,power_mw,85.0854
+tree_aggregator-base,setup_slack_ns,0.050758
 tree_aggregator-base,synth_cells,42643
 tree_aggregator-base,timed_endpoints,40722
-tree_aggregator-base,wire_length_um,386077
+tree_aggregator-base,wire_length_um,384597
+tree_aggregator-eco_a,bench_pixel_cycles,12
+tree_aggregator-eco_a,bench_tile_latency_cycles,1047
+tree_aggregator-eco_a,bench_tile_latency_spread,0
+tree_aggregator-eco_a,bench_tree_cycles,2558
+tree_aggregator-eco_a,cell_area_um2,7128.91
+tree_aggregator-eco_a,core_area_um2,50876.3
+tree_aggregator-eco_a,die_area_um2,53061.4
+tree_aggregator-eco_a,eco_instances,29
+tree_aggregator-eco_a,excepted_endpoints,1179
+tree_aggregator-eco_a,exceptions,15
+tree_aggregator-eco_a,hold_slack_ns,0.009849
+tree_aggregator-eco_a,max_delays_ns,1.122
+tree_aggregator-eco_a,period_ns,1.122
+tree_aggregator-eco_a,power_mw,85.0927
+tree_aggregator-eco_a,setup_slack_ns,0.050758
+tree_aggregator-eco_a,synth_cells,42614
+tree_aggregator-eco_a,timed_endpoints,40722
+tree_aggregator-eco_a,wire_length_um,384597
