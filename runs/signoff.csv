@@ -34,3 +34,21 @@ tree_aggregator-eco_a,setup_slack_ns,0.050758
 tree_aggregator-eco_a,synth_cells,42614
 tree_aggregator-eco_a,timed_endpoints,40722
 tree_aggregator-eco_a,wire_length_um,384597
+tree_aggregator-eco_b,bench_pixel_cycles,12
+tree_aggregator-eco_b,bench_tile_latency_cycles,1047
+tree_aggregator-eco_b,bench_tile_latency_spread,0
+tree_aggregator-eco_b,bench_tree_cycles,2558
+tree_aggregator-eco_b,cell_area_um2,7140
+tree_aggregator-eco_b,core_area_um2,50876.3
+tree_aggregator-eco_b,die_area_um2,53061.4
+tree_aggregator-eco_b,eco_instances,90
+tree_aggregator-eco_b,excepted_endpoints,1195
+tree_aggregator-eco_b,exceptions,15
+tree_aggregator-eco_b,hold_slack_ns,0.009972
+tree_aggregator-eco_b,max_delays_ns,1.122
+tree_aggregator-eco_b,period_ns,1.122
+tree_aggregator-eco_b,power_mw,84.864
+tree_aggregator-eco_b,setup_slack_ns,0.050751
+tree_aggregator-eco_b,synth_cells,42738
+tree_aggregator-eco_b,timed_endpoints,40782
+tree_aggregator-eco_b,wire_length_um,387171
