@@ -64,8 +64,8 @@ shortest and longest clock tree path from the pin, at the slew that the BUFx4 dr
 derates. The earliest ``clk`` sinks are SRAM clock pins, which are clocked ahead of the registers on purpose. The
 register mean is the point that the port budgets count from. It comes from the flat timing of the hand-off netlist
 and SPEF, as the mean of early and late arrival, and it counts from the driver's input, so it holds the driver's own
-delay and the 5% derates. All figures are from ``make views`` on the base (*Hand-off
-views of the base*).
+delay and the 5% derates. All figures are from ``make views`` in ``make signoff`` on a
+clean clone at ``aa8f869`` (*Hand-off views of the base*, section Final base).
 
 .. list-table::
    :header-rows: 1
@@ -77,34 +77,34 @@ views of the base*).
      - Latest (ps)
    * - ``clk``
      - SS
-     - 146.5
-     - 253.5
-     - 266.9
+     - 106.4
+     - 257.2
+     - 273.5
    * - ``clk``
      - TT
-     - 109.9
-     - 185.3
-     - 198.9
+     - 80.5
+     - 190.1
+     - 204.1
    * - ``clk``
      - FF
-     - 89.7
-     - 148.3
-     - 163.6
+     - 66.1
+     - 153.8
+     - 166.7
    * - ``pclk``
      - SS
-     - 75.7
-     - 85.8
-     - 84.4
+     - 69.2
+     - 80.9
+     - 79.8
    * - ``pclk``
      - TT
-     - 56.3
-     - 63.2
-     - 62.7
+     - 50.5
+     - 58.9
+     - 58.8
    * - ``pclk``
      - FF
-     - 45.4
-     - 50.9
-     - 50.5
+     - 40.4
+     - 47.2
+     - 47.4
 
 
 Resets
@@ -210,7 +210,7 @@ chip wiring may pass over it only on M8 and above. The thirteen SRAM macros lie 
 
 Every signal pin is a shape of 0.024 x 0.084 um on the block's edge, and the chip's wire reaches it from outside the
 outline on the pin's layer. The positions below are the pins' centres along their edge, read from the abstract of the
-base (*Hand-off views of the base*).
+base that ``make signoff`` built on a clean clone at ``aa8f869`` (*Hand-off views of the base*, section Final base).
 
 .. list-table::
    :header-rows: 1
@@ -255,7 +255,7 @@ base (*Hand-off views of the base*).
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - north
      - M5
-     - x = 50.4 to 330.8, spread along the edge
+     - x = 65.0 to 338.2, spread along the edge
    * - ``VDD``, ``VSS``
      - over the core
      - M7
@@ -313,13 +313,14 @@ drivers. Three rules follow from how the models were written and checked.
   ``rst_n`` to ``cost_ready`` and ``luma_ready`` are in the model as plain arcs. The block's functional SDC cuts the
   first and bounds the reset paths by one core period, and the chip's constraints must do the same.
 * The SRAMs have typical views only, so every figure of the slow and fast models is an estimate. The ``area`` of the
-  Liberty cell is the area of its cells and macros (24,004 um2), not of the outline.
+  Liberty cell is the area of its cells and macros (23,870 um2), not of the outline.
 
 For each group of ports the table gives the worst slack of the SS model in a one-instance wrapper under the
 functional SDC (drivers, loads and derates included), the flat timing of the hand-off netlist and SPEF under the same
 SDC, and sign-off's flat figure where its report names a port of the group. The wrapper's port budgets count from the
-clock pin, so the flat run's reference register arrival is added back. All three timed the base layout, and the
-models of TT and FF agree with the flat timing as closely (*Hand-off views of the base*).
+clock pin, so the flat run's reference register arrival is added back. All three timed the base layout of
+``make signoff`` on a clean clone at ``aa8f869``, and the models of TT and FF agree with the flat timing as closely
+(*Hand-off views of the base*, section Final base).
 
 .. list-table::
    :header-rows: 1
@@ -329,46 +330,49 @@ models of TT and FF agree with the flat timing as closely (*Hand-off views of th
      - Flat views (ps)
      - Sign-off (ps)
    * - cost in, setup / hold
-     - 193.4 / 78.4
-     - 193.6 / 78.7
+     - 180.0 / 75.5
+     - 181.2 / 75.4
      -
    * - ``cost_ready``, setup / hold
-     - 312.7 / 240.5
-     - 313.9 / 246.7
+     - 329.0 / 219.2
+     - 330.1 / 224.2
      -
    * - luma in, setup / hold
-     - 180.1 / 83.3
-     - 180.9 / 82.7
+     - 134.5 / 93.7
+     - 136.2 / 98.9
      -
    * - ``luma_ready``, setup / hold
-     - 253.3 / 243.9
-     - 254.5 / 252.8
-     - 256.6 / (not the worst)
+     - 318.9 / 221.9
+     - 320.0 / 227.4
+     - 328.9 / (not the worst)
    * - disparity, setup / hold
-     - 338.7 / 173.9
-     - 339.9 / 173.6
+     - 359.7 / 139.3
+     - 360.8 / 138.9
      -
    * - APB in, setup / hold
-     - 4,673.3 / 50.7
-     - 4,674.0 / 51.0
+     - 4,661.8 / 35.2
+     - 4,661.6 / 35.4
      -
    * - APB out, setup / hold
-     - 5,207.3 / 138.8
-     - 5,210.5 / 138.5
+     - 5,216.9 / 137.7
+     - 5,220.0 / 137.5
      -
    * - scan in, setup / hold
-     - 343.9 / 48.0
-     - 343.3 / 48.3
+     - 346.7 / 48.2
+     - 346.1 / 48.4
      -
    * - scan out, setup / hold
-     - 424.2 / 98.7
-     - 425.4 / 98.2
-     - (not the worst) / 98.9
+     - 410.6 / 125.8
+     - 411.8 / 125.7
+     - (not the worst) / 124.9
 
-The model never reads more than 0.7 ps better than the flat timing at any corner, and ``make views`` fails where it
+The model never reads more than 0.6 ps better than the flat timing at any corner, and ``make views`` fails where it
 reads more than 2 ps better, because an optimistic model would hide a miss at the chip. Against sign-off's flat
-figures the model's worst output setup reads 0.9 to 3.3 ps worse at the three corners, and its worst output hold at
-most 0.4 ps better, about the difference between the two extractions.
+figures the model's worst output setup reads 1.6 to 10.0 ps worse at the three corners, and its worst output hold at
+most 0.9 ps better, about the difference between the two extractions. ECO A's view reports give exactly the base's
+clock and port figures, while ECO B's, from its layout of ``c9cac64``, differ by at most 1.5 ps in the clock
+figures (``pclk`` latest at SS) and by at most 15.7 ps in the port slacks (scan out hold 15.7 ps better and APB in
+setup 13.2 ps worse at SS), every slack still positive.
 
 Two instances
 -------------

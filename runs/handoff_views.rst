@@ -252,3 +252,96 @@ but no model. The views were not timed with two instances at once. The copied SD
 repository, where they need the sign-off command's helper for the mean clock arrival. The Liberty cell's area is the
 area of its cells and macros, 24,004 um2, not the outline's 53,062 um2. Every slow and fast figure rests on the SRAMs'
 typical views and is an estimate.
+
+Final base
+----------
+
+The base layout changed after the views above were built: at commit ``aa8f869`` the lane macros are clocked 75 ps
+ahead of their earliest drivers in place of 40 ps, the scan chains are stitched by clock gate domain, and the clip
+cells are kept from resizing. ``make signoff`` on a clean clone at ``aa8f869`` built fresh views of the base and of
+ECO A with the same view scripts and make include, from the layouts that it signed off (``SIGNOFF PASS`` for both).
+The base views' GDS has the SHA-256 of the signed-off layout's GDS, whose DEF (``86226d17...``) the sign-off report
+lists as an input. The figures below are read from the views' reports as before: earliest and latest from the
+``insertion`` lines of ``reports/ports_*.txt``, the register mean from the ``clock_arrival`` lines of
+``reports/flat_*.txt``. Nothing was rerun for this section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Earliest, ``ceb82e9`` / ``aa8f869`` (ps)
+     - Register mean, ``ceb82e9`` / ``aa8f869`` (ps)
+     - Latest, ``ceb82e9`` / ``aa8f869`` (ps)
+   * - ``clk``, SS
+     - 146.5 / 106.4
+     - 253.5 / 257.2
+     - 266.9 / 273.5
+   * - ``clk``, TT
+     - 109.9 / 80.5
+     - 185.3 / 190.1
+     - 198.9 / 204.1
+   * - ``clk``, FF
+     - 89.7 / 66.1
+     - 148.3 / 153.8
+     - 163.6 / 166.7
+   * - ``pclk``, SS
+     - 75.7 / 69.2
+     - 85.8 / 80.9
+     - 84.4 / 79.8
+   * - ``pclk``, TT
+     - 56.3 / 50.5
+     - 63.2 / 58.9
+     - 62.7 / 58.8
+   * - ``pclk``, FF
+     - 45.4 / 40.4
+     - 50.9 / 47.2
+     - 50.5 / 47.4
+
+The earliest ``clk`` sinks are SRAM clock pins (sign-off's registers start at 248 ps mean arrival at SS), so the
+earliest figures fall by 24 to 40 ps with the larger macro lead, while the register mean rises by 3.7 to 5.5 ps.
+The BUFx4 driver now leaves 32.0 ps of slew at ``clk`` at SS, where it left 37.0 ps. Sign-off's own mean arrival
+(``clock_arrival_clk_func_SS_ns`` and the like) is 259.5, 192.1 and 155.6 ps for ``clk`` and 80.7, 58.8 and 47.1 ps
+for ``pclk`` at SS, TT and FF, 1.8 to 2.3 ps later than the flat views for ``clk``. It takes another reference
+register (``u_aggregation_core.u_upward_pass.g_lane[2].u_lane.group_sum_delayed[5]``, where the flat views take
+``u_aggregation_core.u_upward_pass.result_slice_a[119]``).
+
+The models read at most 0.6 ps better than the flat timing at SS, 0.4 ps at TT and 0.3 ps at FF, and at most 7.2 ps
+worse (``luma_ready`` hold at FF). The sign-off report names a port at these items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off item
+     - Sign-off (ps)
+     - Flat views (ps)
+     - Model (ps)
+   * - output_setup/func/SS, TT, FF, ``luma_ready``
+     - 328.9 / 427.1 / 477.0
+     - 320.0 / 422.0 / 478.2
+     - 318.9 / 421.0 / 475.4
+   * - output_hold/func/SS, TT, FF, ``scan_out[7]``
+     - 124.9 / 80.8 / 55.6
+     - 125.7 / 81.3 / 55.9
+     - 125.8 / 81.4 / 56.0
+   * - setup/func/TT, FF, from ``luma_valid``
+     - 266.5 / 336.1
+     - 268.0 / 336.3
+     - 266.6 / 334.7
+   * - hold/func/TT, FF, from ``apb_pwdata[23]``
+     - 19.0 / 9.8
+     - 19.5 / 10.3
+     - 19.3 / 10.1
+
+At ``luma_ready`` setup at SS the flat views read 8.9 ps below sign-off, where the old layout gave 2.1 ps. The two
+runs count from different reference registers and extract the wires separately, and the split between these causes
+was not worked out.
+
+Only the scan pins moved in the abstract: ``scan_in`` and ``scan_out`` now lie at x = 65.0 to 338.2 um, where they
+lay at 50.4 to 330.8 um. The Liberty cell's area is 23,870 um2 (24,004 um2 before).
+
+ECO A's six reports and its pin table are identical to the base's. ECO B's views were read from ``build/views/eco_b/``,
+built from its layout of ``c9cac64``, whose GDS they hold unchanged and which passed its own whole sign-off. Its
+``clk`` earliest figures equal the base's, its other clock figures differ by at most 1.5 ps (``pclk`` latest at SS,
+81.3 ps), and its pin table is the base's. Its port slacks move by at most 15.7 ps: scan out hold up by 15.7 ps at
+SS, APB in setup down by 13.2 ps, APB out setup down by 7.9 ps and scan in hold down by 4.1 ps, the rest within 2 ps.
+Its models read at most 0.6 ps better than its flat timing.
