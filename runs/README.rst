@@ -126,3 +126,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - n/a
      - not run
      - n/a
+   * - Trial: chains by clock domain, macro clock taps 75 ps ahead (hold_buffers.rst)
+     - c358bd6 with two flow scripts changed
+     - GDS
+     - +45.9
+     - 0
+     - +10.0
+     - 0
+     - 0 (router)
+     - core 50,876, 47.8% used
