@@ -135,3 +135,48 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0 (router)
      - core 50,876, 47.8% used
+   * - Final base from a clean clone, 1,099 hold buffers, SIGNOFF PASS (hold_buffers.rst, signoff_final.rst)
+     - aa8f869
+     - sign-off
+     - +50.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - core 50,876, 47.8% used
+   * - DRC of the final base in seven draws, 279 of 555 windows (drc_coverage.rst)
+     - aa8f869
+     - sign-off, drc only
+     - not run
+     - not run
+     - not run
+     - n/a
+     - 0
+     - core 50,876
+   * - ECO A on the final base from a clean clone, 29 instances, SIGNOFF PASS (signoff_final.rst)
+     - aa8f869
+     - sign-off
+     - +50.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - core 50,876, 47.8% used
+   * - ECO B from a clean clone, a stage window's slew 345 ps over 320 (signoff_final.rst)
+     - aa8f869
+     - sign-off, stopped after electrical failed
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - core 50,876
+   * - ECO B with NAND2x1 windows, 90 instances, SIGNOFF PASS (signoff_final.rst)
+     - c9cac64
+     - sign-off
+     - +50.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - core 50,876, 47.8% used

@@ -1,0 +1,71 @@
+Whole sign-off of the three revisions
+=====================================
+
+This record covers the runs that close the base and both ECOs: ``make signoff`` on a clean clone, the fix that its
+ECO B run called for, and the release runs.
+
+make signoff on a clean clone
+-----------------------------
+
+We cloned the repository at aa8f869 into a fresh folder, with ``build/`` an empty folder under /var/cache, and ran
+``make signoff SIGNOFF_ARGS=--record``. make rebuilt the base from synthesis to GDS, the ECO A copy, its synthesis
+and its stage on the base's routed database, and the ECO B copy, its synthesis and its stage on ECO A's. It then ran
+the sign-off command and the project's own checks on each revision in turn, with eight cores for the command.
+
+.. code-block:: text
+
+   SIGNOFF PASS tree_aggregator-base: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS tree_aggregator-eco_a: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+   FAIL  electrical   11 of 13 items passed, 174 s
+           fail slew/func/SS: 1 pins over; worst eco_b_downward_clipped/B 0.3445 ns (at most 0.32)
+
+The clone has no locked limits beside it, so lock was not applicable there; the runs in the project's own checkout
+compare them. The own checks passed on the base and on ECO A: scan shift through all eight chains, the four-state
+reset check, SLVT share (3.48%), the floorplan and scan targets, clock-path slew in both modes at SS, TT and FF
+(62.3 ps worst at SS), skew (26.2 ps at SS), the hand-off views with their models against flat timing, the formal
+proofs (on the base RTL and on the ECO A copy) and the unit benches.
+
+ECO B's stage windows
+---------------------
+
+On the final base the ECO B script placed its downward OR logic farther from the downward pass's stage registers
+than on the earlier base, and the NAND2xp5 that makes the downward stage window drove that long net with 345 ps of
+slew at SS, over the 320 ps limit. We stopped the clone's run there, gave the three window cells NAND2x1 (c9cac64),
+built ECO B again on the same ECO A database (the final DEFs of the clone and of the project's own build are equal)
+and ran the whole sign-off on it in the project's checkout with ``--record``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+           note: all: 83.3% by the design's own bench alone, which is what binds at a release
+   SIGNOFF PASS tree_aggregator-eco_b: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``make revision-checks REVISION=eco_b`` then passed all own checks on that layout, among them the scan shift through
+the lengthened chains (chain 7 now 596 flops) and the saturation status unit bench.
+
+Figures
+-------
+
+=================================  ===============  ===============  ===============
+Figure                             Base             ECO A            ECO B
+=================================  ===============  ===============  ===============
+Setup slack, func SS               +50.8 ps         +50.8 ps         +50.8 ps
+Hold slack, FF (both modes)        +9.8 ps          +9.8 ps          +10.0 ps
+Setup slack, shift SS              +649.9 ps        +649.9 ps        +647.5 ps
+Synthesized cells                  42,643           42,614           42,738
+Placed cells                       46,913           46,913           46,998
+Utilization of the core            47.8%            47.8%            47.8%
+Power, sustained workload, TT      85.1 mW          85.1 mW          84.9 mW
+IR drop at the M8 crossings        1.78%            1.78%            1.78%
+Lines and branches covered         99.9%, 99.4%     99.9%, 99.4%     99.9%, 99.4%
+Mutants caught, all and control    90%, 95%         90%, 95%         93.3%, 95%
+Added, removed, resized, moved                      29, 29, 0, 0     85, 0, 3, 2
+ECO instances (limit 600)                           29               90
+Clock skew at registers, SS        27.6 ps          27.6 ps          27.6 ps
+Router and DRC violations          0, 0             0, 0             0, 0
+=================================  ===============  ===============  ===============
+
+ECO B's mutant figure counts its port-level saturation bench (``[[extra_bench]]``). The design's own bench alone
+catches 83.3%, and that is the figure that binds at a release.
