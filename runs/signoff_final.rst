@@ -69,3 +69,23 @@ Router and DRC violations          0, 0             0, 0             0, 0
 
 ECO B's mutant figure counts its port-level saturation bench (``[[extra_bench]]``). The design's own bench alone
 catches 83.3%, and that is the figure that binds at a release.
+
+Release runs
+------------
+
+With every revision at SIGNOFF PASS and its figures recorded, we ran ``signoff run signoff/tree_aggregator.toml -D
+variant=REVISION --release`` on each, in the project's checkout at ea5abfc (fourteen cores, 11 to 12 minutes each),
+on the layouts above:
+
+.. code-block:: text
+
+   SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tree_aggregator-eco_a: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   FAIL  mutants      1 of 2 items passed, 710 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL tree_aggregator-eco_b (not signed off): 29 passed; failed: mutants
+
+Lock and record passed in all three. At a release the mutants check counts the design's own bench alone. No legal
+input can set ECO B's saturation bit, so three mutants of its set and clear logic cannot be seen at the ports by that
+bench, and the port-level fault bench that catches them does not count there. ECO B is therefore not released; the
+miss stands in ``signoff/pending``. Base and ECO A are released as 1.0 at ea5abfc.
