@@ -180,3 +180,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - core 50,876, 47.8% used
+   * - Release runs: base and ECO A PASS, ECO B fails mutants at 83.3% (signoff_final.rst)
+     - ea5abfc
+     - sign-off, --release
+     - +50.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - core 50,876, 47.8% used
