@@ -1,4 +1,4 @@
-# Formal proofs of the saturation bound, included by the Makefile
+# Formal proofs of the saturation bound and the weighted product's formula, included by the Makefile
 # Each line of FORMAL_TASKS is a proof and task. A task passes when SymbiYosys returns 0, which for the failing
 # variants means the counterexample was found. A time-out, error or undecided run fails the target.
 
@@ -6,7 +6,7 @@ FORMAL_DIR ?= build/formal
 FORMAL_JOBS ?= 2
 
 FORMAL_TASKS := \
-	weighted_product:prove weighted_product:strict \
+	weighted_product:prove weighted_product:strict weighted_product:exact \
 	saturating_adder:prove saturating_adder:limit \
 	upward_lane:prove upward_lane:cover upward_lane:bound upward_lane:first_node \
 	downward_lane:prove downward_lane:cover downward_lane:no_root downward_lane:first_node
@@ -40,6 +40,6 @@ endef
 formal:
 	$(call formal_run,$(FORMAL_TASKS))
 
-# The weighted product's exact formula, which z3 has not decided within its time limit
+# The weighted product's exact formula alone
 formal-exact:
 	$(call formal_run,weighted_product:exact)
