@@ -256,8 +256,10 @@ What was not run
 
 - Coverage, mutants and the gate-level simulation of the ECO A revision, and every layout check.
 - The equivalence check of the ECO A netlist or layout against the patched RTL.
-- The exact formula of the weighted product is still proved for neither rounding value. Only product <= value is
-  proved.
+- The exact formula of the weighted product was proved for neither rounding value at the time of this run. It is
+  proved since for both on the module, which the patch does not change (``weighted_product exact`` on commit
+  ``8ea4760``, ``make formal-exact``, 13 s, in *Formal proof that no saturation clip rises*). It is not part of
+  ``make eco-a-formal``.
 - The four-state reset check on the copy, and the tree builder unit bench, which has no weighted product.
 
 ``make eco-a-source`` and ``make eco-b-source`` remove and rebuild their copy in place, so two runs of the same target

@@ -3,7 +3,7 @@ Formal proof that no saturation clip rises
 
 The specification proves on paper, under Arithmetic and Saturation bound, that no sum of either pass exceeds
 256 x 255 = 65,280 on a tile of 256 nodes with 8-bit costs. This run checks that argument on the RTL with
-SymbiYosys 0.68, Yosys 0.69 (``read_slang``) and Z3 4.13.3 through ``smtbmc``, on at most two processes. A
+SymbiYosys 0.68, Yosys 0.69 (``read_slang``), Z3 4.13.3 through ``smtbmc`` and Yosys's ABC, on at most two processes. A
 whole-core proof is out of reach because of the memories and the 256-node tree, so the argument is cut into four
 proofs, each on one module and a wrapper in ``tests/formal`` that only instantiates the RTL and adds assumptions and
 assertions. ``make -f tests/formal/formal.mk formal`` runs every task and fails on any time-out, error or
@@ -31,6 +31,10 @@ need. The induction over the tree then closes on paper as below.
      - product <= value for every similarity, cost and rounding bit (full proof, no assumption)
      - smtbmc z3, prove
      - 8 s
+   * - ``weighted_product exact``
+     - product = floor((s x + 128 r) / 256) for every similarity, cost and rounding bit (full proof)
+     - ABC: BDD collapse, then pdr
+     - 9 to 14 s
    * - ``saturating_adder``
      - ``clip`` = 1 exactly when a + b > 65,535, and the sum is min(a + b, 65,535) (full proof)
      - smtbmc z3, prove
@@ -120,15 +124,74 @@ What stays on paper
   unit testbench checks the passes bit-exactly against the reference model, but no formal proof covers the pass's
   control.
 - That the bounds are the subtree sums, and T <= 256 x 255, which is the induction of the specification's proof.
-- The exact formula of the weighted product. Only product <= value is proved, which is all that the bound uses. The
-  ``exact`` task (``make -f tests/formal/formal.mk formal-exact``) asks for floor((s x + 128 r) / 256) and reaches
-  its 300 s time-out, so it is a failure, not a pass. Earlier attempts did not decide it either: smtbmc z3 ran
-  36 minutes without a base case answer, ABC's pdr 5 minutes, a partial-product reference 5 minutes, and an
-  enumeration of the similarity with constant folding took 3.5 minutes for s = 0 to 63 and 24.5 minutes for
-  s = 192 to 255. The unit testbench's arithmetic run checks every similarity and both rounding values on 2,048
-  costs each.
 - ECO A: the lanes are proved with ``round`` tied to 0, as the base RTL has it. The paper bound holds with rounding,
   and the ``weighted_product`` proof covers ``round`` = 1, but the lane proofs must be run again on the patched RTL.
+
+Exact formula of the weighted product
+-------------------------------------
+
+The bound needs only product <= value, but the passes are checked against a reference model that computes
+floor((s x + 128 r) / 256), so the ``exact`` task of ``weighted_product`` proves that formula on the module as it
+stands. Similarity, cost and rounding bit are all free inputs, so one proof covers r = 0 and r = 1. The task is part
+of ``make formal``, and ``make formal-exact`` runs it alone.
+
+The check is combinational, with 25 inputs and about 2,200 AND nodes. SAT and SMT engines could not decide it,
+because the carry-save tree and Yosys's multiplier for the reference share almost no internal points to match. A BDD
+needs no such points. ABC's ``collapse`` builds one for each assertion, both come out as the constant 0 in about
+10 s, and ``pdr`` then closes the two outputs in frame 0. A counterexample is replayed with ``aigsmt z3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 14 14
+
+   * - Attempt
+     - Engine
+     - Result
+     - Time
+   * - whole check, earlier runs
+     - smtbmc z3
+     - no answer
+     - 36 min
+   * - whole check, as a miter
+     - ABC ``iprove``, ``dprove``, ``&cec -m``
+     - time-out each
+     - 300 s each
+   * - 256 copies with the similarity a constant, in one miter (179,796 AND nodes)
+     - ABC ``iprove``, ``dprove``
+     - time-out each
+     - 600 s each
+   * - whole check
+     - ABC ``collapse``, then ``pdr``
+     - proved
+     - 9 to 14 s
+
+Earlier runs also tried ABC's pdr without the BDD step (5 minutes, no answer), a partial-product reference
+(5 minutes) and z3 on one similarity at a time with constant folding (3.5 minutes for s = 0 to 63, 24.5 minutes for
+s = 192 to 255). An exhaustive simulation of the 2^25 inputs and the equivalence checker were not tried, since the
+BDD proof finished first.
+
+The proof was seen to fail on mutated copies of the module and of the task, kept in the build folder
+(``build/formal_exact``) and never committed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Bad input
+     - Result
+   * - rounding row in column 6 instead of 7
+     - FAIL in 15 s: s = 146, x = 117, r = 1 gives 66 where the formula gives 67
+   * - carry out of column 15 dropped in the last carry-save level
+     - FAIL in 14 s: s = 41, x = 3,328, r = 0 gives 277 where the formula gives 533
+   * - ``yosys-abc`` missing from ``PATH``
+     - ERROR, sby exit code 16, the target fails
+   * - task time limit of 5 s
+     - TIMEOUT, exit code 8, the target fails
+   * - BDD size limit of 10,000 nodes (``collapse -B 10000``)
+     - ``Collapsing has failed``, UNKNOWN, exit code 4, the target fails
+
+The proof rests on Yosys's front end for both sides and on ABC's BDD package. It covers the RTL module only, and
+the netlist is compared with the RTL by the equivalence check, not by this proof.
 
 Failing variants
 ----------------
@@ -166,20 +229,21 @@ counterexample is a clip and not an earlier bound.
 Results
 -------
 
-The whole target takes about two minutes::
+The whole target took 134 s on commit ``8ea4760`` (``make formal``, three cores, two jobs)::
 
     pass  weighted_product   prove       PASS     8 s
-    pass  weighted_product   strict      FAIL     0 s
+    pass  weighted_product   strict      FAIL     1 s
+    pass  weighted_product   exact       PASS    10 s
     pass  saturating_adder   prove       PASS     1 s
     pass  saturating_adder   limit       FAIL     0 s
-    pass  upward_lane        prove       PASS    56 s
+    pass  upward_lane        prove       PASS    57 s
     pass  upward_lane        cover       PASS     3 s
-    pass  upward_lane        bound       FAIL     0 s
-    pass  upward_lane        first_node  FAIL     1 s
-    pass  downward_lane      prove       PASS    52 s
+    pass  upward_lane        bound       FAIL     1 s
+    pass  upward_lane        first_node  FAIL     0 s
+    pass  downward_lane      prove       PASS    48 s
     pass  downward_lane      cover       PASS     3 s
     pass  downward_lane      no_root     FAIL     1 s
-    pass  downward_lane      first_node  FAIL     1 s
+    pass  downward_lane      first_node  FAIL     0 s
 
 The target fails when ``sby`` is missing, which was seen with a reduced ``PATH``. Yices was not used, because the
 requirements exclude it for proofs over wide sums.
