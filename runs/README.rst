@@ -189,3 +189,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - core 50,876, 47.8% used
+   * - Clean clone, make signoff: base, ECO A and ECO B SIGNOFF PASS with every own check (signoff_final.rst)
+     - 6ed5aac
+     - sign-off
+     - +50.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - core 50,876, 47.8% used

@@ -89,3 +89,23 @@ Lock and record passed in all three. At a release the mutants check counts the d
 input can set ECO B's saturation bit, so three mutants of its set and clear logic cannot be seen at the ports by that
 bench, and the port-level fault bench that catches them does not count there. ECO B is therefore not released; the
 miss stands in ``signoff/pending``. Base and ECO A are released as 1.0 at ea5abfc.
+
+make signoff on a clean clone of 6ed5aac
+----------------------------------------
+
+ECO B's first clone run had stopped at its stage windows, so its whole sign-off had come only from the project's
+checkout. We cloned the repository again at 6ed5aac into a fresh folder, with an empty ``build/`` and an empty HOME,
+and ran ``make signoff`` with eight cores for the flow and the command. It rebuilt the base from synthesis, then ECO
+A and ECO B on their routed databases, and took 92 minutes in all. The final DEFs of all three revisions have the
+same checksums as those in the project's own build, so the figures above still hold::
+
+   SIGNOFF PASS tree_aggregator-base: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tree_aggregator-eco_a: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tree_aggregator-eco_b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   signoff: every revision passed the sign-off command and the project's own checks
+
+Its report figures agree with the table: setup +50.8 ps at SS on every revision, hold +9.8 ps at FF (ECO B +10.0),
+ECO B's electrical check 13 of 13, 90 ECO instances and 93.3% of mutants with the fault bench. The own checks passed
+on each revision, among them the clock-path slew at SS (62.3 ps worst on every revision, limit 70) and the saturation
+status unit bench on ECO B. Lock was not applicable in the clone, which has no locked limits beside it. No release
+run was made at 6ed5aac, so release 1.0 still names ea5abfc and ECO B stays outside it.

@@ -12,9 +12,10 @@ The routed layout of the ECO B revision (commit `c9cac64`, `make picture`): the 
 the order of the data flow, the tree builder in the north-west, the upward pass around its accumulator and result
 macros, the downward pass in the east half and the APB registers in the north middle.
 
-**Status.** The base revision and ECO A each passed the whole sign-off (SIGNOFF PASS) from a clean clone at commit
-`aa8f869`, with the project's own checks passing on the same layouts (`runs/signoff_final.rst`). ECO B passed the
-whole sign-off on the layout of commit `c9cac64`, built on ECO A's routed database. Release 1.0 names commit `ea5abfc`: the base and ECO A passed the release run (`--release`), ECO B did not, so ECO B is not signed off.
+**Status.** The base revision, ECO A and ECO B each passed the whole sign-off (SIGNOFF PASS) and every own check
+in `make signoff` from a clean clone at commit `6ed5aac`, whose final layouts equal those of the project's build
+(`runs/signoff_final.rst`). Release 1.0 names commit `ea5abfc`: the base and ECO A passed the release run
+(`--release`), ECO B did not, so ECO B is not signed off.
 The RTL of the base is frozen at `c358bd6`. The routed base database of `aa8f869` is the start of both ECOs: ECO A
 is a script on it, and ECO B a script on ECO A's.
 
@@ -80,7 +81,7 @@ views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC by 
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence
 tools listed in `tools/README.rst`, OpenROAD, OpenSTA and the ORFS ASAP7 platform in `$FLOW_HOME`, SymbiYosys with
-Z3, KLayout's Python module, Verilator, Python 3 with NumPy, Tcl and patch.
+Z3 and Yosys's ABC, KLayout's Python module, Verilator, Python 3 with NumPy, Tcl and patch.
 
 ## Closed and open
 
@@ -97,6 +98,8 @@ Closed:
 - ECO B (sticky saturation bit, STATUS bit 8): 90 instances on ECO A's routed database, 15 flops on existing leaves
   and chains, SIGNOFF PASS (`runs/eco_b_layout.rst`, `runs/eco_b_tests.rst`).
 - Hand-off views of every revision (`runs/handoff_views.rst`), figures in the integration notes.
+- The weighted product's exact formula floor((s x + 128 r) / 256), proved on the module for both rounding values
+  by a BDD check in `make formal` (`runs/formal_no_clip.rst`).
 - Planned size: the locked `cells` = 100,000 is the size check's ceiling basis, set at twice the planned size so that
   synthesis settings alone cannot trip it. The planned size is the project's own figure of about 50,000 placed cells
   (46,913 placed and 42,643 synthesized on the base).
@@ -108,8 +111,6 @@ Open:
   against the bar of 85% (`runs/eco_b_tests.rst`).
 - The saturation clear's timing needs `clk` at least twice as fast as `pclk` (8.9 times at the block's clocks); the
   status bench fails below a ratio of 2 (`runs/eco_b_tests.rst`).
-- The exact formula of the weighted product is not proved (the proof times out); only its bound is
-  (`runs/formal_no_clip.rst`).
 - A core reset within a pclk period of a tree's finish can leave TREE_CYCLES at its old value; the interface states
   it.
 - Four mutants of the base survive that cannot be seen at the ports (`runs/mutants_first.rst`).
