@@ -13,27 +13,36 @@ set port_groups {
     resets       {rst_n presetn}
 }
 
+# In a session of several corners only the corner in ::report_corner is reported
+proc report_scope {} {
+    if {[info exists ::report_corner]} {
+        return [list -scenes $::report_corner]
+    }
+    return {}
+}
+
 # Lines "port GROUP CHECK SLACK PORT", slack in ps, for the worst setup and hold path from or to the
 # group. A port delay that counts from some other clock arrival than the run's own is moved by the
 # offset that is given for its clock (a dict of clock, check and ps).
 proc report_port_slacks {{offsets {}}} {
+    set scope [report_scope]
     foreach {group names} $::port_groups {
         set ports [get_ports $names]
         set input [expr {[get_property [lindex $ports 0] direction] eq "input"}]
         foreach {check delay} {setup max hold min} {
             if {$input} {
-                set ends [find_timing_paths -from $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                set ends [find_timing_paths {*}$scope -from $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
             } else {
-                set ends [find_timing_paths -to $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                set ends [find_timing_paths {*}$scope -to $ports -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
             }
             set sign [expr {($input == ($check eq "setup")) ? -1 : 1}]
             set worst ""
             foreach end $ends {
                 set slack [get_property $end slack]
                 # An input without a port delay (the resets) starts on no clock and keeps its slack.
-                if {![catch {get_name [get_property $end [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]} clock]
-                    && [dict exists $offsets $clock $check]} {
-                    set slack [expr {$slack + $sign * [dict get $offsets $clock $check]}]
+                set clock [get_property $end [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]
+                if {$clock ne "" && $clock ne "NULL" && [dict exists $offsets [get_name $clock] $check]} {
+                    set slack [expr {$slack + $sign * [dict get $offsets [get_name $clock] $check]}]
                 }
                 if {$worst eq "" || $slack < [lindex $worst 0]} {
                     set worst [list $slack [get_full_name [get_property $end [expr {$input ? "startpoint" : "endpoint"}]]]]
@@ -46,4 +55,24 @@ proc report_port_slacks {{offsets {}}} {
             }
         }
     }
+}
+
+# Lines "overall CHECK SLACK", the worst setup and hold slack of the whole design in ps
+proc report_overall_slacks {} {
+    set scope [report_scope]
+    set lines {}
+    foreach {check delay} {setup max hold min} {
+        set worst ""
+        foreach end [find_timing_paths {*}$scope -path_delay $delay -group_path_count 1 -endpoint_path_count 1] {
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < $worst} {
+                set worst $slack
+            }
+        }
+        if {$worst eq ""} {
+            error "no $check path is timed"
+        }
+        lappend lines [format "overall %s %.1f" $check $worst]
+    }
+    return [join $lines \n]
 }
