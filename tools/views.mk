@@ -1,4 +1,4 @@
-# Hand-off views of one revision, from its routed database (laypnr, and sta for the checks)
+# Hand-off views of one revision, from its routed database (laypnr, openroad and sta)
 #   make views REVISION=base|eco_a|eco_b
 
 FLOW_HOME ?= /opt/orfs/flow
@@ -8,10 +8,13 @@ VIEWS_DIR = build/views/$(REVISION)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_CORNERS = SS TT FF
+VIEWS_CHECK_CORNER_setup = SS
+VIEWS_CHECK_CORNER_hold = FF
 VIEWS_CONSTRAINTS ?= constraints
 VIEWS_CPUS ?= 6
 VIEWS_TIMEOUT ?= 1800
 VIEWS_LAYPNR := $(shell command -v laypnr)
+VIEWS_OPENROAD ?= openroad
 
 VIEWS_GDS = $(VIEWS_DIR)/tree_aggregator.gds
 VIEWS_LEF = $(VIEWS_DIR)/tree_aggregator.lef
@@ -19,11 +22,14 @@ VIEWS_NETLIST = $(VIEWS_DIR)/tree_aggregator.v
 VIEWS_PINS = $(VIEWS_DIR)/reports/pins.tsv
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tree_aggregator_$(corner).lib)
 VIEWS_SPEF = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/tree_aggregator_$(corner).spef)
-VIEWS_SDC = $(foreach mode,func shift common,$(VIEWS_DIR)/sdc/tree_aggregator_$(mode).sdc)
+VIEWS_MODES = func shift
+VIEWS_SDC = $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/sdc/tree_aggregator_$(mode).sdc)
+VIEWS_SOURCE_SDC = $(foreach mode,$(VIEWS_MODES) common,$(VIEWS_DIR)/sdc/source/tree_aggregator_$(mode).sdc)
 VIEWS_FLAT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/flat_$(corner).txt)
 VIEWS_PORTS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/ports_$(corner).txt)
-VIEWS_ALL = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_PINS) \
-    $(VIEWS_FLAT) $(VIEWS_PORTS)
+VIEWS_SDC_CHECKS = $(foreach mode,$(VIEWS_MODES),$(foreach check,setup hold,$(VIEWS_DIR)/reports/sdc_$(mode)_$(check).txt))
+VIEWS_ALL = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_SOURCE_SDC) \
+    $(VIEWS_PINS) $(VIEWS_FLAT) $(VIEWS_PORTS) $(VIEWS_SDC_CHECKS)
 
 # Functional constraints for the timing models, without the driving cells
 VIEWS_MODEL_SDC = $(VIEWS_WORK)/model_sdc/tree_aggregator_func.sdc
@@ -54,10 +60,27 @@ $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PINS) &: $(VIEWS_LAYOUT)/6_final.odb scrip
 	$(call views_session,VIEWS_ODB=$< VIEWS_LEF=$(VIEWS_LEF) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_PINS=$(VIEWS_PINS),\
 	    $(VIEWS_LAYPNR),scripts/views_layout.tcl,$(VIEWS_DIR)/logs/layout.log,$(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_PINS))
 
-# Block constraints by mode, as committed
-$(VIEWS_DIR)/sdc/%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc
+# Block constraints by mode, as committed, for their comments
+$(VIEWS_DIR)/sdc/source/%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc
 	mkdir -p $(@D)
 	cp $< $@
+
+# Hand-off constraints by mode, one session a mode
+# The committed SDC is read with the hand-off netlist and the parasitics of every corner in
+# VIEWS_SDC_CORNERS, so that each port budget names the register nearest the mean clock arrival at all of
+# them, and is written out without the helper that found it. openroad, not laypnr, runs the session
+# because sign-off times the layout in openroad.
+VIEWS_SDC_CORNERS ?= SS TT FF
+VIEWS_SDC_SPEF = $(foreach corner,$(VIEWS_SDC_CORNERS),$(corner) $(VIEWS_DIR)/tree_aggregator_$(corner).spef)
+
+$(VIEWS_SDC): $(VIEWS_DIR)/sdc/tree_aggregator_%.sdc: $(VIEWS_NETLIST) $(VIEWS_SPEF) \
+    $(VIEWS_CONSTRAINTS)/tree_aggregator_%.sdc $(VIEWS_CONSTRAINTS)/tree_aggregator_common.sdc \
+    scripts/views_sdc.tcl scripts/views_libraries.tcl scripts/views_lef.tcl
+	mkdir -p $(@D) $(VIEWS_WORK)/sdc_written
+	$(call views_session,VIEWS_CORNERS="$(VIEWS_SDC_CORNERS)" VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF_FILES="$(VIEWS_SDC_SPEF)" \
+	        VIEWS_SOURCE_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_$*.sdc VIEWS_RAW_SDC=$(VIEWS_WORK)/sdc_written/$(@F) \
+	        VIEWS_HANDOFF_SDC=$@ VIEWS_REVISION=$(REVISION) VIEWS_MODE=$*,\
+	    $(VIEWS_OPENROAD),scripts/views_sdc.tcl,$(VIEWS_DIR)/logs/sdc_$*.log,$@)
 
 # The functional SDC sources the common one from its own folder, so both are copied, and every
 # set_driving_cell command is dropped with its continuation lines.
@@ -77,17 +100,19 @@ $(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/tree_aggregator_%.spef &: $(VIEW
 	    $(VIEWS_DIR)/tree_aggregator_$*.lib $(VIEWS_DIR)/tree_aggregator_$*.spef)
 
 # Checks of each corner's views
-# The hand-off netlist and SPEF are timed flat with the functional SDC, and the timing model in a
-# wrapper under the same SDC. The model's worst slack at each group of ports may exceed the flat one by
-# at most VIEWS_MODEL_MARGIN_PS.
+# The hand-off netlist and SPEF are timed flat with the functional SDC in openroad, whose mean clock
+# arrival leaves the macros out as sign-off's does (sta counts them), and the timing model in a wrapper
+# under the same SDC. The model's worst slack at each group of ports may exceed the flat one by at most
+# VIEWS_MODEL_MARGIN_PS.
 VIEWS_MODEL_MARGIN_PS ?= 2
 
 $(VIEWS_DIR)/reports/flat_%.txt: $(VIEWS_NETLIST) $(VIEWS_DIR)/tree_aggregator_%.spef $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc \
-    scripts/views_flat.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
+    scripts/views_flat.tcl scripts/views_ports.tcl scripts/views_libraries.tcl \
+    scripts/views_lef.tcl
 	$(call views_session,VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$*.spef \
 	        VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc,\
-	    sta,scripts/views_flat.tcl,$(VIEWS_DIR)/logs/flat_$*.log,$@)
-	grep -E '^(annotation|clock_arrival|port) ' $(VIEWS_DIR)/logs/flat_$*.log > $@
+	    $(VIEWS_OPENROAD),scripts/views_flat.tcl,$(VIEWS_DIR)/logs/flat_$*.log,$@)
+	grep -E '^(annotation|clock_arrival|port|overall) ' $(VIEWS_DIR)/logs/flat_$*.log > $@
 
 $(VIEWS_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/reports/flat_%.txt $(VIEWS_PINS) \
     $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc scripts/views_model.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
@@ -96,3 +121,31 @@ $(VIEWS_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR
 	        VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$*.v VIEWS_MODEL_MARGIN_PS=$(VIEWS_MODEL_MARGIN_PS) VIEWS_REPORT=$@,\
 	    sta,scripts/views_model.tcl,$(VIEWS_DIR)/logs/model_$*.log,$@)
 	cat $@
+
+# Each hand-off SDC read alone with the hand-off netlist and SPEF, setup at the slow corner and hold at the
+# fast one. Its worst slack at every group of ports and over the whole design must agree within
+# VIEWS_SDC_MARGIN_PS with the flat timing of the committed SDC in openroad at that corner, with the
+# parasitics of every corner in VIEWS_SDC_CORNERS loaded so that both pick the same reference registers.
+VIEWS_SDC_MARGIN_PS ?= 0.5
+
+# $(1) mode, $(2) check, $(3) corner
+define views_sdc_check
+$(VIEWS_DIR)/reports/flat_sdc_$(1)_$(3).txt: $(VIEWS_NETLIST) $(VIEWS_SPEF) $(VIEWS_FLAT) $(VIEWS_CONSTRAINTS)/tree_aggregator_$(1).sdc \
+    $(VIEWS_CONSTRAINTS)/tree_aggregator_common.sdc scripts/views_flat.tcl scripts/views_ports.tcl scripts/views_libraries.tcl \
+    scripts/views_lef.tcl
+	$$(call views_session,VIEWS_CORNERS="$(VIEWS_SDC_CORNERS)" VIEWS_CORNER=$(3) VIEWS_NETLIST=$(VIEWS_NETLIST) \
+	        VIEWS_SPEF_FILES="$(VIEWS_SDC_SPEF)" VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_$(1).sdc,\
+	    $(VIEWS_OPENROAD),scripts/views_flat.tcl,$(VIEWS_DIR)/logs/flat_sdc_$(1)_$(3).log,$$@)
+	grep -E '^(reference|port|overall) ' $(VIEWS_DIR)/logs/flat_sdc_$(1)_$(3).log > $$@
+
+$(VIEWS_DIR)/reports/sdc_$(1)_$(2).txt: $(VIEWS_DIR)/sdc/tree_aggregator_$(1).sdc $(VIEWS_DIR)/reports/flat_sdc_$(1)_$(3).txt \
+    $(VIEWS_NETLIST) $(VIEWS_DIR)/tree_aggregator_$(3).spef scripts/views_sdc_check.tcl scripts/views_ports.tcl \
+    scripts/views_libraries.tcl
+	$$(call views_session,VIEWS_CORNER=$(3) VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$(3).spef \
+	        VIEWS_HANDOFF_SDC=$(VIEWS_DIR)/sdc/tree_aggregator_$(1).sdc VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_sdc_$(1)_$(3).txt \
+	        VIEWS_SDC_CHECK=$(2) VIEWS_SDC_MARGIN_PS=$(VIEWS_SDC_MARGIN_PS) VIEWS_REPORT=$$@,\
+	    sta,scripts/views_sdc_check.tcl,$(VIEWS_DIR)/logs/sdc_$(1)_$(2).log,$$@)
+	cat $$@
+endef
+$(foreach mode,$(VIEWS_MODES),$(foreach check,setup hold,\
+    $(eval $(call views_sdc_check,$(mode),$(check),$(VIEWS_CHECK_CORNER_$(check))))))
