@@ -293,11 +293,23 @@ when one of its sessions reports an error.
      - parasitics extracted from the routed layout, the same values in all three because the kit's rules hold one RC
        corner
    * - SDC
-     - ``sdc/tree_aggregator_func.sdc``, ``_shift.sdc``, ``_common.sdc``
-     - the block's constraints by mode, as committed; both modes source the common file and the sign-off command's
-       helper for the mean clock arrival
+     - ``sdc/tree_aggregator_func.sdc``, ``_shift.sdc``
+     - the constraints of each mode, written from the routed netlist and parasitics, with every port budget counted
+       from a named register (``-reference_pin``); they source no file and name no path outside themselves
+   * - source SDC
+     - ``sdc/source/tree_aggregator_func.sdc``, ``_shift.sdc``, ``_common.sdc``
+     - the block's constraints as committed, kept for their comments; they need the sign-off command's helper for the
+       mean clock arrival, so the chip cannot read them
 
 ``reports/`` beside them holds the pin table and the port timing below.
+
+The port budgets count from the mean clock arrival at the block's registers. The committed SDC finds that point with
+a helper that takes the register nearest the mean at every corner loaded, and the hand-off SDC names that register.
+We load SS, TT and FF together when it is written, so one file per mode serves setup at SS and hold at FF alike, and
+its first lines give the register of each clock and its distance from the mean. A file resolved at SS alone would be
+exact only at SS. ``make views`` reads each file back with the hand-off netlist and SPEF, setup at SS and hold at FF,
+and fails where a group of ports or the whole design differs from the committed SDC's flat timing by more than
+0.5 ps.
 
 Timing models
 -------------

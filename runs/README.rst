@@ -198,3 +198,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - core 50,876, 47.8% used
+   * - Self-contained hand-off SDC of base, ECO A and ECO B, read back within 0.0 ps of the committed SDC (handoff_views.rst)
+     - 1aee34f
+     - hand-off views, flat timing of the base's views
+     - +41.7
+     - 0
+     - +10.3
+     - n/a
+     - not run
+     - n/a

@@ -345,3 +345,63 @@ built from its layout of ``c9cac64``, whose GDS they hold unchanged and which pa
 81.3 ps), and its pin table is the base's. Its port slacks move by at most 15.7 ps: scan out hold up by 15.7 ps at
 SS, APB in setup down by 13.2 ps, APB out setup down by 7.9 ps and scan in hold down by 4.1 ps, the rest within 2 ps.
 Its models read at most 0.6 ps better than its flat timing.
+
+Self-contained SDC
+------------------
+
+The SDC views used to be copies of the committed files, which source the sign-off command's helper for the mean
+clock arrival, so the chip could not read them. ``make views`` now writes one SDC per mode in an openroad session
+that reads the hand-off netlist with the abstracts and the SPEF of SS, TT and FF, sources the committed SDC with the
+tree built and writes it back with ``write_sdc``. Every port budget then names its reference register by
+``-reference_pin``. The writer's header is dropped, the driving cell loses its library name, and a derate written once
+per corner's copy of a library is kept once. The session fails on a ``source`` line, an absolute path, the helper's
+name or a port budget without a reference register in the result. The copies of the committed files stay in
+``sdc/source/``.
+
+A first session read the routed DEF. The SPEF names its instances as the hand-off netlist does, and on the DEF more
+than 1,000 of its pins were not found (``STA-1648``), so the session now reads the netlist. The check then reads each
+written file alone in sta with the hand-off netlist and one corner's SPEF, setup at SS and hold at FF, and compares
+the worst slack of every group of ports and of the whole design with openroad's flat timing of the committed SDC. Our
+first comparison took the flat figures from one-corner sessions. There the helper picks the register nearest the
+mean at that corner only, while the written file keeps the register nearest the mean at all three, and shift mode of
+the base failed at FF by 0.8 ps (``cost_in``, ``luma_in`` and ``disparity`` hold). The base's shift register was
+0.49 ps from the FF mean.
+The flat figures for the check now come from a session with all three SPEFs loaded, reported at the check's corner.
+
+All three revisions passed ``make views REVISION=base`` (and ``eco_a``, ``eco_b``, run side by side on CPUs 0-1,
+2-3 and 4-6) with the scripts of ``021f51b`` and the make include of ``1aee34f``, on the layouts in the flow's
+results folder. The largest difference at any group of ports or
+overall is below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Func setup SS, worst difference / overall slack (ps)
+     - Func hold FF (ps)
+     - Shift setup SS (ps)
+     - Shift hold FF (ps)
+   * - base
+     - 0.0 / 41.7
+     - 0.0 / 10.3
+     - 0.0 / 648.7
+     - 0.0 / 10.3
+   * - ECO A
+     - 0.0 / 41.7
+     - 0.0 / 10.3
+     - 0.0 / 648.7
+     - 0.0 / 10.3
+   * - ECO B
+     - 0.0 / 41.7
+     - 0.0 / 10.4
+     - 0.0 / 645.1
+     - 0.0 / 10.4
+
+The reference registers lie at most 0.49 ps from the mean register arrival of any corner (the first lines of each
+file).
+
+The check was seen to fail on a copy of ECO B's views in ``build/views/bad_handoff_sdc/``, whose func SDC had the
+``-max`` input delay of ``cost_valid`` raised from 450 to 452 ps: ``cost_in setup SS 177.9 179.9 -2.0`` and ``the
+hand-off SDC and the committed one differ by more than 0.5 ps at: cost_in setup``, with the report removed.
+
+No tool outside this machine has read the written files yet, and the TT corner is not checked.
