@@ -77,7 +77,7 @@ on the base's routed database and ECO B as a script on ECO A's, each from its pa
 chain, the four-state reset check, SLVT share, floorplan and scan targets, clock-path slew and skew in each mode at
 SS, TT and FF, the hand-off views with their timing models against flat timing, the formal proofs and the unit
 benches. It fails at the end if any revision failed. `make views REVISION=base|eco_a|eco_b` builds the hand-off
-views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC by mode) into `build/views/`.
+views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, self-contained SDC by mode) into `build/views/`.
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence
 tools listed in `tools/README.rst`, OpenROAD, OpenSTA and the ORFS ASAP7 platform in `$FLOW_HOME`, SymbiYosys with
@@ -97,7 +97,9 @@ Closed:
   the no-clip proofs pass on the rounded lanes (`runs/eco_a_function.rst`, `runs/eco_a_layout.rst`).
 - ECO B (sticky saturation bit, STATUS bit 8): 90 instances on ECO A's routed database, 15 flops on existing leaves
   and chains, SIGNOFF PASS (`runs/eco_b_layout.rst`, `runs/eco_b_tests.rst`).
-- Hand-off views of every revision (`runs/handoff_views.rst`), figures in the integration notes.
+- Hand-off views of every revision (`runs/handoff_views.rst`), figures in the integration notes. The hand-off SDC
+  of each mode is self-contained, written from the routed layout with its port budgets' reference registers
+  resolved, and read back against flat timing within 0.5 ps on every revision.
 - The weighted product's exact formula floor((s x + 128 r) / 256), proved on the module for both rounding values
   by a BDD check in `make formal` (`runs/formal_no_clip.rst`).
 - Planned size: the locked `cells` = 100,000 is the size check's ceiling basis, set at twice the planned size so that
@@ -115,6 +117,4 @@ Open:
   it.
 - Four mutants of the base survive that cannot be seen at the ports (`runs/mutants_first.rst`).
 - The clock tree is the tree builder's own topology with hand-placed macro clock taps; no hand-laid trunk.
-- The hand-off SDC files source the sign-off command's helper for the mean clock arrival, so they need it installed
-  (`runs/handoff_views.rst`).
 - 276 of the 555 DRC windows were never read, 77 of them over the macros (`runs/drc_coverage.rst`).
