@@ -16,28 +16,6 @@ sdc = ["constraints/tree_aggregator_func.sdc"]
 name = "shift"
 sdc = ["constraints/tree_aggregator_shift.sdc"]
 
-# Macros: the kit's views with our own simulation models, since the shipped
-# models OR their writes and the register file's has the wrong ports
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/sram/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["tb/sram/fakeram7_256x256.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/sram/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["tb/sram/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/sram/fakeram_256x64.v"]
-
 # Scan
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
