@@ -120,9 +120,16 @@ signoff: routed eco-a eco-b
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every revision passed the sign-off command and the project's own checks"
 
+# The ECO revisions keep the power grid of their start: the same VDD and VSS special wires and vias
+GRID_START_eco_a = $(FLOW_WORK)/results/asap7/tree_aggregator/base/6_final.def
+GRID_START_eco_b = $(FLOW_WORK)/results/asap7/tree_aggregator/eco_a/6_final.def
+
+grid-frozen:
+	python3 scripts/grid_frozen.py $(GRID_START_$(REVISION)) $(REVISION_RESULTS)/6_final.def
+
 # Own checks of one revision: scan shift through every chain of the final netlist, the four-state reset
-# check on its RTL, SLVT share, floorplan and scan targets, clock-path slew and skew in every mode and
-# corner, the hand-off views with their timing against flat timing, and the revision's proofs and unit benches.
+# check on its RTL, SLVT share, floorplan and scan targets, the frozen power grid of an ECO, clock-path slew and
+# skew in every mode and corner, the hand-off views with their timing against flat timing, and the revision's proofs and unit benches.
 REVISION ?= base
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(REVISION)
 REVISION_DESIGN = $(if $(filter base,$(REVISION)),design.json,build/eco/$(subst eco_,,$(REVISION))/src/design.json)
@@ -130,7 +137,7 @@ REVISION_TESTS_base = formal unit-aggregation unit-tree-builder
 REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
 REVISION_TESTS_eco_b = eco-b-unit
 
-.PHONY: feed-points eco-a eco-b eco-function revision-checks
+.PHONY: feed-points eco-a eco-b eco-function revision-checks grid-frozen
 
 revision-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=build/scan/$(REVISION) \
@@ -138,6 +145,7 @@ revision-checks:
 	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(REVISION_DESIGN) XCHECK_DIR=build/xcheck/$(REVISION)
 	tclsh scripts/slvt_share.tcl $(REVISION_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(REVISION_RESULTS)/6_final.def
+	$(if $(GRID_START_$(REVISION)),$(MAKE) --no-print-directory grid-frozen REVISION=$(REVISION))
 	$(MAKE) --no-print-directory -j 4 clock-slew clock-skew CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(SIGNOFF_CPUS)
 	$(MAKE) --no-print-directory views REVISION=$(REVISION) VIEWS_CPUS=$(SIGNOFF_CPUS)
 	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(SIGNOFF_CPUS))
