@@ -386,6 +386,19 @@ clock and port figures, while ECO B's, from its layout of ``c9cac64``, differ by
 figures (``pclk`` latest at SS) and by at most 15.7 ps in the port slacks (scan out hold 15.7 ps better and APB in
 setup 13.2 ps worse at SS), every slack still positive.
 
+The flat views and sign-off extract the wires separately, and that is why their port figures differ. The views'
+SPEF comes from the layout tool's extractor, which gives about 8% more wire capacitance than sign-off's extraction, so
+the views read setup up to 11.5 ps worse than sign-off (APB inputs at SS) and hold up to 2.7 ps better (cost inputs
+at SS, 2.2 ps at ``luma_ready`` at FF). The chip should allow for those 2.7 ps at the block's hold checks. The port
+budgets' reference register moves with the parasitics too, because each run takes the register nearest its own mean
+clock arrival. At ``luma_ready`` setup at SS the current view scripts read 321.2 ps, where sign-off reads 328.9 ps.
+Extraction accounts for 6.1 to 6.5 ps of that, and the register for 1.2 to 1.6 ps. With sign-off's parasitics the
+flat views give sign-off's figures exactly. The models' hold at ``cost_ready`` and ``luma_ready`` reads 5.8 and 7.2
+ps below the flat views at FF for another reason. Both outputs fall with the core reset through a gate with two
+inputs on one net, and the layout tool, which writes the models, times such inputs as switching together, while the
+flat timing takes them one at a time. This keeps the models on the pessimistic side. The runs are in *Hand-off views
+of the base*, section Gap to sign-off.
+
 Two instances
 -------------
 

@@ -333,8 +333,8 @@ worse (``luma_ready`` hold at FF). The sign-off report names a port at these ite
      - 19.3 / 10.1
 
 At ``luma_ready`` setup at SS the flat views read 8.9 ps below sign-off, where the old layout gave 2.1 ps. The two
-runs count from different reference registers and extract the wires separately, and the split between these causes
-was not worked out.
+runs count from different reference registers and extract the wires separately. Section Gap to sign-off below splits
+the two causes.
 
 Only the scan pins moved in the abstract: ``scan_in`` and ``scan_out`` now lie at x = 65.0 to 338.2 um, where they
 lay at 50.4 to 330.8 um. The Liberty cell's area is 23,870 um2 (24,004 um2 before).
@@ -405,3 +405,110 @@ The check was seen to fail on a copy of ECO B's views in ``build/views/bad_hando
 hand-off SDC and the committed one differ by more than 0.5 ps at: cost_in setup``, with the report removed.
 
 No tool outside this machine has read the written files yet, and the TT corner is not checked.
+
+
+Gap to sign-off
+---------------
+
+The flat views read ``luma_ready`` output setup at SS below sign-off, and the cause is extraction. The views' SPEF
+comes from the layout tool's own extractor, and sign-off extracts again with OpenROAD from the DEF, with the kit's
+via resistances. Over the 51,030 nets that both files hold, the views' file has 8.1% more capacitance (58.2 pF
+against 53.8 pF) and 1.6% less resistance. The reference register is a consequence of this. Each run takes the
+register nearest its own mean clock arrival, and the mean moves with the parasitics (257.3 ps with the views' SPEF,
+259.5 ps with sign-off's), so the flat views with sign-off's SPEF pick sign-off's register.
+
+We timed the base views of ``make views REVISION=base`` (on the layout of ``aa8f869``, DEF ``86226d17...``) against
+``signoff run signoff/tree_aggregator.toml -D variant=base --only slack -j 3 --out build/signoff/lumagap-slack`` on
+the same DEF (5 min 19 s on CPUs 4 to 6). ``scripts/views_gap.tcl`` times one corner flat in openroad like the
+views' flat check, with either the hand-off netlist or sign-off's database (``layout/final.odb``) and either SPEF,
+and pins the ``clk`` budgets to a named register when ``VIEWS_REFERENCE`` is set. Each run took 1.5 to 2.5 minutes
+on one CPU:
+
+.. code-block:: text
+
+   VIEWS_PLATFORM=$FLOW_HOME/platforms/asap7 VIEWS_CORNER=SS VIEWS_SDC=constraints/tree_aggregator_func.sdc \
+   VIEWS_WORK=build/views/base/work VIEWS_NETLIST=build/views/base/tree_aggregator.v \
+   VIEWS_SPEF=build/views/base/tree_aggregator_SS.spef \
+   VIEWS_REFERENCE='u_aggregation_core.u_upward_pass.g_lane[2].u_lane.group_sum_delayed[5]$_DFF_P_/CLK' \
+       taskset -c 4 openroad -no_splash -threads 1 -exit scripts/views_gap.tcl
+
+and the same with ``VIEWS_ODB=build/signoff/lumagap-slack/layout/final.odb`` and
+``VIEWS_SPEF=build/signoff/lumagap-slack/parasitics/SS.spef`` in place of the netlist and SPEF, with or without a
+reference. The table gives ``luma_ready`` output setup at SS. Sign-off's database and SPEF with their own register
+give sign-off's figures exactly at every item that we compared: ``luma_ready`` setup and hold and the worst setup and
+hold of the design, at SS and at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parasitics
+     - Views' register, ``operand_history_3[1]`` (ps)
+     - Sign-off's register, ``group_sum_delayed[5]`` (ps)
+   * - views' SPEF
+     - 321.2
+     - 322.4
+   * - sign-off's SPEF
+     - 327.3
+     - 328.9
+
+Extraction accounts for 6.1 to 6.5 ps and the register for 1.2 to 1.6 ps. The path is the same in both runs, from
+``u_tree_builder.u_luma_input.ready_register`` through four cells to the port. With the views' SPEF its launch clock
+arrives 1.8 ps earlier and the reference register's late arrival, which the output setup check counts from, is 2.3
+ps earlier, but the data take 7.2 ps longer, 4.2 ps of it at ``_51778_`` (INVx1), whose 1.39 kOhm net carries 6.65 fF
+in the views' file and 6.04 fF in sign-off's.
+
+The 8.9 ps of section Final base were read with the views' scripts of ``aa8f869``, which timed the flat design in sta
+without the abstracts. That run took ``result_slice_a[119]`` as its register and gives 320.0 ps. The current scripts,
+which load the abstracts, give 321.2 ps on the same files, so the gap is now 7.7 ps. We did not rerun the layout of
+``ceb82e9``, on which the gap was 2.1 ps.
+
+The other ports differ from sign-off through extraction as well. With the views' SPEF and sign-off's register every
+group of ports moves by at most 1.2 ps, while sign-off's SPEF moves them as below (views' SPEF / sign-off's SPEF, each
+with its own register). The views read worse at setup, by up to 11.5 ps at the APB inputs, and up to 2.7 ps better at
+hold (cost inputs at SS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check, corner
+     - Views' SPEF (ps)
+     - Sign-off's SPEF (ps)
+   * - APB in, setup, SS
+     - 4,661.6
+     - 4,673.1
+   * - ``cost_ready``, setup, SS
+     - 331.3
+     - 339.2
+   * - disparity, setup, SS
+     - 362.0
+     - 367.3
+   * - whole design, setup, SS
+     - 41.7
+     - 50.8
+   * - cost in, hold, SS
+     - 74.5
+     - 71.8
+   * - ``luma_ready``, hold, FF
+     - 124.7
+     - 122.5
+   * - whole design, hold, FF
+     - 10.3
+     - 9.8
+
+The models' hold at the ready outputs has another cause, since model and flat views share the SPEF. At FF the
+``luma_ready`` model reads 7.2 ps below the flat timing and ``cost_ready`` 5.8 ps. Both outputs fall with the core
+reset through one OA222 (``_36238_``), whose inputs B2 and C2 sit on one net, as do A2 and C1. The layout tool, which
+writes the models, times inputs on one net as switching together, and the timer times them one at a time. In a
+layout tool session on the views' FF SPEF the cell's falling arc from B2 takes 13.3 ps, against 19.3 ps in openroad
+at the same slew and load, and the earliest arrival at ``luma_ready`` is 259.4 ps against 266.8 ps. With the layout
+tool's joint switching turned off it takes 19.3 ps and the arrivals agree within 0.1 ps at both ready outputs. The
+model is the pessimistic side here, so it was left as written.
+
+``scripts/views_gap.tcl`` stops where a driver is only partly annotated. It was seen to fail on sign-off's SPEF read
+with the netlist that sign-off wrote beside its database (``layout/final.v``) in place of the database:
+``Found 1156 partially unannotated drivers``. It does not catch a driver with no parasitics at all, so it rests on
+the views' own annotation check and on sign-off's ``parasitics`` check for the files it reads.
+
+Not run: TT, the shift mode, ECO A and ECO B, and the models with the layout tool's joint switching turned off. No
+extraction of our own was tried with the kit's via resistances in the layout tool, or with OpenROAD in ``make
+views``, so the views still hand over the layout tool's parasitics.
