@@ -105,20 +105,48 @@ eco-b: eco-a eco-b-synth
 	$(ECO_STAGE) FLOW_VARIANT=eco_b ECO_FROM=eco_a ECO_SCRIPT=flow/eco_b.tcl
 
 # Whole sign-off of every revision from a clean build, then the project's own checks on each final layout.
-# Every revision is judged even when one fails, and the target fails at the end if any did.
+# The sign-off sessions run one at a time on SIGNOFF_CPUS. The own checks of all three revisions run beside them
+# on CHECK_CPUS, sharing CHECK_JOBS job slots, and every tool keeps its own fixed thread count, so the results
+# equal those of a serial run. Every revision is judged even when one fails, and the target fails at the end if
+# any did.
 REVISIONS = base eco_a eco_b
 SIGNOFF_CPUS ?= 7-14
+CHECK_CPUS ?= 0-6
+CHECK_JOBS ?= 7
 SIGNOFF_ARGS ?=
+SIGNOFF_LOGS = build/signoff/logs
 
 signoff: routed eco-a eco-b
-	@failed=""; \
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	taskset -c $(CHECK_CPUS) $(MAKE) --no-print-directory -j $(CHECK_JOBS) $(addprefix own-checks-,$(REVISIONS)) \
+	    CHECK_CPUS=$(CHECK_CPUS) & checks=$$!; \
 	for revision in $(REVISIONS); do \
+	    begun=$$(date +%s); \
 	    taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) -D variant=$$revision -j 8 $(SIGNOFF_ARGS) \
-	        --out build/signoff/tree_aggregator-$$revision || failed="$$failed $$revision:signoff"; \
-	    $(MAKE) --no-print-directory revision-checks REVISION=$$revision || failed="$$failed $$revision:own-checks"; \
+	        --out build/signoff/tree_aggregator-$$revision || touch $(SIGNOFF_LOGS)/$$revision-signoff.failed; \
+	    echo "signoff: sign-off of $$revision took $$(( $$(date +%s) - begun )) s"; \
 	done; \
+	wait $$checks; \
+	failed=""; \
+	for revision in $(REVISIONS); do \
+	    if [ -e $(SIGNOFF_LOGS)/$$revision-signoff.failed ]; then failed="$$failed $$revision:signoff"; fi; \
+	    if [ ! -e $(SIGNOFF_LOGS)/$$revision-own-checks.passed ]; then \
+	        failed="$$failed $$revision:own-checks"; tail -n 30 $(SIGNOFF_LOGS)/$$revision-own-checks.log; \
+	    fi; \
+	done; \
+	echo "signoff: sign-off sessions and own checks took $$(( $$(date +%s) - start )) s"; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every revision passed the sign-off command and the project's own checks"
+
+# Own checks of one revision into its log, marked passed only when all of them passed
+$(addprefix own-checks-,$(REVISIONS)): own-checks-%:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/$*-own-checks.passed; begun=$$(date +%s); \
+	if $(MAKE) --no-print-directory revision-checks REVISION=$* CHECK_CPUS=$(CHECK_CPUS) > $(SIGNOFF_LOGS)/$*-own-checks.log 2>&1; then \
+	    touch $(SIGNOFF_LOGS)/$*-own-checks.passed; result=passed; \
+	else \
+	    result=FAILED; \
+	fi; \
+	echo "signoff: own checks of $* $$result after $$(( $$(date +%s) - begun )) s"
 
 # The ECO revisions keep the power grid of their start: the same VDD and VSS special wires and vias
 GRID_START_eco_a = $(FLOW_WORK)/results/asap7/tree_aggregator/base/6_final.def
@@ -137,15 +165,15 @@ REVISION_TESTS_base = formal unit-aggregation unit-tree-builder
 REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
 REVISION_TESTS_eco_b = eco-b-unit
 
-.PHONY: feed-points eco-a eco-b eco-function revision-checks grid-frozen
+.PHONY: feed-points eco-a eco-b eco-function revision-checks grid-frozen $(addprefix own-checks-,$(REVISIONS))
 
 revision-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=build/scan/$(REVISION) \
-	    SCAN_CPUS=$(SIGNOFF_CPUS)
+	    SCAN_CPUS=$(CHECK_CPUS)
 	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(REVISION_DESIGN) XCHECK_DIR=build/xcheck/$(REVISION)
 	tclsh scripts/slvt_share.tcl $(REVISION_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(REVISION_RESULTS)/6_final.def
 	$(if $(GRID_START_$(REVISION)),$(MAKE) --no-print-directory grid-frozen REVISION=$(REVISION))
-	$(MAKE) --no-print-directory -j 4 clock-slew clock-skew CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(SIGNOFF_CPUS)
-	$(MAKE) --no-print-directory views REVISION=$(REVISION) VIEWS_CPUS=$(SIGNOFF_CPUS)
-	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(SIGNOFF_CPUS))
+	$(MAKE) --no-print-directory clock-slew clock-skew CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(CHECK_CPUS)
+	$(MAKE) --no-print-directory views REVISION=$(REVISION) VIEWS_CPUS=$(CHECK_CPUS)
+	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(CHECK_CPUS))
