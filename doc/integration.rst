@@ -64,8 +64,9 @@ shortest and longest clock tree path from the pin, at the slew that the BUFx4 dr
 derates. The earliest ``clk`` sinks are SRAM clock pins, which are clocked ahead of the registers on purpose. The
 register mean is the point that the port budgets count from. It comes from the flat timing of the hand-off netlist
 and SPEF, as the mean of early and late arrival, and it counts from the driver's input, so it holds the driver's own
-delay and the 5% derates. All figures are from ``make views`` in ``make signoff`` on a
-clean clone at ``aa8f869`` (*Hand-off views of the base*, section Final base).
+delay and the 5% derates. All figures are from ``make views REVISION=base`` on the layout of commit ``9122a60``
+(*Hand-off views of the base*, section Views of 9122a60). ECO A gives the same figures, and ECO B's differ by at most
+1.5 ps (``pclk`` latest at SS, 81.3 ps).
 
 .. list-table::
    :header-rows: 1
@@ -78,12 +79,12 @@ clean clone at ``aa8f869`` (*Hand-off views of the base*, section Final base).
    * - ``clk``
      - SS
      - 106.4
-     - 257.2
+     - 257.3
      - 273.5
    * - ``clk``
      - TT
      - 80.5
-     - 190.1
+     - 190.2
      - 204.1
    * - ``clk``
      - FF
@@ -193,12 +194,12 @@ measured.
    * - Macro power counted
      - 30 mW (four 256x256 macros at 3 mW and nine others at 2 mW)
 
-The drop figures come from the sign-off's ir check on the base layout (``runs/ir_feed_points.rst``). The chip's
-static IR budget must give the block a share of 3% on each rail, from the feed points down, and keep its own share
-for the drop from the bumps down to its M8 straps, since the two add. A chip grid coarser
-than the one above leaves fewer feed points and raises the block's drop, so it must be checked again. The logic power
-comes from the sustained workload, and because the macro models are typical only, every power and IR figure of the
-block is an estimate.
+The drop figures come from the sign-off's ir check on the base layout of commit ``4383f80`` (*IR drop from the
+chip's M8 crossings*). The chip's static IR budget must give the block a share of 3% on each rail, from the feed
+points down, and keep its own share for the drop from the bumps down to its M8 straps, since the two add. A chip grid
+coarser than the one above leaves fewer feed points and raises the block's drop, so it must be checked again. The
+logic power comes from the sustained workload, and because the macro models are typical only, every power and IR
+figure of the block is an estimate.
 
 
 Layout
@@ -209,8 +210,9 @@ Signal routing inside the block uses M1 to M7, and the abstract blocks all of M1
 chip wiring may pass over it only on M8 and above. The thirteen SRAM macros lie in one row along the south edge.
 
 Every signal pin is a shape of 0.024 x 0.084 um on the block's edge, and the chip's wire reaches it from outside the
-outline on the pin's layer. The positions below are the pins' centres along their edge, read from the abstract of the
-base that ``make signoff`` built on a clean clone at ``aa8f869`` (*Hand-off views of the base*, section Final base).
+outline on the pin's layer. The positions below are the pins' centres along their edge, read from the pin table of
+``make views`` on the layouts of commit ``9122a60``, which is the same for all three revisions (*Hand-off views of the
+base*, section Views of 9122a60).
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +311,7 @@ We load SS, TT and FF together when it is written, so one file per mode serves s
 its first lines give the register of each clock and its distance from the mean. A file resolved at SS alone would be
 exact only at SS. ``make views`` reads each file back with the hand-off netlist and SPEF, setup at SS and hold at FF,
 and fails where a group of ports or the whole design differs from the committed SDC's flat timing by more than
-0.5 ps.
+0.5 ps. On the layouts of commit ``9122a60`` every revision reads back within 0.0 ps in both modes.
 
 Timing models
 -------------
@@ -325,14 +327,16 @@ drivers. Three rules follow from how the models were written and checked.
   ``rst_n`` to ``cost_ready`` and ``luma_ready`` are in the model as plain arcs. The block's functional SDC cuts the
   first and bounds the reset paths by one core period, and the chip's constraints must do the same.
 * The SRAMs have typical views only, so every figure of the slow and fast models is an estimate. The ``area`` of the
-  Liberty cell is the area of its cells and macros (23,870 um2), not of the outline.
+  Liberty cell is the area of its cells and macros (23,870 um2, and 23,881 um2 in ECO B), not of the outline.
 
 For each group of ports the table gives the worst slack of the SS model in a one-instance wrapper under the
 functional SDC (drivers, loads and derates included), the flat timing of the hand-off netlist and SPEF under the same
 SDC, and sign-off's flat figure where its report names a port of the group. The wrapper's port budgets count from the
-clock pin, so the flat run's reference register arrival is added back. All three timed the base layout of
-``make signoff`` on a clean clone at ``aa8f869``, and the models of TT and FF agree with the flat timing as closely
-(*Hand-off views of the base*, section Final base).
+clock pin, so the flat run's reference register arrival is added back. The model and flat figures are from
+``make views REVISION=base`` on the layout of commit ``9122a60`` (*Hand-off views of the base*, section Views of
+9122a60), and the models of TT and FF agree with the flat timing as closely. The sign-off figures are from the
+sign-off report of ``make signoff`` on a clean clone at ``aa8f869`` (*Hand-off views of the base*, section Final
+base). Its base layout (DEF ``86226d17...``) is the one that the views of ``9122a60`` were written from.
 
 .. list-table::
    :header-rows: 1
@@ -342,24 +346,24 @@ clock pin, so the flat run's reference register arrival is added back. All three
      - Flat views (ps)
      - Sign-off (ps)
    * - cost in, setup / hold
-     - 180.0 / 75.5
-     - 181.2 / 75.4
+     - 178.7 / 74.5
+     - 179.9 / 74.5
      -
    * - ``cost_ready``, setup / hold
-     - 329.0 / 219.2
-     - 330.1 / 224.2
+     - 330.3 / 220.2
+     - 331.3 / 225.2
      -
    * - luma in, setup / hold
-     - 134.5 / 93.7
-     - 136.2 / 98.9
+     - 133.2 / 92.7
+     - 135.0 / 97.9
      -
    * - ``luma_ready``, setup / hold
-     - 318.9 / 221.9
-     - 320.0 / 227.4
+     - 320.2 / 222.9
+     - 321.2 / 228.4
      - 328.9 / (not the worst)
    * - disparity, setup / hold
-     - 359.7 / 139.3
-     - 360.8 / 138.9
+     - 361.0 / 140.3
+     - 362.0 / 139.9
      -
    * - APB in, setup / hold
      - 4,661.8 / 35.2
@@ -370,20 +374,19 @@ clock pin, so the flat run's reference register arrival is added back. All three
      - 5,220.0 / 137.5
      -
    * - scan in, setup / hold
-     - 346.7 / 48.2
-     - 346.1 / 48.4
+     - 345.4 / 48.2
+     - 344.9 / 48.4
      -
    * - scan out, setup / hold
-     - 410.6 / 125.8
-     - 411.8 / 125.7
+     - 411.9 / 125.8
+     - 413.1 / 125.7
      - (not the worst) / 124.9
 
-The model never reads more than 0.6 ps better than the flat timing at any corner, and ``make views`` fails where it
-reads more than 2 ps better, because an optimistic model would hide a miss at the chip. Against sign-off's flat
-figures the model's worst output setup reads 1.6 to 10.0 ps worse at the three corners, and its worst output hold at
-most 0.9 ps better, about the difference between the two extractions. ECO A's view reports give exactly the base's
-clock and port figures, while ECO B's, from its layout of ``c9cac64``, differ by at most 1.5 ps in the clock
-figures (``pclk`` latest at SS) and by at most 15.7 ps in the port slacks (scan out hold 15.7 ps better and APB in
+The model never reads more than 0.5 ps better than the flat timing at any corner of any revision, and ``make views``
+fails where it reads more than 2 ps better, because an optimistic model would hide a miss at the chip. Against
+sign-off's flat figures the model's worst output setup reads 2.0 to 8.7 ps worse at the three corners, and its worst
+output hold at most 0.9 ps better, about the difference between the two extractions. ECO A's view reports give
+exactly the base's port figures, while ECO B's differ by at most 15.7 ps (scan out hold 15.7 ps better and APB in
 setup 13.2 ps worse at SS), every slack still positive.
 
 The flat views and sign-off extract the wires separately, and that is why their port figures differ. The views'
@@ -391,13 +394,13 @@ SPEF comes from the layout tool's extractor, which gives about 8% more wire capa
 the views read setup up to 11.5 ps worse than sign-off (APB inputs at SS) and hold up to 2.7 ps better (cost inputs
 at SS, 2.2 ps at ``luma_ready`` at FF). The chip should allow for those 2.7 ps at the block's hold checks. The port
 budgets' reference register moves with the parasitics too, because each run takes the register nearest its own mean
-clock arrival. At ``luma_ready`` setup at SS the current view scripts read 321.2 ps, where sign-off reads 328.9 ps.
+clock arrival. At ``luma_ready`` setup at SS the flat views read 321.2 ps, where sign-off reads 328.9 ps.
 Extraction accounts for 6.1 to 6.5 ps of that, and the register for 1.2 to 1.6 ps. With sign-off's parasitics the
 flat views give sign-off's figures exactly. The models' hold at ``cost_ready`` and ``luma_ready`` reads 5.8 and 7.2
 ps below the flat views at FF for another reason. Both outputs fall with the core reset through a gate with two
 inputs on one net, and the layout tool, which writes the models, times such inputs as switching together, while the
-flat timing takes them one at a time. This keeps the models on the pessimistic side. The runs are in *Hand-off views
-of the base*, section Gap to sign-off.
+flat timing takes them one at a time. This keeps the models on the pessimistic side. The figures with sign-off's
+parasitics come from the runs of *Hand-off views of the base*, section Gap to sign-off, on the same base layout.
 
 Two instances
 -------------

@@ -512,3 +512,203 @@ the views' own annotation check and on sign-off's ``parasitics`` check for the f
 Not run: TT, the shift mode, ECO A and ECO B, and the models with the layout tool's joint switching turned off. No
 extraction of our own was tried with the kit's via resistances in the layout tool, or with OpenROAD in ``make
 views``, so the views still hand over the layout tool's parasitics.
+
+
+Views of 9122a60
+----------------
+
+The views of all three revisions were built again with ``make views REVISION=base`` (and ``eco_a``, ``eco_b``) on
+the layouts built from commit ``9122a60``, with the view scripts of ``021f51b`` and the make include of ``1aee34f``.
+The base DEF is ``86226d17...``, the one that ``make signoff`` on a clean clone at ``aa8f869`` signed off, so the
+sign-off items of section Final base apply to it unchanged. No sign-off was run for this section.
+
+ECO A's reports and pin table are identical to the base's, and ECO B's pin table is the base's too. The table gives
+the worst slack of each group of ports as model / flat views (``reports/ports_*.txt``), in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check
+     - Base, SS
+     - Base, TT
+     - Base, FF
+     - ECO B, SS
+     - ECO B, TT
+     - ECO B, FF
+   * - cost in, setup
+     - 178.7 / 179.9
+     - 325.9 / 326.4
+     - 398.1 / 398.5
+     - 178.3 / 179.7
+     - 325.9 / 326.4
+     - 397.6 / 398.1
+   * - cost in, hold
+     - 74.5 / 74.5
+     - 43.2 / 43.5
+     - 20.3 / 20.5
+     - 74.5 / 74.4
+     - 43.2 / 43.4
+     - 19.8 / 20.0
+   * - ``cost_ready``, setup
+     - 330.3 / 331.3
+     - 423.9 / 425.0
+     - 477.4 / 478.9
+     - 330.3 / 331.3
+     - 423.9 / 425.0
+     - 477.1 / 479.4
+   * - ``cost_ready``, hold
+     - 220.2 / 225.2
+     - 156.5 / 161.0
+     - 118.3 / 124.1
+     - 221.4 / 226.4
+     - 157.4 / 162.0
+     - 119.6 / 125.2
+   * - luma in, setup
+     - 133.2 / 135.0
+     - 266.5 / 268.0
+     - 335.1 / 336.6
+     - 133.2 / 135.0
+     - 266.4 / 267.9
+     - 334.5 / 336.1
+   * - luma in, hold
+     - 92.7 / 97.9
+     - 53.2 / 54.6
+     - 27.4 / 27.8
+     - 92.7 / 97.9
+     - 53.2 / 54.6
+     - 26.9 / 27.3
+   * - ``luma_ready``, setup
+     - 320.2 / 321.2
+     - 421.1 / 422.1
+     - 475.0 / 477.8
+     - 320.2 / 321.2
+     - 421.1 / 422.1
+     - 474.7 / 478.3
+   * - ``luma_ready``, hold
+     - 222.9 / 228.4
+     - 156.8 / 163.1
+     - 117.5 / 124.7
+     - 224.0 / 229.6
+     - 157.8 / 164.1
+     - 118.8 / 125.9
+   * - disparity, setup
+     - 361.0 / 362.0
+     - 457.7 / 458.7
+     - 511.3 / 512.0
+     - 361.0 / 362.1
+     - 457.8 / 458.8
+     - 511.9 / 512.5
+   * - disparity, hold
+     - 140.3 / 139.9
+     - 92.1 / 91.8
+     - 64.4 / 64.1
+     - 140.2 / 139.9
+     - 92.1 / 91.8
+     - 64.9 / 64.5
+   * - APB in, setup
+     - 4,661.8 / 4,661.6
+     - 4,922.9 / 4,922.9
+     - 5,069.1 / 5,068.9
+     - 4,648.6 / 4,648.4
+     - 4,914.2 / 4,914.1
+     - 5,062.4 / 5,062.3
+   * - APB in, hold
+     - 35.2 / 35.4
+     - 19.3 / 19.5
+     - 10.1 / 10.3
+     - 35.3 / 35.6
+     - 19.3 / 19.6
+     - 10.2 / 10.4
+   * - APB out, setup
+     - 5,216.9 / 5,220.0
+     - 5,300.7 / 5,305.3
+     - 5,346.3 / 5,349.7
+     - 5,209.0 / 5,212.1
+     - 5,294.5 / 5,299.1
+     - 5,341.8 / 5,345.1
+   * - APB out, hold
+     - 137.7 / 137.5
+     - 89.1 / 88.9
+     - 61.3 / 61.1
+     - 137.6 / 137.2
+     - 89.0 / 88.8
+     - 61.2 / 60.9
+   * - scan in, setup
+     - 345.4 / 344.9
+     - 450.8 / 450.4
+     - 506.3 / 505.9
+     - 345.3 / 344.8
+     - 450.7 / 450.3
+     - 505.7 / 505.4
+   * - scan in, hold
+     - 48.2 / 48.4
+     - 26.5 / 26.7
+     - 14.0 / 14.2
+     - 44.1 / 44.4
+     - 23.3 / 23.6
+     - 11.8 / 12.0
+   * - scan out, setup
+     - 411.9 / 413.1
+     - 488.1 / 489.1
+     - 531.3 / 532.2
+     - 412.0 / 413.1
+     - 488.2 / 489.1
+     - 531.8 / 532.6
+   * - scan out, hold
+     - 125.8 / 125.7
+     - 81.4 / 81.3
+     - 56.0 / 55.9
+     - 141.5 / 141.2
+     - 90.2 / 90.0
+     - 61.6 / 61.4
+   * - resets, bound
+     - 426.1 / 429.8
+     - 496.0 / 499.1
+     - 535.0 / 537.4
+     - 425.9 / 429.5
+     - 495.9 / 498.9
+     - 534.8 / 537.3
+
+The models read at most 0.5 ps better than the flat timing in every revision and corner (scan in setup at SS), and
+at most 7.2 ps worse (``luma_ready`` hold at FF, the joint switching of section Gap to sign-off). ECO B's clock
+figures differ from the base's by at most 1.5 ps (``pclk`` latest at SS, 81.3 ps).
+
+The views of section Final base were timed with the scripts of ``aa8f869``, on the same base layout. Against them,
+the stream ports and scan setup move at SS by 0.9 to 1.3 ps, inputs down and outputs up, while the APB ports and
+scan hold do not move. The current flat timing loads the abstracts and counts the ``clk`` budgets at SS from
+``operand_history_3[1]`` in place of ``result_slice_a[119]``. ``luma_ready`` setup at SS now reads 321.2 ps flat
+and 320.2 ps in the model, where it read 320.0 and 318.9 ps, so the gap to sign-off's 328.9 ps is the 7.7 ps of
+section Gap to sign-off. At TT and FF the items that section Final base lists move by at most 0.4 ps. The register
+mean of ``clk`` is 0.1 ps later at SS and TT (257.3 and 190.2 ps), and the other clock figures are unchanged.
+
+The hand-off SDC read back as below (``reports/sdc_*.txt``, worst difference to the committed SDC's flat timing over
+every group of ports and the whole design, and the overall slack), the same as with ``1aee34f``. The reference
+registers lie at most 0.49 ps from the mean register arrival (base and ECO A shift mode, 0.31 ps in ECO B).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Func setup SS, worst difference / overall slack (ps)
+     - Func hold FF (ps)
+     - Shift setup SS (ps)
+     - Shift hold FF (ps)
+   * - base
+     - 0.0 / 41.7
+     - 0.0 / 10.3
+     - 0.0 / 648.7
+     - 0.0 / 10.3
+   * - ECO A
+     - 0.0 / 41.7
+     - 0.0 / 10.3
+     - 0.0 / 648.7
+     - 0.0 / 10.3
+   * - ECO B
+     - 0.0 / 41.7
+     - 0.0 / 10.4
+     - 0.0 / 645.1
+     - 0.0 / 10.4
+
+These are the figures that the *Integration notes* now give for the clocks, the pins and the port timing. The
+notes' sign-off column and their comparisons with sign-off's parasitics still come from the runs on the base layout
+of ``aa8f869`` named above. The DEFs of ECO A and ECO B were not compared here with the ones that passed sign-off.
