@@ -207,3 +207,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - n/a
      - not run
      - n/a
+   * - Hand-off views' gap to sign-off at ``luma_ready``, 321.2 against 328.9 ps at SS, 6.1 to 6.5 ps of it extraction and 1.2 to 1.6 ps the reference register (handoff_views.rst)
+     - f8df895, d24032b
+     - flat timing of the base's views and sign-off's database at SS and FF, sign-off slack only
+     - +41.7 (views' SPEF), +50.8 (sign-off's)
+     - 0
+     - +10.3 (views' SPEF), +9.8 (sign-off's)
+     - n/a
+     - not run
+     - n/a
