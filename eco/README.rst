@@ -43,3 +43,35 @@ target at once remove each other's files, so run them one at a time.
 
 The sign-off configuration of ECO A names ``build/eco/a/src/design.json`` and the netlist
 ``build/eco/a/syn/tree_aggregator.v``.
+
+ECO B's memory fault
+--------------------
+
+No legal input can set ECO B's SATURATION bit, so the design's own bench sets it with a fault that the interface
+names, a corrupted word of the upward accumulator. ``eco_b_tests.patch`` gives the copy's 256x256 macro model a
+read fault that two plusargs switch on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plusarg
+     - Meaning
+   * - ``+sram_fault=NAME``
+     - the instances whose path contains NAME, here ``u_upward_accum``
+   * - ``+sram_fault_ns=FROM:TO,...``
+     - up to eight windows of simulation time in ns, in which every read of those instances returns all ones
+
+The model matches its own path as text, so the same plusargs find the accumulator in the RTL
+(``dut.u_upward_accum.u_macro``), in the synthesized and final netlists and in the flattened netlist of the
+mutants check (``dut.u_u_upward_accum.u_macro``). Without the plusargs it behaves as before. The apb run of the
+copy's ``design.json`` names four windows (8 to 9, 29 to 30, 39 to 40 and 57 to 58 us), and the bench reads the
+same plusargs to time its saturation phase, which runs before the register checks of that run. The bench fails
+when the windows are missing, when a step reaches its window late, and when SATURATION is still 0 at the end of a
+window, which is what a name that matches no instance gives. The phase and its results are in the run record
+*ECO B release bench*.
+
+The port-level fault bench ``tb/saturation_fault_tb.sv`` is retired. It forced the same fault through a module bound
+into the macro model and ran only as an extra bench, which does not count at a release. The apb run now checks all
+that it checked (set, hold with bit 8 on the idle bus, STATUS writes with bit 8 at 0, clear, a core reset alone, APB
+resets alone over a held flag) and also writes elsewhere with bit 8 at 1, a core reset followed by an APB reset,
+both resets over a held flag and a clear cut short by an APB reset, and catches the same mutants.
