@@ -159,6 +159,10 @@ cannot check. Mutant 20, the table crossing's ``!acknowledge`` stuck at 1,
 reloads the pending table with the value that it already holds. Mutant 94, the union-find unit's busy inverted,
 changes only the builder's clock gate and so its power.
 
+With ``tb/saturation_fault_tb.sv`` dropped from the patch (commit 5346675), ``make eco-b-source`` and the scratch
+configuration's ``--only lock,design,bench`` pass again (design 14 of 14, bench 16 of 16, 109 s). The committed
+configuration still names that bench under ``[[extra_bench]]`` until its entry is removed.
+
 What was not run
 ----------------
 
