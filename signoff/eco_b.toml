@@ -57,15 +57,13 @@ scheme = "synchroniser"
 from = ["u_saturation_status.upward_flag", "u_saturation_status.downward_flag", "u_saturation_status.clear_request", "u_saturation_status.u_clear_sync.stages[1]"]
 reason = "each pass's held saturation flag, the clear request, and the synchronized request returned as the acknowledge, each a single register into a two-flop synchronizer"
 
-# Saturation through the ports
-# No legal input can set SATURATION, so the design's own bench never sees the status logic set. This bench
-# sets it through a fault that the interface names, a corrupted word of the upward accumulator, forced in
-# the macro's simulation model, and checks set, hold, clear and each reset at the ports.
-[[extra_bench]]
-top = "saturation_fault_tb"
-files = ["build/eco/b/src/tb/saturation_fault_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2"]
+# Saturation seen by the design's own bench
+# The apb run names the upward accumulator's memory for a read fault, without which SATURATION never sets and the
+# run fails. The fault must catch a plusarg that names no memory.
+[[fault]]
+name = "fault_names_no_memory"
+build = "sed -i 's/+sram_fault=u_upward_accum/+sram_fault=u_no_such_memory/' build/eco/b/src/design.json"
+fails = "bench"
 
 # Macros: the kit's views with the patched copy's simulation models, since the shipped
 # models OR their writes and the register file's has the wrong ports
