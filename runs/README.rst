@@ -216,3 +216,30 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - n/a
      - not run
      - n/a
+   * - Hand-off views of base, ECO A and ECO B on the layouts of 9122a60, models within 0.5 ps of flat timing, SDC read back within 0.0 ps (handoff_views.rst)
+     - 9122a60
+     - hand-off views, flat timing of the views
+     - +41.7
+     - 0
+     - +10.3
+     - n/a
+     - not run
+     - n/a
+   * - ECO frozen checks: placement kept with 29 and 2 named exceptions, power grid check seen to fail on a moved strap (eco_frozen_checks.rst)
+     - b31cd99
+     - sign-off frozen and faults, own grid check
+     - not read
+     - n/a
+     - not read
+     - n/a
+     - not run
+     - n/a
+   * - ECO B release bench: the design's own bench sets SATURATION by a memory read fault, 28 of 30 mutants alone, gatesim 24 of 24 (eco_b_release_bench.rst)
+     - 200bb2c
+     - bench, gatesim, mutants
+     - not read
+     - n/a
+     - not read
+     - n/a
+     - not run
+     - n/a
