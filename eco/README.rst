@@ -75,3 +75,6 @@ into the macro model and ran only as an extra bench, which does not count at a r
 that it checked (set, hold with bit 8 on the idle bus, STATUS writes with bit 8 at 0, clear, a core reset alone, APB
 resets alone over a held flag) and also writes elsewhere with bit 8 at 1, a core reset followed by an APB reset,
 both resets over a held flag and a clear cut short by an APB reset, and catches the same mutants.
+
+Both ECOs are in release 1.1 (``ab501e1``): each passed its release run, in which the design's own bench alone
+counts for the mutants check, with ECO B at 28 of 30 (run record *Whole sign-off of the three revisions*, section Release 1.1).

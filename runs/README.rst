@@ -243,3 +243,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - n/a
      - not run
      - n/a
+   * - Release 1.1, clean clone, make signoff with release runs: base, ECO A and ECO B SIGNOFF PASS with every own check, 105 minutes (signoff_final.rst)
+     - ab501e1
+     - sign-off, --release
+     - +50.8
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - core 50,876, 47.8% used

@@ -109,3 +109,51 @@ ECO B's electrical check 13 of 13, 90 ECO instances and 93.3% of mutants with th
 on each revision, among them the clock-path slew at SS (62.3 ps worst on every revision, limit 70) and the saturation
 status unit bench on ECO B. Lock was not applicable in the clone, which has no locked limits beside it. No release
 run was made at 6ed5aac, so release 1.0 still names ea5abfc and ECO B stays outside it.
+
+Release 1.1 at ab501e1
+----------------------
+
+ECO B's own bench now sets SATURATION through a read fault of the accumulator memory's model (*ECO B release
+bench*), the ECOs' frozen tables keep ``placement`` and the power grid has its own check (*Frozen placement and power
+grid of the ECOs*). We cloned the repository at ab501e1 into a fresh folder beside the project's checkout, so that
+the lock compares the locked limits, with an empty ``build/`` and an empty HOME, and ran ``make signoff
+SIGNOFF_ARGS=--release``. It rebuilt the base from synthesis and both ECOs on their routed databases, then ran a
+release run of each revision, one at a time with eight cores, each into its own folder
+(``build/signoff/tree_aggregator-REVISION``), and the own checks of all three revisions beside them on the other
+seven cores. The final DEFs have the same checksums as those of the project's build and of 9122a60.
+
+.. code-block:: text
+
+   SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS tree_aggregator-eco_a: 31 passed; not applicable: antenna, rebuilt, levels
+   SIGNOFF PASS tree_aggregator-eco_b: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: own checks of eco_b passed after 1213 s
+   signoff: own checks of base passed after 1394 s
+   signoff: own checks of eco_a passed after 1750 s
+   signoff: sign-off sessions and own checks took 6039 s
+   signoff: every revision passed the sign-off command and the project's own checks
+
+Lock, record, frozen (ECO A: ``placement: frozen.except allows 29 changes``; ECO B: 2 changes and 15 clock-tree
+sinks) and faults (the moved strap on both ECOs, and on ECO B a fault plusarg that names no memory, caught by the
+apb run) passed. The figures equal those above: setup +50.8 ps at SS, hold +9.8 ps at FF (ECO B +10.0), IR drop
+1.78%, clock slew 62.3 ps at SS. ECO B's mutants now count the design's own bench alone: 28 of 30 (93.3%, bar 85%) and 19 of 20 in control logic (95%), with survivors 0, 20 and 94 of the base's RTL. The grid
+check passed on both ECOs in the own checks.
+
+Run time
+--------
+
+The sign-off sessions stay one at a time, as the machine's memory and the command's own threads ask. Before this
+change the own checks of each revision ran after its session, one step after another, and the hand-off views alone
+took 32 minutes a revision. They now run for all three revisions at once on CPUs 0 to 6, in seven shared job
+slots, while the sessions run on CPUs 7 to 14, so the own checks finish inside the first two sessions. Every tool
+keeps its thread count, and ECO A's views (Liberty, SPEF, LEF, SDC and every report) and clock reports from the
+parallel run were byte-identical to those of a serial run on the same layout. The whole ``make signoff`` took
+105 minutes, of which 5 for synthesis and layout, and three release sessions of 33 to 34 minutes each,
+where the mutants check alone takes 34 minutes on eight cores. The sessions themselves are the floor of the run time
+now. The clean-clone run of 6ed5aac (92 minutes, above) did not yet hold the views, which ran afterwards
+for each revision; in series they would have added about 32 minutes a revision.
+
+Short excerpts of the three release runs are in ``runs/release_1_1/``. With nothing left on the pending list and all
+three revisions at SIGNOFF PASS in release runs on the same commit, release 1.1 names ab501e1 and holds the base,
+ECO A and ECO B. ``make ci`` passed on a clean clone of ca61dd9 (ab501e1 with the runs table) with an empty HOME,
+12 steps in 15 minutes on seven cores beside the release run.
