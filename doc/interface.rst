@@ -316,9 +316,9 @@ Register map
      - block identifier 0x5441 in bits 31:16, version 0x0100 in bits 15:0
    * - 0x004
      - CONTROL
-     - WO, reads 0
-     - 0
-     - bit 0 COMMIT
+     - WO, reads 0; bit 1 RW in ECO C
+     - 0; 0x00000002 in ECO C
+     - bit 0 COMMIT, bit 1 ROUNDING in ECO C
    * - 0x008
      - STATUS
      - RO, bit 8 W1C in ECO B
@@ -382,6 +382,11 @@ Fields
      - 0
      - Writing 1 copies the eight SIM_TABLE registers and sends the copy to the core, where it becomes the pending
        table. Writing 0 does nothing.
+   * - CONTROL.ROUNDING
+     - 1
+     - In the base, ECO A and ECO B revisions reserved, reads 0. In the ECO C revision the rounding of the weighted
+       products, 1 to round to nearest and 0 to truncate, taken only by a write with COMMIT at 1 and sent to the
+       core with the table, as given under "Rounding". Reset value 1.
    * - STATUS.COMMIT_BUSY
      - 0
      - 1 from the commit write until the handshake with the core has returned to idle.
@@ -409,8 +414,9 @@ Errors
 An access completes with ``apb_pslverr`` at 1 when its address is not in the map (0x010 to 0x0FC and 0x120 to 0xFFC),
 when it writes to ID or TREE_CYCLES, or when it writes to STATUS with bit 8 of the data at 0. A write to STATUS with
 bit 8 at 1 completes without error. It changes nothing in the base and ECO A revisions and clears SATURATION in the
-ECO B revision. A read in error returns 0, and a write in error changes nothing. Reads of CONTROL return 0 without
-error. ``apb_pslverr`` is 0 in every other cycle.
+ECO B revision. A read in error returns 0, and a write in error changes nothing. Reads of CONTROL complete without
+error and return 0, or in the ECO C revision ROUNDING in bit 1 and 0 in every other bit. ``apb_pslverr`` is 0 in
+every other cycle.
 
 
 Similarity table commit
@@ -420,6 +426,7 @@ Writes to SIM_TABLE change only the registers on the APB side. A table reaches t
 
 1. Software writes the SIM_TABLE registers it wants to change, then writes 1 to CONTROL.COMMIT.
 2. In the cycle that this write completes, the eight registers are copied into a held table and COMMIT_BUSY is set.
+   In the ECO C revision ROUNDING takes bit 1 of the write data in the same cycle.
 3. The copy crosses to the core by a four-phase request and acknowledge, and the core writes it into its pending
    table as soon as it sees the request.
 4. COMMIT_BUSY returns to 0 once the handshake is back at idle. While ``clk`` runs and the core is not in reset this
@@ -441,6 +448,81 @@ cycles before c. Within 20 cycles either table may be used, but never a mix of t
 upward pass takes its table three cycles after that beat, and a committed table reaches the pending table within 6
 ``clk`` cycles of c. When a tree is late, the tile takes its table when the tree is ready,
 which is later, so it may use the new table even though its beat came before the commit.
+
+
+Rounding
+========
+
+This section holds for the ECO C revision, which contains ECO B. Each weighted product of both aggregation passes is
+
+::
+
+   wp(s, x) = floor((s * x + 128 * r) / 256)
+
+where r is the rounding that the tile uses: 1 rounds to nearest, as in ECO A, and 0 truncates, as in the base. The
+rounding is set by software in CONTROL.ROUNDING and reaches the core only through a commit, together with the
+similarity table.
+
+A write to CONTROL with COMMIT at 1 sets ROUNDING to bit 1 of its data in the cycle in which it completes, which is
+the cycle in which the SIM_TABLE registers are copied into the held table. A COMMIT write that waits for
+COMMIT_BUSY takes bit 1 of its data when it completes. A write with COMMIT at 0 changes nothing, whatever bit 1
+holds. ROUNDING is therefore the rounding of the last commit, or 1 after an APB reset. For example, a write of
+0x00000001 commits the table with truncation and a write of 0x00000003 commits it with rounding, and CONTROL then
+reads 0x00000000 or 0x00000002.
+
+The rounding crosses to the core with the table, by the same handshake, and the core loads its pending rounding in
+the cycle in which it loads the pending table. Each pass copies the rounding with its table, so a tile is
+aggregated with one rounding in both passes, the rounding of the commit whose table it uses. The rules of "Which
+tile uses a table" hold for the rounding unchanged, with the same window of 20 ``clk`` cycles, and a tile never uses
+the table of one commit with the rounding of another. A commit while a tile is in flight does not change that tile,
+apart from the case that follows.
+
+Change between back-to-back tiles
+---------------------------------
+
+The passes read the rounding a few cycles later than their table, and the RTL of the ECO C revision switches both
+passes to the new rounding when they take the next tile's table. When tile n + 1 starts right behind tile n and uses
+a different rounding, the last nodes of tile n's last pair (pair 5, disparities 80 to 95) are computed with tile
+n + 1's rounding. This happens when the upward pass of tile n + 1's pair 0 starts at most 516 cycles after the start
+of the upward pass of tile n's pair 5, which is the case whenever the cost stream runs at full rate. With the
+upward passes 512 cycles apart, these products of that pair take the new rounding (positions in breadth-first
+order, position 0 being the root):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Pass
+     - Products with tile n + 1's rounding
+   * - upward
+     - position 1 on both slices and position 2 on the odd slice, which enter U of the root and so D of every
+       pixel of the pair
+   * - downward
+     - position 255 (both products, both slices), position 254 (its own share on the odd slice, the weighted
+       remainder on both) and position 253 (the weighted remainder on the odd slice)
+
+The output words of such a tile can therefore differ from the model's for either rounding, in the disparities of
+its last pair. A change of rounding while the passes are idle, or with more than 516 cycles between the two upward
+pass starts, leaves every tile with one rounding.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - ROUNDING and the rounding of tiles
+   * - ``presetn`` alone
+     - ROUNDING returns to 1, and CONTROL reads 0x00000002. The core keeps its pending rounding and the copies of
+       both passes, as it keeps its tables, so tiles keep the rounding last committed until the next commit.
+   * - ``rst_n`` alone
+     - The pending rounding and the copies of both passes return to 1 with the tables, so tiles round to nearest
+       until the next commit, even though CONTROL still reads the value last committed. A commit after the reset
+       applies it again.
+   * - both
+     - ROUNDING and every copy in the core return to 1.
 
 
 Saturation status
@@ -548,7 +630,16 @@ The table gives the outcome wherever two requests meet on one register, table or
        after a core reset.
    * - APB reset during a commit
      - COMMIT_BUSY clears and the SIM_TABLE registers return to the reset table. The core's pending table holds either
-       the table before the commit or the committed one, never a mix.
+       the table before the commit or the committed one, never a mix. In the ECO C revision the pending rounding
+       holds the rounding before the commit or the committed one, or 1 when the reset reaches ROUNDING before the
+       core has taken the commit (which needs the core in reset or ``clk`` stopped), because ROUNDING has a reset
+       and the held table has none.
+   * - Write to CONTROL with COMMIT at 0 (ECO C)
+     - Completes without error and changes nothing, ROUNDING included.
+   * - COMMIT write while COMMIT_BUSY is 1 (ECO C)
+     - ROUNDING keeps its value while the write waits, and takes bit 1 of the write's data when it completes.
+   * - Commit of a new rounding between two tiles that run back to back (ECO C)
+     - The last pair of the earlier tile can use the new rounding for its last nodes, as given under "Rounding".
    * - Commit while a tile is between the starts of its upward and downward passes
      - No effect on that tile, because its downward pass copies the upward pass's table and not the pending one. The
        next tile uses the new table.
