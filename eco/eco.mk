@@ -3,8 +3,10 @@
 ECO_CPUS ?= 0-1
 ECO_A_SOURCE := build/eco/a/src
 ECO_B_SOURCE := build/eco/b/src
+ECO_C_SOURCE := build/eco/c/src
 ECO_A_SYN_DIR := build/eco/a/syn
 ECO_B_SYN_DIR := build/eco/b/syn
+ECO_C_SYN_DIR := build/eco/c/syn
 
 # Copied sources
 # Any change of these files or of a patch redoes the copy.
@@ -13,6 +15,7 @@ ECO_SOURCES = $(shell find $(ECO_COPIED) -type f ! -path '*/__pycache__/*') desi
 
 ECO_A_PATCHES := eco/eco_a.patch
 ECO_B_PATCHES := eco/eco_a.patch eco/eco_b_rtl.patch $(wildcard eco/eco_b_tests.patch)
+ECO_C_PATCHES := $(ECO_B_PATCHES) eco/eco_c_rtl.patch $(wildcard eco/eco_c_tests.patch)
 
 # Copies the sources into $(1), applies the patches $(2) in order, writes the cases from the patched model
 # and points the copy's design.json at the copy. The stamp is written last, so a failed step redoes the copy.
@@ -33,11 +36,14 @@ endef
 # RTL files of a copy, in the order of its design.json
 eco_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json)
 
-.PHONY: eco-a-source eco-b-source eco-a-synth eco-b-synth eco-a-model eco-a-unit eco-a-formal
+.PHONY: eco-a-source eco-b-source eco-c-source eco-a-synth eco-b-synth eco-c-synth eco-a-model eco-c-model \
+    eco-a-unit eco-c-unit eco-a-formal
 
 eco-a-source: $(ECO_A_SOURCE)/.patched
 
 eco-b-source: $(ECO_B_SOURCE)/.patched
+
+eco-c-source: $(ECO_C_SOURCE)/.patched
 
 $(ECO_A_SOURCE)/.patched: $(ECO_SOURCES) $(ECO_A_PATCHES)
 	$(call eco_copy,$(ECO_A_SOURCE),$(ECO_A_PATCHES))
@@ -46,16 +52,25 @@ $(ECO_B_SOURCE)/.patched: $(ECO_SOURCES) $(wildcard $(ECO_B_PATCHES))
 	@test -f eco/eco_b_rtl.patch || { echo "eco-b-source: eco/eco_b_rtl.patch does not exist, so ECO B cannot be built"; exit 1; }
 	$(call eco_copy,$(ECO_B_SOURCE),$(ECO_B_PATCHES))
 
+$(ECO_C_SOURCE)/.patched: $(ECO_SOURCES) $(wildcard $(ECO_C_PATCHES))
+	@test -f eco/eco_c_rtl.patch || { echo "eco-c-source: eco/eco_c_rtl.patch does not exist, so ECO C cannot be built"; exit 1; }
+	$(call eco_copy,$(ECO_C_SOURCE),$(ECO_C_PATCHES))
+
 # Synthesis of each copy, with the base recipe
 eco-a-synth: $(ECO_A_SYN_DIR)/$(SYN_TOP).v
 
 eco-b-synth: $(ECO_B_SYN_DIR)/$(SYN_TOP).v
+
+eco-c-synth: $(ECO_C_SYN_DIR)/$(SYN_TOP).v
 
 $(ECO_A_SYN_DIR)/$(SYN_TOP).v: $(ECO_A_SOURCE)/.patched $(wildcard constraints/*.sdc) tools/synth.tcl
 	$(call run_synthesis,$(call eco_files,$(ECO_A_SOURCE)),$(ECO_A_SYN_DIR))
 
 $(ECO_B_SYN_DIR)/$(SYN_TOP).v: $(ECO_B_SOURCE)/.patched $(wildcard constraints/*.sdc) tools/synth.tcl
 	$(call run_synthesis,$(call eco_files,$(ECO_B_SOURCE)),$(ECO_B_SYN_DIR))
+
+$(ECO_C_SYN_DIR)/$(SYN_TOP).v: $(ECO_C_SOURCE)/.patched $(wildcard constraints/*.sdc) tools/synth.tcl
+	$(call run_synthesis,$(call eco_files,$(ECO_C_SOURCE)),$(ECO_C_SYN_DIR))
 
 # Checks of the ECO A copy
 # The model's own checks and the aggregation unit bench run inside the copy, so they read its sources and cases.
@@ -77,3 +92,15 @@ eco-a-formal: $(ECO_A_SOURCE)/.patched
 	    FORMAL_DIR=$(abspath build/eco/a/formal) FORMAL_TASKS="$(ECO_A_FORMAL_TASKS)"
 	taskset -c $(ECO_CPUS) $(MAKE) --no-print-directory -f tests/formal/formal.mk formal \
 	    FORMAL_DIR=build/eco/a/formal_base FORMAL_TASKS=lane_rounding:truncated
+
+# Checks of the ECO C copy
+eco-c-model: $(ECO_C_SOURCE)/.patched
+	cd $(ECO_C_SOURCE) && PYTHONDONTWRITEBYTECODE=1 python3 model/test_model.py
+	cd $(ECO_C_SOURCE) && PYTHONDONTWRITEBYTECODE=1 python3 model/make_cases.py --check
+
+# Both unit benches, as for ECO B. The aggregation bench's core has ECO C's rounding input, which only the
+# copy's bench can drive, so the run fails until eco_c_tests.patch connects it.
+eco-c-unit: $(ECO_C_SOURCE)/.patched
+	$(MAKE) --no-print-directory -k -C $(ECO_C_SOURCE) -I $(CURDIR) -f $(CURDIR)/Makefile unit-aggregation \
+	    unit-saturation-status UNIT_AGGREGATION_DIR=$(abspath build/eco/c/unit/aggregation) \
+	    UNIT_SATURATION_DIR=$(abspath build/eco/c/unit/saturation_status) UNIT_CPUS=$(ECO_CPUS)

@@ -1,0 +1,518 @@
+ECO C: CONTROL bit 1, ROUNDING, chooses rounding to nearest (1, the reset value) or truncation (0) of the
+weighted products. A commit takes it with the table, it crosses to the core with the table and each pass copies it
+with its own table, so a tile uses the rounding of its commit. The model takes the rounding by tile, with 1 as
+its default, and the cases also give every tile's words under truncation.
+
+diff --git a/model/make_cases.py b/model/make_cases.py
+index 41a34de..577948f 100644
+--- a/model/make_cases.py
++++ b/model/make_cases.py
+@@ -227,6 +227,8 @@ class Case:
+         tree_words = []
+         disp_words = []
+         alternate_words = []
++        truncated_words = []
++        alternate_truncated_words = []
+         clipped = False
+         cycles = []
+         for luma, cost in self.tiles:
+@@ -238,16 +240,23 @@ class Case:
+             cost_words += model.cost_beats(cost)
+             tree_words += tree.pixel_words()
+             disp_words += result.words.tolist()
++            truncated = model.aggregate(tree, cost, self.table, 0)
++            clipped = clipped or truncated.clipped
++            truncated_words += truncated.words.tolist()
+             if self.alternate is not None:
+                 other = model.aggregate(tree, cost, self.alternate, round_bit)
+                 clipped = clipped or other.clipped
+                 alternate_words += other.words.tolist()
++                other_truncated = model.aggregate(tree, cost, self.alternate, 0)
++                clipped = clipped or other_truncated.clipped
++                alternate_truncated_words += other_truncated.words.tolist()
+ 
+         lines = [
+             GENERATOR_NOTE,
+             f"tiles {len(self.tiles)}",
+             f"round {round_bit}",
+             f"table_alt {int(self.alternate is not None)}",
++            "truncated 1",
+             f"clip {int(clipped)}",
+             "builder_cycles " + " ".join(str(value) for value in cycles),
+             f"description {self.description}",
+@@ -259,9 +268,11 @@ class Case:
+         write_lines(os.path.join(folder, "cost.hex"), cost_words, 16)
+         write_lines(os.path.join(folder, "tree.hex"), tree_words, 4)
+         write_lines(os.path.join(folder, "disp.hex"), disp_words, 4)
++        write_lines(os.path.join(folder, "disp_truncated.hex"), truncated_words, 4)
+         if self.alternate is not None:
+             write_lines(os.path.join(folder, "table_alt.hex"), self.alternate, 2)
+             write_lines(os.path.join(folder, "disp_alt.hex"), alternate_words, 4)
++            write_lines(os.path.join(folder, "disp_alt_truncated.hex"), alternate_truncated_words, 4)
+ 
+ 
+ # Cases
+diff --git a/model/test_model.py b/model/test_model.py
+index 4c48f20..e281852 100644
+--- a/model/test_model.py
++++ b/model/test_model.py
+@@ -24,11 +24,11 @@ def uniform_table(value):
+ class WeightedProduct(unittest.TestCase):
+ 
+     def test_truncation(self):
+-        self.assertEqual(model.weighted_product(128, 100), 50)
+-        self.assertEqual(model.weighted_product(128, 101), 50)
+-        self.assertEqual(model.weighted_product(255, 100), 99)
+-        self.assertEqual(model.weighted_product(255, 65535), 65279)
+-        self.assertEqual(model.weighted_product(0, 65535), 0)
++        self.assertEqual(model.weighted_product(128, 100, 0), 50)
++        self.assertEqual(model.weighted_product(128, 101, 0), 50)
++        self.assertEqual(model.weighted_product(255, 100, 0), 99)
++        self.assertEqual(model.weighted_product(255, 65535, 0), 65279)
++        self.assertEqual(model.weighted_product(0, 65535, 0), 0)
+ 
+     def test_rounding(self):
+         self.assertEqual(model.weighted_product(128, 101, 1), 51)
+@@ -44,14 +44,14 @@ class Passes(unittest.TestCase):
+         # Root cost 0, child cost 100: either table alone gives D(child) = 100
+         cost = np.array([[0], [100]])
+         for similarity, root in ((255, 99), (128, 50)):
+-            result = model.aggregate(two_node_tree(), cost, uniform_table(similarity))
++            result = model.aggregate(two_node_tree(), cost, uniform_table(similarity), 0)
+             self.assertEqual(result.upward.ravel().tolist(), [root, 100])
+             self.assertEqual(result.downward.ravel().tolist(), [root, 100])
+ 
+     def test_two_node_tree_split_tables(self):
+         # Upward pass at s = 255, downward at s = 128: 100 + floor(128 * (99 - 50) / 256) = 124
+         cost = np.array([[0], [100]])
+-        result = model.aggregate(two_node_tree(), cost, uniform_table(255), downward_table=uniform_table(128))
++        result = model.aggregate(two_node_tree(), cost, uniform_table(255), 0, downward_table=uniform_table(128))
+         self.assertEqual(result.downward.ravel().tolist(), [99, 124])
+ 
+     def test_child_sum_and_downward(self):
+@@ -59,7 +59,7 @@ class Passes(unittest.TestCase):
+         tree = model.Tree([0, 1, 2, 3], [0, 0, 0, 1], [0, 0, 1, 2])
+         table = [255, 128, 64] + [0] * (model.WEIGHTS - 3)
+         cost = np.array([[10], [20], [30], [40]])
+-        result = model.aggregate(tree, cost, table)
++        result = model.aggregate(tree, cost, table, 0)
+         # U(3) = 40, U(1) = 20 + 10 = 30, U(2) = 30, U(0) = 10 + 29 + 15 = 54
+         self.assertEqual(result.upward.ravel().tolist(), [54, 30, 30, 40])
+         # D(1) = 30 + floor(255 * (54 - 29) / 256) = 54, D(2) = 30 + floor(128 * 39 / 256) = 49,
+@@ -69,12 +69,12 @@ class Passes(unittest.TestCase):
+         self.assertFalse(result.clamped)
+ 
+     def test_child_sum_and_downward_rounded(self):
+-        # The same tree as above with this revision's rounded products
++        # The same tree as above with the products rounded, as after reset
+         tree = model.Tree([0, 1, 2, 3], [0, 0, 0, 1], [0, 0, 1, 2])
+         table = [255, 128, 64] + [0] * (model.WEIGHTS - 3)
+         cost = np.array([[10], [20], [30], [40]])
+         self.assertEqual(model.ROUNDING, 1)
+-        result = model.aggregate(tree, cost, table, model.ROUNDING)
++        result = model.aggregate(tree, cost, table)
+         # U(1) = 20 + floor((64 * 40 + 128) / 256) = 30, U(0) = 10 + 30 + floor((128 * 30 + 128) / 256) = 55
+         self.assertEqual(result.upward.ravel().tolist(), [55, 30, 30, 40])
+         # D(1) = 30 + floor((255 * (55 - 30) + 128) / 256) = 55, D(2) = 30 + floor((128 * 40 + 128) / 256) = 50,
+@@ -83,6 +83,19 @@ class Passes(unittest.TestCase):
+         self.assertFalse(result.clipped)
+         self.assertFalse(result.clamped)
+ 
++    def test_rounding_of_a_tile(self):
++        # A tile rounds unless its commit chose truncation
++        rng = np.random.default_rng(11)
++        luma = rng.integers(0, 256, model.PIXELS)
++        cost = rng.integers(0, 256, (model.PIXELS, model.DISPARITIES))
++        table = model.reset_table()
++        rounded = model.run_tile(luma, cost, table)
++        truncated = model.run_tile(luma, cost, table, 0)
++        self.assertEqual(rounded.words.tolist(), model.run_tile(luma, cost, table, 1).words.tolist())
++        self.assertNotEqual(rounded.words.tolist(), truncated.words.tolist())
++        # A rounded product is the truncated one or one more, so no upward cost falls
++        self.assertTrue(np.all(rounded.upward >= truncated.upward))
++
+     def test_clip_is_reported(self):
+         cost = np.array([[65535], [65535]])
+         result = model.aggregate(two_node_tree(), cost, uniform_table(255))
+@@ -190,7 +203,7 @@ class TreeOrder(unittest.TestCase):
+         self.assertEqual(flags, [0xF, 0x7, 0x5, 0x2, 0x7, 0x7, 0x7, 0x7, 0x3])
+ 
+         cost = np.array([[40], [10], [0], [30], [20], [50], [60], [0], [10]])
+-        result = model.aggregate(tree, cost, model.reset_table())
++        result = model.aggregate(tree, cost, model.reset_table(), 0)
+         self.assertEqual(result.upward.ravel().tolist(), [157, 13, 54, 118, 32, 58, 60, 0, 10])
+         self.assertEqual(result.downward.ravel().tolist(), [157, 157, 63, 157, 157, 66, 156, 52, 58])
+ 
+diff --git a/model/tree_aggregator_model.py b/model/tree_aggregator_model.py
+index 3a1cf7b..4148585 100644
+--- a/model/tree_aggregator_model.py
++++ b/model/tree_aggregator_model.py
+@@ -17,7 +17,8 @@ BUILDER_FIXED_CYCLES = 521
+ BUILDER_WORST_CYCLES = 2558
+ TREE_CYCLES_MAX = 4095
+ 
+-# Rounding bit of the weighted products in this revision: ECO A rounds to nearest
++# Reset value of CONTROL.ROUNDING. Each tile takes the rounding of the commit whose table it uses, so a tile
++# rounds its weighted products to nearest until software commits truncation.
+ ROUNDING = 1
+ 
+ 
+@@ -224,11 +225,11 @@ def build_tree(luma, width=TILE_WIDTH):
+ 
+ # Arithmetic
+ 
+-def weighted_product(similarity, value, round_bit=0):
++def weighted_product(similarity, value, round_bit=ROUNDING):
+     return (similarity * value + 128 * round_bit) >> 8
+ 
+ 
+-def upward(tree, cost, table, round_bit=0):
++def upward(tree, cost, table, round_bit=ROUNDING):
+     """U of every node; also whether any addition clipped."""
+     cost = np.asarray(cost, dtype=np.int64)
+     total = cost.copy()
+@@ -244,7 +245,7 @@ def upward(tree, cost, table, round_bit=0):
+     return result, clipped
+ 
+ 
+-def downward(tree, upward_cost, table, round_bit=0):
++def downward(tree, upward_cost, table, round_bit=ROUNDING):
+     """D of every node; also whether any addition clipped and whether the clamp at 0 acted."""
+     result = np.zeros_like(upward_cost)
+     clipped = False
+@@ -287,8 +288,9 @@ class TileResult:
+         self.disparity, self.margin, self.words = winner(downward_cost)
+ 
+ 
+-def aggregate(tree, cost, table, round_bit=0, downward_table=None):
+-    """Both passes and the winner; downward_table differs from table only to show a split tile."""
++def aggregate(tree, cost, table, round_bit=ROUNDING, downward_table=None):
++    """Both passes and the winner of one tile, with the table and rounding of its commit; downward_table differs
++    from table only to show a split tile."""
+     if downward_table is None:
+         downward_table = table
+     upward_cost, upward_clipped = upward(tree, cost, table, round_bit)
+@@ -296,7 +298,7 @@ def aggregate(tree, cost, table, round_bit=0, downward_table=None):
+     return TileResult(tree, upward_cost, downward_cost, upward_clipped or downward_clipped, clamped)
+ 
+ 
+-def run_tile(luma, cost, table, round_bit=0):
++def run_tile(luma, cost, table, round_bit=ROUNDING):
+     return aggregate(build_tree(luma), cost, table, round_bit)
+ 
+ 
+diff --git a/rtl/aggregation_core.sv b/rtl/aggregation_core.sv
+index ba3bade..ead8838 100644
+--- a/rtl/aggregation_core.sv
++++ b/rtl/aggregation_core.sv
+@@ -27,6 +27,7 @@ module aggregation_core #(
+ 
+   // Table and status
+   input  logic [255:0]         pending_table,
++  input  logic                 pending_rounding,
+   output logic                 core_busy,
+   output logic                 upward_clip,
+   output logic                 downward_clip,
+@@ -143,6 +144,7 @@ module aggregation_core #(
+   logic         down_first_pair;
+   logic         down_last_pair;
+   logic [255:0] upward_table;
++  logic         upward_rounding;
+ 
+   upward_pass #(.LANES(LANES)) u_upward_pass (
+     .clk               (clk),
+@@ -155,6 +157,7 @@ module aggregation_core #(
+     .start_first_pair  (up_first_pair),
+     .start_last_pair   (up_last_pair),
+     .pending_table     (pending_table),
++    .pending_rounding  (pending_rounding),
+     .order_ce          (up_order_ce),
+     .order_addr        (up_order_addr),
+     .order_rdata       (order_rdata),
+@@ -176,6 +179,7 @@ module aggregation_core #(
+     .down_first_pair   (down_first_pair),
+     .down_last_pair    (down_last_pair),
+     .table_copy        (upward_table),
++    .rounding_copy     (upward_rounding),
+     .saturation_clip   (upward_clip),
+     .active            (up_active)
+   );
+@@ -205,6 +209,7 @@ module aggregation_core #(
+     .start_first_pair  (down_first_pair),
+     .start_last_pair   (down_last_pair),
+     .upward_table      (upward_table),
++    .upward_rounding   (upward_rounding),
+     .order_ce          (down_order_ce),
+     .order_addr        (down_order_addr),
+     .order_rdata       (order_rdata),
+diff --git a/rtl/apb_registers.sv b/rtl/apb_registers.sv
+index 6e31cd1..e17bd1a 100644
+--- a/rtl/apb_registers.sv
++++ b/rtl/apb_registers.sv
+@@ -22,6 +22,7 @@ module apb_registers (
+   output logic         commit_start,
+   input  logic         commit_busy,
+   output logic [255:0] held_table,
++  output logic         held_rounding,
+ 
+   // Status from the core
+   input  logic         core_busy,
+@@ -70,6 +71,7 @@ module apb_registers (
+   assign error = !mapped | write_error;
+ 
+   // Read data
++  logic        rounding;
+   logic [31:0] status;
+   logic [31:0] read_data;
+ 
+@@ -80,6 +82,9 @@ module apb_registers (
+     if (select_identity) begin
+       read_data = IDENTITY;
+     end
++    if (select_control) begin
++      read_data = {30'd0, rounding, 1'b0};
++    end
+     if (select_status) begin
+       read_data = status;
+     end
+@@ -159,4 +164,15 @@ module apb_registers (
+     end
+   end
+ 
++  // Rounding, CONTROL bit 1, taken only by a write that commits
++  always_ff @(posedge pclk) begin
++    if (reset) begin
++      rounding <= 1'b1;
++    end else if (commit_start) begin
++      rounding <= apb_pwdata[1];
++    end
++  end
++
++  assign held_rounding = rounding;
++
+ endmodule
+diff --git a/rtl/downward_lane.sv b/rtl/downward_lane.sv
+index ffc5f30..73d19c4 100644
+--- a/rtl/downward_lane.sv
++++ b/rtl/downward_lane.sv
+@@ -20,6 +20,9 @@ module downward_lane (
+   // Stage Y
+   input  logic [7:0]  similarity,
+ 
++  // Both products
++  input  logic        round,
++
+   output logic [15:0] downward_cost,
+   output logic [15:0] downward_cost_delayed,
+ 
+@@ -43,7 +46,7 @@ module downward_lane (
+   weighted_product u_share (
+     .similarity (operand_similarity),
+     .value      (upward_value),
+-    .round      (1'b1),
++    .round      (round),
+     .product    (share)
+   );
+ 
+@@ -95,7 +98,7 @@ module downward_lane (
+   weighted_product u_product (
+     .similarity (similarity),
+     .value      (remainder_y),
+-    .round      (1'b1),
++    .round      (round),
+     .product    (product)
+   );
+ 
+diff --git a/rtl/downward_pass.sv b/rtl/downward_pass.sv
+index 26d2b55..d065575 100644
+--- a/rtl/downward_pass.sv
++++ b/rtl/downward_pass.sv
+@@ -17,6 +17,7 @@ module downward_pass #(
+   input  logic                  start_first_pair,
+   input  logic                  start_last_pair,
+   input  logic [255:0]          upward_table,
++  input  logic                  upward_rounding,
+ 
+   // Tree order buffers
+   output logic [1:0]            order_ce,
+@@ -196,6 +197,16 @@ module downward_pass #(
+     end
+   end
+ 
++  logic downward_rounding;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      downward_rounding <= 1'b1;
++    end else if (stage_valid[1] && stage_item[1] == 8'd0 && stage_first_pair[1]) begin
++      downward_rounding <= upward_rounding;
++    end
++  end
++
+   assign tree_release[0] = stage_valid[1] && stage_item[1] == LAST_ITEM && stage_last_pair[1] && !stage_tile_buffer[1];
+   assign tree_release[1] = stage_valid[1] && stage_item[1] == LAST_ITEM && stage_last_pair[1] && stage_tile_buffer[1];
+ 
+@@ -340,6 +351,7 @@ module downward_pass #(
+       .bypass_parent         (loop_bypass[lane]),
+       .root                  (loop_root[lane]),
+       .similarity            (loop_similarity[lane]),
++      .round                 (downward_rounding),
+       .downward_cost         (lane_cost[lane]),
+       .downward_cost_delayed (lane_cost_delayed[lane]),
+       .cost_clip             (lane_cost_clip[lane])
+diff --git a/rtl/table_crossing.sv b/rtl/table_crossing.sv
+index 828c7f4..4d1e26e 100644
+--- a/rtl/table_crossing.sv
++++ b/rtl/table_crossing.sv
+@@ -9,11 +9,13 @@ module table_crossing (
+   input  logic         commit_start,
+   output logic         commit_busy,
+   input  logic [255:0] held_table,
++  input  logic         held_rounding,
+ 
+   // Core side
+   input  logic         clk,
+   input  logic         core_reset,
+-  output logic [255:0] pending_table
++  output logic [255:0] pending_table,
++  output logic         pending_rounding
+ );
+ 
+   logic request;
+@@ -66,4 +68,13 @@ module table_crossing (
+     end
+   end
+ 
++  // Pending rounding, taken with the table
++  always_ff @(posedge clk) begin
++    if (core_reset) begin
++      pending_rounding <= 1'b1;
++    end else if (request_sync & !acknowledge) begin
++      pending_rounding <= held_rounding;
++    end
++  end
++
+ endmodule
+diff --git a/rtl/tree_aggregator.sv b/rtl/tree_aggregator.sv
+index d6fdcf6..41cb61b 100644
+--- a/rtl/tree_aggregator.sv
++++ b/rtl/tree_aggregator.sv
+@@ -103,6 +103,8 @@ module tree_aggregator (
+   logic         commit_busy;
+   logic [255:0] held_table;
+   logic [255:0] pending_table;
++  logic         held_rounding;
++  logic         pending_rounding;
+   logic         core_busy;
+   logic         core_busy_sync;
+   logic         tree_done;
+@@ -128,6 +130,7 @@ module tree_aggregator (
+     .commit_start       (commit_start),
+     .commit_busy        (commit_busy),
+     .held_table         (held_table),
++    .held_rounding      (held_rounding),
+     .core_busy          (core_busy_sync),
+     .tree_cycles        (tree_cycles_register),
+     .saturation         (saturation),
+@@ -135,14 +138,16 @@ module tree_aggregator (
+   );
+ 
+   table_crossing u_table_crossing (
+-    .pclk          (pclk),
+-    .apb_reset     (apb_reset),
+-    .commit_start  (commit_start),
+-    .commit_busy   (commit_busy),
+-    .held_table    (held_table),
+-    .clk           (clk),
+-    .core_reset    (crossing_reset),
+-    .pending_table (pending_table)
++    .pclk             (pclk),
++    .apb_reset        (apb_reset),
++    .commit_start     (commit_start),
++    .commit_busy      (commit_busy),
++    .held_table       (held_table),
++    .held_rounding    (held_rounding),
++    .clk              (clk),
++    .core_reset       (crossing_reset),
++    .pending_table    (pending_table),
++    .pending_rounding (pending_rounding)
+   );
+ 
+   status_crossing u_status_crossing (
+@@ -268,6 +273,7 @@ module tree_aggregator (
+     .core_order_addr     (core_order_addr),
+     .order_rdata         (order_rdata),
+     .pending_table       (pending_table),
++    .pending_rounding    (pending_rounding),
+     .core_busy           (core_busy),
+     .upward_clip         (upward_clip),
+     .downward_clip       (downward_clip),
+diff --git a/rtl/upward_lane.sv b/rtl/upward_lane.sv
+index dfe2e06..40135cc 100644
+--- a/rtl/upward_lane.sv
++++ b/rtl/upward_lane.sv
+@@ -17,6 +17,7 @@ module upward_lane (
+ 
+   // Stage Y
+   input  logic [7:0]  similarity,
++  input  logic        round,
+ 
+   output logic [15:0] result_value,
+   output logic [15:0] group_sum,
+@@ -85,7 +86,7 @@ module upward_lane (
+   weighted_product u_product (
+     .similarity (similarity),
+     .value      (cost_x),
+-    .round      (1'b1),
++    .round      (round),
+     .product    (product)
+   );
+ 
+diff --git a/rtl/upward_pass.sv b/rtl/upward_pass.sv
+index a7d646f..9cd9c3d 100644
+--- a/rtl/upward_pass.sv
++++ b/rtl/upward_pass.sv
+@@ -17,6 +17,7 @@ module upward_pass #(
+   input  logic                  start_first_pair,
+   input  logic                  start_last_pair,
+   input  logic [255:0]          pending_table,
++  input  logic                  pending_rounding,
+ 
+   // Tree order buffers
+   output logic [1:0]            order_ce,
+@@ -48,6 +49,7 @@ module upward_pass #(
+   output logic                  down_first_pair,
+   output logic                  down_last_pair,
+   output logic [255:0]          table_copy,
++  output logic                  rounding_copy,
+ 
+   // A clip on a sum that belongs to a node
+   output logic                  saturation_clip,
+@@ -204,6 +206,19 @@ module upward_pass #(
+ 
+   assign table_copy = upward_table;
+ 
++  // The rounding is copied with the table, on the free clock because the spare flops sit on its leaves.
++  logic upward_rounding;
++
++  always_ff @(posedge clk) begin
++    if (reset) begin
++      upward_rounding <= 1'b1;
++    end else if (stage_valid[1] && stage_item[1] == 8'd0 && stage_first_pair[1]) begin
++      upward_rounding <= pending_rounding;
++    end
++  end
++
++  assign rounding_copy = upward_rounding;
++
+   // Stage 2: bypass decode
+   // The children of a node form the sibling group that ended at its first child. If that child was one, two or three
+   // nodes back, its group sum is not yet readable from the accumulator and comes from the lanes instead.
+@@ -348,6 +363,7 @@ module upward_pass #(
+       .bypass_group      (loop_bypass[lane]),
+       .last_sibling      (loop_last[lane]),
+       .similarity        (loop_similarity[lane]),
++      .round             (upward_rounding),
+       .result_value      (lane_result[lane]),
+       .group_sum         (lane_group_sum[lane]),
+       .group_sum_delayed (lane_group_sum_delayed[lane]),
