@@ -256,7 +256,9 @@ luma down to 7 for w = 31. The weighted product of a similarity s and a cost x i
 
    wp(s, x) = floor((s * x + 128 * r) / 256)
 
-where r is 0 in the base design. ECO A sets r to 1, so that products round to nearest instead of truncating. A formal
+where r is 0 in the base design. ECO A sets r to 1, so that products round to nearest instead of truncating. ECO C
+makes r a setting of each tile: software writes it to CONTROL.ROUNDING, and a tile uses the rounding of the commit
+whose table it uses, 1 after reset. A formal
 proof shows that the ``weighted_product`` module gives exactly this value for every s and x and both values of r
 (``make formal-exact``, 13 s on commit ``8ea4760``, run record *Formal proof that no saturation clip rises*).
 
@@ -280,6 +282,9 @@ tile, and the downward pass copies the upward pass's copy when it starts the fir
 difference matters. Take a tree of two nodes, a root with C = 0 and a child with C = 100, joined by an edge whose
 similarity is changed from 255 to 128 between the passes. The upward pass gives U(root) = wp(255, 100) = 99, and the
 downward pass with the new table gives D(child) = 100 + wp(128, 99 - 50) = 124. Either table alone gives 100.
+
+In the ECO C revision the rounding travels with the table and each pass copies it with its own table, so a tile uses
+one rounding in both passes, apart from the back-to-back case given under ECO C below.
 
 Winner
 ------
@@ -657,13 +662,14 @@ What each reset does
      - Effect
    * - ``rst_n`` alone
      - Every tile in flight is discarded and every buffer toggle returns to buffer 0. The pending, upward and downward
-       tables return to the reset table. The APB registers keep their values, and so does TREE_CYCLES, until the next
-       tree finishes. A commit whose request is still raised when the core reset ends is carried out then. The
-       streams restart at the first beat of a tile.
+       tables return to the reset table, and in the ECO C revision the pending, upward and downward rounding return
+       to 1. The APB registers keep their values, and so does TREE_CYCLES, until the next tree finishes. A commit
+       whose request is still raised when the core reset ends is carried out then. The streams restart at the first
+       beat of a tile.
    * - ``presetn`` alone
      - The APB registers return to their reset values and COMMIT_BUSY clears. The core keeps its pending table, which
-       holds either the table before an interrupted commit or the committed one, never a mix. The streams are not
-       disturbed.
+       holds either the table before an interrupted commit or the committed one, never a mix. In the ECO C revision
+       ROUNDING returns to 1 and the core keeps its pending rounding. The streams are not disturbed.
    * - both
      - Everything returns to its reset value.
 
@@ -679,6 +685,12 @@ For the table commit, a core reset clears the core side of the four-phase handsh
 request high, the core side sees it once its reset ends, copies the held table and acknowledges. If the APB side had
 already dropped the request, it sees the acknowledge low and finishes. An APB reset drops the request. A core side that
 has already seen the request copies the held table, which is still stable, and the handshake then returns to idle.
+
+ECO C's rounding breaks the first rule. The core copies ROUNDING itself, and ROUNDING returns to 1 on an APB reset, so
+an APB reset that arrives while the core still has to copy a commit gives the core 1 instead of the committed
+rounding. At the block's clocks the core copies within about 3 ns of the commit, long before an APB reset can reach
+the register one ``pclk`` cycle later, so this needs the core in reset or ``clk`` stopped during the commit. The one
+bit can also change in the cycle in which the core samples it, and then settles to 0 or 1.
 
 For TREE_CYCLES, a core reset returns the core's toggle flag to 0. If it was 1, the APB side sees a toggle and
 captures the held value, which has not changed, so the register keeps its value. An APB reset returns TREE_CYCLES to
@@ -704,6 +716,10 @@ Every crossing has a wrapper, and every path between the domains carries a maxim
      - ``clk``
      - two-flop synchronizer
    * - held table, 256 bits
+     - ``pclk``
+     - ``clk``
+     - held data, qualified by the synchronized request
+   * - ROUNDING, ECO C
      - ``pclk``
      - ``clk``
      - held data, qualified by the synchronized request
@@ -885,9 +901,10 @@ because the tree is frozen for the ECOs.
 ECOs designed in
 ================
 
-Both ECOs are scripts on the routed database, with the macros, pins, power grid and clock tree frozen and at most 600
-instances added, resized or moved in each. New flip-flops join existing clock leaves and scan chains. We prepare both
-in the base design so that each stays within its limit.
+ECOs A and B are scripts on the routed database, with the macros, pins, power grid and clock tree frozen and at most
+600 instances added, resized or moved in each. New flip-flops join existing clock leaves and scan chains. We prepare
+both in the base design so that each stays within its limit. ECO C, in the last section, is a change of wiring
+only, on ECO B's routed database.
 
 ECO A, rounding
 ---------------
@@ -1031,3 +1048,63 @@ The flags take the passes' reset. The three new crossings are single registers i
 flag into ``pclk``, the clear request into ``clk``, and the synchronized request back into ``pclk``. The 15 new
 flip-flops join existing leaves of both clock trees, and scan chain 7 for the nine ``pclk`` flip-flops and chains 0
 to 6 for the six others.
+
+ECO C, selectable rounding
+--------------------------
+
+ECO C lets software choose between the rounding of ECO A and the truncation of the base, so that the choice does
+not wait for a new mask. CONTROL bit 1, ROUNDING, holds the choice, 1 to round to nearest and 0 to truncate, and
+resets to 1, so a block that software never configures behaves as ECO A and ECO B. The revision contains ECO B.
+
+ROUNDING is taken only by a commit, in the cycle in which the SIM_TABLE registers are copied into the held table,
+and it then goes the same way as the table. The core side of the table crossing loads a pending rounding together
+with the pending table, the upward pass copies it together with its table when it starts a tile's first pair, and
+the downward pass copies the upward pass's copy together with its own table. Every ``round`` input of the weighted
+products of a pass comes from that pass's copy: ``u_product`` in each upward lane, and ``u_share`` and ``u_product``
+in each downward lane. The interface gives the rule from the software side.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 8 8 42
+
+   * - Register
+     - Clock
+     - Reset
+     - Next state
+   * - ``u_apb_registers.rounding``
+     - ``pclk``
+     - APB, to 1
+     - bit 1 of the write data on a commit
+   * - ``u_table_crossing.pending_rounding``
+     - ``clk``
+     - core, to 1
+     - ``u_apb_registers.rounding`` in the cycle in which the pending table is loaded
+   * - ``u_aggregation_core.u_upward_pass.upward_rounding``
+     - ``clk``
+     - core, to 1
+     - the pending rounding in the cycle in which the upward pass copies the pending table
+   * - ``u_aggregation_core.u_downward_pass.downward_rounding``
+     - ``clk``
+     - core, to 1
+     - the upward pass's copy in the cycle in which the downward pass copies the upward pass's table
+
+The two pass copies sit on the free ``clk`` and not on their pass's gated clock, because the spare flip-flops of
+the layout sit on free clock leaves. They take their enables from the pass's stage registers, which hold still while
+the gate is closed. The register and the crossing add one bit beside the held table, under the same request, and
+ROUNDING stays still while the request is high, because no commit can complete while COMMIT_BUSY is 1.
+
+The passes read the rounding later than their table. The table is looked up in stage 2, and the lookup result
+travels with the node, but the rounding goes straight to the lanes, where the downward shares read it in stages 5
+and 6 and the products of both passes in stages 7 and 8. A pass takes the next tile's rounding when the next tile's
+first node is in stage 1, and with passes 512 cycles apart the last three nodes of the previous pass are still in
+stages 3 to 7 then. So when a tile starts right behind one that uses another rounding, the last pair of the earlier
+tile computes its last few products with the new rounding, which reaches U of its root and through that the whole
+downward pass of that pair. The interface lists the products. At the ports this shows as words of the earlier
+tile's last pair that can match neither rounding.
+
+Rounding changes values and nothing else, as in ECO A. The schedule, LAT and the 12 cycles per pixel are unchanged.
+The saturation bound holds for either rounding, since its step 1 holds for r = 0 and r = 1. The reference model takes
+the rounding of each tile, with 1 as its default, and the cases give every tile's words under both roundings
+(``disp.hex`` rounded and ``disp_truncated.hex`` truncated, and ``disp_alt_truncated.hex`` beside ``disp_alt.hex``
+where a case has a second table). The changes to the RTL, the model and the case generator are kept as one patch
+on ECO B's sources, and the layout change is described in *ECO patches*, section ECO C.
