@@ -19,12 +19,19 @@ The RTL of the base revision is frozen, so each ECO's changes to the sources are
    * - ``eco_b_tests.patch``
      - ECO B, after ``eco_b_rtl.patch``, where present
      - the benches' changes for ECO B
+   * - ``eco_c_rtl.patch``
+     - ECO C, after ECO B's patches
+     - CONTROL.ROUNDING and its copies in the core, the model's rounding by tile and the truncated cases
+   * - ``eco_c_tests.patch``
+     - ECO C, after ``eco_c_rtl.patch``, where present
+     - the benches' changes for ECO C
 
 ``make eco-a-source`` copies ``rtl``, ``tb``, ``model``, ``tests`` and ``design.json`` into ``build/eco/a/src``,
 applies the revision's patches in order, writes the cases again from the patched model and points the copy's
 ``design.json`` at the copy (its files, model and cases, with ``+cases=`` added to every bench run, since the bench
 runs from the repository root). ``make eco-b-source`` does the same in ``build/eco/b/src`` and fails when
-``eco_b_rtl.patch`` is missing. A change of a patch or of any copied file redoes the copy. Two runs of the same
+``eco_b_rtl.patch`` is missing, and ``make eco-c-source`` in ``build/eco/c/src``, failing when ``eco_c_rtl.patch``
+is missing. A change of a patch or of any copied file redoes the copy. Two runs of the same
 target at once remove each other's files, so run them one at a time.
 
 .. list-table::
@@ -32,17 +39,20 @@ target at once remove each other's files, so run them one at a time.
 
    * - Target
      - Result
-   * - ``eco-a-synth``, ``eco-b-synth``
-     - the copy synthesized with the base's recipe, in ``build/eco/a/syn`` and ``build/eco/b/syn``
-   * - ``eco-a-model``
+   * - ``eco-a-synth``, ``eco-b-synth``, ``eco-c-synth``
+     - the copy synthesized with the base's recipe, in ``build/eco/a/syn``, ``build/eco/b/syn`` and
+       ``build/eco/c/syn``
+   * - ``eco-a-model``, ``eco-c-model``
      - the model's checks and a comparison of the copy's cases with a fresh generation
    * - ``eco-a-unit``
      - the aggregation unit bench inside the copy
+   * - ``eco-c-unit``
+     - the aggregation and saturation status unit benches inside the copy, as ``eco-b-unit`` does for ECO B
    * - ``eco-a-formal``
      - the no-clip proofs on the copy's lanes and the rounding cover, which must fail on the base RTL
 
 The sign-off configuration of ECO A names ``build/eco/a/src/design.json`` and the netlist
-``build/eco/a/syn/tree_aggregator.v``.
+``build/eco/a/syn/tree_aggregator.v``, and those of ECO B and ECO C name their own copies in the same way.
 
 ECO B's memory fault
 --------------------
@@ -78,3 +88,56 @@ both resets over a held flag and a clear cut short by an APB reset, and catches 
 
 Both ECOs are in release 1.1 (``ab501e1``): each passed its release run, in which the design's own bench alone
 counts for the mutants check, with ECO B at 28 of 30 (run record *Whole sign-off of the three revisions*, section Release 1.1).
+
+
+ECO C, selectable rounding
+--------------------------
+
+ECO C makes the rounding of the weighted products a setting of software. CONTROL bit 1, ROUNDING, rounds to nearest
+at 1, its reset value, as ECO A does, and truncates at 0, as the base does. A write to CONTROL with COMMIT at 1 takes
+bit 1 with the table, the bit crosses to the core beside the held table, and each pass copies it with its own table,
+so a tile is aggregated with the rounding of the commit whose table it uses. The interface gives the rule and each
+reset alone, and the specification, section ECO C, gives the four new registers and the case in which a tile's last
+pair takes some products with the next tile's rounding.
+
+Sources
+~~~~~~~
+
+``eco_c_rtl.patch`` applies after ECO B's patches. It changes these sources of the copy:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Change
+   * - ``rtl/apb_registers.sv``
+     - register ``rounding``, set to bit 1 of the write data on a commit and read back in CONTROL bit 1
+   * - ``rtl/table_crossing.sv``
+     - register ``pending_rounding``, loaded with the pending table
+   * - ``rtl/upward_pass.sv``, ``rtl/downward_pass.sv``
+     - registers ``upward_rounding`` and ``downward_rounding`` on ``clk``, loaded with each pass's table
+   * - ``rtl/upward_lane.sv``, ``rtl/downward_lane.sv``
+     - a ``round`` input that drives the lane's weighted products in place of the constant 1
+   * - ``rtl/aggregation_core.sv``, ``rtl/tree_aggregator.sv``
+     - wiring
+   * - ``model/tree_aggregator_model.py``, ``model/test_model.py``
+     - the rounding of each tile, 1 unless given, and the model's checks with truncation named where they use it
+   * - ``model/make_cases.py``
+     - each case also gives its words under truncation
+
+The copy's cases therefore hold, beside the files of the base, ``disp_truncated.hex`` with every tile's words under
+truncation and the reset or case table, ``disp_alt_truncated.hex`` with the same under the second table where a
+case has one, and the key ``truncated 1`` in ``case.txt``. ``disp.hex`` and ``disp_alt.hex`` keep the rounded words
+of the reset value.
+
+The aggregation unit bench instantiates the core, which now has a rounding input. Only the bench's own patch can
+drive it, so ``make eco-c-unit`` fails until ``eco_c_tests.patch`` connects it. The design's own bench writes
+CONTROL with bit 1 at 0 when it commits, so every commit of the unchanged bench selects truncation, and its reads of
+CONTROL expect 0. ``eco_c_tests.patch`` holds the bench's changes for ECO C.
+
+Layout
+~~~~~~
+
+.. The layout part of ECO C (spare cells, rewiring on ECO B's routed database, its figures and checks) goes here.
+
+*To be written with the layout change.*
