@@ -46,7 +46,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # Placement
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/global_place_skip_io.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/io_placement.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/place_checks.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_DIR)/place_repair.tcl

@@ -25,6 +25,8 @@ UNITS = [
 CLOCK_TREE = ("clock tree", 0x000000)
 BUFFERS = ("port, hold, repair buffers", 0x9a9a9a)
 UNTRACED = ("not traced to a unit", 0xd8d8d8)
+SPARES = ("spare cells", 0xe4002b)
+SPARE_CELL = re.compile(r"^spare_")
 CLOCK_CELL = re.compile(r"^clkbuf_|_u_macro_clock_(feed_\d+_)?buffer$")
 BUFFER_CELL = re.compile(r"^(hold|rebuffer|load_slew|input|output)\d+$|^scan_chain_\d+_end$")
 PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -204,10 +206,12 @@ def main():
     macro_names = sorted((name for name in placed if placed[name][0] in macros), key=lambda name: placed[name][1:3])
     logic = {name for name in placed if name not in macro_names}
     unit, rounds = trace_units(design, logic)
-    classes = [(label, colour) for label, colour, _ in UNITS] + [CLOCK_TREE, BUFFERS, UNTRACED]
+    classes = [(label, colour) for label, colour, _ in UNITS] + [CLOCK_TREE, BUFFERS, UNTRACED, SPARES]
     members = collections.defaultdict(list)
     for name in logic:
-        if CLOCK_CELL.search(name):
+        if SPARE_CELL.match(name):
+            members[len(UNITS) + 3].append(name)
+        elif CLOCK_CELL.search(name):
             members[len(UNITS)].append(name)
         elif BUFFER_CELL.match(name):
             members[len(UNITS) + 1].append(name)
