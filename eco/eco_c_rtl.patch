@@ -1,7 +1,8 @@
 ECO C: CONTROL bit 1, ROUNDING, chooses rounding to nearest (1, the reset value) or truncation (0) of the
 weighted products. A commit takes it with the table, it crosses to the core with the table and each pass copies it
-with its own table, so a tile uses the rounding of its commit. The model takes the rounding by tile, with 1 as
-its default, and the cases also give every tile's words under truncation.
+with its own table. Registers behind each copy bring it to the products when the tile's first node reaches them,
+so every product of a tile uses the rounding of its commit, also right behind the tile before. The model takes the
+rounding by tile, with 1 as its default, and the cases also give every tile's words under truncation.
 
 diff --git a/model/make_cases.py b/model/make_cases.py
 index 41a34de..577948f 100644
@@ -292,39 +293,40 @@ index 6e31cd1..e17bd1a 100644
 +
  endmodule
 diff --git a/rtl/downward_lane.sv b/rtl/downward_lane.sv
-index ffc5f30..73d19c4 100644
+index ffc5f30..621e54a 100644
 --- a/rtl/downward_lane.sv
 +++ b/rtl/downward_lane.sv
-@@ -20,6 +20,9 @@ module downward_lane (
+@@ -20,6 +20,10 @@ module downward_lane (
    // Stage Y
    input  logic [7:0]  similarity,
  
-+  // Both products
-+  input  logic        round,
++  // Rounding of the share and of the product
++  input  logic        share_round,
++  input  logic        product_round,
 +
    output logic [15:0] downward_cost,
    output logic [15:0] downward_cost_delayed,
  
-@@ -43,7 +46,7 @@ module downward_lane (
+@@ -43,7 +47,7 @@ module downward_lane (
    weighted_product u_share (
      .similarity (operand_similarity),
      .value      (upward_value),
 -    .round      (1'b1),
-+    .round      (round),
++    .round      (share_round),
      .product    (share)
    );
  
-@@ -95,7 +98,7 @@ module downward_lane (
+@@ -95,7 +99,7 @@ module downward_lane (
    weighted_product u_product (
      .similarity (similarity),
      .value      (remainder_y),
 -    .round      (1'b1),
-+    .round      (round),
++    .round      (product_round),
      .product    (product)
    );
  
 diff --git a/rtl/downward_pass.sv b/rtl/downward_pass.sv
-index 26d2b55..d065575 100644
+index 26d2b55..fab6e6b 100644
 --- a/rtl/downward_pass.sv
 +++ b/rtl/downward_pass.sv
 @@ -17,6 +17,7 @@ module downward_pass #(
@@ -335,7 +337,7 @@ index 26d2b55..d065575 100644
  
    // Tree order buffers
    output logic [1:0]            order_ce,
-@@ -196,6 +197,16 @@ module downward_pass #(
+@@ -196,6 +197,24 @@ module downward_pass #(
      end
    end
  
@@ -349,14 +351,23 @@ index 26d2b55..d065575 100644
 +    end
 +  end
 +
++  // As in the upward pass, the copy reaches each product when the tile's first node does: the shares in stage 5,
++  // three registers on, and the remainders' products in stage 7, five registers on.
++  logic [4:0] downward_rounding_delay;
++
++  always_ff @(posedge clk) begin
++    downward_rounding_delay <= {downward_rounding_delay[3:0], downward_rounding};
++  end
++
    assign tree_release[0] = stage_valid[1] && stage_item[1] == LAST_ITEM && stage_last_pair[1] && !stage_tile_buffer[1];
    assign tree_release[1] = stage_valid[1] && stage_item[1] == LAST_ITEM && stage_last_pair[1] && stage_tile_buffer[1];
  
-@@ -340,6 +351,7 @@ module downward_pass #(
+@@ -340,6 +359,8 @@ module downward_pass #(
        .bypass_parent         (loop_bypass[lane]),
        .root                  (loop_root[lane]),
        .similarity            (loop_similarity[lane]),
-+      .round                 (downward_rounding),
++      .share_round           (downward_rounding_delay[2]),
++      .product_round         (downward_rounding_delay[4]),
        .downward_cost         (lane_cost[lane]),
        .downward_cost_delayed (lane_cost_delayed[lane]),
        .cost_clip             (lane_cost_clip[lane])
@@ -469,7 +480,7 @@ index dfe2e06..40135cc 100644
    );
  
 diff --git a/rtl/upward_pass.sv b/rtl/upward_pass.sv
-index a7d646f..9cd9c3d 100644
+index a7d646f..aff15df 100644
 --- a/rtl/upward_pass.sv
 +++ b/rtl/upward_pass.sv
 @@ -17,6 +17,7 @@ module upward_pass #(
@@ -488,7 +499,7 @@ index a7d646f..9cd9c3d 100644
  
    // A clip on a sum that belongs to a node
    output logic                  saturation_clip,
-@@ -204,6 +206,19 @@ module upward_pass #(
+@@ -204,6 +206,27 @@ module upward_pass #(
  
    assign table_copy = upward_table;
  
@@ -505,14 +516,22 @@ index a7d646f..9cd9c3d 100644
 +
 +  assign rounding_copy = upward_rounding;
 +
++  // The copy changes when the tile's first node is in stage 1, but the last node of the tile before can still be
++  // weighted in stage 8. Five registers bring the copy to the lanes when the first node reaches stage 7.
++  logic [4:0] upward_rounding_delay;
++
++  always_ff @(posedge clk) begin
++    upward_rounding_delay <= {upward_rounding_delay[3:0], upward_rounding};
++  end
++
    // Stage 2: bypass decode
    // The children of a node form the sibling group that ended at its first child. If that child was one, two or three
    // nodes back, its group sum is not yet readable from the accumulator and comes from the lanes instead.
-@@ -348,6 +363,7 @@ module upward_pass #(
+@@ -348,6 +371,7 @@ module upward_pass #(
        .bypass_group      (loop_bypass[lane]),
        .last_sibling      (loop_last[lane]),
        .similarity        (loop_similarity[lane]),
-+      .round             (upward_rounding),
++      .round             (upward_rounding_delay[4]),
        .result_value      (lane_result[lane]),
        .group_sum         (lane_group_sum[lane]),
        .group_sum_delayed (lane_group_sum_delayed[lane]),
