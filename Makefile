@@ -30,8 +30,9 @@ help:
 	@echo "make flow-place   floorplan and placement to build/flow"
 	@echo "make eco-a        ECO A: patched copy, its synthesis, and the stage on the base's routed database"
 	@echo "make eco-b        ECO B on ECO A's routed database"
-	@echo "make views        hand-off views of a revision to build/views/REVISION (REVISION=base|eco_a|eco_b)"
-	@echo "make picture      picture of a routed revision's units (PICTURE_REVISION=base|eco_a|eco_b)"
+	@echo "make eco-c        ECO C, wiring only, on ECO B's routed database"
+	@echo "make views        hand-off views of a revision to build/views/REVISION (REVISION=base|eco_a|eco_b|eco_c)"
+	@echo "make picture      picture of a routed revision's units (PICTURE_REVISION=base|eco_a|eco_b|eco_c)"
 	@echo "make signoff      every revision from a clean checkout, the whole sign-off and the own checks of each"
 
 # Reference model and test cases
@@ -74,9 +75,10 @@ check-floorplan: placed
 	$(MAKE) --no-print-directory flow-check
 
 # The ECO revisions' patched sources against the locked limits and their bench
-eco-function: eco-a-source eco-b-source
+eco-function: eco-a-source eco-b-source eco-c-source
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco_a --only lock,design,bench --out build/signoff/eco_a-function
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco_b --only lock,design,bench --out build/signoff/eco_b-function
+	signoff run $(SIGNOFF_CONFIG) -D variant=eco_c --only lock,design,bench --out build/signoff/eco_c-function
 
 # Landing checks
 CI_STEPS = model-test function unit-aggregation unit-tree-builder eco-function placed check-floorplan \
@@ -95,7 +97,7 @@ routed: synth
 feed-points: routed
 	python3 scripts/feed_points.py $(ROUTED_DEF) signoff/feed_points.toml
 
-# ECO revisions, each a script on a routed database: A on the base, B on A
+# ECO revisions, each a script on a routed database: A on the base, B on A, C on B
 ECO_STAGE = $(MAKE) --no-print-directory -f tools/flow.mk flow-eco
 
 eco-a: routed eco-a-synth
@@ -104,19 +106,22 @@ eco-a: routed eco-a-synth
 eco-b: eco-a eco-b-synth
 	$(ECO_STAGE) FLOW_VARIANT=eco_b ECO_FROM=eco_a ECO_SCRIPT=flow/eco_b.tcl
 
+eco-c: eco-b eco-c-synth
+	$(ECO_STAGE) FLOW_VARIANT=eco_c ECO_FROM=eco_b ECO_SCRIPT=flow/eco_c.tcl
+
 # Whole sign-off of every revision from a clean build, then the project's own checks on each final layout.
 # The sign-off sessions run one at a time on SIGNOFF_CPUS. The own checks of all three revisions run beside them
 # on CHECK_CPUS, sharing CHECK_JOBS job slots, and every tool keeps its own fixed thread count, so the results
 # equal those of a serial run. Every revision is judged even when one fails, and the target fails at the end if
 # any did.
-REVISIONS = base eco_a eco_b
+REVISIONS = base eco_a eco_b eco_c
 SIGNOFF_CPUS ?= 7-14
 CHECK_CPUS ?= 0-6
 CHECK_JOBS ?= 7
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff/logs
 
-signoff: routed eco-a eco-b
+signoff: routed eco-a eco-b eco-c
 	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 	taskset -c $(CHECK_CPUS) $(MAKE) --no-print-directory -j $(CHECK_JOBS) $(addprefix own-checks-,$(REVISIONS)) \
 	    CHECK_CPUS=$(CHECK_CPUS) & checks=$$!; \
@@ -151,6 +156,7 @@ $(addprefix own-checks-,$(REVISIONS)): own-checks-%:
 # The ECO revisions keep the power grid of their start: the same VDD and VSS special wires and vias
 GRID_START_eco_a = $(FLOW_WORK)/results/asap7/tree_aggregator/base/6_final.def
 GRID_START_eco_b = $(FLOW_WORK)/results/asap7/tree_aggregator/eco_a/6_final.def
+GRID_START_eco_c = $(FLOW_WORK)/results/asap7/tree_aggregator/eco_b/6_final.def
 
 grid-frozen:
 	python3 scripts/grid_frozen.py $(GRID_START_$(REVISION)) $(REVISION_RESULTS)/6_final.def
@@ -164,8 +170,9 @@ REVISION_DESIGN = $(if $(filter base,$(REVISION)),design.json,build/eco/$(subst 
 REVISION_TESTS_base = formal unit-aggregation unit-tree-builder
 REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
 REVISION_TESTS_eco_b = eco-b-unit
+REVISION_TESTS_eco_c = eco-c-unit
 
-.PHONY: feed-points eco-a eco-b eco-function revision-checks grid-frozen $(addprefix own-checks-,$(REVISIONS))
+.PHONY: feed-points eco-a eco-b eco-c eco-function revision-checks grid-frozen $(addprefix own-checks-,$(REVISIONS))
 
 revision-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=build/scan/$(REVISION) \

@@ -13,8 +13,8 @@ PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # Only the DEF is read, so a database newer than it is refused rather than drawn from an older copy.
 picture:
-	@case "$(PICTURE_REVISION)" in base|eco_a|eco_b) ;; \
-	    *) echo "picture: PICTURE_REVISION is '$(PICTURE_REVISION)', not base, eco_a or eco_b"; exit 1;; esac
+	@case "$(PICTURE_REVISION)" in base|eco_a|eco_b|eco_c) ;; \
+	    *) echo "picture: PICTURE_REVISION is '$(PICTURE_REVISION)', not base, eco_a, eco_b or eco_c"; exit 1;; esac
 	@test -f $(PICTURE_DEF) || { echo "picture: $(PICTURE_REVISION) is not routed, $(PICTURE_DEF) does not exist"; exit 1; }
 	@test ! $(PICTURE_LAYOUT)/6_final.odb -nt $(PICTURE_DEF) || \
 	    { echo "picture: $(PICTURE_DEF) is older than 6_final.odb beside it, write the DEF again first"; exit 1; }
