@@ -475,35 +475,8 @@ the cycle in which it loads the pending table. Each pass copies the rounding wit
 aggregated with one rounding in both passes, the rounding of the commit whose table it uses. The rules of "Which
 tile uses a table" hold for the rounding unchanged, with the same window of 20 ``clk`` cycles, and a tile never uses
 the table of one commit with the rounding of another. A commit while a tile is in flight does not change that tile,
-apart from the case that follows.
-
-Change between back-to-back tiles
----------------------------------
-
-The passes read the rounding a few cycles later than their table, and the RTL of the ECO C revision switches both
-passes to the new rounding when they take the next tile's table. When tile n + 1 starts right behind tile n and uses
-a different rounding, the last nodes of tile n's last pair (pair 5, disparities 80 to 95) are computed with tile
-n + 1's rounding. This happens when the upward pass of tile n + 1's pair 0 starts at most 516 cycles after the start
-of the upward pass of tile n's pair 5, which is the case whenever the cost stream runs at full rate. With the
-upward passes 512 cycles apart, these products of that pair take the new rounding (positions in breadth-first
-order, position 0 being the root):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 75
-
-   * - Pass
-     - Products with tile n + 1's rounding
-   * - upward
-     - position 1 on both slices and position 2 on the odd slice, which enter U of the root and so D of every
-       pixel of the pair
-   * - downward
-     - position 255 (both products, both slices), position 254 (its own share on the odd slice, the weighted
-       remainder on both) and position 253 (the weighted remainder on the odd slice)
-
-The output words of such a tile can therefore differ from the model's for either rounding, in the disparities of
-its last pair. A change of rounding while the passes are idle, or with more than 516 cycles between the two upward
-pass starts, leaves every tile with one rounding.
+and every product of a tile uses its rounding, also when the tile follows one with the other rounding right behind
+it at full rate.
 
 Resets
 ------

@@ -284,7 +284,7 @@ similarity is changed from 255 to 128 between the passes. The upward pass gives 
 downward pass with the new table gives D(child) = 100 + wp(128, 99 - 50) = 124. Either table alone gives 100.
 
 In the ECO C revision the rounding travels with the table and each pass copies it with its own table, so a tile uses
-one rounding in both passes, apart from the back-to-back case given under ECO C below.
+one rounding in both passes and in every product, as given under ECO C below.
 
 Winner
 ------
@@ -1060,8 +1060,8 @@ ROUNDING is taken only by a commit, in the cycle in which the SIM_TABLE register
 and it then goes the same way as the table. The core side of the table crossing loads a pending rounding together
 with the pending table, the upward pass copies it together with its table when it starts a tile's first pair, and
 the downward pass copies the upward pass's copy together with its own table. Every ``round`` input of the weighted
-products of a pass comes from that pass's copy: ``u_product`` in each upward lane, and ``u_share`` and ``u_product``
-in each downward lane. The interface gives the rule from the software side.
+products of a pass comes from that pass's copy, through the delay registers below: ``u_product`` in each upward
+lane, and ``u_share`` and ``u_product`` in each downward lane. The interface gives the rule from the software side.
 
 .. list-table::
    :header-rows: 1
@@ -1093,14 +1093,25 @@ the layout sit on free clock leaves. They take their enables from the pass's sta
 the gate is closed. The register and the crossing add one bit beside the held table, under the same request, and
 ROUNDING stays still while the request is high, because no commit can complete while COMMIT_BUSY is 1.
 
-The passes read the rounding later than their table. The table is looked up in stage 2, and the lookup result
-travels with the node, but the rounding goes straight to the lanes, where the downward shares read it in stages 5
-and 6 and the products of both passes in stages 7 and 8. A pass takes the next tile's rounding when the next tile's
-first node is in stage 1, and with passes 512 cycles apart the last three nodes of the previous pass are still in
-stages 3 to 7 then. So when a tile starts right behind one that uses another rounding, the last pair of the earlier
-tile computes its last few products with the new rounding, which reaches U of its root and through that the whole
-downward pass of that pair. The interface lists the products. At the ports this shows as words of the earlier
-tile's last pair that can match neither rounding.
+The passes read the rounding later than they look up the table. A pass copies the rounding when the tile's first
+node is in stage 1, but the downward shares read it in stages 5 and 6 and the products of both passes in stages 7
+and 8. With passes 512 cycles apart, the last nodes of the tile before are still in those stages when the copy
+changes, so the copy would reach the end of that tile. Each pass therefore sends its copy through registers on the
+free ``clk``, one a cycle, as the node moves through its stages: five registers for the upward products and the
+downward remainders' products (stage 1 to stage 7), three for the downward shares (stage 1 to stage 5). The node
+pipeline never stalls while it holds a node, so every product of a tile uses the tile's rounding, also when the tile
+follows one with the other rounding at full rate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Register
+     - Feeds
+   * - ``u_aggregation_core.u_upward_pass.upward_rounding_delay[4:0]``
+     - bit 4: ``round`` of ``u_product`` in every upward lane
+   * - ``u_aggregation_core.u_downward_pass.downward_rounding_delay[4:0]``
+     - bit 2: ``round`` of ``u_share``, bit 4: ``round`` of ``u_product``, in every downward lane
 
 Rounding changes values and nothing else, as in ECO A. The schedule, LAT and the 12 cycles per pixel are unchanged.
 The saturation bound holds for either rounding, since its step 1 holds for r = 0 and r = 1. The reference model takes
