@@ -1,9 +1,8 @@
 ECO C bench changes: every commit writes CONTROL.ROUNDING in bit 1 and CONTROL reads it back; table events carry
 the rounding, and each verdict picks among the case's rounded and truncated results. The table switch run goes on
 with both settings and commits while tiles stream, and the first reset run with each reset while ROUNDING is 0.
-The reset sweeps commit truncation, the apb run cuts a SATURATION clear short with presetn in the cycle of its
-write, and the case generator writes the words of a tile whose last pair ends under the next tile's rounding,
-accepted only with +back_to_back. The aggregation unit bench drives the core's rounding input.
+The reset sweeps commit truncation, and the apb run cuts a SATURATION clear short with presetn in the cycle of its
+write. The aggregation unit bench drives the core's rounding input.
 
 diff --git a/design.json b/design.json
 index d150c4f..5b8b70d 100644
@@ -18,104 +17,8 @@ index d150c4f..5b8b70d 100644
        "+test=random +seed=1",
        "+test=random +seed=2"
      ],
-diff --git a/model/make_cases.py b/model/make_cases.py
-index 577948f..3a51a9f 100644
---- a/model/make_cases.py
-+++ b/model/make_cases.py
-@@ -200,6 +200,54 @@ def half_tie_cost(rng):
-     return cost
- 
- 
-+# Back-to-back tiles of different rounding
-+# When tile n + 1 starts its upward pass 512 cycles after tile n's last pair and uses the other rounding, a few
-+# products of tile n's last pair (pair 5, disparities 80 to 95) take tile n + 1's rounding. The interface lists
-+# them by breadth-first position, for the even slice (disparities 80 to 87) and the odd slice (88 to 95).
-+LAST_PAIR = slice(80, 96)
-+EVEN_SLICE = slice(80, 88)
-+ODD_SLICE = slice(88, 96)
-+
-+
-+def back_to_back(tree, cost, table, round_bit):
-+    """Output words of a tile whose last pair's listed products use the other rounding."""
-+    other = 1 - round_bit
-+    position = {node: index for index, node in enumerate(tree.order)}
-+
-+    total = np.asarray(cost, dtype=np.int64).copy()
-+    upward = np.zeros_like(total)
-+    for node in reversed(tree.order):
-+        upward[node] = np.minimum(total[node], model.COST_MAX)
-+        if node == tree.root:
-+            continue
-+        rounding = np.full(model.DISPARITIES, round_bit)
-+        if position[node] == 1:
-+            rounding[LAST_PAIR] = other
-+        if position[node] == 2:
-+            rounding[ODD_SLICE] = other
-+        total[tree.parent[node]] += model.weighted_product(table[tree.weight[node]], upward[node], rounding)
-+
-+    downward = np.zeros_like(upward)
-+    downward[tree.root] = upward[tree.root]
-+    for index, node in enumerate(tree.order[1:], 1):
-+        share_rounding = np.full(model.DISPARITIES, round_bit)
-+        remainder_rounding = np.full(model.DISPARITIES, round_bit)
-+        if index == 255:
-+            share_rounding[LAST_PAIR] = other
-+            remainder_rounding[LAST_PAIR] = other
-+        if index == 254:
-+            share_rounding[ODD_SLICE] = other
-+            remainder_rounding[LAST_PAIR] = other
-+        if index == 253:
-+            remainder_rounding[ODD_SLICE] = other
-+        similarity = table[tree.weight[node]]
-+        share = model.weighted_product(similarity, upward[node], share_rounding)
-+        remainder = np.maximum(downward[tree.parent[node]] - share, 0)
-+        total = upward[node] + model.weighted_product(similarity, remainder, remainder_rounding)
-+        downward[node] = np.minimum(total, model.COST_MAX)
-+    return model.winner(downward)[2]
-+
-+
- # Files
- 
- def write_lines(path, values, digits):
-@@ -229,6 +277,7 @@ class Case:
-         alternate_words = []
-         truncated_words = []
-         alternate_truncated_words = []
-+        tail_words = {}
-         clipped = False
-         cycles = []
-         for luma, cost in self.tiles:
-@@ -250,6 +299,11 @@ class Case:
-                 other_truncated = model.aggregate(tree, cost, self.alternate, 0)
-                 clipped = clipped or other_truncated.clipped
-                 alternate_truncated_words += other_truncated.words.tolist()
-+            tables = [("", self.table)] + ([("_alt", self.alternate)] if self.alternate is not None else [])
-+            for table_name, table in tables:
-+                for rounding_name, rounding in (("", round_bit), ("_truncated", 0)):
-+                    words = back_to_back(tree, cost, table, rounding).tolist()
-+                    tail_words.setdefault(f"disp{table_name}{rounding_name}_tail.hex", []).extend(words)
- 
-         lines = [
-             GENERATOR_NOTE,
-@@ -257,6 +311,7 @@ class Case:
-             f"round {round_bit}",
-             f"table_alt {int(self.alternate is not None)}",
-             "truncated 1",
-+            "tail 1",
-             f"clip {int(clipped)}",
-             "builder_cycles " + " ".join(str(value) for value in cycles),
-             f"description {self.description}",
-@@ -273,6 +328,8 @@ class Case:
-             write_lines(os.path.join(folder, "table_alt.hex"), self.alternate, 2)
-             write_lines(os.path.join(folder, "disp_alt.hex"), alternate_words, 4)
-             write_lines(os.path.join(folder, "disp_alt_truncated.hex"), alternate_truncated_words, 4)
-+        for name, words in tail_words.items():
-+            write_lines(os.path.join(folder, name), words, 4)
- 
- 
- # Cases
 diff --git a/tb/tree_aggregator_tb.sv b/tb/tree_aggregator_tb.sv
-index ff4d086..986c45d 100644
+index ff4d086..9b973f9 100644
 --- a/tb/tree_aggregator_tb.sv
 +++ b/tb/tree_aggregator_tb.sv
 @@ -44,6 +44,7 @@ module tree_aggregator_tb;
@@ -126,39 +29,22 @@ index ff4d086..986c45d 100644
  
    // Case storage
    localparam int SLOTS = 2;
-@@ -53,6 +54,11 @@ module tree_aggregator_tb;
+@@ -53,6 +54,9 @@ module tree_aggregator_tb;
    // Result files and checking rules
    localparam int FILE_BASE = 1;
    localparam int FILE_ALT = 2;
 +  localparam int FILE_BASE_TRUNCATED = 4;
 +  localparam int FILE_ALT_TRUNCATED = 8;
-+  localparam int TAIL_SHIFT = 4;
-+  localparam int PURE_FILES = 15;
-+  localparam int RESULT_FILES = 8;
++  localparam int RESULT_FILES = 4;
    localparam int CHECK_EVENTS = 0;
    localparam int CHECK_FILES = 1;
    localparam int CHECK_RULE = 2;
-@@ -60,6 +66,10 @@ module tree_aggregator_tb;
-   localparam int RULE_NEW = 0;
-   localparam int RULE_EITHER = 1;
- 
-+  // A tile whose next tile starts its upward pass within this many cycles of its own last pair may end that
-+  // pair with some products under the next tile's rounding
-+  localparam int BACK_TO_BACK_CYCLES = 516;
-+
-   typedef struct {
-     int kind;
-     int files;
-@@ -229,12 +239,21 @@ module tree_aggregator_tb;
+@@ -229,12 +233,16 @@ module tree_aggregator_tb;
    logic [31:0] luma_memory [SLOTS * MAX_TILES * LUMA_BEATS];
    logic [15:0] disp_memory [SLOTS * MAX_TILES * TILE_PIXELS];
    logic [15:0] disp_alt_memory [SLOTS * MAX_TILES * TILE_PIXELS];
 +  logic [15:0] disp_truncated_memory [SLOTS * MAX_TILES * TILE_PIXELS];
 +  logic [15:0] disp_alt_truncated_memory [SLOTS * MAX_TILES * TILE_PIXELS];
-+  logic [15:0] disp_tail_memory [SLOTS * MAX_TILES * TILE_PIXELS];
-+  logic [15:0] disp_alt_tail_memory [SLOTS * MAX_TILES * TILE_PIXELS];
-+  logic [15:0] disp_truncated_tail_memory [SLOTS * MAX_TILES * TILE_PIXELS];
-+  logic [15:0] disp_alt_truncated_tail_memory [SLOTS * MAX_TILES * TILE_PIXELS];
    logic [7:0]  table_memory [SLOTS * WEIGHTS];
    logic [7:0]  table_alt_memory [SLOTS * WEIGHTS];
    int          case_tiles [SLOTS];
@@ -166,40 +52,36 @@ index ff4d086..986c45d 100644
    int          case_builder_count;
    bit          case_has_alt [SLOTS];
 +  bit          case_has_truncated [SLOTS];
-+  bit          case_has_tail [SLOTS];
 +  int          case_round [SLOTS];
    string       case_name [SLOTS];
  
    function automatic bit file_exists(string path);
-@@ -253,6 +272,8 @@ module tree_aggregator_tb;
+@@ -253,6 +261,7 @@ module tree_aggregator_tb;
      int value;
      int tiles;
      int alternate;
 +    int truncated;
-+    int tail;
  
      folder = {case_root, "/", name};
      case_name[slot] = name;
-@@ -260,6 +281,9 @@ module tree_aggregator_tb;
+@@ -260,6 +269,8 @@ module tree_aggregator_tb;
        case_builder_count = 0;
      case_tiles[slot] = 0;
      case_has_alt[slot] = 1'b0;
 +    case_has_truncated[slot] = 1'b0;
-+    case_has_tail[slot] = 1'b0;
 +    case_round[slot] = 1;
      handle = $fopen({folder, "/case.txt"}, "r");
      if (handle == 0) begin
        fail($sformatf("case %s is missing (%s/case.txt)", name, folder));
-@@ -267,6 +291,8 @@ module tree_aggregator_tb;
+@@ -267,6 +278,7 @@ module tree_aggregator_tb;
      end
      tiles = 0;
      alternate = 0;
 +    truncated = 0;
-+    tail = 0;
      while (!$feof(handle)) begin
        line = "";
        void'($fgets(line, handle));
-@@ -274,6 +300,12 @@ module tree_aggregator_tb;
+@@ -274,6 +286,10 @@ module tree_aggregator_tb;
          tiles = value;
        if ($sscanf(line, "table_alt %d", value) == 1)
          alternate = value;
@@ -207,12 +89,10 @@ index ff4d086..986c45d 100644
 +        case_round[slot] = value;
 +      if ($sscanf(line, "truncated %d", value) == 1)
 +        truncated = value;
-+      if ($sscanf(line, "tail %d", value) == 1)
-+        tail = value;
        if (slot == 0 && line.len() > 15 && line.substr(0, 14) == "builder_cycles ")
          read_builder_cycles(line.substr(15, line.len() - 1));
      end
-@@ -307,6 +339,42 @@ module tree_aggregator_tb;
+@@ -307,6 +323,21 @@ module tree_aggregator_tb;
        $readmemh({folder, "/table_alt.hex"}, table_alt_memory, slot * WEIGHTS, slot * WEIGHTS + WEIGHTS - 1);
        case_has_alt[slot] = 1'b1;
      end
@@ -231,31 +111,10 @@ index ff4d086..986c45d 100644
 +                  slot * MAX_TILES * TILE_PIXELS + tiles * TILE_PIXELS - 1);
 +      case_has_truncated[slot] = 1'b1;
 +    end
-+
-+    // Results of a tile followed back to back by one of the other rounding
-+    if (tail != 0) begin
-+      if (truncated == 0 || !file_exists({folder, "/disp_tail.hex"}) || !file_exists({folder, "/disp_truncated_tail.hex"})
-+          || (alternate != 0 && (!file_exists({folder, "/disp_alt_tail.hex"})
-+                                 || !file_exists({folder, "/disp_alt_truncated_tail.hex"})))) begin
-+        fail($sformatf("case %s names back-to-back results but lacks their files", name));
-+        return;
-+      end
-+      $readmemh({folder, "/disp_tail.hex"}, disp_tail_memory, slot * MAX_TILES * TILE_PIXELS,
-+                slot * MAX_TILES * TILE_PIXELS + tiles * TILE_PIXELS - 1);
-+      $readmemh({folder, "/disp_truncated_tail.hex"}, disp_truncated_tail_memory, slot * MAX_TILES * TILE_PIXELS,
-+                slot * MAX_TILES * TILE_PIXELS + tiles * TILE_PIXELS - 1);
-+      if (alternate != 0) begin
-+        $readmemh({folder, "/disp_alt_tail.hex"}, disp_alt_tail_memory, slot * MAX_TILES * TILE_PIXELS,
-+                  slot * MAX_TILES * TILE_PIXELS + tiles * TILE_PIXELS - 1);
-+        $readmemh({folder, "/disp_alt_truncated_tail.hex"}, disp_alt_truncated_tail_memory,
-+                  slot * MAX_TILES * TILE_PIXELS, slot * MAX_TILES * TILE_PIXELS + tiles * TILE_PIXELS - 1);
-+      end
-+      case_has_tail[slot] = 1'b1;
-+    end
      case_tiles[slot] = tiles;
      if (alternate != 0)
        note($sformatf("case %s: %0d tiles, with an alternate table", name, tiles));
-@@ -381,17 +449,60 @@ module tree_aggregator_tb;
+@@ -381,17 +412,44 @@ module tree_aggregator_tb;
      return 0;
    endfunction
  
@@ -271,33 +130,17 @@ index ff4d086..986c45d 100644
 +    return rounding == 0 && case_has_truncated[slot] ? file << 2 : 0;
 +  endfunction
 +
-+  // The files without the back-to-back ones, each of those counted as its own tile's setting
-+  function automatic int pure_files(int files);
-+    return (files | files >> TAIL_SHIFT) & PURE_FILES;
-+  endfunction
-+
 +  // Rounding of the results in a set of files, -1 for none or both
 +  function automatic int rounding_of_files(int slot, int files);
 +    bit own;
 +    bit truncated;
-+    own = (pure_files(files) & (FILE_BASE | FILE_ALT)) != 0;
-+    truncated = (pure_files(files) & (FILE_BASE_TRUNCATED | FILE_ALT_TRUNCATED)) != 0;
++    own = (files & (FILE_BASE | FILE_ALT)) != 0;
++    truncated = (files & (FILE_BASE_TRUNCATED | FILE_ALT_TRUNCATED)) != 0;
 +    if (own && !truncated)
 +      return case_round[slot];
 +    if (truncated && !own)
 +      return 0;
 +    return -1;
-+  endfunction
-+
-+  // Roundings of a set of files, bit r for rounding r
-+  function automatic int roundings_of_files(int slot, int files);
-+    int mask;
-+    mask = 0;
-+    if ((pure_files(files) & (FILE_BASE | FILE_ALT)) != 0)
-+      mask = mask | (1 << case_round[slot]);
-+    if ((pure_files(files) & (FILE_BASE_TRUNCATED | FILE_ALT_TRUNCATED)) != 0)
-+      mask = mask | 1;
-+    return mask;
 +  endfunction
 +
    // Table events seen by the core
@@ -317,7 +160,7 @@ index ff4d086..986c45d 100644
    endfunction
  
    function automatic check_t check_events();
-@@ -428,20 +539,59 @@ module tree_aggregator_tb;
+@@ -428,20 +486,47 @@ module tree_aggregator_tb;
    endfunction
  
    function automatic string result_file_name(int file);
@@ -328,10 +171,6 @@ index ff4d086..986c45d 100644
 +      FILE_ALT: return "disp_alt.hex";
 +      FILE_BASE_TRUNCATED: return "disp_truncated.hex";
 +      FILE_ALT_TRUNCATED: return "disp_alt_truncated.hex";
-+      FILE_BASE << TAIL_SHIFT: return "disp_tail.hex";
-+      FILE_ALT << TAIL_SHIFT: return "disp_alt_tail.hex";
-+      FILE_BASE_TRUNCATED << TAIL_SHIFT: return "disp_truncated_tail.hex";
-+      FILE_ALT_TRUNCATED << TAIL_SHIFT: return "disp_alt_truncated_tail.hex";
 +      default: return "disp.hex";
 +    endcase
    endfunction
@@ -344,9 +183,7 @@ index ff4d086..986c45d 100644
 -      default: return "no table";
 +    string names;
 +    string choices [RESULT_FILES] = '{"case table", "alternate table", "case table truncated",
-+                                      "alternate table truncated", "case table back to back",
-+                                      "alternate table back to back", "case table truncated back to back",
-+                                      "alternate table truncated back to back"};
++                                      "alternate table truncated"};
 +    names = "";
 +    for (int f = 0; f < RESULT_FILES; f++)
 +      if ((files & (1 << f)) != 0)
@@ -359,10 +196,6 @@ index ff4d086..986c45d 100644
 +      FILE_ALT: return disp_alt_memory[index];
 +      FILE_BASE_TRUNCATED: return disp_truncated_memory[index];
 +      FILE_ALT_TRUNCATED: return disp_alt_truncated_memory[index];
-+      FILE_BASE << TAIL_SHIFT: return disp_tail_memory[index];
-+      FILE_ALT << TAIL_SHIFT: return disp_alt_tail_memory[index];
-+      FILE_BASE_TRUNCATED << TAIL_SHIFT: return disp_truncated_tail_memory[index];
-+      FILE_ALT_TRUNCATED << TAIL_SHIFT: return disp_alt_truncated_tail_memory[index];
 +      default: return disp_memory[index];
      endcase
    endfunction
@@ -377,15 +210,13 @@ index ff4d086..986c45d 100644
 +      files = files | FILE_BASE_TRUNCATED;
 +    if (case_has_alt[slot] && case_has_truncated[slot])
 +      files = files | FILE_ALT_TRUNCATED;
-+    if (case_has_tail[slot])
-+      files = files | files << TAIL_SHIFT;
 +    return files;
 +  endfunction
 +
    // Stream state
    int stream_epoch;
    int next_serial;
-@@ -452,6 +602,7 @@ module tree_aggregator_tb;
+@@ -452,6 +537,7 @@ module tree_aggregator_tb;
    bit luma_exact;
  
    int first_cost_at [MAX_SERIAL];
@@ -393,7 +224,7 @@ index ff4d086..986c45d 100644
    bit     first_cost_known [MAX_SERIAL];
    int luma_last_at [MAX_SERIAL];
    int first_out_at [MAX_SERIAL];
-@@ -503,13 +654,14 @@ module tree_aggregator_tb;
+@@ -503,13 +589,15 @@ module tree_aggregator_tb;
    bit in_burst;
    bit current_known;
    int burst_count;
@@ -411,10 +242,11 @@ index ff4d086..986c45d 100644
    int tiles_checked;
 +  int tiles_on_rounding [2];
 +  int rounding_used_of [MAX_SERIAL];
++  int last_cost_of [MAX_SERIAL];
    int tiles_unchecked;
    int tiles_on_alt;
    int tiles_on_base;
-@@ -549,8 +701,11 @@ module tree_aggregator_tb;
+@@ -549,8 +637,11 @@ module tree_aggregator_tb;
            first_cost_at[cost_serial] = cycle;
            first_cost_known[cost_serial] = 1'b1;
          end
@@ -427,7 +259,7 @@ index ff4d086..986c45d 100644
          if (cost_beat % PAIR_BEATS == PAIR_BEATS - 1 && pair_end_gap == 1) begin
            pair_end_single_gaps++;
            if (cycle > pair_end_offered_at)
-@@ -609,6 +764,7 @@ module tree_aggregator_tb;
+@@ -609,6 +700,7 @@ module tree_aggregator_tb;
            if (cost_serial < MAX_SERIAL) begin
              stall_of[cost_serial] = 0;
              first_cost_known[cost_serial] = 1'b0;
@@ -435,106 +267,15 @@ index ff4d086..986c45d 100644
            end
          end
          if (cost_active) begin
-@@ -754,6 +910,67 @@ module tree_aggregator_tb;
-         indices.push_back(i);
-   endtask
- 
-+  // Roundings that the tile of a serial may use, bit r for rounding r, from its check
-+  task automatic serial_roundings(input int serial, output int mask);
-+    check_t check;
-+    expect_t entry;
-+    int indices [$];
-+    bit found;
-+    found = 1'b0;
-+    if (cost_active && cost_serial == serial) begin
-+      check = cost_item.check;
-+      entry.tile = cost_item.tile;
-+      found = 1'b1;
-+    end
-+    foreach (expected[i])
-+      if (expected[i].serial == serial) begin
-+        check = expected[i].check;
-+        entry.tile = expected[i].tile;
-+        found = 1'b1;
-+      end
-+    mask = 3;
-+    if (!found || serial >= MAX_SERIAL)
-+      return;
-+    case (check.kind)
-+      CHECK_FILES: mask = roundings_of_files(entry.tile / MAX_TILES, check.files);
-+      CHECK_RULE: if (check.rule == RULE_NEW) mask = roundings_of_files(entry.tile / MAX_TILES, check.files);
-+      CHECK_EVENTS: begin
-+        entry.pair_end = pair_end_of[serial];
-+        event_candidates(entry, indices);
-+        mask = 0;
-+        foreach (indices[i])
-+          mask = mask | (1 << event_rounding[indices[i]]);
-+      end
-+      default: mask = 3;
-+    endcase
-+  endtask
-+
-+  // Back-to-back results that a tile may give besides its own, when the next tile starts right behind it and may
-+  // use the other rounding. The interface lists the products of the last pair that then take that rounding. They
-+  // are accepted only with +back_to_back, and otherwise each tile must show one rounding.
-+  bit accept_back_to_back;
-+  int tiles_back_to_back;
-+  int tiles_on_back_to_back;
-+
-+  task automatic back_to_back_files(input int files, output int tail);
-+    int next;
-+    int gap;
-+    int slot;
-+    tail = 0;
-+    slot = current.tile / MAX_TILES;
-+    if (!case_has_tail[slot] || current.serial + 1 >= MAX_SERIAL)
-+      return;
-+    if (pair_end_of[current.serial + 1] < 0)
-+      return;
-+    gap = pair_end_of[current.serial + 1] - current.last_cost;
-+    if (gap < 0 || gap > BACK_TO_BACK_CYCLES)
-+      return;
-+    serial_roundings(current.serial + 1, next);
-+    for (int f = 0; f < 4; f++)
-+      if ((files & (1 << f)) != 0 && (next & (1 << (1 - rounding_of_files(slot, 1 << f)))) != 0)
-+        tail = tail | (1 << (f + TAIL_SHIFT));
-+  endtask
-+
-   // Verdict on a finished burst
-   task automatic finish_tile();
-     int allowed;
-@@ -762,6 +979,9 @@ module tree_aggregator_tb;
+@@ -762,6 +854,7 @@ module tree_aggregator_tb;
      int file;
      int chosen;
      bit went_back;
 +    int rounding;
-+    int tail;
-+    int possible_tail;
  
      if (current.check.kind == CHECK_NONE) begin
        tiles_unchecked++;
-@@ -770,32 +990,48 @@ module tree_aggregator_tb;
-     allowed = 0;
-     chosen = -1;
-     went_back = 1'b0;
-+    possible_tail = 0;
-     case (current.check.kind)
--      CHECK_FILES: allowed = current.check.files;
-+      CHECK_FILES: begin
-+        allowed = current.check.files;
-+        back_to_back_files(allowed, possible_tail);
-+        if (accept_back_to_back)
-+          allowed = allowed | possible_tail;
-+      end
-       CHECK_RULE: begin
-         if (current.check.rule == RULE_NEW)
-           allowed = current.check.files;
-         else
-           allowed = current.check.files | last_file_used;
-+        back_to_back_files(allowed, possible_tail);
-+        if (accept_back_to_back)
-+          allowed = allowed | possible_tail;
-       end
+@@ -781,11 +874,12 @@ module tree_aggregator_tb;
        default: begin
          event_candidates(current, indices);
          foreach (indices[i]) begin
@@ -544,37 +285,14 @@ index ff4d086..986c45d 100644
 -            fail($sformatf("tile %0d may run on table %0d, for which case %s has no result",
 -                           current.tile % MAX_TILES, event_table[indices[i]], case_name[current.tile / MAX_TILES]));
 -          end else if ((file == FILE_BASE && match_base) || (file == FILE_ALT && match_alt)) begin
--            if (indices[i] >= last_used_event) begin
--              if (chosen < 0) begin
--                chosen = indices[i];
--                allowed = allowed | file;
 +            fail($sformatf("tile %0d may run on table %0d with rounding %0d, for which case %s has no result",
 +                           current.tile % MAX_TILES, event_table[indices[i]], event_rounding[indices[i]],
 +                           case_name[current.tile / MAX_TILES]));
-+          end else begin
-+            back_to_back_files(file, tail);
-+            possible_tail = possible_tail | tail;
-+            if (accept_back_to_back)
-+              file = file | tail;
-+            if ((file & matched) != 0) begin
-+              if (indices[i] >= last_used_event) begin
-+                if (chosen < 0) begin
-+                  chosen = indices[i];
-+                  allowed = allowed | file;
-+                end
-+              end else begin
-+                went_back = 1'b1;
-               end
-             end else begin
--              went_back = 1'b1;
-+              allowed = allowed | (indices[i] >= last_used_event ? file : 0);
-             end
--          end else begin
--            allowed = allowed | (indices[i] >= last_used_event ? file : 0);
-           end
-         end
-         if (chosen >= 0)
-@@ -803,31 +1039,40 @@ module tree_aggregator_tb;
++          end else if ((file & matched) != 0) begin
+             if (indices[i] >= last_used_event) begin
+               if (chosen < 0) begin
+                 chosen = indices[i];
+@@ -803,25 +897,28 @@ module tree_aggregator_tb;
        end
      endcase
  
@@ -585,10 +303,6 @@ index ff4d086..986c45d 100644
 -      used = used | FILE_ALT;
 -    if (used == FILE_ALT)
 +    used = allowed & matched;
-+    if (possible_tail != 0)
-+      tiles_back_to_back++;
-+    if (used != 0 && (used & PURE_FILES) == 0)
-+      tiles_on_back_to_back++;
 +    if (used != 0 && (used & (FILE_BASE | FILE_BASE_TRUNCATED)) == 0)
        tiles_on_alt++;
 -    if (used == FILE_BASE)
@@ -597,8 +311,10 @@ index ff4d086..986c45d 100644
 +    rounding = rounding_of_files(current.tile / MAX_TILES, used);
 +    if (rounding >= 0)
 +      tiles_on_rounding[rounding]++;
-+    if (current.serial < MAX_SERIAL)
++    if (current.serial < MAX_SERIAL) begin
 +      rounding_used_of[current.serial] = rounding;
++      last_cost_of[current.serial] = current.last_cost;
++    end
  
      if (used == 0) begin
        if (went_back)
@@ -615,18 +331,7 @@ index ff4d086..986c45d 100644
                           mismatch_got[f]));
        if (allowed == 0)
          fail($sformatf("tile %0d of case %s (serial %0d) has no result that its table timing allows",
-                        current.tile % MAX_TILES, case_name[current.tile / MAX_TILES], current.serial));
-+      if ((matched & possible_tail) != 0)
-+        fail($sformatf("tile %0d of case %s (serial %0d) gives the words of %s, with the last products of its last pair under the next tile's rounding",
-+                       current.tile % MAX_TILES, case_name[current.tile / MAX_TILES], current.serial,
-+                       file_names(matched & possible_tail)));
-     end else begin
--      last_file_used = used;
-+      last_file_used = pure_files(used);
-     end
-     tiles_checked++;
-   endtask
-@@ -862,13 +1107,12 @@ module tree_aggregator_tb;
+@@ -862,13 +959,12 @@ module tree_aggregator_tb;
          if (!in_burst) begin
            in_burst = 1'b1;
            burst_count = 0;
@@ -641,7 +346,7 @@ index ff4d086..986c45d 100644
              if (current.serial < MAX_SERIAL) begin
                first_out_at[current.serial] = cycle;
                latency_of[current.serial] = int'(cycle - current.last_cost);
-@@ -896,20 +1140,14 @@ module tree_aggregator_tb;
+@@ -896,20 +992,14 @@ module tree_aggregator_tb;
            fail($sformatf("disp_data is unknown (%h) in word %0d of a burst", word, burst_count));
          if (current_known && burst_count < TILE_PIXELS) begin
            index = current.tile * TILE_PIXELS + burst_count;
@@ -670,7 +375,7 @@ index ff4d086..986c45d 100644
          end
          burst_count++;
          if (burst_count == TILE_PIXELS && current_known)
-@@ -1042,6 +1280,19 @@ module tree_aggregator_tb;
+@@ -1042,6 +1132,19 @@ module tree_aggregator_tb;
      table_shadow_id = 0;
    endfunction
  
@@ -690,7 +395,7 @@ index ff4d086..986c45d 100644
    task automatic apb_write_check(input logic [11:0] address, input logic [31:0] data, input bit expect_error);
      logic [31:0] read_data;
      bit error;
-@@ -1109,12 +1360,17 @@ module tree_aggregator_tb;
+@@ -1109,12 +1212,17 @@ module tree_aggregator_tb;
    // Commit, giving the cycle at which the write completed and the wait cycles
    task automatic commit(output int done, output int waits);
      logic [31:0] read_data;
@@ -710,7 +415,7 @@ index ff4d086..986c45d 100644
    endtask
  
    task automatic wait_commit_idle();
-@@ -1261,7 +1517,7 @@ module tree_aggregator_tb;
+@@ -1261,7 +1369,7 @@ module tree_aggregator_tb;
      rst_n = 1'b0;
      rst_n_fall_cycle = cycle;
      flush_streams();
@@ -719,7 +424,7 @@ index ff4d086..986c45d 100644
    endtask
  
    task automatic core_reset_rise(input real fraction);
-@@ -1286,7 +1542,7 @@ module tree_aggregator_tb;
+@@ -1286,7 +1394,7 @@ module tree_aggregator_tb;
        #(fraction * pclk_period_ns);
      end
      presetn = 1'b0;
@@ -728,7 +433,7 @@ index ff4d086..986c45d 100644
    endtask
  
    task automatic apb_reset_rise(input real fraction);
-@@ -1316,8 +1572,8 @@ module tree_aggregator_tb;
+@@ -1316,8 +1424,8 @@ module tree_aggregator_tb;
      presetn = 1'b0;
      rst_n_fall_cycle = cycle;
      flush_streams();
@@ -739,7 +444,7 @@ index ff4d086..986c45d 100644
      fork
        begin
          #(RESET_CYCLES * clk_period_ns);
-@@ -1336,7 +1592,7 @@ module tree_aggregator_tb;
+@@ -1336,7 +1444,7 @@ module tree_aggregator_tb;
    // The busy bits are left out, because traffic or a commit may already have started
    task automatic check_reset_registers(input bit check_tree);
      apb_read_check(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
@@ -748,7 +453,7 @@ index ff4d086..986c45d 100644
      apb_read_check(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFC, 1'b0);
      if (check_tree)
        apb_read_check(ADDRESS_TREE, 32'h0, 32'hFFFF_FFFF, 1'b0);
-@@ -1876,16 +2132,22 @@ module tree_aggregator_tb;
+@@ -1876,16 +1984,22 @@ module tree_aggregator_tb;
      int waits;
      int high;
      int files;
@@ -773,7 +478,7 @@ index ff4d086..986c45d 100644
      settle = real'(COMMIT_PCLK_MAX + 1) * pclk_period_ns / clk_period_ns;
      high = int'(2.0 * pclk_period_ns / clk_period_ns + settle) + 12;
      count = 0;
-@@ -1917,11 +2179,11 @@ module tree_aggregator_tb;
+@@ -1917,11 +2031,11 @@ module tree_aggregator_tb;
        // A commit that completes while rst_n is low reaches the core after the reset, and one that has had the
        // time to finish before the reset is lost
        if (fall < done)
@@ -787,7 +492,7 @@ index ff4d086..986c45d 100644
        queue_tiles(0, count % case_tiles[0], 1, check_files(files));
        count++;
        wait_drained(4 * TILE_BEATS);
-@@ -1948,8 +2210,8 @@ module tree_aggregator_tb;
+@@ -1948,8 +2062,8 @@ module tree_aggregator_tb;
      int count;
  
      load_case(0, "table_switch");
@@ -798,7 +503,7 @@ index ff4d086..986c45d 100644
        return;
      end
      ensure_case_table(0);
-@@ -1966,7 +2228,8 @@ module tree_aggregator_tb;
+@@ -1966,7 +2080,8 @@ module tree_aggregator_tb;
      count = 0;
      for (int delay = -1; delay <= high; delay += (delay < 0 ? 1 : sweep_step)) begin
        id = (id == case_table_id(0)) ? alt_table_id(0) : case_table_id(0);
@@ -808,7 +513,7 @@ index ff4d086..986c45d 100644
        serial = cost_serial;
        queue_tiles(0, (count + 1) % tiles, 1, check_rule(RULE_EITHER, new_file));
        count++;
-@@ -1988,7 +2251,7 @@ module tree_aggregator_tb;
+@@ -1988,7 +2103,7 @@ module tree_aggregator_tb;
              wait (apb_penable);
              #(0.3 * pclk_period_ns);
              presetn = 1'b0;
@@ -817,7 +522,7 @@ index ff4d086..986c45d 100644
            end else begin
              wait (commit_returned);
              wait_cycles(delay);
-@@ -2003,11 +2266,11 @@ module tree_aggregator_tb;
+@@ -2003,11 +2118,11 @@ module tree_aggregator_tb;
          end
        join
  
@@ -832,7 +537,7 @@ index ff4d086..986c45d 100644
        end else if (real'(fall - done) > settle) begin
          rule = RULE_NEW;
        end else begin
-@@ -2015,10 +2278,11 @@ module tree_aggregator_tb;
+@@ -2015,10 +2130,11 @@ module tree_aggregator_tb;
        end
        expected_fix(serial + 1, check_rule(rule, new_file));
        note($sformatf("APB reset %0d cycles after the commit completed: %s allowed", fall - done,
@@ -845,7 +550,7 @@ index ff4d086..986c45d 100644
        check_saturation("after an APB reset across a commit and a clear");
        while (!(cost_active && cost_serial == serial + 1))
          @(posedge clk);
-@@ -2026,7 +2290,9 @@ module tree_aggregator_tb;
+@@ -2026,7 +2142,9 @@ module tree_aggregator_tb;
      wait_drained(4 * TILE_BEATS);
      strict_ready = 1'b0;
  
@@ -856,7 +561,7 @@ index ff4d086..986c45d 100644
      for (int delay = 0; delay <= high; delay += int'(pclk_period_ns / clk_period_ns)) begin
        write_table(alt_table_id(0));
        fork
-@@ -2038,7 +2304,10 @@ module tree_aggregator_tb;
+@@ -2038,7 +2156,10 @@ module tree_aggregator_tb;
            apb_back_to_back = 1'b1;
          end
        join
@@ -868,7 +573,7 @@ index ff4d086..986c45d 100644
        count++;
        check_reset_registers(1'b1);
        wait_drained(4 * TILE_BEATS);
-@@ -2194,7 +2463,7 @@ module tree_aggregator_tb;
+@@ -2194,7 +2315,7 @@ module tree_aggregator_tb;
    // in four windows of simulation time, so the upward cost adder of every node with children saturates. The bench
    // reads the same windows and times the phase by them. The tiles that stream while a window can reach them are
    // checked for burst length and latency only.
@@ -877,7 +582,7 @@ index ff4d086..986c45d 100644
    localparam int FAULT_READ_PCLK = 20;
    localparam int FAULT_HOLD_CYCLES = 2000;
    localparam int SATURATION_SET_PCLK = 4;
-@@ -2342,6 +2611,34 @@ module tree_aggregator_tb;
+@@ -2342,6 +2463,34 @@ module tree_aggregator_tb;
      note($sformatf("APB resets over a held flag, data edge and SATURATION of reads from edge 1 to 6:%s", map));
    endtask
  
@@ -912,7 +617,7 @@ index ff4d086..986c45d 100644
    task automatic run_saturation_fault();
      int register;
      logic [31:0] value;
-@@ -2432,12 +2729,300 @@ module tree_aggregator_tb;
+@@ -2432,12 +2581,313 @@ module tree_aggregator_tb;
      expect_saturation(1'b0, "in the first cycle after an APB reset that cut a clear short");
      hold_saturation(1'b0, FAULT_HOLD_CYCLES, "after an APB reset that cut a clear short");
  
@@ -1014,6 +719,7 @@ index ff4d086..986c45d 100644
 +    int waits;
 +    int id;
 +    int distance;
++    int changes;
 +    int used [2];
 +    bit rounding;
 +    string line;
@@ -1064,6 +770,18 @@ index ff4d086..986c45d 100644
 +    end
 +    note($sformatf("commits from the pair ends of tiles 0 to %0d, and the rounding that each tile used:%s",
 +                   ROUNDING_COMMITS - 1, line));
++
++    // A tile that runs right behind one with the other rounding, the next tile's first pair at most a few cycles
++    // more than a pair after the last cost beat, must not pass its rounding to the earlier tile's last products
++    changes = 0;
++    for (int i = 0; i < ROUNDING_COMMITS; i++)
++      if (pair_end_of[first + i + 1] - last_cost_of[first + i] <= PAIR_BEATS + 4
++          && rounding_used_of[first + i] >= 0 && rounding_used_of[first + i + 1] >= 0
++          && rounding_used_of[first + i] != rounding_used_of[first + i + 1])
++        changes++;
++    note($sformatf("%0d changes of rounding between tiles at full rate", changes));
++    if (changes == 0)
++      fail("no tile ran right behind one with the other rounding");
 +    if (used[0] == 0 || used[1] == 0)
 +      fail($sformatf("tiles in flight used rounding 0 %0d times and rounding 1 %0d times", used[0], used[1]));
 +  endtask
@@ -1213,7 +931,7 @@ index ff4d086..986c45d 100644
    // Register map, errors, commit waits and random accesses
    task automatic run_apb();
      int start_pclk;
-@@ -2494,7 +3079,7 @@ module tree_aggregator_tb;
+@@ -2494,7 +2944,7 @@ module tree_aggregator_tb;
      apb_read_check(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, 1'b0);
      apb_read_check(ADDRESS_STATUS, 32'h0, 32'hFFFF_FFFF, 1'b0);
      apb_read_check(ADDRESS_TREE, 32'h0, 32'hFFFF_FFFF, 1'b0);
@@ -1222,7 +940,7 @@ index ff4d086..986c45d 100644
      check_table_registers();
  
      // COMMIT_BUSY clears within its bound
-@@ -2543,7 +3128,7 @@ module tree_aggregator_tb;
+@@ -2543,7 +2993,7 @@ module tree_aggregator_tb;
      // Random accesses against the shadow
      for (int i = 0; i < 300; i++) begin
        apb_back_to_back = chance(30);
@@ -1231,7 +949,7 @@ index ff4d086..986c45d 100644
          0, 1: begin
            register = random_range(0, TABLE_REGISTERS - 1);
            value = random_word();
-@@ -2567,16 +3152,19 @@ module tree_aggregator_tb;
+@@ -2567,16 +3017,19 @@ module tree_aggregator_tb;
              apb_write_check(address, random_word(), 1'b1);
          end
          8: begin
@@ -1254,15 +972,7 @@ index ff4d086..986c45d 100644
        endcase
      end
      wait_commit_idle();
-@@ -2612,6 +3200,7 @@ module tree_aggregator_tb;
-     if (!$value$plusargs("cases=%s", case_root))
-       case_root = "tests/cases";
-     read_fault_windows();
-+    accept_back_to_back = $test$plusargs("back_to_back");
-     foreach (random_state[i]) begin
-       random_state[i] = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed) ^ (64'(i) << 40);
-       void'(random_word(i));
-@@ -2634,11 +3223,11 @@ module tree_aggregator_tb;
+@@ -2634,11 +3087,11 @@ module tree_aggregator_tb;
        "workload": watchdog_cycles = 40000;
        "slow_luma": watchdog_cycles = 40000;
        "builder_worst": watchdog_cycles = 20000 * MAX_TILES;
@@ -1276,13 +986,11 @@ index ff4d086..986c45d 100644
        "random": watchdog_cycles = 150000;
        default: watchdog_cycles = 1000;
      endcase
-@@ -2676,10 +3265,18 @@ module tree_aggregator_tb;
+@@ -2676,10 +3129,16 @@ module tree_aggregator_tb;
      saturation_reads = 0;
      workload_done = 1'b0;
      tiles_unchecked = 0;
 +    tiles_on_rounding = '{0, 0};
-+    tiles_back_to_back = 0;
-+    tiles_on_back_to_back = 0;
 +    foreach (pair_end_of[i])
 +      pair_end_of[i] = -1;
 +    foreach (rounding_used_of[i])
@@ -1297,7 +1005,7 @@ index ff4d086..986c45d 100644
  
      rst_n = 1'b0;
      presetn = 1'b0;
-@@ -2726,10 +3323,16 @@ module tree_aggregator_tb;
+@@ -2726,10 +3185,16 @@ module tree_aggregator_tb;
        "workload": run_workload();
        "slow_luma": run_slow_luma();
        "builder_worst": run_builder_worst();
@@ -1316,16 +1024,6 @@ index ff4d086..986c45d 100644
            2: run_resets_core_sweep();
            default: run_resets_apb_sweep();
          endcase
-@@ -2750,6 +3353,9 @@ module tree_aggregator_tb;
-     if (expected.size() > 0 || in_burst)
-       fail($sformatf("%0d tiles still expected at the end", expected.size()));
-     $display("%0d tiles checked, latency %0d cycles, %0d clk cycles", tiles_checked, latency_reference, cycle);
-+    if (tiles_back_to_back > 0)
-+      $display("%0d tiles followed back to back by a tile that may use the other rounding, %0d of them with results of the back-to-back list alone%s",
-+               tiles_back_to_back, tiles_on_back_to_back, accept_back_to_back ? "" : " (not accepted)");
-     if (error_count == 0) begin
-       $display("BENCH PASS");
-     end else begin
 diff --git a/tests/unit/aggregation_runs.txt b/tests/unit/aggregation_runs.txt
 index 9ea5618..ffc0e54 100644
 --- a/tests/unit/aggregation_runs.txt
