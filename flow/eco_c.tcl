@@ -236,7 +236,7 @@ proc gate {label kind point inputs} {
         rewire [$inst findITerm $pin] $net
     }
     foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_tie_low [[$iterm getNet] getName]]} {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [string match spare_*_tie [[$iterm getNet] getName]]} {
             error "ECO C: input [[$iterm getMTerm] getName] of [$inst getName] for $label is still tied"
         }
     }

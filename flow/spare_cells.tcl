@@ -233,7 +233,7 @@ foreach quota [lsort -index 0 $quotas] {
     set prefix spare_${group}
 
     set tie [place_spare ${prefix}_tie_low $spare_tie $x $row_y]
-    set tie_net [odb::dbNet_create $block ${prefix}_tie_low]
+    set tie_net [odb::dbNet_create $block ${prefix}_tie]
     [$tie findITerm L] connect $tie_net
 
     set clocks [expr {$with_pclk ? {clk pclk} : {clk}}]
