@@ -24,13 +24,14 @@ CLOCK_SKEW_RUNS := $(foreach mode,$(CLOCK_SKEW_MODES),$(foreach corner,$(CLOCK_C
 .PHONY: clock-slew clock-skew clock-spef $(CLOCK_SLEW_RUNS) $(CLOCK_SKEW_RUNS)
 
 # Netlist and parasitics, both from the final DEF
+# The extraction is the hand-off views' own, with the kit's rules and via resistances as sign-off has them.
 clock-spef: $(CLOCK_SPEF)
 
-$(CLOCK_SPEF) $(CLOCK_NETLIST) &: $(CLOCK_DEF) scripts/clock_extract.tcl
+$(CLOCK_SPEF) $(CLOCK_NETLIST) &: $(CLOCK_DEF) scripts/views_extract.tcl scripts/views_lef.tcl
 	mkdir -p $(CLOCK_WORK)
-	CLOCK_PLATFORM=$(CLOCK_PLATFORM) CLOCK_DEF=$(CLOCK_DEF) CLOCK_SPEF=$(CLOCK_SPEF).partial \
-	    CLOCK_NETLIST=$(CLOCK_NETLIST).partial \
-	    timeout $(CLOCK_TIMEOUT) taskset -c $(CLOCK_CPUS) openroad -no_splash -threads 4 -exit scripts/clock_extract.tcl \
+	VIEWS_PLATFORM=$(CLOCK_PLATFORM) VIEWS_DEF=$(CLOCK_DEF) VIEWS_SPEF=$(CLOCK_SPEF).partial \
+	    VIEWS_NETLIST=$(CLOCK_NETLIST).partial \
+	    timeout $(CLOCK_TIMEOUT) taskset -c $(CLOCK_CPUS) openroad -no_splash -threads 1 -exit scripts/views_extract.tcl \
 	    > $(CLOCK_WORK)/extract.log 2>&1 || { tail -n 20 $(CLOCK_WORK)/extract.log; exit 1; }
 	mv $(CLOCK_NETLIST).partial $(CLOCK_NETLIST)
 	mv $(CLOCK_SPEF).partial $(CLOCK_SPEF)

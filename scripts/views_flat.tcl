@@ -61,4 +61,5 @@ foreach clock {clk pclk} {
 
 source [file join [file dirname [info script]] views_ports.tcl]
 report_port_slacks
+report_each_port
 puts [report_overall_slacks]

@@ -67,6 +67,14 @@ foreach clock {clk pclk} {
 source [file join [file dirname [info script]] views_ports.tcl]
 with_output_to_variable model_slacks [list report_port_slacks $offsets]
 
+# Each port alone, for the comparison with sign-off
+if {[info exists ::env(VIEWS_MODEL_PINS)]} {
+    with_output_to_variable model_pins [list report_each_port $offsets]
+    set file [open $::env(VIEWS_MODEL_PINS) w]
+    puts $file [join [lsearch -all -inline -regexp [split $model_pins \n] {^pin }] \n]
+    close $file
+}
+
 # Insertion delay that the model gives from each clock pin: its earliest and latest clock tree path
 # at the rising slew that the driving cell leaves at the pin
 proc clock_tree_path {text pin kind slew} {

@@ -76,3 +76,75 @@ proc report_overall_slacks {} {
     }
     return [join $lines \n]
 }
+
+# Lines "pin PORT CHECK SLACK", slack in ps, for the worst setup and hold path from or to each signal port
+# but the clocks. Without offsets the timer's own slack at the port is read, which takes seconds on the
+# flat design where a path search for each port takes minutes. With offsets (the model's wrapper) each
+# port's worst path is searched, because the offset depends on the path's clock.
+proc report_each_port {{offsets {}}} {
+    set scope [report_scope]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_ports [get_full_name $source]
+        }
+    }
+    foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }]] {
+        if {$port in $clock_ports} continue
+        set object [get_ports $port]
+        set direction [get_property $object direction]
+        if {$direction ni {input output}} continue
+        set input [expr {$direction eq "input"}]
+
+        # A port held by case analysis or an input that drives nothing has no path.
+        set pin [sta::get_port_pin $object]
+        set untimed [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
+        if {$input} {
+            set loads 0
+            set connected [$pin connected_pin_iterator]
+            while {[$connected has_next]} {
+                set other [$connected next]
+                if {$other ne $pin && [$other is_load]} {
+                    incr loads
+                }
+            }
+            $connected finish
+            if {!$loads} {
+                set untimed 1
+            }
+        }
+
+        foreach {check delay} {setup max hold min} {
+            set worst ""
+            if {$untimed} {
+            } elseif {![dict size $offsets]} {
+                set slack [get_property $object slack_$delay]
+                if {[string is double -strict $slack] && abs($slack) < 1e9} {
+                    set worst $slack
+                }
+            } else {
+                if {$input} {
+                    set ends [find_timing_paths {*}$scope -from $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                } else {
+                    set ends [find_timing_paths {*}$scope -to $object -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+                }
+                set sign [expr {($input == ($check eq "setup")) ? -1 : 1}]
+                foreach end $ends {
+                    set slack [get_property $end slack]
+                    set clock [get_property $end [expr {$input ? "startpoint_clock" : "endpoint_clock"}]]
+                    if {$clock ne "" && $clock ne "NULL" && [dict exists $offsets [get_name $clock] $check]} {
+                        set slack [expr {$slack + $sign * [dict get $offsets [get_name $clock] $check]}]
+                    }
+                    if {$worst eq "" || $slack < $worst} {
+                        set worst $slack
+                    }
+                }
+            }
+            if {$worst eq ""} {
+                puts "pin $port $check none"
+            } else {
+                puts [format "pin %s %s %.2f" $port $check $worst]
+            }
+        }
+    }
+}
