@@ -1,10 +1,11 @@
 # Hand-off views of one revision, from its routed database (laypnr, openroad and sta)
-#   make views REVISION=base|eco_a|eco_b
+#   make views REVISION=base|eco_a|eco_b|eco_c
 
 FLOW_HOME ?= /opt/orfs/flow
 REVISION ?= base
-VIEWS_LAYOUT = build/flow/results/asap7/tree_aggregator/$(REVISION)
-VIEWS_DIR = build/views/$(REVISION)
+VIEWS_LAYOUT ?= build/flow/results/asap7/tree_aggregator/$(REVISION)
+VIEWS_DIR ?= build/views/$(REVISION)
+VIEWS_SIGNOFF ?= build/signoff/tree_aggregator-$(REVISION)
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_CORNERS = SS TT FF
@@ -28,13 +29,14 @@ VIEWS_SOURCE_SDC = $(foreach mode,$(VIEWS_MODES) common,$(VIEWS_DIR)/sdc/source/
 VIEWS_FLAT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/flat_$(corner).txt)
 VIEWS_PORTS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/ports_$(corner).txt)
 VIEWS_SDC_CHECKS = $(foreach mode,$(VIEWS_MODES),$(foreach check,setup hold,$(VIEWS_DIR)/reports/sdc_$(mode)_$(check).txt))
+VIEWS_SIGNOFF_CHECKS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/signoff_$(corner).txt)
 VIEWS_ALL = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_SOURCE_SDC) \
-    $(VIEWS_PINS) $(VIEWS_FLAT) $(VIEWS_PORTS) $(VIEWS_SDC_CHECKS)
+    $(VIEWS_PINS) $(VIEWS_FLAT) $(VIEWS_PORTS) $(VIEWS_SDC_CHECKS) $(VIEWS_SIGNOFF_CHECKS)
 
 # Functional constraints for the timing models, without the driving cells
 VIEWS_MODEL_SDC = $(VIEWS_WORK)/model_sdc/tree_aggregator_func.sdc
 
-.PHONY: views
+.PHONY: views views-signoff
 
 views: $(VIEWS_ALL)
 	@for file in $(VIEWS_ALL); do \
@@ -91,13 +93,24 @@ $(VIEWS_MODEL_SDC): $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc $(VIEWS_CONSTR
 	done
 	! grep -n set_driving_cell $(@D)/*.sdc || { rm -f $(@D)/*.sdc; exit 1; }
 
-# Parasitics and timing model of each corner, one session a corner
-$(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/tree_aggregator_%.spef &: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_MODEL_SDC) \
-    scripts/views_corner.tcl scripts/views_libraries.tcl
+# Parasitics
+# openroad extracts the final DEF with the kit's rules and via resistances, as sign-off does, because
+# laypnr's own extraction read about 8% more wire capacitance. The kit's rules hold one RC corner, so the
+# three corners' files hold the same values.
+VIEWS_EXTRACTED = $(VIEWS_WORK)/extracted.spef
+
+$(VIEWS_EXTRACTED): $(VIEWS_LAYOUT)/6_final.def scripts/views_extract.tcl scripts/views_lef.tcl
+	$(call views_session,VIEWS_DEF=$< VIEWS_SPEF=$@,$(VIEWS_OPENROAD),scripts/views_extract.tcl,$(VIEWS_DIR)/logs/extract.log,$@)
+
+$(VIEWS_SPEF): $(VIEWS_EXTRACTED)
+	cp $< $@
+
+# Timing model of each corner, one session a corner, from laypnr's database with the hand-off parasitics
+$(VIEWS_DIR)/tree_aggregator_%.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/tree_aggregator_%.spef $(VIEWS_MODEL_SDC) \
+    scripts/views_corner.tcl scripts/views_libraries.tcl tools/views_model.tcl
 	$(call views_session,VIEWS_CORNER=$* VIEWS_ODB=$< VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
-	        VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$*.spef VIEWS_LIBERTY=$(VIEWS_DIR)/tree_aggregator_$*.lib,\
-	    $(VIEWS_LAYPNR),scripts/views_corner.tcl,$(VIEWS_DIR)/logs/corner_$*.log,\
-	    $(VIEWS_DIR)/tree_aggregator_$*.lib $(VIEWS_DIR)/tree_aggregator_$*.spef)
+	        VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$*.spef VIEWS_LIBERTY=$@ VIEWS_MODEL_SETTINGS=tools/views_model.tcl,\
+	    $(VIEWS_LAYPNR),scripts/views_corner.tcl,$(VIEWS_DIR)/logs/corner_$*.log,$@)
 
 # Checks of each corner's views
 # The hand-off netlist and SPEF are timed flat with the functional SDC in openroad, whose mean clock
@@ -112,15 +125,46 @@ $(VIEWS_DIR)/reports/flat_%.txt: $(VIEWS_NETLIST) $(VIEWS_DIR)/tree_aggregator_%
 	$(call views_session,VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$*.spef \
 	        VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc,\
 	    $(VIEWS_OPENROAD),scripts/views_flat.tcl,$(VIEWS_DIR)/logs/flat_$*.log,$@)
-	grep -E '^(annotation|clock_arrival|port|overall) ' $(VIEWS_DIR)/logs/flat_$*.log > $@
+	grep -E '^(annotation|clock_arrival|port|pin|overall) ' $(VIEWS_DIR)/logs/flat_$*.log > $@
 
 $(VIEWS_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/reports/flat_%.txt $(VIEWS_PINS) \
     $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc scripts/views_model.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
 	$(call views_session,VIEWS_CORNER=$* VIEWS_LIBERTY=$< VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_$*.txt \
 	        VIEWS_PINS=$(VIEWS_PINS) VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc \
-	        VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$*.v VIEWS_MODEL_MARGIN_PS=$(VIEWS_MODEL_MARGIN_PS) VIEWS_REPORT=$@,\
-	    sta,scripts/views_model.tcl,$(VIEWS_DIR)/logs/model_$*.log,$@)
+	        VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$*.v VIEWS_MODEL_MARGIN_PS=$(VIEWS_MODEL_MARGIN_PS) VIEWS_REPORT=$@ \
+	        VIEWS_MODEL_PINS=$(VIEWS_DIR)/reports/model_pins_$*.txt,\
+	    sta,scripts/views_model.tcl,$(VIEWS_DIR)/logs/model_$*.log,$@ $(VIEWS_DIR)/reports/model_pins_$*.txt)
 	cat $@
+
+$(VIEWS_DIR)/reports/model_pins_%.txt: $(VIEWS_DIR)/reports/ports_%.txt
+	test -s $@
+
+# Each corner's views against sign-off, port by port
+# Sign-off's figures come from its own database and SPEF of the same layout in VIEWS_SIGNOFF, timed flat by
+# the same openroad script as the views, and the run's DEF must be the one that the views were written from.
+# The flat views and the model may differ from them by at most VIEWS_SIGNOFF_MARGIN_PS at setup and hold,
+# and never read better at hold.
+VIEWS_SIGNOFF_MARGIN_PS ?= 1
+
+views-signoff: $(VIEWS_SIGNOFF_CHECKS)
+
+$(VIEWS_DIR)/reports/signoff_flat_%.txt: $(VIEWS_SIGNOFF)/layout/final.odb $(VIEWS_SIGNOFF)/parasitics/%.spef \
+    $(VIEWS_SIGNOFF)/report.json $(VIEWS_LAYOUT)/6_final.def $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc \
+    scripts/views_gap.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
+	@grep -q $$(sha256sum $(VIEWS_LAYOUT)/6_final.def | cut -c1-64) $(VIEWS_SIGNOFF)/report.json \
+	    || { echo "views: $(VIEWS_SIGNOFF) did not sign off $(VIEWS_LAYOUT)/6_final.def"; exit 1; }
+	$(call views_session,VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_SIGNOFF)/layout/final.odb VIEWS_SPEF=$(VIEWS_SIGNOFF)/parasitics/$*.spef \
+	        VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc VIEWS_WORK=$(VIEWS_WORK),\
+	    $(VIEWS_OPENROAD),scripts/views_gap.tcl,$(VIEWS_DIR)/logs/signoff_flat_$*.log,$@)
+	grep -E '^(clock_arrival|port|pin|overall) ' $(VIEWS_DIR)/logs/signoff_flat_$*.log > $@
+
+$(VIEWS_DIR)/reports/signoff_%.txt: $(VIEWS_DIR)/reports/signoff_flat_%.txt $(VIEWS_DIR)/reports/flat_%.txt \
+    $(VIEWS_DIR)/reports/model_pins_%.txt scripts/views_signoff.tcl
+	VIEWS_CORNER=$* VIEWS_SIGNOFF_REPORT=$< VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_$*.txt \
+	    VIEWS_MODEL_PINS=$(VIEWS_DIR)/reports/model_pins_$*.txt VIEWS_SIGNOFF_MARGIN_PS=$(VIEWS_SIGNOFF_MARGIN_PS) \
+	    VIEWS_REPORT=$@ tclsh scripts/views_signoff.tcl > $(VIEWS_DIR)/logs/signoff_$*.log 2>&1 \
+	    || { cat $(VIEWS_DIR)/logs/signoff_$*.log; rm -f $@; echo "views: $* differs from sign-off"; exit 1; }
+	cat $(VIEWS_DIR)/logs/signoff_$*.log
 
 # Each hand-off SDC read alone with the hand-off netlist and SPEF, setup at the slow corner and hold at the
 # fast one. Its worst slack at every group of ports and over the whole design must agree within
