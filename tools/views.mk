@@ -30,6 +30,7 @@ VIEWS_FLAT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/flat_$(corne
 VIEWS_PORTS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/ports_$(corner).txt)
 VIEWS_SDC_CHECKS = $(foreach mode,$(VIEWS_MODES),$(foreach check,setup hold,$(VIEWS_DIR)/reports/sdc_$(mode)_$(check).txt))
 VIEWS_SIGNOFF_CHECKS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/signoff_$(corner).txt)
+VIEWS_SIGNOFF_REPORTS = $(foreach corner,$(VIEWS_CORNERS),$(foreach report,signoff_flat model_pins,$(VIEWS_DIR)/reports/$(report)_$(corner).txt))
 VIEWS_ALL = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_SOURCE_SDC) \
     $(VIEWS_PINS) $(VIEWS_FLAT) $(VIEWS_PORTS) $(VIEWS_SDC_CHECKS) $(VIEWS_SIGNOFF_CHECKS)
 
@@ -37,6 +38,7 @@ VIEWS_ALL = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_
 VIEWS_MODEL_SDC = $(VIEWS_WORK)/model_sdc/tree_aggregator_func.sdc
 
 .PHONY: views views-signoff
+.SECONDARY: $(VIEWS_SIGNOFF_REPORTS)
 
 views: $(VIEWS_ALL)
 	@for file in $(VIEWS_ALL); do \
@@ -127,17 +129,14 @@ $(VIEWS_DIR)/reports/flat_%.txt: $(VIEWS_NETLIST) $(VIEWS_DIR)/tree_aggregator_%
 	    $(VIEWS_OPENROAD),scripts/views_flat.tcl,$(VIEWS_DIR)/logs/flat_$*.log,$@)
 	grep -E '^(annotation|clock_arrival|port|pin|overall) ' $(VIEWS_DIR)/logs/flat_$*.log > $@
 
-$(VIEWS_DIR)/reports/ports_%.txt: $(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/reports/flat_%.txt $(VIEWS_PINS) \
+$(VIEWS_DIR)/reports/ports_%.txt $(VIEWS_DIR)/reports/model_pins_%.txt: $(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/reports/flat_%.txt $(VIEWS_PINS) \
     $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc scripts/views_model.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
 	$(call views_session,VIEWS_CORNER=$* VIEWS_LIBERTY=$< VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_$*.txt \
 	        VIEWS_PINS=$(VIEWS_PINS) VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc \
-	        VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$*.v VIEWS_MODEL_MARGIN_PS=$(VIEWS_MODEL_MARGIN_PS) VIEWS_REPORT=$@ \
+	        VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$*.v VIEWS_MODEL_MARGIN_PS=$(VIEWS_MODEL_MARGIN_PS) VIEWS_REPORT=$(VIEWS_DIR)/reports/ports_$*.txt \
 	        VIEWS_MODEL_PINS=$(VIEWS_DIR)/reports/model_pins_$*.txt,\
-	    sta,scripts/views_model.tcl,$(VIEWS_DIR)/logs/model_$*.log,$@ $(VIEWS_DIR)/reports/model_pins_$*.txt)
-	cat $@
-
-$(VIEWS_DIR)/reports/model_pins_%.txt: $(VIEWS_DIR)/reports/ports_%.txt
-	test -s $@
+	    sta,scripts/views_model.tcl,$(VIEWS_DIR)/logs/model_$*.log,$(VIEWS_DIR)/reports/ports_$*.txt $(VIEWS_DIR)/reports/model_pins_$*.txt)
+	cat $(VIEWS_DIR)/reports/ports_$*.txt
 
 # Each corner's views against sign-off, port by port
 # Sign-off's figures come from its own database and SPEF of the same layout in VIEWS_SIGNOFF, timed flat by
@@ -162,9 +161,10 @@ $(VIEWS_DIR)/reports/signoff_%.txt: $(VIEWS_DIR)/reports/signoff_flat_%.txt $(VI
     $(VIEWS_DIR)/reports/model_pins_%.txt scripts/views_signoff.tcl
 	VIEWS_CORNER=$* VIEWS_SIGNOFF_REPORT=$< VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_$*.txt \
 	    VIEWS_MODEL_PINS=$(VIEWS_DIR)/reports/model_pins_$*.txt VIEWS_SIGNOFF_MARGIN_PS=$(VIEWS_SIGNOFF_MARGIN_PS) \
-	    VIEWS_REPORT=$@ tclsh scripts/views_signoff.tcl > $(VIEWS_DIR)/logs/signoff_$*.log 2>&1 \
-	    || { cat $(VIEWS_DIR)/logs/signoff_$*.log; rm -f $@; echo "views: $* differs from sign-off"; exit 1; }
+	    VIEWS_REPORT=$(VIEWS_DIR)/logs/signoff_$*.txt tclsh scripts/views_signoff.tcl > $(VIEWS_DIR)/logs/signoff_$*.log 2>&1 \
+	    || { cat $(VIEWS_DIR)/logs/signoff_$*.log; echo "views: $* differs from sign-off, see $(VIEWS_DIR)/logs/signoff_$*.txt"; exit 1; }
 	cat $(VIEWS_DIR)/logs/signoff_$*.log
+	cp $(VIEWS_DIR)/logs/signoff_$*.txt $@
 
 # Each hand-off SDC read alone with the hand-off netlist and SPEF, setup at the slow corner and hold at the
 # fast one. Its worst slack at every group of ports and over the whole design must agree within
