@@ -64,9 +64,10 @@ shortest and longest clock tree path from the pin, at the slew that the BUFx4 dr
 derates. The earliest ``clk`` sinks are SRAM clock pins, which are clocked ahead of the registers on purpose. The
 register mean is the point that the port budgets count from. It comes from the flat timing of the hand-off netlist
 and SPEF, as the mean of early and late arrival, and it counts from the driver's input, so it holds the driver's own
-delay and the 5% derates. All figures are from ``make views REVISION=base`` on the layout of commit ``9122a60``
-(*Hand-off views of the base*, section Views of 9122a60). ECO A gives the same figures, and ECO B's differ by at most
-1.5 ps (``pclk`` latest at SS, 81.3 ps).
+delay and the 5% derates. All figures are from ``make views REVISION=base`` with the scripts of commit ``3345f7d``
+on the base layout of release 1.1, which is the layout of commits ``aa8f869`` and ``9122a60`` (*Hand-off views of the
+base*, section Sign-off's extraction). The register means are sign-off's own. ECO A gives the same figures, and
+ECO B's differ by at most 2.0 ps (``pclk`` latest at SS, 81.4 ps).
 
 .. list-table::
    :header-rows: 1
@@ -78,34 +79,34 @@ delay and the 5% derates. All figures are from ``make views REVISION=base`` on t
      - Latest (ps)
    * - ``clk``
      - SS
-     - 106.4
-     - 257.3
-     - 273.5
+     - 108.0
+     - 259.5
+     - 275.9
    * - ``clk``
      - TT
-     - 80.5
-     - 190.2
-     - 204.1
+     - 81.7
+     - 192.1
+     - 206.1
    * - ``clk``
      - FF
-     - 66.1
-     - 153.8
-     - 166.7
+     - 67.2
+     - 155.6
+     - 168.6
    * - ``pclk``
      - SS
-     - 69.2
-     - 80.9
-     - 79.8
+     - 69.1
+     - 80.7
+     - 79.4
    * - ``pclk``
      - TT
-     - 50.5
-     - 58.9
+     - 50.4
      - 58.8
+     - 58.7
    * - ``pclk``
      - FF
      - 40.4
-     - 47.2
-     - 47.4
+     - 47.1
+     - 47.3
 
 
 Resets
@@ -292,8 +293,8 @@ when one of its sessions reports an error.
      - the routed netlist with scan chains and clock trees, without taps, fill and decaps
    * - SPEF
      - ``tree_aggregator_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - parasitics extracted from the routed layout, the same values in all three because the kit's rules hold one RC
-       corner
+     - parasitics extracted from the routed layout as sign-off extracts them (OpenROAD, the kit's rules and via
+       resistances), the same values in all three because the kit's rules hold one RC corner
    * - SDC
      - ``sdc/tree_aggregator_func.sdc``, ``_shift.sdc``
      - the constraints of each mode, written from the routed netlist and parasitics, with every port budget counted
@@ -331,12 +332,10 @@ drivers. Three rules follow from how the models were written and checked.
 
 For each group of ports the table gives the worst slack of the SS model in a one-instance wrapper under the
 functional SDC (drivers, loads and derates included), the flat timing of the hand-off netlist and SPEF under the same
-SDC, and sign-off's flat figure where its report names a port of the group. The wrapper's port budgets count from the
-clock pin, so the flat run's reference register arrival is added back. The model and flat figures are from
-``make views REVISION=base`` on the layout of commit ``9122a60`` (*Hand-off views of the base*, section Views of
-9122a60), and the models of TT and FF agree with the flat timing as closely. The sign-off figures are from the
-sign-off report of ``make signoff`` on a clean clone at ``aa8f869`` (*Hand-off views of the base*, section Final
-base). Its base layout (DEF ``86226d17...``) is the one that the views of ``9122a60`` were written from.
+SDC, and sign-off's flat timing of its own database and SPEF. The wrapper's port budgets count from the clock pin, so
+the flat run's reference register arrival is added back. All figures are from ``make views REVISION=base`` with the
+scripts of commit ``3345f7d`` on the base layout of release 1.1, against that layout's release run (*Hand-off views of
+the base*, section Sign-off's extraction).
 
 .. list-table::
    :header-rows: 1
@@ -346,61 +345,61 @@ base). Its base layout (DEF ``86226d17...``) is the one that the views of ``9122
      - Flat views (ps)
      - Sign-off (ps)
    * - cost in, setup / hold
-     - 178.7 / 74.5
-     - 179.9 / 74.5
-     -
+     - 183.4 / 71.9
+     - 183.7 / 71.8
+     - 183.7 / 71.8
    * - ``cost_ready``, setup / hold
-     - 330.3 / 220.2
-     - 331.3 / 225.2
-     -
+     - 338.1 / 228.3
+     - 339.2 / 227.8
+     - 339.2 / 227.8
    * - luma in, setup / hold
-     - 133.2 / 92.7
-     - 135.0 / 97.9
-     -
+     - 132.2 / 100.3
+     - 134.3 / 98.6
+     - 134.3 / 98.6
    * - ``luma_ready``, setup / hold
-     - 320.2 / 222.9
-     - 321.2 / 228.4
-     - 328.9 / (not the worst)
+     - 327.9 / 229.3
+     - 328.9 / 228.9
+     - 328.9 / 228.9
    * - disparity, setup / hold
-     - 361.0 / 140.3
-     - 362.0 / 139.9
-     -
+     - 366.4 / 139.1
+     - 367.3 / 138.8
+     - 367.3 / 138.8
    * - APB in, setup / hold
-     - 4,661.8 / 35.2
-     - 4,661.6 / 35.4
-     -
+     - 4,673.5 / 34.4
+     - 4,673.1 / 34.7
+     - 4,673.1 / 34.7
    * - APB out, setup / hold
-     - 5,216.9 / 137.7
-     - 5,220.0 / 137.5
-     -
+     - 5,219.9 / 137.3
+     - 5,220.7 / 137.0
+     - 5,220.7 / 137.0
    * - scan in, setup / hold
-     - 345.4 / 48.2
-     - 344.9 / 48.4
-     -
+     - 347.4 / 47.9
+     - 347.0 / 48.2
+     - 347.0 / 48.2
    * - scan out, setup / hold
-     - 411.9 / 125.8
-     - 413.1 / 125.7
-     - (not the worst) / 124.9
+     - 414.5 / 125.1
+     - 415.6 / 124.9
+     - 415.6 / 124.9
 
-The model never reads more than 0.5 ps better than the flat timing at any corner of any revision, and ``make views``
-fails where it reads more than 2 ps better, because an optimistic model would hide a miss at the chip. Against
-sign-off's flat figures the model's worst output setup reads 2.0 to 8.7 ps worse at the three corners, and its worst
-output hold at most 0.9 ps better, about the difference between the two extractions. ECO A's view reports give
-exactly the base's port figures, while ECO B's differ by at most 15.7 ps (scan out hold 15.7 ps better and APB in
-setup 13.2 ps worse at SS), every slack still positive.
+The hand-off SPEF is extracted as sign-off extracts it, from the final DEF with the kit's rules and via resistances,
+so the flat views give sign-off's figure at every signal port, at setup and hold, at SS, TT and FF, in every
+revision. ``make views`` compares each port with sign-off and fails where the flat views or the model differ by more
+than 1 ps or read better than sign-off at hold. The chip needs no hold margin for the netlist and SPEF.
 
-The flat views and sign-off extract the wires separately, and that is why their port figures differ. The views'
-SPEF comes from the layout tool's extractor, which gives about 8% more wire capacitance than sign-off's extraction, so
-the views read setup up to 11.5 ps worse than sign-off (APB inputs at SS) and hold up to 2.7 ps better (cost inputs
-at SS, 2.2 ps at ``luma_ready`` at FF). The chip should allow for those 2.7 ps at the block's hold checks. The port
-budgets' reference register moves with the parasitics too, because each run takes the register nearest its own mean
-clock arrival. At ``luma_ready`` setup at SS the flat views read 321.2 ps, where sign-off reads 328.9 ps.
-Extraction accounts for 6.1 to 6.5 ps of that, and the register for 1.2 to 1.6 ps. With sign-off's parasitics the
-flat views give sign-off's figures exactly. The models' hold at ``cost_ready`` and ``luma_ready`` reads 5.8 and 7.2
-ps below the flat views at FF for another reason. Both outputs fall with the core reset through a gate with two
-inputs on one net, and the layout tool, which writes the models, times such inputs as switching together, while the
-flat timing takes them one at a time. This keeps the models on the pessimistic side. The figures with sign-off's
-parasitics come from the runs of *Hand-off views of the base*, section Gap to sign-off, on the same base layout.
+The models come within 1 ps of sign-off at most ports, but not at all of them, so that check fails on the models.
+Where they read better than sign-off at hold, they do so by at most 1.8 ps.
+
+* ``luma_valid`` and ``scan_in[0]`` drive long nets from the pin. The model lumps each net at the pin, so its data
+  arrive about 2 ps late. Setup reads 1.9 to 2.2 ps worse and hold 1.5 to 1.8 ps better than sign-off.
+* The same lumping at the ``clk`` pin makes the model's clock about 0.5 ps late. Output setup reads up to 1.3 ps
+  worse, and 63 ports read 0.09 to 0.95 ps better at hold.
+* The reset bound of ``presetn`` reads 40 to 67 ps easier in the model, because a Liberty constraint arc holds the
+  clock insertion delay that the block's SDC ignores for that bound. ``rst_n`` agrees with sign-off.
+
+A chip that times the block by its models should therefore allow 2 ps at the block's hold checks, or time the block
+flat from the netlist and SPEF, and must bound the reset into the block as its own SDC does. The models of ECO A give
+the base's figures, and ECO B's miss at the same ports by about as much (``presetn`` up to 69.1 ps easier, at most
+1.8 ps better at hold).
 
 Two instances
 -------------

@@ -712,3 +712,207 @@ registers lie at most 0.49 ps from the mean register arrival (base and ECO A shi
 These are the figures that the *Integration notes* now give for the clocks, the pins and the port timing. The
 notes' sign-off column and their comparisons with sign-off's parasitics still come from the runs on the base layout
 of ``aa8f869`` named above. The DEFs of ECO A and ECO B were not compared here with the ones that passed sign-off.
+
+
+Sign-off's extraction
+---------------------
+
+The views used to hand over the layout tool's own parasitics, about 8% above sign-off's in capacitance (section Gap
+to sign-off), and the clock slew and skew checks extracted from a database built from the LEFs, whose via layers carry
+no resistance. Sign-off extracts each revision once, in OpenROAD from the final DEF, with the platform's
+``rcx_patterns.rules`` in one process corner (model index 0) that serves SS, TT and FF, after giving the via layers
+the kit's resistances (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7, 6.3 for V8). We found this in
+the parasitics step that the release runs of release 1.1 keep beside their SPEF.
+
+``scripts/views_extract.tcl`` now does the same, with the via resistances read from the platform's RC settings, and
+both ``make views`` and the clock checks take their SPEF from it. On the base layout of release 1.1 (DEF
+``86226d17...``) its file equals the release run's SPEF line for line but for the date and the divider line (``/``
+where sign-off writes ``|``), 462,229 resistors and 515,756 coupling capacitors in both. The layout tool still writes
+the models, now from that SPEF, with its joint switching of inputs on one net turned off. A new step of ``make views``
+times sign-off's own database and SPEF of the revision (``VIEWS_SIGNOFF``, which must name a run whose inputs list
+the views' DEF) with the views' flat script and compares every signal port, setup and hold at SS, TT and FF, with the
+flat views and with the model. It fails where either differs by more than 1 ps or reads better than sign-off at hold.
+
+We ran it on the layouts of release 1.1 against their release runs, with the scripts of ``800704b`` and the make
+include of ``e11f518`` (the base again with ``3345f7d``, which only keeps the per-port reports), on CPUs 0 to 3:
+
+.. code-block:: text
+
+   make -k -f tools/views.mk -j 2 views REVISION=base VIEWS_CPUS=0-3 \
+       VIEWS_LAYOUT=/var/cache/tree_aggregator/release_build/flow/results/asap7/tree_aggregator/base \
+       VIEWS_DIR=build/views_x/base VIEWS_SIGNOFF=/var/cache/tree_aggregator/release_build/signoff/tree_aggregator-base
+
+and the same for ``eco_a`` and ``eco_b``. The flat views now give sign-off's figure at every port, corner and check,
+within 0.00 ps in all three revisions, and the base's hand-off SDC still reads back within 0.0 ps. The models do not
+reach 1 ps everywhere, so the target fails, as listed below.
+
+Worst slack at each group of ports of the base, less sign-off's, in ps. "Before" is the views of release 1.1 with the
+layout tool's parasitics, "after" this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, check, corner
+     - Sign-off (ps)
+     - Flat before / after
+     - Model before / after
+   * - cost in, setup, SS
+     - 183.7
+     - -3.8 / +0.0
+     - -5.0 / -0.3
+   * - cost in, hold, FF
+     - 20.3
+     - +0.2 / +0.0
+     - +0.0 / -0.2
+   * - ``cost_ready``, setup, SS
+     - 339.2
+     - -7.9 / +0.0
+     - -8.9 / -1.1
+   * - ``cost_ready``, hold, FF
+     - 123.1
+     - +1.0 / +0.0
+     - -4.8 / +0.2
+   * - luma in, setup, SS
+     - 134.3
+     - +0.7 / +0.0
+     - -1.1 / -2.1
+   * - luma in, hold, FF
+     - 27.3
+     - +0.5 / +0.0
+     - +0.1 / -0.2
+   * - ``luma_ready``, setup, SS
+     - 328.9
+     - -7.7 / +0.0
+     - -8.7 / -1.0
+   * - ``luma_ready``, hold, FF
+     - 122.5
+     - +2.2 / +0.0
+     - -5.0 / +0.2
+   * - disparity, setup, SS
+     - 367.3
+     - -5.3 / +0.0
+     - -6.3 / -0.9
+   * - disparity, hold, FF
+     - 63.3
+     - +0.8 / +0.0
+     - +1.1 / +0.2
+   * - APB in, setup, SS
+     - 4,673.1
+     - -11.5 / +0.0
+     - -11.3 / +0.4
+   * - APB in, hold, FF
+     - 9.8
+     - +0.5 / +0.0
+     - +0.3 / -0.2
+   * - APB out, setup, SS
+     - 5,220.7
+     - -0.7 / +0.0
+     - -3.8 / -0.8
+   * - APB out, hold, FF
+     - 60.9
+     - +0.2 / +0.0
+     - +0.4 / +0.2
+   * - scan in, setup, SS
+     - 347.0
+     - -2.1 / +0.0
+     - -1.6 / +0.4
+   * - scan in, hold, FF
+     - 14.0
+     - +0.2 / +0.0
+     - +0.0 / -0.3
+   * - scan out, setup, SS
+     - 415.6
+     - -2.5 / +0.0
+     - -3.7 / -1.1
+   * - scan out, hold, FF
+     - 55.6
+     - +0.3 / +0.0
+     - +0.4 / +0.2
+
+Port by port, the models miss at these ports in every revision (base figures, ECO A's are the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Model less sign-off
+     - Cause
+   * - ``presetn``, setup (the reset bound)
+     - +66.7 ps at SS, +49.2 at TT, +39.9 at FF
+     - The SDC bounds the reset by 1,122 ps with ``-ignore_clock_latency``. A Liberty constraint arc folds the
+       register's clock insertion delay in and cannot ignore it, so the model reads the bound too easy by about the
+       ``pclk`` insertion delay. ``rst_n`` agrees, because its worst path ends at the ready outputs.
+   * - ``luma_valid`` and ``scan_in[0]``, setup and hold
+     - -1.9 to -2.2 ps at setup and +1.5 to +1.8 ps at hold
+     - Both pins drive long nets (9.6 and 8.9 fF of wire). The model lumps the net at the pin, where the flat
+       timing sees the driver through the wire's resistance, so the model's data arrive about 2 ps late.
+   * - ``scan_in[1]`` setup, and the setup of ``cost_ready``, ten ``disp_data`` and six ``scan_out`` pins at SS
+       (``disp_data[10]`` at TT)
+     - -1.0 to -1.3 ps
+     - The same lumping at the ``clk`` pin puts the model's clock about 0.5 ps late, and its output arcs are a
+       little slower than the flat paths. The model is the pessimistic side here.
+   * - 63 more ports at hold, outputs of both clocks and some ``clk`` inputs
+     - better by 0.09 to 0.95 ps
+     - the late model clock of the row above
+
+At these ports the chip should time the block flat from the netlist and SPEF, or allow 2 ps at hold for the models.
+ECO A's comparison tables equal the base's. ECO B's models miss at the same kind of ports: ``presetn`` by 69.1, 51.1
+and 41.6 ps at SS, TT and FF, ``luma_valid`` and ``scan_in[0]`` by up to 2.2 ps, 63 ports better at hold by at most
+0.93 ps, and fewer output setups beyond 1 ps (78, 73 and 69 failing checks at SS, TT and FF, against 86, 70 and 69 in
+the base).
+
+The check was seen to fail on a bad input. A copy of the base views in ``build/views_x/bad_spef`` had every
+capacitance of its SS SPEF raised by 3%, and the SS comparison then failed at 394 port checks instead of 86, with
+the flat views up to 3.58 ps off (``apb_paddr[4] setup SS: flat 4669.55 against 4673.13``, ``apb_paddr[2] hold SS:
+flat 128.38 is better than 127.81``).
+
+The clock checks with the kit's via resistance read as below (release 1.1 before, this change after, worst slew over
+both modes and the register skew of ``func``, in ps). The vias add resistance along the trunk, so the slew at the leaf
+buffers rises most at the fast corner, where the cells no longer hide it. Every pin stays below the 70 ps limit. The
+register mean of ``clk`` is now 259.5 ps at SS and the skew 27.6 ps, which are sign-off's own figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``clk`` slew SS / TT / FF
+     - ``pclk`` slew SS / TT / FF
+     - ``clk`` skew SS / TT / FF
+     - ``pclk`` skew SS / TT / FF
+   * - base, before
+     - 62.3 / 46.3 / 44.0
+     - 44.8 / 33.3 / 28.1
+     - 26.2 / 22.7 / 21.3
+     - 2.0 / 2.3 / 2.8
+   * - base, after
+     - 64.2 / 54.1 / 52.8
+     - 48.0 / 37.0 / 32.5
+     - 27.6 / 23.7 / 23.4
+     - 2.6 / 3.0 / 3.4
+   * - ECO A, before
+     - 62.3 / 46.3 / 44.0
+     - 44.8 / 33.3 / 28.1
+     - 26.2 / 22.7 / 21.3
+     - 2.0 / 2.3 / 2.8
+   * - ECO A, after
+     - 64.2 / 54.1 / 52.8
+     - 48.0 / 37.0 / 32.5
+     - 27.6 / 23.7 / 23.4
+     - 2.6 / 3.0 / 3.4
+   * - ECO B, before
+     - 62.3 / 46.4 / 44.1
+     - 45.7 / 33.3 / 28.1
+     - 26.2 / 22.7 / 22.9
+     - 3.6 / 3.3 / 3.4
+   * - ECO B, after
+     - 64.2 / 54.2 / 52.8
+     - 48.2 / 37.0 / 32.5
+     - 27.6 / 23.7 / 25.2
+     - 4.4 / 4.1 / 4.1
+
+The clock runs used ``make -f scripts/clock.mk clock-slew clock-skew CLOCK_VARIANT=REVISION`` with ``CLOCK_LAYOUT``
+at the release layouts and ``CLOCK_WORK=build/clock_x/REVISION``, on one CPU, about 9 minutes a revision.
+
+Not run: the models of the shift mode (there are none), ECO C (no layout yet), and a fresh sign-off run, since the
+release runs' reports were read. No chip-level tool has read the new SPEF, and the divider line was left as the
+extractor writes it, because the hand-off netlist then annotates every loaded net.
