@@ -844,6 +844,58 @@ the data flow.
      - ``clk``, ``rst_n``, APB with ``pclk`` and ``presetn``, scan
 
 
+Spare cells
+-----------
+
+The base holds spare cells, so that a fix found after tape-out can be made in the metal layers alone. They are
+placed after the first global placement by ``flow/spare_cells.tcl`` and stay fixed from then on. There are 36
+groups of 19 cells, 692 cells in all, which is 1.4% of the 47,972 placed cells.
+
+Each group has one cell of every kind below. Its inputs are tied low to the group's own tie cell, its outputs are
+open, and its gates and tie cell are ``dont_touch``, so that no repair resizes, buffers or removes them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Kind
+     - Cells
+     - Serves
+   * - scan flip-flop on ``clk`` (``SDFHx1``), and a second one on ``pclk`` in groups among the APB registers
+     - 1 or 2
+     - a register of either domain. The flop sits on a free clock leaf and in a scan chain from the start, so a used
+       one changes neither the tree nor a chain, and its D input is the only pin that moves.
+   * - ``NAND2``, ``NOR2``, ``NAND3``, ``NOR3``
+     - 4
+     - decodes and enables, such as a register address and its access phase
+   * - ``INVx1``, ``INVx2``, ``INVx3``
+     - 3
+     - polarity, since the scan flop gives only its complement, and a driver for a few loads
+   * - ``BUFx2``, ``BUFx4f``
+     - 2
+     - a long or loaded net
+   * - ``AOI21``, ``OAI21``, ``AOI22``, ``OAI22``
+     - 4
+     - an enable with a reset, and the next state of a register that loads or holds (the kit has no flop with
+       enable)
+   * - ``AOI221``, ``AO22``
+     - 2
+     - a two-input mux (the kit has none): ``AO22`` with one of the inverters, or ``AOI221`` with a reset term
+   * - ``XOR2``
+     - 1
+     - a compare or a parity
+   * - ``TIEHI``, ``TIELO``
+     - 2
+     - constants; the tie-low cell also ties the group's inputs
+
+The groups are spread by the registers around them. The core is cut into bins 12 um wide and 21.6 um high, and each
+bin gets groups in proportion to its registers, with the upward pass, the downward pass and the APB registers and
+crossings counted twice, since changes of the aggregation arithmetic and of the registers are the likely ones. A
+bin needs 20 registers to count, so the routing channels that hold no logic get no spares. No spare lies within 4
+um of a macro or within 8 um of a macro's pin edge, where the pin access and the halo need the room. The groups of a
+bin fill a row eastwards from the bin's register centre, a second group two rows above.
+
+
 Power grid
 ==========
 
@@ -1100,7 +1152,9 @@ changes, so the copy would reach the end of that tile. Each pass therefore sends
 free ``clk``, one a cycle, as the node moves through its stages: five registers for the upward products and the
 downward remainders' products (stage 1 to stage 7), three for the downward shares (stage 1 to stage 5). The node
 pipeline never stalls while it holds a node, so every product of a tile uses the tile's rounding, also when the tile
-follows one with the other rounding at full rate.
+follows one with the other rounding at full rate. The last register before each product holds the complement, so
+that the inverting output of the layout's scan flop drives the products directly: the rounding row's carry ripples
+through the whole product in the same cycle, and a gate after the flop left no setup margin.
 
 .. list-table::
    :header-rows: 1
@@ -1108,10 +1162,12 @@ follows one with the other rounding at full rate.
 
    * - Register
      - Feeds
-   * - ``u_aggregation_core.u_upward_pass.upward_rounding_delay[4:0]``
-     - bit 4: ``round`` of ``u_product`` in every upward lane
-   * - ``u_aggregation_core.u_downward_pass.downward_rounding_delay[4:0]``
-     - bit 2: ``round`` of ``u_share``, bit 4: ``round`` of ``u_product``, in every downward lane
+   * - ``u_aggregation_core.u_upward_pass.upward_rounding_delay[3:0]``, ``upward_round_n``
+     - ``upward_round_n`` inverted: ``round`` of ``u_product`` in every upward lane
+   * - ``u_aggregation_core.u_downward_pass.downward_rounding_delay[3:0]``, ``share_round_n``,
+       ``product_round_n``
+     - ``share_round_n`` (after delay bit 1) inverted: ``round`` of ``u_share``; ``product_round_n`` (after delay
+       bit 3) inverted: ``round`` of ``u_product``, in every downward lane
 
 Rounding changes values and nothing else, as in ECO A. The schedule, LAT and the 12 cycles per pixel are unchanged.
 The saturation bound holds for either rounding, since its step 1 holds for r = 0 and r = 1. The reference model takes

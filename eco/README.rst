@@ -97,8 +97,8 @@ ECO C makes the rounding of the weighted products a setting of software. CONTROL
 at 1, its reset value, as ECO A does, and truncates at 0, as the base does. A write to CONTROL with COMMIT at 1 takes
 bit 1 with the table, the bit crosses to the core beside the held table, and each pass copies it with its own table,
 so a tile is aggregated with the rounding of the commit whose table it uses. The interface gives the rule and each
-reset alone, and the specification, section ECO C, gives the four new registers and the case in which a tile's last
-pair takes some products with the next tile's rounding.
+reset alone, and the specification, section ECO C, gives the four new registers and the delay registers that carry
+each pass's copy to its products with the node.
 
 Sources
 ~~~~~~~
@@ -115,9 +115,12 @@ Sources
    * - ``rtl/table_crossing.sv``
      - register ``pending_rounding``, loaded with the pending table
    * - ``rtl/upward_pass.sv``, ``rtl/downward_pass.sv``
-     - registers ``upward_rounding`` and ``downward_rounding`` on ``clk``, loaded with each pass's table
+     - registers ``upward_rounding`` and ``downward_rounding`` on ``clk``, loaded with each pass's table, and the
+       delay registers behind each (``upward_rounding_delay`` and ``upward_round_n``, ``downward_rounding_delay``,
+       ``share_round_n`` and ``product_round_n``)
    * - ``rtl/upward_lane.sv``, ``rtl/downward_lane.sv``
-     - a ``round`` input that drives the lane's weighted products in place of the constant 1
+     - a ``round`` input of the upward lane's product, and ``share_round`` and ``product_round`` inputs of the
+       downward lane's two products, in place of the constant 1
    * - ``rtl/aggregation_core.sv``, ``rtl/tree_aggregator.sv``
      - wiring
    * - ``model/tree_aggregator_model.py``, ``model/test_model.py``
@@ -130,10 +133,9 @@ truncation and the reset or case table, ``disp_alt_truncated.hex`` with the same
 case has one, and the key ``truncated 1`` in ``case.txt``. ``disp.hex`` and ``disp_alt.hex`` keep the rounded words
 of the reset value.
 
-The aggregation unit bench instantiates the core, which now has a rounding input. Only the bench's own patch can
-drive it, so ``make eco-c-unit`` fails until ``eco_c_tests.patch`` connects it. The design's own bench writes
-CONTROL with bit 1 at 0 when it commits, so every commit of the unchanged bench selects truncation, and its reads of
-CONTROL expect 0. ``eco_c_tests.patch`` holds the bench's changes for ECO C.
+The aggregation unit bench instantiates the core, which now has a rounding input, and the design's own bench
+commits with CONTROL bit 1 and reads it back, so both need the bench's changes in ``eco_c_tests.patch`` (run record
+*ECO C tests*). Without them the unchanged bench commits truncation and fails.
 
 Layout
 ~~~~~~

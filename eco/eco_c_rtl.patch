@@ -326,7 +326,7 @@ index ffc5f30..621e54a 100644
    );
  
 diff --git a/rtl/downward_pass.sv b/rtl/downward_pass.sv
-index 26d2b55..fab6e6b 100644
+index 26d2b55..57e10c1 100644
 --- a/rtl/downward_pass.sv
 +++ b/rtl/downward_pass.sv
 @@ -17,6 +17,7 @@ module downward_pass #(
@@ -337,7 +337,7 @@ index 26d2b55..fab6e6b 100644
  
    // Tree order buffers
    output logic [1:0]            order_ce,
-@@ -196,6 +197,24 @@ module downward_pass #(
+@@ -196,6 +197,29 @@ module downward_pass #(
      end
    end
  
@@ -352,22 +352,27 @@ index 26d2b55..fab6e6b 100644
 +  end
 +
 +  // As in the upward pass, the copy reaches each product when the tile's first node does: the shares in stage 5,
-+  // three registers on, and the remainders' products in stage 7, five registers on.
-+  logic [4:0] downward_rounding_delay;
++  // three registers on, and the remainders' products in stage 7, five registers on. The last register of each
++  // holds the complement.
++  logic [3:0] downward_rounding_delay;
++  logic       share_round_n;
++  logic       product_round_n;
 +
 +  always_ff @(posedge clk) begin
-+    downward_rounding_delay <= {downward_rounding_delay[3:0], downward_rounding};
++    downward_rounding_delay <= {downward_rounding_delay[2:0], downward_rounding};
++    share_round_n <= !downward_rounding_delay[1];
++    product_round_n <= !downward_rounding_delay[3];
 +  end
 +
    assign tree_release[0] = stage_valid[1] && stage_item[1] == LAST_ITEM && stage_last_pair[1] && !stage_tile_buffer[1];
    assign tree_release[1] = stage_valid[1] && stage_item[1] == LAST_ITEM && stage_last_pair[1] && stage_tile_buffer[1];
  
-@@ -340,6 +359,8 @@ module downward_pass #(
+@@ -340,6 +364,8 @@ module downward_pass #(
        .bypass_parent         (loop_bypass[lane]),
        .root                  (loop_root[lane]),
        .similarity            (loop_similarity[lane]),
-+      .share_round           (downward_rounding_delay[2]),
-+      .product_round         (downward_rounding_delay[4]),
++      .share_round           (!share_round_n),
++      .product_round         (!product_round_n),
        .downward_cost         (lane_cost[lane]),
        .downward_cost_delayed (lane_cost_delayed[lane]),
        .cost_clip             (lane_cost_clip[lane])
@@ -480,7 +485,7 @@ index dfe2e06..40135cc 100644
    );
  
 diff --git a/rtl/upward_pass.sv b/rtl/upward_pass.sv
-index a7d646f..aff15df 100644
+index a7d646f..32deebc 100644
 --- a/rtl/upward_pass.sv
 +++ b/rtl/upward_pass.sv
 @@ -17,6 +17,7 @@ module upward_pass #(
@@ -499,7 +504,7 @@ index a7d646f..aff15df 100644
  
    // A clip on a sum that belongs to a node
    output logic                  saturation_clip,
-@@ -204,6 +206,27 @@ module upward_pass #(
+@@ -204,6 +206,31 @@ module upward_pass #(
  
    assign table_copy = upward_table;
  
@@ -517,21 +522,25 @@ index a7d646f..aff15df 100644
 +  assign rounding_copy = upward_rounding;
 +
 +  // The copy changes when the tile's first node is in stage 1, but the last node of the tile before can still be
-+  // weighted in stage 8. Five registers bring the copy to the lanes when the first node reaches stage 7.
-+  logic [4:0] upward_rounding_delay;
++  // weighted in stage 8. Five registers bring the copy to the lanes when the first node reaches stage 7. The fifth
++  // holds the complement, so that the scan flop's inverting output drives the products with no gate between, since
++  // the rounding row's carry ripples through the whole product in the same cycle.
++  logic [3:0] upward_rounding_delay;
++  logic       upward_round_n;
 +
 +  always_ff @(posedge clk) begin
-+    upward_rounding_delay <= {upward_rounding_delay[3:0], upward_rounding};
++    upward_rounding_delay <= {upward_rounding_delay[2:0], upward_rounding};
++    upward_round_n <= !upward_rounding_delay[3];
 +  end
 +
    // Stage 2: bypass decode
    // The children of a node form the sibling group that ended at its first child. If that child was one, two or three
    // nodes back, its group sum is not yet readable from the accumulator and comes from the lanes instead.
-@@ -348,6 +371,7 @@ module upward_pass #(
+@@ -348,6 +375,7 @@ module upward_pass #(
        .bypass_group      (loop_bypass[lane]),
        .last_sibling      (loop_last[lane]),
        .similarity        (loop_similarity[lane]),
-+      .round             (upward_rounding_delay[4]),
++      .round             (!upward_round_n),
        .result_value      (lane_result[lane]),
        .group_sum         (lane_group_sum[lane]),
        .group_sum_delayed (lane_group_sum_delayed[lane]),

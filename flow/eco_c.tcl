@@ -350,8 +350,11 @@ set upward_n [copy_bit upward $upward_table {u_table_crossing.pending_table[0]$_
 set downward_n [copy_bit downward $downward_table $upward_table $upward_n $downward_copy_place]
 
 # Delay registers
-# Each stage takes the complement of the stage before through an inverter, so that it holds the same value as
-# its register in the RTL. The stages are taken from the copy towards the rounding inputs.
+# Each plain stage takes the complement of the stage before through an inverter, so that it holds the value of its
+# register in the RTL; they sit by the pass's copy. The last stage holds the complement in the RTL and is cloned
+# here, one clone beside each cluster of up to four rounding inputs, whose inverting output then drives the cluster
+# with no gate between: the rounding row's carry ripples through the whole product in the same cycle, and a buffer
+# and an inverter after the flop missed setup by 88 ps. A buffer beside the last plain stage drives the clones.
 proc delay_line {label first_n count place} {
     set stage_n $first_n
     set outputs {}
@@ -363,23 +366,38 @@ proc delay_line {label first_n count place} {
     }
     return $outputs
 }
-set upward_delay [delay_line upward_delay $upward_n 5 $load_place(upward)]
-set downward_delay [delay_line downward_delay $downward_n 5 $load_place(product)]
 
-# Rounding inputs onto their pass's delayed copy
 proc drive_loads {label source_n group} {
-    set net [gate $label inv_3 $::load_place($group) [list A $source_n]]
-    foreach iterm [dict get $::round_loads $group] {
-        set tie_net [$iterm getNet]
-        $iterm disconnect
-        $iterm connect $net
-        lappend ::tie_nets $tie_net
+    set loads [dict get $::round_loads $group]
+    set buffered_n [gate ${label}_buffer buf_4 [location_of [[driver_of $source_n] getInst]] [list A $source_n]]
+    set index 0
+    while {[llength $loads]} {
+        set westmost [lindex [lsort -integer -index 1 [lmap iterm $loads {
+            list $iterm [lindex [location_of [$iterm getInst]] 0]
+        }]] 0 0]
+        set seed_place [location_of [$westmost getInst]]
+        set nearest [lsort -integer -index 1 [lmap iterm $loads { list $iterm [distance [$iterm getInst] $seed_place] }]]
+        set cluster [lmap entry [lrange $nearest 0 3] { lindex $entry 0 }]
+        set place [mean_location [lmap iterm $cluster { location_of [$iterm getInst] }]]
+        set net [flop ${label}_$index clk $place]
+        connect_d ${label}_$index $buffered_n
+        foreach iterm $cluster {
+            lappend ::tie_nets [$iterm getNet]
+            $iterm disconnect
+            $iterm connect $net
+            set loads [lsearch -all -inline -not -exact $loads $iterm]
+        }
+        incr index
     }
 }
+
+set upward_delay [delay_line upward_delay $upward_n 4 $upward_copy_place]
+set downward_delay [delay_line downward_delay $downward_n 4 $downward_copy_place]
+
 set tie_nets {}
-drive_loads upward_round [lindex $upward_delay 4] upward
-drive_loads share_round [lindex $downward_delay 2] share
-drive_loads product_round [lindex $downward_delay 4] product
+drive_loads upward_round [lindex $upward_delay 3] upward
+drive_loads share_round [lindex $downward_delay 1] share
+drive_loads product_round [lindex $downward_delay 3] product
 
 # ECO A's tie cells lose their loads: each keeps its place with its output left open.
 set tie_count 0

@@ -35,6 +35,14 @@ scheme = "synchroniser"
 from = ["u_saturation_status.upward_flag", "u_saturation_status.downward_flag", "u_saturation_status.clear_request", "u_saturation_status.u_clear_sync.stages[1]"]
 reason = "each pass's held saturation flag, the clear request, and the synchronized request returned as the acknowledge, each a single register into a two-flop synchronizer"
 
+# Crossing of ROUNDING
+# The spare flops that hold ROUNDING (pclk) and the pending rounding (clk) are named as the layout names them.
+[[crossing]]
+scheme = "qualified"
+from = ["spare_10_flop_pclk"]
+to = ["spare_9_flop_clk"]
+reason = "ROUNDING changes only with a commit and stays still from the commit write until the acknowledge returns, and the pending rounding loads it only on the synchronized request, with the same enable as the pending table"
+
 # Saturation seen by the design's own bench, as in ECO B
 [[fault]]
 name = "fault_names_no_memory"
