@@ -743,7 +743,7 @@ include of ``e11f518`` (the base again with ``3345f7d``, which only keeps the pe
        VIEWS_DIR=build/views_x/base VIEWS_SIGNOFF=/var/cache/tree_aggregator/release_build/signoff/tree_aggregator-base
 
 and the same for ``eco_a`` and ``eco_b``. The flat views now give sign-off's figure at every port, corner and check,
-within 0.00 ps in all three revisions, and the base's hand-off SDC still reads back within 0.0 ps. The models do not
+within 0.00 ps in all three revisions, and every revision's hand-off SDC still reads back within 0.0 ps. The models do not
 reach 1 ps everywhere, so the target fails, as listed below.
 
 Worst slack at each group of ports of the base, less sign-off's, in ps. "Before" is the views of release 1.1 with the
