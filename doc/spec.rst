@@ -849,7 +849,8 @@ Spare cells
 
 The base holds spare cells, so that a fix found after tape-out can be made in the metal layers alone. They are
 placed after the first global placement by ``flow/spare_cells.tcl`` and stay fixed from then on. There are 36
-groups of 19 cells, 692 cells in all, which is 1.4% of the 47,972 placed cells.
+groups of 19 or 20 cells and a flop with its tie cell beside each of the 24 weighted products, 740 cells in all,
+about 1.5% of the placed cells.
 
 Each group has one cell of every kind below. Its inputs are tied low to the group's own tie cell, its outputs are
 open, and its gates and tie cell are ``dont_touch``, so that no repair resizes, buffers or removes them.
@@ -887,6 +888,11 @@ open, and its gates and tie cell are ``dont_touch``, so that no repair resizes, 
    * - ``TIEHI``, ``TIELO``
      - 2
      - constants; the tie-low cell also ties the group's inputs
+
+The flop beside each weighted product serves its rounding input, which ECO A has changed once already. A register
+that drives that input must sit next to it, because the rounding row's carry ripples through the whole product in
+the same cycle. The flop sits on a free ``clk`` leaf and in a scan chain like the others, at the centre of the
+product's cells that read the tied input.
 
 The groups are spread by the registers around them. The core is cut into bins 12 um wide and 21.6 um high, and each
 bin gets groups in proportion to its registers, with the upward pass, the downward pass and the APB registers and

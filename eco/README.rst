@@ -75,7 +75,8 @@ The model matches its own path as text, so the same plusargs find the accumulato
 (``dut.u_upward_accum.u_macro``), in the synthesized and final netlists and in the flattened netlist of the
 mutants check (``dut.u_u_upward_accum.u_macro``). Without the plusargs it behaves as before. The apb run of the
 copy's ``design.json`` names four windows (8 to 9, 29 to 30, 39 to 40 and 57 to 58 us), and the bench reads the
-same plusargs to time its saturation phase, which runs before the register checks of that run. The bench fails
+same plusargs to time its saturation phase, which runs before the register checks of that run. ECO C's copy adds
+two more (72 to 73 and 88 to 89 us), in which a clear is cut short by an APB reset in the cycle of its write. The bench fails
 when the windows are missing, when a step reaches its window late, and when SATURATION is still 0 at the end of a
 window, which is what a name that matches no instance gives. The phase and its results are in the run record
 *ECO B release bench*.

@@ -352,9 +352,10 @@ set downward_n [copy_bit downward $downward_table $upward_table $upward_n $downw
 # Delay registers
 # Each plain stage takes the complement of the stage before through an inverter, so that it holds the value of its
 # register in the RTL; they sit by the pass's copy. The last stage holds the complement in the RTL and is cloned
-# here, one clone beside each cluster of up to four rounding inputs, whose inverting output then drives the cluster
-# with no gate between: the rounding row's carry ripples through the whole product in the same cycle, and a buffer
-# and an inverter after the flop missed setup by 88 ps. A buffer beside the last plain stage drives the clones.
+# here, one clone for each product on the nearest spare flop, mostly the one that the base keeps beside it, whose
+# inverting output drives the rounding inputs with no gate between: the rounding row's carry ripples through the whole
+# product in the same cycle, and a buffer and an inverter after the flop missed setup by 88 ps, one flop for four
+# products 208 ps. A buffer beside the last plain stage drives the clones.
 proc delay_line {label first_n count place} {
     set stage_n $first_n
     set outputs {}
@@ -368,16 +369,14 @@ proc delay_line {label first_n count place} {
 }
 
 proc drive_loads {label source_n group} {
-    set loads [dict get $::round_loads $group]
     set buffered_n [gate ${label}_buffer buf_4 [location_of [[driver_of $source_n] getInst]] [list A $source_n]]
+    set by_product [dict create]
+    foreach iterm [dict get $::round_loads $group] {
+        dict lappend by_product [lindex [split [string map {\\ {}} [[$iterm getInst] getName]] /] 0] $iterm
+    }
     set index 0
-    while {[llength $loads]} {
-        set westmost [lindex [lsort -integer -index 1 [lmap iterm $loads {
-            list $iterm [lindex [location_of [$iterm getInst]] 0]
-        }]] 0 0]
-        set seed_place [location_of [$westmost getInst]]
-        set nearest [lsort -integer -index 1 [lmap iterm $loads { list $iterm [distance [$iterm getInst] $seed_place] }]]
-        set cluster [lmap entry [lrange $nearest 0 3] { lindex $entry 0 }]
+    foreach product [lsort [dict keys $by_product]] {
+        set cluster [dict get $by_product $product]
         set place [mean_location [lmap iterm $cluster { location_of [$iterm getInst] }]]
         set net [flop ${label}_$index clk $place]
         connect_d ${label}_$index $buffered_n
@@ -385,7 +384,6 @@ proc drive_loads {label source_n group} {
             lappend ::tie_nets [$iterm getNet]
             $iterm disconnect
             $iterm connect $net
-            set loads [lsearch -all -inline -not -exact $loads $iterm]
         }
         incr index
     }

@@ -157,7 +157,7 @@ foreach inst [$block getInsts] {
 }
 
 # First free span of a width in the rows nearest y that reach x, at or after x, clear of the keep-outs
-proc take_site {x y width} {
+proc take_site {x y width {keep_clear 1}} {
   set order {}
   for {set index 0} {$index < [llength $::rows]} {incr index} {
     lassign [lindex $::rows $index] row west south east
@@ -178,7 +178,7 @@ proc take_site {x y width} {
           set clash [lindex $span 1]
         }
       }
-      if {$clash eq "" && ![in_keep_out $start $south [expr {$start + $width}] [expr {$south + $height}]]} {
+      if {$clash eq "" && !($keep_clear && [in_keep_out $start $south [expr {$start + $width}] [expr {$south + $height}]])} {
         lset ::rows $index 4 [concat $taken [list [list $start [expr {$start + $width}]]]]
         return [list $start $south [$row getOrient]]
       }
@@ -199,12 +199,12 @@ foreach clock {clk pclk} {
 }
 set scan_enable [[$block findBTerm scan_en] getNet]
 
-proc place_spare {name master_name x y} {
+proc place_spare {name master_name x y {keep_clear 1}} {
   set master [$::db findMaster ${master_name}]
   if {$master eq "NULL"} {
     utl::error FLW 931 "No master $master_name for spare cell $name."
   }
-  lassign [take_site $x $y [$master getWidth]] site_x site_y orientation
+  lassign [take_site $x $y [$master getWidth] $keep_clear] site_x site_y orientation
   set inst [odb::dbInst_create $::block $master $name]
   $inst setOrient $orientation
   $inst setLocation $site_x $site_y
@@ -260,5 +260,48 @@ foreach quota [lsort -index 0 $quotas] {
     incr group
   }
 }
+# Spare flops beside the weighted products
+# Each product's rounding input is tied in the base, and ECO A changed it once. A register that drives it must sit
+# beside it, because the rounding row's carry ripples through the whole product in the cycle, so every product
+# gets a flop on the free clk leaves, with a tie cell of its own, next to the cells that read its tied input.
+set products [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(u_aggregation_core\.u_(upward|downward)_pass\.g_lane\[[0-9]+\]\.u_lane\.u_(product|share))/} $name -> product]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+        set box [$inst getBBox]
+        dict lappend products $product [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+}
+set product_count 0
+foreach product [lsort [dict keys $products]] {
+  set points [dict get $products $product]
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+  set prefix spare_product_$product_count
+  set tie [place_spare ${prefix}_tie_low $spare_tie $x $y 0]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  [$tie findITerm L] connect $tie_net
+  set flop [place_spare ${prefix}_flop_clk $spare_flop $x $y 0]
+  [$flop findITerm D] connect $tie_net
+  [$flop findITerm SE] connect $scan_enable
+  [$flop findITerm CLK] connect [dict get $clock_nets clk]
+  $tie setDoNotTouch 1
+  $tie_net setDoNotTouch 1
+  incr product_count
+}
+if {$product_count != 24} {
+  utl::error FLW 932 "Spare flops beside $product_count weighted products with tied inputs, not 24."
+}
+
 global_connect
 puts "Spare cells: $group groups, $flop_count flops, $gate_count gates and $group tie-low cells"
+puts "Spare cells: $product_count flops beside the weighted products, each with a tie-low cell"
