@@ -130,13 +130,18 @@ signoff: routed eco-a eco-b eco-c
 	    taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) -D variant=$$revision -j 8 $(SIGNOFF_ARGS) \
 	        --out build/signoff/tree_aggregator-$$revision || touch $(SIGNOFF_LOGS)/$$revision-signoff.failed; \
 	    echo "signoff: sign-off of $$revision took $$(( $$(date +%s) - begun )) s"; \
+	    taskset -c $(CHECK_CPUS) $(MAKE) --no-print-directory views-checks-$$revision CHECK_CPUS=$(CHECK_CPUS) & \
+	    views="$$views $$!"; \
 	done; \
-	wait $$checks; \
+	wait $$checks $$views; \
 	failed=""; \
 	for revision in $(REVISIONS); do \
 	    if [ -e $(SIGNOFF_LOGS)/$$revision-signoff.failed ]; then failed="$$failed $$revision:signoff"; fi; \
 	    if [ ! -e $(SIGNOFF_LOGS)/$$revision-own-checks.passed ]; then \
 	        failed="$$failed $$revision:own-checks"; tail -n 30 $(SIGNOFF_LOGS)/$$revision-own-checks.log; \
+	    fi; \
+	    if [ ! -e $(SIGNOFF_LOGS)/$$revision-views.passed ]; then \
+	        failed="$$failed $$revision:views"; tail -n 30 $(SIGNOFF_LOGS)/$$revision-views.log; \
 	    fi; \
 	done; \
 	echo "signoff: sign-off sessions and own checks took $$(( $$(date +%s) - start )) s"; \
@@ -153,6 +158,16 @@ $(addprefix own-checks-,$(REVISIONS)): own-checks-%:
 	fi; \
 	echo "signoff: own checks of $* $$result after $$(( $$(date +%s) - begun )) s"
 
+# Hand-off views of one revision, compared with its sign-off run, so they start once that session has ended
+$(addprefix views-checks-,$(REVISIONS)): views-checks-%:
+	@mkdir -p $(SIGNOFF_LOGS); rm -f $(SIGNOFF_LOGS)/$*-views.passed; begun=$$(date +%s); \
+	if $(MAKE) --no-print-directory views REVISION=$* VIEWS_CPUS=$(CHECK_CPUS) > $(SIGNOFF_LOGS)/$*-views.log 2>&1; then \
+	    touch $(SIGNOFF_LOGS)/$*-views.passed; result=passed; \
+	else \
+	    result=FAILED; \
+	fi; \
+	echo "signoff: views of $* $$result after $$(( $$(date +%s) - begun )) s"
+
 # The ECO revisions keep the power grid of their start: the same VDD and VSS special wires and vias
 GRID_START_eco_a = $(FLOW_WORK)/results/asap7/tree_aggregator/base/6_final.def
 GRID_START_eco_b = $(FLOW_WORK)/results/asap7/tree_aggregator/eco_a/6_final.def
@@ -161,9 +176,18 @@ GRID_START_eco_c = $(FLOW_WORK)/results/asap7/tree_aggregator/eco_b/6_final.def
 grid-frozen:
 	python3 scripts/grid_frozen.py $(GRID_START_$(REVISION)) $(REVISION_RESULTS)/6_final.def
 
+# Layers that ECO C's change of wiring touches against ECO B's layout: the masks of the new stepping. It fails where
+# a component was added, removed, moved or changed.
+MASK_START ?= $(FLOW_WORK)/results/asap7/tree_aggregator/eco_b/6_final.def
+MASK_FINAL ?= $(FLOW_WORK)/results/asap7/tree_aggregator/eco_c/6_final.def
+
+mask-layers:
+	python3 scripts/mask_layers.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(MASK_START) $(MASK_FINAL)
+
 # Own checks of one revision: scan shift through every chain of the final netlist, the four-state reset
 # check on its RTL, SLVT share, floorplan and scan targets, the frozen power grid of an ECO, clock-path slew and
-# skew in every mode and corner, the hand-off views with their timing against flat timing, and the revision's proofs and unit benches.
+# skew in every mode and corner, and the revision's proofs and unit benches. The hand-off views follow each
+# revision's sign-off session (views-checks-REVISION), because they are timed against its database and SPEF.
 REVISION ?= base
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(REVISION)
 REVISION_DESIGN = $(if $(filter base,$(REVISION)),design.json,build/eco/$(subst eco_,,$(REVISION))/src/design.json)
@@ -172,7 +196,8 @@ REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
 REVISION_TESTS_eco_b = eco-b-unit
 REVISION_TESTS_eco_c = eco-c-unit
 
-.PHONY: feed-points eco-a eco-b eco-c eco-function revision-checks grid-frozen $(addprefix own-checks-,$(REVISIONS))
+.PHONY: feed-points eco-a eco-b eco-c eco-function revision-checks grid-frozen mask-layers $(addprefix own-checks-,$(REVISIONS)) \
+    $(addprefix views-checks-,$(REVISIONS))
 
 revision-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=build/scan/$(REVISION) \
@@ -181,6 +206,6 @@ revision-checks:
 	tclsh scripts/slvt_share.tcl $(REVISION_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(REVISION_RESULTS)/6_final.def
 	$(if $(GRID_START_$(REVISION)),$(MAKE) --no-print-directory grid-frozen REVISION=$(REVISION))
+	$(if $(filter eco_c,$(REVISION)),$(MAKE) --no-print-directory mask-layers)
 	$(MAKE) --no-print-directory clock-slew clock-skew CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(CHECK_CPUS)
-	$(MAKE) --no-print-directory views REVISION=$(REVISION) VIEWS_CPUS=$(CHECK_CPUS)
 	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(CHECK_CPUS))

@@ -110,7 +110,7 @@ def main():
     for layer in sorted(changed_layers, key=lambda name: (re.sub(r"\d", "", name), int(re.sub(r"\D", "", name) or 0))):
         print(f"  {layer:6s} {changed_layers[layer]:5d} nets")
     untouched = sorted({layer for net in final.values() for layer in net} - set(changed_layers))
-    print("  unchanged: " + " ".join(untouched))
+    print("  unchanged: " + (" ".join(untouched) or "none"))
     for name in moved[:20]:
         print(f"  component {name}: {start_cells.get(name)} -> {final_cells.get(name)}")
     if moved:

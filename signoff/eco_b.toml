@@ -11,8 +11,8 @@ gds = "build/flow/results/asap7/tree_aggregator/eco_b/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/tree_aggregator/eco_a/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The 15 new flops are new sinks of existing leaves (clknet_leaf_12, 18, 29 and 43 of clk, clknet_leaf_1 of
-# pclk); no buffer of either tree is added, moved or resized. Two chain ends move.
+# The 15 new flops are new sinks of existing leaves (clknet_leaf_18, 19, 20, 30 and 48 of clk, clknet_leaf_1 of
+# pclk); no buffer of either tree is added, moved or resized. One chain end moves.
 except = [
   "u_aggregation_core.u_upward_pass.cost_clip_stage[0]*",
   "u_aggregation_core.u_upward_pass.cost_clip_stage[1]*",
@@ -29,10 +29,9 @@ except = [
   "u_saturation_status.u_downward_flag_sync.stages[1]*",
   "u_saturation_status.u_clear_acknowledge_sync.stages[0]*",
   "u_saturation_status.u_clear_acknowledge_sync.stages[1]*",
-  "scan_chain_3_end",
   "scan_chain_7_end",
 ]
-reason = "the ECO adds logic on ECO A's routed database; ports, pins and their order, the outline, the clock tree and the place of every start cell stay as routed. The excepted flops are the ECO's new flops, which join existing clock leaves as sinks. scan_chain_3_end and scan_chain_7_end are the ends of the two chains that grow by an odd count, each swapped between inverter and buffer and placed again because the buffer is wider; neither is a macro, tap, end cap or clock-tree cell. The power grid is held by the project's own grid check"
+reason = "the ECO adds logic on ECO A's routed database; ports, pins and their order, the outline, the clock tree and the place of every start cell stay as routed. The excepted flops are the ECO's new flops, which join existing clock leaves as sinks. scan_chain_7_end is the end of a chain that grows by an odd count, swapped from inverter to buffer and placed again because the buffer is wider; it is no macro, tap, end cap or clock-tree cell. The power grid is held by the project's own grid check"
 
 # Frozen power grid
 # The grid shares M1, M2 and M5 to M7 with signal wiring, so a frozen layer list cannot hold it. make grid-frozen
