@@ -140,3 +140,28 @@ reviewed them yet.
      - A four-phase handshake, during which no synchronized flag sets SATURATION, and the request kept one cycle
        longer for a write that meets the previous acknowledge.
      - the ECO B unit testbench, with clears in each cycle of the handshake and random clears against random clips
+   * - F1
+     - ECO C's plan copied the rounding with each pass's table in stage 1 and fed it straight to the lanes, which read
+       it in stages 5 to 8. At full rate the last nodes of the tile before are still in those stages, so a tile
+       followed by one with the other rounding took its last pair's last products with the new rounding (1 tile in
+       the table switch run, 17 in the third reset run).
+     - high
+     - Delay registers carry each pass's copy to its products with the node: five to the upward products and the
+       downward remainders' products, three to the downward shares.
+     - the ECO C bench's back-to-back tiles that change rounding in the table switch run; sign-off's equivalence of
+       the ECO C layout with the patched RTL
+   * - F2
+     - The rounding row's carry ripples through the whole product in the cycle. Driven from a spare flop through a
+       buffer and an inverter, the rounding inputs missed setup by 88 ps at SS, and with one flop for four products
+       by 208 ps, with 0.6 ns of slew.
+     - high
+     - The last delay register holds the complement and is cloned beside each product, where the base now keeps a
+       spare flop for each of the 24 products, so the flop's inverting output drives the product directly.
+     - sign-off's timing of the ECO C layout at every corner (+56 ps at SS)
+   * - F3
+     - ROUNDING resets on presetn and feeds the crossing directly, so an APB reset that lands before the core has
+       taken a commit gives the core 1 in place of the committed value. The held table has no reset for this reason.
+     - low
+     - None: at the block's clocks it needs the core in reset or clk stopped while the commit crosses. The
+       specification, section Crossing recovery, states it.
+     - not tested

@@ -141,6 +141,34 @@ commits with CONTROL bit 1 and reads it back, so both need the bench's changes i
 Layout
 ~~~~~~
 
-.. The layout part of ECO C (spare cells, rewiring on ECO B's routed database, its figures and checks) goes here.
+ECO C is a change of wiring only, on ECO B's routed database (``flow/eco_c.tcl``, ``make eco-c``). It rewires 60
+of the base's spare cells and the 29 rounding inputs that ECO A's tie-high cells drove, and adds, removes, moves or
+resizes no cell, so the base layers and the fill stay as they are. ECO A's tie-high cells keep their places with
+their outputs open.
 
-*To be written with the layout change.*
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Spare cells
+   * - ROUNDING on ``pclk``: its next state from the commit and its complement, which the held table's next state
+       gives, and the APB reset
+     - a ``pclk`` flop, an inverter, ``AOI22``, ``NAND2``
+   * - CONTROL read: address 0x004 in the setup phase, out of reset, added to bit 1 of the read data's next state.
+       ECO B's STATUS decode gives address bits 11:4 and the access phase
+     - ``NAND3`` (2), ``NOR3``, ``NOR2``, ``NAND2`` (2), an inverter
+   * - pending, upward and downward copies, each an ``AOI22`` on the load and hold enables found behind bit 0 of its
+       table
+     - 3 ``clk`` flops, 3 ``AOI22``
+   * - delay registers, four plain stages in each pass, each through an inverter
+     - 8 ``clk`` flops, 8 inverters
+   * - the last delay register, one clone beside each product, with a buffer that drives the clones of each group
+     - 24 ``clk`` flops (21 of them the flops kept beside the products), 3 ``BUFx4f``
+
+The table enables are found by query: the script follows the D input of bit 0 of each table to its AND-OR or
+OR-AND gate and takes the two pins that no register drives, so the rounding bit loads, holds and resets exactly as
+the table does. Sign-off's frozen check holds ports, pins, pin order, outline, clock tree, placement and base
+layers with no exception, ``make grid-frozen`` the power grid, and ``make mask-layers`` lists the layers that
+changed: every routing layer M1 to M7 and every via layer V1 to V6, because each rewired pin is reached on M1 and
+the nets that lost their wires were routed again across the layers. The run record *ECO C layout* gives the
+figures.
