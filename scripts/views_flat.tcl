@@ -62,4 +62,7 @@ foreach clock {clk pclk} {
 source [file join [file dirname [info script]] views_ports.tcl]
 report_port_slacks
 report_each_port
+if {[info exists ::env(VIEWS_BOUND_PORTS)]} {
+    report_bound_ports $::env(VIEWS_BOUND_PORTS)
+}
 puts [report_overall_slacks]

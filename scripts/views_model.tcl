@@ -70,8 +70,12 @@ with_output_to_variable model_slacks [list report_port_slacks $offsets]
 # Each port alone, for the comparison with sign-off
 if {[info exists ::env(VIEWS_MODEL_PINS)]} {
     with_output_to_variable model_pins [list report_each_port $offsets]
+    if {[info exists ::env(VIEWS_BOUND_PORTS)]} {
+        with_output_to_variable bounds [list report_bound_ports $::env(VIEWS_BOUND_PORTS)]
+        append model_pins \n $bounds
+    }
     set file [open $::env(VIEWS_MODEL_PINS) w]
-    puts $file [join [lsearch -all -inline -regexp [split $model_pins \n] {^pin }] \n]
+    puts $file [join [lsearch -all -inline -regexp [split $model_pins \n] {^(pin|bound) }] \n]
     close $file
 }
 
@@ -119,7 +123,7 @@ foreach line [split $model_slacks \n] {
         [expr {$slack - $reference}] $port]
     puts $table $row
     puts $row
-    if {$slack - $reference > $::env(VIEWS_MODEL_MARGIN_PS)} {
+    if {[info exists ::env(VIEWS_MODEL_MARGIN_PS)] && $slack - $reference > $::env(VIEWS_MODEL_MARGIN_PS)} {
         lappend optimistic "$group $check"
     }
 }

@@ -148,3 +148,27 @@ proc report_each_port {{offsets {}}} {
         }
     }
 }
+
+# Lines "bound PORT SLACK ENDPOINT", slack in ps, for the worst setup path from each of the given ports that
+# ends inside the block. The resets' bound into the registers ignores clock latency, and a timing model
+# folds the latency into the port's constraint arcs, so it is compared apart from the ports' own figure,
+# which for rst_n is set by its arcs to the ready outputs.
+proc report_bound_ports {ports} {
+    set scope [report_scope]
+    foreach port $ports {
+        set worst ""
+        foreach end [find_timing_paths {*}$scope -from [get_ports $port] -path_delay max -group_path_count 1000 \
+                -endpoint_path_count 1] {
+            set endpoint [get_full_name [get_property $end endpoint]]
+            if {[string first / $endpoint] < 0} continue
+            set slack [get_property $end slack]
+            if {$worst eq "" || $slack < [lindex $worst 0]} {
+                set worst [list $slack $endpoint]
+            }
+        }
+        if {$worst eq ""} {
+            error "no path from $port ends inside the block"
+        }
+        puts [format "bound %s %.2f %s" $port {*}$worst]
+    }
+}

@@ -6,6 +6,8 @@ proc read_pins {path} {
     while {[gets $file line] >= 0} {
         if {[regexp {^pin (\S+) (setup|hold) (\S+)$} $line -> port check slack]} {
             dict set slacks $port,$check $slack
+        } elseif {[regexp {^bound (\S+) (\S+) } $line -> port slack]} {
+            dict set slacks $port,bound $slack
         }
     }
     close $file
@@ -20,7 +22,7 @@ set margin $::env(VIEWS_SIGNOFF_MARGIN_PS)
 set signoff [read_pins $::env(VIEWS_SIGNOFF_REPORT)]
 set views [dict create flat [read_pins $::env(VIEWS_FLAT_REPORT)] model [read_pins $::env(VIEWS_MODEL_PINS)]]
 
-# Every port and check that any side times
+# Every port and check that any side times, and the resets' bound into the block
 # A supply port is in sign-off's database alone, untimed, and is passed over.
 # Sign-off's figures come from its own database and SPEF. A view may differ from them by at most the margin,
 # and may never read better at hold, because the chip would then close hold on slack that the block lacks.
