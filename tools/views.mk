@@ -32,7 +32,7 @@ VIEWS_SDC_CHECKS = $(foreach mode,$(VIEWS_MODES),$(foreach check,setup hold,$(VI
 VIEWS_SIGNOFF_CHECKS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/signoff_$(corner).txt)
 VIEWS_SIGNOFF_REPORTS = $(foreach corner,$(VIEWS_CORNERS),$(foreach report,signoff_flat model_pins,$(VIEWS_DIR)/reports/$(report)_$(corner).txt))
 VIEWS_ALL = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_SOURCE_SDC) \
-    $(VIEWS_PINS) $(VIEWS_FLAT) $(VIEWS_PORTS) $(VIEWS_SDC_CHECKS) $(VIEWS_SIGNOFF_CHECKS)
+    $(VIEWS_PINS) $(VIEWS_FLAT) $(VIEWS_PORTS) $(VIEWS_CORRECTIONS) $(VIEWS_SDC_CHECKS) $(VIEWS_SIGNOFF_CHECKS)
 
 # Functional constraints for the timing models, without the driving cells
 VIEWS_MODEL_SDC = $(VIEWS_WORK)/model_sdc/tree_aggregator_func.sdc
@@ -108,11 +108,47 @@ $(VIEWS_SPEF): $(VIEWS_EXTRACTED)
 	cp $< $@
 
 # Timing model of each corner, one session a corner, from laypnr's database with the hand-off parasitics
-$(VIEWS_DIR)/tree_aggregator_%.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/tree_aggregator_%.spef $(VIEWS_MODEL_SDC) \
+$(VIEWS_WORK)/model_%_0.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/tree_aggregator_%.spef $(VIEWS_MODEL_SDC) \
     scripts/views_corner.tcl scripts/views_libraries.tcl tools/views_model.tcl
 	$(call views_session,VIEWS_CORNER=$* VIEWS_ODB=$< VIEWS_MODEL_SDC=$(VIEWS_MODEL_SDC) \
 	        VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$*.spef VIEWS_LIBERTY=$@ VIEWS_MODEL_SETTINGS=tools/views_model.tcl,\
 	    $(VIEWS_LAYPNR),scripts/views_corner.tcl,$(VIEWS_DIR)/logs/corner_$*.log,$@)
+
+# Correction of each model by the flat timing of the hand-off netlist and SPEF
+# The model lumps each port's wire at its pin and folds the clock latency into the resets' bound, which
+# ignores it, so it misses the flat figure by up to 2 ps at the ports and by the insertion delay at the
+# resets' bound. sta times the model in the wrapper at the block's stated drivers and loads, and every
+# signal pin's arcs then move by the model's excess slack over the flat figure plus VIEWS_MODEL_GUARD_PS.
+# The second pass takes up the block's derate on the output arcs. A correction beyond
+# VIEWS_MODEL_CORRECTION_PS, or beyond the clock's insertion delay at a reset, stops the model.
+VIEWS_BOUND_PORTS ?= rst_n presetn
+VIEWS_MODEL_GUARD_PS ?= 0.05
+VIEWS_MODEL_CORRECTION_PS ?= 3
+VIEWS_CORRECTIONS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/model_corrections_$(corner).txt)
+
+# $(1) corner, $(2) pass, $(3) corrected model, $(4) corrections so far
+define views_model_pass
+$(VIEWS_WORK)/model_$(1)_$(2).pins: $(VIEWS_WORK)/model_$(1)_$(2).lib $(VIEWS_DIR)/reports/flat_$(1).txt $(VIEWS_PINS) \
+    $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc scripts/views_model.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
+	$$(call views_session,VIEWS_CORNER=$(1) VIEWS_LIBERTY=$$< VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_$(1).txt \
+	        VIEWS_PINS=$(VIEWS_PINS) VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc VIEWS_BOUND_PORTS="$(VIEWS_BOUND_PORTS)" \
+	        VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$(1)_$(2).v VIEWS_REPORT=$(VIEWS_WORK)/model_$(1)_$(2).ports VIEWS_MODEL_PINS=$$@,\
+	    sta,scripts/views_model.tcl,$(VIEWS_DIR)/logs/model_$(1)_$(2).log,$$@)
+
+$(3): $(VIEWS_WORK)/model_$(1)_$(2).lib $(VIEWS_WORK)/model_$(1)_$(2).pins $(VIEWS_DIR)/reports/flat_$(1).txt scripts/views_correct.tcl
+	VIEWS_LIBERTY_IN=$$< VIEWS_LIBERTY_OUT=$$@ VIEWS_MODEL_PINS=$(VIEWS_WORK)/model_$(1)_$(2).pins \
+	    VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_$(1).txt VIEWS_BOUND_PORTS="$(VIEWS_BOUND_PORTS)" \
+	    VIEWS_MODEL_GUARD_PS=$(VIEWS_MODEL_GUARD_PS) VIEWS_MODEL_CORRECTION_PS=$(VIEWS_MODEL_CORRECTION_PS) \
+	    VIEWS_CORRECTIONS_IN=$(4) VIEWS_CORRECTIONS_OUT=$(VIEWS_DIR)/logs/model_corrections_$(1)_$(2).txt \
+	    tclsh scripts/views_correct.tcl > $(VIEWS_DIR)/logs/correct_$(1)_$(2).log 2>&1 \
+	    || { cat $(VIEWS_DIR)/logs/correct_$(1)_$(2).log; rm -f $$@; echo "views: the $(1) model cannot be corrected"; exit 1; }
+endef
+$(foreach corner,$(VIEWS_CORNERS),\
+    $(eval $(call views_model_pass,$(corner),0,$(VIEWS_WORK)/model_$(corner)_1.lib,))\
+    $(eval $(call views_model_pass,$(corner),1,$(VIEWS_DIR)/tree_aggregator_$(corner).lib,$(VIEWS_DIR)/logs/model_corrections_$(corner)_0.txt)))
+
+$(VIEWS_DIR)/reports/model_corrections_%.txt: $(VIEWS_DIR)/tree_aggregator_%.lib
+	cp $(VIEWS_DIR)/logs/model_corrections_$*_1.txt $@
 
 # Checks of each corner's views
 # The hand-off netlist and SPEF are timed flat with the functional SDC in openroad, whose mean clock
@@ -125,16 +161,16 @@ $(VIEWS_DIR)/reports/flat_%.txt: $(VIEWS_NETLIST) $(VIEWS_DIR)/tree_aggregator_%
     scripts/views_flat.tcl scripts/views_ports.tcl scripts/views_libraries.tcl \
     scripts/views_lef.tcl
 	$(call views_session,VIEWS_CORNER=$* VIEWS_NETLIST=$(VIEWS_NETLIST) VIEWS_SPEF=$(VIEWS_DIR)/tree_aggregator_$*.spef \
-	        VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc,\
+	        VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc VIEWS_BOUND_PORTS="$(VIEWS_BOUND_PORTS)",\
 	    $(VIEWS_OPENROAD),scripts/views_flat.tcl,$(VIEWS_DIR)/logs/flat_$*.log,$@)
-	grep -E '^(annotation|clock_arrival|port|pin|overall) ' $(VIEWS_DIR)/logs/flat_$*.log > $@
+	grep -E '^(annotation|clock_arrival|port|pin|bound|overall) ' $(VIEWS_DIR)/logs/flat_$*.log > $@
 
 $(VIEWS_DIR)/reports/ports_%.txt $(VIEWS_DIR)/reports/model_pins_%.txt: $(VIEWS_DIR)/tree_aggregator_%.lib $(VIEWS_DIR)/reports/flat_%.txt $(VIEWS_PINS) \
     $(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc scripts/views_model.tcl scripts/views_ports.tcl scripts/views_libraries.tcl
 	$(call views_session,VIEWS_CORNER=$* VIEWS_LIBERTY=$< VIEWS_FLAT_REPORT=$(VIEWS_DIR)/reports/flat_$*.txt \
 	        VIEWS_PINS=$(VIEWS_PINS) VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc \
 	        VIEWS_WRAPPER=$(VIEWS_WORK)/wrapper_$*.v VIEWS_MODEL_MARGIN_PS=$(VIEWS_MODEL_MARGIN_PS) VIEWS_REPORT=$(VIEWS_DIR)/reports/ports_$*.txt \
-	        VIEWS_MODEL_PINS=$(VIEWS_DIR)/reports/model_pins_$*.txt,\
+	        VIEWS_MODEL_PINS=$(VIEWS_DIR)/reports/model_pins_$*.txt VIEWS_BOUND_PORTS="$(VIEWS_BOUND_PORTS)",\
 	    sta,scripts/views_model.tcl,$(VIEWS_DIR)/logs/model_$*.log,$(VIEWS_DIR)/reports/ports_$*.txt $(VIEWS_DIR)/reports/model_pins_$*.txt)
 	cat $(VIEWS_DIR)/reports/ports_$*.txt
 
@@ -153,9 +189,9 @@ $(VIEWS_DIR)/reports/signoff_flat_%.txt: $(VIEWS_SIGNOFF)/layout/final.odb $(VIE
 	@grep -q $$(sha256sum $(VIEWS_LAYOUT)/6_final.def | cut -c1-64) $(VIEWS_SIGNOFF)/report.json \
 	    || { echo "views: $(VIEWS_SIGNOFF) did not sign off $(VIEWS_LAYOUT)/6_final.def"; exit 1; }
 	$(call views_session,VIEWS_CORNER=$* VIEWS_ODB=$(VIEWS_SIGNOFF)/layout/final.odb VIEWS_SPEF=$(VIEWS_SIGNOFF)/parasitics/$*.spef \
-	        VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc VIEWS_WORK=$(VIEWS_WORK),\
+	        VIEWS_SDC=$(VIEWS_CONSTRAINTS)/tree_aggregator_func.sdc VIEWS_WORK=$(VIEWS_WORK) VIEWS_BOUND_PORTS="$(VIEWS_BOUND_PORTS)",\
 	    $(VIEWS_OPENROAD),scripts/views_gap.tcl,$(VIEWS_DIR)/logs/signoff_flat_$*.log,$@)
-	grep -E '^(clock_arrival|port|pin|overall) ' $(VIEWS_DIR)/logs/signoff_flat_$*.log > $@
+	grep -E '^(clock_arrival|port|pin|bound|overall) ' $(VIEWS_DIR)/logs/signoff_flat_$*.log > $@
 
 $(VIEWS_DIR)/reports/signoff_%.txt: $(VIEWS_DIR)/reports/signoff_flat_%.txt $(VIEWS_DIR)/reports/flat_%.txt \
     $(VIEWS_DIR)/reports/model_pins_%.txt scripts/views_signoff.tcl
