@@ -29,6 +29,7 @@ VIEWS_SOURCE_SDC = $(foreach mode,$(VIEWS_MODES) common,$(VIEWS_DIR)/sdc/source/
 VIEWS_FLAT = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/flat_$(corner).txt)
 VIEWS_PORTS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/ports_$(corner).txt)
 VIEWS_SDC_CHECKS = $(foreach mode,$(VIEWS_MODES),$(foreach check,setup hold,$(VIEWS_DIR)/reports/sdc_$(mode)_$(check).txt))
+VIEWS_CORRECTIONS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/model_corrections_$(corner).txt)
 VIEWS_SIGNOFF_CHECKS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/signoff_$(corner).txt)
 VIEWS_SIGNOFF_REPORTS = $(foreach corner,$(VIEWS_CORNERS),$(foreach report,signoff_flat model_pins,$(VIEWS_DIR)/reports/$(report)_$(corner).txt))
 VIEWS_ALL = $(VIEWS_GDS) $(VIEWS_LEF) $(VIEWS_NETLIST) $(VIEWS_LIBERTY) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_SOURCE_SDC) \
@@ -124,7 +125,6 @@ $(VIEWS_WORK)/model_%_0.lib: $(VIEWS_LAYOUT)/6_final.odb $(VIEWS_DIR)/tree_aggre
 VIEWS_BOUND_PORTS ?= rst_n presetn
 VIEWS_MODEL_GUARD_PS ?= 0.05
 VIEWS_MODEL_CORRECTION_PS ?= 3
-VIEWS_CORRECTIONS = $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/reports/model_corrections_$(corner).txt)
 
 # $(1) corner, $(2) pass, $(3) corrected model, $(4) corrections so far
 define views_model_pass
