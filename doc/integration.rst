@@ -287,7 +287,8 @@ when one of its sessions reports an error.
      - the abstract: outline, signal pins, ``VDD`` and ``VSS`` on the M7 straps, M1 to M7 blocked over the outline
    * - Liberty
      - ``tree_aggregator_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one cell, ``tree_aggregator``, for each corner, each written in a session of its own
+     - one cell, ``tree_aggregator``, for each corner, each written in a session of its own and corrected to the
+       flat timing of the netlist and SPEF (below)
    * - netlist
      - ``tree_aggregator.v``
      - the routed netlist with scan chains and clock trees, without taps, fill and decaps
@@ -304,7 +305,7 @@ when one of its sessions reports an error.
      - the block's constraints as committed, kept for their comments; they need the sign-off command's helper for the
        mean clock arrival, so the chip cannot read them
 
-``reports/`` beside them holds the pin table and the port timing below.
+``reports/`` beside them holds the pin table, the port timing below and the models' corrections.
 
 The port budgets count from the mean clock arrival at the block's registers. The committed SDC finds that point with
 a helper that takes the register nearest the mean at every corner loaded, and the hand-off SDC names that register.
@@ -319,7 +320,13 @@ Timing models
 
 Each model is written from the routed database with the parasitics of its corner and the functional constraints
 without their ``set_driving_cell`` lines, so that no driver is counted into the model's arcs. The chip times its own
-drivers. Three rules follow from how the models were written and checked.
+drivers. The model is then corrected port by port, so that at the block's stated drivers and loads (a BUFx4 at every
+input, 10 fF at every output) it reads the flat timing of the hand-off netlist and SPEF less 0.05 ps. A Liberty cell
+cannot hold the wire between a pin and its first loads, and without the correction the two long input nets
+(``luma_valid`` and ``scan_in[0]``) read about 2 ps off. Only the offset of each arc moves, so with other drivers or
+loads the models follow the layout tool's slopes, which were not compared with flat timing. Each view folder's
+``reports/model_corrections_*.txt`` lists every correction. Four rules follow from how the models were written and
+checked.
 
 * The setup and hold checks at the inputs already hold the block's derates, but the delay arcs (clock to output and
   the reset arcs) do not. The chip derates the block's cell like any other cell, by 5% early and late, as the check
@@ -327,6 +334,10 @@ drivers. Three rules follow from how the models were written and checked.
 * The models keep no exception that names a path's end. The arcs from ``presetn`` to ``apb_pready`` and from
   ``rst_n`` to ``cost_ready`` and ``luma_ready`` are in the model as plain arcs. The block's functional SDC cuts the
   first and bounds the reset paths by one core period, and the chip's constraints must do the same.
+* The setup arcs of ``rst_n`` and ``presetn`` hold the resets' bound into the block without the clock's insertion
+  delay, because the block's SDC bounds them by 1,122 ps with ``-ignore_clock_latency``. The chip must bound them the
+  same way. Timed as synchronous inputs of ``clk`` or ``pclk``, they would read too hard by that clock's insertion
+  delay.
 * The SRAMs have typical views only, so every figure of the slow and fast models is an estimate. The ``area`` of the
   Liberty cell is the area of its cells and macros (23,870 um2, and 23,881 um2 in ECO B), not of the outline.
 
@@ -334,8 +345,8 @@ For each group of ports the table gives the worst slack of the SS model in a one
 functional SDC (drivers, loads and derates included), the flat timing of the hand-off netlist and SPEF under the same
 SDC, and sign-off's flat timing of its own database and SPEF. The wrapper's port budgets count from the clock pin, so
 the flat run's reference register arrival is added back. All figures are from ``make views REVISION=base`` with the
-scripts of commit ``3345f7d`` on the base layout of release 1.1, against that layout's release run (*Hand-off views of
-the base*, section Sign-off's extraction).
+scripts of commit ``5693088`` on the base layout of release 1.1, against that layout's release run (*Hand-off views of
+the base*, section Corrected timing models).
 
 .. list-table::
    :header-rows: 1
@@ -345,61 +356,53 @@ the base*, section Sign-off's extraction).
      - Flat views (ps)
      - Sign-off (ps)
    * - cost in, setup / hold
-     - 183.4 / 71.9
+     - 183.6 / 71.8
      - 183.7 / 71.8
      - 183.7 / 71.8
    * - ``cost_ready``, setup / hold
-     - 338.1 / 228.3
+     - 339.1 / 227.7
      - 339.2 / 227.8
      - 339.2 / 227.8
    * - luma in, setup / hold
-     - 132.2 / 100.3
+     - 134.2 / 98.5
      - 134.3 / 98.6
      - 134.3 / 98.6
    * - ``luma_ready``, setup / hold
-     - 327.9 / 229.3
+     - 328.8 / 228.9
      - 328.9 / 228.9
      - 328.9 / 228.9
    * - disparity, setup / hold
-     - 366.4 / 139.1
+     - 367.3 / 138.8
      - 367.3 / 138.8
      - 367.3 / 138.8
    * - APB in, setup / hold
-     - 4,673.5 / 34.4
+     - 4,673.1 / 34.7
      - 4,673.1 / 34.7
      - 4,673.1 / 34.7
    * - APB out, setup / hold
-     - 5,219.9 / 137.3
+     - 5,220.6 / 136.9
      - 5,220.7 / 137.0
      - 5,220.7 / 137.0
    * - scan in, setup / hold
-     - 347.4 / 47.9
+     - 346.9 / 48.1
      - 347.0 / 48.2
      - 347.0 / 48.2
    * - scan out, setup / hold
-     - 414.5 / 125.1
+     - 415.5 / 124.8
      - 415.6 / 124.9
      - 415.6 / 124.9
+   * - resets into the block, bound (``presetn``)
+     - 863.6
+     - 863.7
+     - 863.7
 
-The hand-off SPEF is extracted as sign-off extracts it, from the final DEF with the kit's rules and via resistances,
-so the flat views give sign-off's figure at every signal port, at setup and hold, at SS, TT and FF, in every
-revision. ``make views`` compares each port with sign-off and fails where the flat views or the model differ by more
-than 1 ps or read better than sign-off at hold. The chip needs no hold margin for the netlist and SPEF.
-
-The models come within 1 ps of sign-off at most ports, but not at all of them, so that check fails on the models.
-Where they read better than sign-off at hold, they do so by at most 1.8 ps.
-
-* ``luma_valid`` and ``scan_in[0]`` drive long nets from the pin. The model lumps each net at the pin, so its data
-  arrive about 2 ps late. Setup reads 1.9 to 2.2 ps worse and hold 1.5 to 1.8 ps better than sign-off.
-* The same lumping at the ``clk`` pin makes the model's clock about 0.5 ps late. Output setup reads up to 1.3 ps
-  worse, and 63 ports read 0.09 to 0.95 ps better at hold.
-* The reset bound of ``presetn`` reads 40 to 67 ps easier in the model, because a Liberty constraint arc holds the
-  clock insertion delay that the block's SDC ignores for that bound. ``rst_n`` agrees with sign-off.
-
-A chip that times the block by its models should therefore allow 2 ps at the block's hold checks, or time the block
-flat from the netlist and SPEF, and must bound the reset into the block as its own SDC does. The models of ECO A give
-the base's figures, and ECO B's miss at the same ports by about as much (``presetn`` up to 69.1 ps easier, at most
-1.8 ps better at hold).
+The table rounds to 0.1 ps. The hand-off SPEF is extracted as sign-off extracts it, from the final DEF with the
+kit's rules and via resistances, so the flat views give sign-off's figure at every signal port, at setup and hold,
+at SS, TT and FF, in every revision. ``make views`` compares each port and each reset's bound with sign-off, and
+fails where the flat views or the model differ by more than 1 ps or read better than sign-off at hold. On the
+layouts of release 1.1 the models of all three revisions read at most 0.22 ps from sign-off at any port, corner and
+check (``rst_n`` setup at TT, whose arcs to the ready outputs the correction leaves as written), and never better at
+hold. The chip therefore needs no hold margin for the models, nor for the netlist and SPEF.
 
 Two instances
 -------------

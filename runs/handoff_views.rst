@@ -916,3 +916,121 @@ at the release layouts and ``CLOCK_WORK=build/clock_x/REVISION``, on one CPU, ab
 Not run: the models of the shift mode (there are none), ECO C (no layout yet), and a fresh sign-off run, since the
 release runs' reports were read. No chip-level tool has read the new SPEF, and the divider line was left as the
 extractor writes it, because the hand-off netlist then annotates every loaded net.
+
+
+Corrected timing models
+-----------------------
+
+The flat views now give sign-off's figure at every port, but the models still missed it, for two reasons that no
+setting of the layout tool's model writer removes. A Liberty cell has no wire between a pin and its first loads, so
+the writer lumps each port's net at the pin. The BUFx4 that the SDC puts at each input then drives the whole net
+capacitance at once, where the flat timing sees it through the wire's resistance. At ``luma_valid`` and
+``scan_in[0]`` (9.6 and 8.9 fF of wire) that puts the model's data about 2 ps late, and at ``clk`` it puts the
+model's clock about 0.5 ps late. The writer also folds the capture clock's insertion delay into every constraint
+arc, while the SDC bounds both resets into the block by 1,122 ps with ``-ignore_clock_latency``, so the model read
+the ``presetn`` bound 40 to 67 ps too easy. The same fault hid behind ``rst_n``. Its bound into the registers read
+221.7, 169.2 and 140.9 ps too easy at SS, TT and FF, but the port's figure comes from its arcs to the ready outputs,
+so the port-by-port comparison never showed it.
+
+We now correct each model by the flat timing of the same netlist and SPEF (``scripts/views_correct.tcl``). sta times
+the model in the wrapper under the functional SDC, that is at the block's stated drivers (BUFx4) and loads (10 fF).
+For every signal pin, the arcs then move by the model's excess slack over the flat figure plus a guard of 0.05 ps.
+An input's setup and hold constraints move apart, and so do an output's late and early clock-to-output arcs (the
+writer keeps the early ones in the groups with an ``sdf_cond``). The resets' setup constraints move by their bound
+into the block, which the flat views, the model and sign-off's database now each report as a ``bound`` line (the
+worst path from the port that ends inside the block). A second pass takes up the 5% derate that the chip applies to
+the output arcs. Only the offset of each table moves, so its slopes over slew and load stay the writer's, and the
+models are exact at the stated drivers and loads and approximate elsewhere. A correction beyond 3 ps stops the
+target, since a lumped wire costs about 2 ps and anything more points at a path that the model times wrongly. The
+resets may move by up to their clock's latest insertion delay, because that is what the writer took off.
+
+The corrections come from the views' own flat timing, and the check still compares with sign-off's own database and
+SPEF, so a hand-off SPEF that differs from sign-off's still fails (below). We did not try a model with a buffer at
+each port, or one written from a netlist that keeps the port wires outside the pin. Both would fix the lumped wire
+for one driver only, as the correction does, and neither fixes the resets' bound.
+
+We ran the same command as in section Sign-off's extraction on the layouts and release runs of release 1.1, with
+the scripts of ``5693088`` and the make include of ``450129e``: the base on CPUs 0 to 3 with ``-j 4`` (13 minutes,
+most of it the hand-off SDC's checks), ECO A on CPUs 0 and 1 and ECO B on CPUs 2 and 3, each with ``-j 2``. All three
+pass:
+
+.. code-block:: text
+
+   signoff SS: 428 port checks, flat views +0.00 ps and model -0.06 ps at worst
+   signoff SS: PASS, every port within 1 ps of sign-off and none better at hold
+   signoff TT: 428 port checks, flat views +0.00 ps and model -0.22 ps at worst
+   signoff TT: PASS, every port within 1 ps of sign-off and none better at hold
+   signoff FF: 428 port checks, flat views +0.00 ps and model -0.06 ps at worst
+   signoff FF: PASS, every port within 1 ps of sign-off and none better at hold
+
+The 428 checks are the 426 port checks of before and the two bounds. The model less sign-off at the ports that
+missed, before and after, base (in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port, check
+     - SS before / after
+     - TT before / after
+     - FF before / after
+   * - ``presetn``, setup (its bound)
+     - +66.68 / -0.05
+     - +49.20 / -0.05
+     - +39.89 / -0.05
+   * - ``rst_n``, bound into the block
+     - +221.71 / -0.05
+     - +169.23 / -0.05
+     - +140.86 / -0.05
+   * - ``luma_valid``, setup / hold
+     - -2.05 / -0.05, +1.73 / -0.05
+     - -1.85 / -0.05, +1.51 / -0.05
+     - -1.88 / -0.05, +1.83 / -0.05
+   * - ``scan_in[0]``, setup / hold
+     - -2.05 / -0.05, +1.68 / -0.05
+     - -2.23 / -0.05, +1.76 / -0.05
+     - -2.05 / -0.05, +1.71 / -0.05
+   * - ``scan_in[1]``, setup
+     - -1.06 / -0.05
+     - -1.31 / -0.05
+     - -1.04 / -0.05
+   * - ``disp_data[14]``, setup
+     - -1.26 / -0.06
+     - -0.91 / -0.06
+     - -0.83 / -0.05
+   * - checks beyond 1 ps
+     - 23 / 0
+     - 7 / 0
+     - 6 / 0
+   * - checks better at hold (worst)
+     - 65 (1.73) / 0
+     - 65 (1.76) / 0
+     - 65 (1.83) / 0
+
+The ``rst_n`` bound's "before" is the uncorrected model of this run against the new ``bound`` lines. Every other
+check now reads 0.04 to 0.06 ps below sign-off, but for ``rst_n``'s own setup (+0.05, -0.22 and -0.04 ps), whose
+worst path is a combinational arc to ``luma_ready`` that the correction leaves alone. The largest correction away
+from the resets is 2.0 ps at SS and FF and 2.18 ps at TT (``luma_valid`` and ``scan_in[0]``); ``presetn`` moves by
+66.73, 49.25 and 39.94 ps and ``rst_n`` by 221.76, 169.28 and 140.91 ps (``reports/model_corrections_*.txt``).
+
+ECO A gives the base's figures and corrections. ECO B passes in the same way: its models read 0.04 to 0.06 ps below
+sign-off at every check but ``rst_n``'s setup (+0.05, -0.22 and -0.04 ps), with the largest corrections away from the
+resets at 2.06, 2.15 and 1.98 ps, ``presetn`` at 69.17, 51.19 and 41.66 ps and ``rst_n`` at 222.47, 169.79 and
+141.21 ps at SS, TT and FF. ECO A took 21 minutes and ECO B 23, side by side on two CPUs each. All three revisions'
+hand-off SDC still reads back within 0.0 ps.
+
+Three bad inputs were tried, each in its own copy under ``build/views_x/``:
+
+* the SPEF of section Sign-off's extraction with every capacitance raised by 3%, built again with the correction: the
+  SS comparison fails (``signoff SS: FAIL``), with the flat views 3.58 ps and the model 3.63 ps off at
+  ``apb_paddr[4]`` setup and ``apb_paddr[2] hold SS: model 128.33 is better than 127.81``. The model follows the
+  flat views of the bad SPEF, and both miss sign-off;
+* ``VIEWS_BOUND_PORTS`` empty, so that ``presetn`` is corrected as a plain input: ``corrections beyond 3 ps: presetn
+  setup arcs +66.73 ps``, and the SS model is removed. ``rst_n`` passes that case, because its port figure comes
+  from the ready outputs, which is why its bound is compared apart;
+* ``VIEWS_MODEL_GUARD_PS=-0.3``, which aims every correction 0.3 ps above the flat timing: ``signoff SS: FAIL``,
+  starting with ``apb_paddr[2] hold SS: model 128.11 is better than 127.81``.
+
+Not run: the current layouts of the base, ECO A, ECO B and ECO C, because no finished sign-off run of them was
+there to compare with (``build/signoff/tree_aggregator-REVISION`` held none while this was done). The shift mode
+still has no model. No chip-level tool has read the corrected models, and they were not timed with other drivers or
+loads than the block's, where only the layout tool's slopes stand behind them.
