@@ -33,7 +33,8 @@ help:
 	@echo "make eco-c        ECO C, wiring only, on ECO B's routed database"
 	@echo "make views        hand-off views of a revision to build/views/REVISION (REVISION=base|eco_a|eco_b|eco_c)"
 	@echo "make picture      picture of a routed revision's units (PICTURE_REVISION=base|eco_a|eco_b|eco_c)"
-	@echo "make signoff      every revision from a clean checkout, the whole sign-off and the own checks of each"
+	@echo "make signoff      every revision from a clean checkout, the whole sign-off, the own checks and the views of each"
+	@echo "make mask-layers  the metal and via layers that ECO C changes against ECO B"
 
 # Reference model and test cases
 cases:

@@ -252,3 +252,39 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - core 50,876, 47.8% used
+   * - Base with 740 spare cells, laid out again from the frozen RTL; ECO A and ECO B again on it (spare_cells.rst)
+     - ef8cd0f
+     - GDS, global route figures
+     - +36.5 (flow, global route)
+     - 0
+     - +10.1 (flow)
+     - 0
+     - 0
+     - design 23,969 after placement
+   * - ECO C, rounding inputs driven through a buffer and an inverter from a spare flop (eco_c_layout.rst)
+     - e31eba8
+     - GDS, sign-off slack and electrical
+     - -120.6
+     - -5,084
+     - +9.0
+     - n/a
+     - 0 (router)
+     - no cell changed
+   * - ECO C, a spare flop for each cluster of four rounding inputs (eco_c_layout.rst)
+     - b64a723
+     - GDS, sign-off slack and electrical
+     - -207.9
+     - -7,830
+     - +9.0
+     - n/a
+     - 0 (router)
+     - no cell changed
+   * - ECO C, a clone of the last delay register beside each product (eco_c_layout.rst)
+     - ef8cd0f
+     - GDS, sign-off slack, electrical, crossings, equivalence, frozen
+     - +56.0
+     - 0
+     - +9.7
+     - n/a
+     - 0 (router)
+     - no cell changed

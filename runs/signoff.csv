@@ -3,52 +3,70 @@ tree_aggregator-base,bench_pixel_cycles,12
 tree_aggregator-base,bench_tile_latency_cycles,1047
 tree_aggregator-base,bench_tile_latency_spread,0
 tree_aggregator-base,bench_tree_cycles,2558
-tree_aggregator-base,cell_area_um2,7128.91
+tree_aggregator-base,cell_area_um2,7070.99
 tree_aggregator-base,core_area_um2,50876.3
 tree_aggregator-base,die_area_um2,53061.4
 tree_aggregator-base,excepted_endpoints,1179
 tree_aggregator-base,exceptions,15
-tree_aggregator-base,hold_slack_ns,0.009849
+tree_aggregator-base,hold_slack_ns,0.009634
 tree_aggregator-base,max_delays_ns,1.122
 tree_aggregator-base,period_ns,1.122
-tree_aggregator-base,power_mw,85.0854
-tree_aggregator-base,setup_slack_ns,0.050758
+tree_aggregator-base,power_mw,85.3311
+tree_aggregator-base,setup_slack_ns,0.056258
 tree_aggregator-base,synth_cells,42643
-tree_aggregator-base,timed_endpoints,40722
-tree_aggregator-base,wire_length_um,384597
+tree_aggregator-base,timed_endpoints,40858
+tree_aggregator-base,wire_length_um,385030
 tree_aggregator-eco_a,bench_pixel_cycles,12
 tree_aggregator-eco_a,bench_tile_latency_cycles,1047
 tree_aggregator-eco_a,bench_tile_latency_spread,0
 tree_aggregator-eco_a,bench_tree_cycles,2558
-tree_aggregator-eco_a,cell_area_um2,7128.91
+tree_aggregator-eco_a,cell_area_um2,7070.99
 tree_aggregator-eco_a,core_area_um2,50876.3
 tree_aggregator-eco_a,die_area_um2,53061.4
 tree_aggregator-eco_a,eco_instances,29
 tree_aggregator-eco_a,excepted_endpoints,1179
 tree_aggregator-eco_a,exceptions,15
-tree_aggregator-eco_a,hold_slack_ns,0.009849
+tree_aggregator-eco_a,hold_slack_ns,0.009634
 tree_aggregator-eco_a,max_delays_ns,1.122
 tree_aggregator-eco_a,period_ns,1.122
-tree_aggregator-eco_a,power_mw,85.0927
-tree_aggregator-eco_a,setup_slack_ns,0.050758
+tree_aggregator-eco_a,power_mw,85.3379
+tree_aggregator-eco_a,setup_slack_ns,0.056258
 tree_aggregator-eco_a,synth_cells,42614
-tree_aggregator-eco_a,timed_endpoints,40722
-tree_aggregator-eco_a,wire_length_um,384597
+tree_aggregator-eco_a,timed_endpoints,40858
+tree_aggregator-eco_a,wire_length_um,385030
 tree_aggregator-eco_b,bench_pixel_cycles,12
 tree_aggregator-eco_b,bench_tile_latency_cycles,1047
 tree_aggregator-eco_b,bench_tile_latency_spread,0
 tree_aggregator-eco_b,bench_tree_cycles,2558
-tree_aggregator-eco_b,cell_area_um2,7140
+tree_aggregator-eco_b,cell_area_um2,7082.06
 tree_aggregator-eco_b,core_area_um2,50876.3
 tree_aggregator-eco_b,die_area_um2,53061.4
-tree_aggregator-eco_b,eco_instances,90
+tree_aggregator-eco_b,eco_instances,89
 tree_aggregator-eco_b,excepted_endpoints,1195
 tree_aggregator-eco_b,exceptions,15
-tree_aggregator-eco_b,hold_slack_ns,0.009972
+tree_aggregator-eco_b,hold_slack_ns,0.009681
 tree_aggregator-eco_b,max_delays_ns,1.122
 tree_aggregator-eco_b,period_ns,1.122
-tree_aggregator-eco_b,power_mw,84.864
-tree_aggregator-eco_b,setup_slack_ns,0.050751
+tree_aggregator-eco_b,power_mw,85.1071
+tree_aggregator-eco_b,setup_slack_ns,0.05623
 tree_aggregator-eco_b,synth_cells,42738
-tree_aggregator-eco_b,timed_endpoints,40782
-tree_aggregator-eco_b,wire_length_um,387171
+tree_aggregator-eco_b,timed_endpoints,40918
+tree_aggregator-eco_b,wire_length_um,387396
+tree_aggregator-eco_c,bench_pixel_cycles,12
+tree_aggregator-eco_c,bench_tile_latency_cycles,1047
+tree_aggregator-eco_c,bench_tile_latency_spread,0
+tree_aggregator-eco_c,bench_tree_cycles,2558
+tree_aggregator-eco_c,cell_area_um2,7082.06
+tree_aggregator-eco_c,core_area_um2,50876.3
+tree_aggregator-eco_c,die_area_um2,53061.4
+tree_aggregator-eco_c,eco_instances,0
+tree_aggregator-eco_c,excepted_endpoints,1199
+tree_aggregator-eco_c,exceptions,15
+tree_aggregator-eco_c,hold_slack_ns,0.009677
+tree_aggregator-eco_c,max_delays_ns,1.122
+tree_aggregator-eco_c,period_ns,1.122
+tree_aggregator-eco_c,power_mw,85.1094
+tree_aggregator-eco_c,setup_slack_ns,0.055995
+tree_aggregator-eco_c,synth_cells,44019
+tree_aggregator-eco_c,timed_endpoints,40990
+tree_aggregator-eco_c,wire_length_um,389490
