@@ -2,10 +2,10 @@ Spare cells in the base
 =======================
 
 The base of release 1.1 held no spare cells, so a fix after tape-out would have needed new base-layer masks. We
-added 36 groups of spare cells to the base, placed after the first global placement, and laid the base out again
-from the frozen RTL with no other change. The specification, section Floorplan under Spare cells, gives the mix,
-count and spread. The layout of this record is that of commit e31eba8 and later, whose layout scripts are
-unchanged since; the flow repeats it exactly at eight threads.
+added 36 groups of spare cells and a spare flop beside each of the 24 weighted products to the base, placed after
+the first global placement, and laid the base out again from the frozen RTL with no other change. The specification, section Floorplan under Spare cells, gives the mix,
+count and spread. The layout of this record is that of commit ef8cd0f, whose layout scripts release 1.2 keeps; the
+flow repeats it exactly at eight threads.
 
 Placement
 ---------
@@ -17,7 +17,9 @@ in the channels between the macros got none, because a 12 um keep-out on each pi
 upward channel. The placement that we kept uses bins 12 um wide and 80 rows high, a bin needs 20 registers to count,
 and the keep-out is 4 um around each macro and 8 um off its pin edge. Spares now sit among the upward lanes in
 their channel, the downward lanes east of the macros, the APB registers, the tree builder and the luma input, and
-none in a routing channel that holds no logic.
+none in a routing channel that holds no logic. ECO C then showed that a register driving a product's rounding
+input must sit beside the product (run record *ECO C layout*), so the base also keeps a flop with its tie cell at
+each of the 24 products' tied rounding inputs.
 
 .. list-table::
    :header-rows: 1
@@ -27,34 +29,40 @@ none in a routing channel that holds no logic.
      - Base with spares
    * - Spare cells
      - 0
-     - 692 (36 ties, 36 flops on ``clk``, 8 on ``pclk``, 612 gates)
+     - 740 (60 ties, 60 flops on ``clk``, 8 on ``pclk``, 612 gates)
    * - Placed cells, no taps, fill or decap
      - 46,913
-     - 47,972, or 47,280 without the spares
+     - 47,544, or 46,804 without the spares
    * - Design area after placement
      - 23,903 um2, 47%
-     - 23,969 um2, 47%
+     - 23,979 um2, 47%
    * - Global route overflow
      - 0
      - 0
    * - Global route wire length
      - 481,874 um
-     - 484,355 um
+     - 483,116 um
    * - Setup at global route, SS (flow's own timing)
      - +31.4 ps
-     - +31.9 ps
+     - +36.5 ps
    * - Hold at global route, FF (flow's own timing)
      - +10.2 ps
-     - +10.0 ps
+     - +10.1 ps
+   * - Setup at SS, sign-off
+     - +50.8 ps
+     - +56.3 ps
+   * - Hold at FF, sign-off
+     - +9.8 ps
+     - +9.6 ps
    * - Scan chains 0 to 6 (``clk``), flops each
      - 1,237 to 1,238
-     - 1,242 to 1,243
+     - 1,245 to 1,247
    * - Scan chain 7 (``pclk``), flops
      - 587
      - 595
 
-Every spare flop sits in a scan chain and on a free leaf of its clock from the start. The chains grew by five or six
-flops each and stay balanced. The flow's hold and setup at global route hardly moved, and routing needed no change.
+Every spare flop sits in a scan chain and on a free leaf of its clock from the start. The chains grew by eight to
+ten flops each and stay balanced; the scan shift check passed on all eight. The flow's hold and setup at global route hardly moved, and routing needed no change.
 
 .. image:: layout_base_before_spares.png
    :width: 100%
@@ -63,8 +71,8 @@ flops each and stay balanced. The flow's hold and setup at global route hardly m
    :width: 100%
 
 The first picture is the base of release 1.1, the second the base with its spares in red (``make picture
-PICTURE_REVISION=base``). Sign-off figures of the new base are in the run record *Whole sign-off of the three
-revisions*, section Release 1.2.
+PICTURE_REVISION=base``). The sign-off figures come from ``--only`` runs with ``--record`` on the layout
+of ef8cd0f; the release runs are in the run record *Whole sign-off of the three revisions*, section Release 1.2.
 
 ECO A and ECO B again
 ---------------------
@@ -76,5 +84,6 @@ base, where two chain ends moved). Neither uses a spare.
 What was not checked
 --------------------
 
-No spare gate was tried in simulation; ECO C uses 40 spare cells and the gate-level bench of its final netlist is
-the only run that exercises them.
+No spare gate was tried in simulation on its own; ECO C uses 60 spare cells, and the gate-level bench of its final
+netlist is the only run that exercises them. The first picture is drawn from the release 1.1 DEF kept outside the
+repository.
