@@ -402,7 +402,9 @@ at SS, TT and FF, in every revision. ``make views`` compares each port and each 
 fails where the flat views or the model differ by more than 1 ps or read better than sign-off at hold. On the
 layouts of release 1.1 the models of all three revisions read at most 0.22 ps from sign-off at any port, corner and
 check (``rst_n`` setup at TT, whose arcs to the ready outputs the correction leaves as written), and never better at
-hold. The chip therefore needs no hold margin for the models, nor for the netlist and SPEF.
+hold. On the layouts of release 1.2 the views of base, ECO A, ECO B and ECO C are checked in the same way in each
+revision's ``make signoff`` (run record *Whole sign-off of the three revisions*, section Release 1.2). The chip
+therefore needs no hold margin for the models, nor for the netlist and SPEF.
 
 Two instances
 -------------

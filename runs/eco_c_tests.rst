@@ -166,3 +166,12 @@ The netlist bench (``gatesim``) and the whole sign-off were not run. The hand-ma
 the team only, in five of the twelve runs. The new clear step was not seen to fail on a faulty status unit. Each
 run keeps one pclk period and phase, from its seed. The failure on the RTL of 9897f24 was seen in the simulator of
 the team only, since the Verilator run on it stopped at the design check, which then counted 13 bench runs.
+
+On the released RTL
+-------------------
+
+The runs above used the RTL of 4923fa9. The RTL of b64a723, which release 1.2 holds, changes only the last delay
+register before each product, which now holds the complement, so that the layout's scan flop drives the product
+directly (*ECO C layout*). The release run of ECO C ran the bench, coverage, mutants and the gate-level bench on the
+synthesized and final netlists on that RTL (run record *Whole sign-off of the three revisions*, section Release
+1.2).
