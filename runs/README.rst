@@ -288,3 +288,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - n/a
      - 0 (router)
      - no cell changed
+   * - Release 1.2, clean clone, make signoff with release runs: base, ECO A, ECO B and ECO C SIGNOFF PASS, own checks and views (signoff_final.rst)
+     - e8f1573
+     - sign-off, --release
+     - +56.0 (ECO C) to +56.3
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - core 50,876, 47% placed
