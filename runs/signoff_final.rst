@@ -157,3 +157,50 @@ Short excerpts of the three release runs are in ``runs/release_1_1/``. With noth
 three revisions at SIGNOFF PASS in release runs on the same commit, release 1.1 names ab501e1 and holds the base,
 ECO A and ECO B. ``make ci`` passed on a clean clone of ca61dd9 (ab501e1 with the runs table) with an empty HOME,
 12 steps in 15 minutes on seven cores beside the release run.
+
+Release 1.2 at e8f1573
+----------------------
+
+Release 1.2 adds the base's spare cells (*Spare cells in the base*), ECO C as a change of wiring on ECO B's routed
+database (*ECO C layout*, *ECO C tests*) and hand-off views timed as sign-off times them (*Hand-off views of the
+base*, sections Sign-off's extraction and Corrected timing models). Before the release, ``--only`` runs with
+``--record`` wrote the four revisions' figures into ``runs/signoff.csv``. We cloned the repository at e8f1573 into a
+fresh folder beside the project's checkout, so that the lock compares, with an empty ``build/`` and a fresh HOME,
+and ran ``make signoff SIGNOFF_ARGS=--release``. It rebuilt the base from synthesis with its spare cells and the
+three ECOs on their routed databases in 11 minutes, then ran a release run of each revision, one at a time with
+eight cores, each into its own folder (``build/signoff/tree_aggregator-REVISION``), the own checks of all four
+revisions beside them on the other seven cores, and each revision's hand-off views once its session had ended. The
+final DEFs have the same checksums as those of the project's build.
+
+.. code-block:: text
+
+   signoff: own checks of eco_c passed after 655 s
+   signoff: own checks of eco_b passed after 658 s
+   signoff: own checks of base passed after 787 s
+   signoff: own checks of eco_a passed after 1066 s
+   SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: sign-off of base took 2088 s
+   SIGNOFF PASS tree_aggregator-eco_a: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_a took 2089 s
+   signoff: views of base passed after 2784 s
+   SIGNOFF PASS tree_aggregator-eco_b: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_b took 2433 s
+   signoff: views of eco_a passed after 2793 s
+   SIGNOFF PASS tree_aggregator-eco_c: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_c took 2705 s
+   signoff: views of eco_b passed after 2952 s
+   signoff: views of eco_c passed after 2994 s
+   signoff: sign-off sessions and own checks took 12309 s
+   signoff: every revision passed the sign-off command and the project's own checks
+
+The figures equal those of the record runs: setup +56.3 ps at SS on the base and ECO A, +56.2 ps on ECO B and
++56.0 ps on ECO C, hold +9.6 to +9.7 ps at FF, IR drop 1.78%. ECO C's frozen check held ports, pins, pin order,
+outline, clock tree, placement and base layers with no exception, its faults (the moved strap, and the fault plusarg
+that names no memory) were caught, and its equivalence with the patched RTL, the gate-level bench on the
+synthesized and final netlists and the mutants (28 of 30, 19 of 20 in control logic, by the design's own bench)
+passed. The own checks passed on all four revisions, among them the scan shift through all eight chains with the
+spare flops, the grid check of each ECO and ECO C's mask layers (M1 to M7, V1 to V6). The views' flat netlist and
+SPEF read 0.00 ps from sign-off at every port, and the corrected models read at most 0.18 ps from it (SS) in every revision, never better at hold. The whole ``make signoff`` took 205 minutes, 11 for synthesis and layout, four sessions of 35 to 45 minutes and the views of each revision, 46 to 50 minutes each, after its session.
+
+Short excerpts of the four release runs are in ``runs/release_1_2/``. ``make ci`` passed on a clean clone of
+64c1569 (e8f1573 with the spare cells' record) with a fresh HOME, 12 steps, beside the release run.
