@@ -30,8 +30,23 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # The outline followed from the netlist (47% of the core at the start, 2.5 wide for 1 high) until RTL
 # freeze, when outline.tcl gave these figures for the netlist of c358bd6. It keeps them from now on.
+ifneq ($(filter compact%,$(FLOW_VARIANT)),)
+# The compact derivative takes the largest outline on the grid within its area cap, with its own macro columns,
+# channel weights and spare set (the specification's floorplan section, compact derivative).
+export OUTLINE_DIE_AREA_MAX      = 45100
+export OUTLINE_ASPECT            = 2.5
+export FLOORPLAN_COLUMNS         ?= {east {u_union_find}} {west {u_edge_list_0 u_edge_list_1}} {east {u_raw_cost_0}} \
+    {west {u_raw_cost_1}} {east {u_tree_order_0 u_tree_order_1}} {west {u_upward_accum}} {east {u_upward_result_0}} \
+    {west {u_upward_result_1}} {east {u_downward_cost}} {west {u_winner_0 u_winner_1}}
+export FLOORPLAN_CHANNEL_WEIGHTS ?= 26 18 26 21 27
+export KEEP_CLIPS                = 0
+export SPARE_PRODUCT_FLOPS       = 0
+export SPARE_PCLK_FLOPS          = 8
+export ROUNDING_CLONES           = 1
+else
 export DIE_AREA            = 0 0 364.608 145.530
 export CORE_AREA           = 2.160 2.160 362.448 143.370
+endif
 export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl

@@ -9,7 +9,8 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 
 # Columns
 # West to east in the order of the data flow. Each column names its memory wrappers from the south up
-# and the side that the macro pins face, towards the channel of the logic that drives them.
+# and the side that the macro pins face, towards the channel of the logic that drives them. A level may
+# give its own columns in FLOORPLAN_COLUMNS.
 set columns {
   {west {u_edge_list_0 u_edge_list_1 u_union_find}}
   {east {u_raw_cost_0}}
@@ -21,11 +22,18 @@ set columns {
   {east {u_downward_cost}}
   {west {u_winner_0 u_winner_1}}
 }
+if {[info exists ::env(FLOORPLAN_COLUMNS)]} {
+  set columns $::env(FLOORPLAN_COLUMNS)
+}
 
 # Channel shares
 # One weight for each channel that pins face, west to east: luma input and tree builder, cost input,
-# upward lanes, upward result muxes, downward lanes and winner select.
+# upward lanes, upward result muxes, downward lanes and winner select. A level may give its own in
+# FLOORPLAN_CHANNEL_WEIGHTS.
 set channel_weights {1.0 1.0 1.2 1.0 1.2}
+if {[info exists ::env(FLOORPLAN_CHANNEL_WEIGHTS)]} {
+  set channel_weights $::env(FLOORPLAN_CHANNEL_WEIGHTS)
+}
 set minimum_channel 15.0
 
 # Back to back macros keep a gap that no row survives, so that no cell lands in it.

@@ -2,7 +2,12 @@
 
 # ECO B taps the carry out of each of the 24 saturating adders in the routed layout. Each clip net is
 # traced back through buffers and inverters to the logic cell that makes it, and that cell is kept from
-# resizing and remapping, so that the ECO finds it under its synthesized name and with its function.
+# resizing and remapping, so that the ECO finds it under its synthesized name and with its function. A level
+# whose RTL holds ECO B already (KEEP_CLIPS = 0) has its clips wired and keeps nothing.
+if {[info exists ::env(KEEP_CLIPS)] && !$::env(KEEP_CLIPS)} {
+  puts "keep_clips: none kept, the clips are wired in the RTL"
+  return
+}
 set block [ord::get_db_block]
 set kept {}
 foreach net [$block getNets] {

@@ -27,26 +27,37 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
+# The base sizes its core for 47% at the start. A level with an area cap (OUTLINE_DIE_AREA_MAX, um2) takes the
+# largest outline on the grid within that cap and reports the start figure that follows.
 set utilization 0.47
 set tap_share 0.0033
 set core_area [expr {($cell_area + $macro_area) / ($utilization - $tap_share)}]
 
 # Shape
-# The die is 2.5 times as wide as it is high. The core is inset by 2.16 um, a whole number of rows
-# (0.27 um) and of M4 tracks (0.048 um), so that macros on the core's south edge have their M4 pins on
-# track. The core is a whole number of rows high and of 0.432 um (8 sites, 9 M5 tracks) wide.
-set aspect 2.5
+# The die is OUTLINE_ASPECT (2.5 unless given) times as wide as it is high. The core is inset by 2.16 um, a
+# whole number of rows (0.27 um) and of M4 tracks (0.048 um), so that macros on the core's south edge have their
+# M4 pins on track. The core is a whole number of rows high and of 0.432 um (8 sites, 9 M5 tracks) wide.
+set aspect [expr {[info exists ::env(OUTLINE_ASPECT)] ? $::env(OUTLINE_ASPECT) : 2.5}]
 set margin 2.16
-set core_height [expr {(sqrt(4.0 * $margin * $margin * ($aspect - 1) * ($aspect - 1) \
-    + 4.0 * $aspect * $core_area) - 2.0 * $margin * ($aspect - 1)) / (2.0 * $aspect)}]
-set core_height [expr {round($core_height / 0.27) * 0.27}]
-set core_width [expr {round(($core_area / $core_height) / 0.432) * 0.432}]
+if {[info exists ::env(OUTLINE_DIE_AREA_MAX)]} {
+  # Rows from the height of a die of the cap's area at the aspect, then the widest core that keeps the die
+  # within the cap.
+  set die_area_max $::env(OUTLINE_DIE_AREA_MAX)
+  set core_height [expr {floor((sqrt($die_area_max / $aspect) - 2 * $margin) / 0.27 + 1e-9) * 0.27}]
+  set core_width [expr {floor(($die_area_max / ($core_height + 2 * $margin) - 2 * $margin) / 0.432 + 1e-9) * 0.432}]
+} else {
+  set core_height [expr {(sqrt(4.0 * $margin * $margin * ($aspect - 1) * ($aspect - 1) \
+      + 4.0 * $aspect * $core_area) - 2.0 * $margin * ($aspect - 1)) / (2.0 * $aspect)}]
+  set core_height [expr {round($core_height / 0.27) * 0.27}]
+  set core_width [expr {round(($core_area / $core_height) / 0.432) * 0.432}]
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
+set start_share [expr {($cell_area + $macro_area) / ($core_width * $core_height) + $tap_share}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \
     [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.2f:1)" \
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um (%.3f:1, %.1f um2), %.1f%% at the start" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height \
-    [expr {$die_width / $die_height}]]
+    [expr {$die_width / $die_height}] [expr {$die_width * $die_height}] [expr {100.0 * $start_share}]]

@@ -216,6 +216,30 @@ proc place_spare {name master_name x y {keep_clear 1}} {
 # A group fills one row from the bin's register centre eastwards; a second group in the same bin takes the
 # row two above. Gates and tie cells are dont_touch, so that no repair resizes, buffers or removes them.
 # The flops stay free for the tree builder, which must connect their clock pins.
+# Groups get a pclk flop where a quarter of the bin's registers are on pclk. A level may fix the number of
+# pclk flops instead (SPARE_PCLK_FLOPS): the groups of the bins with the largest pclk share take them.
+set pclk_groups [dict create]
+if {[info exists ::env(SPARE_PCLK_FLOPS)]} {
+  set shares {}
+  foreach quota $quotas {
+    lassign $quota key count
+    if {$count > 0} {
+      set entry [dict get $bins $key]
+      lappend shares [list $key $count [expr {double([dict get $entry pclk]) / [dict get $entry count]}]]
+    }
+  }
+  set left $::env(SPARE_PCLK_FLOPS)
+  foreach share [lsort -real -decreasing -index 2 [lsort -index 0 $shares]] {
+    lassign $share key count
+    set taken [expr {min($count, $left)}]
+    dict set pclk_groups $key $taken
+    incr left -$taken
+  }
+  if {$left > 0} {
+    utl::error FLW 933 "Spare cells: $::env(SPARE_PCLK_FLOPS) pclk flops asked for, but only [expr {$::env(SPARE_PCLK_FLOPS) - $left}] groups."
+  }
+}
+
 set group 0
 set flop_count 0
 set gate_count 0
@@ -229,6 +253,9 @@ foreach quota [lsort -index 0 $quotas] {
   set y [expr {[dict get $entry y] / [dict get $entry count]}]
   set with_pclk [expr {4 * [dict get $entry pclk] >= [dict get $entry count]}]
   for {set copy 0} {$copy < $count} {incr copy} {
+    if {[info exists ::env(SPARE_PCLK_FLOPS)]} {
+      set with_pclk [expr {$copy < [dict get $pclk_groups $key]}]
+    }
     set row_y [expr {$y + round(2 * $copy * 0.27 * $dbu)}]
     set prefix spare_${group}
 
@@ -264,42 +291,46 @@ foreach quota [lsort -index 0 $quotas] {
 # Each product's rounding input is tied in the base, and ECO A changed it once. A register that drives it must sit
 # beside it, because the rounding row's carry ripples through the whole product in the cycle, so every product
 # gets a flop on the free clk leaves, with a tie cell of its own, next to the cells that read its tied input.
-set products [dict create]
-foreach inst [$block getInsts] {
-  set name [string map {\\ {}} [$inst getName]]
-  if {![regexp {^(u_aggregation_core\.u_(upward|downward)_pass\.g_lane\[[0-9]+\]\.u_lane\.u_(product|share))/} $name -> product]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} continue
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
-        set box [$inst getBBox]
-        dict lappend products $product [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+# A level whose RTL drives the rounding inputs from registers (SPARE_PRODUCT_FLOPS = 0) keeps no such pair: its
+# rounding register is cloned there instead (rounding_clones.tcl).
+set product_count 0
+if {![info exists ::env(SPARE_PRODUCT_FLOPS)] || $::env(SPARE_PRODUCT_FLOPS)} {
+  set products [dict create]
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![regexp {^(u_aggregation_core\.u_(upward|downward)_pass\.g_lane\[[0-9]+\]\.u_lane\.u_(product|share))/} $name -> product]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [string match TIELO* [[[$other getInst] getMaster] getName]]} {
+          set box [$inst getBBox]
+          dict lappend products $product [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
       }
     }
   }
-}
-set product_count 0
-foreach product [lsort [dict keys $products]] {
-  set points [dict get $products $product]
-  set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
-  set prefix spare_product_$product_count
-  set tie [place_spare ${prefix}_tie_low $spare_tie $x $y 0]
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
-  [$tie findITerm L] connect $tie_net
-  set flop [place_spare ${prefix}_flop_clk $spare_flop $x $y 0]
-  [$flop findITerm D] connect $tie_net
-  [$flop findITerm SE] connect $scan_enable
-  [$flop findITerm CLK] connect [dict get $clock_nets clk]
-  $tie setDoNotTouch 1
-  $tie_net setDoNotTouch 1
-  incr product_count
-}
-if {$product_count != 24} {
-  utl::error FLW 932 "Spare flops beside $product_count weighted products with tied inputs, not 24."
+  foreach product [lsort [dict keys $products]] {
+    set points [dict get $products $product]
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
+    set prefix spare_product_$product_count
+    set tie [place_spare ${prefix}_tie_low $spare_tie $x $y 0]
+    set tie_net [odb::dbNet_create $block ${prefix}_tie]
+    [$tie findITerm L] connect $tie_net
+    set flop [place_spare ${prefix}_flop_clk $spare_flop $x $y 0]
+    [$flop findITerm D] connect $tie_net
+    [$flop findITerm SE] connect $scan_enable
+    [$flop findITerm CLK] connect [dict get $clock_nets clk]
+    $tie setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    incr product_count
+  }
+  if {$product_count != 24} {
+    utl::error FLW 932 "Spare flops beside $product_count weighted products with tied inputs, not 24."
+  }
 }
 
 global_connect
