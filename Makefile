@@ -110,6 +110,32 @@ eco-b: eco-a eco-b-synth
 eco-c: eco-b eco-c-synth
 	$(ECO_STAGE) FLOW_VARIANT=eco_c ECO_FROM=eco_b ECO_SCRIPT=flow/eco_c.tcl
 
+# Compact derivative
+# ECO C's function, with ECO A, B and C folded in through their patches, laid out from its own synthesis by the
+# same flow in the compact outline (FLOW_VARIANT = compact selects its outline, floorplan and spare set).
+COMPACT_SYN_DIR := build/compact/syn
+COMPACT_NETLIST := $(COMPACT_SYN_DIR)/$(SYN_TOP).v
+COMPACT_FLOW = $(MAKE) --no-print-directory -f tools/flow.mk FLOW_VARIANT=compact FLOW_NETLIST=$(COMPACT_NETLIST)
+
+.PHONY: compact-synth compact-placed compact feed-points-compact
+
+compact-synth: $(COMPACT_NETLIST)
+
+$(COMPACT_NETLIST): $(ECO_C_SOURCE)/.patched $(wildcard constraints/*.sdc) tools/synth.tcl
+	$(call run_synthesis,$(call eco_files,$(ECO_C_SOURCE)),$(COMPACT_SYN_DIR))
+
+compact-placed: compact-synth
+	$(COMPACT_FLOW) flow-place
+
+compact: compact-synth
+	$(COMPACT_FLOW) flow-finish
+
+# Supply feed points of the compact outline, as for the base
+COMPACT_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/compact
+
+feed-points-compact: compact
+	python3 scripts/feed_points.py $(COMPACT_RESULTS)/6_final.def signoff/feed_points_compact.toml
+
 # Whole sign-off of every revision from a clean build, then the project's own checks on each final layout.
 # The sign-off sessions run one at a time on SIGNOFF_CPUS. The own checks of all three revisions run beside them
 # on CHECK_CPUS, sharing CHECK_JOBS job slots, and every tool keeps its own fixed thread count, so the results
