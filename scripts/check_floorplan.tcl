@@ -1,28 +1,63 @@
-# Floorplan and scan targets on the placed design: CHECK_FLOORPLAN_DEF=A.def CHECK_PLACED_DEF=B.def openroad -exit scripts/check_floorplan.tcl
+# Floorplan and scan targets on the placed design:
+# CHECK_LEVEL=base|compact CHECK_FLOORPLAN_DEF=A.def CHECK_PLACED_DEF=B.def openroad -exit scripts/check_floorplan.tcl
 
 set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
 set placed_def $::env(CHECK_PLACED_DEF)
 set config [expr {[info exists ::env(CHECK_CONFIG)] ? $::env(CHECK_CONFIG) : "flow/config.mk"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
-# Targets
-set target_utilization 47.0
+# Targets by level
+# CHECK_LEVEL is base (the default) or compact, the compact derivative. The compact level caps the die area,
+# which sets its start figure, and gives each channel its own minimum width from west to east.
+set level [expr {[info exists ::env(CHECK_LEVEL)] ? $::env(CHECK_LEVEL) : "base"}]
+switch -- $level {
+  base {
+    set die_area_limit ""
+    set target_utilization 47.0
+    set target_aspect 2.5
+    set aspect_tolerance 0.1
+    set macro_columns {
+      {west {u_edge_list_0 u_edge_list_1 u_union_find}}
+      {east {u_raw_cost_0}}
+      {west {u_raw_cost_1}}
+      {east {u_tree_order_0 u_tree_order_1}}
+      {west {u_upward_accum}}
+      {east {u_upward_result_0}}
+      {west {u_upward_result_1}}
+      {east {u_downward_cost}}
+      {west {u_winner_0 u_winner_1}}
+    }
+    set channel_minimums {}
+  }
+  compact {
+    set die_area_limit 45100.0
+    set target_utilization 56.0
+    set target_aspect 2.5
+    set aspect_tolerance 0.2
+    set macro_columns {
+      {east {u_union_find}}
+      {west {u_edge_list_0 u_edge_list_1}}
+      {east {u_raw_cost_0}}
+      {west {u_raw_cost_1}}
+      {east {u_tree_order_0 u_tree_order_1}}
+      {west {u_upward_accum}}
+      {east {u_upward_result_0}}
+      {west {u_upward_result_1}}
+      {east {u_downward_cost}}
+      {west {u_winner_0 u_winner_1}}
+    }
+    # The floorplan snaps columns to 0.432 um, so each minimum is 1 um under the channel's planned width.
+    set channel_minimums {25.0 17.0 25.0 20.0 26.0}
+  }
+  default {
+    puts "FAIL: unknown check level '$level', not base or compact"
+    puts "CHECK FLOORPLAN FAIL: 1"
+    exit 1
+  }
+}
 set utilization_tolerance 1.5
-set target_aspect 2.5
-set aspect_tolerance 0.1
 set minimum_channel 15.0
 set halo 2.0
-set macro_columns {
-  {west {u_edge_list_0 u_edge_list_1 u_union_find}}
-  {east {u_raw_cost_0}}
-  {west {u_raw_cost_1}}
-  {east {u_tree_order_0 u_tree_order_1}}
-  {west {u_upward_accum}}
-  {east {u_upward_result_0}}
-  {west {u_upward_result_1}}
-  {east {u_downward_cost}}
-  {west {u_winner_0 u_winner_1}}
-}
 set pin_edges {
   {west {cost_* luma_*}}
   {east {disp_*}}
@@ -39,6 +74,9 @@ proc fail {message} {
 }
 proc pass {message} {
   puts "ok:   $message"
+}
+proc note {message} {
+  puts "note: $message"
 }
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -61,6 +99,7 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Outline
+# The aspect is the width west to east over the height, so a die turned on its side misses it.
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 set aspect [expr {$die_width / $die_height}]
@@ -69,6 +108,14 @@ if {abs($aspect - $target_aspect) > $aspect_tolerance} {
   fail "$text, not within $aspect_tolerance of $target_aspect:1"
 } else {
   pass $text
+}
+if {$die_area_limit ne ""} {
+  set die_area [expr {$die_width * $die_height}]
+  if {$die_area > $die_area_limit} {
+    fail [format "die area %.1f um2, over %.1f um2" $die_area $die_area_limit]
+  } else {
+    pass [format "die area %.1f um2, at most %.1f um2" $die_area $die_area_limit]
+  }
 }
 
 # Utilization at the start
@@ -123,6 +170,7 @@ set column_order {}
 foreach column $macro_columns {
   lassign $column side wrappers
   set bottom ""
+  set column_insts {}
   foreach wrapper $wrappers {
     set found {}
     foreach inst $macros {
@@ -136,6 +184,7 @@ foreach column $macro_columns {
     }
     set inst [lindex $found 0]
     set name [$inst getName]
+    lappend column_insts $inst
     if {[$inst getOrient] ni {R0 MY}} {
       fail "$name is turned to [$inst getOrient]"
     }
@@ -155,6 +204,7 @@ foreach column $macro_columns {
       fail "[$bottom getName] is not on the south edge of the core"
     }
   }
+  lappend columns [list $side $wrappers $column_insts]
 }
 set expected [lmap item $column_order {lindex $item 1}]
 set actual [lmap item [lsort -integer -index 0 $column_order] {lindex $item 1}]
@@ -164,7 +214,28 @@ if {$expected ne $actual} {
   pass "[llength $macros] macros in [llength $column_order] columns along the south edge, west to east in order"
 }
 
+# A column with its pins away from the core's edge stands against that edge, leaving no channel behind it.
+lassign [lindex $columns 0] side wrappers insts
+if {$side eq "east" && [llength $insts] > 0} {
+  set edge [tcl::mathfunc::min {*}[lmap inst $insts {[$inst getBBox] xMin}]]
+  if {$edge != [$core xMin]} {
+    fail [format "%s is %.3f um off the west edge of the core" [lindex $wrappers 0] [um [expr {$edge - [$core xMin]}]]]
+  } else {
+    pass "[lindex $wrappers 0] against the west edge of the core"
+  }
+}
+lassign [lindex $columns end] side wrappers insts
+if {$side eq "west" && [llength $insts] > 0} {
+  set edge [tcl::mathfunc::max {*}[lmap inst $insts {[$inst getBBox] xMax}]]
+  if {$edge != [$core xMax]} {
+    fail [format "%s is %.3f um off the east edge of the core" [lindex $wrappers 0] [um [expr {[$core xMax] - $edge}]]]
+  } else {
+    pass "[lindex $wrappers 0] against the east edge of the core"
+  }
+}
+
 # Channels: the free width in front of each pin edge, up to the next macro or the core's edge
+set free_width [dict create]
 foreach inst $macros {
   set box [$inst getBBox]
   set side [pin_side $inst]
@@ -181,9 +252,50 @@ foreach inst $macros {
     }
   }
   set width [um [expr {abs($side eq "west" ? [$box xMin] - $limit : $limit - [$box xMax])}]]
+  dict set free_width $inst $width
   if {$width < $minimum_channel} {
     fail [format "channel at the %s pins of %s is %.1f um, under %.1f um" $side [$inst getName] $width $minimum_channel]
   }
+}
+
+# Each gap between columns, or between a column and the core's edge, that pins face is a channel. Its width is
+# the narrowest free width in front of those pins.
+set channel 0
+set count [llength $columns]
+for {set i 0} {$i <= $count} {incr i} {
+  set west_column [expr {$i > 0 ? [lindex $columns [expr {$i - 1}]] : {}}]
+  set east_column [expr {$i < $count ? [lindex $columns $i] : {}}]
+  if {[lindex $west_column 0] ne "east" && [lindex $east_column 0] ne "west"} {
+    continue
+  }
+  incr channel
+  set facing {}
+  if {[lindex $west_column 0] eq "east"} {
+    lappend facing {*}[lindex $west_column 2]
+  }
+  if {[lindex $east_column 0] eq "west"} {
+    lappend facing {*}[lindex $east_column 2]
+  }
+  set from [expr {$i > 0 ? [lindex $west_column 1 0] : "the core's west edge"}]
+  set to [expr {$i < $count ? [lindex $east_column 1 0] : "the core's east edge"}]
+  if {[llength $facing] == 0} {
+    fail "channel $channel from $from to $to has no macro placed at it"
+    continue
+  }
+  set width [tcl::mathfunc::min {*}[lmap inst $facing {dict get $free_width $inst}]]
+  set text [format "channel %d from %s to %s %.1f um" $channel $from $to $width]
+  if {[llength $channel_minimums] == 0} {
+    note $text
+  } elseif {$channel > [llength $channel_minimums]} {
+    fail "$text, beyond the [llength $channel_minimums] channels planned"
+  } elseif {$width < [lindex $channel_minimums [expr {$channel - 1}]]} {
+    fail [format "%s, under %.1f um" $text [lindex $channel_minimums [expr {$channel - 1}]]]
+  } else {
+    pass [format "%s, at least %.1f um" $text [lindex $channel_minimums [expr {$channel - 1}]]]
+  }
+}
+if {[llength $channel_minimums] > 0 && $channel != [llength $channel_minimums]} {
+  fail "$channel channels, not [llength $channel_minimums]"
 }
 
 # Keep-outs
