@@ -93,9 +93,10 @@ flow-finish: flow-route
 
 # Floorplan and scan targets, and a picture of the placed layout
 FLOW_CHECK_DEF ?= $(FLOW_RESULTS)/3_place.def
+CHECK_LEVEL ?= $(if $(filter compact%,$(FLOW_VARIANT)),compact,base)
 
 flow-check:
-	CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$(FLOW_CHECK_DEF) \
+	CHECK_FLOORPLAN_DEF=$(FLOW_RESULTS)/2_floorplan.def CHECK_PLACED_DEF=$(FLOW_CHECK_DEF) CHECK_LEVEL=$(CHECK_LEVEL) \
 	    openroad -exit scripts/check_floorplan.tcl
 
 flow-picture:
