@@ -49,23 +49,5 @@ name = "fault_names_no_memory"
 build = "sed -i 's/+sram_fault=u_upward_accum/+sram_fault=u_no_such_memory/' build/eco/c/src/design.json"
 fails = "bench"
 
-# Macros: the kit's views with the patched copy's simulation models
-[[macro]]
-name = "fakeram_256x128"
-model = ["build/eco/c/src/tb/sram/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x256"
-model = ["build/eco/c/src/tb/sram/fakeram7_256x256.v"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["build/eco/c/src/tb/sram/fakeram7_256x32.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["build/eco/c/src/tb/sram/fakeregfile_64x64.v"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["build/eco/c/src/tb/sram/fakeram_256x64.v"]
+[vars]
+macro_models = "build/eco/c/src/tb/sram"
