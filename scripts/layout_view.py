@@ -33,6 +33,8 @@ PHYSICAL_MASTER = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 MACRO_FILL = 0xeeeeee
 MACRO_EDGE = 0x303030
 PIN_EDGE = 0.8
+MACROS = ["fakeram_256x128", "fakeram7_256x256", "fakeram7_256x32", "fakeregfile_64x64", "fakeram_256x64"]
+CLASSES = [(label, colour) for label, colour, _ in UNITS] + [CLOCK_TREE, BUFFERS, UNTRACED, SPARES]
 
 # Drawing
 TEXT_FONT = 2
@@ -71,7 +73,7 @@ def read_sizes(lef_files):
 # Components, pins and net connections of the DEF
 # A net's connections end at its first property, and its routing is skipped.
 def read_def(def_file):
-    design = {"components": {}, "pins": {}, "nets": []}
+    design = {"components": {}, "pins": {}, "nets": [], "rows": []}
     section = None
     statement = None
     with open(def_file) as def_text:
@@ -83,6 +85,8 @@ def read_def(def_file):
                 design["units"] = int(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [int(words[2]), int(words[3]), int(words[6]), int(words[7])]
+            elif words[0] == "ROW":
+                design["rows"].append((int(words[3]), int(words[4]), int(words[7]) * int(words[11])))
             elif words[0] in ("COMPONENTS", "PINS", "NETS"):
                 section = words[0]
             elif words[0] == "END":
@@ -177,22 +181,17 @@ def text(string, size, x, y, rotation=db.Trans.R0, halign=db.HAlign.HAlignLeft, 
     return shape
 
 
-def main():
-    def_file, png_file, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-    caption = sys.argv[4] if len(sys.argv) > 4 else os.path.basename(def_file)
-
+# Cells of a DEF by class, with their sizes in um
+def load(def_file):
     platform = os.environ["FLOW_HOME"] + "/platforms/asap7"
-    macros = ["fakeram_256x128", "fakeram7_256x256", "fakeram7_256x32", "fakeregfile_64x64", "fakeram_256x64"]
     lef_files = [platform + f"/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("R", "L", "SL")]
-    lef_files += [platform + f"/lef/{macro}.lef" for macro in macros]
+    lef_files += [platform + f"/lef/{macro}.lef" for macro in MACROS]
     sizes = read_sizes(lef_files)
     design = read_def(def_file)
     if not design["components"] or not design["nets"] or "die" not in design:
         sys.exit(f"layout view: no components, nets or die area read from {def_file}")
     scale = 1.0 / design["units"]
-    die_left, die_bottom, die_right, die_top = [value * scale for value in design["die"]]
 
-    # Cell classes
     placed = {}
     for name, (master, x, y, orient) in design["components"].items():
         if master not in sizes:
@@ -203,10 +202,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             size_x, size_y = size_y, size_x
         placed[name] = (master, x * scale, y * scale, size_x, size_y, orient)
-    macro_names = sorted((name for name in placed if placed[name][0] in macros), key=lambda name: placed[name][1:3])
+    macro_names = sorted((name for name in placed if placed[name][0] in MACROS), key=lambda name: placed[name][1:3])
     logic = {name for name in placed if name not in macro_names}
     unit, rounds = trace_units(design, logic)
-    classes = [(label, colour) for label, colour, _ in UNITS] + [CLOCK_TREE, BUFFERS, UNTRACED, SPARES]
     members = collections.defaultdict(list)
     for name in logic:
         if SPARE_CELL.match(name):
@@ -219,10 +217,26 @@ def main():
             members[len(UNITS) + 2].append(name)
         else:
             members[unit[name]].append(name)
+    return {"design": design, "scale": scale, "die": [value * scale for value in design["die"]], "placed": placed,
+            "macros": macro_names, "logic": logic, "rounds": rounds, "members": members}
+
+
+def main():
+    def_file, png_file, width = sys.argv[1], sys.argv[2], sys.argv[3]
+    caption = sys.argv[4] if len(sys.argv) > 4 else os.path.basename(def_file)
+
+    # WIDTH in pixels, or a scale such as 3.2px/um to draw two layouts alike
+    pixels_per_um = float(width.removesuffix("px/um")) if width.endswith("px/um") else None
+    width = None if pixels_per_um else int(width)
+
+    cells = load(def_file)
+    design, scale, placed, members = cells["design"], cells["scale"], cells["placed"], cells["members"]
+    macro_names, logic = cells["macros"], cells["logic"]
+    die_left, die_bottom, die_right, die_top = cells["die"]
     named = sum(1 for name in logic if unit_of_name(name) is not None)
     print(f"layout view: {len(logic)} cells and {len(macro_names)} macros, {named} cells named by hierarchy, "
-          f"the rest traced in {rounds} rounds")
-    for index, (label, _) in enumerate(classes):
+          f"the rest traced in {cells['rounds']} rounds")
+    for index, (label, _) in enumerate(CLASSES):
         print(f"  {label:34s} {len(members[index]):6d}")
 
     # Layout of the picture
@@ -251,7 +265,7 @@ def main():
 
     # Cells by class
     swatches = []
-    for index, (label, colour) in enumerate(classes):
+    for index, (label, colour) in enumerate(CLASSES):
         shapes = add_layer(colour, colour)
         swatches.append(shapes)
         for name in members[index]:
@@ -294,7 +308,7 @@ def main():
             labels.insert(text(label, size, x, die_top + 2, db.Trans.R0, db.HAlign.HAlignCenter))
 
     # Legend below the outline
-    entries = [(label, len(members[index]), swatches[index]) for index, (label, _) in enumerate(classes)
+    entries = [(label, len(members[index]), swatches[index]) for index, (label, _) in enumerate(CLASSES)
                if members[index]]
     entries.append(("macro, pin edge dark", len(macro_names), None))
     columns = 3
@@ -314,7 +328,12 @@ def main():
     rows = (len(entries) + columns - 1) // columns
     caption_bottom = legend_top - (rows + 1.2) * line_pitch
     caption += f", {die_width:.1f} x {die_top - die_bottom:.1f} um, data flow west to east, cell counts in parentheses"
-    labels.insert(text(caption, 0.9 * size, die_left, caption_bottom))
+    # A caption wider than the picture is set smaller, with a character taken as 0.8 of the text height to test
+    # and 0.85 to shrink, which leaves room for the last glyph.
+    caption_size = 0.9 * size
+    if 0.8 * caption_size * len(caption) > die_width + margin:
+        caption_size = (die_width + margin) / (0.85 * len(caption))
+    labels.insert(text(caption, caption_size, die_left, caption_bottom))
 
     # Drawing
     # Text strokes are one line wide, so the line width follows the oversampling to keep them dark.
@@ -335,10 +354,15 @@ def main():
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     area = db.DBox(die_left - margin, caption_bottom - 0.9 * size, die_right + margin, die_top + 2.2 * size)
-    height = int(round(width * area.height() / area.width()))
+    if pixels_per_um:
+        width = int(round(pixels_per_um * area.width()))
+        height = int(round(pixels_per_um * area.height()))
+    else:
+        height = int(round(width * area.height() / area.width()))
     view.save_image_with_options(png_file, width, height, OVERSAMPLING, OVERSAMPLING, 0, area, False)
     if not os.path.exists(png_file):
         sys.exit("layout view: no image written")
 
 
-main()
+if __name__ == "__main__":
+    main()
