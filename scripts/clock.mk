@@ -21,7 +21,9 @@ CLOCK_SLEW_LIMIT_PS ?=
 CLOCK_SLEW_RUNS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),clock-slew-$(mode)-$(corner)))
 CLOCK_SKEW_RUNS := $(foreach mode,$(CLOCK_SKEW_MODES),$(foreach corner,$(CLOCK_CORNERS),clock-skew-$(mode)-$(corner)))
 
-.PHONY: clock-slew clock-skew clock-spef $(CLOCK_SLEW_RUNS) $(CLOCK_SKEW_RUNS)
+ROUNDING_RUNS := rounding-paths-func-SS rounding-paths-func-FF
+
+.PHONY: clock-slew clock-skew clock-spef rounding-paths $(CLOCK_SLEW_RUNS) $(CLOCK_SKEW_RUNS) $(ROUNDING_RUNS)
 
 # Netlist and parasitics, both from the final DEF
 # The extraction is the hand-off views' own, with the kit's rules and via resistances as sign-off has them.
@@ -45,7 +47,7 @@ define clock_session
 	    CLOCK_SDC=constraints/tree_aggregator_$(word 3,$(subst -, ,$@)).sdc \
 	    CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
 	    timeout $(CLOCK_TIMEOUT) taskset -c $(CLOCK_CPUS) sta -no_splash -threads 1 -exit $(1) > $(CLOCK_WORK)/$@.log 2>&1; \
-	    status=$$?; grep -E '^clock (slew|skew) ' $(CLOCK_WORK)/$@.log; \
+	    status=$$?; grep -E '^(clock (slew|skew)|rounding) ' $(CLOCK_WORK)/$@.log; \
 	    if [ $$status -ne 0 ]; then grep -E '^Error' $(CLOCK_WORK)/$@.log; echo "$@ failed, see $(CLOCK_WORK)/$@.log"; exit 1; fi
 endef
 
@@ -60,3 +62,10 @@ clock-slew: $(CLOCK_SLEW_RUNS)
 
 clock-skew: $(CLOCK_SKEW_RUNS)
 	@echo "clock-skew: insertion delay and skew read at $(words $(CLOCK_SKEW_RUNS)) corners"
+
+# Setup at SS and hold at FF of the compact derivative's rounding clones, into them and through their products
+$(ROUNDING_RUNS): $(CLOCK_SPEF) $(CLOCK_NETLIST)
+	$(call clock_session,scripts/rounding_paths.tcl)
+
+rounding-paths: $(ROUNDING_RUNS)
+	@echo "rounding-paths: setup and hold of the rounding clones met"
