@@ -5,6 +5,7 @@ SHELL := /bin/bash
 export TMPDIR := /tmp
 
 SIGNOFF_CONFIG := signoff/tree_aggregator.toml
+COMPACT_CONFIG := signoff/tree_aggregator_compact.toml
 VARIANT ?= base
 
 # Tool commands (synthesis, layout, simulation, equivalence)
@@ -31,9 +32,11 @@ help:
 	@echo "make eco-a        ECO A: patched copy, its synthesis, and the stage on the base's routed database"
 	@echo "make eco-b        ECO B on ECO A's routed database"
 	@echo "make eco-c        ECO C, wiring only, on ECO B's routed database"
-	@echo "make views        hand-off views of a revision to build/views/REVISION (REVISION=base|eco_a|eco_b|eco_c)"
-	@echo "make picture      picture of a routed revision's units (PICTURE_REVISION=base|eco_a|eco_b|eco_c)"
-	@echo "make signoff      every revision from a clean checkout, the whole sign-off, the own checks and the views of each"
+	@echo "make views        hand-off views of a revision to build/views/REVISION (REVISION=base|eco_a|eco_b|eco_c|compact)"
+	@echo "make picture      picture of a revision's units (PICTURE_REVISION=base|eco_a|eco_b|eco_c|compact, PICTURE_STAGE=3_place for placed)"
+	@echo "make picture-compare  base and compact at one scale, with unit density tables"
+	@echo "make compact      the compact derivative: ECO C's function synthesized and laid out in the compact outline"
+	@echo "make signoff      every revision and the compact derivative from a clean checkout, the whole sign-off, the own checks and the views of each"
 	@echo "make mask-layers  the metal and via layers that ECO C changes against ECO B"
 
 # Reference model and test cases
@@ -136,26 +139,47 @@ COMPACT_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/compact
 feed-points-compact: compact
 	python3 scripts/feed_points.py $(COMPACT_RESULTS)/6_final.def signoff/feed_points_compact.toml
 
-# Whole sign-off of every revision from a clean build, then the project's own checks on each final layout.
-# The sign-off sessions run one at a time on SIGNOFF_CPUS. The own checks of all three revisions run beside them
+# Whole sign-off of every revision and of the compact derivative from a clean build, then the project's own checks
+# on each final layout. The sign-off sessions run one at a time on SIGNOFF_CPUS. The own checks of all of them run beside them
 # on CHECK_CPUS, sharing CHECK_JOBS job slots, and every tool keeps its own fixed thread count, so the results
 # equal those of a serial run. Every revision is judged even when one fails, and the target fails at the end if
 # any did.
-REVISIONS = base eco_a eco_b eco_c
+REVISIONS = base eco_a eco_b eco_c compact
 SIGNOFF_CPUS ?= 7-14
 CHECK_CPUS ?= 0-6
 CHECK_JOBS ?= 7
 SIGNOFF_ARGS ?=
 SIGNOFF_LOGS = build/signoff/logs
 
-signoff: routed eco-a eco-b eco-c
-	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+# The compact derivative is built beside the base and its ECO chain, each on its own CPUs with the flow's fixed
+# thread count.
+COMPACT_BUILD_CPUS ?= 0-6
+
+signoff-builds:
+	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
+	$(MAKE) --no-print-directory compact FLOW_CPUS=$(COMPACT_BUILD_CPUS) SYN_CPUS=$(COMPACT_BUILD_CPUS) \
+	    > $(SIGNOFF_LOGS)/compact-build.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory routed eco-a eco-b eco-c; chain=$$?; \
+	wait $$compact; built=$$?; \
+	echo "signoff: builds took $$(( $$(date +%s) - start )) s"; \
+	if [ $$built -ne 0 ]; then tail -n 30 $(SIGNOFF_LOGS)/compact-build.log; echo "signoff: the compact build failed"; exit 1; fi; \
+	exit $$chain
+
+signoff:
+	@rm -rf $(SIGNOFF_LOGS); mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory signoff-builds
+	@start=$$(date +%s); \
 	taskset -c $(CHECK_CPUS) $(MAKE) --no-print-directory -j $(CHECK_JOBS) $(addprefix own-checks-,$(REVISIONS)) \
 	    CHECK_CPUS=$(CHECK_CPUS) & checks=$$!; \
 	for revision in $(REVISIONS); do \
 	    begun=$$(date +%s); \
-	    taskset -c $(SIGNOFF_CPUS) signoff run $(SIGNOFF_CONFIG) -D variant=$$revision -j 8 $(SIGNOFF_ARGS) \
-	        --out build/signoff/tree_aggregator-$$revision || touch $(SIGNOFF_LOGS)/$$revision-signoff.failed; \
+	    if [ $$revision = compact ]; then \
+	        run="$(COMPACT_CONFIG)"; out=build/signoff/tree_aggregator_compact; \
+	    else \
+	        run="$(SIGNOFF_CONFIG) -D variant=$$revision"; out=build/signoff/tree_aggregator-$$revision; \
+	    fi; \
+	    taskset -c $(SIGNOFF_CPUS) signoff run $$run -j 8 $(SIGNOFF_ARGS) --out $$out \
+	        || touch $(SIGNOFF_LOGS)/$$revision-signoff.failed; \
 	    echo "signoff: sign-off of $$revision took $$(( $$(date +%s) - begun )) s"; \
 	    taskset -c $(CHECK_CPUS) $(MAKE) --no-print-directory views-checks-$$revision CHECK_CPUS=$(CHECK_CPUS) & \
 	    views="$$views $$!"; \
@@ -213,17 +237,20 @@ mask-layers:
 
 # Own checks of one revision: scan shift through every chain of the final netlist, the four-state reset
 # check on its RTL, SLVT share, floorplan and scan targets, the frozen power grid of an ECO, clock-path slew and
-# skew in every mode and corner, and the revision's proofs and unit benches. The hand-off views follow each
+# skew in every mode and corner, the compact derivative's rounding clones, and the revision's proofs and unit benches.
+# The compact derivative's function is ECO C's, whose unit benches run with ECO C. The hand-off views follow each
 # revision's sign-off session (views-checks-REVISION), because they are timed against its database and SPEF.
 REVISION ?= base
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(REVISION)
-REVISION_DESIGN = $(if $(filter base,$(REVISION)),design.json,build/eco/$(subst eco_,,$(REVISION))/src/design.json)
+REVISION_DESIGN_base = design.json
+REVISION_DESIGN_compact = build/eco/c/src/design.json
+REVISION_DESIGN = $(or $(REVISION_DESIGN_$(REVISION)),build/eco/$(subst eco_,,$(REVISION))/src/design.json)
 REVISION_TESTS_base = formal unit-aggregation unit-tree-builder
 REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
 REVISION_TESTS_eco_b = eco-b-unit
 REVISION_TESTS_eco_c = eco-c-unit
 
-.PHONY: feed-points eco-a eco-b eco-c eco-function revision-checks grid-frozen mask-layers $(addprefix own-checks-,$(REVISIONS)) \
+.PHONY: feed-points signoff-builds eco-a eco-b eco-c eco-function revision-checks grid-frozen mask-layers $(addprefix own-checks-,$(REVISIONS)) \
     $(addprefix views-checks-,$(REVISIONS))
 
 revision-checks:
@@ -231,8 +258,10 @@ revision-checks:
 	    SCAN_CPUS=$(CHECK_CPUS)
 	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(REVISION_DESIGN) XCHECK_DIR=build/xcheck/$(REVISION)
 	tclsh scripts/slvt_share.tcl $(REVISION_RESULTS)/6_final.def
-	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(REVISION_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(REVISION_RESULTS)/6_final.def \
+	    $(if $(filter compact,$(REVISION)),FLOW_VARIANT=compact)
 	$(if $(GRID_START_$(REVISION)),$(MAKE) --no-print-directory grid-frozen REVISION=$(REVISION))
 	$(if $(filter eco_c,$(REVISION)),$(MAKE) --no-print-directory mask-layers)
-	$(MAKE) --no-print-directory clock-slew clock-skew CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(CHECK_CPUS)
+	$(MAKE) --no-print-directory clock-slew clock-skew $(if $(filter compact,$(REVISION)),rounding-paths) \
+	    CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(CHECK_CPUS)
 	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(CHECK_CPUS))
