@@ -1,11 +1,11 @@
 # Hand-off views of one revision, from its routed database (laypnr, openroad and sta)
-#   make views REVISION=base|eco_a|eco_b|eco_c
+#   make views REVISION=base|eco_a|eco_b|eco_c|compact
 
 FLOW_HOME ?= /opt/orfs/flow
 REVISION ?= base
 VIEWS_LAYOUT ?= build/flow/results/asap7/tree_aggregator/$(REVISION)
 VIEWS_DIR ?= build/views/$(REVISION)
-VIEWS_SIGNOFF ?= build/signoff/tree_aggregator-$(REVISION)
+VIEWS_SIGNOFF ?= build/signoff/$(if $(filter compact,$(REVISION)),tree_aggregator_compact,tree_aggregator-$(REVISION))
 VIEWS_WORK = $(VIEWS_DIR)/work
 VIEWS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 VIEWS_CORNERS = SS TT FF
