@@ -8,7 +8,7 @@ fixed plan found three more. Every fault below is fixed in the specification, an
 check that covers it. The testbench runs are workload, slow_luma, builder_worst, table_switch, resets, backpressure,
 degenerate, apb and random. ECO B's design changed the plan in three places, E1 to E3 at the end of the table. They
 came from the formal proofs, the ECO dry count and the design of the clear, and readers outside the design have not
-reviewed them yet.
+reviewed them yet. G1 to G3 come from the review of the compact derivative's plan against its budgets.
 
 .. list-table::
    :header-rows: 1
@@ -165,3 +165,34 @@ reviewed them yet.
      - None: at the block's clocks it needs the core in reset or clk stopped while the commit crosses. The
        specification, section Crossing recovery, states it.
      - not tested
+   * - G1
+     - The compact outline's 129.87 um core leaves only 15.5 um over column 1, the stack of both edge lists and the
+       union-find file (114.4 um tall), and the plan found most of the tree builder above that stack in the released
+       layout. The placement of the released base puts 10% of the tree builder's cell area over the stack, 12%
+       beside it and 78% in the band over the raw cost and tree order columns, so the squeeze there is the band
+       rather than the stack alone.
+     - medium
+     - The union-find file stands alone against the core's west edge with its pins east, so channel 0 lies between
+       it and the edge lists and the band over column 1 grows to 44.7 um. The tree builder then puts 32% of its
+       area beside the column (in channel 0 and above the union-find file), 13% over the edge lists and 55% in
+       the band, at 32% density in its bins, as in the base.
+     - the compact floorplan's two candidates at placement and global route and the unit density table (run record
+       of the compact floorplan); sign-off's timing of the compact layout (+61.1 ps at SS)
+   * - G2
+     - The 47% start cannot hold in 45,100 um2: cells, taps and macros need about 24,000 um2, 56% of the
+       derivative's core, while the outline stage sized for 47% and the floorplan check failed outside 47 +/- 1.5%.
+     - medium
+     - The outline stage takes the largest outline on the grid within the area cap for the derivative (55.7% at
+       the start), and the floorplan check holds each level to its own figure, 56 +/- 1.5% for the derivative and
+       47 +/- 1.5% for the base.
+     - the floorplan check at both levels, which fails the base's layout at the derivative's level and a compact
+       die grown by 10% (sign-off fault bad_outline)
+   * - G3
+     - The base's spare stage stops unless it finds 24 tied rounding inputs, and ECO C's RTL drives them all from
+       three registers, so the derivative's placement stopped.
+     - medium
+     - The derivative keeps the 36 spare groups (692 cells) without the product pairs, and a scripted stage clones
+       each group's rounding register beside each of the 24 weighted products, where the base keeps its spare
+       flop.
+     - the rounding clone stage, which stops unless it makes 24 clones; the rounding clone paths at SS and FF
+       (setup +150.8 ps through the products and +630.1 ps into the clones, hold +16.9 ps and +19.5 ps)

@@ -902,6 +902,118 @@ um of a macro or within 8 um of a macro's pin edge, where the pin access and the
 bin fill a row eastwards from the bin's register centre, a second group two rows above.
 
 
+Compact derivative
+------------------
+
+The compact derivative, level ``tree_aggregator_compact``, is the next stepping in a smaller outline. It has ECO C's
+function (ECO A, B and C folded in), the same ports, clocks, 13 macros and L = 8, and is laid out from its own
+synthesis by the same flow, with the outline, macro columns, channel widths and spare set as its parameters
+(``FLOW_VARIANT=compact``). Its die must stay within 45,100 um2, 85% of the base's 53,061 um2, and that cap takes the
+place of the 47% start. The base keeps its outline and 47%.
+
+*Outline.* At 2.5:1 a die of 45,100 um2 is 134.3 um high. With the base's 2.16 um inset, the core takes 481 rows
+(129.87 um), and the widest core on the 0.432 um grid that keeps the die within the cap is 331.344 um. The die is
+335.664 x 134.190 um, 45,042.8 um2 at 2.501:1. Cells, taps and macros fill 55.7% of the core at the start (6,808 um2
+of cells at the size of their scan twins and 17,024 um2 of macros over 43,032 um2), against 47% in the base. The
+floorplan check holds the derivative to 56 +/- 1.5% at the start, an aspect of 2.3 to 2.7 and the cap, and the base
+still to 47 +/- 1.5%. The pin sides are the base's.
+
+*Bands.* The macros keep their sizes, so the 84 um columns leave a band of 45.9 um to the north, and the two-macro
+stacks one of 44.7 um. The base's column 1, two edge lists and the union-find file stacked to 114.4 um, would leave
+only 15.5 um over itself in a 129.87 um core, and the released base holds most of the tree builder above that stack.
+We therefore take the union-find file out of the stack and stand it alone against the core's west edge, mirrored so
+that its pins face east. Channel 0 now lies between the union-find file and the edge lists, so both memories of the
+tree builder face it, the tree builder sits in the channel above the 28 um union-find file (101.9 um of free
+height) and in the band over the edge lists, and the stream pins stay on the west edge above that file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 42
+
+   * - West to east
+     - Macros
+     - Pins face
+     - Band above
+   * - 0
+     - ``u_union_find``, against the west edge
+     - east
+     - 101.9 um
+   * - 1
+     - ``u_edge_list_0``, ``_1``, stacked
+     - west
+     - 44.7 um
+   * - 2 to 9
+     - as in the base
+     - as in the base
+     - 45.9 um, 44.7 um over stacks
+
+*Channels.* The columns take 208.2 um and the four back gaps 5.2 um, which leaves 117.9 um for the five channels
+(155 um in the base). Each channel must hold the pin access of the macro edges that face it, 4 um an edge (the 2 um
+halo and a column of cells), and the cells that take its buses at the pins. The vertical wires are not the limit. In
+the routed base the busiest channel used 28% of the M3, M5 and M7 tracks across it at mid-height, so even 20% less
+width leaves room. We size the logic from the base's placement, where the cells between the columns below the macro
+tops covered the areas below, at 50% density over the 84 um channel height, and give what is left to channel 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 12 16 14 20
+
+   * - Channel
+     - Holds
+     - Bus bits entering
+     - Logic in the base's channel
+     - Width from access and logic
+     - Width in the floorplan
+   * - 0
+     - luma input, tree builder
+     - 358
+     - (the tree builder's home)
+     - remainder
+     - 26.0 um
+   * - 1
+     - cost input, raw cost read
+     - 534
+     - 425 um2
+     - 8 + 10.1 um
+     - 18.0 um
+   * - 2
+     - upward lanes
+     - 673
+     - 878 um2
+     - 8 + 20.9 um
+     - 26.0 um
+   * - 3
+     - upward result multiplexers
+     - 1,046
+     - 533 um2
+     - 8 + 12.7 um
+     - 21.0 um
+   * - 4
+     - downward lanes, winner selection
+     - 801
+     - 738 um2
+     - 8 + 17.6 um
+     - 27.0 um
+
+Channel 2 is 2.9 um short of its estimate, which raises the local density of the upward lanes to about 58%, and
+channel 0 gets 26 um, the rest. The floorplan gives the widths as weights 26, 18, 26, 21 and 27, and columns snap to
+the 0.432 um grid. A trial placement and global route of each candidate floorplan judged the widths before they were
+fixed (the run record of the compact floorplan). On the routed derivative the tracks used across the channels at
+mid-height are 8 to 31% on M3, M5 and M7.
+
+*Spare cells and rounding.* The derivative holds the base's 36 spare groups, 692 cells with eight ``pclk`` flops
+(``SPARE_PCLK_FLOPS`` gives the groups with the largest share of ``pclk`` registers one each), and no flop and tie
+cell at the weighted products, because its RTL drives every rounding input from a register. The RTL holds one rounding
+register for each group of eight products (``upward_round_n``, ``share_round_n`` and ``product_round_n``). The carry
+of the rounding row ripples through the whole product in the cycle, so ``flow/rounding_clones.tcl`` clones the
+group's register beside each of the 24 products, where the base keeps its spare flop, moves that product's rounding
+loads onto the clone and removes the group register. The clones keep the register's data, clock leaf and scan
+enable, and join the scan chains at the stitch that follows.
+
+*Power.* The chip's M8 straps cross the derivative's M7 straps at 372 feed points a rail (476 and 442 in the base),
+the sign-off's sources for static IR drop.
+
+
 Power grid
 ==========
 

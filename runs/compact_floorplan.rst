@@ -1,0 +1,178 @@
+Compact floorplan
+=================
+
+The compact derivative (``tree_aggregator_compact``) is ECO C's function laid out by the base's flow in at most
+45,100 um2. The outline stage took the largest outline on the grid within the cap, 335.664 x 134.190 um (45,042.8
+um2, 2.501:1), 55.7% at the start. The specification's floorplan section, subsection Compact derivative, derives the
+bands and channel widths. Two floorplans were tried at placement and a trial global route, from the derivative's own
+synthesis (44,032 cells, the same netlist as ECO C's synthesis). Both trials had the spare rule of the base, which gave
+6 ``pclk`` flops and 690 spare cells; the layout that was kept has the fixed count of 8 (692 cells).
+
+Candidates
+----------
+
+A keeps the base's columns, with the union-find file on top of the two edge lists, and gives channel 0 the most width
+so that the tree builder can sit beside the 114.4 um stack. B stands the union-find file alone against the core's
+west edge with its pins east, so that channel 0 lies between it and the edge lists and both memories of the tree
+builder face it. Timing is the placed design at SS in functional mode with scan flops, clock gates, OCV and
+uncertainty in, and ideal clocks. Congestion is from a trial global route of the placed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * -
+     - A, column 1 stacked
+     - B, union-find file at the west edge
+   * - Channels west to east (um)
+     - 32.8, 17.9, 26.8, 21.9, 26.8
+     - 26.0, 18.0, 26.0, 21.0, 27.0
+   * - Band over column 1
+     - 15.5 um
+     - 44.7 um over the edge lists, 101.9 um over the union-find file
+   * - Placed utilization (cells, taps, macros)
+     - 56.5%
+     - 56.4%
+   * - Worst setup slack, placed, SS
+     - +47.4 ps
+     - +81.9 ps
+   * - Trial route overflow
+     - 16 tracks on 16 gcell edges
+     - 1 track on 1 gcell edge
+   * - Tightest gcells
+     - 83%, (288.4, 82.1) um
+     - 87%, (288.4, 82.1) um
+   * - Track use M2 to M7
+     - 13.22%
+     - 13.15%
+   * - Wire length, trial route
+     - 471,175 um
+     - 469,696 um
+
+In both, the tightest gcells lie at the north-east corner of ``u_downward_cost``, where the pin edge that faces
+channel 4 meets the band and the downward lanes turn north. That spot is the same in both, since B changes only the
+west end. In A the tree builder filled the band over the stack and the raw cost columns and spread into channel 0 on
+both sides of the luma input (picture below). Its worst placed paths were not kept, since the run of B took the same
+results folder. B put the tree builder in channel 0 above the union-find file and in the band over the edge lists,
+next to both memories, with 35 ps more slack and fewer overflowing edges, so B was kept.
+
+.. image:: compact_candidate_a_placed.png
+
+.. image:: compact_candidate_b_placed.png
+
+Layout kept
+-----------
+
+B with the eight ``pclk`` spare flops, built by ``make compact`` (8 threads), placed at +61.7 ps (56.2%, 48,038
+cells), trial route 4 tracks on 4 gcell edges, tightest 81% at (288.4, 77.5) um. After the tree and repair the
+global route ended with 6 tracks on 6 gcell edges and no edge short of tracks (the base: 1 on 1), tightest 80% at the
+south end of ``u_upward_result_1`` (the base: 93% there). Detailed routing ended with 0 violations. The tree ran at
+setup +7.9 ps, the global route at +48.1 ps, hold +10.4 ps at FF.
+
+Tracks used across each channel at mid-height (y = 42 um) of the routed layout, as a share of the layer's tracks over
+the channel's width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Width
+     - M3
+     - M5
+     - M7
+   * - 0
+     - 25.8 um
+     - 25%
+     - 20%
+     - 5%
+   * - 1
+     - 17.8 um
+     - 8%
+     - 8%
+     - 3%
+   * - 2
+     - 25.8 um
+     - 28%
+     - 31%
+     - 19%
+   * - 3
+     - 21.2 um
+     - 17%
+     - 23%
+     - 17%
+   * - 4
+     - 26.9 um
+     - 22%
+     - 25%
+     - 16%
+
+Where the tree builder sits, from ``scripts/unit_density.py`` on the routed DEFs (cell area by floorplan region,
+density in the 5 x 5 um bins where it has the most area):
+
+.. list-table::
+   :header-rows: 1
+
+   * -
+     - Base
+     - Compact
+   * - Cells, area
+     - 9,343, 1,377.8 um2
+     - 9,929, 1,421.2 um2
+   * - Density in its bins
+     - 31.8%
+     - 31.8%
+   * - Beside the west stack
+     - 11.5%
+     - 31.8%
+   * - Band over the west stack
+     - 10.3%
+     - 13.1%
+   * - Band over the other columns
+     - 77.8%
+     - 55.1%
+
+The base's tree builder sits mostly in the band over the raw cost and tree order columns, not over its stack. The
+derivative moves a third of it beside its memories. The pictures of both routed layouts are at the same scale
+(3.2 pixels a micron).
+
+.. image:: layout_base_routed_same_scale.png
+
+.. image:: layout_compact_routed.png
+
+Sign-off
+--------
+
+The whole sign-off of this layout (``signoff run signoff/tree_aggregator_compact.toml``, 8 jobs) passed every check
+but the record, which had no row yet: setup +61.1 ps at SS, hold +9.2 ps at FF, die 45,043 um2, 12 cycles a pixel, a
+tile latency of 1,047 cycles with no spread, 85.1 mW. The run with ``--record`` that follows writes the row.
+
+The rounding clones' own timing (``make rounding-paths CLOCK_VARIANT=compact``):
+
+::
+
+  rounding setup SS into: 24 paths, worst slack 630.1 ps
+  rounding setup SS from: 408 paths, worst slack 150.8 ps, ...product_round_n_clone_product_6/QN to ...g_lane[6].u_lane.product_y[7]
+  rounding hold FF into: 24 paths, worst slack 19.5 ps
+  rounding hold FF from: 408 paths, worst slack 16.9 ps, ...upward_round_n_clone_product_4/QN to a scan input
+
+The base and its ECOs
+---------------------
+
+The flow's new parameters default to the base's settings. The base was rebuilt from the floorplan and ECO A, B and C
+from it, with the flow at 8 threads, and their final DEFs equal those of release 1.2 byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - SHA-256 of 6_final.def, before and after
+   * - base
+     - b812c203c366532192a2c43e58ae546a0c793e192f97872eb6470353288c0bf0
+   * - eco_a
+     - ff33db489b72773b4b71e825226420eee56137aaaf4d429c3346c65b73cc7660
+   * - eco_b
+     - e9ac33c5ec02c8488e1d50c3b4378d17c3a9a385ba02717de4530e234fab66bc
+   * - eco_c
+     - 527743c936662c6208db9cac6a4a579a1198471a74fc767b797f8e0b26ae0be7
+
+Not run: a third floorplan, since B met every target at the cap.
