@@ -84,9 +84,21 @@ eco-function: eco-a-source eco-b-source eco-c-source
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco_b --only lock,design,bench --out build/signoff/eco_b-function
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco_c --only lock,design,bench --out build/signoff/eco_c-function
 
+# The compact derivative's locked limits, design and bench, its placement, floorplan check and early sign-off
+compact-function: eco-c-source
+	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/compact-function
+
+compact-check-floorplan: compact-placed
+	$(COMPACT_FLOW) flow-check
+
+compact-early: compact-placed
+	signoff run $(COMPACT_CONFIG) --early $(FLOW_WORK)/results/asap7/tree_aggregator/compact/3_place.def \
+	    --out build/signoff/compact-early
+
 # Landing checks
 CI_STEPS = model-test function unit-aggregation unit-tree-builder eco-function placed check-floorplan \
-    placed-equivalence placed-scan early slvt-share xcheck
+    placed-equivalence placed-scan early slvt-share xcheck compact-function compact-placed compact-check-floorplan \
+    compact-early
 
 ci: $(CI_STEPS)
 	@echo "ci: $(words $(CI_STEPS)) passed, 0 failed"
@@ -120,7 +132,7 @@ COMPACT_SYN_DIR := build/compact/syn
 COMPACT_NETLIST := $(COMPACT_SYN_DIR)/$(SYN_TOP).v
 COMPACT_FLOW = $(MAKE) --no-print-directory -f tools/flow.mk FLOW_VARIANT=compact FLOW_NETLIST=$(COMPACT_NETLIST)
 
-.PHONY: compact-synth compact-placed compact feed-points-compact
+.PHONY: compact-synth compact-placed compact feed-points-compact compact-function compact-check-floorplan compact-early
 
 compact-synth: $(COMPACT_NETLIST)
 
