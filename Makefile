@@ -167,11 +167,12 @@ SIGNOFF_LOGS = build/signoff/logs
 # thread count.
 COMPACT_BUILD_CPUS ?= 0-6
 
-signoff-builds:
+# ECO C's patched copy is made first, because both builds read it.
+signoff-builds: eco-c-source
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 	$(MAKE) --no-print-directory compact FLOW_CPUS=$(COMPACT_BUILD_CPUS) SYN_CPUS=$(COMPACT_BUILD_CPUS) \
 	    > $(SIGNOFF_LOGS)/compact-build.log 2>&1 & compact=$$!; \
-	$(MAKE) --no-print-directory routed eco-a eco-b eco-c; chain=$$?; \
+	$(MAKE) --no-print-directory routed eco-a eco-b eco-c SYN_CPUS=$(SIGNOFF_CPUS); chain=$$?; \
 	wait $$compact; built=$$?; \
 	echo "signoff: builds took $$(( $$(date +%s) - start )) s"; \
 	if [ $$built -ne 0 ]; then tail -n 30 $(SIGNOFF_LOGS)/compact-build.log; echo "signoff: the compact build failed"; exit 1; fi; \
