@@ -14,6 +14,21 @@ accumulator and result macros, the downward pass in the east half and the APB re
 red marks are the base's 740 spare cells: 36 groups spread by the logic around them and a flop beside each of the
 24 weighted products.
 
+**Compact derivative.** The next stepping, level `tree_aggregator_compact`, lays out ECO C's function (ECO A, B and
+C folded in through their patches) from its own synthesis in 335.664 x 134.190 um (45,043 um2, 85% of the base), by
+the same flow with its outline, macro columns, channel widths and spare set as parameters (`make compact`). The
+union-find file stands alone against the west edge so that the tree builder has room beside its memories, and the
+rounding register is cloned beside each of the 24 weighted products. Its whole sign-off gave SIGNOFF PASS (run
+with `--record` on commit `abf6350`, whose layout is that of `7386097`), and its own checks passed
+(`runs/compact_floorplan.rst`).
+
+![Routed base (left) and compact derivative (right) at the same scale](runs/layout_base_routed_same_scale.png)
+![](runs/layout_compact_routed.png)
+
+**Release 1.3** is the release run of commit `7386097` from a clean clone, with all five levels (base, ECO A, ECO B,
+ECO C and the compact derivative). It had not ended when this README was written; the section Release 1.3 of
+`runs/signoff_final.rst` holds its result once it has.
+
 **Status.** Release 1.2 names commit `e8f1573`: from a clean clone of it, `make signoff SIGNOFF_ARGS=--release`
 rebuilt every revision, and the base, ECO A, ECO B and ECO C each passed the release run (`--release`, SIGNOFF
 PASS), every own check and their hand-off views (`runs/signoff_final.rst`, section Release 1.2, excerpts in
@@ -27,37 +42,40 @@ removes, moves or resizes no cell.
 
 Figures come from the sign-off runs of the layouts of `ef8cd0f` and `e8f1573`, which are the same layouts
 (`runs/signoff.csv`, run records *Spare cells in the base* and *ECO C layout*), unless the row names another run.
+The base's and ECOs' final DEFs, rebuilt by the flow with the derivative's parameters in, equal those of release 1.2
+byte for byte (run record *Compact floorplan*). The compact column
+comes from its sign-off run with `--record` and its own checks on the layout of `7386097` (`runs/compact_floorplan.rst`).
 
-| Target | Specification | Base | ECO A | ECO B | ECO C |
-|---|---|---|---|---|---|
-| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +56.3 ps, hold +9.6 ps | +56.3 ps, +9.6 ps | +56.2 ps, +9.7 ps | +56.0 ps, +9.7 ps |
-| APB and scan-shift clocks | 100 MHz | shift setup +649.8 ps | +649.8 ps | +645.4 ps | +645.5 ps |
-| Cycles per pixel | 12 | 12 | 12 | 12 | 12 |
-| Tile latency from the last cost beat | at most 1,088 cycles, fixed | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 |
-| Tree builder worst case (B_MAX) | stated in the specification | 2,558 cycles | 2,558 | 2,558 | 2,558 |
-| Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% |
-| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 64.2 ps at SS | 64.2 ps | 64.2 ps | 64.2 ps |
-| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 26.4 ps at SS | 26.4 ps | 27.8 ps | 27.9 ps |
-| SLVT share | at most 32% of cells | 3.33% | 3.33% | 3.33% | 3.33% |
-| Outline | near 2.5:1, 47% at the start; at most 53,062 um2 | 364.608 x 145.530 um (53,061 um2), 47% placed | unchanged | unchanged | unchanged |
-| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,544, of them 740 spares (46,804 without) | 47,544 | 47,629 | 47,629 |
-| Spare cells | metal-only changes after tape-out | 740 (1.6%), 60 flops on `clk`, 8 on `pclk` | 740 | 740 | 680 left, 60 used |
-| ECO instances added, resized and moved | at most 600 each | | 29 (29 tie cells swapped) | 89 (85 added, 3 resized, 1 moved) | 0 (wiring only) |
-| Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (29 replaced tie cells excepted); grid | same, 15 new flops on existing leaves, 1 chain end moved | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid |
-| Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) |
-| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold |
-| Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
-| Mutants, all and control | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | 93.3%, 95% | 93.3%, 95% |
-| Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same |
-| Power in the sustained workload | recorded | 85.3 mW at TT (estimate) | 85.3 mW | 85.1 mW | 85.1 mW |
-| Release run (`--release`), release 1.2 at `e8f1573` | SIGNOFF PASS | PASS | PASS | PASS | PASS |
+| Target | Specification | Base | ECO A | ECO B | ECO C | Compact |
+|---|---|---|---|---|---|---|
+| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +56.3 ps, hold +9.6 ps | +56.3 ps, +9.6 ps | +56.2 ps, +9.7 ps | +56.0 ps, +9.7 ps | setup +61.1 ps, hold +9.2 ps |
+| APB and scan-shift clocks | 100 MHz | shift setup +649.8 ps | +649.8 ps | +645.4 ps | +645.5 ps | +858.6 ps |
+| Cycles per pixel | 12 | 12 | 12 | 12 | 12 | 12 |
+| Tile latency from the last cost beat | at most 1,088 cycles, fixed | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 |
+| Tree builder worst case (B_MAX) | stated in the specification | 2,558 cycles | 2,558 | 2,558 | 2,558 | 2,558 |
+| Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% | 1.75% from 372 feed points a rail |
+| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 64.2 ps at SS | 64.2 ps | 64.2 ps | 64.2 ps | 64.3 ps at SS |
+| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 26.4 ps at SS | 26.4 ps | 27.8 ps | 27.9 ps | 16.9 ps at SS |
+| SLVT share | at most 32% of cells | 3.33% | 3.33% | 3.33% | 3.33% | 3.96% |
+| Outline | near 2.5:1, 47% at the start; at most 53,062 um2 | 364.608 x 145.530 um (53,061 um2), 47% placed | unchanged | unchanged | unchanged | 335.664 x 134.190 um (45,043 um2, at most 45,100), 55.7% at the start |
+| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,544, of them 740 spares (46,804 without) | 47,544 | 47,629 | 47,629 | 49,059, of them 692 spares and 24 rounding clones |
+| Spare cells | metal-only changes after tape-out | 740 (1.6%), 60 flops on `clk`, 8 on `pclk` | 740 | 740 | 680 left, 60 used | 692 (1.4%), 36 on `clk`, 8 on `pclk` |
+| ECO instances added, resized and moved | at most 600 each | | 29 (29 tie cells swapped) | 89 (85 added, 3 resized, 1 moved) | 0 (wiring only) | (laid out from synthesis) |
+| Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (29 replaced tie cells excepted); grid | same, 15 new flops on existing leaves, 1 chain end moved | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
+| Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) | all, a new layout |
+| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | in the release run |
+| Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
+| Mutants, all and control | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% |
+| Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
+| Power in the sustained workload | recorded | 85.3 mW at TT (estimate) | 85.3 mW | 85.1 mW | 85.1 mW | 85.1 mW |
+| Release run (`--release`), release 1.2 at `e8f1573` | SIGNOFF PASS | PASS | PASS | PASS | PASS | (release 1.3) |
 
 Figures that involve the SRAMs rest on their typical-only timing views with a 10% derate, and are estimates.
 
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | SystemVerilog RTL, one module per file; `tree_aggregator` is the top |
 | `tb/` | self-checking top-level testbench and the SRAM simulation models |
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` |
@@ -75,21 +93,24 @@ Figures that involve the SRAMs rest on their typical-only timing views with a 10
 The test command is `make ci`. It runs the reference model's checks, the bench, coverage and mutants through
 sign-off, both unit benches, the ECO copies' locked limits, design and bench, synthesis, floorplan and placement, the
 floorplan and scan check, the equivalence check of the placed netlist against the RTL, the scan shift simulation of
-the placed netlist, the early sign-off on the placed design, the SLVT share and the four-state reset check, in about
-15 minutes.
+the placed netlist, the early sign-off on the placed design, the SLVT share and the four-state reset check, and for the
+compact derivative its locked limits, design and bench, synthesis, placement, floorplan check at its own level and
+early sign-off, in about 25 minutes.
 
 `make signoff` rebuilds every revision from a clean checkout: the base from synthesis to GDS with its spare cells,
 then ECO A as a script on the base's routed database, ECO B as a script on ECO A's and ECO C as a change of wiring on
-ECO B's, each from its patched copy of the sources (`eco/`). It runs the whole sign-off on each revision, one session
-at a time on CPUs 7 to 14, and beside them the project's own checks of all four revisions on CPUs 0 to 6: scan shift
+ECO B's, each from its patched copy of the sources (`eco/`), and beside that chain the compact derivative from
+ECO C's copy to GDS (`make compact`, configuration `signoff/tree_aggregator_compact.toml`). It runs the whole sign-off on each revision, one session
+at a time on CPUs 7 to 14, and beside them the project's own checks of all five on CPUs 0 to 6: scan shift
 through every chain, the four-state reset check, SLVT share, floorplan and scan targets, the ECOs' frozen power grid,
-ECO C's mask layers, clock-path slew and skew in each mode at SS, TT and FF, the formal proofs and the unit benches.
+ECO C's mask layers, clock-path slew and skew in each mode at SS, TT and FF, the compact derivative's rounding clone
+paths, the formal proofs and the unit benches.
 Once a revision's session has ended, its hand-off views are built and timed against that session's database and
 SPEF. Each own check's log is in `build/signoff/logs/`. `SIGNOFF_ARGS=--release` makes the sessions release runs.
-It fails at the end if any revision failed. `make views REVISION=base|eco_a|eco_b|eco_c` builds the hand-off views
+It fails at the end if any revision failed. `make views REVISION=base|eco_a|eco_b|eco_c|compact` builds the hand-off views
 (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner extracted as sign-off extracts, self-contained SDC
 by mode) into `build/views/`, and compares them port by port with the revision's sign-off run in
-`build/signoff/tree_aggregator-REVISION` (`VIEWS_SIGNOFF` names another).
+`build/signoff/tree_aggregator-REVISION`, or `build/signoff/tree_aggregator_compact` (`VIEWS_SIGNOFF` names another).
 
 Required tools: the `signoff` command (the project's sign-off), the synthesis, layout, simulation and equivalence
 tools listed in `tools/README.rst`, OpenROAD, OpenSTA and the ORFS ASAP7 platform in `$FLOW_HOME`, SymbiYosys with
@@ -139,7 +160,22 @@ Closed:
 - Planned size: the locked `cells` = 100,000 is the size check's ceiling basis, set at twice the planned size so that
   synthesis settings alone cannot trip it. The planned size is the project's own figure of about 50,000 placed cells.
 
+- The compact derivative (`tree_aggregator_compact`): ECO C's function from its own synthesis in 45,043 um2 by the
+  base's flow with parameters, not a fork. The outline is the largest on the grid within the cap at 2.5:1 (55.7% at
+  the start); the union-find file stands against the west edge facing east, so that channel 0 holds the tree builder
+  beside both its memories; the channel widths come from each channel's pin access and logic (specification section
+  Floorplan, subsection Compact derivative). Two floorplans were judged at placement and trial route and the second
+  kept (+81.9 against +47.4 ps placed, 1 overflowing edge against 16). The 36 spare groups (692 cells) stand without
+  the product pairs, and a scripted stage clones the rounding register beside each weighted product (setup +150.8 ps
+  at SS, hold +16.9 ps at FF through the clones). Review rows G1 to G3. The floorplan check holds it to its own
+  targets (cap, aspect 2.3 to 2.7, 56 +/- 1.5% start, its columns and channels) and fails a die grown by 10% as a
+  sign-off fault; the base still to 47 +/- 1.5%. Whole sign-off SIGNOFF PASS and every own check passed
+  (`runs/compact_floorplan.rst`). The sign-off configuration shares modes, scan, crossings and macro models with the
+  base through `signoff/common.toml`.
+
 Open:
+- Release 1.3 (all five levels at `--release` from a clean clone of `7386097`) was still running when this README was
+  written, and the compact derivative's hand-off views have run only inside it.
 - The views' timing models rest on a correction of each port's arcs at the block's assumed drivers and loads (a
   BUFx4 at every input, 10 fF at every output); at other drivers and loads the model keeps the layout tool's slopes,
   which were not compared with flat timing. The shift mode has no timing model.
