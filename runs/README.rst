@@ -297,3 +297,30 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - core 50,876, 47% placed
+   * - Compact floorplan A, column 1 stacked, channel 0 widest (compact_floorplan.rst)
+     - 28a9ffc (settings in the record)
+     - placement, trial global route
+     - +47.4 (placed)
+     - 0
+     - not run
+     - 16 (trial route)
+     - not run
+     - die 45,043, 56.5% placed
+   * - Compact floorplan B, union-find file at the west edge (compact_floorplan.rst)
+     - 28a9ffc (settings in the record)
+     - placement, trial global route
+     - +81.9 (placed)
+     - 0
+     - not run
+     - 1 (trial route)
+     - not run
+     - die 45,043, 56.4% placed
+   * - Compact derivative, floorplan B with 8 pclk spare flops, whole sign-off with --record: SIGNOFF PASS (compact_floorplan.rst)
+     - abf6350
+     - sign-off
+     - +61.1
+     - 0
+     - +9.2
+     - 6 tracks, no edge short (global route)
+     - 0
+     - die 45,043, 55.7% at the start

@@ -142,9 +142,26 @@ derivative moves a third of it beside its memories. The pictures of both routed 
 Sign-off
 --------
 
-The whole sign-off of this layout (``signoff run signoff/tree_aggregator_compact.toml``, 8 jobs) passed every check
-but the record, which had no row yet: setup +61.1 ps at SS, hold +9.2 ps at FF, die 45,043 um2, 12 cycles a pixel, a
-tile latency of 1,047 cycles with no spread, 85.1 mW. The run with ``--record`` that follows writes the row.
+The first whole sign-off of this layout (``signoff run signoff/tree_aggregator_compact.toml``, 8 jobs) passed every
+check but the record, which had no row yet. The run with ``--record`` (commit abf6350) wrote the row and passed, with
+the bad-outline fault of the floorplan check in as well:
+
+::
+
+  PASS  slack        45 of 45 items passed
+  PASS  ir           2 of 2 items passed        drop/VDD 1.7547 % (at most 3), drop/VSS 1.6276 %
+  PASS  mutants                                 28 of 30 caught, control 19 of 20
+  PASS  faults       2 of 2 items passed
+  figures: bench_pixel_cycles=12 bench_tile_latency_cycles=1047 bench_tile_latency_spread=0 die_area_um2=45043
+           power_mw=85.075 setup_slack_ns=0.061097 hold_slack_ns=0.009178
+  SIGNOFF PASS tree_aggregator_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The IR drop came out at 1.75%, under the 2.3% that scaling the base by its feed points suggested, because the
+block's straps and the load per strap changed too; the worst point is on the union-find file at the west edge.
+
+The own checks of the derivative (``make own-checks-compact``) passed in 335 s: the scan shift through all 8 chains
+(9,344 flops), the four-state reset check, SLVT 3.96%, the floorplan check at its level, clock slew at every tree pin
+(64.3 ps worst, at SS on ``u_union_find``'s clock buffer), skew 16.9 ps at SS, and the rounding clone paths below.
 
 The rounding clones' own timing (``make rounding-paths CLOCK_VARIANT=compact``):
 
