@@ -156,8 +156,8 @@ the bad-outline fault of the floorplan check in as well:
            power_mw=85.075 setup_slack_ns=0.061097 hold_slack_ns=0.009178
   SIGNOFF PASS tree_aggregator_compact: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
 
-The IR drop came out at 1.75%, under the 2.3% that scaling the base by its feed points suggested, because the
-block's straps and the load per strap changed too; the worst point is on the union-find file at the west edge.
+The IR drop came out at 1.75%, under the 2.3% that scaling the base's 1.78% by its feed points suggested. The
+worst point is on the union-find file at the west edge. Why the scaling overestimates was not studied.
 
 The own checks of the derivative (``make own-checks-compact``) passed in 335 s: the scan shift through all 8 chains
 (9,344 flops), the four-state reset check, SLVT 3.96%, the floorplan check at its level, clock slew at every tree pin
