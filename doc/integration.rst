@@ -265,6 +265,71 @@ base*, section Views of 9122a60).
      - 34 straps of each, north to south, as given under Power
 
 
+Compact derivative
+==================
+
+The compact derivative, ``tree_aggregator_compact``, is the next stepping of the block with ECO C's function. It has
+the same ports, pin sides, clocks, resets, registers, stream rules and clock and port budgets, so everything above
+holds for it except the figures of its layout, which are given here. Its views come from ``make views
+REVISION=compact``, with the block's own name, ``tree_aggregator``, inside them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Compact derivative
+   * - Outline
+     - 335.664 x 134.190 um (45,043 um2), origin at the lower left corner, M1 to M7 blocked over it
+   * - Block's M7 straps
+     - 31 of each rail, as under Power
+   * - Feed points
+     - 372 for each rail at the chip's M8 grid given under Power
+   * - IR drop inside the block
+     - 1.75% on VDD and 1.63% on VSS at TT with the sustained workload
+   * - ``clk`` register mean arrival (own clock check, sign-off's extraction, no driver)
+     - 259.4 ps at SS, 190.3 ps at TT, 153.3 ps at FF
+   * - ``pclk`` register mean arrival
+     - 103.0 ps at SS, 75.0 ps at TT, 59.8 ps at FF
+
+The pins keep their sides but not their positions along the edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Pins
+     - Side
+     - Position along the edge (um)
+   * - ``cost_data[63:0]``
+     - west
+     - y = 34.2 to 50.8
+   * - ``cost_valid``, ``cost_ready``
+     - west
+     - y = 123.4, 125.3
+   * - ``luma_data[31:0]``, ``luma_valid``, ``luma_ready``
+     - west
+     - y = 127.5 to 131.9, 126.3, 132.0
+   * - ``disp_valid``, ``disp_data[15:0]``
+     - east
+     - y = 91.4 to 92.9
+   * - ``clk``, ``rst_n``, ``presetn``, ``pclk``
+     - north
+     - x = 157.0, 154.5, 157.4, 189.0
+   * - APB (``apb_*``)
+     - north
+     - x = 159.6 to 217.5, except the unread ``apb_paddr[1:0]`` near 0.8
+   * - ``scan_en``, ``scan_mode``
+     - north
+     - x = 156.4, 175.3
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - north
+     - x = 23.8 to 311.2
+
+The figures come from the derivative's sign-off run and own checks on the layout of commit ``7386097`` (*Compact
+floorplan*) and its routed DEF. The clock figures count from the pin, without the BUFx4 driver that the register
+means of the base's table include, so they are not directly comparable with that table. The derivative's timing
+models and the pin table of its views are checked in the release run.
+
 Hand-off views
 ==============
 
