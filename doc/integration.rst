@@ -326,9 +326,9 @@ The pins keep their sides but not their positions along the edges:
      - x = 23.8 to 311.2
 
 The figures come from the derivative's sign-off run and own checks on the layout of commit ``7386097`` (*Compact
-floorplan*) and its routed DEF. The clock figures count from the pin, without the BUFx4 driver that the register
-means of the base's table include, so they are not directly comparable with that table. The derivative's timing
-models and the pin table of its views are checked in the release run.
+floorplan*) and its routed DEF. The clock figures are the own clock check's register means, which
+on the base read 190.6 ps at TT against the 192.1 ps of the table above, so they may differ from the views' figures
+by a few picoseconds. The derivative's timing models and the pin table of its views are checked in the release run.
 
 Hand-off views
 ==============
