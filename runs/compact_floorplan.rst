@@ -192,4 +192,6 @@ from it, with the flow at 8 threads, and their final DEFs equal those of release
    * - eco_c
      - 527743c936662c6208db9cac6a4a579a1198471a74fc767b797f8e0b26ae0be7
 
-Not run: a third floorplan, since B met every target at the cap.
+No violation was left after routing, so no ECO stage on the routed database was needed. Not run: a third
+floorplan, since B met every target at the cap. The congestion of each trial was read from the global router's
+report (its overflowing gcell edges and tightest gcells); no picture of the congestion map was drawn.
