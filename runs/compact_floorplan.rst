@@ -5,8 +5,7 @@ The compact derivative (``tree_aggregator_compact``) is ECO C's function laid ou
 45,100 um2. The outline stage took the largest outline on the grid within the cap, 335.664 x 134.190 um (45,042.8
 um2, 2.501:1), 55.7% at the start. The specification's floorplan section, subsection Compact derivative, derives the
 bands and channel widths. Two floorplans were tried at placement and a trial global route, from the derivative's own
-synthesis (44,032 cells, the same netlist as ECO C's synthesis). Both trials had the spare rule of the base, which gave
-6 ``pclk`` flops and 690 spare cells; the layout that was kept has the fixed count of 8 (692 cells).
+synthesis (44,032 cells, the same netlist as ECO C's synthesis).
 
 Candidates
 ----------
@@ -16,6 +15,10 @@ so that the tree builder can sit beside the 114.4 um stack. B stands the union-f
 west edge with its pins east, so that channel 0 lies between it and the edge lists and both memories of the tree
 builder face it. Timing is the placed design at SS in functional mode with scan flops, clock gates, OCV and
 uncertainty in, and ideal clocks. Congestion is from a trial global route of the placed design.
+
+Each floorplan was placed twice. The first trials ran at 7 threads with the base's spare rule (6 ``pclk`` flops). The
+second runs, with the final spare set and 8 threads, are the layout kept for B and a new run of A
+(``FLOW_VARIANT=compact_a`` with A's columns and weights in ``FLOORPLAN_COLUMNS`` and ``FLOORPLAN_CHANNEL_WEIGHTS``).
 
 .. list-table::
    :header-rows: 1
@@ -30,31 +33,44 @@ uncertainty in, and ideal clocks. Congestion is from a trial global route of the
    * - Band over column 1
      - 15.5 um
      - 44.7 um over the edge lists, 101.9 um over the union-find file
-   * - Placed utilization (cells, taps, macros)
-     - 56.5%
+   * - Placed utilization (cells, taps, macros), second run
      - 56.4%
-   * - Worst setup slack, placed, SS
-     - +47.4 ps
-     - +81.9 ps
-   * - Trial route overflow
-     - 16 tracks on 16 gcell edges
-     - 1 track on 1 gcell edge
-   * - Tightest gcells
-     - 83%, (288.4, 82.1) um
-     - 87%, (288.4, 82.1) um
-   * - Track use M2 to M7
-     - 13.22%
-     - 13.15%
-   * - Wire length, trial route
-     - 471,175 um
-     - 469,696 um
+     - 56.2%
+   * - Worst setup slack, placed, SS: first trial, second run
+     - +47.4 ps, +60.6 ps
+     - +81.9 ps, +61.7 ps
+   * - Trial route overflow: first trial, second run
+     - 16 and 15 tracks on as many gcell edges
+     - 1 and 4 tracks
+   * - Tightest gcells, second run
+     - 84%, (288.4, 83.2) um
+     - 81%, (288.4, 77.5) um
+   * - Bins of 2.16 um over 80% of their tracks (congestion map), second run
+     - 19, hottest 94% at (295.9, 75.6) um
+     - 6, hottest 86% at (289.4, 84.2) um
+   * - Wire length, trial route, second run
+     - 475,438 um
+     - 465,065 um
 
-In both, the tightest gcells lie at the north-east corner of ``u_downward_cost``, where the pin edge that faces
-channel 4 meets the band and the downward lanes turn north. That spot is the same in both, since B changes only the
-west end. In A the tree builder filled the band over the stack and the raw cost columns and spread into channel 0 on
-both sides of the luma input (picture below). Its worst placed paths were not kept, since the run of B took the same
-results folder. B put the tree builder in channel 0 above the union-find file and in the band over the edge lists,
-next to both memories, with 35 ps more slack and fewer overflowing edges, so B was kept.
+The 34 ps of placed slack that B gained in the first trials did not repeat: in the second runs both floorplans place
+within 1.1 ps of each other. A's worst placed path runs through a downward lane's share product, and B's from the
+luma input's beat step to its weight stage, at +61.7 ps. The difference lies in routing. In both, the tightest gcells lie at the north-east corner of
+``u_downward_cost``, where the pin edge that faces channel 4 meets the band and the downward lanes turn north, and B
+changes only the west end. In A the tree builder filled the band over the stack and the raw cost columns and spread
+into channel 0 on both sides of the luma input, and A's congestion map has more hot bins over the upward
+accumulator's pin edge (131.8, 84.2 um) and the upward result channel. B puts the tree builder in channel 0 above the
+union-find file and in the band over the edge lists, next to both memories, with fewer overflowing edges, a third as
+many hot bins and 2% less wire, so B was kept.
+
+The congestion maps (``scripts/congestion_map.tcl`` routes a placed DEF with the flow's layer settings and writes the
+guides; ``scripts/congestion_map.py`` draws each 2.16 um bin's larger share of horizontal or vertical tracks that
+the guides use, white at 0, yellow at 50% and red at 100%, macros outlined) of A and B, second runs:
+
+.. image:: compact_congestion_a.png
+
+.. image:: compact_congestion_b.png
+
+The placed layouts of A and B, second runs, at 3.2 pixels a micron:
 
 .. image:: compact_candidate_a_placed.png
 
@@ -64,7 +80,7 @@ Layout kept
 -----------
 
 B with the eight ``pclk`` spare flops, built by ``make compact`` (8 threads), placed at +61.7 ps (56.2%, 48,038
-cells), trial route 4 tracks on 4 gcell edges, tightest 81% at (288.4, 77.5) um. After the tree and repair the
+cells, the second run above). After the tree and repair the
 global route ended with 6 tracks on 6 gcell edges and no edge short of tracks (the base: 1 on 1), tightest 80% at the
 south end of ``u_upward_result_1`` (the base: 93% there). Detailed routing ended with 0 violations. The tree ran at
 setup +7.9 ps, the global route at +48.1 ps, hold +10.4 ps at FF.
@@ -193,5 +209,4 @@ from it, with the flow at 8 threads, and their final DEFs equal those of release
      - 527743c936662c6208db9cac6a4a579a1198471a74fc767b797f8e0b26ae0be7
 
 No violation was left after routing, so no ECO stage on the routed database was needed. Not run: a third
-floorplan, since B met every target at the cap. The congestion of each trial was read from the global router's
-report (its overflowing gcell edges and tightest gcells); no picture of the congestion map was drawn.
+floorplan, since B met every target at the cap.
