@@ -315,6 +315,15 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 1 (trial route)
      - not run
      - die 45,043, 56.4% placed
+   * - Compact floorplan A again, final spare set, 8 threads (compact_floorplan.rst)
+     - f2a8e96 (settings in the record)
+     - placement, trial global route
+     - +60.6 (placed)
+     - 0
+     - not run
+     - 15 (trial route)
+     - not run
+     - die 45,043, 56.4% placed
    * - Compact derivative, floorplan B with 8 pclk spare flops, whole sign-off with --record: SIGNOFF PASS (compact_floorplan.rst)
      - abf6350
      - sign-off

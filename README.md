@@ -164,8 +164,9 @@ Closed:
   base's flow with parameters, not a fork. The outline is the largest on the grid within the cap at 2.5:1 (55.7% at
   the start); the union-find file stands against the west edge facing east, so that channel 0 holds the tree builder
   beside both its memories; the channel widths come from each channel's pin access and logic (specification section
-  Floorplan, subsection Compact derivative). Two floorplans were judged at placement and trial route and the second
-  kept (+81.9 against +47.4 ps placed, 1 overflowing edge against 16). The 36 spare groups (692 cells) stand without
+  Floorplan, subsection Compact derivative). Two floorplans were judged at placement and trial route, with congestion
+  maps, and the second kept for its routing (4 overflowing edges against 15, 6 bins over 80% of their tracks
+  against 19, 2% less wire; placed slack +61.7 against +60.6 ps). The 36 spare groups (692 cells) stand without
   the product pairs, and a scripted stage clones the rounding register beside each weighted product (setup +150.8 ps
   at SS, hold +16.9 ps at FF through the clones). Review rows G1 to G3. The floorplan check holds it to its own
   targets (cap, aspect 2.3 to 2.7, 56 +/- 1.5% start, its columns and channels) and fails a die grown by 10% as a
