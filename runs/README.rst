@@ -333,3 +333,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 6 tracks, no edge short (global route)
      - 0
      - die 45,043, 55.7% at the start
+   * - Release 1.3, clean clone, make signoff with release runs: base, ECO A, ECO B, ECO C and the compact derivative SIGNOFF PASS, own checks and views, 3 h 54 min (signoff_final.rst)
+     - 7386097
+     - sign-off, --release
+     - +56.0 (ECO C) to +61.1 (compact)
+     - 0
+     - +9.2 (compact) to +9.7
+     - 0
+     - 0
+     - core 50,876 (base), die 45,043 (compact)

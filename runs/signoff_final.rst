@@ -204,3 +204,62 @@ SPEF read 0.00 ps from sign-off at every port, and the corrected models read at 
 
 Short excerpts of the four release runs are in ``runs/release_1_2/``. ``make ci`` passed on a clean clone of
 64c1569 (e8f1573 with the spare cells' record) with a fresh HOME, 12 steps, beside the release run.
+
+
+Release 1.3 at 7386097
+----------------------
+
+Release 1.3 adds the compact derivative, ``tree_aggregator_compact`` (*Compact floorplan*), to the four revisions of
+release 1.2, and moves the configuration's modes, scan, crossings and macro models into a common file that the base
+and the derivative both include. Before the release the derivative's whole run with ``--record`` wrote its figures
+into ``runs/signoff.csv`` (abf6350). We cloned the repository at 7386097 into a fresh folder beside the project's
+checkout, with an empty ``build/`` and a fresh HOME, and ran ``make signoff SIGNOFF_ARGS=--release``. It made ECO C's
+patched copy, then built the compact derivative from its synthesis to GDS on CPUs 0 to 6 beside the base and its ECO
+chain on CPUs 7 to 14, in 331 s for both. The release runs followed one at a time with eight cores, the own checks of
+all five beside them, and each level's hand-off views once its session had ended.
+
+.. code-block:: text
+
+   signoff: builds took 331 s
+   signoff: own checks of compact passed after 553 s
+   signoff: own checks of eco_c passed after 712 s
+   signoff: own checks of eco_b passed after 716 s
+   signoff: own checks of base passed after 992 s
+   signoff: own checks of eco_a passed after 1124 s
+   SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: sign-off of base took 2257 s
+   SIGNOFF PASS tree_aggregator-eco_a: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_a took 1924 s
+   signoff: views of base passed after 2564 s
+   SIGNOFF PASS tree_aggregator-eco_b: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_b took 2232 s
+   signoff: views of eco_a passed after 2541 s
+   SIGNOFF PASS tree_aggregator-eco_c: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_c took 2291 s
+   signoff: views of eco_b passed after 2480 s
+   SIGNOFF PASS tree_aggregator_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: sign-off of compact took 2379 s
+   signoff: views of eco_c passed after 2729 s
+   signoff: views of compact passed after 2617 s
+   signoff: sign-off sessions and own checks took 13700 s
+   signoff: every revision passed the sign-off command and the project's own checks
+
+The whole run took 14,031 s (3 h 54 min). The views compared with each release run at every port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flat views against sign-off
+     - Timing models against sign-off (SS, TT, FF)
+   * - base, ECO A, ECO B, ECO C
+     - +0.00 ps
+     - +0.18, +0.07, -0.06 ps
+   * - compact
+     - +0.00 ps
+     - -0.34, -0.09, -0.06 ps
+
+A positive figure is a model slack above sign-off's. None is better at hold, and all lie within the 1 ps margin. The
+final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
+97e46c0b, ECO C 798340dd (all four as in release 1.2) and compact d99eb1df. The excerpts are in
+``runs/release_1_3/``.
