@@ -259,7 +259,7 @@ The whole run took 14,031 s (3 h 54 min). The views compared with each release r
      - +0.00 ps
      - -0.34, -0.09, -0.06 ps
 
-A positive figure is a model slack above sign-off's. None is better at hold, and all lie within the 1 ps margin. The
+Each check passed with every port within the 1 ps margin and none better than sign-off at hold. The
 final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
 97e46c0b, ECO C 798340dd (all four as in release 1.2) and compact d99eb1df. The excerpts are in
 ``runs/release_1_3/``.

@@ -18,22 +18,18 @@ red marks are the base's 740 spare cells: 36 groups spread by the logic around t
 C folded in through their patches) from its own synthesis in 335.664 x 134.190 um (45,043 um2, 85% of the base), by
 the same flow with its outline, macro columns, channel widths and spare set as parameters (`make compact`). The
 union-find file stands alone against the west edge so that the tree builder has room beside its memories, and the
-rounding register is cloned beside each of the 24 weighted products. Its whole sign-off gave SIGNOFF PASS (run
-with `--record` on commit `abf6350`, whose layout is that of `7386097`), and its own checks passed
-(`runs/compact_floorplan.rst`).
+rounding register is cloned beside each of the 24 weighted products. Its whole sign-off gave SIGNOFF PASS, with `--record` on commit
+`abf6350` and at `--release` in release 1.3, and its own checks and views passed (`runs/compact_floorplan.rst`).
 
 ![Routed base (left) and compact derivative (right) at the same scale](runs/layout_base_routed_same_scale.png)
 ![](runs/layout_compact_routed.png)
 
-**Release 1.3** is the release run of commit `7386097` from a clean clone, with all five levels (base, ECO A, ECO B,
-ECO C and the compact derivative). It had not ended when this README was written; the section Release 1.3 of
-`runs/signoff_final.rst` holds its result once it has.
-
-**Status.** Release 1.2 names commit `e8f1573`: from a clean clone of it, `make signoff SIGNOFF_ARGS=--release`
-rebuilt every revision, and the base, ECO A, ECO B and ECO C each passed the release run (`--release`, SIGNOFF
-PASS), every own check and their hand-off views (`runs/signoff_final.rst`, section Release 1.2, excerpts in
-`runs/release_1_2/`). The final layouts equal those of the project's build. Release 1.1 (`ab501e1`, base, ECO A and ECO B) and release 1.0
-(`ea5abfc`, base and ECO A) stay buildable from their commits. The RTL of the base is frozen at `c358bd6`. The
+**Status.** Release 1.3 names commit `7386097`: from a clean clone of it, `make signoff SIGNOFF_ARGS=--release`
+rebuilt all five levels, and the base, ECO A, ECO B, ECO C and the compact derivative each passed the release run
+(`--release`, SIGNOFF PASS), every own check and their hand-off views, in 3 h 54 min (`runs/signoff_final.rst`,
+section Release 1.3, excerpts in `runs/release_1_3/`). The final DEFs equal those of the project's build, and those
+of the four revisions equal release 1.2's. Release 1.2 (`e8f1573`, base and the three ECOs), release 1.1 (`ab501e1`,
+base, ECO A and ECO B) and release 1.0 (`ea5abfc`, base and ECO A) stay buildable from their commits. The RTL of the base is frozen at `c358bd6`. The
 base now holds spare cells and was laid out again from that RTL. ECO A is a script on the base's routed database,
 ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60 of the spare cells and adds,
 removes, moves or resizes no cell.
@@ -44,7 +40,8 @@ Figures come from the sign-off runs of the layouts of `ef8cd0f` and `e8f1573`, w
 (`runs/signoff.csv`, run records *Spare cells in the base* and *ECO C layout*), unless the row names another run.
 The base's and ECOs' final DEFs, rebuilt by the flow with the derivative's parameters in, equal those of release 1.2
 byte for byte (run record *Compact floorplan*). The compact column
-comes from its sign-off run with `--record` and its own checks on the layout of `7386097` (`runs/compact_floorplan.rst`).
+comes from its sign-off run with `--record` and its own checks on the layout of `7386097` (`runs/compact_floorplan.rst`),
+and its views row from release 1.3, whose release runs gave the same slacks for all five levels.
 
 | Target | Specification | Base | ECO A | ECO B | ECO C | Compact |
 |---|---|---|---|---|---|---|
@@ -63,12 +60,12 @@ comes from its sign-off run with `--record` and its own checks on the layout of 
 | ECO instances added, resized and moved | at most 600 each | | 29 (29 tie cells swapped) | 89 (85 added, 3 resized, 1 moved) | 0 (wiring only) | (laid out from synthesis) |
 | Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (29 replaced tie cells excepted); grid | same, 15 new flops on existing leaves, 1 chain end moved | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
 | Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) | all, a new layout |
-| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | in the release run |
+| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.34 ps, none better at hold (release 1.3) |
 | Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
 | Mutants, all and control | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% |
 | Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
 | Power in the sustained workload | recorded | 85.3 mW at TT (estimate) | 85.3 mW | 85.1 mW | 85.1 mW | 85.1 mW |
-| Release run (`--release`), release 1.2 at `e8f1573` | SIGNOFF PASS | PASS | PASS | PASS | PASS | (release 1.3) |
+| Release run (`--release`), release 1.3 at `7386097` (1.2 at `e8f1573` for the first four) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
 
 Figures that involve the SRAMs rest on their typical-only timing views with a 10% derate, and are estimates.
 
@@ -175,8 +172,8 @@ Closed:
   base through `signoff/common.toml`.
 
 Open:
-- Release 1.3 (all five levels at `--release` from a clean clone of `7386097`) was still running when this README was
-  written, and the compact derivative's hand-off views have run only inside it.
+- The compact derivative's DRC, like the base's, was read on a sample of windows (96 of 476 in its runs); the rest
+  were never read.
 - The views' timing models rest on a correction of each port's arcs at the block's assumed drivers and loads (a
   BUFx4 at every input, 10 fF at every output); at other drivers and loads the model keeps the layout tool's slopes,
   which were not compared with flat timing. The shift mode has no timing model.
