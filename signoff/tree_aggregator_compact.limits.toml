@@ -11,6 +11,9 @@ top_supply_layer = "M7"
 
 [power]
 macro_mw = { fakeram7_256x256 = 3.0, fakeram_256x128 = 2.0, fakeram7_256x32 = 2.0, fakeregfile_64x64 = 2.0, fakeram_256x64 = 2.0 }
+# Power is judged at the typical corner in functional mode, on the whole sustained workload
+corner = "TT"
+mode = "func"
 
 [timing]
 max_delay_ns = 1.122
@@ -87,3 +90,8 @@ max = 0
 [[goal]]
 figure = "die_area_um2"
 max = 45100
+
+# Power of the next stepping: two blocks share 150 mW at the typical corner in the sustained workload
+[[goal]]
+figure = "power_mw"
+max = 75.0
