@@ -85,7 +85,7 @@ eco-function: eco-a-source eco-b-source eco-c-source
 	signoff run $(SIGNOFF_CONFIG) -D variant=eco_c --only lock,design,bench --out build/signoff/eco_c-function
 
 # The compact derivative's locked limits, design and bench, its placement, floorplan check and early sign-off
-compact-function: eco-c-source
+compact-function: compact-source
 	signoff run $(COMPACT_CONFIG) --only lock,design,bench --out build/signoff/compact-function
 
 compact-check-floorplan: compact-placed
@@ -136,8 +136,8 @@ COMPACT_FLOW = $(MAKE) --no-print-directory -f tools/flow.mk FLOW_VARIANT=compac
 
 compact-synth: $(COMPACT_NETLIST)
 
-$(COMPACT_NETLIST): $(ECO_C_SOURCE)/.patched $(wildcard constraints/*.sdc) tools/synth.tcl
-	$(call run_synthesis,$(call eco_files,$(ECO_C_SOURCE)),$(COMPACT_SYN_DIR))
+$(COMPACT_NETLIST): $(COMPACT_SOURCE)/.patched $(wildcard constraints/*.sdc) tools/synth.tcl
+	$(call run_synthesis,$(call eco_files,$(COMPACT_SOURCE)),$(COMPACT_SYN_DIR))
 
 compact-placed: compact-synth
 	$(COMPACT_FLOW) flow-place
@@ -167,8 +167,8 @@ SIGNOFF_LOGS = build/signoff/logs
 # thread count.
 COMPACT_BUILD_CPUS ?= 0-6
 
-# ECO C's patched copy is made first, because both builds read it.
-signoff-builds: eco-c-source
+# The patched copies are made first, because both builds read them.
+signoff-builds: eco-c-source compact-source
 	@mkdir -p $(SIGNOFF_LOGS); start=$$(date +%s); \
 	$(MAKE) --no-print-directory compact FLOW_CPUS=$(COMPACT_BUILD_CPUS) SYN_CPUS=$(COMPACT_BUILD_CPUS) \
 	    > $(SIGNOFF_LOGS)/compact-build.log 2>&1 & compact=$$!; \
@@ -256,7 +256,7 @@ mask-layers:
 REVISION ?= base
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(REVISION)
 REVISION_DESIGN_base = design.json
-REVISION_DESIGN_compact = build/eco/c/src/design.json
+REVISION_DESIGN_compact = build/eco/compact/src/design.json
 REVISION_DESIGN = $(or $(REVISION_DESIGN_$(REVISION)),build/eco/$(subst eco_,,$(REVISION))/src/design.json)
 REVISION_TESTS_base = formal unit-aggregation unit-tree-builder
 REVISION_TESTS_eco_a = eco-a-formal eco-a-unit

@@ -25,13 +25,18 @@ The RTL of the base revision is frozen, so each ECO's changes to the sources are
    * - ``eco_c_tests.patch``
      - ECO C, after ``eco_c_rtl.patch``, where present
      - the benches' changes for ECO C
+   * - ``compact_power.patch``
+     - compact derivative, after ECO C's patches
+     - a clock gate in front of every macro clock pin (two for the union-find file), opened by the macro's access
+       and in reset
 
 ``make eco-a-source`` copies ``rtl``, ``tb``, ``model``, ``tests`` and ``design.json`` into ``build/eco/a/src``,
 applies the revision's patches in order, writes the cases again from the patched model and points the copy's
 ``design.json`` at the copy (its files, model and cases, with ``+cases=`` added to every bench run, since the bench
 runs from the repository root). ``make eco-b-source`` does the same in ``build/eco/b/src`` and fails when
 ``eco_b_rtl.patch`` is missing, and ``make eco-c-source`` in ``build/eco/c/src``, failing when ``eco_c_rtl.patch``
-is missing. A change of a patch or of any copied file redoes the copy. Two runs of the same
+is missing. ``make compact-source`` makes the compact derivative's copy in ``build/eco/compact/src`` from ECO C's
+patches and ``compact_power.patch``. A change of a patch or of any copied file redoes the copy. Two runs of the same
 target at once remove each other's files, so run them one at a time.
 
 .. list-table::

@@ -4,6 +4,7 @@ ECO_CPUS ?= 0-1
 ECO_A_SOURCE := build/eco/a/src
 ECO_B_SOURCE := build/eco/b/src
 ECO_C_SOURCE := build/eco/c/src
+COMPACT_SOURCE := build/eco/compact/src
 ECO_A_SYN_DIR := build/eco/a/syn
 ECO_B_SYN_DIR := build/eco/b/syn
 ECO_C_SYN_DIR := build/eco/c/syn
@@ -16,6 +17,8 @@ ECO_SOURCES = $(shell find $(ECO_COPIED) -type f ! -path '*/__pycache__/*') desi
 ECO_A_PATCHES := eco/eco_a.patch
 ECO_B_PATCHES := eco/eco_a.patch eco/eco_b_rtl.patch $(wildcard eco/eco_b_tests.patch)
 ECO_C_PATCHES := $(ECO_B_PATCHES) eco/eco_c_rtl.patch $(wildcard eco/eco_c_tests.patch)
+# The compact derivative is ECO C's function with the memories' clock gates
+COMPACT_PATCHES := $(ECO_C_PATCHES) eco/compact_power.patch
 
 # Copies the sources into $(1), applies the patches $(2) in order, writes the cases from the patched model
 # and points the copy's design.json at the copy. The stamp is written last, so a failed step redoes the copy.
@@ -36,7 +39,7 @@ endef
 # RTL files of a copy, in the order of its design.json
 eco_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)/design.json)
 
-.PHONY: eco-a-source eco-b-source eco-c-source eco-a-synth eco-b-synth eco-c-synth eco-a-model eco-c-model \
+.PHONY: eco-a-source eco-b-source eco-c-source compact-source eco-a-synth eco-b-synth eco-c-synth eco-a-model eco-c-model \
     eco-a-unit eco-c-unit eco-a-formal
 
 eco-a-source: $(ECO_A_SOURCE)/.patched
@@ -44,6 +47,8 @@ eco-a-source: $(ECO_A_SOURCE)/.patched
 eco-b-source: $(ECO_B_SOURCE)/.patched
 
 eco-c-source: $(ECO_C_SOURCE)/.patched
+
+compact-source: $(COMPACT_SOURCE)/.patched
 
 $(ECO_A_SOURCE)/.patched: $(ECO_SOURCES) $(ECO_A_PATCHES)
 	$(call eco_copy,$(ECO_A_SOURCE),$(ECO_A_PATCHES))
@@ -55,6 +60,9 @@ $(ECO_B_SOURCE)/.patched: $(ECO_SOURCES) $(wildcard $(ECO_B_PATCHES))
 $(ECO_C_SOURCE)/.patched: $(ECO_SOURCES) $(wildcard $(ECO_C_PATCHES))
 	@test -f eco/eco_c_rtl.patch || { echo "eco-c-source: eco/eco_c_rtl.patch does not exist, so ECO C cannot be built"; exit 1; }
 	$(call eco_copy,$(ECO_C_SOURCE),$(ECO_C_PATCHES))
+
+$(COMPACT_SOURCE)/.patched: $(ECO_SOURCES) $(wildcard $(COMPACT_PATCHES))
+	$(call eco_copy,$(COMPACT_SOURCE),$(COMPACT_PATCHES))
 
 # Synthesis of each copy, with the base recipe
 eco-a-synth: $(ECO_A_SYN_DIR)/$(SYN_TOP).v

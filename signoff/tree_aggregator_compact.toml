@@ -6,10 +6,10 @@ include = [
 ]
 name = "tree_aggregator_compact"
 patience = 3
-design = "build/eco/c/src/design.json"
+design = "build/eco/compact/src/design.json"
 
 [vars]
-macro_models = "build/eco/c/src/tb/sram"
+macro_models = "build/eco/compact/src/tb/sram"
 
 [files]
 synth = "build/compact/syn/tree_aggregator.v"
@@ -32,7 +32,7 @@ reason = "ROUNDING changes only with a commit and stays still from the commit wr
 # Saturation seen by the design's own bench, as in ECO B
 [[fault]]
 name = "fault_names_no_memory"
-build = "sed -i 's/+sram_fault=u_upward_accum/+sram_fault=u_no_such_memory/' build/eco/c/src/design.json"
+build = "sed -i 's/+sram_fault=u_upward_accum/+sram_fault=u_no_such_memory/' build/eco/compact/src/design.json"
 fails = "bench"
 
 # Compact outline within its area cap, held by the project's own floorplan check
