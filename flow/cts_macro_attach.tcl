@@ -65,17 +65,21 @@ proc leaf_buffers {block net_name} {
 # Feeders
 # A macro's buffer is fed from the tap through a chain of buffers: the first beside the tree buffer that the
 # tap net drives, then one every feeder_step at most, so that no tree net gets a long branch and every
-# clock edge stays sharp. A tap next to the macro feeds its buffer straight.
-proc feed_macro_clock {block tree_inst buffer name step} {
+# clock edge stays sharp. A tap next to the macro feeds its buffer straight. A gated macro clock is fed at its
+# gate's clock pin instead, and may be fed from a net that no tree buffer reads (tap_net).
+proc feed_macro_clock {block tree_inst buffer name step {pin A} {master ""} {tap_net ""}} {
   set dbu [$block getDbUnitsPerMicron]
+  if {$master eq ""} {
+    set master [$buffer getMaster]
+  }
   lassign [$tree_inst getLocation] start_x start_y
   lassign [$buffer getLocation] end_x end_y
   set distance [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / double($dbu)}]
   set count [expr {$distance > $step / 2 ? int(ceil($distance / $step)) : 0}]
   set feeders {}
-  set net [[$tree_inst findITerm A] getNet]
+  set net [expr {$tap_net eq "" ? [[$tree_inst findITerm A] getNet] : $tap_net}]
   for {set k 0} {$k < $count} {incr k} {
-    set feeder [odb::dbInst_create $block [$buffer getMaster] ${name}_feed_${k}_buffer]
+    set feeder [odb::dbInst_create $block $master ${name}_feed_${k}_buffer]
     set feeder_net [odb::dbNet_create $block ${name}_feed_$k]
     $feeder_net setSigType CLOCK
     [$feeder findITerm A] connect $net
@@ -86,13 +90,13 @@ proc feed_macro_clock {block tree_inst buffer name step} {
     lappend feeders $feeder $feeder_net
     set net $feeder_net
   }
-  [$buffer findITerm A] connect $net
+  [$buffer findITerm $pin] connect $net
   estimate_parasitics -placement
   return $feeders
 }
 
-proc remove_feeders {buffer feeders} {
-  [$buffer findITerm A] disconnect
+proc remove_feeders {buffer feeders {pin A}} {
+  [$buffer findITerm $pin] disconnect
   foreach {feeder feeder_net} $feeders {
     odb::dbInst_destroy $feeder
     odb::dbNet_destroy $feeder_net
@@ -222,4 +226,221 @@ foreach entry [lsort -real -decreasing -index 0 $order] {
   puts [format "Macro %s clocked at %.1f ps from %s over %d feeders, above leaf %s; earliest driver %.1f ps" \
       $inst_name $arrival [$tree_net getName] [expr {[llength $feeders] / 2}] [$nearest getName] $driver_clock]
 }
+# Gated macro clocks
+# Where flow/cts_macro_detach.tcl found a clock gate in front of a macro's clock pin, the gate drives a buffer
+# of its own beside the pin, since the gate alone cannot drive the pin within the clock slew limit, and the
+# gate is fed from a tap like an ungated macro's buffer. Gate and buffer take about 80 ps at SS, more than the
+# taps near most macros leave, so a gate may also hang on a macro clock root that the clock port drives
+# beside the tree's root buffer. Where even that is late, the registers' tree starts behind delay buffers, one
+# at a time, until every macro pin leads its earliest driver by macro_clock_lead. Each delay buffer also delays
+# every gated register domain more at SS than at FF, so hold repair pays for them: the gates' feeders are spaced
+# twice as far as the ungated macros' to keep the count low, and the gates take the tree buffers' Vt.
+set gated_feeder_step 80.0
+set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+proc earliest_driver {block inst_name} {
+  set earliest ""
+  foreach clock_pin [get_fanin -to [get_pins $inst_name/*] -startpoints_only -flat] {
+    set driver_inst [$block findInst [get_full_name [get_property $clock_pin instance]]]
+    if {![get_property $clock_pin is_register_clock] || ($driver_inst ne "NULL" && [[$driver_inst getMaster] isBlock])} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+    }
+  }
+  if {$earliest eq ""} {
+    utl::error FLW 942 "No register drives macro $inst_name."
+  }
+  return $earliest
+}
+
+# Taps for every gate, in order: the lowest tree net above the gate's nearest leaf that makes its macro early
+# enough, else the macro clock root, else the earliest of them. Returns the worst shortfall in ps. The flow
+# sources this file inside a procedure, so the caller's variables are taken by upvar.
+proc hang_macro_gates {} {
+  foreach variable {block gate_order gate_state taps taps_per_net macro_clock_lead gated_feeder_step macro_root
+      macro_root_net own_clock_buffers} {
+    upvar 1 $variable $variable
+  }
+  set shortfall -1e9
+  foreach gate_name $gate_order {
+    dict with gate_state $gate_name {}
+    set driver_clock [earliest_driver $block $inst_name]
+    set clock_pin [get_pins $inst_name/$pin_name]
+    set candidates {}
+    set tree_inst $nearest
+    while {1} {
+      set tree_net [[$tree_inst findITerm A] getNet]
+      set driver [net_driver $tree_net]
+      if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+          [[$driver getInst] getName] in $own_clock_buffers} {
+        break
+      }
+      if {![dict exists $taps [$tree_net getName]] || [dict get $taps [$tree_net getName]] < $taps_per_net} {
+        lappend candidates $tree_inst
+      }
+      set tree_inst [$driver getInst]
+    }
+    lappend candidates $macro_root
+    set best ""
+    set early 0
+    foreach tree_inst $candidates {
+      set tap_net [expr {$tree_inst eq $macro_root ? $macro_root_net : ""}]
+      set feeders [feed_macro_clock $block $tree_inst $gate $name $gated_feeder_step CLK [$buffer getMaster] $tap_net]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      if {$best eq "" || $arrival < [lindex $best 1]} {
+        set best [list $tree_inst $arrival]
+      }
+      if {$arrival <= $driver_clock - $macro_clock_lead} {
+        set early 1
+        break
+      }
+      remove_feeders $gate $feeders CLK
+    }
+    if {!$early} {
+      lassign $best tree_inst
+      set tap_net [expr {$tree_inst eq $macro_root ? $macro_root_net : ""}]
+      set feeders [feed_macro_clock $block $tree_inst $gate $name $gated_feeder_step CLK [$buffer getMaster] $tap_net]
+      set arrival [get_property $clock_pin arrival_max_rise]
+    }
+    set tree_net [expr {$tree_inst eq $macro_root ? $macro_root_net : [[$tree_inst findITerm A] getNet]}]
+    dict incr taps [$tree_net getName]
+    dict set gate_state $gate_name feeders $feeders
+    dict set gate_state $gate_name tap [$tree_net getName]
+    dict set gate_state $gate_name arrival $arrival
+    dict set gate_state $gate_name driver_clock $driver_clock
+    set shortfall [expr {max($shortfall, $arrival - ($driver_clock - $macro_clock_lead))}]
+  }
+  return $shortfall
+}
+
+if {[llength $::macro_clock_gates] > 0} {
+  set max_delay_buffers 4
+  set gate_state [dict create]
+  set gate_order {}
+  set own_clock_buffers {}
+
+  # Order, as for the ungated macros
+  set order {}
+  foreach entry $::macro_clock_gates {
+    lassign $entry gate_name net_name gate_pins
+    if {[llength $gate_pins] != 1} {
+      utl::error FLW 944 "Clock gate $gate_name drives [llength $gate_pins] macro clock pins."
+    }
+    lassign [lindex $gate_pins 0] inst_name pin_name
+    set box [[$block findInst $inst_name] getBBox]
+    lappend order [list [expr {abs(([$box xMin] + [$box xMax]) / 2 - $middle)}] $gate_name $net_name $inst_name $pin_name]
+  }
+
+  # Own buffer beside the pin, and the gate beside it, one site further out
+  foreach entry [lsort -real -decreasing -index 0 $order] {
+    lassign $entry distance gate_name net_name inst_name pin_name
+    set inst [$block findInst $inst_name]
+    set gate [$block findInst $gate_name]
+    set leaves [leaf_buffers $block $net_name]
+    if {[llength $leaves] == 0} {
+      utl::error FLW 941 "Clock net $net_name has no leaf buffer for macro $inst_name."
+    }
+    set iterm [$inst findITerm $pin_name]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set nearest_distance 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $leaf
+        set nearest_distance $distance
+      }
+    }
+
+    set name [string map {. _} $inst_name]_${pin_name}_clock
+    set buffer [odb::dbInst_create $block [$nearest getMaster] ${name}_buffer]
+    set macro_net [odb::dbNet_create $block $name]
+    $macro_net setSigType CLOCK
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    $gate swapMaster $gate_master
+    $iterm disconnect
+    $iterm connect $macro_net
+    [$buffer findITerm Y] connect $macro_net
+    [$buffer findITerm A] connect $gated_net
+
+    set macro_box [$inst getBBox]
+    set step [expr {3 * $dbu}]
+    if {$pin_x > ([$macro_box xMin] + [$macro_box xMax]) / 2} {
+      set x [expr {[$macro_box xMax] + $step}]
+      set gate_x [expr {$x + [[$buffer getMaster] getWidth]}]
+    } else {
+      set x [expr {[$macro_box xMin] - $step - [[$buffer getMaster] getWidth]}]
+      set gate_x [expr {$x - [[$gate getMaster] getWidth]}]
+    }
+    $buffer setLocation $x [expr {$pin_y - $step}]
+    $buffer setPlacementStatus PLACED
+    $gate setLocation $gate_x [expr {$pin_y - $step}]
+    $gate setPlacementStatus PLACED
+    lappend gate_order $gate_name
+    dict set gate_state $gate_name [dict create inst_name $inst_name pin_name $pin_name nearest $nearest \
+        name $name buffer $buffer gate $gate]
+  }
+
+  # Macro clock root beside the tree's root buffer, on the clock port's net
+  set clock_net [$block findNet [lindex $order 0 2]]
+  set root_inst ""
+  foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set root_inst [$iterm getInst]
+    }
+  }
+  if {$root_inst eq ""} {
+    utl::error FLW 945 "No tree root buffer on clock net [$clock_net getName]."
+  }
+  lassign [$root_inst getLocation] root_x root_y
+  set macro_root [odb::dbInst_create $block [$root_inst getMaster] macro_clock_root_buffer]
+  set macro_root_net [odb::dbNet_create $block macro_clock_root]
+  $macro_root_net setSigType CLOCK
+  [$macro_root findITerm A] connect $clock_net
+  [$macro_root findITerm Y] connect $macro_root_net
+  $macro_root setLocation [expr {$root_x + [[$root_inst getMaster] getWidth]}] $root_y
+  $macro_root setPlacementStatus PLACED
+  lappend own_clock_buffers [$macro_root getName]
+  estimate_parasitics -placement
+
+  # Register tree delay
+  set delay_buffers 0
+  set shortfall [hang_macro_gates]
+  while {$shortfall > 0 && $delay_buffers < $max_delay_buffers} {
+    foreach gate_name $gate_order {
+      dict with gate_state $gate_name {}
+      remove_feeders $gate $feeders CLK
+      dict incr taps $tap -1
+    }
+    set root_net [[$root_inst findITerm A] getNet]
+    set delay [odb::dbInst_create $block [$root_inst getMaster] clock_delay_${delay_buffers}_buffer]
+    set delay_net [odb::dbNet_create $block clock_delay_$delay_buffers]
+    $delay_net setSigType CLOCK
+    [$root_inst findITerm A] disconnect
+    [$delay findITerm A] connect $root_net
+    [$delay findITerm Y] connect $delay_net
+    [$root_inst findITerm A] connect $delay_net
+    $delay setLocation [expr {$root_x - ($delay_buffers + 1) * [[$root_inst getMaster] getWidth]}] $root_y
+    $delay setPlacementStatus PLACED
+    lappend own_clock_buffers [$delay getName]
+    incr delay_buffers
+    estimate_parasitics -placement
+    set shortfall [hang_macro_gates]
+  }
+
+  foreach gate_name $gate_order {
+    dict with gate_state $gate_name {}
+    puts [format "Macro %s pin %s through %s clocked at %.1f ps from %s over %d feeders, above leaf %s; earliest driver %.1f ps" \
+        $inst_name $pin_name $gate_name $arrival $tap [expr {[llength $feeders] / 2}] [$nearest getName] $driver_clock]
+  }
+  puts [format "Register tree behind %d delay buffers; worst macro lead short by %.1f ps" $delay_buffers \
+      [expr {max($shortfall, 0.0)}]]
+}
+
 global_connect
