@@ -20,8 +20,8 @@ TOLERANCE_MW = 0.001
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 SEQUENTIAL_CELL = re.compile(r"^(SDF|DFF|DHL|DLL|ASYNC_DFF)")
 CLOCK_GATE_CELL = re.compile(r"^ICG")
-CLOCK_TREE_NAME = re.compile(r"^clkbuf_")
-MACRO_CLOCK_NAME = re.compile(r"_u_macro_clock_(feed_\d+_)?buffer$")
+CLOCK_TREE_NAME = re.compile(r"^clkbuf_|^clock_delay_\d+_buffer$|^macro_clock_root_buffer$")
+MACRO_CLOCK_NAME = re.compile(r"_u_macro_((r|w)?clk_)?clock_(feed_\d+_)?buffer$")
 NUMBER = re.compile(r"^[+-]?\d+(\.\d+)?$")
 
 # Units, in the order of the tables
@@ -155,7 +155,7 @@ def analyse(folder):
     # Standard cells by unit and group
     wrapper_units = [
         ("memory clock gates and buffers",
-         re.compile("|".join(rf"^{wrapper}(_u_macro_clock_|\.u_(read_|write_)?clock_gate\.)" for wrapper in wrappers))),
+         re.compile("|".join(rf"^{wrapper}(_u_macro_((r|w)?clk_)?clock_|\.u_(read_|write_)?clock_gate\.)" for wrapper in wrappers))),
         ("memory wrappers, other", re.compile("|".join(rf"^{wrapper}\." for wrapper in wrappers))),
     ]
     units = wrapper_units + [(label, re.compile(pattern)) for label, pattern in UNITS]
