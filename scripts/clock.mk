@@ -1,4 +1,4 @@
-# Clock tree checks on the final layout: slew at every tree pin, insertion delay and skew
+# Clock tree checks on the final layout: slew at every tree pin, insertion delay and skew, and the macro clock gates
 
 FLOW_HOME ?= /opt/orfs/flow
 CLOCK_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -23,7 +23,17 @@ CLOCK_SKEW_RUNS := $(foreach mode,$(CLOCK_SKEW_MODES),$(foreach corner,$(CLOCK_C
 
 ROUNDING_RUNS := rounding-paths-func-SS rounding-paths-func-FF
 
-.PHONY: clock-slew clock-skew clock-spef rounding-paths $(CLOCK_SLEW_RUNS) $(CLOCK_SKEW_RUNS) $(ROUNDING_RUNS)
+# Macro clock gates: the lead that the layout stages give each macro pin over its drivers at SS, and the
+# tolerance that the final wires may take from it
+MACRO_LEAD_PS ?= 75
+MACRO_LEAD_TOLERANCE_PS ?= 10
+GATE_SLEW_RUNS := $(foreach mode,$(CLOCK_MODES),$(foreach corner,$(CLOCK_CORNERS),gate-slew-$(mode)-$(corner)))
+MACRO_LEAD_RUNS := macro-lead-func-SS macro-lead-func-FF
+GATE_ENABLE_RUNS := gate-enable-func-SS gate-enable-shift-SS
+MACRO_HOLD_WORK = $(CLOCK_WORK)/hold
+
+.PHONY: clock-slew clock-skew clock-spef rounding-paths $(CLOCK_SLEW_RUNS) $(CLOCK_SKEW_RUNS) $(ROUNDING_RUNS) \
+    macro-gates gate-slew macro-lead gate-enable macro-hold-buffers $(GATE_SLEW_RUNS) $(MACRO_LEAD_RUNS) $(GATE_ENABLE_RUNS)
 
 # Netlist and parasitics, both from the final DEF
 # The extraction is the hand-off views' own, with the kit's rules and via resistances as sign-off has them.
@@ -46,8 +56,9 @@ define clock_session
 	    CLOCK_MODE=$(word 3,$(subst -, ,$@)) CLOCK_CORNER=$(word 4,$(subst -, ,$@)) \
 	    CLOCK_SDC=constraints/tree_aggregator_$(word 3,$(subst -, ,$@)).sdc \
 	    CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) \
+	    MACRO_LEAD_PS=$(MACRO_LEAD_PS) MACRO_LEAD_TOLERANCE_PS=$(MACRO_LEAD_TOLERANCE_PS) \
 	    timeout $(CLOCK_TIMEOUT) taskset -c $(CLOCK_CPUS) sta -no_splash -threads 1 -exit $(1) > $(CLOCK_WORK)/$@.log 2>&1; \
-	    status=$$?; grep -E '^(clock (slew|skew)|rounding) ' $(CLOCK_WORK)/$@.log; \
+	    status=$$?; grep -E '^(clock (slew|skew)|rounding|gate (slew|enable)|macro lead) ' $(CLOCK_WORK)/$@.log; \
 	    if [ $$status -ne 0 ]; then grep -E '^Error' $(CLOCK_WORK)/$@.log; echo "$@ failed, see $(CLOCK_WORK)/$@.log"; exit 1; fi
 endef
 
@@ -69,3 +80,35 @@ $(ROUNDING_RUNS): $(CLOCK_SPEF) $(CLOCK_NETLIST)
 
 rounding-paths: $(ROUNDING_RUNS)
 	@echo "rounding-paths: setup and hold of the rounding clones met"
+
+# Macro clock gates of the compact derivative
+# Each check finds the gates itself, as the clock gates whose output reaches a macro clock pin through buffers,
+# and fails where a macro clock pin has no gate or no buffer behind its gate.
+
+# Slew at the gates, their buffers and feeders and the macro pins, in every mode and corner
+$(GATE_SLEW_RUNS): $(CLOCK_SPEF) $(CLOCK_NETLIST)
+	$(call clock_session,scripts/macro_gate_slew.tcl)
+
+# Macro clock arrival against the registers that drive each macro, and hold at its inputs, at SS and FF
+$(MACRO_LEAD_RUNS): $(CLOCK_SPEF) $(CLOCK_NETLIST)
+	$(call clock_session,scripts/macro_lead.tcl)
+
+# Worst enable path of each gate at SS, in both modes
+$(GATE_ENABLE_RUNS): $(CLOCK_SPEF) $(CLOCK_NETLIST)
+	$(call clock_session,scripts/macro_gate_enable.tcl)
+
+gate-slew: $(GATE_SLEW_RUNS)
+	@echo "gate-slew: macro gates, buffers and feeders within the clock-path limit in $(words $(GATE_SLEW_RUNS)) runs"
+
+macro-lead: $(MACRO_LEAD_RUNS)
+	@echo "macro-lead: macro pins $(MACRO_LEAD_PS) less $(MACRO_LEAD_TOLERANCE_PS) ps ahead of their drivers at SS, hold met"
+
+gate-enable: $(GATE_ENABLE_RUNS)
+	@echo "gate-enable: every macro gate's enable met at SS in both modes"
+
+# Hold buffers of the same layout by class, from the flow's own SPEF, for comparison with earlier releases
+macro-hold-buffers:
+	$(MAKE) --no-print-directory -f scripts/hold.mk hold-buffers HOLD_LAYOUT=$(CLOCK_LAYOUT) HOLD_WORK=$(MACRO_HOLD_WORK) \
+	    HOLD_CPUS=$(CLOCK_CPUS)
+
+macro-gates: gate-slew macro-lead gate-enable

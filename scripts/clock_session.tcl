@@ -20,6 +20,21 @@ read_verilog $::env(CLOCK_NETLIST)
 link_design tree_aggregator
 read_spef $::env(CLOCK_SPEF)
 
+# Clock-path limits as the SDC hands them to the timer
+# With propagated clocks the timer's own slew check holds the tree's pins to Liberty's limit (320 ps)
+# and not to these, so they are caught on their way in for the slew checks. The values are in seconds.
+set clock_path_limits [dict create]
+rename ::sta::set_slew_limit_clk ::sta::set_slew_limit_clk_from_sdc
+proc ::sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
+    if {$path_type eq "clk" && $min_max eq "max"} {
+        set name [get_name $clock]
+        if {![dict exists $::clock_path_limits $name] || $slew < [dict get $::clock_path_limits $name]} {
+            dict set ::clock_path_limits $name $slew
+        }
+    }
+    ::sta::set_slew_limit_clk_from_sdc $clock $rise_fall $path_type $min_max $slew
+}
+
 # Constraints of the mode, with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)

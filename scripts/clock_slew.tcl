@@ -1,20 +1,5 @@
 # Slew at every pin of the clock networks against the SDC's clock-path limit, in one mode at one corner
 
-# Clock-path limits as the SDC hands them to the timer
-# With propagated clocks the timer's own slew check holds the tree's pins to Liberty's limit (320 ps)
-# and not to these, so they are caught on their way in and checked below. The values are in seconds.
-set clock_path_limits [dict create]
-rename ::sta::set_slew_limit_clk ::sta::set_slew_limit_clk_from_sdc
-proc ::sta::set_slew_limit_clk {clock rise_fall path_type min_max slew} {
-    if {$path_type eq "clk" && $min_max eq "max"} {
-        set name [get_name $clock]
-        if {![dict exists $::clock_path_limits $name] || $slew < [dict get $::clock_path_limits $name]} {
-            dict set ::clock_path_limits $name $slew
-        }
-    }
-    ::sta::set_slew_limit_clk_from_sdc $clock $rise_fall $path_type $min_max $slew
-}
-
 source [file join [file dirname [info script]] clock_session.tcl]
 
 set mode $::env(CLOCK_MODE)
