@@ -236,6 +236,11 @@ foreach entry [lsort -real -decreasing -index 0 $order] {
 # every gated register domain more at SS than at FF, so hold repair pays for them: the gates' feeders are spaced
 # twice as far as the ungated macros' to keep the count low, and the gates take the tree buffers' Vt.
 set gated_feeder_step 80.0
+
+# The routed wires took up to 12 ps from the lead that the placement's estimate gave, so the gated pins aim that
+# much earlier. The tree's root net already spans the die, and more loads on it broke the clock slew limit at its far
+# ends, so the gates never tap it: the macro clock root beside its driver gives the same arrival on a net of its own.
+set gate_lead_margin 10.0
 set gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
 proc earliest_driver {block inst_name} {
   set earliest ""
@@ -259,11 +264,13 @@ proc earliest_driver {block inst_name} {
 # enough, else the macro clock root, else the earliest of them. Returns the worst shortfall in ps. The flow
 # sources this file inside a procedure, so the caller's variables are taken by upvar.
 proc hang_macro_gates {} {
-  foreach variable {block gate_order gate_state taps taps_per_net macro_clock_lead gated_feeder_step macro_root
-      macro_root_net own_clock_buffers} {
+  foreach variable {block gate_order gate_state taps taps_per_net macro_clock_lead gate_lead_margin gated_feeder_step
+      macro_root macro_root_net root_inst own_clock_buffers} {
     upvar 1 $variable $variable
   }
   set shortfall -1e9
+  set root_net [[$root_inst findITerm Y] getNet]
+  set lead [expr {$macro_clock_lead + $gate_lead_margin}]
   foreach gate_name $gate_order {
     dict with gate_state $gate_name {}
     set driver_clock [earliest_driver $block $inst_name]
@@ -277,7 +284,8 @@ proc hang_macro_gates {} {
           [[$driver getInst] getName] in $own_clock_buffers} {
         break
       }
-      if {![dict exists $taps [$tree_net getName]] || [dict get $taps [$tree_net getName]] < $taps_per_net} {
+      if {$tree_net ne $root_net &&
+          (![dict exists $taps [$tree_net getName]] || [dict get $taps [$tree_net getName]] < $taps_per_net)} {
         lappend candidates $tree_inst
       }
       set tree_inst [$driver getInst]
@@ -292,7 +300,7 @@ proc hang_macro_gates {} {
       if {$best eq "" || $arrival < [lindex $best 1]} {
         set best [list $tree_inst $arrival]
       }
-      if {$arrival <= $driver_clock - $macro_clock_lead} {
+      if {$arrival <= $driver_clock - $lead} {
         set early 1
         break
       }
@@ -310,7 +318,7 @@ proc hang_macro_gates {} {
     dict set gate_state $gate_name tap [$tree_net getName]
     dict set gate_state $gate_name arrival $arrival
     dict set gate_state $gate_name driver_clock $driver_clock
-    set shortfall [expr {max($shortfall, $arrival - ($driver_clock - $macro_clock_lead))}]
+    set shortfall [expr {max($shortfall, $arrival - ($driver_clock - $lead))}]
   }
   return $shortfall
 }
