@@ -17,6 +17,8 @@ include scripts/clock.mk
 include tests/formal/formal.mk
 include tools/xcheck.mk
 include tools/unit.mk
+include tools/power.mk
+include tools/compact_equivalence.mk
 include tests/unit/aggregation.mk
 include tests/unit/tree_builder.mk
 include eco/eco.mk
@@ -91,6 +93,10 @@ compact-function: compact-source
 compact-check-floorplan: compact-placed
 	$(COMPACT_FLOW) flow-check
 
+# Every access of the compact derivative's macros opens its clock gate, in all of the bench's runs
+compact-gate-cover: compact-source
+	$(MAKE) --no-print-directory gate-cover GATE_DESIGN=$(COMPACT_SOURCE)/design.json
+
 compact-early: compact-placed
 	signoff run $(COMPACT_CONFIG) --early $(FLOW_WORK)/results/asap7/tree_aggregator/compact/3_place.def \
 	    --out build/signoff/compact-early
@@ -132,7 +138,8 @@ COMPACT_SYN_DIR := build/compact/syn
 COMPACT_NETLIST := $(COMPACT_SYN_DIR)/$(SYN_TOP).v
 COMPACT_FLOW = $(MAKE) --no-print-directory -f tools/flow.mk FLOW_VARIANT=compact FLOW_NETLIST=$(COMPACT_NETLIST)
 
-.PHONY: compact-synth compact-placed compact feed-points-compact compact-function compact-check-floorplan compact-early
+.PHONY: compact-synth compact-placed compact feed-points-compact compact-function compact-gate-cover compact-check-floorplan \
+    compact-early
 
 compact-synth: $(COMPACT_NETLIST)
 
@@ -250,8 +257,9 @@ mask-layers:
 
 # Own checks of one revision: scan shift through every chain of the final netlist, the four-state reset
 # check on its RTL, SLVT share, floorplan and scan targets, the frozen power grid of an ECO, clock-path slew and
-# skew in every mode and corner, the compact derivative's rounding clones, and the revision's proofs and unit benches.
-# The compact derivative's function is ECO C's, whose unit benches run with ECO C. The hand-off views follow each
+# skew in every mode and corner, the compact derivative's rounding clones and macro clock gates, and the revision's
+# proofs and unit benches. The compact derivative's function is ECO C's, whose unit benches run with ECO C, and its
+# own bench runs check that every macro access opens its clock gate. The hand-off views follow each
 # revision's sign-off session (views-checks-REVISION), because they are timed against its database and SPEF.
 REVISION ?= base
 REVISION_RESULTS = $(FLOW_WORK)/results/asap7/tree_aggregator/$(REVISION)
@@ -262,6 +270,7 @@ REVISION_TESTS_base = formal unit-aggregation unit-tree-builder
 REVISION_TESTS_eco_a = eco-a-formal eco-a-unit
 REVISION_TESTS_eco_b = eco-b-unit
 REVISION_TESTS_eco_c = eco-c-unit
+REVISION_TESTS_compact = compact-gate-cover compact-equivalence compact-netlist-equivalence
 
 .PHONY: feed-points signoff-builds eco-a eco-b eco-c eco-function revision-checks grid-frozen mask-layers $(addprefix own-checks-,$(REVISIONS)) \
     $(addprefix views-checks-,$(REVISIONS))
@@ -275,6 +284,7 @@ revision-checks:
 	    $(if $(filter compact,$(REVISION)),FLOW_VARIANT=compact)
 	$(if $(GRID_START_$(REVISION)),$(MAKE) --no-print-directory grid-frozen REVISION=$(REVISION))
 	$(if $(filter eco_c,$(REVISION)),$(MAKE) --no-print-directory mask-layers)
-	$(MAKE) --no-print-directory clock-slew clock-skew $(if $(filter compact,$(REVISION)),rounding-paths) \
+	$(MAKE) --no-print-directory clock-slew clock-skew $(if $(filter compact,$(REVISION)),rounding-paths macro-gates) \
 	    CLOCK_VARIANT=$(REVISION) CLOCK_CPUS=$(CHECK_CPUS)
-	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(CHECK_CPUS))
+	$(if $(REVISION_TESTS_$(REVISION)),$(MAKE) --no-print-directory $(REVISION_TESTS_$(REVISION)) ECO_CPUS=$(CHECK_CPUS) \
+	    POWER_CPUS=$(CHECK_CPUS) SYN_CPUS=$(CHECK_CPUS))
