@@ -8,7 +8,8 @@ fixed plan found three more. Every fault below is fixed in the specification, an
 check that covers it. The testbench runs are workload, slow_luma, builder_worst, table_switch, resets, backpressure,
 degenerate, apb and random. ECO B's design changed the plan in three places, E1 to E3 at the end of the table. They
 came from the formal proofs, the ECO dry count and the design of the clear, and readers outside the design have not
-reviewed them yet. G1 to G3 come from the review of the compact derivative's plan against its budgets.
+reviewed them yet. G1 to G3 come from the review of the compact derivative's plan against its budgets, and P1 to P4
+from the review of its power recovery against its budgets and at mode changes.
 
 .. list-table::
    :header-rows: 1
@@ -196,3 +197,41 @@ reviewed them yet. G1 to G3 come from the review of the compact derivative's pla
        flop.
      - the rounding clone stage, which stops unless it makes 24 clones; the rounding clone paths at SS and FF
        (setup +150.8 ps through the products and +630.1 ps into the clones, hold +16.9 ps and +19.5 ps)
+   * - P1
+     - A gate next to the macro cannot drive its clock pin. An ICGx1 into a 25 fF pin with its wire gives about 390
+       ps of slew at SS against the 70 ps limit, the clock tree stage skips a net with one sink, and repair leaves
+       clock gates and clock nets alone.
+     - high
+     - Each gate drives a BUFx12f of its own beside the macro pin, which drives the pin, one gate and buffer for
+       each clock of the union-find file. The gates take the tree buffers' LVT.
+     - the own gate slew check, which lists every gate, its buffer, its feeders and the macro pin at SS, TT and FF
+       in both modes and fails where a macro pin has no gate or buffer behind it (worst 40.2 ps at SS); the own
+       clock slew check (55.9 ps); sign-off's electrical and clock checks
+   * - P2
+     - The macro clock lead stops working when the pin hangs on a gate. The stage that takes macro pins off the
+       tree looks only at the clock port's net, and a pin balanced behind its gate arrives about 200 ps after its
+       drivers at SS, which brings the into-macro hold buffers back.
+     - high
+     - The stage takes each gate off the tree and hangs gate and buffer on the lowest tap at which the pin leads
+       the macro's earliest driver by 75 ps at SS (aiming 10 ps earlier for routing), else on a macro clock root
+       beside the tree's root buffer, with the register tree behind delay buffers until every lead is met (two on
+       the compact layout).
+     - the own macro lead check at SS and FF with hold at the macro inputs (smallest lead 71.0 ps at SS against
+       75 less 10 ps, 41.3 ps at FF; hold at the macro inputs +103.9 ps at SS and +23.7 ps at FF); the hold buffer
+       count by class against release 1.3 in the run record
+   * - P3
+     - The enable's budget left out the gate's and buffer's delay, and the edge lists' chip enable comes late from
+       the union-find's decision (about 40 ps left before wiring).
+     - medium
+     - The budget is the period less the lead, the gate's and buffer's delay, the gate's setup and the
+       uncertainty. Every enable comes from registered terms, and the edge lists' gates open on the luma write,
+       the walk's read and the reader's ownership of the buffer during Kruskal.
+     - the own gate enable check, the worst enable path of each gate at SS in both modes (worst +160.6 ps in
+       ``func``, at a tree order gate from the walk's queue); sign-off's timing
+   * - P4
+     - Gating in the shared wrappers would change the released base, whose RTL is frozen, and its ECOs.
+     - medium
+     - The gating is the compact derivative's own patch on ECO C's copy, and the layout stages handle a macro gate
+       only where one exists.
+     - the base's and ECO A, B and C's final DEFs rebuilt after the change, byte for byte those of release 1.2
+       and 1.3 (SHA-256 in the power recovery record)

@@ -1049,6 +1049,90 @@ The logic's share comes from the activity of the sustained workload on the final
 typical only, the power and drop figures are estimates.
 
 
+Power
+=====
+
+Each chip carries two blocks and gives them 150 mW together at the typical corner in the sustained workload, so the
+compact derivative is held to 75 mW. Sign-off measures it at TT in ``func`` on the final netlist with its extracted
+parasitics and the activity of the whole sustained workload run, about 32.6 us with reset, luma lead and drain, and
+adds 30 mW for the macros as the table above gives. The base and its ECOs carry no power limit and no gates.
+
+Every fake macro's Liberty charges 1.345 pJ on each edge of a clock pin, whether or not the macro is enabled, which
+is 2.40 mW a pin at 891 MHz. The twelve single-port macros have one clock pin each and the union-find file two, 33.6
+mW in all, and the macros' other pins add about 2 mW. In release 1.3 that was 35.6 of 85.1 mW, and the standard
+cells took 19.5 mW, so the macros' clock pins are where the budget is found.
+
+The compact derivative therefore gates each macro clock pin by its access. A gate opens in a cycle in which its
+macro is enabled and in reset, and is opened by ``scan_mode`` like every other clock gate. The enables are the
+units' registered chip enables, since the gate's edge leads the macro pin (Clock tree). The edge lists' chip enable
+comes late from the union-find's decision, so their gates open on the luma write, the walk's read and the reader's
+ownership of the buffer for the whole of Kruskal's algorithm. The union-find file has one gate for each clock, on its
+read and write enables. The locked memory models drive read data unknown on every edge without an access, and the
+design uses read data only in the cycle after a read, so a closed gate changes nothing that the design uses. Latency
+and cycles per pixel are unchanged.
+
+The sustained workload run shows how often each gate opens (enabled and gate-open cycles over the 29,006 cycles after
+reset, *Power recovery of the compact derivative*):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Enabled
+     - Gate open
+   * - edge lists
+     - 14.3 to 15.3%
+     - 29.0 to 29.3%
+   * - union-find file, read and write
+     - 41.5 and 23.1%
+     - 41.5 and 23.1%
+   * - raw cost, upward result, winner
+     - 42.4%
+     - 42.4%
+   * - tree order
+     - 46.8 to 47.7%
+     - 46.8 to 47.8%
+   * - upward accumulator, downward cost
+     - 52.9%
+     - 52.9%
+
+So about 41% of the macro edges remain, and the macros' Liberty power should fall from 35.6 mW to about 14 to 16 mW.
+The gates, their buffers and feeders and the delay buffers in front of the register tree add clock power, and the
+tree itself loses the macros' old buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Compact derivative, TT, ``func``, sustained workload
+     - Release 1.3
+     - Gated macros
+   * - Total
+     - 85.1 mW
+     - 65.1 mW
+   * - Macros, Liberty
+     - 35.6 mW
+     - 15.8 mW
+   * - Macros, added by the limits
+     - 30.0 mW
+     - 30.0 mW
+   * - Standard cells, clock
+     - 4.5 mW
+     - 3.9 mW
+   * - Standard cells, sequential
+     - 9.3 mW
+     - 9.3 mW
+   * - Standard cells, combinational
+     - 5.6 mW
+     - 6.0 mW
+   * - Leakage, in the figures above
+     - 1.7 mW
+     - 1.7 mW
+
+The standard cells stay at 19.3 mW, three quarters of it in the two passes' registers and the clock tree. The
+figures come from sign-off's power check on release 1.3's compact layout and on the gated layout; the run record
+names the runs.
+
+
 Clock tree
 ==========
 
@@ -1066,6 +1150,26 @@ about 53 ps from its cells at the typical corner and leaves room for the wire. A
 every pin of the tree on the final layout at every corner and mode, and fails ``make signoff`` where one is over the
 limit. The leaves that ECO B will load are named when the tree is built and keep their margin at the slow corner,
 because the tree is frozen for the ECOs.
+
+*Macro clock gates of the compact derivative.* Each gate is an ICGx1, which cannot drive a macro clock pin of 25 fF
+within 70 ps (about 390 ps at SS), so it drives a BUFx12f of its own beside the pin, as the ungated pins have. The
+clock tree stage takes each gate off the balanced tree and hangs it, with its buffer, on a tap chosen by the macro
+pin's arrival through both: the lowest net above the nearest leaf at which the pin comes at least 75 ps before the
+earliest register that drives the macro, at SS. Gate and buffer take about 80 ps at SS, and most macros lie 100 to
+270 um from the upper tree, so the nearby taps are too late. A gate may therefore also hang on a macro clock root, a
+buffer on the clock pin's net beside the tree's root buffer. The gates never tap the tree's root net, which already
+spans the die and whose far loads went over the slew limit with the gates' feeders on it. Where even the macro clock
+root is late, the register tree starts behind delay buffers, added one at a time until every lead is met. The stage
+aims 10 ps earlier than 75 ps, because routing took up to 12 ps of the lead that the placement's estimate gave. The
+gates' feeders stand 80 um apart, twice the ungated macros' spacing, and the gates take the tree buffers' LVT, which
+together leave two delay buffers on the compact layout, where four were needed without them. A delay buffer delays
+the gated register domains more at SS than at FF, and the layout's hold repair, which loads both corners in one
+session, pays for the difference with hold buffers, so we keep their number low.
+
+The gate's edge leads the macro pin by the gate's and the buffer's delay, so an enable has the period less the lead,
+that delay, the gate's setup (about 71 ps at SS) and the uncertainty, about 0.8 ns. Every gate enable is therefore
+taken from registers with at most a few gates behind them. The own clock checks find every gate whose output reaches
+a macro clock pin and hold it, its buffer and its feeders to the 70 ps slew limit at every corner and mode.
 
 
 ECOs designed in
