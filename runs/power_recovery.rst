@@ -132,4 +132,168 @@ need. If the macros' internal power follows the gate-open fraction, it falls fro
 which is a typical-corner model only. ``make gate-cover`` passed all twelve bench runs of the gated copy, with no
 access in a cycle whose gate was closed.
 
-The 2.1 mW of logic without a unit name is not split further, and nothing here was run on a gated layout.
+The 2.1 mW of logic without a unit name is not split further.
+
+Macro clock gates
+-----------------
+
+``eco/compact_power.patch`` puts a clock gate in every memory wrapper of the compact derivative's copy, two in the
+union-find file's, and opens each on its macro's registered chip enable or in reset. The edge lists' gates open on the
+luma write, the walk's read and the reader's ownership of the buffer during Kruskal's algorithm, because the reader's
+read enable comes late from the union-find's decision. The copy's bench passed all sixteen items with 12 cycles a
+pixel and a latency of 1,047 cycles, as before (``build/signoff/compact-function``).
+
+The layout stages had to carry each gate. The first layout kept the gates on taps near their macros, as the ungated
+buffers had been, and every macro pin came 11 to 127 ps later than the 75 ps lead asks, since gate and buffer add about
+80 ps at SS. The stage then gained a macro clock root beside the tree's root buffer and delay buffers in front of the
+register tree, added until every lead was met. We judged each layout with sign-off's power, slack, electrical and clock
+checks, and with the hold buffer count by class (``make -f scripts/hold.mk hold-buffers``):
+
+===  ==============================================  =====  ========  =======  =====  ===========================
+Run  Layout stage                                    Delay  Power mW  Setup    Hold   Hold buffers
+                                                     bufs.            SS ps    FF ps
+===  ==============================================  =====  ========  =======  =====  ===========================
+g1   macro root, feeders every 40 um, RVT gates      4      65.334    +45.4    +8.9   2,107 (1,073 out of macro)
+g2   feeders every 80 um, LVT gates                  1      65.086    +38.4    +7.4   1,222
+g3   10 ps margin on the lead, root net not tapped   2      65.121    +62.4    +9.7   1,333
+===  ==============================================  =====  ========  =======  =====  ===========================
+
+Release 1.3's compact layout had 1,041 hold buffers (719 named as such and 322 delay cells) by the same count. On g1 the
+layout's hold repair spent 1,454 buffers at global route, most of them on paths that the final extraction meets
+without them (1,073 out of the accumulator and raw cost macros). We read that as the cost of the four delay buffers,
+which the repair, with both corners in one session, sees differently from sign-off's one corner at a time; it was not
+proven. Fewer feeders and faster gates left one delay buffer on g2, and the count fell to 1,222. Its whole sign-off passed all but the record
+(29 checks, ``build/signoff/tree_aggregator_compact``, which compared the old figures), but the own checks then failed it
+twice. The lead at ``u_upward_result_1`` was 63.2 ps after routing against 75.6 ps at the stage's estimate, and four
+feeders on the tree's root net had 74.5 ps of slew at SS. g3 aims 10 ps earlier and never taps the root net.
+
+On g3 the own checks read (``make macro-gates clock-slew CLOCK_VARIANT=compact``):
+
+* gate slew: worst 40.2 ps at SS (``u_winner_0``'s gate input), every gate, buffer, feeder and macro pin in both
+  modes at SS, TT and FF within 70 ps; the clock slew of the whole tree worst 55.9 ps at SS;
+* macro lead: smallest 71.0 ps at SS (``u_winner_0``) against 75 ps less the check's 10 ps, 41.3 ps at FF
+  (``u_union_find`` read clock); hold at the macro inputs +103.9 ps at SS and +23.7 ps at FF;
+* gate enable: worst +160.6 ps at SS in ``func``, at ``u_tree_order_0``'s gate from the walk's queue, +181.3 ps at
+  the edge lists' gates; in ``shift`` the test enable holds every gate open and the worst enable reads +9,272 ps.
+
+Of g3's 1,333 hold buffers, 429 are at input ports, 385 out of the accumulator macro into the upward pass, 334 between
+registers, 140 on scan links and 25 into macros (98 in release 1.3). The 385 out of the accumulator and 332 of those
+between registers are met without them at the final extraction. The accumulator's gate hangs on the macro clock root
+with one feeder and leads its drivers by about 155 ps at SS, far more than it needs, which makes its read paths look
+tight to the layout's repair. A tap choice that also bounds the lead from above was not tried.
+
+After
+-----
+
+Sign-off's checks with ``--record`` ran on g3 (commit 3641528, final DEF md5 5c3b14f0) into
+``build/signoff/compact-record``: bench, size, placement, routing, power, slack, constrained, exceptions, electrical
+and clocks all passed. ``scripts/power_breakdown.py build/signoff/compact-power-r13 build/signoff/compact-record``
+gives:
+
+================================  =========  ========  ==========
+Figure                            Before mW  After mW  Difference
+================================  =========  ========  ==========
+Total (power_mw)                     85.075    65.121     -19.954
+Internal                             45.822    25.746     -20.077
+Switching                             7.551     7.675      +0.124
+Leakage                               1.702     1.700      -0.002
+Clock                                 4.501     3.900      -0.601
+Sequential                            9.338     9.352      +0.014
+Combinational                         5.635     6.060      +0.425
+Macro                                65.600    45.808     -19.791
+Macro, Liberty                       35.600    15.808     -19.791
+Macro, power.macro_mw adder          30.000    30.000      +0.000
+Standard cells                       19.475    19.312      -0.162
+================================  =========  ========  ==========
+
+=========================  =========  ========
+Macro, Liberty             Before mW  After mW
+=========================  =========  ========
+u_downward_cost.u_macro        2.616     1.450
+u_edge_list_0.u_macro          2.530     0.836
+u_edge_list_1.u_macro          2.529     0.828
+u_raw_cost_0.u_macro           2.551     1.164
+u_raw_cost_1.u_macro           2.549     1.163
+u_tree_order_0.u_macro         2.549     1.269
+u_tree_order_1.u_macro         2.540     1.288
+u_union_find.u_macro           4.937     1.693
+u_upward_accum.u_macro         2.566     1.456
+u_upward_result_0.u_macro      2.579     1.173
+u_upward_result_1.u_macro      2.572     1.170
+u_winner_0.u_macro             2.545     1.162
+u_winner_1.u_macro             2.537     1.156
+=========================  =========  ========
+
+==============================  =========  ========
+Standard cells by unit          Before mW  After mW
+==============================  =========  ========
+Clock tree                          4.056     3.507
+Memory clock gates and buffers      0.438     0.386
+Downward pass                       4.813     4.882
+Upward pass                         3.546     3.548
+Logic without a unit name           2.098     2.212
+Repair buffers                      1.439     1.656
+Tree builder, all parts             1.616     1.614
+Hold buffers                        0.157     0.185
+Other units                         1.311     1.323
+All standard cells                 19.475    19.312
+==============================  =========  ========
+
+The macros' Liberty power fell by 19.8 mW, as the gate-open fractions predicted. The standard cells stayed within
+0.2 mW: the clock tree lost 0.5 mW with the macros' old buffers, and repair and hold buffers gained 0.2 mW.
+
+The standard cells
+------------------
+
+The registers take 9.35 mW of the standard cells' 19.3 mW. Summed by register name, the largest items that load
+rarely but see every edge of their domain are the table crossing's pending table (256 registers, 0.276 mW, on the
+ungated clock, loaded only by a commit), the two passes' copies of the table (256 each, 0.234 mW each, loaded once a
+tile), the luma input's bucket heads (576, 0.356 mW) and the tree builder's edge flags (480 each, 0.29 mW each). A
+gate on each group could take back about 1 to 1.5 mW. We left them, since 65.1 mW meets the goal with 9.9 mW to spare
+and each gate would need its own enable proof and a new layout. The pass pipelines, which load every cycle with new
+data, hold the rest.
+
+Function
+--------
+
+On the gated copy and layout:
+
+* the bench's twelve runs on the RTL and both netlists, coverage and mutants in the whole sign-off of g2 (coverage 99.9%
+  and 99.4%, mutants 28 of 30 and 19 of 20, the survivors of release 1.3; two mutants set aside by rule, each changing
+  only a RAM's idle pins, unused reads or scan mode);
+* ``make gate-cover``: all twelve runs, with every macro access inside an open gate;
+* ``make compact-equivalence``: the compact netlist against ECO C's RTL with its 14 macro clock pins moved ahead of
+  their gates (every output, register and other macro pin equal), and against ECO C's RTL with a gate at each macro
+  clock that is open in every access and free otherwise; ``make compact-netlist-equivalence``: the netlist against the
+  compact RTL. The tools notes list what these leave out: the edge lists' reads (covered by the gate cover), the
+  macros' own behaviour on an edge without access, glitches and gate timing, shift mode, and the netlist after layout.
+
+Sign-off's draw held two mutants of the gates. Mutant 23, the tree order gate's enable stuck at 0, was caught by
+builder_worst. Mutant 16, the same gate's reset term inverted, holds the gate open outside reset and would be seen
+only in power; sign-off set it aside by its rule, as a change of a RAM's idle pins. No mutant of a gate survived.
+
+The released levels
+-------------------
+
+After the change the base's, ECO A's, ECO B's and ECO C's final DEFs were rebuilt from a fresh floorplan with the new
+clock tree stages, and equal release 1.2's and 1.3's byte for byte (SHA-256):
+
+=======  ================================================================
+Level    SHA-256 of 6_final.def
+=======  ================================================================
+base     b812c203c366532192a2c43e58ae546a0c793e192f97872eb6470353288c0bf0
+ECO A    ff33db489b72773b4b71e825226420eee56137aaaf4d429c3346c65b73cc7660
+ECO B    e9ac33c5ec02c8488e1d50c3b4378d17c3a9a385ba02717de4530e234fab66bc
+ECO C    527743c936662c6208db9cac6a4a579a1198471a74fc767b797f8e0b26ae0be7
+=======  ================================================================
+
+That rebuild ran on the stages of b03bcde. The later change of 3641528 touches only the gated part of the stage.
+
+What was not done
+-----------------
+
+* No standard-cell gate was added (above).
+* No tap choice that bounds a macro's lead from above; the accumulator's read paths carry 385 hold buffers that the
+  final extraction does not need.
+* The gated copy's monitors run in the simulator of the unit benches, not in sign-off's Verilator.
+* The union-find file's and edge lists' gates were not tried on the reader's own read enable, which is too late.
