@@ -176,6 +176,14 @@ On g3 the own checks read (``make macro-gates clock-slew CLOCK_VARIANT=compact``
 * gate enable: worst +160.6 ps at SS in ``func``, at ``u_tree_order_0``'s gate from the walk's queue, +181.3 ps at
   the edge lists' gates; in ``shift`` the test enable holds every gate open and the worst enable reads +9,272 ps.
 
+The same lead check fails release 1.3's compact layout, whose union-find clock pins lead their drivers by 51.3 and
+55.5 ps after routing, and the first layout of the gates (51.2 ps). Against the stage's estimates, routing moved the
+leads by -27.5 to -5.5 ps on g1 and by -12.4 to +1.1 ps on g2. The check's 10 ps tolerance is a judgement, not
+derived. Each check failed on a bad input: a final DEF without one macro buffer, a gate wired straight to its pin, a
+gate with its clock pin open, a tighter slew limit of 40 ps, release 1.3's netlist without gates, and 400 ps more
+setup uncertainty for the enables (-223.1 ps). Two of these ran on placement's wire estimates, and the enable failure
+comes from a changed SDC, not from a layout. Hold at the macro inputs is checked in ``func`` only.
+
 Of g3's 1,333 hold buffers, 429 are at input ports, 385 out of the accumulator macro into the upward pass, 334 between
 registers, 140 on scan links and 25 into macros (98 in release 1.3). The 385 out of the accumulator and 332 of those
 between registers are met without them at the final extraction. The accumulator's gate hangs on the macro clock root
