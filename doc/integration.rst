@@ -287,9 +287,11 @@ REVISION=compact``, with the block's own name, ``tree_aggregator``, inside them.
    * - IR drop inside the block
      - 1.75% on VDD and 1.63% on VSS at TT with the sustained workload
    * - ``clk`` register mean arrival (own clock check, sign-off's extraction, no driver)
-     - 259.4 ps at SS, 190.3 ps at TT, 153.3 ps at FF
+     - 275.7 ps at SS, 203.1 ps at TT, 163.2 ps at FF
+   * - ``clk`` macro clock pins
+     - 75.6 to 140.6 ps before the register mean at SS, 41.4 to 85.7 ps at FF
    * - ``pclk`` register mean arrival
-     - 103.0 ps at SS, 75.0 ps at TT, 59.8 ps at FF
+     - 122.4 ps at SS, 89.5 ps at TT, 71.8 ps at FF
 
 The pins keep their sides but not their positions along the edges:
 
@@ -302,31 +304,34 @@ The pins keep their sides but not their positions along the edges:
      - Position along the edge (um)
    * - ``cost_data[63:0]``
      - west
-     - y = 34.2 to 50.8
+     - y = 34.2 to 47.4
    * - ``cost_valid``, ``cost_ready``
      - west
-     - y = 123.4, 125.3
+     - y = 131.05, 131.15
    * - ``luma_data[31:0]``, ``luma_valid``, ``luma_ready``
      - west
-     - y = 127.5 to 131.9, 126.3, 132.0
+     - y = 127.0 to 132.0, 117.1, 132.1
    * - ``disp_valid``, ``disp_data[15:0]``
      - east
-     - y = 91.4 to 92.9
+     - y = 110.9, 91.4 to 92.8
    * - ``clk``, ``rst_n``, ``presetn``, ``pclk``
      - north
-     - x = 157.0, 154.5, 157.4, 189.0
+     - x = 153.7, 157.4, 159.6, 188.7
    * - APB (``apb_*``)
      - north
-     - x = 159.6 to 217.5, except the unread ``apb_paddr[1:0]`` near 0.8
+     - x = 163.8 to 217.0, except the unread ``apb_paddr[1:0]`` near 0.8
    * - ``scan_en``, ``scan_mode``
      - north
-     - x = 156.4, 175.3
+     - x = 155.8, 149.9
    * - ``scan_in[7:0]``, ``scan_out[7:0]``
      - north
-     - x = 23.8 to 311.2
+     - x = 20.4 to 308.9
 
-The figures come from the derivative's sign-off run and own checks on the layout of commit ``7386097`` (*Compact
-floorplan*) and its routed DEF. The clock figures are the own clock check's register means, which
+Since release 1.4 every macro clock pin of the derivative is gated by its access, and its tree has a macro clock root
+beside the root buffer with the register tree two delay buffers behind it (specification, section Clock tree), so the
+register means are 10 to 16 ps later than in release 1.3 and the pins moved a little along their edges. The figures
+come from the derivative's own checks in the release 1.4 run and its routed DEF (*Power recovery of the compact
+derivative*). The clock figures are the own clock check's register means, which
 on the base read 190.6 ps at TT against the 192.1 ps of the table above, so they may differ from the views' figures
 by a few picoseconds. In release 1.3 the derivative's flat views read sign-off's figure at every port and its timing models within 0.34 ps of it, none better at hold.
 

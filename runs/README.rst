@@ -342,3 +342,39 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - core 50,876 (base), die 45,043 (compact)
+   * - Compact derivative, release 1.3's layout, sign-off's power alone: 85.07 mW (power_recovery.rst)
+     - a0299f0
+     - power
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - die 45,043; 85.07 mW at TT
+   * - Compact derivative, macro clock gates, four delay buffers (g1) (power_recovery.rst)
+     - b03bcde (earlier stage settings in the record)
+     - power, slack, electrical, clocks
+     - +45.4
+     - 0
+     - +8.9
+     - not run
+     - not run
+     - die 45,043; 65.33 mW, 2,107 hold buffers
+   * - Compact derivative, gates with 80 um feeders and LVT gates, one delay buffer (g2), whole sign-off: all but the record passed; own checks then failed the lead and a feeder's slew (power_recovery.rst)
+     - b03bcde
+     - sign-off
+     - +38.4
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - die 45,043; 65.09 mW, 1,222 hold buffers
+   * - Compact derivative, gates with the lead margin and the root net left alone, two delay buffers (g3), sign-off checks with --record, own gate checks passed (power_recovery.rst)
+     - 3641528
+     - bench, size, placement, routing, power, slack, constrained, exceptions, electrical, clocks
+     - +62.4
+     - 0
+     - +9.7
+     - not run
+     - not run
+     - die 45,043; 65.12 mW, 1,333 hold buffers
