@@ -1123,7 +1123,7 @@ tree itself loses the macros' old buffers.
      - 9.3 mW
    * - Standard cells, combinational
      - 5.6 mW
-     - 6.0 mW
+     - 6.1 mW
    * - Leakage, in the figures above
      - 1.7 mW
      - 1.7 mW
