@@ -190,7 +190,8 @@ between registers are met without them at the final extraction. The accumulator'
 with one feeder and leads its drivers by about 155 ps at SS, far more than it needs, which makes its read paths look
 tight to the layout's repair. A tap choice that also bounds the lead from above was not tried.
 
-The routed layout of g3 at the base's scale (``make picture-compare``) keeps release 1.3's placement of the units:
+The routed layout of g3 at the base's scale (``make picture-compare``) puts every unit in the region that it held in
+release 1.3's layout, and its clock tree has 280 cells against 435:
 
 .. image:: layout_compact_gated_routed.png
 
