@@ -255,6 +255,16 @@ All standard cells                 19.475    19.312
 The macros' Liberty power fell by 19.8 mW, as the gate-open fractions predicted. The standard cells stayed within
 0.2 mW: the clock tree lost 0.5 mW with the macros' old buffers, and repair and hold buffers gained 0.2 mW.
 
+Address and write data
+----------------------
+
+The report books a net's switching power on its driver. Summed over the drivers of every macro input net of g3 (from
+the final DEF and ``build/signoff/compact-record/power/instances.tsv``), the addresses take 0.052 mW in all, the chip
+and write enables 0.015 mW, and the write data 0.895 mW, of which 0.742 mW are the four 256-bit result memories'
+buses. A driver's figure also holds its other loads, so these are upper bounds. Holding the addresses is not worth a
+register. Holding the write data in cycles without a write could save part of the 0.9 mW, but the buses come from
+pipeline registers that load every cycle, and 1,024 more enables on them cost power of their own, so we left them.
+
 The standard cells
 ------------------
 
@@ -305,7 +315,7 @@ That rebuild ran on the stages of b03bcde. The later change of 3641528 touches o
 What was not done
 -----------------
 
-* No standard-cell gate was added (above).
+* No standard-cell gate was added, and no address or write data is held (above).
 * No tap choice that bounds a macro's lead from above; the accumulator's read paths carry 385 hold buffers that the
   final extraction does not need.
 * The gated copy's monitors run in the simulator of the unit benches, not in sign-off's Verilator.
