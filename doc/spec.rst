@@ -1129,6 +1129,8 @@ tree itself loses the macros' old buffers.
      - 1.7 mW
 
 The standard cells stay at 19.3 mW, three quarters of it in the two passes' registers and the clock tree. The
+macros' address nets switch for 0.05 mW and their write data for at most 0.9 mW, most of it on the result memories'
+256-bit buses, which come from pipeline registers that load every cycle, so neither is held between accesses. The
 figures come from sign-off's power check on release 1.3's compact layout and on the gated layout; the run record
 names the runs.
 
