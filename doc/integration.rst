@@ -285,7 +285,7 @@ REVISION=compact``, with the block's own name, ``tree_aggregator``, inside them.
    * - Feed points
      - 372 for each rail at the chip's M8 grid given under Power
    * - IR drop inside the block
-     - 1.75% on VDD and 1.63% on VSS at TT with the sustained workload
+     - 0.94% on VDD and 0.87% on VSS at TT with the sustained workload (release 1.4's sign-off run)
    * - ``clk`` register mean arrival (own clock check, sign-off's extraction, no driver)
      - 275.7 ps at SS, 203.1 ps at TT, 163.2 ps at FF
    * - ``clk`` macro clock pins
@@ -333,7 +333,9 @@ register means are 10 to 16 ps later than in release 1.3 and the pins moved a li
 come from the derivative's own checks in the release 1.4 run and its routed DEF (*Power recovery of the compact
 derivative*). The clock figures are the own clock check's register means, which
 on the base read 190.6 ps at TT against the 192.1 ps of the table above, so they may differ from the views' figures
-by a few picoseconds. In release 1.3 the derivative's flat views read sign-off's figure at every port and its timing models within 0.34 ps of it, none better at hold.
+by a few picoseconds. In release 1.3 the derivative's flat views read sign-off's figure at every port and its timing models within 0.34 ps of
+it, none better at hold. In release 1.4 the gated derivative's SS model stopped at its correction, which reached 3.96 ps
+at ``cost_data[36]`` against the views' 3 ps bound, so no views of the gated derivative are handed off yet.
 
 Hand-off views
 ==============

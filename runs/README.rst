@@ -378,3 +378,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - not run
      - not run
      - die 45,043; 65.12 mW, 1,333 hold buffers
+   * - Release 1.4, clean clone, make signoff with release runs: base, ECO A, ECO B, ECO C and the gated compact derivative SIGNOFF PASS and own checks passed; the compact views failed the model correction bound, so make signoff failed (signoff_final.rst)
+     - d750390
+     - sign-off, --release
+     - +56.0 (ECO C) to +62.4 (compact)
+     - 0
+     - +9.6 (base) to +9.7
+     - 0
+     - 0
+     - die 45,043 (compact); 65.12 mW

@@ -263,3 +263,72 @@ Each check passed with every port within the 1 ps margin and none better than si
 final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
 97e46c0b, ECO C 798340dd (all four as in release 1.2) and compact d99eb1df. The excerpts are in
 ``runs/release_1_3/``.
+
+Release 1.4
+-----------
+
+Release 1.4 gates every macro clock pin of the compact derivative by its access (*Power recovery of the compact
+derivative*) and leaves the base and its three ECOs as released. Before the release the derivative's sign-off checks
+with ``--record`` wrote its new figures into ``runs/signoff.csv`` (e75f7cb, on the layout of 3641528). We cloned the
+repository at d750390 into a fresh folder beside the project's checkout, with an empty ``build/`` and a fresh HOME,
+and ran ``make signoff SIGNOFF_ARGS=--release``. It made ECO C's and the derivative's patched copies, then built the
+derivative from its synthesis to GDS on CPUs 0 to 6 beside the base and its ECO chain on CPUs 7 to 14, in 358 s for
+both. The release runs followed one at a time with eight cores, the own checks of all five beside them, and each
+level's hand-off views once its session had ended. ``make ci`` ran on a clean clone of 715d9da beside it with a fresh
+HOME and passed its 16 steps in 1,760 s.
+
+.. code-block:: text
+
+   signoff: builds took 358 s
+   signoff: own checks of eco_b passed after 824 s
+   signoff: own checks of base passed after 938 s
+   signoff: own checks of eco_c passed after 971 s
+   signoff: own checks of compact passed after 1187 s
+   signoff: own checks of eco_a passed after 1281 s
+   SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: sign-off of base took 2202 s
+   SIGNOFF PASS tree_aggregator-eco_a: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_a took 2163 s
+   signoff: views of base passed after 2948 s
+   SIGNOFF PASS tree_aggregator-eco_b: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_b took 2736 s
+   signoff: views of eco_a passed after 3168 s
+   SIGNOFF PASS tree_aggregator-eco_c: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_c took 2736 s
+   signoff: views of eco_b passed after 3051 s
+   SIGNOFF PASS tree_aggregator_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: sign-off of compact took 2606 s
+   signoff: views of compact FAILED after 248 s
+   signoff: views of eco_c passed after 2931 s
+   signoff: sign-off sessions and own checks took 12768 s
+   signoff: failed: compact:views
+
+The sign-off sessions and own checks took 12,768 s after the builds, and ``make signoff`` failed at the end on the
+compact derivative's views. Every release run passed: base 29 checks, ECO A, B and C 31 each, and the derivative 30,
+at 65.1 mW, setup +62.4 ps at SS, hold +9.7 ps at FF and 0.94% of IR drop, with its record within 2% of
+``runs/signoff.csv``. Every own check passed on all five, the derivative's gate checks, gate cover runs and
+equivalence proofs among them. The views of the base and the three ECOs compared with their release runs at every
+port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flat views against sign-off
+     - Timing models against sign-off (SS, TT, FF)
+   * - base, ECO A, ECO B, ECO C
+     - +0.00 ps
+     - +0.18, +0.07, -0.06 ps
+   * - compact
+     - not compared
+     - the SS model stopped at its correction: ``cost_data[35]`` setup -3.04 ps, ``cost_data[36]`` hold +3.41 ps and
+       setup -3.96 ps, against the 3 ps bound
+
+The layout tool's SS model of the gated layout misses the flat timing of two cost inputs by up to 3.96 ps. The
+bound of 3 ps is the views' own, set for the wire between a pin and its first loads, which a Liberty cell cannot hold
+and which cost about 2 ps on the long input nets of the earlier layouts. The cause in the gated layout was not found
+in this release, and the release was not run again, so release 1.4 is not complete.
+
+The final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
+97e46c0b, ECO C 798340dd (all four as in releases 1.2 and 1.3) and compact 5c3b14f0. The excerpts are in
+``runs/release_1_4/``.

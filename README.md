@@ -18,17 +18,23 @@ red marks are the base's 740 spare cells: 36 groups spread by the logic around t
 C folded in through their patches) from its own synthesis in 335.664 x 134.190 um (45,043 um2, 85% of the base), by
 the same flow with its outline, macro columns, channel widths and spare set as parameters (`make compact`). The
 union-find file stands alone against the west edge so that the tree builder has room beside its memories, and the
-rounding register is cloned beside each of the 24 weighted products. Its whole sign-off gave SIGNOFF PASS, with `--record` on commit
-`abf6350` and at `--release` in release 1.3, and its own checks and views passed (`runs/compact_floorplan.rst`).
+rounding register is cloned beside each of the 24 weighted products (`runs/compact_floorplan.rst`). Since release 1.4
+a clock gate in front of every macro clock pin, opened by the macro's access, takes the derivative from 85.1 to
+65.1 mW at TT in the sustained workload, against the 75 mW that the chip gives each of its two blocks. The gating is
+the derivative's own patch on ECO C's copy (`eco/compact_power.patch`), and the base and its ECOs rebuild byte for
+byte (`runs/power_recovery.rst`).
 
 ![Routed base (left) and compact derivative (right) at the same scale](runs/layout_base_routed_same_scale.png)
-![](runs/layout_compact_routed.png)
+![](runs/layout_compact_gated_routed.png)
 
-**Status.** Release 1.3 names commit `7386097`: from a clean clone of it, `make signoff SIGNOFF_ARGS=--release`
-rebuilt all five levels, and the base, ECO A, ECO B, ECO C and the compact derivative each passed the release run
-(`--release`, SIGNOFF PASS), every own check and their hand-off views, in 3 h 54 min (`runs/signoff_final.rst`,
-section Release 1.3, excerpts in `runs/release_1_3/`). The final DEFs equal those of the project's build, and those
-of the four revisions equal release 1.2's. Release 1.2 (`e8f1573`, base and the three ECOs), release 1.1 (`ab501e1`,
+**Status.** Release 1.4 is not complete. From a clean clone of `d750390`, `make signoff SIGNOFF_ARGS=--release`
+rebuilt all five levels, and the base, ECO A, ECO B, ECO C and the gated compact derivative each passed the release
+run (`--release`, SIGNOFF PASS, the derivative at 65.1 mW) and every own check, and the views of the base and the
+three ECOs passed. The compact derivative's hand-off views failed: its SS timing model needs corrections of 3.04 to
+3.96 ps on `cost_data[35]` and `cost_data[36]`, beyond the views' 3 ps bound, so `make signoff` failed at the end
+(`runs/signoff_final.rst`, section Release 1.4, excerpts in `runs/release_1_4/`). The final DEFs equal those of the
+project's build, and those of the four revisions equal releases 1.2 and 1.3. Release 1.3 (`7386097`, all five
+levels, the derivative ungated at 85.1 mW) is the last complete release. Release 1.2 (`e8f1573`, base and the three ECOs), release 1.1 (`ab501e1`,
 base, ECO A and ECO B) and release 1.0 (`ea5abfc`, base and ECO A) stay buildable from their commits. The RTL of the base is frozen at `c358bd6`. The
 base now holds spare cells and was laid out again from that RTL. ECO A is a script on the base's routed database,
 ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60 of the spare cells and adds,
@@ -38,34 +44,35 @@ removes, moves or resizes no cell.
 
 Figures come from the sign-off runs of the layouts of `ef8cd0f` and `e8f1573`, which are the same layouts
 (`runs/signoff.csv`, run records *Spare cells in the base* and *ECO C layout*), unless the row names another run.
-The base's and ECOs' final DEFs, rebuilt by the flow with the derivative's parameters in, equal those of release 1.2
-byte for byte (run record *Compact floorplan*). The compact column
-comes from its sign-off run with `--record` and its own checks on the layout of `7386097` (`runs/compact_floorplan.rst`),
-and its views row from release 1.3, whose release runs gave the same slacks for all five levels.
+The base's and ECOs' final DEFs, rebuilt by the flow with the derivative's parameters and its macro clock gates in,
+equal those of release 1.2 byte for byte (run records *Compact floorplan* and *Power recovery of the compact
+derivative*). The compact column comes from its sign-off checks with `--record` on the gated layout of `3641528`
+(`runs/power_recovery.rst`) and from the release 1.4 run's own checks on the same layout.
 
 | Target | Specification | Base | ECO A | ECO B | ECO C | Compact |
 |---|---|---|---|---|---|---|
-| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +56.3 ps, hold +9.6 ps | +56.3 ps, +9.6 ps | +56.2 ps, +9.7 ps | +56.0 ps, +9.7 ps | setup +61.1 ps, hold +9.2 ps |
-| APB and scan-shift clocks | 100 MHz | shift setup +649.8 ps | +649.8 ps | +645.4 ps | +645.5 ps | +858.6 ps |
+| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +56.3 ps, hold +9.6 ps | +56.3 ps, +9.6 ps | +56.2 ps, +9.7 ps | +56.0 ps, +9.7 ps | setup +62.4 ps, hold +9.7 ps |
+| APB and scan-shift clocks | 100 MHz | shift setup +649.8 ps | +649.8 ps | +645.4 ps | +645.5 ps | +855.8 ps |
 | Cycles per pixel | 12 | 12 | 12 | 12 | 12 | 12 |
 | Tile latency from the last cost beat | at most 1,088 cycles, fixed | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 |
 | Tree builder worst case (B_MAX) | stated in the specification | 2,558 cycles | 2,558 | 2,558 | 2,558 | 2,558 |
-| Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% | 1.75% from 372 feed points a rail |
-| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 64.2 ps at SS | 64.2 ps | 64.2 ps | 64.2 ps | 64.3 ps at SS |
-| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 26.4 ps at SS | 26.4 ps | 27.8 ps | 27.9 ps | 16.9 ps at SS |
-| SLVT share | at most 32% of cells | 3.33% | 3.33% | 3.33% | 3.33% | 3.96% |
+| Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% | 0.94% from 372 feed points a rail (1.75% in release 1.3) |
+| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 64.2 ps at SS | 64.2 ps | 64.2 ps | 64.2 ps | 55.9 ps at SS |
+| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 26.4 ps at SS | 26.4 ps | 27.8 ps | 27.9 ps | 27.6 ps at SS |
+| SLVT share | at most 32% of cells | 3.33% | 3.33% | 3.33% | 3.33% | 3.69% |
 | Outline | near 2.5:1, 47% at the start; at most 53,062 um2 | 364.608 x 145.530 um (53,061 um2), 47% placed | unchanged | unchanged | unchanged | 335.664 x 134.190 um (45,043 um2, at most 45,100), 55.7% at the start |
-| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,544, of them 740 spares (46,804 without) | 47,544 | 47,629 | 47,629 | 49,059, of them 692 spares and 24 rounding clones |
+| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,544, of them 740 spares (46,804 without) | 47,544 | 47,629 | 47,629 | 48,318, of them 692 spares, 24 rounding clones and 14 macro clock gates |
 | Spare cells | metal-only changes after tape-out | 740 (1.6%), 60 flops on `clk`, 8 on `pclk` | 740 | 740 | 680 left, 60 used | 692 (1.4%), 36 on `clk`, 8 on `pclk` |
 | ECO instances added, resized and moved | at most 600 each | | 29 (29 tie cells swapped) | 89 (85 added, 3 resized, 1 moved) | 0 (wiring only) | (laid out from synthesis) |
 | Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (29 replaced tie cells excepted); grid | same, 15 new flops on existing leaves, 1 chain end moved | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
 | Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) | all, a new layout |
-| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.34 ps, none better at hold (release 1.3) |
+| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | failed in release 1.4: SS model corrections up to 3.96 ps, beyond the 3 ps bound (release 1.3: flat 0.00 ps, models within 0.34 ps) |
 | Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
 | Mutants, all and control | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% |
 | Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
-| Power in the sustained workload | recorded | 85.3 mW at TT (estimate) | 85.3 mW | 85.1 mW | 85.1 mW | 85.1 mW |
-| Release run (`--release`), release 1.3 at `7386097` (1.2 at `e8f1573` for the first four) | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.3 mW at TT (estimate) | 85.3 mW | 85.1 mW | 85.1 mW | 65.1 mW (85.1 mW in release 1.3) |
+| Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +160.6 ps at SS, smallest lead 71.0 ps at SS, gate slew 40.2 ps |
+| Release run (`--release`), release 1.4 at `d750390` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS (views failed, above) |
 
 Figures that involve the SRAMs rest on their typical-only timing views with a 10% derate, and are estimates.
 
@@ -97,11 +104,13 @@ early sign-off, in about 25 minutes.
 `make signoff` rebuilds every revision from a clean checkout: the base from synthesis to GDS with its spare cells,
 then ECO A as a script on the base's routed database, ECO B as a script on ECO A's and ECO C as a change of wiring on
 ECO B's, each from its patched copy of the sources (`eco/`), and beside that chain the compact derivative from
-ECO C's copy to GDS (`make compact`, configuration `signoff/tree_aggregator_compact.toml`). It runs the whole sign-off on each revision, one session
+its own copy (ECO C's with `eco/compact_power.patch`) to GDS (`make compact`, configuration
+`signoff/tree_aggregator_compact.toml`). It runs the whole sign-off on each revision, one session
 at a time on CPUs 7 to 14, and beside them the project's own checks of all five on CPUs 0 to 6: scan shift
 through every chain, the four-state reset check, SLVT share, floorplan and scan targets, the ECOs' frozen power grid,
 ECO C's mask layers, clock-path slew and skew in each mode at SS, TT and FF, the compact derivative's rounding clone
-paths, the formal proofs and the unit benches.
+paths, macro clock gates (slew, lead and enable), gate cover runs and equivalence proofs, the formal proofs and the
+unit benches.
 Once a revision's session has ended, its hand-off views are built and timed against that session's database and
 SPEF. Each own check's log is in `build/signoff/logs/`. `SIGNOFF_ARGS=--release` makes the sessions release runs.
 It fails at the end if any revision failed. `make views REVISION=base|eco_a|eco_b|eco_c|compact` builds the hand-off views
@@ -170,8 +179,33 @@ Closed:
   sign-off fault; the base still to 47 +/- 1.5%. Whole sign-off SIGNOFF PASS and every own check passed
   (`runs/compact_floorplan.rst`). The sign-off configuration shares modes, scan, crossings and macro models with the
   base through `signoff/common.toml`.
+- Power recovery of the compact derivative: 65.1 mW at TT in the sustained workload against 75 mW (85.1 mW in
+  release 1.3). Every macro clock pin has a clock gate behind the memory wrapper's gate cell, opened by the macro's
+  registered chip enable, or for the edge lists by the luma write, the walk's read and Kruskal's ownership, and held
+  open in reset and scan. Each gate drives a buffer of its own beside the pin and hangs on a tap, or on a macro clock
+  root with the register tree behind two delay buffers, so that every macro pin still leads its drivers (smallest
+  71.0 ps at SS). The macros' Liberty power fell from 35.6 to 15.8 mW, as their measured duty predicted; the standard
+  cells stayed at 19.3 mW. Own checks cover every gate's slew, each macro's lead and input hold, each gate's enable
+  path and every access behind an open gate, and the equivalence proofs cover the gated netlist against ECO C's RTL
+  except what the tools notes list. Review rows P1 to P4; specification section Power
+  (`runs/power_recovery.rst`).
 
 Open:
+- Release 1.4: the compact derivative's hand-off views fail the model correction bound. The layout tool's SS model of
+  the gated layout misses the flat timing of `cost_data[35]` and `cost_data[36]` by 3.04 to 3.96 ps, more than the
+  3 ps that the views allow a port's correction, which is meant for the wire that a Liberty cell cannot hold
+  between a pin and its loads. The cause in the layout (the two inputs' wires to their first registers) was not
+  found, and the release was not run again.
+- The compact derivative's standard cells were not gated further: the table crossing's pending table, the passes'
+  table copies, the luma input's bucket heads and the tree builder's edge flags load rarely and could give back about
+  1 to 1.5 mW (`runs/power_recovery.rst`, section The standard cells).
+- The compact derivative has 1,333 hold buffers against release 1.3's 1,041. The accumulator's gate leads its
+  drivers by about 155 ps at SS, since the tap choice bounds the lead only from below, and the layout's repair put 385
+  buffers on its read paths that the final extraction does not need. One macro's lead at SS is 71.0 ps, within the
+  own check's 10 ps tolerance of 75 ps.
+- The compact equivalence proofs leave out the edge lists' reads behind their gates (the gate cover simulation
+  covers them), the macros' own behaviour on an edge without access, glitches and gate timing, shift mode, and the
+  routed netlist (`tools/README.rst`).
 - The compact derivative's DRC, like the base's, was read on a sample of windows (96 of 476 in its runs); the rest
   were never read.
 - The views' timing models rest on a correction of each port's arcs at the block's assumed drivers and loads (a
