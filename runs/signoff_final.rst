@@ -326,8 +326,10 @@ port:
 
 The layout tool's SS model of the gated layout misses the flat timing of two cost inputs by up to 3.96 ps. The
 bound of 3 ps is the views' own, set for the wire between a pin and its first loads, which a Liberty cell cannot hold
-and which cost about 2 ps on the long input nets of the earlier layouts. The cause in the gated layout was not found
-in this release, and the release was not run again, so release 1.4 is not complete.
+and which cost about 2 ps on the long input nets of the earlier layouts. In the gated layout the first cells of the
+two inputs, ``input96`` and the hold buffer ``hold7267``, stand at x = 65.1 um, about 90 um of wire from their pins
+on the west edge, where release 1.3 placed them at about 32 um. The layout was not changed and the release was not run
+again, so release 1.4 is not complete.
 
 The final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
 97e46c0b, ECO C 798340dd (all four as in releases 1.2 and 1.3) and compact 5c3b14f0. The excerpts are in

@@ -194,8 +194,9 @@ Open:
 - Release 1.4: the compact derivative's hand-off views fail the model correction bound. The layout tool's SS model of
   the gated layout misses the flat timing of `cost_data[35]` and `cost_data[36]` by 3.04 to 3.96 ps, more than the
   3 ps that the views allow a port's correction, which is meant for the wire that a Liberty cell cannot hold
-  between a pin and its loads. The cause in the layout (the two inputs' wires to their first registers) was not
-  found, and the release was not run again.
+  between a pin and its loads. The first cells of those two inputs (an input buffer and a hold buffer) stand at
+  x = 65.1 um, about 90 um of wire from their pins on the west edge, where release 1.3 had them at about 32 um. The
+  layout was not changed and the release was not run again.
 - The compact derivative's standard cells were not gated further: the table crossing's pending table, the passes'
   table copies, the luma input's bucket heads and the tree builder's edge flags load rarely and could give back about
   1 to 1.5 mW (`runs/power_recovery.rst`, section The standard cells).
