@@ -331,6 +331,11 @@ two inputs, ``input96`` and the hold buffer ``hold7267``, stand at x = 65.1 um, 
 on the west edge, where release 1.3 placed them at about 32 um. The layout was not changed and the release was not run
 again, so release 1.4 is not complete.
 
+As a diagnostic only, ``make views REVISION=compact VIEWS_MODEL_CORRECTION_PS=5`` ran afterwards in the release's
+clone on the same build, in 2,461 s. With that bound the models were corrected and compared with the release run at
+every port: flat views +0.00 ps, models -0.30, -0.18 and -0.15 ps at SS, TT and FF, none better at hold. The bound of
+the project's views stays at 3 ps.
+
 The final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
 97e46c0b, ECO C 798340dd (all four as in releases 1.2 and 1.3) and compact 5c3b14f0. The excerpts are in
 ``runs/release_1_4/``.

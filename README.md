@@ -196,7 +196,9 @@ Open:
   3 ps that the views allow a port's correction, which is meant for the wire that a Liberty cell cannot hold
   between a pin and its loads. The first cells of those two inputs (an input buffer and a hold buffer) stand at
   x = 65.1 um, about 90 um of wire from their pins on the west edge, where release 1.3 had them at about 32 um. The
-  layout was not changed and the release was not run again.
+  layout was not changed and the release was not run again. With the bound raised to 5 ps, as a diagnostic only, the
+  gated derivative's views read sign-off's figure at every port (flat 0.00 ps, models within 0.30 ps, none better at
+  hold).
 - The compact derivative's standard cells were not gated further: the table crossing's pending table, the passes'
   table copies, the luma input's bucket heads and the tree builder's edge flags load rarely and could give back about
   1 to 1.5 mW (`runs/power_recovery.rst`, section The standard cells).
