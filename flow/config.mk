@@ -43,6 +43,8 @@ export KEEP_CLIPS                = 0
 export SPARE_PRODUCT_FLOPS       = 0
 export SPARE_PCLK_FLOPS          = 8
 export ROUNDING_CLONES           = 1
+# Input port buffers on their pins before resizing, so that the hand-off model's pin wires stay short
+export PRE_RESIZE_TCL            = $(FLOW_DIR)/port_buffers.tcl
 else
 export DIE_AREA            = 0 0 364.608 145.530
 export CORE_AREA           = 2.160 2.160 362.448 143.370
