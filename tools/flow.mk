@@ -45,7 +45,7 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard constraints/*.sdc)
 # stage's results and all that follow.
 FLOW_HOOKS = 2_1_floorplan:flow/config.mk,flow/outline.tcl,flow/scan_swap.tcl,flow/keep_clips.tcl,flow/floorplan.tcl,flow/tapcell.tcl,flow/pdn.tcl \
     3_1_place_gp_skip_io:flow/global_place_skip_io.tcl,flow/spare_cells.tcl,flow/rounding_clones.tcl,flow/scan_stitch.tcl 3_2_place_iop:flow/io_placement.tcl \
-    3_3_place_gp:flow/place_checks.tcl 3_5_place_dp:flow/place_repair.tcl,flow/place_checks.tcl \
+    3_3_place_gp:flow/place_checks.tcl 3_4_place_resized:flow/port_buffers.tcl 3_5_place_dp:flow/place_repair.tcl,flow/place_checks.tcl \
     4_1_cts:flow/parasitics.tcl,flow/cts_macro_detach.tcl,flow/cts_macro_attach.tcl,flow/cts_repair.tcl,flow/timing_summary.tcl \
     5_1_grt:flow/grt_report.tcl
 
