@@ -156,6 +156,7 @@ Run  Layout stage                                    Delay  Power mW  Setup    H
 g1   macro root, feeders every 40 um, RVT gates      4      65.334    +45.4    +8.9   2,107 (1,073 out of macro)
 g2   feeders every 80 um, LVT gates                  1      65.086    +38.4    +7.4   1,222
 g3   10 ps margin on the lead, root net not tapped   2      65.121    +62.4    +9.7   1,333
+g4   g3 with the input port buffers on their pins    2      64.745    +49.7    +8.5   1,101
 ===  ==============================================  =====  ========  =======  =====  ===========================
 
 Release 1.3's compact layout had 1,041 hold buffers (719 named as such and 322 delay cells) by the same count. On g1 the
@@ -166,6 +167,19 @@ proven. Fewer feeders and faster gates left one delay buffer on g2, and the coun
 (29 checks, ``build/signoff/tree_aggregator_compact``, which compared the old figures), but the own checks then failed it
 twice. The lead at ``u_upward_result_1`` was 63.2 ps after routing against 75.6 ps at the stage's estimate, and four
 feeders on the tree's root net had 74.5 ps of slew at SS. g3 aims 10 ps earlier and never taps the root net.
+
+g3 passed every sign-off check and own check in the first release run of release 1.4, but its hand-off views did not:
+the layout tool's SS timing model missed the flat timing of ``cost_data[35]`` and ``cost_data[36]`` by up to 3.96 ps,
+beyond the views' 3 ps bound for a model's correction (``runs/signoff_final.rst``, section Release 1.4). The first cells
+of those inputs stood 83 and 95 um from their pins, because global placement had drawn the cost stream's capture
+registers and their port buffers 65 um into the core; the model lumps that wire at the pin. g4 is g3's flow with one
+more stage, ``flow/port_buffers.tcl`` before resizing, which moves each input port's buffer onto its pin (the compact
+derivative only, so the base's and the ECOs' layouts do not change). On g4 every input's first cell lies within 36 um of
+its pin (``cost_valid`` 35.8 um; the clock ports' root buffers excepted), and the largest correction of a model at a
+port is 1.29 ps at SS (``disp_data[12]``), 1.24 ps at TT and 1.00 ps at FF; at the cost inputs it is 0.64 ps. The units
+kept their regions (``make picture-compare``). Setup fell from +62.4 to +49.7 ps at SS; the worst path is now an
+upward pass product (``loop_similarity[13]`` to ``g_lane[1].u_lane.product_y[11]``), which the moved buffers do not
+touch, so we read it as the later stages' repair taking another course; that was not traced.
 
 On g3 the own checks read (``make macro-gates clock-slew CLOCK_VARIANT=compact``):
 
@@ -184,82 +198,99 @@ gate with its clock pin open, a tighter slew limit of 40 ps, release 1.3's netli
 setup uncertainty for the enables (-223.1 ps). Two of these ran on placement's wire estimates, and the enable failure
 comes from a changed SDC, not from a layout. Hold at the macro inputs is checked in ``func`` only.
 
+On g4 the same checks read (``make clock-slew clock-skew rounding-paths macro-gates CLOCK_VARIANT=compact``, all
+passed):
+
+* gate slew: worst 55.6 ps at SS (``u_edge_list_1``'s gate input), every gate, buffer, feeder and macro pin in both
+  modes at SS, TT and FF within 70 ps; the whole tree's worst is the same pin;
+* macro lead: smallest 88.9 ps at SS (``u_winner_0``), 51.5 ps at FF (``u_upward_result_1``); hold at the macro
+  inputs +107.2 ps at SS and +36.6 ps at FF;
+* gate enable: worst +141.0 ps at SS in ``func``, at ``u_tree_order_1``'s gate from the walk's fetch position;
+* register skew 22.7, 24.8 and 27.3 ps at SS, TT and FF, the macro pins 85.9 to 148.6 ps ahead of the register
+  mean at SS; the rounding clone paths' worst hold +13.7 ps at FF.
+
 Of g3's 1,333 hold buffers, 429 are at input ports, 385 out of the accumulator macro into the upward pass, 334 between
 registers, 140 on scan links and 25 into macros (98 in release 1.3). The 385 out of the accumulator and 332 of those
 between registers are met without them at the final extraction. The accumulator's gate hangs on the macro clock root
 with one feeder and leads its drivers by about 155 ps at SS, far more than it needs, which makes its read paths look
 tight to the layout's repair. A tap choice that also bounds the lead from above was not tried.
 
-The routed layout of g3 at the base's scale (``make picture-compare``) puts every unit in the region that it held in
-release 1.3's layout, and its clock tree has 280 cells against 435:
+g4 has 1,101 hold buffers by the same count (``make -f scripts/hold.mk hold-buffers HOLD_VARIANT=compact``): 421 at
+input ports (408 needed), 306 out of the accumulator macro, 199 on scan links, 110 between registers, 42 into macros,
+15 on resets and 8 on test controls. The 306 out of the accumulator, all 42 into macros and 108 of those between
+registers are met without them at the final extraction, so the accumulator's lead still costs about 300 buffers.
+
+The routed layout of g4 at the base's scale (``make picture-compare``) puts every unit in the region that it held in
+release 1.3's layout, and its clock tree has 297 cells against 435:
 
 .. image:: layout_compact_gated_routed.png
 
 After
 -----
 
-Sign-off's checks with ``--record`` ran on g3 (commit 3641528, final DEF md5 5c3b14f0) into
-``build/signoff/compact-record``: bench, size, placement, routing, power, slack, constrained, exceptions, electrical
-and clocks all passed. ``scripts/power_breakdown.py build/signoff/compact-power-r13 build/signoff/compact-record``
-gives:
+Sign-off's checks with ``--record`` ran on g3 (commit 3641528, final DEF md5 5c3b14f0) and on g4 (commit 2344c09,
+final DEF md5 8c7465c1), each into ``build/signoff/compact-record``: bench, size, placement, routing, power, slack,
+constrained, exceptions, electrical and clocks all passed on both. ``scripts/power_breakdown.py
+build/signoff/compact-power-r13 build/signoff/compact-record`` gives (the g3 column from its run, the difference
+g4 against release 1.3):
 
-================================  =========  ========  ==========
-Figure                            Before mW  After mW  Difference
-================================  =========  ========  ==========
-Total (power_mw)                     85.075    65.121     -19.954
-Internal                             45.822    25.746     -20.077
-Switching                             7.551     7.675      +0.124
-Leakage                               1.702     1.700      -0.002
-Clock                                 4.501     3.900      -0.601
-Sequential                            9.338     9.352      +0.014
-Combinational                         5.635     6.060      +0.425
-Macro                                65.600    45.808     -19.791
-Macro, Liberty                       35.600    15.808     -19.791
-Macro, power.macro_mw adder          30.000    30.000      +0.000
-Standard cells                       19.475    19.312      -0.162
-================================  =========  ========  ==========
+===========================  =========  =========  =========  =========
+Figure                       Before mW      g3 mW      g4 mW   g4 diff.
+===========================  =========  =========  =========  =========
+Total (power_mw)                85.075     65.121     64.745    -20.330
+Internal                        45.822     25.746     25.635    -20.187
+Switching                        7.551      7.675      7.410     -0.141
+Leakage                          1.702      1.700      1.699     -0.003
+Clock                            4.501      3.900      3.934     -0.567
+Sequential                       9.338      9.352      9.348     +0.010
+Combinational                    5.635      6.060      5.653     +0.018
+Macro                           65.600     45.808     45.810    -19.790
+Macro, Liberty                  35.600     15.808     15.810    -19.790
+Macro, power.macro_mw adder     30.000     30.000     30.000     +0.000
+Standard cells                  19.475     19.312     18.935     -0.540
+===========================  =========  =========  =========  =========
 
-=========================  =========  ========
-Macro, Liberty             Before mW  After mW
-=========================  =========  ========
-u_downward_cost.u_macro        2.616     1.450
-u_edge_list_0.u_macro          2.530     0.836
-u_edge_list_1.u_macro          2.529     0.828
-u_raw_cost_0.u_macro           2.551     1.164
-u_raw_cost_1.u_macro           2.549     1.163
-u_tree_order_0.u_macro         2.549     1.269
-u_tree_order_1.u_macro         2.540     1.288
-u_union_find.u_macro           4.937     1.693
-u_upward_accum.u_macro         2.566     1.456
-u_upward_result_0.u_macro      2.579     1.173
-u_upward_result_1.u_macro      2.572     1.170
-u_winner_0.u_macro             2.545     1.162
-u_winner_1.u_macro             2.537     1.156
-=========================  =========  ========
+=========================  =========  =========  =========  =========
+Macro, Liberty             Before mW      g3 mW      g4 mW   g4 diff.
+=========================  =========  =========  =========  =========
+u_downward_cost.u_macro        2.616      1.450      1.449     -1.167
+u_edge_list_0.u_macro          2.530      0.836      0.836     -1.694
+u_edge_list_1.u_macro          2.529      0.828      0.829     -1.700
+u_raw_cost_0.u_macro           2.551      1.164      1.164     -1.387
+u_raw_cost_1.u_macro           2.549      1.163      1.163     -1.386
+u_tree_order_0.u_macro         2.549      1.269      1.269     -1.280
+u_tree_order_1.u_macro         2.540      1.288      1.287     -1.253
+u_union_find.u_macro           4.937      1.693      1.693     -3.244
+u_upward_accum.u_macro         2.566      1.456      1.456     -1.110
+u_upward_result_0.u_macro      2.579      1.173      1.173     -1.406
+u_upward_result_1.u_macro      2.572      1.170      1.171     -1.401
+u_winner_0.u_macro             2.545      1.162      1.163     -1.382
+u_winner_1.u_macro             2.537      1.156      1.156     -1.381
+=========================  =========  =========  =========  =========
 
-==============================  =========  ========
-Standard cells by unit          Before mW  After mW
-==============================  =========  ========
-Clock tree                          4.056     3.507
-Memory clock gates and buffers      0.438     0.386
-Downward pass                       4.813     4.882
-Upward pass                         3.546     3.548
-Logic without a unit name           2.098     2.212
-Repair buffers                      1.439     1.656
-Tree builder, all parts             1.616     1.614
-Hold buffers                        0.157     0.185
-Other units                         1.311     1.323
-All standard cells                 19.475    19.312
-==============================  =========  ========
+==============================  =========  =========  =========  =========
+Standard cells by unit          Before mW      g3 mW      g4 mW   g4 diff.
+==============================  =========  =========  =========  =========
+Clock tree                          4.056      3.507      3.601     -0.455
+Memory clock gates and buffers      0.438      0.386      0.326     -0.112
+Downward pass                       4.813      4.882      4.818     +0.005
+Upward pass                         3.546      3.548      3.508     -0.038
+Logic without a unit name           2.098      2.212      2.048     -0.050
+Repair buffers                      1.439      1.656      1.512     +0.073
+Tree builder, all parts             1.616      1.614      1.613     -0.003
+Hold buffers                        0.157      0.185      0.160     +0.003
+Other units                         1.311      1.323      1.349     +0.038
+All standard cells                 19.475     19.312     18.935     -0.540
+==============================  =========  =========  =========  =========
 
 The macros' Liberty power fell by 19.8 mW, as the gate-open fractions predicted. The standard cells stayed within
-0.2 mW: the clock tree lost 0.5 mW with the macros' old buffers, and repair and hold buffers gained 0.2 mW.
+0.6 mW: on g4 the clock tree lost 0.46 mW with the macros' old buffers, and repair buffers gained 0.07 mW.
 
 Address and write data
 ----------------------
 
 The report books a net's switching power on its driver. Summed over the drivers of every macro input net of g3 (from
-the final DEF and ``build/signoff/compact-record/power/instances.tsv``), the addresses take 0.052 mW in all, the chip
+its final DEF and the ``power/instances.tsv`` of its record run), the addresses take 0.052 mW in all, the chip
 and write enables 0.015 mW, and the write data 0.895 mW, of which 0.742 mW are the four 256-bit result memories'
 buses. A driver's figure also holds its other loads, so these are upper bounds. Holding the addresses is not worth a
 register. Holding the write data in cycles without a write could save part of the 0.9 mW, but the buses come from
@@ -268,11 +299,11 @@ pipeline registers that load every cycle, and 1,024 more enables on them cost po
 The standard cells
 ------------------
 
-The registers take 9.35 mW of the standard cells' 19.3 mW. Summed by register name, the largest items that load
-rarely but see every edge of their domain are the table crossing's pending table (256 registers, 0.276 mW, on the
+On g3 the registers take 9.35 mW of the standard cells' 19.3 mW (9.35 of 18.9 on g4). Summed by register
+name, the largest items that load rarely but see every edge of their domain are the table crossing's pending table (256 registers, 0.276 mW, on the
 ungated clock, loaded only by a commit), the two passes' copies of the table (256 each, 0.234 mW each, loaded once a
 tile), the luma input's bucket heads (576, 0.356 mW) and the tree builder's edge flags (480 each, 0.29 mW each). A
-gate on each group could take back about 1 to 1.5 mW. We left them, since 65.1 mW meets the goal with 9.9 mW to spare
+gate on each group could take back about 1 to 1.5 mW. We left them, since 65.1 mW met the goal with 9.9 mW to spare
 and each gate would need its own enable proof and a new layout. The pass pipelines, which load every cycle with new
 data, hold the rest.
 
@@ -310,13 +341,15 @@ ECO B    e9ac33c5ec02c8488e1d50c3b4378d17c3a9a385ba02717de4530e234fab66bc
 ECO C    527743c936662c6208db9cac6a4a579a1198471a74fc767b797f8e0b26ae0be7
 =======  ================================================================
 
-That rebuild ran on the stages of b03bcde. The later change of 3641528 touches only the gated part of the stage.
+That rebuild ran on the stages of b03bcde. The later change of 3641528 touches only the gated part of the stage, and
+the port buffer stage of 0602c93 runs in the compact derivative's flow only; the release runs compare the MD5 sums of
+all four again (``runs/signoff_final.rst``, section Release 1.4).
 
 What was not done
 -----------------
 
 * No standard-cell gate was added, and no address or write data is held (above).
-* No tap choice that bounds a macro's lead from above; the accumulator's read paths carry 385 hold buffers that the
-  final extraction does not need.
+* No tap choice that bounds a macro's lead from above; the accumulator's read paths carry 306 hold buffers on g4
+  (385 on g3) that the final extraction does not need.
 * The gated copy's monitors run in the simulator of the unit benches, not in sign-off's Verilator.
 * The union-find file's and edge lists' gates were not tried on the reader's own read enable, which is too late.
