@@ -205,8 +205,8 @@ from the review of its power recovery against its budgets and at mode changes.
      - Each gate drives a BUFx12f of its own beside the macro pin, which drives the pin, one gate and buffer for
        each clock of the union-find file. The gates take the tree buffers' LVT.
      - the own gate slew check, which lists every gate, its buffer, its feeders and the macro pin at SS, TT and FF
-       in both modes and fails where a macro pin has no gate or buffer behind it (worst 40.2 ps at SS); the own
-       clock slew check (55.9 ps); sign-off's electrical and clock checks
+       in both modes and fails where a macro pin has no gate or buffer behind it (worst 55.6 ps at SS); the own
+       clock slew check (55.6 ps); sign-off's electrical and clock checks
    * - P2
      - The macro clock lead stops working when the pin hangs on a gate. The stage that takes macro pins off the
        tree looks only at the clock port's net, and a pin balanced behind its gate arrives about 200 ps after its
@@ -216,8 +216,8 @@ from the review of its power recovery against its budgets and at mode changes.
        the macro's earliest driver by 75 ps at SS (aiming 10 ps earlier for routing), else on a macro clock root
        beside the tree's root buffer, with the register tree behind delay buffers until every lead is met (two on
        the compact layout).
-     - the own macro lead check at SS and FF with hold at the macro inputs (smallest lead 71.0 ps at SS against
-       75 less 10 ps, 41.3 ps at FF; hold at the macro inputs +103.9 ps at SS and +23.7 ps at FF); the hold buffer
+     - the own macro lead check at SS and FF with hold at the macro inputs (smallest lead 88.9 ps at SS against
+       75 less 10 ps, 51.5 ps at FF; hold at the macro inputs +107.2 ps at SS and +36.6 ps at FF); the hold buffer
        count by class against release 1.3 in the run record
    * - P3
      - The enable's budget left out the gate's and buffer's delay, and the edge lists' chip enable comes late from
@@ -226,8 +226,8 @@ from the review of its power recovery against its budgets and at mode changes.
      - The budget is the period less the lead, the gate's and buffer's delay, the gate's setup and the
        uncertainty. Every enable comes from registered terms, and the edge lists' gates open on the luma write,
        the walk's read and the reader's ownership of the buffer during Kruskal.
-     - the own gate enable check, the worst enable path of each gate at SS in both modes (worst +160.6 ps in
-       ``func``, at a tree order gate from the walk's queue); sign-off's timing
+     - the own gate enable check, the worst enable path of each gate at SS in both modes (worst +141.0 ps in
+       ``func``, at a tree order gate from the walk's fetch position); sign-off's timing
    * - P4
      - Gating in the shared wrappers would change the released base, whose RTL is frozen, and its ECOs.
      - medium

@@ -287,11 +287,11 @@ REVISION=compact``, with the block's own name, ``tree_aggregator``, inside them.
    * - IR drop inside the block
      - 0.94% on VDD and 0.87% on VSS at TT with the sustained workload (release 1.4's sign-off run)
    * - ``clk`` register mean arrival (own clock check, sign-off's extraction, no driver)
-     - 275.7 ps at SS, 203.1 ps at TT, 163.2 ps at FF
+     - 281.0 ps at SS, 207.4 ps at TT, 167.4 ps at FF
    * - ``clk`` macro clock pins
-     - 75.6 to 140.6 ps before the register mean at SS, 41.4 to 85.7 ps at FF
+     - 85.9 to 148.6 ps before the register mean at SS, 49.5 to 91.7 ps at FF
    * - ``pclk`` register mean arrival
-     - 122.4 ps at SS, 89.5 ps at TT, 71.8 ps at FF
+     - 120.9 ps at SS, 88.6 ps at TT, 71.1 ps at FF
 
 The pins keep their sides but not their positions along the edges:
 
@@ -329,9 +329,9 @@ The pins keep their sides but not their positions along the edges:
 
 Since release 1.4 every macro clock pin of the derivative is gated by its access, and its tree has a macro clock root
 beside the root buffer with the register tree two delay buffers behind it (specification, section Clock tree), so the
-register means are 10 to 16 ps later than in release 1.3 and the pins moved a little along their edges. The figures
-come from the derivative's own checks in the release 1.4 run and its routed DEF (*Power recovery of the compact
-derivative*). The clock figures are the own clock check's register means, which
+register means are 14 to 22 ps later than in release 1.3 and the pins moved a little along their edges. Each input
+port's buffer stands on its pin (specification, section Floorplan, compact derivative). The figures come from the
+derivative's own checks on the layout of 2344c09 and its routed DEF (*Power recovery of the compact derivative*). The clock figures are the own clock check's register means, which
 on the base read 190.6 ps at TT against the 192.1 ps of the table above, so they may differ from the views' figures
 by a few picoseconds. In release 1.3 the derivative's flat views read sign-off's figure at every port and its timing models within 0.34 ps of
 it, none better at hold. In release 1.4 the gated derivative's SS model stopped at its correction, which reached 3.96 ps

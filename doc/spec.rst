@@ -1010,6 +1010,15 @@ group's register beside each of the 24 products, where the base keeps its spare 
 loads onto the clone and removes the group register. The clones keep the register's data, clock leaf and scan
 enable, and join the scan chains at the stitch that follows.
 
+*Port buffers.* Global placement puts each input port's buffer where its loads pull it, and in the gated layout of
+release 1.4 it drew the cost stream's capture registers and their port buffers 65 um into the core, so that two cost
+inputs had 83 and 95 um of wire from pin to first cell. The hand-off timing model lumps a port's wire at its pin and
+then missed the flat timing of those inputs by up to 3.96 ps at SS, beyond the views' 3 ps bound. Before resizing,
+``flow/port_buffers.tcl`` therefore moves each input port's buffer of the derivative onto its pin, and legalization
+puts it in the nearest free site; the wire beyond it is the buffer's to drive. Every input's first cell then lies
+within 36 um of its pin, and the largest correction of a model at a port is 1.3 ps. The base's flow has no such
+stage, so its layout and the ECOs' stay as released.
+
 *Power.* The chip's M8 straps cross the derivative's M7 straps at 372 feed points a rail (476 and 442 in the base),
 the sign-off's sources for static IR drop.
 
@@ -1108,7 +1117,7 @@ tree itself loses the macros' old buffers.
      - Gated macros
    * - Total
      - 85.1 mW
-     - 65.1 mW
+     - 64.7 mW
    * - Macros, Liberty
      - 35.6 mW
      - 15.8 mW
@@ -1123,16 +1132,16 @@ tree itself loses the macros' old buffers.
      - 9.3 mW
    * - Standard cells, combinational
      - 5.6 mW
-     - 6.1 mW
+     - 5.7 mW
    * - Leakage, in the figures above
      - 1.7 mW
      - 1.7 mW
 
-The standard cells stay at 19.3 mW, three quarters of it in the two passes' registers and the clock tree. The
+The standard cells stay at 18.9 to 19.5 mW, three quarters of it in the two passes' registers and the clock tree. The
 macros' address nets switch for 0.05 mW and their write data for at most 0.9 mW, most of it on the result memories'
 256-bit buses, which come from pipeline registers that load every cycle, so neither is held between accesses. The
-figures come from sign-off's power check on release 1.3's compact layout and on the gated layout; the run record
-names the runs.
+figures come from sign-off's power check on release 1.3's compact layout and on the gated layout of release 1.4; the
+run record names the runs.
 
 
 Clock tree
