@@ -387,3 +387,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - die 45,043 (compact); 65.12 mW
+   * - Compact derivative, g3 with the input port buffers on their pins (g4), sign-off checks with --record, own clock, gate, scan and floorplan checks passed, views' largest model correction 1.29 ps (power_recovery.rst)
+     - 2344c09
+     - bench, size, placement, routing, power, slack, constrained, exceptions, electrical, clocks
+     - +49.7
+     - 0
+     - +8.5
+     - not run
+     - not run
+     - die 45,043; 64.75 mW, 1,101 hold buffers
