@@ -307,6 +307,30 @@ gate on each group could take back about 1 to 1.5 mW. We left them, since 65.1 m
 and each gate would need its own enable proof and a new layout. The pass pipelines, which load every cycle with new
 data, hold the rest.
 
+One trial measured what gating the registers' enables would take back. In a clone of 2344c09, the synthesis script
+alone was given ``set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 16``, which put 230 gates on 3,517 register bits
+(enables shared by 16 bits or more; 2,139 bits in smaller sets kept their multiplexers; each gate's test enable on
+``scan_mode``), and the compact flow laid it out with four layout threads instead of eight. Sign-off's power and slack
+checks (``signoff run --only power,slack``) passed on it at 62.344 mW, setup +53.2 ps at SS and hold +8.7 ps at FF.
+Against g4, summed by cell kind from the two runs' ``power/instances.tsv``:
+
+=============================  ========  ===========  ==========
+Cells                          g4 mW     Trial mW     Difference
+=============================  ========  ===========  ==========
+Registers                        9.348       7.523      -1.825
+Other logic and buffers          5.799       4.960      -0.839
+Clock tree buffers (300, 514)    3.601       3.495      -0.106
+Clock gates (19, 249)            0.027       0.205      +0.178
+Hold buffers (938, 3,021)        0.160       0.335      +0.175
+Macros, Liberty                 15.810      15.825      +0.015
+All, with the 30 mW adder       64.745      62.344      -2.401
+=============================  ========  ===========  ==========
+
+The gates take back 2.4 mW, but the layout's hold repair put in three times as many buffers, which we read as skew
+between the gated and the ungated branches of the tree (not traced), and nothing else was run on the trial: no bench, no
+equivalence proof of the gated netlist, no scan, gate enable, clock slew or skew check and no views. It is therefore
+not in release 1.4; a stepping that wants the 2.4 mW would start from it with a bound on the gated branches' skew.
+
 Function
 --------
 
@@ -348,7 +372,8 @@ all four again (``runs/signoff_final.rst``, section Release 1.4).
 What was not done
 -----------------
 
-* No standard-cell gate was added, and no address or write data is held (above).
+* No standard-cell gate was added, and no address or write data is held (above); one trial of inferred register
+  gates measured 2.4 mW less with three times the hold buffers, and was not taken further.
 * No tap choice that bounds a macro's lead from above; the accumulator's read paths carry 306 hold buffers on g4
   (385 on g3) that the final extraction does not need.
 * The gated copy's monitors run in the simulator of the unit benches, not in sign-off's Verilator.
