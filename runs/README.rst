@@ -396,3 +396,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - not run
      - not run
      - die 45,043; 64.75 mW, 1,101 hold buffers
+   * - Compact derivative, trial of inferred register clock gates on g4's flow (230 gates, four layout threads), sign-off's power and slack alone; not released (power_recovery.rst)
+     - 2344c09 with one line more in the synthesis script (in the record)
+     - power, slack
+     - +53.2
+     - 0
+     - +8.7
+     - not run
+     - not run
+     - die 45,043; 62.34 mW, 3,021 hold buffers named as such
