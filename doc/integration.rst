@@ -334,8 +334,9 @@ port's buffer stands on its pin (specification, section Floorplan, compact deriv
 derivative's own checks on the layout of 2344c09 and its routed DEF (*Power recovery of the compact derivative*). The clock figures are the own clock check's register means, which
 on the base read 190.6 ps at TT against the 192.1 ps of the table above, so they may differ from the views' figures
 by a few picoseconds. In release 1.3 the derivative's flat views read sign-off's figure at every port and its timing models within 0.34 ps of
-it, none better at hold. In release 1.4 the gated derivative's SS model stopped at its correction, which reached 3.96 ps
-at ``cost_data[36]`` against the views' 3 ps bound, so no views of the gated derivative are handed off yet.
+it, none better at hold. In release 1.4 the gated derivative's flat views read sign-off's figure at every port and its
+timing models within 0.18 ps of it, none better at hold (release run at 6e63617); a first release run had stopped at
+the SS model's correction of 3.96 ps at ``cost_data[36]``, before the port buffers stood on their pins.
 
 Hand-off views
 ==============

@@ -378,7 +378,7 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - not run
      - not run
      - die 45,043; 65.12 mW, 1,333 hold buffers
-   * - Release 1.4, clean clone, make signoff with release runs: base, ECO A, ECO B, ECO C and the gated compact derivative SIGNOFF PASS and own checks passed; the compact views failed the model correction bound, so make signoff failed (signoff_final.rst)
+   * - Release 1.4 first run, clean clone, make signoff with release runs: base, ECO A, ECO B, ECO C and the gated compact derivative SIGNOFF PASS and own checks passed; the compact views failed the model correction bound, so make signoff failed (signoff_final.rst)
      - d750390
      - sign-off, --release
      - +56.0 (ECO C) to +62.4 (compact)
@@ -405,3 +405,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - not run
      - not run
      - die 45,043; 62.34 mW, 3,021 hold buffers named as such
+   * - Release 1.4, clean clone, make signoff with release runs: all five levels SIGNOFF PASS, every own check and all views passed (signoff_final.rst)
+     - 6e63617
+     - sign-off, --release
+     - +49.7 (compact) to +56.3 (base)
+     - 0
+     - +8.5 (compact) to +9.7
+     - 0
+     - 0
+     - die 45,043 (compact); 64.75 mW

@@ -336,7 +336,8 @@ Function
 
 On the gated copy and layout:
 
-* the bench's twelve runs on the RTL and both netlists, coverage and mutants in the whole sign-off of g2 (coverage 99.9%
+* the bench's twelve runs on the RTL and both netlists, coverage and mutants in the whole sign-off of g2 and again in
+  release 1.4's run on g4 (coverage 99.9%
   and 99.4%, mutants 28 of 30 and 19 of 20, the survivors of release 1.3; two mutants set aside by rule, each changing
   only a RAM's idle pins, unused reads or scan mode);
 * ``make gate-cover``: all twelve runs, with every macro access inside an open gate;

@@ -264,8 +264,8 @@ final DEFs of the clean build have the same MD5 sums as the project's build: bas
 97e46c0b, ECO C 798340dd (all four as in release 1.2) and compact d99eb1df. The excerpts are in
 ``runs/release_1_3/``.
 
-Release 1.4
------------
+Release 1.4, first run
+----------------------
 
 Release 1.4 gates every macro clock pin of the compact derivative by its access (*Power recovery of the compact
 derivative*) and leaves the base and its three ECOs as released. Before the release the derivative's sign-off checks
@@ -337,5 +337,68 @@ every port: flat views +0.00 ps, models -0.30, -0.18 and -0.15 ps at SS, TT and 
 the project's views stays at 3 ps.
 
 The final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
-97e46c0b, ECO C 798340dd (all four as in releases 1.2 and 1.3) and compact 5c3b14f0. The excerpts are in
-``runs/release_1_4/``.
+97e46c0b, ECO C 798340dd (all four as in releases 1.2 and 1.3) and compact 5c3b14f0. The first run's excerpts are in
+the history of ``runs/release_1_4/`` (commits f8f5e69 and e85217c), and its ``make signoff`` summary in
+``runs/release_1_4/first_run_make_signoff.txt``.
+
+Release 1.4
+-----------
+
+The compact layout then gained one stage (0602c93): before resizing, each input port's buffer is moved onto its pin,
+so that the hand-off model's pin wires stay short (layout g4 in the power recovery record; specification section
+Floorplan, compact derivative). On g4 every input's first cell lies within 36 um of its pin, and the largest
+correction of a model at a port fell to 1.29 ps at SS. Sign-off's checks with ``--record`` wrote g4's figures into
+``runs/signoff.csv`` (6e63617). We cloned the repository at 6e63617 into a fresh folder, with an empty ``build/``
+and a fresh HOME, and ran ``make signoff SIGNOFF_ARGS=--release`` as before. ``make ci`` ran on a clean clone of
+c5be4d6 (the same sources, with later records) on CPUs 0 to 6 beside it, with a fresh HOME, and passed its 16 steps
+in 1,768 s.
+
+.. code-block:: text
+
+   signoff: builds took 326 s
+   signoff: own checks of eco_b passed after 647 s
+   signoff: own checks of eco_c passed after 768 s
+   signoff: own checks of base passed after 832 s
+   signoff: own checks of compact passed after 1102 s
+   signoff: own checks of eco_a passed after 1172 s
+   SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: sign-off of base took 2305 s
+   SIGNOFF PASS tree_aggregator-eco_a: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_a took 2300 s
+   signoff: views of base passed after 3005 s
+   SIGNOFF PASS tree_aggregator-eco_b: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_b took 2489 s
+   signoff: views of eco_a passed after 2971 s
+   SIGNOFF PASS tree_aggregator-eco_c: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_c took 2953 s
+   signoff: views of eco_b passed after 3258 s
+   SIGNOFF PASS tree_aggregator_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: sign-off of compact took 2612 s
+   signoff: views of eco_c passed after 2953 s
+   signoff: views of compact passed after 2677 s
+   signoff: sign-off sessions and own checks took 15336 s
+   signoff: every revision passed the sign-off command and the project's own checks
+
+The builds took 326 s and the sign-off sessions and own checks 15,336 s after them; ``make signoff`` ended with every
+level passed. Every release run passed: base 29 checks, ECO A, B and C 31 each, and the compact derivative 30, at
+64.745 mW, setup +49.7 ps at SS, hold +8.5 ps at FF, 0.94% of IR drop on VDD and 0.87% on VSS, coverage 99.9% and
+99.4%, mutants 93.3% and 95%, with its record within 2% of ``runs/signoff.csv``. Every own check passed on all five.
+The views of every level compared with its release run at every port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flat views against sign-off
+     - Timing models against sign-off (SS, TT, FF)
+   * - base, ECO A, ECO B, ECO C
+     - +0.00 ps
+     - +0.18, +0.07, -0.06 ps
+   * - compact
+     - +0.00 ps
+     - -0.18, -0.12, -0.09 ps (``rst_n`` setup), none better at hold; largest correction of a port's arcs 1.22 ps
+       at SS (``disp_data[12]``)
+
+The final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
+97e46c0b and ECO C 798340dd, as in releases 1.2 and 1.3 and the first run, so the port buffer stage leaves them
+alone, and compact 8c7465c1 (g4). The excerpts are in ``runs/release_1_4/``.
