@@ -20,21 +20,21 @@ the same flow with its outline, macro columns, channel widths and spare set as p
 union-find file stands alone against the west edge so that the tree builder has room beside its memories, and the
 rounding register is cloned beside each of the 24 weighted products (`runs/compact_floorplan.rst`). Since release 1.4
 a clock gate in front of every macro clock pin, opened by the macro's access, takes the derivative from 85.1 to
-65.1 mW at TT in the sustained workload, against the 75 mW that the chip gives each of its two blocks. The gating is
+64.7 mW at TT in the sustained workload, against the 75 mW that the chip gives each of its two blocks. The gating is
 the derivative's own patch on ECO C's copy (`eco/compact_power.patch`), and the base and its ECOs rebuild byte for
 byte (`runs/power_recovery.rst`).
 
 ![Routed base (left) and compact derivative (right) at the same scale](runs/layout_base_routed_same_scale.png)
 ![](runs/layout_compact_gated_routed.png)
 
-**Status.** Release 1.4 is not complete. From a clean clone of `d750390`, `make signoff SIGNOFF_ARGS=--release`
-rebuilt all five levels, and the base, ECO A, ECO B, ECO C and the gated compact derivative each passed the release
-run (`--release`, SIGNOFF PASS, the derivative at 65.1 mW) and every own check, and the views of the base and the
-three ECOs passed. The compact derivative's hand-off views failed: its SS timing model needs corrections of 3.04 to
-3.96 ps on `cost_data[35]` and `cost_data[36]`, beyond the views' 3 ps bound, so `make signoff` failed at the end
-(`runs/signoff_final.rst`, section Release 1.4, excerpts in `runs/release_1_4/`). The final DEFs equal those of the
-project's build, and those of the four revisions equal releases 1.2 and 1.3. Release 1.3 (`7386097`, all five
-levels, the derivative ungated at 85.1 mW) is the last complete release. Release 1.2 (`e8f1573`, base and the three ECOs), release 1.1 (`ab501e1`,
+**Status.** Release 1.4 is complete at `6e63617`: from a clean clone with an empty `build/` and a fresh HOME,
+`make signoff SIGNOFF_ARGS=--release` rebuilt all five levels, and the base, ECO A, ECO B, ECO C and the gated
+compact derivative each passed the release run (`--release`, SIGNOFF PASS, the derivative at 64.7 mW), every own
+check and the hand-off views (`runs/signoff_final.rst`, section Release 1.4, excerpts in `runs/release_1_4/`). The
+final DEFs equal those of the project's build, and those of the four revisions equal releases 1.2 and 1.3. A first
+release run at `d750390` had failed the compact views' model correction bound; the compact layout now keeps each
+input port's buffer on its pin (section Release 1.4, first run). Release 1.3 (`7386097`, all five levels, the
+derivative ungated at 85.1 mW), release 1.2 (`e8f1573`, base and the three ECOs), release 1.1 (`ab501e1`,
 base, ECO A and ECO B) and release 1.0 (`ea5abfc`, base and ECO A) stay buildable from their commits. The RTL of the base is frozen at `c358bd6`. The
 base now holds spare cells and was laid out again from that RTL. ECO A is a script on the base's routed database,
 ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60 of the spare cells and adds,
@@ -46,33 +46,33 @@ Figures come from the sign-off runs of the layouts of `ef8cd0f` and `e8f1573`, w
 (`runs/signoff.csv`, run records *Spare cells in the base* and *ECO C layout*), unless the row names another run.
 The base's and ECOs' final DEFs, rebuilt by the flow with the derivative's parameters and its macro clock gates in,
 equal those of release 1.2 byte for byte (run records *Compact floorplan* and *Power recovery of the compact
-derivative*). The compact column comes from its sign-off checks with `--record` on the gated layout of `3641528`
-(`runs/power_recovery.rst`) and from the release 1.4 run's own checks on the same layout.
+derivative*). The compact column comes from the release 1.4 run at `6e63617` (sign-off, own checks and views) on the gated layout
+g4 of `2344c09`, whose final DEF is the one that sign-off's checks with `--record` read (`runs/power_recovery.rst`).
 
 | Target | Specification | Base | ECO A | ECO B | ECO C | Compact |
 |---|---|---|---|---|---|---|
-| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +56.3 ps, hold +9.6 ps | +56.3 ps, +9.6 ps | +56.2 ps, +9.7 ps | +56.0 ps, +9.7 ps | setup +62.4 ps, hold +9.7 ps |
-| APB and scan-shift clocks | 100 MHz | shift setup +649.8 ps | +649.8 ps | +645.4 ps | +645.5 ps | +855.8 ps |
+| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +56.3 ps, hold +9.6 ps | +56.3 ps, +9.6 ps | +56.2 ps, +9.7 ps | +56.0 ps, +9.7 ps | setup +49.7 ps, hold +8.5 ps |
+| APB and scan-shift clocks | 100 MHz | shift setup +649.8 ps | +649.8 ps | +645.4 ps | +645.5 ps | +644.9 ps |
 | Cycles per pixel | 12 | 12 | 12 | 12 | 12 | 12 |
 | Tile latency from the last cost beat | at most 1,088 cycles, fixed | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 |
 | Tree builder worst case (B_MAX) | stated in the specification | 2,558 cycles | 2,558 | 2,558 | 2,558 | 2,558 |
 | Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% | 0.94% from 372 feed points a rail (1.75% in release 1.3) |
-| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 64.2 ps at SS | 64.2 ps | 64.2 ps | 64.2 ps | 55.9 ps at SS |
-| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 26.4 ps at SS | 26.4 ps | 27.8 ps | 27.9 ps | 27.6 ps at SS |
-| SLVT share | at most 32% of cells | 3.33% | 3.33% | 3.33% | 3.33% | 3.69% |
+| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 64.2 ps at SS | 64.2 ps | 64.2 ps | 64.2 ps | 55.6 ps at SS |
+| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 26.4 ps at SS | 26.4 ps | 27.8 ps | 27.9 ps | 22.7 ps at SS |
+| SLVT share | at most 32% of cells | 3.33% | 3.33% | 3.33% | 3.33% | 3.55% |
 | Outline | near 2.5:1, 47% at the start; at most 53,062 um2 | 364.608 x 145.530 um (53,061 um2), 47% placed | unchanged | unchanged | unchanged | 335.664 x 134.190 um (45,043 um2, at most 45,100), 55.7% at the start |
-| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,544, of them 740 spares (46,804 without) | 47,544 | 47,629 | 47,629 | 48,318, of them 692 spares, 24 rounding clones and 14 macro clock gates |
+| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,544, of them 740 spares (46,804 without) | 47,544 | 47,629 | 47,629 | 47,849, of them 692 spares, 24 rounding clones and 14 macro clock gates |
 | Spare cells | metal-only changes after tape-out | 740 (1.6%), 60 flops on `clk`, 8 on `pclk` | 740 | 740 | 680 left, 60 used | 692 (1.4%), 36 on `clk`, 8 on `pclk` |
 | ECO instances added, resized and moved | at most 600 each | | 29 (29 tie cells swapped) | 89 (85 added, 3 resized, 1 moved) | 0 (wiring only) | (laid out from synthesis) |
 | Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (29 replaced tie cells excepted); grid | same, 15 new flops on existing leaves, 1 chain end moved | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
 | Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) | all, a new layout |
-| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | failed in release 1.4: SS model corrections up to 3.96 ps, beyond the 3 ps bound (release 1.3: flat 0.00 ps, models within 0.34 ps) |
+| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold (release 1.4 run) (release 1.4's first run failed the 3 ps correction bound) |
 | Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
 | Mutants, all and control | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% |
 | Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
-| Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.3 mW at TT (estimate) | 85.3 mW | 85.1 mW | 85.1 mW | 65.1 mW (85.1 mW in release 1.3) |
-| Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +160.6 ps at SS, smallest lead 71.0 ps at SS, gate slew 40.2 ps |
-| Release run (`--release`), release 1.4 at `d750390` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS (views failed, above) |
+| Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.3 mW at TT (estimate) | 85.3 mW | 85.1 mW | 85.1 mW | 64.7 mW, release 1.4 run at `6e63617` (85.1 mW, sign-off's power check on release 1.3's layout, `a0299f0`) |
+| Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +141.0 ps at SS, smallest lead 88.9 ps at SS, gate slew 55.6 ps |
+| Release run (`--release`), release 1.4 at `6e63617` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
 
 Figures that involve the SRAMs rest on their typical-only timing views with a 10% derate, and are estimates.
 
@@ -179,33 +179,28 @@ Closed:
   sign-off fault; the base still to 47 +/- 1.5%. Whole sign-off SIGNOFF PASS and every own check passed
   (`runs/compact_floorplan.rst`). The sign-off configuration shares modes, scan, crossings and macro models with the
   base through `signoff/common.toml`.
-- Power recovery of the compact derivative: 65.1 mW at TT in the sustained workload against 75 mW (85.1 mW in
-  release 1.3). Every macro clock pin has a clock gate behind the memory wrapper's gate cell, opened by the macro's
+- Power recovery of the compact derivative (release 1.4): 64.7 mW at TT in the sustained workload against 75 mW
+  (85.1 mW in release 1.3). Every macro clock pin has a clock gate behind the memory wrapper's gate cell, opened by the macro's
   registered chip enable, or for the edge lists by the luma write, the walk's read and Kruskal's ownership, and held
   open in reset and scan. Each gate drives a buffer of its own beside the pin and hangs on a tap, or on a macro clock
   root with the register tree behind two delay buffers, so that every macro pin still leads its drivers (smallest
-  71.0 ps at SS). The macros' Liberty power fell from 35.6 to 15.8 mW, as their measured duty predicted; the standard
-  cells stayed at 19.3 mW. Own checks cover every gate's slew, each macro's lead and input hold, each gate's enable
+  88.9 ps at SS). Each input port's buffer stands on its pin, which keeps the hand-off model's corrections within
+  1.3 ps. The macros' Liberty power fell from 35.6 to 15.8 mW, as their measured duty predicted; the standard
+  cells stayed at 18.9 mW. The hold buffers number 1,101 against release 1.3's 1,041. Own checks cover every gate's slew, each macro's lead and input hold, each gate's enable
   path and every access behind an open gate, and the equivalence proofs cover the gated netlist against ECO C's RTL
   except what the tools notes list. Review rows P1 to P4; specification section Power
   (`runs/power_recovery.rst`).
 
 Open:
-- Release 1.4: the compact derivative's hand-off views fail the model correction bound. The layout tool's SS model of
-  the gated layout misses the flat timing of `cost_data[35]` and `cost_data[36]` by 3.04 to 3.96 ps, more than the
-  3 ps that the views allow a port's correction, which is meant for the wire that a Liberty cell cannot hold
-  between a pin and its loads. The first cells of those two inputs (an input buffer and a hold buffer) stand at
-  x = 65.1 um, about 90 um of wire from their pins on the west edge, where release 1.3 had them at about 32 um. The
-  layout was not changed and the release was not run again. With the bound raised to 5 ps, as a diagnostic only, the
-  gated derivative's views read sign-off's figure at every port (flat 0.00 ps, models within 0.30 ps, none better at
-  hold).
-- The compact derivative's standard cells were not gated further: the table crossing's pending table, the passes'
-  table copies, the luma input's bucket heads and the tree builder's edge flags load rarely and could give back about
-  1 to 1.5 mW (`runs/power_recovery.rst`, section The standard cells).
-- The compact derivative has 1,333 hold buffers against release 1.3's 1,041. The accumulator's gate leads its
-  drivers by about 155 ps at SS, since the tap choice bounds the lead only from below, and the layout's repair put 385
-  buffers on its read paths that the final extraction does not need. One macro's lead at SS is 71.0 ps, within the
-  own check's 10 ps tolerance of 75 ps.
+- The compact derivative's standard cells were not gated further. The table crossing's pending table, the passes'
+  table copies, the luma input's bucket heads and the tree builder's edge flags load rarely. A trial of the
+  synthesis tool's inferred register gates (230 gates on 3,517 bits) measured 62.3 mW, 2.4 mW less, but tripled the
+  hold buffers, and had no bench, equivalence, scan, clock or views check; it is not released
+  (`runs/power_recovery.rst`, section The standard cells). Address and write data are not held (at most 0.9 mW).
+- The accumulator macro's gate leads its drivers by far more than it needs, since the tap choice bounds the lead
+  only from below, and the layout's repair put 306 hold buffers on its read paths that the final extraction does not
+  need (1,101 in all, against release 1.3's 1,041). The own lead check's 10 ps tolerance below 75 ps is a judgement;
+  the smallest lead of release 1.4 is 88.9 ps at SS.
 - The compact equivalence proofs leave out the edge lists' reads behind their gates (the gate cover simulation
   covers them), the macros' own behaviour on an edge without access, glitches and gate timing, shift mode, and the
   routed netlist (`tools/README.rst`).
