@@ -45,7 +45,7 @@ from the review of its power recovery against its budgets and at mode changes.
        in, 2,560 cycles late on every tile. A luma source that stalls with the cost stream then gives 22 cycles per
        pixel and 52 ms a frame.
      - high
-     - The budget is counted from the last luma beat. The interface states the luma lead rule, B_MAX - 511 cycles
+     - The budget is counted from the last luma beat. The interface states the luma lead rule, B_MAX - 510 cycles
        between a tile's last luma beat and its first cost beat, and ``luma_ready`` is high whenever an edge list
        buffer is free.
      - workload, with luma at the slowest pacing that the rule allows, holding 12 cycles per pixel; slow_luma, which

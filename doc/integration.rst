@@ -25,6 +25,8 @@ Clocks
      - 100 MHz (10 ns)
      - APB port; asynchronous to ``clk``; 100 MHz from the tester in scan shift
 
+``pclk`` may stop between APB accesses, and the streams run on meanwhile.
+
 The block is timed with 35 ps of setup and 8 ps of hold uncertainty on both clocks, setup at SS (0.63 V, 100 C) and
 hold at SS and FF. Port budgets count from the mean arrival of the clock at the block's registers.
 
@@ -113,14 +115,15 @@ Resets
 ======
 
 Both resets are active low and asserted asynchronously. Each is released inside the block through its own reset
-synchronizer, so the chip may release them at any time. The minimum low time of each, with both clocks running, is
-given in *Tree aggregator specification*, section Resets, under Minimum lengths, and what the ports do during and
-after each reset in *Tree aggregator interface*, section Resets.
+synchronizer, so the chip may release each at any time once it has been low for its minimum length. The minimum low
+time of each, with both clocks running, is given in *Tree aggregator specification*, section Resets, under Minimum
+lengths, and what the ports do during and after each reset in *Tree aggregator interface*, section Resets.
 
-At power-up both resets must be applied. Afterwards either may be applied alone. A core reset discards the tiles in
-flight, so the sources of both streams must restart at the first beat of a tile. It also returns the core to the
-reset similarity table, so software commits its table again once the core reset has ended. An APB reset alone leaves
-the streams undisturbed.
+At power-up both resets must be applied, and each must fall before the other rises. A domain that has never been
+reset sends random values across its crossings, and no logic can tell it from a working one. Afterwards either reset
+may be applied alone. A core reset discards the tiles in flight, so the sources of both streams must restart at the
+first beat of a tile. It also returns the core to the reset similarity table, so software commits its table again
+once the core reset has ended. An APB reset alone leaves the streams undisturbed.
 
 
 Streams

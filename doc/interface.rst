@@ -206,20 +206,23 @@ A beat is accepted in a cycle in which both ``cost_valid`` and ``cost_ready`` ar
 cycle when the stream keeps pace. ``cost_ready`` is 0 only in these cases:
 
 - during a core reset and for at most 8 cycles after ``rst_n`` rises,
-- for one cycle when the last beat of a pair (beat 511 of the pair) is offered in the wrong phase, as described next,
-- for the last beat of a pair while both raw cost buffers are full, until the upward pass has finished its slot of
-  512 cycles, which holds the stream back only after a tree was late.
+- in each cycle of the wrong phase while the next beat is the last beat of a pair (beat 511 of the pair), whether or
+  not it is offered, as described next,
+- while the next beat is the last beat of a pair (beat 511 of the pair), whether or not it is offered, and both raw
+  cost buffers are full, until the upward pass has finished its slot of 512 cycles, which holds the stream back only
+  after a tree was late.
 
 The source must hold a refused beat with ``cost_valid`` at 1 and unchanged data, as for any valid and ready stream.
 
 Phase rule
 ----------
 
-The core keeps a free-running phase bit and accepts the last beat of each pair in one phase only. When that beat is
-offered in the other phase, ``cost_ready`` is 0 for that one cycle, and the beat is accepted in the next cycle if it
-is still offered. The phase cannot be seen from outside, so a source must always allow for this single cycle. A stream
-without gaps is refused at most once after a reset, and then never again. A gap of an odd number of cycles costs one
-more cycle at the end of its pair. No other beat is refused because of the phase.
+The core keeps a free-running phase bit and accepts the last beat of each pair in one phase only. While the next beat
+is that beat, ``cost_ready`` is 0 in every cycle of the other phase, whether or not the beat is offered, so a beat
+offered in the other phase is accepted in the next cycle if it is still offered. The phase cannot be seen from
+outside, so a source must always allow for this single cycle. A stream without gaps is refused at most once after a
+reset, and then never again. A gap of an odd number of cycles costs one more cycle at the end of its pair. No other
+beat is refused because of the phase.
 
 
 Luma stream
@@ -243,13 +246,16 @@ has not yet built into trees, and ``luma_ready`` stays 0 while both edge list bu
 Luma lead rule
 --------------
 
-The tree of a tile must be finished when the sequencer decides to start the tile's first pair, which is the cycle of
-that pair's last cost beat, 511 cycles after the tile's first cost beat at full rate. A source meets this when the last
-luma beat of tile n is accepted at least B_MAX - 511 = 2,047 cycles before the first cost beat of tile n. B_MAX = 2,558 cycles is the builder's worst case
-from a tile's last luma beat to its finished tree, derived in the specification, section Tree builder, under Worst
-case. With the cost stream at full rate, the rule asks that each tile's luma be complete within 3,583 - B_MAX = 1,025
-cycles after the first cost beat of the previous tile, and an edge list buffer is always free by then. The first tile
-after a reset needs its luma the same 2,047 cycles ahead of its costs.
+The sequencer decides to start a tile's first pair in the cycle of that pair's last cost beat, 511 cycles after the
+tile's first cost beat at full rate, so the tree must be finished at an edge before the one that accepts pair 0's last
+cost beat. A source meets this when the last luma beat of tile n is accepted at least B_MAX - 510 = 2,048 cycles
+before the first cost beat of tile n. B_MAX = 2,558 cycles is the builder's worst case from a tile's last luma beat to
+its finished tree, derived in the specification, section Tree builder, under Worst case. For example, with the last
+luma beat at edge L and the first cost beat at edge L + 2,048, a worst-case tree is finished at edge L + 2,558, one
+edge before pair 0's last beat is accepted at L + 2,559. With the cost stream at full rate, the rule asks that each
+tile's luma be complete within 3,582 - B_MAX = 1,024 cycles after the first cost beat of the previous tile, and an
+edge list buffer is always free by then. The first tile after a reset needs its luma the same 2,048 cycles ahead of
+its costs.
 
 Luma that comes later is still correct. The upward pass then waits for the tree, the cost stream runs on into the free
 raw cost buffer, and ``cost_ready`` falls once both raw cost buffers are full. The latency counted from the last cost
@@ -446,8 +452,8 @@ For a commit whose write completes at time c, a tile whose tree is ready in time
 of its pair 0 is accepted more than 20 ``clk`` cycles after c, and the old table if that beat is accepted more than 20
 cycles before c. Within 20 cycles either table may be used, but never a mix of the two. The window holds because the
 upward pass takes its table three cycles after that beat, and a committed table reaches the pending table within 6
-``clk`` cycles of c. When a tree is late, the tile takes its table when the tree is ready,
-which is later, so it may use the new table even though its beat came before the commit.
+``clk`` cycles of c. When a tree is late, the same rule holds with the edge at which its tree is finished in place
+of that beat.
 
 
 Rounding
@@ -569,8 +575,8 @@ Resets
        No saturation counts from the reset until the passes take a node again.
    * - ``presetn`` alone
      - SATURATION and the clear request return to 0, and the core keeps its flags. A flag still held sets the bit
-       again at the end of the first cycle after the APB side has left reset, unless a handshake is still finishing,
-       so a read whose setup phase is that first cycle returns 0 and a later read returns 1. A handshake cut short by the reset
+       again at the fourth ``pclk`` edge after ``presetn`` rises, unless a handshake is still finishing, so a read
+       that completes at the fifth edge returns 0 and a later read returns 1. A handshake cut short by the reset
        has reached the core, because the request stays up for at least two ``pclk`` cycles, and SATURATION is not
        set until its acknowledge has fallen.
    * - both
@@ -602,17 +608,18 @@ The table gives the outcome wherever two requests meet on one register, table or
        reset ends is carried out then. A commit that had finished before the reset is lost, so software commits again
        after a core reset.
    * - APB reset during a commit
-     - COMMIT_BUSY clears and the SIM_TABLE registers return to the reset table. The core's pending table holds either
-       the table before the commit or the committed one, never a mix. In the ECO C revision the pending rounding
-       holds the rounding before the commit or the committed one, or 1 when the reset reaches ROUNDING before the
-       core has taken the commit (which needs the core in reset or ``clk`` stopped), because ROUNDING has a reset
-       and the held table has none.
+     - The SIM_TABLE registers return to the reset table, and COMMIT_BUSY clears while ``clk`` runs. With ``clk``
+       stopped, COMMIT_BUSY may read 1 again after the reset until ``clk`` runs and the core has ended the handshake,
+       and a COMMIT write waits meanwhile. The core's pending table holds either the table before the commit or the
+       committed one, never a mix. In the ECO C revision the pending rounding holds the rounding before the commit or
+       the committed one, or 1 when the reset reaches ROUNDING before the core has taken the commit (which needs the
+       core in reset or ``clk`` stopped), because ROUNDING has a reset and the held table has none.
    * - Write to CONTROL with COMMIT at 0 (ECO C)
      - Completes without error and changes nothing, ROUNDING included.
    * - COMMIT write while COMMIT_BUSY is 1 (ECO C)
      - ROUNDING keeps its value while the write waits, and takes bit 1 of the write's data when it completes.
    * - Commit of a new rounding between two tiles that run back to back (ECO C)
-     - The last pair of the earlier tile can use the new rounding for its last nodes, as given under "Rounding".
+     - Each tile uses the rounding of the commit whose table it uses, in every product, as given under "Rounding".
    * - Commit while a tile is between the starts of its upward and downward passes
      - No effect on that tile, because its downward pass copies the upward pass's table and not the pending one. The
        next tile uses the new table.
@@ -652,9 +659,10 @@ The table gives the outcome wherever two requests meet on one register, table or
      - As given under "Saturation status", section Resets.
    * - Stream beat offered in the first cycle after ``rst_n`` rises
      - Either refused or accepted correctly as beat 0 of a tile.
-   * - APB access that starts during or just after an APB reset
-     - Waits with ``apb_pready`` at 0 until the APB side has left reset, at most three ``pclk`` cycles after
-       ``presetn`` rises, then completes normally.
+   * - APB access under way when ``presetn`` falls, or that starts during or just after an APB reset
+     - Waits with ``apb_pready`` at 0 and completes at the fifth ``pclk`` edge after ``presetn`` rises. It completes
+       as an access that starts after the reset would, so a COMMIT write that was waiting for COMMIT_BUSY completes
+       without error.
    * - APB accesses while the core is in reset
      - Complete normally. CORE_BUSY reads 0 and COMMIT_BUSY as given above.
    * - Core reset during a burst
@@ -696,9 +704,9 @@ of the specification.
      - After ``presetn`` rises
    * - ``apb_pready``
      - 0 at once, so no access completes
-     - 1 in access cycles once the APB side has left reset
+     - 1 in access cycles from the fourth ``pclk`` edge after ``presetn`` rises
    * - ``apb_pslverr``, ``apb_prdata``
-     - 0
+     - 0 from the second ``pclk`` edge after ``presetn`` falls
      - as given under "APB registers"
    * - stream ports
      - unaffected

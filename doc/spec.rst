@@ -404,9 +404,9 @@ from the last luma beat of a tile to its finished tree when the builder is idle 
 builder's own description below, together with a tile that reaches it. The tree edge flags are kept twice, so the walk
 of one tile overlaps Kruskal of the next, and the builder needs less than P cycles per tile.
 
-The upward pass needs the tree in the cycle of the last cost beat of the tile's first pair, 511 cycles after its
-first cost beat, because the sequencer decides the pass's start in that cycle. A tile's last luma beat must therefore
-come at least B_MAX - 511 cycles before its first cost beat. The
+The sequencer decides the start of a tile's first pair in the cycle of that pair's last cost beat, 511 cycles after
+the tile's first cost beat at full rate, so the tree must be finished at an edge before the one that accepts that
+beat. A tile's last luma beat must therefore come at least B_MAX - 510 cycles before its first cost beat. The
 interface states this as the luma lead rule. A source that is later stalls the cost stream but never changes the
 latency.
 

@@ -216,7 +216,8 @@ Timing
 ~~~~~~
 
 All figures count clock edges from the edge that takes the tile's last luma beat, with the builder idle at that edge
-and the tile's tree order buffer free when Kruskal's algorithm finishes.
+and the tile's tree order buffer free when Kruskal's algorithm finishes. At the ports this holds when the previous
+tile's tree has finished by the last luma beat and the burst of the tile two before has started by then.
 
 .. list-table::
    :header-rows: 1
@@ -273,7 +274,7 @@ and accepted as the 255th edge. Only the left edge of pixel 255, inside a word, 
 (``make unit-tree-builder``) builds this tile and measures 2,558 cycles.
 
 A tile's tree is therefore finished at most 2,558 cycles after its last luma beat when the builder is idle at that
-beat, and the luma lead rule asks for the last beat of tile n at least B_MAX - 511 = 2,047 cycles before its first
+beat, and the luma lead rule asks for the last beat of tile n at least B_MAX - 510 = 2,048 cycles before its first
 cost beat.
 
 Buffers and throughput
