@@ -163,8 +163,9 @@ from the review of its power recovery against its budgets and at mode changes.
      - ROUNDING resets on presetn and feeds the crossing directly, so an APB reset that lands before the core has
        taken a commit gives the core 1 in place of the committed value. The held table has no reset for this reason.
      - low
-     - None: at the block's clocks it needs the core in reset or clk stopped while the commit crosses. The
-       specification, section Crossing recovery, states it.
+     - None: the request is held at 0 towards the core from the fall of presetn, so it needs clk stopped between
+       the core's synchronizer taking the request and the core's copy. The specification, section Crossing
+       recovery, states it.
      - not tested
    * - G1
      - The compact outline's 129.87 um core leaves only 15.5 um over column 1, the stack of both edge lists and the

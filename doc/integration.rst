@@ -123,7 +123,14 @@ At power-up both resets must be applied, and each must fall before the other ris
 reset sends random values across its crossings, and no logic can tell it from a working one. Afterwards either reset
 may be applied alone. A core reset discards the tiles in flight, so the sources of both streams must restart at the
 first beat of a tile. It also returns the core to the reset similarity table, so software commits its table again
-once the core reset has ended. An APB reset alone leaves the streams undisturbed.
+once the core reset has ended. An APB reset alone leaves the streams undisturbed, but a commit that it meets may not
+reach the core, and the SIM_TABLE registers return to the reset table, so software writes and commits its table again
+after an APB reset that may have met a commit.
+
+Each side's handshake signals into the other domain are held at 0 from the moment its reset pin falls, so neither
+side acts on what the other held before that reset took effect. With both resets at their minimum lengths, falling at
+the same instant or overlapping in either order, the block therefore comes up in its reset state from any power-up
+state.
 
 
 Streams

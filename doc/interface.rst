@@ -414,6 +414,13 @@ Fields
 
 TREE_CYCLES is updated within 4 ``pclk`` cycles after each tree finishes, with both fields from the same tree.
 
+While ``pclk`` is stopped TREE_CYCLES waits. When ``pclk`` runs again it takes the value of the latest tree within 4
+``pclk`` cycles, with one exception. If ``pclk`` stopped before the third ``pclk`` edge after an update of
+TREE_CYCLES, the trees that finished while it was stopped never show, and TREE_CYCLES next changes with the first
+tree that finishes at least three ``pclk`` cycles after ``pclk`` has started again. A tree that finishes within about
+one ``clk`` cycle of the edge at which TREE_CYCLES takes the latest value after a stop can give a word whose bits come
+from two trees.
+
 Errors
 ------
 
@@ -495,13 +502,15 @@ Resets
      - ROUNDING and the rounding of tiles
    * - ``presetn`` alone
      - ROUNDING returns to 1, and CONTROL reads 0x00000002. The core keeps its pending rounding and the copies of
-       both passes, as it keeps its tables, so tiles keep the rounding last committed until the next commit.
+       both passes, as it keeps its tables, so tiles keep the rounding last committed until the next commit. A commit
+       that the reset meets is given under "Where requests meet", APB reset during a commit.
    * - ``rst_n`` alone
      - The pending rounding and the copies of both passes return to 1 with the tables, so tiles round to nearest
        until the next commit, even though CONTROL still reads the value last committed. A commit after the reset
        applies it again.
    * - both
-     - ROUNDING and every copy in the core return to 1.
+     - ROUNDING and every copy in the core return to 1, from any state, when the resets fall at the same instant or
+       overlap in either order.
 
 
 Saturation status
@@ -570,9 +579,10 @@ Resets
    * - Reset
      - SATURATION and the clear
    * - ``rst_n`` alone
-     - Both flags clear. SATURATION keeps its value, and a read in the first cycle after the reset returns it. A
-       handshake in progress finishes normally, because its synchronizers have no reset and ``clk`` keeps running.
-       No saturation counts from the reset until the passes take a node again.
+     - Both flags clear, and they cross to the APB side as 0 from the moment ``rst_n`` falls. SATURATION keeps its
+       value, and a read in the first cycle after the reset returns it. A handshake in progress finishes normally,
+       because its synchronizers have no reset and ``clk`` keeps running. No saturation counts from the reset until
+       the passes take a node again.
    * - ``presetn`` alone
      - SATURATION and the clear request return to 0, and the core keeps its flags. A flag still held sets the bit
        again at the fourth ``pclk`` edge after ``presetn`` rises, unless a handshake is still finishing, so a read
@@ -580,7 +590,8 @@ Resets
        has reached the core, because the request stays up for at least two ``pclk`` cycles, and SATURATION is not
        set until its acknowledge has fallen.
    * - both
-     - SATURATION, the request and both flags return to 0.
+     - SATURATION, the request and both flags return to 0, from any state, when the resets fall at the same instant
+       or overlap in either order.
 
 
 Where requests meet
@@ -605,15 +616,21 @@ The table gives the outcome wherever two requests meet on one register, table or
        second COMMIT write meanwhile waits on the bus for as long.
    * - Core reset during or after a commit
      - The core's pending table returns to the reset table. A commit whose request is still raised when the core
-       reset ends is carried out then. A commit that had finished before the reset is lost, so software commits again
-       after a core reset.
+       reset ends is carried out then. The acknowledge crosses to the APB side as 0 from the moment ``rst_n`` falls,
+       so the request stays raised unless the APB side had already taken the acknowledge. Any other commit is lost, so
+       software commits again after a core reset.
    * - APB reset during a commit
-     - The SIM_TABLE registers return to the reset table, and COMMIT_BUSY clears while ``clk`` runs. With ``clk``
-       stopped, COMMIT_BUSY may read 1 again after the reset until ``clk`` runs and the core has ended the handshake,
-       and a COMMIT write waits meanwhile. The core's pending table holds either the table before the commit or the
-       committed one, never a mix. In the ECO C revision the pending rounding holds the rounding before the commit or
-       the committed one, or 1 when the reset reaches ROUNDING before the core has taken the commit (which needs the
-       core in reset or ``clk`` stopped), because ROUNDING has a reset and the held table has none.
+     - The request crosses to the core as 0 from the moment ``presetn`` falls. A core whose synchronizer has already
+       taken it copies the table at the third ``clk`` edge after that at the latest and keeps it, so the core's
+       pending table holds either the table before the commit or the committed one, never a mix. A commit that the
+       core has not seen is lost, and software commits again after the reset. The SIM_TABLE registers return to the
+       reset table, and COMMIT_BUSY clears while ``clk`` runs. With ``clk`` stopped, COMMIT_BUSY may read 1 again
+       after the reset until ``clk`` runs and the core has ended the handshake, and a COMMIT write waits meanwhile.
+       In the ECO C revision the pending rounding holds the rounding before the commit or the committed one. It
+       holds 1 with the committed table only when ``clk`` stops after the core's synchronizer has taken the request
+       and before the core's copy, and runs again only after ROUNDING has returned to 1 at the second ``pclk`` edge
+       after ``presetn`` falls, because ROUNDING has a reset and the held table has none. A copy that meets that edge
+       settles to 0 or 1.
    * - Write to CONTROL with COMMIT at 0 (ECO C)
      - Completes without error and changes nothing, ROUNDING included.
    * - COMMIT write while COMMIT_BUSY is 1 (ECO C)
@@ -628,10 +645,17 @@ The table gives the outcome wherever two requests meet on one register, table or
    * - Read of STATUS while a bit changes
      - Each bit reads either its old or its new value. COMMIT_BUSY and CORE_BUSY are sampled independently.
    * - Read of TREE_CYCLES while a new tree's value arrives
-     - Either the old or the new value, both fields from the same tree.
-   * - Core reset within one ``pclk`` cycle and two ``clk`` cycles after a tree finishes
-     - TREE_CYCLES may keep its old value instead of taking that tree's, because the reset can clear the toggle flag
-       before the APB side has seen it change. A tree that had not finished when ``rst_n`` fell never shows.
+     - Either the old or the new value, both fields from the same tree, except after ``pclk`` has stopped, as given
+       under "Fields".
+   * - Core reset within about one ``pclk`` cycle after a tree finishes
+     - TREE_CYCLES keeps its old value when ``rst_n`` falls before the APB side's synchronizer has taken that tree's
+       request, because the request crosses as 0 from the moment ``rst_n`` falls and only its rise is captured.
+       Otherwise TREE_CYCLES takes that tree's value. A tree that had not finished when ``rst_n`` fell never shows,
+       and a core reset never changes TREE_CYCLES by itself.
+   * - Tree that finishes during an APB reset
+     - TREE_CYCLES reads 0 after the reset until the next tree finishes, whatever core resets follow, unless the
+       tree's synchronized request rises no earlier than the third ``pclk`` edge after ``presetn`` rises. It then
+       takes that tree's value.
    * - Last cost beat of a pair offered in the wrong phase
      - Refused for one cycle and accepted in the next, as given under "Phase rule".
    * - Last beat of a pair offered before the previous pair's upward pass has had its slot of 512 cycles
@@ -712,7 +736,8 @@ of the specification.
      - unaffected
      - unaffected
 
-When both resets are applied together, every register returns to its reset value and both sides behave as above.
+When both resets are applied, falling at the same instant or overlapping in either order, every register returns to
+its reset value from any state, and both sides behave as above.
 After a core reset both input streams restart at the first beat of a tile. The tile that was in flight is lost, and
 any luma or costs that the source had sent for it must be sent again.
 

@@ -639,7 +639,9 @@ with an asynchronous reset. The core's synchronized reset may be pipelined on it
 A gated flip-flop with a synchronous reset sees no edge while its gate is closed, and the idle sequencer closes every
 gate. Each clock gate is therefore held open while its domain's reset is asserted. ``cost_ready`` and ``luma_ready``
 fall with the asynchronous reset itself, because a ready taken straight from a synchronously reset flip-flop would
-still accept one beat after the reset asserts. ``apb_pready`` is held low during an APB reset in the same way.
+still accept one beat after the reset asserts. ``apb_pready`` is held low during an APB reset in the same way. The
+outputs of the two reset synchronizers also hold at 0 every handshake signal that leaves their domain, as given under
+Crossing recovery.
 
 Minimum lengths
 ---------------
@@ -649,7 +651,8 @@ clocks running. In the core the reset has to pass the pipeline of the synchroniz
 latches follow their enable only while the clock is low, and then reach every gated flip-flop on one more edge. The
 depth of the reset pipeline plus these two cycles must not exceed 16. In the APB domain the two-flop synchronizer
 releases last, and the acknowledge of a table commit that was in flight must return to 0 through its own synchronizer
-(about one core cycle to see the request fall, then two ``pclk`` edges), which fits within four cycles.
+(the core drops it within four core cycles of the fall of ``presetn``, and the APB side sees that two ``pclk`` edges
+later), which fits within four cycles.
 
 What each reset does
 --------------------
@@ -663,38 +666,76 @@ What each reset does
    * - ``rst_n`` alone
      - Every tile in flight is discarded and every buffer toggle returns to buffer 0. The pending, upward and downward
        tables return to the reset table, and in the ECO C revision the pending, upward and downward rounding return
-       to 1. The APB registers keep their values, and so does TREE_CYCLES, until the next tree finishes. A commit
-       whose request is still raised when the core reset ends is carried out then. The streams restart at the first
-       beat of a tile.
+       to 1. From the moment ``rst_n`` falls the table acknowledge, the tree request and, in the ECO B revision, the
+       saturation flags cross to the APB side as 0. The APB registers keep their values, and so does TREE_CYCLES,
+       until the next tree finishes. A commit whose request is still raised when the core reset ends is carried out
+       then, and any other commit is lost. The streams restart at the first beat of a tile.
    * - ``presetn`` alone
-     - The APB registers return to their reset values and COMMIT_BUSY clears. The core keeps its pending table, which
-       holds either the table before an interrupted commit or the committed one, never a mix. In the ECO C revision
-       ROUNDING returns to 1 and the core keeps its pending rounding. The streams are not disturbed.
+     - The APB registers return to their reset values, TREE_CYCLES to 0, and COMMIT_BUSY clears while ``clk`` runs.
+       From the moment ``presetn`` falls the table request crosses to the core as 0, so the core takes an interrupted
+       commit only if its synchronizer has already taken the request. The core keeps its pending table, which holds
+       either the table before the commit or the committed one, never a mix. In the ECO C revision ROUNDING returns
+       to 1 and the core keeps its pending rounding, which holds the rounding before the commit or the committed one
+       except with ``clk`` stopped, as given under Crossing recovery. The streams are not disturbed.
    * - both
-     - Everything returns to its reset value.
+     - Everything returns to its reset value, from any state, when the two resets fall at the same instant or
+       overlap in either order, each at least at its minimum length.
 
 Crossing recovery
 -----------------
 
-A crossing must recover when only one of its sides is reset. Two rules make that work. First, held data on the
-sending side of a crossing (the held table, the held TREE_CYCLES value) has no reset, so it never changes while the
-other side may still be copying it. Second, the receiving side of a toggle crossing takes the synchronized flag as its
-reference while its own domain is in reset, so the end of a reset never looks like a toggle.
+A crossing must recover when only one of its sides is reset, and from any state when both are. Two rules make that
+work. First, held data on the sending side of a crossing (the held table and the held tree word ``tree_status``) has
+no reset, so it never changes while the other side may still be copying it. Second, every handshake signal that
+leaves a domain is ANDed with the inverse of that domain's reset synchronizer output (``reset_active_async`` in the
+core, ``apb_reset_active_async`` on the APB side). It therefore crosses as 0 from the moment the reset pin falls, and
+not only from the second edge after, when the synchronous reset reaches the register that drives it. These signals
+are the table request, the table acknowledge, the tree request and, in the ECO B revision, the two saturation flags.
+The receiving side acts only on a signal at 1, so a reset can only lower what the other side sees, and neither side
+acts on what the other held before its own reset took effect.
 
-For the table commit, a core reset clears the core side of the four-phase handshake. If the APB side still holds the
-request high, the core side sees it once its reset ends, copies the held table and acknowledges. If the APB side had
-already dropped the request, it sees the acknowledge low and finishes. An APB reset drops the request. A core side that
-has already seen the request copies the held table, which is still stable, and the handshake then returns to idle.
+For the table commit, a core reset clears the core side of the four-phase handshake. The acknowledge crosses as 0
+during the core reset, so the APB side keeps its request up unless its synchronizer had already taken the acknowledge
+before ``rst_n`` fell. If the request is still up when the core reset ends, the core side sees it, copies the held
+table and acknowledges. If the APB side had already dropped the request, it sees the acknowledge fall and finishes,
+and that commit is lost with the core's pending table.
 
-ECO C's rounding breaks the first rule. The core copies ROUNDING itself, and ROUNDING returns to 1 on an APB reset, so
-an APB reset that arrives while the core still has to copy a commit gives the core 1 instead of the committed
-rounding. At the block's clocks the core copies within about 3 ns of the commit, long before an APB reset can reach
-the register one ``pclk`` cycle later, so this needs the core in reset or ``clk`` stopped during the commit. The one
-bit can also change in the cycle in which the core samples it, and then settles to 0 or 1.
+An APB reset holds the request at 0 towards the core from the moment ``presetn`` falls, and clears the request
+register at the second ``pclk`` edge after the fall. A core side whose synchronizer has already taken the request
+copies the held table, which is still stable, at the third ``clk`` edge after the fall at the latest: one edge for a
+first stage that took the falling request, one for the second stage and one for the copy. This holds also for a core
+that leaves reset in those cycles. The handshake then returns to idle. A core side that has not taken the request
+never sees that commit, and software commits again.
 
-For TREE_CYCLES, a core reset returns the core's toggle flag to 0. If it was 1, the APB side sees a toggle and
-captures the held value, which has not changed, so the register keeps its value. An APB reset returns TREE_CYCLES to
-0, and the register is updated again when the next tree finishes.
+ECO C's rounding breaks the first rule, because the core copies ROUNDING itself and ROUNDING returns to 1 at the
+second ``pclk`` edge after ``presetn`` falls, more than one ``pclk`` cycle after the fall. With ``clk`` running the
+core's last possible copy comes long before that, so the pending rounding is the rounding before the commit or the
+committed one, as the pending table is. Only when ``clk`` stops after the core's synchronizer has taken the request
+and before the core's copy, and does not run again until ROUNDING has returned to 1, does the core copy 1 with the
+committed table. If the copy edge meets the change of ROUNDING, the bit settles to 0 or 1.
+
+The tree statistics cross by the handshake given under Clock-domain crossings. A reset can only lower the tree
+request, which is not an event, so a core reset never makes TREE_CYCLES capture, and the register keeps its value. A
+core reset that begins within about one ``pclk`` cycle after a tree finishes, before the APB side's synchronizer has
+taken the request, loses that tree's update, and TREE_CYCLES keeps its old value. A tree that had not finished when
+``rst_n`` fell never shows. An APB reset returns TREE_CYCLES to 0. The APB side's acknowledge follows the synchronized
+request also during the reset, so a request that was up then is not captured afterwards, and TREE_CYCLES stays 0
+until the next tree finishes, whatever core resets follow. A tree that finishes during the APB reset shows only if
+its synchronized request rises no earlier than the third ``pclk`` edge after ``presetn`` rises, when the APB side
+leaves reset.
+
+In the ECO B revision the two saturation flags cross as ``flag & !reset_active_async``. The clear request is not
+gated. It is reset with the APB side's synchronous reset and stays up at least two ``pclk`` cycles, so a clear that
+an APB reset cuts short has still reached the core, and a random request before the APB reset at power-up can only
+hold flags clear that the core reset clears anyway.
+
+When the two resets overlap, both synchronizer outputs are asserted together at some instant, so every handshake
+signal in both directions is 0 before either side leaves reset. The two synchronizer edges and the one register edge
+of each release then flush the receiving synchronizers, and each side leaves reset seeing 0 from the other. From a
+random power-up state, with each reset at its minimum length, falling at the same instant or overlapping in either
+order, every register, the core's tables and ECO C's rounding therefore reach their reset values. A reset that is
+released before the other is first applied gives no such instant, which is why *Integration notes*, section Resets,
+asks for both resets at power-up.
 
 
 Clock-domain crossings
@@ -714,7 +755,7 @@ Every crossing has a wrapper, and every path between the domains carries a maxim
    * - table request
      - ``pclk``
      - ``clk``
-     - two-flop synchronizer
+     - two-flop synchronizer, 0 from the fall of ``presetn``
    * - held table, 256 bits
      - ``pclk``
      - ``clk``
@@ -726,19 +767,23 @@ Every crossing has a wrapper, and every path between the domains carries a maxim
    * - table acknowledge
      - ``clk``
      - ``pclk``
-     - two-flop synchronizer
+     - two-flop synchronizer, 0 from the fall of ``rst_n``
    * - core busy
      - ``clk``
      - ``pclk``
      - two-flop synchronizer of a level
-   * - tree cycles flag
+   * - tree request
      - ``clk``
      - ``pclk``
-     - two-flop synchronizer of a toggle
+     - two-flop synchronizer, 0 from the fall of ``rst_n``
+   * - tree acknowledge
+     - ``pclk``
+     - ``clk``
+     - two-flop synchronizer
    * - held tree cycles and count, 28 bits
      - ``clk``
      - ``pclk``
-     - held data, qualified by the synchronized flag
+     - held data, captured on a rise of the synchronized request
    * - ``rst_n``
      - pin
      - ``clk``
@@ -752,6 +797,15 @@ A commit copies the eight SIM_TABLE registers into the held table in the ``pclk`
 core side synchronizes the request, copies the held table into the pending table and raises the acknowledge, which
 the APB side synchronizes before it drops the request. The core side then drops the acknowledge, and the APB side
 clears COMMIT_BUSY when it sees that. Table writes during a commit change only the SIM_TABLE registers.
+
+The tree statistics cross the other way by a handshake of the same kind. When a tree finishes, the core loads its
+time and the tree count into the held word ``tree_status`` and raises ``tree_request``, and it drops the request once
+the synchronized acknowledge is 1. The APB side's ``tree_acknowledge`` has no reset and follows the synchronized
+request in every cycle, also during an APB reset. TREE_CYCLES captures the held word in a cycle in which the
+synchronized request is 1 and the acknowledge is still 0, that is on its rise, and only outside an APB reset. Trees
+finish at least 512 ``clk`` cycles apart, because every walk takes 512, and the handshake is back at idle about seven
+``pclk`` cycles after a tree finishes, so with both clocks running the held word is still while the APB side
+captures it. The interface gives what TREE_CYCLES shows when ``pclk`` stops.
 
 
 Floorplan
@@ -1311,7 +1365,7 @@ clear. The interface gives the cycles of the handshake and the outcome of each c
    * - ``u_saturation_status.u_upward_flag_sync``, ``u_downward_flag_sync`` (two stages each)
      - ``pclk``
      - none
-     - the flag
+     - the flag, or 0 while the core's reset synchronizer output is asserted
    * - ``u_saturation_status.u_clear_acknowledge_sync`` (two stages)
      - ``pclk``
      - none
@@ -1329,10 +1383,10 @@ clear. The interface gives the cycles of the handshake and the outcome of each c
      - APB
      - 0 on a write of 1, else 1 once a synchronized flag is 1 while no clear is pending
 
-The flags take the passes' reset. The three new crossings are single registers into two-flop synchronizers: each
-flag into ``pclk``, the clear request into ``clk``, and the synchronized request back into ``pclk``. The 15 new
-flip-flops join existing leaves of both clock trees, and scan chain 7 for the nine ``pclk`` flip-flops and chains 0
-to 6 for the six others.
+The flags take the passes' reset. The three new crossings end in two-flop synchronizers: each flag into ``pclk``,
+held at 0 from the fall of ``rst_n`` as given under Crossing recovery, the clear request into ``clk``, and the
+synchronized request back into ``pclk``. The 15 new flip-flops join existing leaves of both clock trees, and scan
+chain 7 for the nine ``pclk`` flip-flops and chains 0 to 6 for the six others.
 
 ECO C, selectable rounding
 --------------------------
