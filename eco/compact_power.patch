@@ -1,6 +1,5 @@
-diff -ruN a/rtl/edge_list_memory.sv b/rtl/edge_list_memory.sv
---- a/rtl/edge_list_memory.sv	2026-12-25 07:28:10.000000000 +0000
-+++ b/rtl/edge_list_memory.sv	2026-12-25 14:24:58.230866134 +0000
+--- a/rtl/edge_list_memory.sv
++++ b/rtl/edge_list_memory.sv
 @@ -1,6 +1,8 @@
  // Edge list buffer, one word a pixel
  module edge_list_memory (
@@ -30,9 +29,8 @@ diff -ruN a/rtl/edge_list_memory.sv b/rtl/edge_list_memory.sv
      .ce_in   (ce),
      .we_in   (we),
      .addr_in (addr),
-diff -ruN a/rtl/raw_cost_memory.sv b/rtl/raw_cost_memory.sv
---- a/rtl/raw_cost_memory.sv	2026-12-25 07:28:10.000000000 +0000
-+++ b/rtl/raw_cost_memory.sv	2026-12-25 14:24:58.229215373 +0000
+--- a/rtl/raw_cost_memory.sv
++++ b/rtl/raw_cost_memory.sv
 @@ -1,6 +1,8 @@
  // Raw cost buffer, the sixteen costs of a pixel for one slice pair
  module raw_cost_memory (
@@ -62,9 +60,8 @@ diff -ruN a/rtl/raw_cost_memory.sv b/rtl/raw_cost_memory.sv
      .ce_in   (ce),
      .we_in   (we),
      .addr_in (addr),
-diff -ruN a/rtl/result_memory.sv b/rtl/result_memory.sv
---- a/rtl/result_memory.sv	2026-12-25 07:28:10.000000000 +0000
-+++ b/rtl/result_memory.sv	2026-12-25 14:24:58.230006590 +0000
+--- a/rtl/result_memory.sv
++++ b/rtl/result_memory.sv
 @@ -1,6 +1,8 @@
  // Aggregated cost buffer, one 256-bit word a node
  module result_memory (
@@ -94,10 +91,9 @@ diff -ruN a/rtl/result_memory.sv b/rtl/result_memory.sv
      .ce_in   (ce),
      .we_in   (we),
      .addr_in (addr),
-diff -ruN a/rtl/tree_aggregator.sv b/rtl/tree_aggregator.sv
---- a/rtl/tree_aggregator.sv	2026-12-25 08:45:55.342774058 +0000
-+++ b/rtl/tree_aggregator.sv	2026-12-25 14:25:13.021538946 +0000
-@@ -187,6 +187,7 @@
+--- a/rtl/tree_aggregator.sv
++++ b/rtl/tree_aggregator.sv
+@@ -201,6 +201,7 @@
  
    // Tree builder
    logic [1:0]        edge_list_ce;
@@ -105,7 +101,7 @@ diff -ruN a/rtl/tree_aggregator.sv b/rtl/tree_aggregator.sv
    logic [1:0]        edge_list_we;
    logic [1:0][7:0]   edge_list_addr;
    logic [1:0][31:0]  edge_list_wdata;
-@@ -208,6 +209,7 @@
+@@ -222,6 +223,7 @@
      .luma_ready              (luma_ready),
      .luma_data               (luma_data),
      .edge_list_ce            (edge_list_ce),
@@ -113,7 +109,7 @@ diff -ruN a/rtl/tree_aggregator.sv b/rtl/tree_aggregator.sv
      .edge_list_we            (edge_list_we),
      .edge_list_addr          (edge_list_addr),
      .edge_list_wdata         (edge_list_wdata),
-@@ -319,124 +321,172 @@
+@@ -333,124 +335,172 @@
      end
    end
  
@@ -366,9 +362,8 @@ diff -ruN a/rtl/tree_aggregator.sv b/rtl/tree_aggregator.sv
    );
  
  endmodule
-diff -ruN a/rtl/tree_builder.sv b/rtl/tree_builder.sv
---- a/rtl/tree_builder.sv	2026-12-25 07:28:10.000000000 +0000
-+++ b/rtl/tree_builder.sv	2026-12-25 14:25:02.031954863 +0000
+--- a/rtl/tree_builder.sv
++++ b/rtl/tree_builder.sv
 @@ -18,6 +18,7 @@
  
    // Edge list buffers
@@ -395,9 +390,8 @@ diff -ruN a/rtl/tree_builder.sv b/rtl/tree_builder.sv
        edge_list_we[buffer] = luma_access;
        edge_list_addr[buffer] = luma_access ? luma_write_addr
                               : reader_owns ? reader_read_addr
-diff -ruN a/rtl/tree_order_memory.sv b/rtl/tree_order_memory.sv
---- a/rtl/tree_order_memory.sv	2026-12-25 07:28:10.000000000 +0000
-+++ b/rtl/tree_order_memory.sv	2026-12-25 14:24:58.230453522 +0000
+--- a/rtl/tree_order_memory.sv
++++ b/rtl/tree_order_memory.sv
 @@ -1,6 +1,8 @@
  // Tree order buffer, one entry a breadth-first position
  module tree_order_memory (
@@ -427,9 +421,8 @@ diff -ruN a/rtl/tree_order_memory.sv b/rtl/tree_order_memory.sv
      .ce_in   (ce),
      .we_in   (we),
      .addr_in (addr),
-diff -ruN a/rtl/union_find_memory.sv b/rtl/union_find_memory.sv
---- a/rtl/union_find_memory.sv	2026-12-25 07:28:10.000000000 +0000
-+++ b/rtl/union_find_memory.sv	2026-12-25 14:24:58.234840843 +0000
+--- a/rtl/union_find_memory.sv
++++ b/rtl/union_find_memory.sv
 @@ -1,21 +1,42 @@
  // Union-find register file, four nodes a word
  module union_find_memory (
@@ -475,9 +468,8 @@ diff -ruN a/rtl/union_find_memory.sv b/rtl/union_find_memory.sv
      .wen_in    (write_enable),
      .waddr_in  (write_addr),
      .wdata_in  (write_data),
-diff -ruN a/rtl/winner_memory.sv b/rtl/winner_memory.sv
---- a/rtl/winner_memory.sv	2026-12-25 07:28:10.000000000 +0000
-+++ b/rtl/winner_memory.sv	2026-12-25 14:24:58.231246577 +0000
+--- a/rtl/winner_memory.sv
++++ b/rtl/winner_memory.sv
 @@ -1,6 +1,8 @@
  // Winner buffer, one word a pixel
  module winner_memory (

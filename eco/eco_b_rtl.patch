@@ -164,15 +164,17 @@
    assign sum = raw_sum | {16{clip}};
 --- /dev/null
 +++ b/rtl/saturation_status.sv
-@@ -0,0 +1,93 @@
+@@ -0,0 +1,100 @@
 +// Sticky saturation status. A qualified clip of either pass sets that pass's held flag in the clk domain, and the
 +// flags cross to pclk, where they set the sticky SATURATION bit. Writing 1 to the bit clears it at once and clears
 +// the flags through a four-phase handshake with the core. Flags seen while the handshake runs may be older than the
-+// write, so they cannot set the bit until the handshake has finished.
++// write, so they cannot set the bit until the handshake has finished. The flags cross at 0 from the moment rst_n
++// falls, so that the pclk side never takes a flag from before the core reset.
 +module saturation_status (
 +  // Core side
 +  input  logic clk,
 +  input  logic core_reset,
++  input  logic core_reset_async,
 +  input  logic upward_clip,
 +  input  logic downward_clip,
 +
@@ -190,6 +192,8 @@
 +  logic clear_sync;
 +  logic clear_acknowledge;
 +  logic clear_pending;
++  logic upward_flag_sent;
++  logic downward_flag_sent;
 +  logic upward_flag_sync;
 +  logic downward_flag_sync;
 +
@@ -212,15 +216,18 @@
 +  );
 +
 +  // Flags into pclk
++  assign upward_flag_sent = upward_flag & !core_reset_async;
++  assign downward_flag_sent = downward_flag & !core_reset_async;
++
 +  sync_bit u_upward_flag_sync (
 +    .clk      (pclk),
-+    .data_in  (upward_flag),
++    .data_in  (upward_flag_sent),
 +    .data_out (upward_flag_sync)
 +  );
 +
 +  sync_bit u_downward_flag_sync (
 +    .clk      (pclk),
-+    .data_in  (downward_flag),
++    .data_in  (downward_flag_sent),
 +    .data_out (downward_flag_sync)
 +  );
 +
@@ -260,7 +267,7 @@
 +endmodule
 --- a/rtl/tree_aggregator.sv
 +++ b/rtl/tree_aggregator.sv
-@@ -108,6 +108,10 @@
+@@ -118,6 +118,10 @@
    logic         tree_done;
    logic [11:0]  tree_cycles;
    logic [31:0]  tree_cycles_register;
@@ -271,7 +278,7 @@
  
    apb_registers u_apb_registers (
      .pclk               (pclk),
-@@ -125,7 +129,9 @@
+@@ -135,7 +139,9 @@
      .commit_busy        (commit_busy),
      .held_table         (held_table),
      .core_busy          (core_busy_sync),
@@ -282,26 +289,27 @@
    );
  
    table_crossing u_table_crossing (
-@@ -151,6 +157,18 @@
+@@ -164,6 +170,19 @@
      .tree_cycles_register (tree_cycles_register)
    );
  
 +  // The flags sit beside the passes, so they take the passes' reset.
 +  saturation_status u_saturation_status (
-+    .clk           (clk),
-+    .core_reset    (aggregation_reset),
-+    .upward_clip   (upward_clip),
-+    .downward_clip (downward_clip),
-+    .pclk          (pclk),
-+    .apb_reset     (apb_reset),
-+    .clear         (saturation_clear),
-+    .saturation    (saturation)
++    .clk              (clk),
++    .core_reset       (aggregation_reset),
++    .core_reset_async (reset_active_async),
++    .upward_clip      (upward_clip),
++    .downward_clip    (downward_clip),
++    .pclk             (pclk),
++    .apb_reset        (apb_reset),
++    .clear            (saturation_clear),
++    .saturation       (saturation)
 +  );
 +
    // Tree order buffers
    logic [1:0]        tree_valid;
    logic [1:0]        tree_release;
-@@ -251,6 +269,8 @@
+@@ -264,6 +283,8 @@
      .order_rdata         (order_rdata),
      .pending_table       (pending_table),
      .core_busy           (core_busy),

@@ -1,14 +1,6 @@
-ECO C: CONTROL bit 1, ROUNDING, chooses rounding to nearest (1, the reset value) or truncation (0) of the
-weighted products. A commit takes it with the table, it crosses to the core with the table and each pass copies it
-with its own table. Registers behind each copy bring it to the products when the tile's first node reaches them,
-so every product of a tile uses the rounding of its commit, also right behind the tile before. The model takes the
-rounding by tile, with 1 as its default, and the cases also give every tile's words under truncation.
-
-diff --git a/model/make_cases.py b/model/make_cases.py
-index 41a34de..577948f 100644
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -227,6 +227,8 @@ class Case:
+@@ -227,6 +227,8 @@
          tree_words = []
          disp_words = []
          alternate_words = []
@@ -17,7 +9,7 @@ index 41a34de..577948f 100644
          clipped = False
          cycles = []
          for luma, cost in self.tiles:
-@@ -238,16 +240,23 @@ class Case:
+@@ -238,16 +240,23 @@
              cost_words += model.cost_beats(cost)
              tree_words += tree.pixel_words()
              disp_words += result.words.tolist()
@@ -41,7 +33,7 @@ index 41a34de..577948f 100644
              f"clip {int(clipped)}",
              "builder_cycles " + " ".join(str(value) for value in cycles),
              f"description {self.description}",
-@@ -259,9 +268,11 @@ class Case:
+@@ -259,9 +268,11 @@
          write_lines(os.path.join(folder, "cost.hex"), cost_words, 16)
          write_lines(os.path.join(folder, "tree.hex"), tree_words, 4)
          write_lines(os.path.join(folder, "disp.hex"), disp_words, 4)
@@ -53,11 +45,9 @@ index 41a34de..577948f 100644
  
  
  # Cases
-diff --git a/model/test_model.py b/model/test_model.py
-index 4c48f20..e281852 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
-@@ -24,11 +24,11 @@ def uniform_table(value):
+@@ -24,11 +24,11 @@
  class WeightedProduct(unittest.TestCase):
  
      def test_truncation(self):
@@ -74,7 +64,7 @@ index 4c48f20..e281852 100644
  
      def test_rounding(self):
          self.assertEqual(model.weighted_product(128, 101, 1), 51)
-@@ -44,14 +44,14 @@ class Passes(unittest.TestCase):
+@@ -44,14 +44,14 @@
          # Root cost 0, child cost 100: either table alone gives D(child) = 100
          cost = np.array([[0], [100]])
          for similarity, root in ((255, 99), (128, 50)):
@@ -91,7 +81,7 @@ index 4c48f20..e281852 100644
          self.assertEqual(result.downward.ravel().tolist(), [99, 124])
  
      def test_child_sum_and_downward(self):
-@@ -59,7 +59,7 @@ class Passes(unittest.TestCase):
+@@ -59,7 +59,7 @@
          tree = model.Tree([0, 1, 2, 3], [0, 0, 0, 1], [0, 0, 1, 2])
          table = [255, 128, 64] + [0] * (model.WEIGHTS - 3)
          cost = np.array([[10], [20], [30], [40]])
@@ -100,7 +90,7 @@ index 4c48f20..e281852 100644
          # U(3) = 40, U(1) = 20 + 10 = 30, U(2) = 30, U(0) = 10 + 29 + 15 = 54
          self.assertEqual(result.upward.ravel().tolist(), [54, 30, 30, 40])
          # D(1) = 30 + floor(255 * (54 - 29) / 256) = 54, D(2) = 30 + floor(128 * 39 / 256) = 49,
-@@ -69,12 +69,12 @@ class Passes(unittest.TestCase):
+@@ -69,12 +69,12 @@
          self.assertFalse(result.clamped)
  
      def test_child_sum_and_downward_rounded(self):
@@ -115,7 +105,7 @@ index 4c48f20..e281852 100644
          # U(1) = 20 + floor((64 * 40 + 128) / 256) = 30, U(0) = 10 + 30 + floor((128 * 30 + 128) / 256) = 55
          self.assertEqual(result.upward.ravel().tolist(), [55, 30, 30, 40])
          # D(1) = 30 + floor((255 * (55 - 30) + 128) / 256) = 55, D(2) = 30 + floor((128 * 40 + 128) / 256) = 50,
-@@ -83,6 +83,19 @@ class Passes(unittest.TestCase):
+@@ -83,6 +83,19 @@
          self.assertFalse(result.clipped)
          self.assertFalse(result.clamped)
  
@@ -135,7 +125,7 @@ index 4c48f20..e281852 100644
      def test_clip_is_reported(self):
          cost = np.array([[65535], [65535]])
          result = model.aggregate(two_node_tree(), cost, uniform_table(255))
-@@ -190,7 +203,7 @@ class TreeOrder(unittest.TestCase):
+@@ -190,7 +203,7 @@
          self.assertEqual(flags, [0xF, 0x7, 0x5, 0x2, 0x7, 0x7, 0x7, 0x7, 0x3])
  
          cost = np.array([[40], [10], [0], [30], [20], [50], [60], [0], [10]])
@@ -144,11 +134,9 @@ index 4c48f20..e281852 100644
          self.assertEqual(result.upward.ravel().tolist(), [157, 13, 54, 118, 32, 58, 60, 0, 10])
          self.assertEqual(result.downward.ravel().tolist(), [157, 157, 63, 157, 157, 66, 156, 52, 58])
  
-diff --git a/model/tree_aggregator_model.py b/model/tree_aggregator_model.py
-index 3a1cf7b..4148585 100644
 --- a/model/tree_aggregator_model.py
 +++ b/model/tree_aggregator_model.py
-@@ -17,7 +17,8 @@ BUILDER_FIXED_CYCLES = 521
+@@ -17,7 +17,8 @@
  BUILDER_WORST_CYCLES = 2558
  TREE_CYCLES_MAX = 4095
  
@@ -158,7 +146,7 @@ index 3a1cf7b..4148585 100644
  ROUNDING = 1
  
  
-@@ -224,11 +225,11 @@ def build_tree(luma, width=TILE_WIDTH):
+@@ -224,11 +225,11 @@
  
  # Arithmetic
  
@@ -172,7 +160,7 @@ index 3a1cf7b..4148585 100644
      """U of every node; also whether any addition clipped."""
      cost = np.asarray(cost, dtype=np.int64)
      total = cost.copy()
-@@ -244,7 +245,7 @@ def upward(tree, cost, table, round_bit=0):
+@@ -244,7 +245,7 @@
      return result, clipped
  
  
@@ -181,7 +169,7 @@ index 3a1cf7b..4148585 100644
      """D of every node; also whether any addition clipped and whether the clamp at 0 acted."""
      result = np.zeros_like(upward_cost)
      clipped = False
-@@ -287,8 +288,9 @@ class TileResult:
+@@ -287,8 +288,9 @@
          self.disparity, self.margin, self.words = winner(downward_cost)
  
  
@@ -193,7 +181,7 @@ index 3a1cf7b..4148585 100644
      if downward_table is None:
          downward_table = table
      upward_cost, upward_clipped = upward(tree, cost, table, round_bit)
-@@ -296,7 +298,7 @@ def aggregate(tree, cost, table, round_bit=0, downward_table=None):
+@@ -296,7 +298,7 @@
      return TileResult(tree, upward_cost, downward_cost, upward_clipped or downward_clipped, clamped)
  
  
@@ -202,11 +190,9 @@ index 3a1cf7b..4148585 100644
      return aggregate(build_tree(luma), cost, table, round_bit)
  
  
-diff --git a/rtl/aggregation_core.sv b/rtl/aggregation_core.sv
-index ba3bade..ead8838 100644
 --- a/rtl/aggregation_core.sv
 +++ b/rtl/aggregation_core.sv
-@@ -27,6 +27,7 @@ module aggregation_core #(
+@@ -27,6 +27,7 @@
  
    // Table and status
    input  logic [255:0]         pending_table,
@@ -214,7 +200,7 @@ index ba3bade..ead8838 100644
    output logic                 core_busy,
    output logic                 upward_clip,
    output logic                 downward_clip,
-@@ -143,6 +144,7 @@ module aggregation_core #(
+@@ -143,6 +144,7 @@
    logic         down_first_pair;
    logic         down_last_pair;
    logic [255:0] upward_table;
@@ -222,7 +208,7 @@ index ba3bade..ead8838 100644
  
    upward_pass #(.LANES(LANES)) u_upward_pass (
      .clk               (clk),
-@@ -155,6 +157,7 @@ module aggregation_core #(
+@@ -155,6 +157,7 @@
      .start_first_pair  (up_first_pair),
      .start_last_pair   (up_last_pair),
      .pending_table     (pending_table),
@@ -230,7 +216,7 @@ index ba3bade..ead8838 100644
      .order_ce          (up_order_ce),
      .order_addr        (up_order_addr),
      .order_rdata       (order_rdata),
-@@ -176,6 +179,7 @@ module aggregation_core #(
+@@ -176,6 +179,7 @@
      .down_first_pair   (down_first_pair),
      .down_last_pair    (down_last_pair),
      .table_copy        (upward_table),
@@ -238,7 +224,7 @@ index ba3bade..ead8838 100644
      .saturation_clip   (upward_clip),
      .active            (up_active)
    );
-@@ -205,6 +209,7 @@ module aggregation_core #(
+@@ -205,6 +209,7 @@
      .start_first_pair  (down_first_pair),
      .start_last_pair   (down_last_pair),
      .upward_table      (upward_table),
@@ -246,11 +232,9 @@ index ba3bade..ead8838 100644
      .order_ce          (down_order_ce),
      .order_addr        (down_order_addr),
      .order_rdata       (order_rdata),
-diff --git a/rtl/apb_registers.sv b/rtl/apb_registers.sv
-index 6e31cd1..e17bd1a 100644
 --- a/rtl/apb_registers.sv
 +++ b/rtl/apb_registers.sv
-@@ -22,6 +22,7 @@ module apb_registers (
+@@ -22,6 +22,7 @@
    output logic         commit_start,
    input  logic         commit_busy,
    output logic [255:0] held_table,
@@ -258,7 +242,7 @@ index 6e31cd1..e17bd1a 100644
  
    // Status from the core
    input  logic         core_busy,
-@@ -70,6 +71,7 @@ module apb_registers (
+@@ -70,6 +71,7 @@
    assign error = !mapped | write_error;
  
    // Read data
@@ -266,7 +250,7 @@ index 6e31cd1..e17bd1a 100644
    logic [31:0] status;
    logic [31:0] read_data;
  
-@@ -80,6 +82,9 @@ module apb_registers (
+@@ -80,6 +82,9 @@
      if (select_identity) begin
        read_data = IDENTITY;
      end
@@ -276,7 +260,7 @@ index 6e31cd1..e17bd1a 100644
      if (select_status) begin
        read_data = status;
      end
-@@ -159,4 +164,15 @@ module apb_registers (
+@@ -159,4 +164,15 @@
      end
    end
  
@@ -292,11 +276,9 @@ index 6e31cd1..e17bd1a 100644
 +  assign held_rounding = rounding;
 +
  endmodule
-diff --git a/rtl/downward_lane.sv b/rtl/downward_lane.sv
-index ffc5f30..621e54a 100644
 --- a/rtl/downward_lane.sv
 +++ b/rtl/downward_lane.sv
-@@ -20,6 +20,10 @@ module downward_lane (
+@@ -20,6 +20,10 @@
    // Stage Y
    input  logic [7:0]  similarity,
  
@@ -307,7 +289,7 @@ index ffc5f30..621e54a 100644
    output logic [15:0] downward_cost,
    output logic [15:0] downward_cost_delayed,
  
-@@ -43,7 +47,7 @@ module downward_lane (
+@@ -43,7 +47,7 @@
    weighted_product u_share (
      .similarity (operand_similarity),
      .value      (upward_value),
@@ -316,7 +298,7 @@ index ffc5f30..621e54a 100644
      .product    (share)
    );
  
-@@ -95,7 +99,7 @@ module downward_lane (
+@@ -95,7 +99,7 @@
    weighted_product u_product (
      .similarity (similarity),
      .value      (remainder_y),
@@ -325,11 +307,9 @@ index ffc5f30..621e54a 100644
      .product    (product)
    );
  
-diff --git a/rtl/downward_pass.sv b/rtl/downward_pass.sv
-index 26d2b55..57e10c1 100644
 --- a/rtl/downward_pass.sv
 +++ b/rtl/downward_pass.sv
-@@ -17,6 +17,7 @@ module downward_pass #(
+@@ -17,6 +17,7 @@
    input  logic                  start_first_pair,
    input  logic                  start_last_pair,
    input  logic [255:0]          upward_table,
@@ -337,7 +317,7 @@ index 26d2b55..57e10c1 100644
  
    // Tree order buffers
    output logic [1:0]            order_ce,
-@@ -196,6 +197,29 @@ module downward_pass #(
+@@ -196,6 +197,29 @@
      end
    end
  
@@ -367,7 +347,7 @@ index 26d2b55..57e10c1 100644
    assign tree_release[0] = stage_valid[1] && stage_item[1] == LAST_ITEM && stage_last_pair[1] && !stage_tile_buffer[1];
    assign tree_release[1] = stage_valid[1] && stage_item[1] == LAST_ITEM && stage_last_pair[1] && stage_tile_buffer[1];
  
-@@ -340,6 +364,8 @@ module downward_pass #(
+@@ -340,6 +364,8 @@
        .bypass_parent         (loop_bypass[lane]),
        .root                  (loop_root[lane]),
        .similarity            (loop_similarity[lane]),
@@ -376,11 +356,9 @@ index 26d2b55..57e10c1 100644
        .downward_cost         (lane_cost[lane]),
        .downward_cost_delayed (lane_cost_delayed[lane]),
        .cost_clip             (lane_cost_clip[lane])
-diff --git a/rtl/table_crossing.sv b/rtl/table_crossing.sv
-index 828c7f4..4d1e26e 100644
 --- a/rtl/table_crossing.sv
 +++ b/rtl/table_crossing.sv
-@@ -9,11 +9,13 @@ module table_crossing (
+@@ -12,12 +12,14 @@
    input  logic         commit_start,
    output logic         commit_busy,
    input  logic [255:0] held_table,
@@ -389,13 +367,14 @@ index 828c7f4..4d1e26e 100644
    // Core side
    input  logic         clk,
    input  logic         core_reset,
+   input  logic         core_reset_async,
 -  output logic [255:0] pending_table
 +  output logic [255:0] pending_table,
 +  output logic         pending_rounding
  );
  
    logic request;
-@@ -66,4 +68,13 @@ module table_crossing (
+@@ -76,4 +78,13 @@
      end
    end
  
@@ -409,11 +388,9 @@ index 828c7f4..4d1e26e 100644
 +  end
 +
  endmodule
-diff --git a/rtl/tree_aggregator.sv b/rtl/tree_aggregator.sv
-index d6fdcf6..41cb61b 100644
 --- a/rtl/tree_aggregator.sv
 +++ b/rtl/tree_aggregator.sv
-@@ -103,6 +103,8 @@ module tree_aggregator (
+@@ -113,6 +113,8 @@
    logic         commit_busy;
    logic [255:0] held_table;
    logic [255:0] pending_table;
@@ -422,7 +399,7 @@ index d6fdcf6..41cb61b 100644
    logic         core_busy;
    logic         core_busy_sync;
    logic         tree_done;
-@@ -128,6 +130,7 @@ module tree_aggregator (
+@@ -138,6 +140,7 @@
      .commit_start       (commit_start),
      .commit_busy        (commit_busy),
      .held_table         (held_table),
@@ -430,32 +407,21 @@ index d6fdcf6..41cb61b 100644
      .core_busy          (core_busy_sync),
      .tree_cycles        (tree_cycles_register),
      .saturation         (saturation),
-@@ -135,14 +138,16 @@ module tree_aggregator (
-   );
- 
-   table_crossing u_table_crossing (
--    .pclk          (pclk),
--    .apb_reset     (apb_reset),
--    .commit_start  (commit_start),
--    .commit_busy   (commit_busy),
--    .held_table    (held_table),
--    .clk           (clk),
--    .core_reset    (crossing_reset),
--    .pending_table (pending_table)
-+    .pclk             (pclk),
-+    .apb_reset        (apb_reset),
-+    .commit_start     (commit_start),
-+    .commit_busy      (commit_busy),
-+    .held_table       (held_table),
+@@ -151,10 +154,12 @@
+     .commit_start     (commit_start),
+     .commit_busy      (commit_busy),
+     .held_table       (held_table),
 +    .held_rounding    (held_rounding),
-+    .clk              (clk),
-+    .core_reset       (crossing_reset),
+     .clk              (clk),
+     .core_reset       (crossing_reset),
+     .core_reset_async (reset_active_async),
+-    .pending_table    (pending_table)
 +    .pending_table    (pending_table),
 +    .pending_rounding (pending_rounding)
    );
  
    status_crossing u_status_crossing (
-@@ -268,6 +273,7 @@ module tree_aggregator (
+@@ -282,6 +287,7 @@
      .core_order_addr     (core_order_addr),
      .order_rdata         (order_rdata),
      .pending_table       (pending_table),
@@ -463,11 +429,9 @@ index d6fdcf6..41cb61b 100644
      .core_busy           (core_busy),
      .upward_clip         (upward_clip),
      .downward_clip       (downward_clip),
-diff --git a/rtl/upward_lane.sv b/rtl/upward_lane.sv
-index dfe2e06..40135cc 100644
 --- a/rtl/upward_lane.sv
 +++ b/rtl/upward_lane.sv
-@@ -17,6 +17,7 @@ module upward_lane (
+@@ -17,6 +17,7 @@
  
    // Stage Y
    input  logic [7:0]  similarity,
@@ -475,7 +439,7 @@ index dfe2e06..40135cc 100644
  
    output logic [15:0] result_value,
    output logic [15:0] group_sum,
-@@ -85,7 +86,7 @@ module upward_lane (
+@@ -85,7 +86,7 @@
    weighted_product u_product (
      .similarity (similarity),
      .value      (cost_x),
@@ -484,11 +448,9 @@ index dfe2e06..40135cc 100644
      .product    (product)
    );
  
-diff --git a/rtl/upward_pass.sv b/rtl/upward_pass.sv
-index a7d646f..32deebc 100644
 --- a/rtl/upward_pass.sv
 +++ b/rtl/upward_pass.sv
-@@ -17,6 +17,7 @@ module upward_pass #(
+@@ -17,6 +17,7 @@
    input  logic                  start_first_pair,
    input  logic                  start_last_pair,
    input  logic [255:0]          pending_table,
@@ -496,7 +458,7 @@ index a7d646f..32deebc 100644
  
    // Tree order buffers
    output logic [1:0]            order_ce,
-@@ -48,6 +49,7 @@ module upward_pass #(
+@@ -48,6 +49,7 @@
    output logic                  down_first_pair,
    output logic                  down_last_pair,
    output logic [255:0]          table_copy,
@@ -504,7 +466,7 @@ index a7d646f..32deebc 100644
  
    // A clip on a sum that belongs to a node
    output logic                  saturation_clip,
-@@ -204,6 +206,31 @@ module upward_pass #(
+@@ -204,6 +206,31 @@
  
    assign table_copy = upward_table;
  
@@ -536,7 +498,7 @@ index a7d646f..32deebc 100644
    // Stage 2: bypass decode
    // The children of a node form the sibling group that ended at its first child. If that child was one, two or three
    // nodes back, its group sum is not yet readable from the accumulator and comes from the lanes instead.
-@@ -348,6 +375,7 @@ module upward_pass #(
+@@ -348,6 +375,7 @@
        .bypass_group      (loop_bypass[lane]),
        .last_sibling      (loop_last[lane]),
        .similarity        (loop_similarity[lane]),

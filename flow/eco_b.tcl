@@ -53,6 +53,18 @@ proc register_complement {name} {
     return $net
 }
 
+# The net at a register's D input
+proc register_input {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "ECO B: register $name is not in the layout"
+    }
+    set net [[$inst findITerm D] getNet]
+    lappend ::eco_nets $net
+    return $net
+}
+
 # An input port's net behind the buffer that the flow put at the port, which also holds its hold delay
 proc port_net {name} {
     global block
@@ -264,6 +276,10 @@ set upward_reset_n [nearest_copy $core_reset_n 0 $upward_place]
 set downward_reset_n [nearest_copy $core_reset_n 0 $downward_place]
 set apb_side_reset_n [nearest_copy $apb_reset_n 0 $apb_place]
 
+# The core reset synchronizer's output, which asserts with rst_n, holds both flags at 0 on their way to pclk. It
+# is read at the D input of the crossings' reset register.
+set core_reset_async [register_input {crossing_reset$_DFF_P_}]
+
 # Pass windows
 # A cost clip of the upward pass counts in stages 6 and 7 of a node, a group clip of the upward pass and
 # a cost clip of the downward pass in stages 8 and 9. Each window sits at its pass's stage registers and
@@ -351,12 +367,13 @@ set downward_held [cell eco_b_downward_held NOR2xp33 $downward_place [list A $do
 connect_d $downward_flag [cell eco_b_downward_flag_next OA21x2 $downward_place \
     [list A1 $downward_clipped A2 $downward_held B $downward_reset_n]]
 
-# Flags into pclk, the inverter of each first stage beside its flag to drive the long net
+# Flags into pclk, the gate of each first stage beside its flag to drive the long net
 foreach {pass flag_n place} [list upward $upward_flag_n $upward_place downward $downward_flag_n $downward_place] {
     set first "u_saturation_status.u_${pass}_flag_sync.stages\[0\]\$_DFF_P_"
     set second "u_saturation_status.u_${pass}_flag_sync.stages\[1\]\$_DFF_P_"
     set first_n [flop $first $apb_place]
-    connect_d $first [cell eco_b_${pass}_flag_value INVx3 $place [list A $flag_n]]
+    connect_d $first [cell eco_b_${pass}_flag_value NOR2x2 $place \
+        [list A $flag_n B [nearest_copy $core_reset_async 0 $place]]]
     set flag_sync_n($pass) [flop $second $apb_place]
     connect_d $second [cell eco_b_${pass}_flag_sync_inverter INVx1 $apb_place [list A $first_n]]
 }

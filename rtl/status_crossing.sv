@@ -1,11 +1,13 @@
-// Status crossing from clk to pclk: the core's busy level through a synchronizer, and the tree
-// statistics as a held word that the pclk side captures when the synchronized flag changes.
-// Neither the held word nor its flag's edge detector is reset, so a core reset alone can only
-// recapture the unchanged word and TREE_CYCLES keeps its value.
+// Status crossing from clk to pclk: the core's busy level through a synchronizer, and the tree statistics as a
+// held word with a four-phase request and acknowledge. The core raises the request when a tree finishes and drops
+// it when the acknowledge returns, and the pclk side captures the word on a rise of the synchronized request only.
+// A core reset leaves the request alone, so a finished tree still shows and the reset never reads as one, and an
+// APB reset, seen in the clk domain through its own synchronizer, drops it.
 module status_crossing (
   // Core side
   input  logic        clk,
   input  logic        core_reset,
+  input  logic        apb_reset_clk,
   input  logic        core_busy,
   input  logic        tree_done,
   input  logic [11:0] tree_cycles,
@@ -20,9 +22,10 @@ module status_crossing (
   logic [15:0] tree_count;
   logic [15:0] tree_count_next;
   logic [27:0] tree_status;
-  logic        tree_flag;
-  logic        tree_flag_sync;
-  logic        tree_flag_seen;
+  logic        tree_request;
+  logic        tree_request_sync;
+  logic        tree_acknowledge;
+  logic        tree_acknowledge_sync;
 
   // Core busy
   sync_bit u_core_busy_sync (
@@ -37,10 +40,8 @@ module status_crossing (
   always_ff @(posedge clk) begin
     if (core_reset) begin
       tree_count <= 16'd0;
-      tree_flag <= 1'b0;
     end else if (tree_done) begin
       tree_count <= tree_count_next;
-      tree_flag <= !tree_flag;
     end
   end
 
@@ -50,21 +51,42 @@ module status_crossing (
     end
   end
 
+  // Request
+  // After a power-up the request may hold a finish that the builder showed before its reset. The APB reset clears
+  // it, and since each reset falls before the other rises, that clear comes after the core reset has taken effect.
+  always_ff @(posedge clk) begin
+    if (apb_reset_clk) begin
+      tree_request <= 1'b0;
+    end else if (tree_done && !core_reset) begin
+      tree_request <= 1'b1;
+    end else if (tree_acknowledge_sync) begin
+      tree_request <= 1'b0;
+    end
+  end
+
+  sync_bit u_tree_acknowledge_sync (
+    .clk      (clk),
+    .data_in  (tree_acknowledge),
+    .data_out (tree_acknowledge_sync)
+  );
+
   // Capture in the pclk domain
-  sync_bit u_tree_flag_sync (
+  // The acknowledge follows the synchronized request in reset too, so a request that rose before the APB side
+  // left reset is never captured.
+  sync_bit u_tree_request_sync (
     .clk      (pclk),
-    .data_in  (tree_flag),
-    .data_out (tree_flag_sync)
+    .data_in  (tree_request),
+    .data_out (tree_request_sync)
   );
 
   always_ff @(posedge pclk) begin
-    tree_flag_seen <= tree_flag_sync;
+    tree_acknowledge <= tree_request_sync;
   end
 
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       tree_cycles_register <= 32'd0;
-    end else if (tree_flag_sync != tree_flag_seen) begin
+    end else if (tree_request_sync && !tree_acknowledge) begin
       tree_cycles_register <= {tree_status[27:12], 4'd0, tree_status[11:0]};
     end
   end

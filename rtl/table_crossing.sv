@@ -1,11 +1,14 @@
 // Similarity table crossing from pclk to clk by a four-phase request and acknowledge handshake.
 // The held copy stays still while the request is high, and the clk side loads it into the pending
 // table on the first cycle that it sees the synchronized request without its own acknowledge.
-// The commit stays busy until the acknowledge has returned low in the pclk domain.
+// The commit stays busy until the acknowledge has returned low in the pclk domain. Each side's signal is
+// held at 0 from the moment its own reset pin falls, so that the other side never acts on what a side held
+// before its reset took effect.
 module table_crossing (
   // APB side
   input  logic         pclk,
   input  logic         apb_reset,
+  input  logic         apb_reset_async,
   input  logic         commit_start,
   output logic         commit_busy,
   input  logic [255:0] held_table,
@@ -13,12 +16,15 @@ module table_crossing (
   // Core side
   input  logic         clk,
   input  logic         core_reset,
+  input  logic         core_reset_async,
   output logic [255:0] pending_table
 );
 
   logic request;
+  logic request_sent;
   logic request_sync;
   logic acknowledge;
+  logic acknowledge_sent;
   logic acknowledge_sync;
 
   // Request
@@ -32,9 +38,11 @@ module table_crossing (
     end
   end
 
+  assign request_sent = request & !apb_reset_async;
+
   sync_bit u_acknowledge_sync (
     .clk      (pclk),
-    .data_in  (acknowledge),
+    .data_in  (acknowledge_sent),
     .data_out (acknowledge_sync)
   );
 
@@ -43,7 +51,7 @@ module table_crossing (
   // Acknowledge and copy
   sync_bit u_request_sync (
     .clk      (clk),
-    .data_in  (request),
+    .data_in  (request_sent),
     .data_out (request_sync)
   );
 
@@ -54,6 +62,8 @@ module table_crossing (
       acknowledge <= request_sync;
     end
   end
+
+  assign acknowledge_sent = acknowledge & !core_reset_async;
 
   // Pending table, entry w resets to 255 - 8w
   always_ff @(posedge clk) begin

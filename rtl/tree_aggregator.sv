@@ -52,10 +52,10 @@ module tree_aggregator (
 
   // Core reset
   // The synchronized reset reaches the units through one register each,
-  // which keeps its fan-out within a cycle. The ready outputs fall with
-  // the synchronizer's output, which asserts with the pin itself, because
-  // the units see the reset a few edges later. The raw pin reaches nothing
-  // but the synchronizer.
+  // which keeps its fan-out within a cycle. The ready outputs and the
+  // crossings take the synchronizer's output itself, which asserts with
+  // the pin, because the units see the reset a few edges later. The raw
+  // pin reaches nothing but the synchronizer.
   logic core_reset;
   logic reset_active_async;
   logic builder_reset;
@@ -98,6 +98,16 @@ module tree_aggregator (
 
   assign apb_reset_active_async = apb_reset_sync;
 
+  // The APB reset in the clk domain, for the tree statistics' request
+  logic apb_reset_clk;
+
+  reset_sync u_apb_reset_clk_sync (
+    .clk       (clk),
+    .reset_n   (presetn),
+    .scan_mode (scan_mode),
+    .reset     (apb_reset_clk)
+  );
+
   // Registers and crossings
   logic         commit_start;
   logic         commit_busy;
@@ -129,19 +139,22 @@ module tree_aggregator (
   );
 
   table_crossing u_table_crossing (
-    .pclk          (pclk),
-    .apb_reset     (apb_reset),
-    .commit_start  (commit_start),
-    .commit_busy   (commit_busy),
-    .held_table    (held_table),
-    .clk           (clk),
-    .core_reset    (crossing_reset),
-    .pending_table (pending_table)
+    .pclk             (pclk),
+    .apb_reset        (apb_reset),
+    .apb_reset_async  (apb_reset_active_async),
+    .commit_start     (commit_start),
+    .commit_busy      (commit_busy),
+    .held_table       (held_table),
+    .clk              (clk),
+    .core_reset       (crossing_reset),
+    .core_reset_async (reset_active_async),
+    .pending_table    (pending_table)
   );
 
   status_crossing u_status_crossing (
     .clk                  (clk),
     .core_reset           (crossing_reset),
+    .apb_reset_clk        (apb_reset_clk),
     .core_busy            (core_busy),
     .tree_done            (tree_done),
     .tree_cycles          (tree_cycles),

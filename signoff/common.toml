@@ -22,7 +22,7 @@ reason = "the layout swaps every flop for a scan flop and stitches eight chains 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through its own domain's reset synchronizer"
+reason = "asynchronous reset pins, each released through reset synchronizers of its own: rst_n in clk, presetn in pclk and, for the tree statistics' request, in clk"
 
 # Scan ports in functional mode
 # The chip's test controller holds the chains in functional mode, and the functional SDC keeps each chain
@@ -46,8 +46,8 @@ output_ns = [0.0, 0.45]
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_table_crossing.request", "u_table_crossing.acknowledge", "u_status_crossing.tree_flag", "u_aggregation_core.u_sequencer.core_busy"]
-reason = "the commit handshake's request and acknowledge, the tree statistics' toggle flag and the core's busy level, each a single register into a two-flop synchronizer"
+from = ["u_table_crossing.request", "u_table_crossing.acknowledge", "u_status_crossing.tree_request", "u_status_crossing.tree_acknowledge", "u_aggregation_core.u_sequencer.core_busy"]
+reason = "the handshakes' requests and acknowledges of the table commit and the tree statistics, and the core's busy level, each a single register into a two-flop synchronizer; the table's request and acknowledge are held at 0 by their own domain's reset synchronizer from the moment its reset pin falls"
 
 [[crossing]]
 scheme = "qualified"
@@ -59,7 +59,7 @@ reason = "the held table stays still from the commit write until the acknowledge
 scheme = "qualified"
 from = ["u_status_crossing.tree_status"]
 to = ["u_status_crossing.tree_cycles_register"]
-reason = "the tree statistics are held in the core domain from the tree's finish, and the APB domain captures them only on a change of the synchronized toggle flag"
+reason = "the tree statistics are held in the core domain from the tree's finish, and the APB domain captures them only on a rise of the synchronized request"
 
 # Netlist structure
 [[allow]]

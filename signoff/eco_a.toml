@@ -11,39 +11,40 @@ gds = "build/flow/results/asap7/tree_aggregator/eco_a/6_final.gds"
 [frozen]
 start = "build/flow/results/asap7/tree_aggregator/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-# The 29 tie-low cells of the weighted products' rounding inputs, removed where tie-high cells take their place
+# The 30 tie-low cells of the weighted products' rounding inputs, removed where tie-high cells take their place
 except = [
-  "u_aggregation_core.u_downward_pass.g_lane[0].u_lane.u_product._479__9",
-  "u_aggregation_core.u_downward_pass.g_lane[0].u_lane.u_share._535__10",
-  "u_aggregation_core.u_downward_pass.g_lane[0].u_lane.u_share._541__11",
-  "u_aggregation_core.u_downward_pass.g_lane[1].u_lane.u_product._478__12",
-  "u_aggregation_core.u_downward_pass.g_lane[1].u_lane.u_share._493__13",
-  "u_aggregation_core.u_downward_pass.g_lane[2].u_lane.u_product._445__14",
-  "u_aggregation_core.u_downward_pass.g_lane[2].u_lane.u_share._542__15",
-  "u_aggregation_core.u_downward_pass.g_lane[2].u_lane.u_share._555__16",
-  "u_aggregation_core.u_downward_pass.g_lane[3].u_lane.u_product._437__17",
-  "u_aggregation_core.u_downward_pass.g_lane[3].u_lane.u_share._535__18",
-  "u_aggregation_core.u_downward_pass.g_lane[4].u_lane.u_product._476__19",
-  "u_aggregation_core.u_downward_pass.g_lane[4].u_lane.u_share._497__20",
-  "u_aggregation_core.u_downward_pass.g_lane[4].u_lane.u_share._527__21",
-  "u_aggregation_core.u_downward_pass.g_lane[5].u_lane.u_product._443__22",
-  "u_aggregation_core.u_downward_pass.g_lane[5].u_lane.u_share._530__23",
-  "u_aggregation_core.u_downward_pass.g_lane[5].u_lane.u_share._537__24",
-  "u_aggregation_core.u_downward_pass.g_lane[6].u_lane.u_product._439__25",
-  "u_aggregation_core.u_downward_pass.g_lane[6].u_lane.u_share._517__26",
-  "u_aggregation_core.u_downward_pass.g_lane[6].u_lane.u_share._533__27",
-  "u_aggregation_core.u_downward_pass.g_lane[7].u_lane.u_product._476__28",
-  "u_aggregation_core.u_downward_pass.g_lane[7].u_lane.u_share._524__29",
-  "u_aggregation_core.u_upward_pass.g_lane[0].u_lane.u_product._458__30",
-  "u_aggregation_core.u_upward_pass.g_lane[1].u_lane.u_product._476__31",
-  "u_aggregation_core.u_upward_pass.g_lane[2].u_lane.u_product._477__32",
-  "u_aggregation_core.u_upward_pass.g_lane[3].u_lane.u_product._440__33",
-  "u_aggregation_core.u_upward_pass.g_lane[4].u_lane.u_product._442__34",
-  "u_aggregation_core.u_upward_pass.g_lane[5].u_lane.u_product._446__35",
-  "u_aggregation_core.u_upward_pass.g_lane[6].u_lane.u_product._439__36",
-  "u_aggregation_core.u_upward_pass.g_lane[7].u_lane.u_product._476__37",
+  "u_aggregation_core.u_downward_pass.g_lane[0].u_lane.u_product._481__9",
+  "u_aggregation_core.u_downward_pass.g_lane[0].u_lane.u_share._498__10",
+  "u_aggregation_core.u_downward_pass.g_lane[0].u_lane.u_share._558__11",
+  "u_aggregation_core.u_downward_pass.g_lane[1].u_lane.u_product._481__12",
+  "u_aggregation_core.u_downward_pass.g_lane[1].u_lane.u_share._491__13",
+  "u_aggregation_core.u_downward_pass.g_lane[1].u_lane.u_share._524__14",
+  "u_aggregation_core.u_downward_pass.g_lane[2].u_lane.u_product._428__15",
+  "u_aggregation_core.u_downward_pass.g_lane[2].u_lane.u_share._479__16",
+  "u_aggregation_core.u_downward_pass.g_lane[3].u_lane.u_product._439__17",
+  "u_aggregation_core.u_downward_pass.g_lane[3].u_lane.u_share._507__18",
+  "u_aggregation_core.u_downward_pass.g_lane[3].u_lane.u_share._540__19",
+  "u_aggregation_core.u_downward_pass.g_lane[4].u_lane.u_product._467__20",
+  "u_aggregation_core.u_downward_pass.g_lane[4].u_lane.u_share._529__21",
+  "u_aggregation_core.u_downward_pass.g_lane[4].u_lane.u_share._536__22",
+  "u_aggregation_core.u_downward_pass.g_lane[5].u_lane.u_product._449__23",
+  "u_aggregation_core.u_downward_pass.g_lane[5].u_lane.u_share._507__24",
+  "u_aggregation_core.u_downward_pass.g_lane[5].u_lane.u_share._554__25",
+  "u_aggregation_core.u_downward_pass.g_lane[6].u_lane.u_product._440__26",
+  "u_aggregation_core.u_downward_pass.g_lane[6].u_lane.u_share._530__27",
+  "u_aggregation_core.u_downward_pass.g_lane[6].u_lane.u_share._541__28",
+  "u_aggregation_core.u_downward_pass.g_lane[7].u_lane.u_product._477__29",
+  "u_aggregation_core.u_downward_pass.g_lane[7].u_lane.u_share._491__30",
+  "u_aggregation_core.u_upward_pass.g_lane[0].u_lane.u_product._484__31",
+  "u_aggregation_core.u_upward_pass.g_lane[1].u_lane.u_product._445__32",
+  "u_aggregation_core.u_upward_pass.g_lane[2].u_lane.u_product._482__33",
+  "u_aggregation_core.u_upward_pass.g_lane[3].u_lane.u_product._451__34",
+  "u_aggregation_core.u_upward_pass.g_lane[4].u_lane.u_product._446__35",
+  "u_aggregation_core.u_upward_pass.g_lane[5].u_lane.u_product._490__36",
+  "u_aggregation_core.u_upward_pass.g_lane[6].u_lane.u_product._445__37",
+  "u_aggregation_core.u_upward_pass.g_lane[7].u_lane.u_product._489__38",
 ]
-reason = "the ECO changes logic on the routed base; ports, pins and their order, the outline, the clock tree and the place of every start cell stay as routed. The excepted cells are the 29 tie-low cells of the rounding inputs, each replaced by a new tie-high cell; none is a macro, tap, end cap or clock-tree cell. The power grid is held by the project's own grid check"
+reason = "the ECO changes logic on the routed base; ports, pins and their order, the outline, the clock tree and the place of every start cell stay as routed. The excepted cells are the 30 tie-low cells of the rounding inputs, each replaced by a new tie-high cell; none is a macro, tap, end cap or clock-tree cell. The power grid is held by the project's own grid check"
 
 # Frozen power grid
 # The grid shares M1, M2 and M5 to M7 with signal wiring, so a frozen layer list cannot hold it. make grid-frozen
