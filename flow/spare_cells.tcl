@@ -185,6 +185,27 @@ proc take_site {x y width {keep_clear 1}} {
       set start [expr {$clash eq "" ? $start + $site : $west + (($clash - $west + $site - 1) / $site) * $site}]
     }
   }
+  # Where those rows are full east of x, up to a macro or the core edge, the nearest span west of x is taken.
+  foreach candidate [lrange [lsort -integer -index 1 $order] 0 5] {
+    set index [lindex $candidate 0]
+    lassign [lindex $::rows $index] row west south east taken
+    set site [[$row getSite] getWidth]
+    set height [[$row getSite] getHeight]
+    set start [expr {$west + ((min($x, $east - $width) - $west) / $site) * $site}]
+    while {$start >= $west} {
+      set clash ""
+      foreach span $taken {
+        if {$start < [lindex $span 1] && $start + $width > [lindex $span 0]} {
+          set clash [expr {$clash eq "" ? [lindex $span 0] : min($clash, [lindex $span 0])}]
+        }
+      }
+      if {$clash eq "" && !($keep_clear && [in_keep_out $start $south [expr {$start + $width}] [expr {$south + $height}]])} {
+        lset ::rows $index 4 [concat $taken [list [list $start [expr {$start + $width}]]]]
+        return [list $start $south [$row getOrient]]
+      }
+      set start [expr {$clash eq "" ? $start - $site : $west + (($clash - $width - $west) / $site) * $site}]
+    }
+  }
   error "spare cells: no free site near ([expr {$x / $::dbu}], [expr {$y / $::dbu}]) um"
 }
 
