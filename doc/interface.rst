@@ -647,15 +647,15 @@ The table gives the outcome wherever two requests meet on one register, table or
    * - Read of TREE_CYCLES while a new tree's value arrives
      - Either the old or the new value, both fields from the same tree, except after ``pclk`` has stopped, as given
        under "Fields".
-   * - Core reset within about one ``pclk`` cycle after a tree finishes
-     - TREE_CYCLES keeps its old value when ``rst_n`` falls before the APB side's synchronizer has taken that tree's
-       request, because the request crosses as 0 from the moment ``rst_n`` falls and only its rise is captured.
-       Otherwise TREE_CYCLES takes that tree's value. A tree that had not finished when ``rst_n`` fell never shows,
-       and a core reset never changes TREE_CYCLES by itself.
-   * - Tree that finishes during an APB reset
-     - TREE_CYCLES reads 0 after the reset until the next tree finishes, whatever core resets follow, unless the
-       tree's synchronized request rises no earlier than the third ``pclk`` edge after ``presetn`` rises. It then
-       takes that tree's value.
+   * - Core reset just after a tree finishes
+     - TREE_CYCLES takes that tree's value within 4 ``pclk`` cycles, as without the reset, because a core reset leaves
+       the tree's request to the APB side alone. A tree that had not finished when ``rst_n`` fell never shows, and a
+       core reset never changes TREE_CYCLES by itself.
+   * - Tree that finishes shortly before, during or just after an APB reset
+     - An update still on its way when ``presetn`` falls is dropped, and TREE_CYCLES returns to 0. A tree that
+       finishes while ``presetn`` is low, within two ``clk`` cycles after it rises or before the first ``pclk`` edge
+       after it rises never shows. A tree that finishes after that edge shows as usual, and one that finishes at the
+       edge may do either. TREE_CYCLES reads 0 until the next tree that shows, whatever core resets follow.
    * - Last cost beat of a pair offered in the wrong phase
      - Refused for one cycle and accepted in the next, as given under "Phase rule".
    * - Last beat of a pair offered before the previous pair's upward pass has had its slot of 512 cycles
@@ -716,7 +716,8 @@ of the specification.
      - 0 from the end of the minimum reset length at the latest
      - 0 until the first burst of a tile sent after the reset
    * - APB ports
-     - unaffected, and registers keep their values
+     - unaffected, and registers keep their values, except that TREE_CYCLES still takes the value of a tree that
+       finished before ``rst_n`` fell
      - unaffected
 
 .. list-table::

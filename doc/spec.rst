@@ -622,8 +622,8 @@ the fast corner. The block has two modes. In ``func`` the clocks run as above. I
 
 Scan uses the kit's SDFH flip-flops in eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk``
 domain, so no chain crosses clocks. The kit's scan flip-flop has only an inverting output, so the chains invert. The
-flip-flops are swapped and stitched by the layout scripts, and the RTL has only the scan ports. In scan mode the reset
-synchronizers are bypassed and every clock gate is opened by its test input.
+flip-flops are swapped and stitched by the layout scripts, and the RTL has only the scan ports. In scan mode the three
+reset synchronizers are bypassed and every clock gate is opened by its test input.
 
 Clock gates (the kit's ICG cell behind a wrapper) stop the tree builder, the passes and the output when they are idle.
 
@@ -632,16 +632,19 @@ Resets
 ======
 
 Each domain has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``, both active low. Each passes
-through a reset synchronizer that asserts asynchronously and releases on its own clock after two flip-flops. All
-other flip-flops reset synchronously from the synchronized reset, or not at all, because ASAP7 has no scan flip-flop
-with an asynchronous reset. The core's synchronized reset may be pipelined on its way to the units.
+through a reset synchronizer that asserts asynchronously and releases on its own clock after two flip-flops
+(``u_core_reset_sync`` and ``u_apb_reset_sync``). ``presetn`` also passes through a third synchronizer of the same
+kind, ``u_apb_reset_clk_sync``, which releases on ``clk``. Its output ``apb_reset_clk`` drives nothing but the clear
+of the tree request, as given under Crossing recovery. All other flip-flops reset synchronously from a synchronized
+reset, or not at all, because ASAP7 has no scan flip-flop with an asynchronous reset. The core's synchronized reset
+may be pipelined on its way to the units.
 
 A gated flip-flop with a synchronous reset sees no edge while its gate is closed, and the idle sequencer closes every
 gate. Each clock gate is therefore held open while its domain's reset is asserted. ``cost_ready`` and ``luma_ready``
 fall with the asynchronous reset itself, because a ready taken straight from a synchronously reset flip-flop would
 still accept one beat after the reset asserts. ``apb_pready`` is held low during an APB reset in the same way. The
-outputs of the two reset synchronizers also hold at 0 every handshake signal that leaves their domain, as given under
-Crossing recovery.
+outputs of the core and APB synchronizers also hold at 0 the table's request and acknowledge and, in the ECO B
+revision, the saturation flags on their way out of the domain, as given under Crossing recovery.
 
 Minimum lengths
 ---------------
@@ -652,7 +655,9 @@ latches follow their enable only while the clock is low, and then reach every ga
 depth of the reset pipeline plus these two cycles must not exceed 16. In the APB domain the two-flop synchronizer
 releases last, and the acknowledge of a table commit that was in flight must return to 0 through its own synchronizer
 (the core drops it within four core cycles of the fall of ``presetn``, and the APB side sees that two ``pclk`` edges
-later), which fits within four cycles.
+later), which fits within four cycles. An APB reset also ends a tree handshake. The core drops the tree request at the
+first ``clk`` edge after ``presetn`` falls, the acknowledge follows it to 0 by the fourth ``pclk`` edge after the fall,
+and the core sees that within three more ``clk`` edges, so the tree handshake is idle before ``presetn`` rises.
 
 What each reset does
 --------------------
@@ -666,17 +671,21 @@ What each reset does
    * - ``rst_n`` alone
      - Every tile in flight is discarded and every buffer toggle returns to buffer 0. The pending, upward and downward
        tables return to the reset table, and in the ECO C revision the pending, upward and downward rounding return
-       to 1. From the moment ``rst_n`` falls the table acknowledge, the tree request and, in the ECO B revision, the
-       saturation flags cross to the APB side as 0. The APB registers keep their values, and so does TREE_CYCLES,
-       until the next tree finishes. A commit whose request is still raised when the core reset ends is carried out
-       then, and any other commit is lost. The streams restart at the first beat of a tile.
+       to 1. From the moment ``rst_n`` falls the table acknowledge and, in the ECO B revision, the saturation flags
+       cross to the APB side as 0. The tree request is left alone, so a tree that finished before ``rst_n`` fell
+       still shows in TREE_CYCLES, and a tree that had not finished by then never shows. The APB registers otherwise
+       keep their values. A commit whose request is still raised when the core reset ends is carried out then, and
+       any other commit is lost. The streams restart at the first beat of a tile.
    * - ``presetn`` alone
      - The APB registers return to their reset values, TREE_CYCLES to 0, and COMMIT_BUSY clears while ``clk`` runs.
        From the moment ``presetn`` falls the table request crosses to the core as 0, so the core takes an interrupted
        commit only if its synchronizer has already taken the request. The core keeps its pending table, which holds
        either the table before the commit or the committed one, never a mix. In the ECO C revision ROUNDING returns
        to 1 and the core keeps its pending rounding, which holds the rounding before the commit or the committed one
-       except with ``clk`` stopped, as given under Crossing recovery. The streams are not disturbed.
+       except with ``clk`` stopped, as given under Crossing recovery. The tree request is cleared in the core, so a
+       pending tree update is dropped, and a tree that finishes while ``presetn`` is low or within two ``clk`` cycles
+       after it rises never shows. Nor does a tree that finishes before the first ``pclk`` edge after ``presetn``
+       rises. The streams are not disturbed.
    * - both
      - Everything returns to its reset value, from any state, when the two resets fall at the same instant or
        overlap in either order, each at least at its minimum length.
@@ -685,14 +694,16 @@ Crossing recovery
 -----------------
 
 A crossing must recover when only one of its sides is reset, and from any state when both are. Two rules make that
-work. First, held data on the sending side of a crossing (the held table and the held tree word ``tree_status``) has
-no reset, so it never changes while the other side may still be copying it. Second, every handshake signal that
-leaves a domain is ANDed with the inverse of that domain's reset synchronizer output (``reset_active_async`` in the
-core, ``apb_reset_active_async`` on the APB side). It therefore crosses as 0 from the moment the reset pin falls, and
-not only from the second edge after, when the synchronous reset reaches the register that drives it. These signals
-are the table request, the table acknowledge, the tree request and, in the ECO B revision, the two saturation flags.
-The receiving side acts only on a signal at 1, so a reset can only lower what the other side sees, and neither side
-acts on what the other held before its own reset took effect.
+work. First, held data on the sending side of a crossing (the held table and the held tree word ``tree_status``) has no
+reset, so it never changes while the other side may still be copying it. Second, the table request, the table
+acknowledge and, in the ECO B revision, the two saturation flags are 0 towards the other side while their own side is
+in reset, so the other side never acts on what they held before that reset took effect. Each is ANDed with the inverse
+of its own domain's reset synchronizer output (``apb_reset_active_async`` on the APB side, ``reset_active_async`` in
+the core), and therefore crosses as 0 from the moment its reset pin falls, and not only from the second edge after,
+when the synchronous reset reaches the register that drives it. The receiving side acts only on a signal at 1, so these
+resets can only lower what the other side sees. The tree handshake and ECO B's clear request cross ungated, because a
+tree that finished before a core reset must still show and a clear must reach the core. The paragraphs below give how
+each of them recovers.
 
 For the table commit, a core reset clears the core side of the four-phase handshake. The acknowledge crosses as 0
 during the core reset, so the APB side keeps its request up unless its synchronizer had already taken the acknowledge
@@ -714,28 +725,48 @@ committed one, as the pending table is. Only when ``clk`` stops after the core's
 and before the core's copy, and does not run again until ROUNDING has returned to 1, does the core copy 1 with the
 committed table. If the copy edge meets the change of ROUNDING, the bit settles to 0 or 1.
 
-The tree statistics cross by the handshake given under Clock-domain crossings. A reset can only lower the tree
-request, which is not an event, so a core reset never makes TREE_CYCLES capture, and the register keeps its value. A
-core reset that begins within about one ``pclk`` cycle after a tree finishes, before the APB side's synchronizer has
-taken the request, loses that tree's update, and TREE_CYCLES keeps its old value. A tree that had not finished when
-``rst_n`` fell never shows. An APB reset returns TREE_CYCLES to 0. The APB side's acknowledge follows the synchronized
-request also during the reset, so a request that was up then is not captured afterwards, and TREE_CYCLES stays 0
-until the next tree finishes, whatever core resets follow. A tree that finishes during the APB reset shows only if
-its synchronized request rises no earlier than the third ``pclk`` edge after ``presetn`` rises, when the APB side
-leaves reset.
+The tree statistics cross by the handshake given under Clock-domain crossings. The core raises the tree request only
+at a ``clk`` edge at which ``tree_done`` is 1 and ``crossing_reset`` is 0. This is the same registered core reset
+that clears ``tree_count``, so the trees that show around the fall of ``rst_n`` are the same trees that the count
+takes. A tree that finished before the core reset reached the crossing completes its handshake during the reset, and
+TREE_CYCLES takes its value as it would without the reset. A tree that had not finished when ``rst_n`` fell never
+shows. A core reset raises no request, so it never makes TREE_CYCLES capture, and TREE_CYCLES keeps its value until
+the next tree finishes.
+
+The APB reset reaches the tree request through ``u_apb_reset_clk_sync``, whose output ``apb_reset_clk`` asserts with
+the fall of ``presetn`` and releases at the second ``clk`` edge after ``presetn`` rises. While it is asserted it clears
+the request at every ``clk`` edge, with priority over a finished tree. A pending tree update is therefore dropped, and
+a tree that finishes while ``presetn`` is low, or before ``apb_reset_clk`` has released, never shows. On the APB side
+TREE_CYCLES returns to 0. The acknowledge follows the synchronized request also during the reset, so it returns to 0
+with the dropped request, and a rise that it has followed within the reset is never captured afterwards. A tree that
+finishes after ``apb_reset_clk`` has released therefore shows only if its synchronized request rises at the third
+``pclk`` edge after ``presetn`` rises or later, when the APB side leaves reset, that is if it finishes after the first
+``pclk`` edge after the rise. One that finishes before that edge is acknowledged within the reset and does not show
+either. After an APB reset TREE_CYCLES stays 0 until the next tree that shows, whatever core resets follow.
 
 In the ECO B revision the two saturation flags cross as ``flag & !reset_active_async``. The clear request is not
 gated. It is reset with the APB side's synchronous reset and stays up at least two ``pclk`` cycles, so a clear that
 an APB reset cuts short has still reached the core, and a random request before the APB reset at power-up can only
 hold flags clear that the core reset clears anyway.
 
-When the two resets overlap, both synchronizer outputs are asserted together at some instant, so every handshake
-signal in both directions is 0 before either side leaves reset. The two synchronizer edges and the one register edge
-of each release then flush the receiving synchronizers, and each side leaves reset seeing 0 from the other. From a
-random power-up state, with each reset at its minimum length, falling at the same instant or overlapping in either
-order, every register, the core's tables and ECO C's rounding therefore reach their reset values. A reset that is
-released before the other is first applied gives no such instant, which is why *Integration notes*, section Resets,
-asks for both resets at power-up.
+When the two resets overlap, the outputs of ``u_core_reset_sync`` and ``u_apb_reset_sync`` are asserted together at
+some instant, so the table's request and acknowledge and ECO B's flags are 0 in both directions before either side
+leaves reset. The two synchronizer edges and the one register edge of each release then flush the receiving
+synchronizers, and each side leaves reset seeing 0 from the other.
+
+The tree request needs an argument of its own, because no gate holds it and a core reset does not clear it. At power-up
+it may hold a random value, or a finish that the builder showed before its reset took effect, which can happen up to
+the first ``clk`` edge after ``rst_n`` falls, when the core reset reaches ``crossing_reset``. Because each reset falls
+before the other rises, ``apb_reset_clk`` is asserted at that edge or a later one, so it clears the request after the
+last such finish, or at the same edge, where the clear wins. The request is 0 from the first ``clk`` edge after
+``presetn`` falls until ``apb_reset_clk`` releases, and after that only a tree that the core builds after its own reset
+can raise it. The APB side's synchronizer and acknowledge therefore read 0 by the fourth ``pclk`` edge after
+``presetn`` falls, before that side leaves reset, and TREE_CYCLES comes up at 0.
+
+From a random power-up state, with each reset at its minimum length, falling at the same instant or overlapping in
+either order, every register, the core's tables and ECO C's rounding therefore reach their reset values. A reset that
+is released before the other is first applied gives neither the shared instant nor the late clear of the tree
+request, which is why *Integration notes*, section Resets, asks for both resets at power-up.
 
 
 Clock-domain crossings
@@ -775,7 +806,7 @@ Every crossing has a wrapper, and every path between the domains carries a maxim
    * - tree request
      - ``clk``
      - ``pclk``
-     - two-flop synchronizer, 0 from the fall of ``rst_n``
+     - two-flop synchronizer, cleared in ``clk`` by the APB reset
    * - tree acknowledge
      - ``pclk``
      - ``clk``
@@ -792,20 +823,25 @@ Every crossing has a wrapper, and every path between the domains carries a maxim
      - pin
      - ``pclk``
      - reset synchronizer, bypassed in scan mode
+   * - ``presetn``, for the tree request
+     - pin
+     - ``clk``
+     - reset synchronizer, bypassed in scan mode
 
 A commit copies the eight SIM_TABLE registers into the held table in the ``pclk`` domain and raises the request. The
 core side synchronizes the request, copies the held table into the pending table and raises the acknowledge, which
 the APB side synchronizes before it drops the request. The core side then drops the acknowledge, and the APB side
 clears COMMIT_BUSY when it sees that. Table writes during a commit change only the SIM_TABLE registers.
 
-The tree statistics cross the other way by a handshake of the same kind. When a tree finishes, the core loads its
-time and the tree count into the held word ``tree_status`` and raises ``tree_request``, and it drops the request once
-the synchronized acknowledge is 1. The APB side's ``tree_acknowledge`` has no reset and follows the synchronized
-request in every cycle, also during an APB reset. TREE_CYCLES captures the held word in a cycle in which the
-synchronized request is 1 and the acknowledge is still 0, that is on its rise, and only outside an APB reset. Trees
-finish at least 512 ``clk`` cycles apart, because every walk takes 512, and the handshake is back at idle about seven
-``pclk`` cycles after a tree finishes, so with both clocks running the held word is still while the APB side
-captures it. The interface gives what TREE_CYCLES shows when ``pclk`` stops.
+The tree statistics cross the other way by a handshake of the same kind. The core raises ``tree_request`` at a ``clk``
+edge at which ``tree_done`` is 1 and ``crossing_reset`` is 0, and in the same cycle loads the tree's time and count
+into the held word ``tree_status``. It drops the request once the synchronized acknowledge is 1, and ``apb_reset_clk``
+clears it with priority over both. The request crosses ungated. The APB side's ``tree_acknowledge`` has no reset and
+follows the synchronized request in every cycle, also during an APB reset. TREE_CYCLES captures the held word in a
+cycle in which the synchronized request is 1 and the acknowledge is still 0, that is on its rise, and only outside an
+APB reset. Trees finish at least 512 ``clk`` cycles apart, because every walk takes 512, and the handshake is back at
+idle about seven ``pclk`` cycles after a tree finishes, so with both clocks running the held word is still while the
+APB side captures it. The interface gives what TREE_CYCLES shows when ``pclk`` stops.
 
 
 Floorplan
