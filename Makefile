@@ -16,6 +16,7 @@ include tools/scan.mk
 include scripts/clock.mk
 include tests/formal/formal.mk
 include tools/xcheck.mk
+include tools/resets.mk
 include tools/unit.mk
 include tools/power.mk
 include tools/compact_equivalence.mk
@@ -103,7 +104,7 @@ compact-early: compact-placed
 
 # Landing checks
 CI_STEPS = model-test function unit-aggregation unit-tree-builder eco-function placed check-floorplan \
-    placed-equivalence placed-scan early slvt-share xcheck compact-function compact-placed compact-check-floorplan \
+    placed-equivalence placed-scan early slvt-share xcheck resets compact-function compact-placed compact-check-floorplan \
     compact-early
 
 ci: $(CI_STEPS)
@@ -279,6 +280,8 @@ revision-checks:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REVISION_RESULTS)/6_final.v SCAN_DIR=build/scan/$(REVISION) \
 	    SCAN_CPUS=$(CHECK_CPUS)
 	$(MAKE) --no-print-directory xcheck XCHECK_DESIGN=$(REVISION_DESIGN) XCHECK_DIR=build/xcheck/$(REVISION)
+	$(MAKE) --no-print-directory resets RESETS_DESIGN=$(REVISION_DESIGN) RESETS_DIR=build/resets/$(REVISION) \
+	    RESETS_CPUS=$(CHECK_CPUS)
 	tclsh scripts/slvt_share.tcl $(REVISION_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory flow-check FLOW_CHECK_DEF=$(REVISION_RESULTS)/6_final.def \
 	    $(if $(filter compact,$(REVISION)),FLOW_VARIANT=compact)
