@@ -115,10 +115,10 @@ Resets
 ======
 
 Both resets are active low and asserted asynchronously. Each is released inside the block through its own reset
-synchronizer, and ``presetn`` also through a second one on ``clk``, so the chip may release each at any time once it
-has been low for its minimum length. The minimum low time of each, with both clocks running, is given in *Tree
-aggregator specification*, section Resets, under Minimum lengths, and what the ports do during and after each reset in
-*Tree aggregator interface*, section Resets.
+synchronizer on its own clock, so the chip may release each at any time once it has been low for its minimum length.
+The minimum low time of each, with both clocks running, is given in *Tree aggregator specification*, section Resets,
+under Minimum lengths, and what the ports do during and after each reset in *Tree aggregator interface*, section
+Resets.
 
 At power-up both resets must be applied, and each must fall before the other rises. A domain that has never been
 reset sends random values across its crossings, and no logic can tell it from a working one. Afterwards either reset
@@ -132,11 +132,11 @@ TREE_CYCLES still shows a tree that finished before a core reset. An APB reset r
 update that was on its way, and TREE_CYCLES then reads 0 until the next tree that shows, as given in *Tree aggregator
 interface*, section Where requests meet.
 
-The table handshake, and in the ECO B revision the saturation flags, cross as 0 from the moment the sending side's
-reset pin falls. The tree statistics' request is cleared in the core by the APB reset, after the core reset has taken
-effect when the two overlap. Neither side therefore acts on a random value that the other held at power-up, and with
-both resets at their minimum lengths, falling at the same instant or overlapping in either order, the block comes up
-in its reset state from any power-up state.
+The table handshake, and in the ECO B revision the saturation flags, cross as 0 from the moment the sending side's reset
+pin falls. The tree statistics' request is cleared in the core by the APB reset, which reaches ``clk`` through a
+two-flop synchronizer and holds the clear until after the core reset has taken effect when the two overlap. Neither side
+therefore acts on a random value that the other held at power-up, and with both resets at their minimum lengths, falling
+at the same instant or overlapping in either order, the block comes up in its reset state from any power-up state.
 
 
 Streams

@@ -653,9 +653,10 @@ The table gives the outcome wherever two requests meet on one register, table or
        core reset never changes TREE_CYCLES by itself.
    * - Tree that finishes shortly before, during or just after an APB reset
      - An update still on its way when ``presetn`` falls is dropped, and TREE_CYCLES returns to 0. A tree that
-       finishes while ``presetn`` is low, within two ``clk`` cycles after it rises or before the first ``pclk`` edge
-       after it rises never shows. A tree that finishes after that edge shows as usual, and one that finishes at the
-       edge may do either. TREE_CYCLES reads 0 until the next tree that shows, whatever core resets follow.
+       finishes while ``presetn`` is low, or up to the second ``clk`` edge after the second ``pclk`` edge after
+       ``presetn`` rises, never shows. A tree that finishes from the fourth ``clk`` edge after that ``pclk`` edge on
+       shows as usual, and one that finishes at the third may do either. TREE_CYCLES reads 0 until the next tree
+       that shows, whatever core resets follow.
    * - Last cost beat of a pair offered in the wrong phase
      - Refused for one cycle and accepted in the next, as given under "Phase rule".
    * - Last beat of a pair offered before the previous pair's upward pass has had its slot of 512 cycles
@@ -747,5 +748,6 @@ Scan
 ====
 
 ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out`` serve manufacturing test only. They are 0 in functional use.
-With ``scan_mode`` at 1 the reset synchronizers are bypassed and every clock gate is open, and the block's functional
-behaviour is not specified. In the RTL the scan outputs are tied to 0, and the chains are stitched during layout.
+With ``scan_mode`` at 1 every clock gate is open, and the reset synchronizers are bypassed towards the units and the
+ready outputs, though not towards the crossings between the clocks. The block's functional behaviour is then not
+specified. In the RTL the scan outputs are tied to 0, and the chains are stitched during layout.

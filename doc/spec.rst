@@ -622,8 +622,10 @@ the fast corner. The block has two modes. In ``func`` the clocks run as above. I
 
 Scan uses the kit's SDFH flip-flops in eight chains. Chains 0 to 6 hold the ``clk`` domain and chain 7 the ``pclk``
 domain, so no chain crosses clocks. The kit's scan flip-flop has only an inverting output, so the chains invert. The
-flip-flops are swapped and stitched by the layout scripts, and the RTL has only the scan ports. In scan mode the three
-reset synchronizers are bypassed and every clock gate is opened by its test input.
+flip-flops are swapped and stitched by the layout scripts, and the RTL has only the scan ports. In scan mode the two
+reset synchronizers are bypassed towards the units and the ready outputs, and every clock gate is opened by its test
+input. The crossings take each synchronizer's output without the bypass, because a reset pin that reached the other
+clock's domain through a crossing's gate could not be timed in shift mode.
 
 Clock gates (the kit's ICG cell behind a wrapper) stop the tree builder, the passes and the output when they are idle.
 
@@ -633,17 +635,42 @@ Resets
 
 Each domain has its own reset, ``rst_n`` for ``clk`` and ``presetn`` for ``pclk``, both active low. Each passes
 through a reset synchronizer that asserts asynchronously and releases on its own clock after two flip-flops
-(``u_core_reset_sync`` and ``u_apb_reset_sync``). ``presetn`` also passes through a third synchronizer of the same
-kind, ``u_apb_reset_clk_sync``, which releases on ``clk``. Its output ``apb_reset_clk`` drives nothing but the clear
-of the tree request, as given under Crossing recovery. All other flip-flops reset synchronously from a synchronized
-reset, or not at all, because ASAP7 has no scan flip-flop with an asynchronous reset. The core's synchronized reset
-may be pipelined on its way to the units.
+(``u_core_reset_sync`` and ``u_apb_reset_sync``). These two are the block's only reset synchronizers. Each has two
+outputs. In scan mode ``reset`` is replaced by the inverted pin, while ``reset_unbypassed`` has no bypass and always
+comes from the second flip-flop. In functional use (``scan_mode`` at 0) the two are the same signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - Signal at the top
+     - Output
+     - Drives
+   * - ``core_reset`` (``reset_active_async``)
+     - ``u_core_reset_sync.reset``
+     - the reset pipeline to the units (``builder_reset``, ``aggregation_reset``, ``crossing_reset``),
+       ``cost_ready`` and ``luma_ready``
+   * - ``core_reset_unbypassed``
+     - ``u_core_reset_sync.reset_unbypassed``
+     - the gate of the table acknowledge and, in the ECO B revision, of the saturation flags
+   * - ``apb_reset_sync`` (``apb_reset_active_async``)
+     - ``u_apb_reset_sync.reset``
+     - the registered APB reset ``apb_reset``, and ``apb_pready``
+   * - ``apb_reset_unbypassed``
+     - ``u_apb_reset_sync.reset_unbypassed``
+     - the gate of the table request, and the synchronizer that carries the APB reset into ``clk``
+
+The APB reset reaches the ``clk`` domain only as data, through a plain two-flop synchronizer without a reset
+(``u_status_crossing.u_apb_reset_clk_sync``). Its output ``apb_reset_clk`` clears the tree request, as given under
+Crossing recovery, and drives nothing else. All other flip-flops reset synchronously from a synchronized reset, or not
+at all, because ASAP7 has no scan flip-flop with an asynchronous reset. The core's synchronized reset may be pipelined
+on its way to the units.
 
 A gated flip-flop with a synchronous reset sees no edge while its gate is closed, and the idle sequencer closes every
 gate. Each clock gate is therefore held open while its domain's reset is asserted. ``cost_ready`` and ``luma_ready``
 fall with the asynchronous reset itself, because a ready taken straight from a synchronously reset flip-flop would
 still accept one beat after the reset asserts. ``apb_pready`` is held low during an APB reset in the same way. The
-outputs of the core and APB synchronizers also hold at 0 the table's request and acknowledge and, in the ECO B
+unbypassed outputs of the core and APB synchronizers hold at 0 the table's request and acknowledge and, in the ECO B
 revision, the saturation flags on their way out of the domain, as given under Crossing recovery.
 
 Minimum lengths
@@ -655,9 +682,12 @@ latches follow their enable only while the clock is low, and then reach every ga
 depth of the reset pipeline plus these two cycles must not exceed 16. In the APB domain the two-flop synchronizer
 releases last, and the acknowledge of a table commit that was in flight must return to 0 through its own synchronizer
 (the core drops it within four core cycles of the fall of ``presetn``, and the APB side sees that two ``pclk`` edges
-later), which fits within four cycles. An APB reset also ends a tree handshake. The core drops the tree request at the
-first ``clk`` edge after ``presetn`` falls, the acknowledge follows it to 0 by the fourth ``pclk`` edge after the fall,
-and the core sees that within three more ``clk`` edges, so the tree handshake is idle before ``presetn`` rises.
+later), which fits within four cycles. An APB reset also ends a tree handshake. The APB reset synchronized into
+``clk`` drops the tree request at the third or fourth ``clk`` edge after ``presetn`` falls, which is within 4.5 ns and
+so before the second ``pclk`` edge after the fall. The acknowledge follows the request to 0 by the fourth ``pclk``
+edge after the fall, and the core sees that within three more ``clk`` edges. The tree handshake is therefore idle
+before the clear of the request releases, two to three ``clk`` edges after the second ``pclk`` edge after ``presetn``
+rises, which with the minimum length is the sixth ``pclk`` edge after the fall or later.
 
 What each reset does
 --------------------
@@ -682,10 +712,10 @@ What each reset does
        commit only if its synchronizer has already taken the request. The core keeps its pending table, which holds
        either the table before the commit or the committed one, never a mix. In the ECO C revision ROUNDING returns
        to 1 and the core keeps its pending rounding, which holds the rounding before the commit or the committed one
-       except with ``clk`` stopped, as given under Crossing recovery. The tree request is cleared in the core, so a
-       pending tree update is dropped, and a tree that finishes while ``presetn`` is low or within two ``clk`` cycles
-       after it rises never shows. Nor does a tree that finishes before the first ``pclk`` edge after ``presetn``
-       rises. The streams are not disturbed.
+       except with ``clk`` stopped, as given under Crossing recovery. The tree request is cleared in the core from
+       the third or fourth ``clk`` edge after ``presetn`` falls until two to three ``clk`` edges after the second
+       ``pclk`` edge after it rises. A pending tree update is therefore dropped, and a tree that finishes while
+       ``presetn`` is low, or before that clear has released, never shows. The streams are not disturbed.
    * - both
      - Everything returns to its reset value, from any state, when the two resets fall at the same instant or
        overlap in either order, each at least at its minimum length.
@@ -693,17 +723,18 @@ What each reset does
 Crossing recovery
 -----------------
 
-A crossing must recover when only one of its sides is reset, and from any state when both are. Two rules make that
-work. First, held data on the sending side of a crossing (the held table and the held tree word ``tree_status``) has no
-reset, so it never changes while the other side may still be copying it. Second, the table request, the table
-acknowledge and, in the ECO B revision, the two saturation flags are 0 towards the other side while their own side is
-in reset, so the other side never acts on what they held before that reset took effect. Each is ANDed with the inverse
-of its own domain's reset synchronizer output (``apb_reset_active_async`` on the APB side, ``reset_active_async`` in
-the core), and therefore crosses as 0 from the moment its reset pin falls, and not only from the second edge after,
-when the synchronous reset reaches the register that drives it. The receiving side acts only on a signal at 1, so these
-resets can only lower what the other side sees. The tree handshake and ECO B's clear request cross ungated, because a
-tree that finished before a core reset must still show and a clear must reach the core. The paragraphs below give how
-each of them recovers.
+A crossing must recover when only one of its sides is reset, and from any state when both are. Two rules make that work.
+First, held data on the sending side of a crossing (the held table and the held tree word ``tree_status``) has no reset,
+so it never changes while the other side may still be copying it. Second, the table request, the table acknowledge and,
+in the ECO B revision, the two saturation flags are 0 towards the other side while their own side is in reset, so the
+other side never acts on what they held before that reset took effect. Each is ANDed with the inverse of its own
+domain's unbypassed reset synchronizer output (``apb_reset_unbypassed`` on the APB side, ``core_reset_unbypassed`` in
+the core), and therefore crosses as 0 from the moment its reset pin falls, and not only from the second edge after, when
+the synchronous reset reaches the register that drives it. In functional use they equal the outputs that hold the ready
+outputs low, and in scan mode they keep each reset pin out of the other domain. The receiving side acts only on a signal
+at 1, so these resets can only lower what the other side sees. The tree handshake and ECO B's clear request cross
+ungated, because a tree that finished before a core reset must still show and a clear must reach the core. The
+paragraphs below give how each of them recovers.
 
 For the table commit, a core reset clears the core side of the four-phase handshake. The acknowledge crosses as 0
 during the core reset, so the APB side keeps its request up unless its synchronizer had already taken the acknowledge
@@ -733,35 +764,42 @@ TREE_CYCLES takes its value as it would without the reset. A tree that had not f
 shows. A core reset raises no request, so it never makes TREE_CYCLES capture, and TREE_CYCLES keeps its value until
 the next tree finishes.
 
-The APB reset reaches the tree request through ``u_apb_reset_clk_sync``, whose output ``apb_reset_clk`` asserts with
-the fall of ``presetn`` and releases at the second ``clk`` edge after ``presetn`` rises. While it is asserted it clears
-the request at every ``clk`` edge, with priority over a finished tree. A pending tree update is therefore dropped, and
-a tree that finishes while ``presetn`` is low, or before ``apb_reset_clk`` has released, never shows. On the APB side
-TREE_CYCLES returns to 0. The acknowledge follows the synchronized request also during the reset, so it returns to 0
-with the dropped request, and a rise that it has followed within the reset is never captured afterwards. A tree that
-finishes after ``apb_reset_clk`` has released therefore shows only if its synchronized request rises at the third
-``pclk`` edge after ``presetn`` rises or later, when the APB side leaves reset, that is if it finishes after the first
-``pclk`` edge after the rise. One that finishes before that edge is acknowledged within the reset and does not show
-either. After an APB reset TREE_CYCLES stays 0 until the next tree that shows, whatever core resets follow.
+The APB reset reaches the tree request as data. ``apb_reset_unbypassed``, which asserts with the fall of ``presetn`` and
+releases at the second ``pclk`` edge after ``presetn`` rises, passes through the two-flop synchronizer
+``u_apb_reset_clk_sync`` into ``clk``. Its output ``apb_reset_clk``, the clear, therefore asserts two to three ``clk``
+edges after ``presetn`` falls, not with the pin, and releases two to three ``clk`` edges after ``apb_reset_unbypassed``
+releases. While it is asserted it clears the request at every ``clk`` edge, with priority over a finished tree, so the
+request is 0 from the third or fourth ``clk`` edge after the fall until the clear releases. A pending tree update is
+therefore dropped, and a tree that finishes while ``presetn`` is low, or before the clear has released, never shows. On
+the APB side TREE_CYCLES returns to 0. The acknowledge follows the synchronized request also during the reset, so it
+returns to 0 with the dropped request, and a rise that it has followed within the reset is never captured afterwards. A
+tree that finishes after the clear has released raises its request after the second ``pclk`` edge after ``presetn``
+rises, so its synchronized request rises at the fourth ``pclk`` edge after the rise or later, after the APB side has
+left reset at the third, and it shows as usual. After an APB reset TREE_CYCLES stays 0 until the next tree that shows,
+whatever core resets follow.
 
-In the ECO B revision the two saturation flags cross as ``flag & !reset_active_async``. The clear request is not
+In the ECO B revision the two saturation flags cross as ``flag & !core_reset_unbypassed``. The clear request is not
 gated. It is reset with the APB side's synchronous reset and stays up at least two ``pclk`` cycles, so a clear that
 an APB reset cuts short has still reached the core, and a random request before the APB reset at power-up can only
 hold flags clear that the core reset clears anyway.
 
-When the two resets overlap, the outputs of ``u_core_reset_sync`` and ``u_apb_reset_sync`` are asserted together at
-some instant, so the table's request and acknowledge and ECO B's flags are 0 in both directions before either side
-leaves reset. The two synchronizer edges and the one register edge of each release then flush the receiving
-synchronizers, and each side leaves reset seeing 0 from the other.
+When the two resets overlap, the unbypassed outputs of ``u_core_reset_sync`` and ``u_apb_reset_sync`` are asserted
+together at some instant, so the table's request and acknowledge and ECO B's flags are 0 in both directions before
+either side leaves reset. The two synchronizer edges and the one register edge of each release then flush the
+receiving synchronizers, and each side leaves reset seeing 0 from the other.
 
 The tree request needs an argument of its own, because no gate holds it and a core reset does not clear it. At power-up
 it may hold a random value, or a finish that the builder showed before its reset took effect, which can happen up to
-the first ``clk`` edge after ``rst_n`` falls, when the core reset reaches ``crossing_reset``. Because each reset falls
-before the other rises, ``apb_reset_clk`` is asserted at that edge or a later one, so it clears the request after the
-last such finish, or at the same edge, where the clear wins. The request is 0 from the first ``clk`` edge after
-``presetn`` falls until ``apb_reset_clk`` releases, and after that only a tree that the core builds after its own reset
-can raise it. The APB side's synchronizer and acknowledge therefore read 0 by the fourth ``pclk`` edge after
-``presetn`` falls, before that side leaves reset, and TREE_CYCLES comes up at 0.
+the first ``clk`` edge after ``rst_n`` falls, when the core reset reaches ``crossing_reset``. The clear acts at every
+``clk`` edge from the third or fourth after ``presetn`` falls until it releases, two to three ``clk`` edges after the
+second ``pclk`` edge after ``presetn`` rises. Because each reset falls before the other rises, ``rst_n`` falls before
+``presetn`` rises, so that first edge after the fall of ``rst_n`` comes before the clear releases. The clear therefore
+acts at that edge or a later one, and clears the request after the last such finish, or at the same edge, where the
+clear wins. The request is 0 from the third or fourth ``clk`` edge after ``presetn`` falls until the clear releases,
+and after that only a tree that the core builds after its own reset can raise it. The APB side's synchronizer and
+acknowledge therefore read 0 by the third and fourth ``pclk`` edges after ``presetn`` falls, before that side leaves
+reset, and TREE_CYCLES comes up at 0. The core's synchronized acknowledge follows within three ``clk`` edges, long
+before the clear releases, so the first tree after the resets starts its handshake from idle.
 
 From a random power-up state, with each reset at its minimum length, falling at the same instant or overlapping in
 either order, every register, the core's tables and ECO C's rounding therefore reach their reset values. A reset that
@@ -815,18 +853,18 @@ Every crossing has a wrapper, and every path between the domains carries a maxim
      - ``clk``
      - ``pclk``
      - held data, captured on a rise of the synchronized request
+   * - APB reset (``u_apb_reset_sync``, unbypassed output)
+     - ``pclk``
+     - ``clk``
+     - two-flop synchronizer, clears the tree request
    * - ``rst_n``
      - pin
      - ``clk``
-     - reset synchronizer, bypassed in scan mode
+     - reset synchronizer, bypassed in scan mode except for the output to the crossings
    * - ``presetn``
      - pin
      - ``pclk``
-     - reset synchronizer, bypassed in scan mode
-   * - ``presetn``, for the tree request
-     - pin
-     - ``clk``
-     - reset synchronizer, bypassed in scan mode
+     - reset synchronizer, bypassed in scan mode except for the output to the crossings
 
 A commit copies the eight SIM_TABLE registers into the held table in the ``pclk`` domain and raises the request. The
 core side synchronizes the request, copies the held table into the pending table and raises the acknowledge, which
@@ -834,14 +872,15 @@ the APB side synchronizes before it drops the request. The core side then drops 
 clears COMMIT_BUSY when it sees that. Table writes during a commit change only the SIM_TABLE registers.
 
 The tree statistics cross the other way by a handshake of the same kind. The core raises ``tree_request`` at a ``clk``
-edge at which ``tree_done`` is 1 and ``crossing_reset`` is 0, and in the same cycle loads the tree's time and count
-into the held word ``tree_status``. It drops the request once the synchronized acknowledge is 1, and ``apb_reset_clk``
-clears it with priority over both. The request crosses ungated. The APB side's ``tree_acknowledge`` has no reset and
-follows the synchronized request in every cycle, also during an APB reset. TREE_CYCLES captures the held word in a
-cycle in which the synchronized request is 1 and the acknowledge is still 0, that is on its rise, and only outside an
-APB reset. Trees finish at least 512 ``clk`` cycles apart, because every walk takes 512, and the handshake is back at
-idle about seven ``pclk`` cycles after a tree finishes, so with both clocks running the held word is still while the
-APB side captures it. The interface gives what TREE_CYCLES shows when ``pclk`` stops.
+edge at which ``tree_done`` is 1 and ``crossing_reset`` is 0, and in the same cycle loads the tree's time and count into
+the held word ``tree_status``. It drops the request once the synchronized acknowledge is 1, and the APB reset,
+synchronized into ``clk`` as ``apb_reset_clk``, clears it with priority over both. The request crosses ungated. The APB
+side's ``tree_acknowledge`` has no reset and follows the synchronized request in every cycle, also during an APB reset.
+TREE_CYCLES captures the held word in a cycle in which the synchronized request is 1 and the acknowledge is still 0,
+that is on its rise, and only outside an APB reset. Trees finish at least 512 ``clk`` cycles apart, because every walk
+takes 512, and the handshake is back at idle about seven ``pclk`` cycles after a tree finishes, so with both clocks
+running the held word is still while the APB side captures it. The interface gives what TREE_CYCLES shows when ``pclk``
+stops.
 
 
 Floorplan
@@ -1401,7 +1440,7 @@ clear. The interface gives the cycles of the handshake and the outcome of each c
    * - ``u_saturation_status.u_upward_flag_sync``, ``u_downward_flag_sync`` (two stages each)
      - ``pclk``
      - none
-     - the flag, or 0 while the core's reset synchronizer output is asserted
+     - the flag, or 0 while ``core_reset_unbypassed`` is asserted
    * - ``u_saturation_status.u_clear_acknowledge_sync`` (two stages)
      - ``pclk``
      - none
