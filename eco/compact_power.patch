@@ -93,7 +93,7 @@
      .addr_in (addr),
 --- a/rtl/tree_aggregator.sv
 +++ b/rtl/tree_aggregator.sv
-@@ -201,6 +201,7 @@
+@@ -195,6 +195,7 @@
  
    // Tree builder
    logic [1:0]        edge_list_ce;
@@ -101,7 +101,7 @@
    logic [1:0]        edge_list_we;
    logic [1:0][7:0]   edge_list_addr;
    logic [1:0][31:0]  edge_list_wdata;
-@@ -222,6 +223,7 @@
+@@ -216,6 +217,7 @@
      .luma_ready              (luma_ready),
      .luma_data               (luma_data),
      .edge_list_ce            (edge_list_ce),
@@ -109,7 +109,7 @@
      .edge_list_we            (edge_list_we),
      .edge_list_addr          (edge_list_addr),
      .edge_list_wdata         (edge_list_wdata),
-@@ -333,124 +335,172 @@
+@@ -327,124 +329,172 @@
      end
    end
  

@@ -267,7 +267,7 @@
 +endmodule
 --- a/rtl/tree_aggregator.sv
 +++ b/rtl/tree_aggregator.sv
-@@ -118,6 +118,10 @@
+@@ -112,6 +112,10 @@
    logic         tree_done;
    logic [11:0]  tree_cycles;
    logic [31:0]  tree_cycles_register;
@@ -278,7 +278,7 @@
  
    apb_registers u_apb_registers (
      .pclk               (pclk),
-@@ -135,7 +139,9 @@
+@@ -129,7 +133,9 @@
      .commit_busy        (commit_busy),
      .held_table         (held_table),
      .core_busy          (core_busy_sync),
@@ -289,7 +289,7 @@
    );
  
    table_crossing u_table_crossing (
-@@ -164,6 +170,19 @@
+@@ -158,6 +164,19 @@
      .tree_cycles_register (tree_cycles_register)
    );
  
@@ -297,7 +297,7 @@
 +  saturation_status u_saturation_status (
 +    .clk              (clk),
 +    .core_reset       (aggregation_reset),
-+    .core_reset_async (reset_active_async),
++    .core_reset_async (core_reset_unbypassed),
 +    .upward_clip      (upward_clip),
 +    .downward_clip    (downward_clip),
 +    .pclk             (pclk),
@@ -309,7 +309,7 @@
    // Tree order buffers
    logic [1:0]        tree_valid;
    logic [1:0]        tree_release;
-@@ -264,6 +283,8 @@
+@@ -258,6 +277,8 @@
      .order_rdata         (order_rdata),
      .pending_table       (pending_table),
      .core_busy           (core_busy),

@@ -390,7 +390,7 @@
  endmodule
 --- a/rtl/tree_aggregator.sv
 +++ b/rtl/tree_aggregator.sv
-@@ -113,6 +113,8 @@
+@@ -107,6 +107,8 @@
    logic         commit_busy;
    logic [255:0] held_table;
    logic [255:0] pending_table;
@@ -399,7 +399,7 @@
    logic         core_busy;
    logic         core_busy_sync;
    logic         tree_done;
-@@ -138,6 +140,7 @@
+@@ -132,6 +134,7 @@
      .commit_start       (commit_start),
      .commit_busy        (commit_busy),
      .held_table         (held_table),
@@ -407,21 +407,21 @@
      .core_busy          (core_busy_sync),
      .tree_cycles        (tree_cycles_register),
      .saturation         (saturation),
-@@ -151,10 +154,12 @@
+@@ -145,10 +148,12 @@
      .commit_start     (commit_start),
      .commit_busy      (commit_busy),
      .held_table       (held_table),
 +    .held_rounding    (held_rounding),
      .clk              (clk),
      .core_reset       (crossing_reset),
-     .core_reset_async (reset_active_async),
+     .core_reset_async (core_reset_unbypassed),
 -    .pending_table    (pending_table)
 +    .pending_table    (pending_table),
 +    .pending_rounding (pending_rounding)
    );
  
    status_crossing u_status_crossing (
-@@ -282,6 +287,7 @@
+@@ -276,6 +281,7 @@
      .core_order_addr     (core_order_addr),
      .order_rdata         (order_rdata),
      .pending_table       (pending_table),

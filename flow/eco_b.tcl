@@ -53,18 +53,6 @@ proc register_complement {name} {
     return $net
 }
 
-# The net at a register's D input
-proc register_input {name} {
-    global block
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "ECO B: register $name is not in the layout"
-    }
-    set net [[$inst findITerm D] getNet]
-    lappend ::eco_nets $net
-    return $net
-}
-
 # An input port's net behind the buffer that the flow put at the port, which also holds its hold delay
 proc port_net {name} {
     global block
@@ -276,9 +264,9 @@ set upward_reset_n [nearest_copy $core_reset_n 0 $upward_place]
 set downward_reset_n [nearest_copy $core_reset_n 0 $downward_place]
 set apb_side_reset_n [nearest_copy $apb_reset_n 0 $apb_place]
 
-# The core reset synchronizer's output, which asserts with rst_n, holds both flags at 0 on their way to pclk. It
-# is read at the D input of the crossings' reset register.
-set core_reset_async [register_input {crossing_reset$_DFF_P_}]
+# The core reset synchronizer's second stage, which clears with rst_n, holds both flags at 0 on their way to
+# pclk. Its complement is the reset without the scan bypass.
+set core_reset_async [register_complement {u_core_reset_sync.stages[1]$_DFF_PN0_}]
 
 # Pass windows
 # A cost clip of the upward pass counts in stages 6 and 7 of a node, a group clip of the upward pass and

@@ -3,7 +3,8 @@ module reset_sync (
   input  logic clk,
   input  logic reset_n,
   input  logic scan_mode,
-  output logic reset
+  output logic reset,
+  output logic reset_unbypassed
 );
 
   logic [1:0] stages;
@@ -17,6 +18,9 @@ module reset_sync (
   end
 
   // Scan bypass
+  // The crossings take the output without it, so that in scan mode no reset pin reaches the other
+  // clock's domain.
   assign reset = scan_mode ? !reset_n : !stages[1];
+  assign reset_unbypassed = !stages[1];
 
 endmodule

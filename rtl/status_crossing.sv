@@ -2,12 +2,12 @@
 // held word with a four-phase request and acknowledge. The core raises the request when a tree finishes and drops
 // it when the acknowledge returns, and the pclk side captures the word on a rise of the synchronized request only.
 // A core reset leaves the request alone, so a finished tree still shows and the reset never reads as one, and an
-// APB reset, seen in the clk domain through its own synchronizer, drops it.
+// APB reset, synchronized into clk, drops it.
 module status_crossing (
   // Core side
   input  logic        clk,
   input  logic        core_reset,
-  input  logic        apb_reset_clk,
+  input  logic        apb_reset_async,
   input  logic        core_busy,
   input  logic        tree_done,
   input  logic [11:0] tree_cycles,
@@ -26,6 +26,7 @@ module status_crossing (
   logic        tree_request_sync;
   logic        tree_acknowledge;
   logic        tree_acknowledge_sync;
+  logic        apb_reset_clk;
 
   // Core busy
   sync_bit u_core_busy_sync (
@@ -52,6 +53,12 @@ module status_crossing (
   end
 
   // Request
+  sync_bit u_apb_reset_clk_sync (
+    .clk      (clk),
+    .data_in  (apb_reset_async),
+    .data_out (apb_reset_clk)
+  );
+
   // After a power-up the request may hold a finish that the builder showed before its reset. The APB reset clears
   // it, and since each reset falls before the other rises, that clear comes after the core reset has taken effect.
   always_ff @(posedge clk) begin

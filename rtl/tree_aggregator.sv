@@ -52,21 +52,24 @@ module tree_aggregator (
 
   // Core reset
   // The synchronized reset reaches the units through one register each,
-  // which keeps its fan-out within a cycle. The ready outputs and the
-  // crossings take the synchronizer's output itself, which asserts with
-  // the pin, because the units see the reset a few edges later. The raw
-  // pin reaches nothing but the synchronizer.
+  // which keeps its fan-out within a cycle. The ready outputs take the
+  // synchronizer's output itself and the crossings its output without the
+  // scan bypass, both of which assert with the pin, because the units see
+  // the reset a few edges later. The raw pin reaches nothing but the
+  // synchronizer.
   logic core_reset;
+  logic core_reset_unbypassed;
   logic reset_active_async;
   logic builder_reset;
   logic aggregation_reset;
   logic crossing_reset;
 
   reset_sync u_core_reset_sync (
-    .clk       (clk),
-    .reset_n   (rst_n),
-    .scan_mode (scan_mode),
-    .reset     (core_reset)
+    .clk              (clk),
+    .reset_n          (rst_n),
+    .scan_mode        (scan_mode),
+    .reset            (core_reset),
+    .reset_unbypassed (core_reset_unbypassed)
   );
 
   assign reset_active_async = core_reset;
@@ -82,14 +85,16 @@ module tree_aggregator (
   // through one more register, so that the synchronizer's second stage
   // feeds a single flip-flop.
   logic apb_reset_sync;
+  logic apb_reset_unbypassed;
   logic apb_reset;
   logic apb_reset_active_async;
 
   reset_sync u_apb_reset_sync (
-    .clk       (pclk),
-    .reset_n   (presetn),
-    .scan_mode (scan_mode),
-    .reset     (apb_reset_sync)
+    .clk              (pclk),
+    .reset_n          (presetn),
+    .scan_mode        (scan_mode),
+    .reset            (apb_reset_sync),
+    .reset_unbypassed (apb_reset_unbypassed)
   );
 
   always_ff @(posedge pclk) begin
@@ -97,16 +102,6 @@ module tree_aggregator (
   end
 
   assign apb_reset_active_async = apb_reset_sync;
-
-  // The APB reset in the clk domain, for the tree statistics' request
-  logic apb_reset_clk;
-
-  reset_sync u_apb_reset_clk_sync (
-    .clk       (clk),
-    .reset_n   (presetn),
-    .scan_mode (scan_mode),
-    .reset     (apb_reset_clk)
-  );
 
   // Registers and crossings
   logic         commit_start;
@@ -141,20 +136,20 @@ module tree_aggregator (
   table_crossing u_table_crossing (
     .pclk             (pclk),
     .apb_reset        (apb_reset),
-    .apb_reset_async  (apb_reset_active_async),
+    .apb_reset_async  (apb_reset_unbypassed),
     .commit_start     (commit_start),
     .commit_busy      (commit_busy),
     .held_table       (held_table),
     .clk              (clk),
     .core_reset       (crossing_reset),
-    .core_reset_async (reset_active_async),
+    .core_reset_async (core_reset_unbypassed),
     .pending_table    (pending_table)
   );
 
   status_crossing u_status_crossing (
     .clk                  (clk),
     .core_reset           (crossing_reset),
-    .apb_reset_clk        (apb_reset_clk),
+    .apb_reset_async      (apb_reset_unbypassed),
     .core_busy            (core_busy),
     .tree_done            (tree_done),
     .tree_cycles          (tree_cycles),

@@ -50,6 +50,11 @@ from = ["u_table_crossing.request", "u_table_crossing.acknowledge", "u_status_cr
 reason = "the handshakes' requests and acknowledges of the table commit and the tree statistics, and the core's busy level, each a single register into a two-flop synchronizer; the table's request and acknowledge are held at 0 by their own domain's reset synchronizer from the moment its reset pin falls"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_apb_reset_sync.stages[1]", "u_core_reset_sync.stages[1]"]
+reason = "each domain's reset synchronizer output also holds the handshake signals that leave its domain at 0 from the moment the reset pin falls (the table request and acknowledge, and the saturation flags where the revision has them), and reaches the other domain only through those signals' two-flop synchronizers; the APB side's also reaches the clk domain through the tree statistics' two-flop synchronizer of the APB reset, which clears the tree request"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_registers.held_table"]
 to = ["u_table_crossing.pending_table"]

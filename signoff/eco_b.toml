@@ -29,9 +29,8 @@ except = [
   "u_saturation_status.u_downward_flag_sync.stages[1]*",
   "u_saturation_status.u_clear_acknowledge_sync.stages[0]*",
   "u_saturation_status.u_clear_acknowledge_sync.stages[1]*",
-  "scan_chain_7_end",
 ]
-reason = "the ECO adds logic on ECO A's routed database; ports, pins and their order, the outline, the clock tree and the place of every start cell stay as routed. The excepted flops are the ECO's new flops, which join existing clock leaves as sinks. scan_chain_7_end is the end of a chain that grows by an odd count, swapped from inverter to buffer and placed again because the buffer is wider; it is no macro, tap, end cap or clock-tree cell. The power grid is held by the project's own grid check"
+reason = "the ECO adds logic on ECO A's routed database; ports, pins and their order, the outline, the clock tree and the place of every start cell stay as routed. The excepted flops are the ECO's new flops, which join existing clock leaves as sinks. The power grid is held by the project's own grid check"
 
 # Frozen power grid
 # The grid shares M1, M2 and M5 to M7 with signal wiring, so a frozen layer list cannot hold it. make grid-frozen

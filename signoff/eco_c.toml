@@ -39,8 +39,8 @@ reason = "each pass's held saturation flag, the clear request, and the synchroni
 # The spare flops that hold ROUNDING (pclk) and the pending rounding (clk) are named as the layout names them.
 [[crossing]]
 scheme = "qualified"
-from = ["spare_17_flop_pclk"]
-to = ["spare_16_flop_clk"]
+from = ["spare_12_flop_pclk"]
+to = ["spare_9_flop_clk"]
 reason = "ROUNDING changes only with a commit and stays still from the commit write until the acknowledge returns, and the pending rounding loads it only on the synchronized request, with the same enable as the pending table"
 
 # Saturation seen by the design's own bench, as in ECO B
