@@ -132,11 +132,13 @@ TREE_CYCLES still shows a tree that finished before a core reset. An APB reset r
 update that was on its way, and TREE_CYCLES then reads 0 until the next tree that shows, as given in *Tree aggregator
 interface*, section Where requests meet.
 
-The table handshake, and in the ECO B revision the saturation flags, cross as 0 from the moment the sending side's reset
-pin falls. The tree statistics' request is cleared in the core by the APB reset, which reaches ``clk`` through a
-two-flop synchronizer and holds the clear until after the core reset has taken effect when the two overlap. Neither side
-therefore acts on a random value that the other held at power-up, and with both resets at their minimum lengths, falling
-at the same instant or overlapping in either order, the block comes up in its reset state from any power-up state.
+The table handshake crosses as 0 from the moment the sending side's reset pin falls. The tree statistics' request is
+cleared in the core by the APB reset, which reaches ``clk`` through a two-flop synchronizer and holds the clear until
+after the core reset has taken effect when the two overlap. In the ECO B revision the saturation flags cross ungated.
+The core reset clears them within two ``clk`` cycles of the fall of ``rst_n``, so when the resets overlap they are 0
+at least 7.7 ns before the APB side first takes them after ``presetn`` rises. Neither side therefore acts on a random value that the other held at
+power-up, and with both resets at their minimum lengths, falling at the same instant or overlapping in either order,
+the block comes up in its reset state from any power-up state.
 
 
 Streams

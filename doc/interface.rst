@@ -579,10 +579,12 @@ Resets
    * - Reset
      - SATURATION and the clear
    * - ``rst_n`` alone
-     - Both flags clear, and they cross to the APB side as 0 from the moment ``rst_n`` falls. SATURATION keeps its
-       value, and a read in the first cycle after the reset returns it. A handshake in progress finishes normally,
-       because its synchronizers have no reset and ``clk`` keeps running. No saturation counts from the reset until
-       the passes take a node again.
+     - Both flags are cleared at the second ``clk`` edge after ``rst_n`` falls, and until then they cross ungated.
+       A flag set at least one ``pclk`` cycle before that edge sets SATURATION as it would without the reset, and a
+       flag set later, up to the first ``clk`` edge after the fall, may set it or be lost. No later saturation counts
+       until the passes take a node again. SATURATION otherwise keeps its value, and a read in the first cycle after
+       the reset returns it. A handshake in progress finishes normally, because its synchronizers have no reset and
+       ``clk`` keeps running.
    * - ``presetn`` alone
      - SATURATION and the clear request return to 0, and the core keeps its flags. A flag still held sets the bit
        again at the fourth ``pclk`` edge after ``presetn`` rises, unless a handshake is still finishing, so a read

@@ -652,7 +652,7 @@ comes from the second flip-flop. In functional use (``scan_mode`` at 0) the two 
        ``cost_ready`` and ``luma_ready``
    * - ``core_reset_unbypassed``
      - ``u_core_reset_sync.reset_unbypassed``
-     - the gate of the table acknowledge and, in the ECO B revision, of the saturation flags
+     - the gate of the table acknowledge
    * - ``apb_reset_sync`` (``apb_reset_active_async``)
      - ``u_apb_reset_sync.reset``
      - the registered APB reset ``apb_reset``, and ``apb_pready``
@@ -670,8 +670,8 @@ A gated flip-flop with a synchronous reset sees no edge while its gate is closed
 gate. Each clock gate is therefore held open while its domain's reset is asserted. ``cost_ready`` and ``luma_ready``
 fall with the asynchronous reset itself, because a ready taken straight from a synchronously reset flip-flop would
 still accept one beat after the reset asserts. ``apb_pready`` is held low during an APB reset in the same way. The
-unbypassed outputs of the core and APB synchronizers hold at 0 the table's request and acknowledge and, in the ECO B
-revision, the saturation flags on their way out of the domain, as given under Crossing recovery.
+unbypassed outputs of the core and APB synchronizers hold at 0 the table's request and acknowledge on their way out
+of the domain, as given under Crossing recovery.
 
 Minimum lengths
 ---------------
@@ -701,11 +701,12 @@ What each reset does
    * - ``rst_n`` alone
      - Every tile in flight is discarded and every buffer toggle returns to buffer 0. The pending, upward and downward
        tables return to the reset table, and in the ECO C revision the pending, upward and downward rounding return
-       to 1. From the moment ``rst_n`` falls the table acknowledge and, in the ECO B revision, the saturation flags
-       cross to the APB side as 0. The tree request is left alone, so a tree that finished before ``rst_n`` fell
-       still shows in TREE_CYCLES, and a tree that had not finished by then never shows. The APB registers otherwise
-       keep their values. A commit whose request is still raised when the core reset ends is carried out then, and
-       any other commit is lost. The streams restart at the first beat of a tile.
+       to 1. From the moment ``rst_n`` falls the table acknowledge crosses to the APB side as 0. In the ECO B
+       revision the saturation flags cross ungated and are cleared at the second ``clk`` edge after the fall, so a
+       saturation from before the reset can still set SATURATION. The tree request is left alone, so a tree that
+       finished before ``rst_n`` fell still shows in TREE_CYCLES, and a tree that had not finished by then never
+       shows. The APB registers otherwise keep their values. A commit whose request is still raised when the core
+       reset ends is carried out then, and any other commit is lost. The streams restart at the first beat of a tile.
    * - ``presetn`` alone
      - The APB registers return to their reset values, TREE_CYCLES to 0, and COMMIT_BUSY clears while ``clk`` runs.
        From the moment ``presetn`` falls the table request crosses to the core as 0, so the core takes an interrupted
@@ -725,16 +726,16 @@ Crossing recovery
 
 A crossing must recover when only one of its sides is reset, and from any state when both are. Two rules make that work.
 First, held data on the sending side of a crossing (the held table and the held tree word ``tree_status``) has no reset,
-so it never changes while the other side may still be copying it. Second, the table request, the table acknowledge and,
-in the ECO B revision, the two saturation flags are 0 towards the other side while their own side is in reset, so the
-other side never acts on what they held before that reset took effect. Each is ANDed with the inverse of its own
-domain's unbypassed reset synchronizer output (``apb_reset_unbypassed`` on the APB side, ``core_reset_unbypassed`` in
-the core), and therefore crosses as 0 from the moment its reset pin falls, and not only from the second edge after, when
-the synchronous reset reaches the register that drives it. In functional use they equal the outputs that hold the ready
-outputs low, and in scan mode they keep each reset pin out of the other domain. The receiving side acts only on a signal
-at 1, so these resets can only lower what the other side sees. The tree handshake and ECO B's clear request cross
-ungated, because a tree that finished before a core reset must still show and a clear must reach the core. The
-paragraphs below give how each of them recovers.
+so it never changes while the other side may still be copying it. Second, the table request and the table acknowledge
+are 0 towards the other side while their own side is in reset, so the other side never acts on what they held before
+that reset took effect. Each is ANDed with the inverse of its own domain's unbypassed reset synchronizer output
+(``apb_reset_unbypassed`` on the APB side, ``core_reset_unbypassed`` in the core), and therefore crosses as 0 from the
+moment its reset pin falls, and not only from the second edge after, when the synchronous reset reaches the register
+that drives it. In functional use they equal the outputs that hold the ready outputs low, and in scan mode they keep
+each reset pin out of the other domain. The receiving side acts only on a signal at 1, so these resets can only lower
+what the other side sees. The tree handshake and ECO B's clear request and saturation flags cross ungated, because a
+tree that finished before a core reset must still show, a clear must reach the core, and a flag held when ``rst_n``
+falls records a saturation that did happen. The paragraphs below give how each of them recovers.
 
 For the table commit, a core reset clears the core side of the four-phase handshake. The acknowledge crosses as 0
 during the core reset, so the APB side keeps its request up unless its synchronizer had already taken the acknowledge
@@ -778,15 +779,25 @@ rises, so its synchronized request rises at the fourth ``pclk`` edge after the r
 left reset at the third, and it shows as usual. After an APB reset TREE_CYCLES stays 0 until the next tree that shows,
 whatever core resets follow.
 
-In the ECO B revision the two saturation flags cross as ``flag & !core_reset_unbypassed``. The clear request is not
-gated. It is reset with the APB side's synchronous reset and stays up at least two ``pclk`` cycles, so a clear that
-an APB reset cuts short has still reached the core, and a random request before the APB reset at power-up can only
-hold flags clear that the core reset clears anyway.
+In the ECO B revision the two saturation flags go straight into their synchronizers. They take the passes' reset
+``aggregation_reset``, which follows the core reset one ``clk`` edge late, so they are cleared at the second ``clk``
+edge after ``rst_n`` falls, at most 2.24 ns after the fall, and stay clear until the core reset ends. Until then a
+flag crosses as usual, and a saturation from before the reset can still set SATURATION. At power-up the flags may hold
+random values, and SATURATION still comes up 0. The APB side leaves reset at the third ``pclk`` edge after ``presetn``
+rises, so SATURATION first takes a synchronized flag at the fourth edge, and that value is the flag as its
+synchronizer sampled it at the second edge, at least one ``pclk`` cycle (10 ns) after the rise. With the resets
+overlapping in either order ``rst_n`` falls before ``presetn`` rises, so at that sample the flags have been 0 for at
+least 7.7 ns, also at the smallest overlap. After both resets only a saturation after the core reset has ended can
+set the bit.
+
+The clear request is not gated. It is reset with the APB side's synchronous reset and stays up at least two ``pclk``
+cycles, so a clear that an APB reset cuts short has still reached the core, and a random request before the APB reset
+at power-up can only hold flags clear that the core reset clears anyway.
 
 When the two resets overlap, the unbypassed outputs of ``u_core_reset_sync`` and ``u_apb_reset_sync`` are asserted
-together at some instant, so the table's request and acknowledge and ECO B's flags are 0 in both directions before
-either side leaves reset. The two synchronizer edges and the one register edge of each release then flush the
-receiving synchronizers, and each side leaves reset seeing 0 from the other.
+together at some instant, so the table's request and acknowledge are 0 in both directions before either side leaves
+reset. The two synchronizer edges and the one register edge of each release then flush the receiving synchronizers,
+and each side leaves reset seeing 0 from the other.
 
 The tree request needs an argument of its own, because no gate holds it and a core reset does not clear it. At power-up
 it may hold a random value, or a finish that the builder showed before its reset took effect, which can happen up to
@@ -1440,7 +1451,7 @@ clear. The interface gives the cycles of the handshake and the outcome of each c
    * - ``u_saturation_status.u_upward_flag_sync``, ``u_downward_flag_sync`` (two stages each)
      - ``pclk``
      - none
-     - the flag, or 0 while ``core_reset_unbypassed`` is asserted
+     - the flag
    * - ``u_saturation_status.u_clear_acknowledge_sync`` (two stages)
      - ``pclk``
      - none
@@ -1458,8 +1469,8 @@ clear. The interface gives the cycles of the handshake and the outcome of each c
      - APB
      - 0 on a write of 1, else 1 once a synchronized flag is 1 while no clear is pending
 
-The flags take the passes' reset. The three new crossings end in two-flop synchronizers: each flag into ``pclk``,
-held at 0 from the fall of ``rst_n`` as given under Crossing recovery, the clear request into ``clk``, and the
+The flags take the passes' reset and enter their synchronizers ungated, as given under Crossing recovery. The three
+new crossings end in two-flop synchronizers: each flag into ``pclk``, the clear request into ``clk``, and the
 synchronized request back into ``pclk``. The 15 new flip-flops join existing leaves of both clock trees, and scan
 chain 7 for the nine ``pclk`` flip-flops and chains 0 to 6 for the six others.
 
