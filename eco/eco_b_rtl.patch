@@ -164,17 +164,15 @@
    assign sum = raw_sum | {16{clip}};
 --- /dev/null
 +++ b/rtl/saturation_status.sv
-@@ -0,0 +1,100 @@
+@@ -0,0 +1,93 @@
 +// Sticky saturation status. A qualified clip of either pass sets that pass's held flag in the clk domain, and the
 +// flags cross to pclk, where they set the sticky SATURATION bit. Writing 1 to the bit clears it at once and clears
 +// the flags through a four-phase handshake with the core. Flags seen while the handshake runs may be older than the
-+// write, so they cannot set the bit until the handshake has finished. The flags cross at 0 from the moment rst_n
-+// falls, so that the pclk side never takes a flag from before the core reset.
++// write, so they cannot set the bit until the handshake has finished.
 +module saturation_status (
 +  // Core side
 +  input  logic clk,
 +  input  logic core_reset,
-+  input  logic core_reset_async,
 +  input  logic upward_clip,
 +  input  logic downward_clip,
 +
@@ -192,8 +190,6 @@
 +  logic clear_sync;
 +  logic clear_acknowledge;
 +  logic clear_pending;
-+  logic upward_flag_sent;
-+  logic downward_flag_sent;
 +  logic upward_flag_sync;
 +  logic downward_flag_sync;
 +
@@ -216,18 +212,15 @@
 +  );
 +
 +  // Flags into pclk
-+  assign upward_flag_sent = upward_flag & !core_reset_async;
-+  assign downward_flag_sent = downward_flag & !core_reset_async;
-+
 +  sync_bit u_upward_flag_sync (
 +    .clk      (pclk),
-+    .data_in  (upward_flag_sent),
++    .data_in  (upward_flag),
 +    .data_out (upward_flag_sync)
 +  );
 +
 +  sync_bit u_downward_flag_sync (
 +    .clk      (pclk),
-+    .data_in  (downward_flag_sent),
++    .data_in  (downward_flag),
 +    .data_out (downward_flag_sync)
 +  );
 +
@@ -267,7 +260,7 @@
 +endmodule
 --- a/rtl/tree_aggregator.sv
 +++ b/rtl/tree_aggregator.sv
-@@ -112,6 +112,10 @@
+@@ -113,6 +113,10 @@
    logic         tree_done;
    logic [11:0]  tree_cycles;
    logic [31:0]  tree_cycles_register;
@@ -278,7 +271,7 @@
  
    apb_registers u_apb_registers (
      .pclk               (pclk),
-@@ -129,7 +133,9 @@
+@@ -130,7 +134,9 @@
      .commit_busy        (commit_busy),
      .held_table         (held_table),
      .core_busy          (core_busy_sync),
@@ -289,27 +282,26 @@
    );
  
    table_crossing u_table_crossing (
-@@ -158,6 +164,19 @@
+@@ -159,6 +165,18 @@
      .tree_cycles_register (tree_cycles_register)
    );
  
 +  // The flags sit beside the passes, so they take the passes' reset.
 +  saturation_status u_saturation_status (
-+    .clk              (clk),
-+    .core_reset       (aggregation_reset),
-+    .core_reset_async (core_reset_unbypassed),
-+    .upward_clip      (upward_clip),
-+    .downward_clip    (downward_clip),
-+    .pclk             (pclk),
-+    .apb_reset        (apb_reset),
-+    .clear            (saturation_clear),
-+    .saturation       (saturation)
++    .clk           (clk),
++    .core_reset    (aggregation_reset),
++    .upward_clip   (upward_clip),
++    .downward_clip (downward_clip),
++    .pclk          (pclk),
++    .apb_reset     (apb_reset),
++    .clear         (saturation_clear),
++    .saturation    (saturation)
 +  );
 +
    // Tree order buffers
    logic [1:0]        tree_valid;
    logic [1:0]        tree_release;
-@@ -258,6 +277,8 @@
+@@ -259,6 +277,8 @@
      .order_rdata         (order_rdata),
      .pending_table       (pending_table),
      .core_busy           (core_busy),

@@ -390,7 +390,7 @@
  endmodule
 --- a/rtl/tree_aggregator.sv
 +++ b/rtl/tree_aggregator.sv
-@@ -107,6 +107,8 @@
+@@ -108,6 +108,8 @@
    logic         commit_busy;
    logic [255:0] held_table;
    logic [255:0] pending_table;
@@ -399,7 +399,7 @@
    logic         core_busy;
    logic         core_busy_sync;
    logic         tree_done;
-@@ -132,6 +134,7 @@
+@@ -133,6 +135,7 @@
      .commit_start       (commit_start),
      .commit_busy        (commit_busy),
      .held_table         (held_table),
@@ -407,7 +407,7 @@
      .core_busy          (core_busy_sync),
      .tree_cycles        (tree_cycles_register),
      .saturation         (saturation),
-@@ -145,10 +148,12 @@
+@@ -146,10 +149,12 @@
      .commit_start     (commit_start),
      .commit_busy      (commit_busy),
      .held_table       (held_table),

@@ -264,10 +264,6 @@ set upward_reset_n [nearest_copy $core_reset_n 0 $upward_place]
 set downward_reset_n [nearest_copy $core_reset_n 0 $downward_place]
 set apb_side_reset_n [nearest_copy $apb_reset_n 0 $apb_place]
 
-# The core reset synchronizer's second stage, which clears with rst_n, holds both flags at 0 on their way to
-# pclk. Its complement is the reset without the scan bypass.
-set core_reset_async [register_complement {u_core_reset_sync.stages[1]$_DFF_PN0_}]
-
 # Pass windows
 # A cost clip of the upward pass counts in stages 6 and 7 of a node, a group clip of the upward pass and
 # a cost clip of the downward pass in stages 8 and 9. Each window sits at its pass's stage registers and
@@ -355,13 +351,12 @@ set downward_held [cell eco_b_downward_held NOR2xp33 $downward_place [list A $do
 connect_d $downward_flag [cell eco_b_downward_flag_next OA21x2 $downward_place \
     [list A1 $downward_clipped A2 $downward_held B $downward_reset_n]]
 
-# Flags into pclk, the gate of each first stage beside its flag to drive the long net
+# Flags into pclk, the inverter of each first stage beside its flag to drive the long net
 foreach {pass flag_n place} [list upward $upward_flag_n $upward_place downward $downward_flag_n $downward_place] {
     set first "u_saturation_status.u_${pass}_flag_sync.stages\[0\]\$_DFF_P_"
     set second "u_saturation_status.u_${pass}_flag_sync.stages\[1\]\$_DFF_P_"
     set first_n [flop $first $apb_place]
-    connect_d $first [cell eco_b_${pass}_flag_value NOR2x2 $place \
-        [list A $flag_n B [nearest_copy $core_reset_async 0 $place]]]
+    connect_d $first [cell eco_b_${pass}_flag_value INVx3 $place [list A $flag_n]]
     set flag_sync_n($pass) [flop $second $apb_place]
     connect_d $second [cell eco_b_${pass}_flag_sync_inverter INVx1 $apb_place [list A $first_n]]
 }

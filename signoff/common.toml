@@ -22,7 +22,7 @@ reason = "the layout swaps every flop for a scan flop and stitches eight chains 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, each released through reset synchronizers of its own: rst_n in clk, presetn in pclk and, for the tree statistics' request, in clk"
+reason = "asynchronous reset pins, each released through its own domain's reset synchronizer"
 
 # Scan ports in functional mode
 # The chip's test controller holds the chains in functional mode, and the functional SDC keeps each chain
@@ -52,7 +52,7 @@ reason = "the handshakes' requests and acknowledges of the table commit and the 
 [[crossing]]
 scheme = "reset"
 from = ["u_apb_reset_sync.stages[1]", "u_core_reset_sync.stages[1]"]
-reason = "each domain's reset synchronizer output also holds the handshake signals that leave its domain at 0 from the moment the reset pin falls (the table request and acknowledge, and the saturation flags where the revision has them), and reaches the other domain only through those signals' two-flop synchronizers; the APB side's also reaches the clk domain through the tree statistics' two-flop synchronizer of the APB reset, which clears the tree request"
+reason = "each domain's reset synchronizer output also holds the handshake signals that leave its domain at 0 from the moment the reset pin falls (the table request and acknowledge), and reaches the other domain only through those signals' two-flop synchronizers; the APB side's also reaches the clk domain through the tree statistics' two-flop synchronizer of the APB reset, which clears the tree request"
 
 [[crossing]]
 scheme = "qualified"
