@@ -3,19 +3,19 @@ tree_aggregator-base,bench_pixel_cycles,12
 tree_aggregator-base,bench_tile_latency_cycles,1047
 tree_aggregator-base,bench_tile_latency_spread,0
 tree_aggregator-base,bench_tree_cycles,2558
-tree_aggregator-base,cell_area_um2,7070.99
+tree_aggregator-base,cell_area_um2,7191.8
 tree_aggregator-base,core_area_um2,50876.3
 tree_aggregator-base,die_area_um2,53061.4
-tree_aggregator-base,excepted_endpoints,1179
+tree_aggregator-base,excepted_endpoints,1187
 tree_aggregator-base,exceptions,15
-tree_aggregator-base,hold_slack_ns,0.009634
+tree_aggregator-base,hold_slack_ns,0.010362
 tree_aggregator-base,max_delays_ns,1.122
 tree_aggregator-base,period_ns,1.122
-tree_aggregator-base,power_mw,85.3311
-tree_aggregator-base,setup_slack_ns,0.056258
-tree_aggregator-base,synth_cells,42643
-tree_aggregator-base,timed_endpoints,40858
-tree_aggregator-base,wire_length_um,385030
+tree_aggregator-base,power_mw,85.3517
+tree_aggregator-base,setup_slack_ns,0.043359
+tree_aggregator-base,synth_cells,42354
+tree_aggregator-base,timed_endpoints,40876
+tree_aggregator-base,wire_length_um,381981
 tree_aggregator-eco_a,bench_pixel_cycles,12
 tree_aggregator-eco_a,bench_tile_latency_cycles,1047
 tree_aggregator-eco_a,bench_tile_latency_spread,0
