@@ -20,20 +20,20 @@ tree_aggregator-eco_a,bench_pixel_cycles,12
 tree_aggregator-eco_a,bench_tile_latency_cycles,1047
 tree_aggregator-eco_a,bench_tile_latency_spread,0
 tree_aggregator-eco_a,bench_tree_cycles,2558
-tree_aggregator-eco_a,cell_area_um2,7070.99
+tree_aggregator-eco_a,cell_area_um2,7191.8
 tree_aggregator-eco_a,core_area_um2,50876.3
 tree_aggregator-eco_a,die_area_um2,53061.4
 tree_aggregator-eco_a,eco_instances,29
-tree_aggregator-eco_a,excepted_endpoints,1179
+tree_aggregator-eco_a,excepted_endpoints,1187
 tree_aggregator-eco_a,exceptions,15
-tree_aggregator-eco_a,hold_slack_ns,0.009634
+tree_aggregator-eco_a,hold_slack_ns,0.010362
 tree_aggregator-eco_a,max_delays_ns,1.122
 tree_aggregator-eco_a,period_ns,1.122
-tree_aggregator-eco_a,power_mw,85.3379
-tree_aggregator-eco_a,setup_slack_ns,0.056258
-tree_aggregator-eco_a,synth_cells,42614
-tree_aggregator-eco_a,timed_endpoints,40858
-tree_aggregator-eco_a,wire_length_um,385030
+tree_aggregator-eco_a,power_mw,85.3588
+tree_aggregator-eco_a,setup_slack_ns,0.043359
+tree_aggregator-eco_a,synth_cells,42463
+tree_aggregator-eco_a,timed_endpoints,40876
+tree_aggregator-eco_a,wire_length_um,381981
 tree_aggregator-eco_b,bench_pixel_cycles,12
 tree_aggregator-eco_b,bench_tile_latency_cycles,1047
 tree_aggregator-eco_b,bench_tile_latency_spread,0
