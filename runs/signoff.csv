@@ -23,7 +23,7 @@ tree_aggregator-eco_a,bench_tree_cycles,2558
 tree_aggregator-eco_a,cell_area_um2,7191.8
 tree_aggregator-eco_a,core_area_um2,50876.3
 tree_aggregator-eco_a,die_area_um2,53061.4
-tree_aggregator-eco_a,eco_instances,29
+tree_aggregator-eco_a,eco_instances,24
 tree_aggregator-eco_a,excepted_endpoints,1187
 tree_aggregator-eco_a,exceptions,15
 tree_aggregator-eco_a,hold_slack_ns,0.010362
@@ -38,20 +38,20 @@ tree_aggregator-eco_b,bench_pixel_cycles,12
 tree_aggregator-eco_b,bench_tile_latency_cycles,1047
 tree_aggregator-eco_b,bench_tile_latency_spread,0
 tree_aggregator-eco_b,bench_tree_cycles,2558
-tree_aggregator-eco_b,cell_area_um2,7082.06
+tree_aggregator-eco_b,cell_area_um2,7202.81
 tree_aggregator-eco_b,core_area_um2,50876.3
 tree_aggregator-eco_b,die_area_um2,53061.4
 tree_aggregator-eco_b,eco_instances,89
-tree_aggregator-eco_b,excepted_endpoints,1195
+tree_aggregator-eco_b,excepted_endpoints,1203
 tree_aggregator-eco_b,exceptions,15
-tree_aggregator-eco_b,hold_slack_ns,0.009681
+tree_aggregator-eco_b,hold_slack_ns,0.010357
 tree_aggregator-eco_b,max_delays_ns,1.122
 tree_aggregator-eco_b,period_ns,1.122
-tree_aggregator-eco_b,power_mw,85.1071
-tree_aggregator-eco_b,setup_slack_ns,0.05623
-tree_aggregator-eco_b,synth_cells,42738
-tree_aggregator-eco_b,timed_endpoints,40918
-tree_aggregator-eco_b,wire_length_um,387396
+tree_aggregator-eco_b,power_mw,85.1273
+tree_aggregator-eco_b,setup_slack_ns,0.043344
+tree_aggregator-eco_b,synth_cells,43295
+tree_aggregator-eco_b,timed_endpoints,40936
+tree_aggregator-eco_b,wire_length_um,384264
 tree_aggregator-eco_c,bench_pixel_cycles,12
 tree_aggregator-eco_c,bench_tile_latency_cycles,1047
 tree_aggregator-eco_c,bench_tile_latency_spread,0
