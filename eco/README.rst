@@ -1,8 +1,10 @@
 ECO patches
 ===========
 
-The RTL of the base revision is frozen, so each ECO's changes to the sources are kept here as patches, applied with
-``patch -p1`` from the repository root to a copy, never to the repository itself.
+The base revision's RTL changes only with fixes that every revision takes, such as the reset crossing mend, so each
+ECO's changes to the sources are kept here as patches, applied with ``patch -p1`` from the repository root to a copy,
+never to the repository itself. A fix of the base's RTL is carried into the patches by applying them to the new base
+and writing them again from the result.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +149,7 @@ Layout
 ~~~~~~
 
 ECO C is a change of wiring only, on ECO B's routed database (``flow/eco_c.tcl``, ``make eco-c``). It rewires 60
-of the base's spare cells and the 29 rounding inputs that ECO A's tie-high cells drove, and adds, removes, moves or
+of the base's spare cells and the 24 rounding inputs that ECO A's tie-high cells drove, and adds, removes, moves or
 resizes no cell, so the base layers and the fill stay as they are. ECO A's tie-high cells keep their places with
 their outputs open.
 
