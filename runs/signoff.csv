@@ -56,20 +56,20 @@ tree_aggregator-eco_c,bench_pixel_cycles,12
 tree_aggregator-eco_c,bench_tile_latency_cycles,1047
 tree_aggregator-eco_c,bench_tile_latency_spread,0
 tree_aggregator-eco_c,bench_tree_cycles,2558
-tree_aggregator-eco_c,cell_area_um2,7082.06
+tree_aggregator-eco_c,cell_area_um2,7202.81
 tree_aggregator-eco_c,core_area_um2,50876.3
 tree_aggregator-eco_c,die_area_um2,53061.4
 tree_aggregator-eco_c,eco_instances,0
-tree_aggregator-eco_c,excepted_endpoints,1199
+tree_aggregator-eco_c,excepted_endpoints,1207
 tree_aggregator-eco_c,exceptions,15
-tree_aggregator-eco_c,hold_slack_ns,0.009677
+tree_aggregator-eco_c,hold_slack_ns,0.010358
 tree_aggregator-eco_c,max_delays_ns,1.122
 tree_aggregator-eco_c,period_ns,1.122
-tree_aggregator-eco_c,power_mw,85.1094
-tree_aggregator-eco_c,setup_slack_ns,0.055995
-tree_aggregator-eco_c,synth_cells,44019
-tree_aggregator-eco_c,timed_endpoints,40990
-tree_aggregator-eco_c,wire_length_um,389490
+tree_aggregator-eco_c,power_mw,85.1285
+tree_aggregator-eco_c,setup_slack_ns,0.043527
+tree_aggregator-eco_c,synth_cells,42835
+tree_aggregator-eco_c,timed_endpoints,41008
+tree_aggregator-eco_c,wire_length_um,386074
 tree_aggregator_compact,bench_pixel_cycles,12
 tree_aggregator_compact,bench_tile_latency_cycles,1047
 tree_aggregator_compact,bench_tile_latency_spread,0
