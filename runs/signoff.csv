@@ -41,7 +41,7 @@ tree_aggregator-eco_b,bench_tree_cycles,2558
 tree_aggregator-eco_b,cell_area_um2,7202.81
 tree_aggregator-eco_b,core_area_um2,50876.3
 tree_aggregator-eco_b,die_area_um2,53061.4
-tree_aggregator-eco_b,eco_instances,89
+tree_aggregator-eco_b,eco_instances,88
 tree_aggregator-eco_b,excepted_endpoints,1203
 tree_aggregator-eco_b,exceptions,15
 tree_aggregator-eco_b,hold_slack_ns,0.010357
