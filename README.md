@@ -8,37 +8,34 @@ and 13 SRAM macros, and it sits between the matching-cost block and the left-rig
 
 ![Routed layout of ECO C, units coloured, spare cells in red](runs/layout_release.png)
 
-The routed layout of the ECO C revision (commit `ef8cd0f`, `make picture PICTURE_REVISION=eco_c`): the macro row
-along the south edge in the order of the data flow, the tree builder in the north-west, the upward pass around its
-accumulator and result macros, the downward pass in the east half and the APB registers in the north middle. The
-red marks are the base's 740 spare cells: 36 groups spread by the logic around them and a flop beside each of the
-24 weighted products.
+The routed layout of the ECO C revision (release 1.5, commit `d9c4194`, `make picture PICTURE_REVISION=eco_c`): the
+macro row along the south edge in the order of the data flow, the tree builder in the north-west, the upward pass
+around its accumulator and result macros, the downward pass in the east half and the APB registers in the north
+middle. The red marks are the base's 741 spare cells: 36 groups spread by the logic around them and a flop beside
+each of the 24 weighted products.
 
 **Compact derivative.** The next stepping, level `tree_aggregator_compact`, lays out ECO C's function (ECO A, B and
 C folded in through their patches) from its own synthesis in 335.664 x 134.190 um (45,043 um2, 85% of the base), by
 the same flow with its outline, macro columns, channel widths and spare set as parameters (`make compact`). The
 union-find file stands alone against the west edge so that the tree builder has room beside its memories, and the
-rounding register is cloned beside each of the 24 weighted products (`runs/compact_floorplan.rst`). Since release 1.4
-a clock gate in front of every macro clock pin, opened by the macro's access, takes the derivative from 85.1 to
-64.7 mW at TT in the sustained workload, against the 75 mW that the chip gives each of its two blocks. The gating is
-the derivative's own patch on ECO C's copy (`eco/compact_power.patch`), and the base and its ECOs rebuild byte for
-byte (`runs/power_recovery.rst`).
+rounding register is cloned beside each of the 24 weighted products (`runs/compact_floorplan.rst`). A clock gate in
+front of every macro clock pin, opened by the macro's access, holds the derivative at 65.2 mW at TT in the sustained
+workload (85.1 mW ungated), against the 75 mW that the chip gives each of its two blocks. The gating is the
+derivative's own patch on ECO C's copy (`eco/compact_power.patch`, `runs/power_recovery.rst`).
 
-![Routed base (left) and compact derivative (right) at the same scale](runs/layout_base_routed_same_scale.png)
-![](runs/layout_compact_gated_routed.png)
+![Routed base (left) and compact derivative (right) at the same scale, release 1.3 layouts](runs/layout_base_routed_same_scale.png)
+![Routed compact derivative, release 1.5](runs/layout_compact_release.png)
 
-**Status.** Release 1.4 is complete at `6e63617`: from a clean clone with an empty `build/` and a fresh HOME,
-`make signoff SIGNOFF_ARGS=--release` rebuilt all five levels, and the base, ECO A, ECO B, ECO C and the gated
-compact derivative each passed the release run (`--release`, SIGNOFF PASS, the derivative at 64.7 mW), every own
-check and the hand-off views (`runs/signoff_final.rst`, section Release 1.4, excerpts in `runs/release_1_4/`). The
-final DEFs equal those of the project's build, and those of the four revisions equal releases 1.2 and 1.3. A first
-release run at `d750390` had failed the compact views' model correction bound; the compact layout now keeps each
-input port's buffer on its pin (section Release 1.4, first run). Release 1.3 (`7386097`, all five levels, the
-derivative ungated at 85.1 mW), release 1.2 (`e8f1573`, base and the three ECOs), release 1.1 (`ab501e1`,
-base, ECO A and ECO B) and release 1.0 (`ea5abfc`, base and ECO A) stay buildable from their commits. The RTL of the base is frozen at `c358bd6`. The
-base now holds spare cells and was laid out again from that RTL. ECO A is a script on the base's routed database,
-ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60 of the spare cells and adds,
-removes, moves or resizes no cell.
+**Status.** Release 1.5 carries the reset crossing mend into all five levels (`d9c4194`, run record *Reset
+crossings*). The base was laid out again from its new RTL, ECO A, B and C ran unchanged as scripts on its routed
+database, and the compact derivative was laid out from its own synthesis. `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of `d9c4194` with an empty `build/` and a fresh HOME is running: every own check of all five levels
+passed, ECO B passed its release run, and the base and ECO A failed only sign-off's record check, whose file still
+held release 1.4's figures; the record was renewed while the run went on (`runs/signoff.csv`). The table below
+still gives release 1.4's figures. Release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2 (`e8f1573`),
+release 1.1 (`ab501e1`) and release 1.0 (`ea5abfc`) stay buildable from their commits. ECO A is a script on the
+base's routed database, ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60 of the
+spare cells and adds, removes, moves or resizes no cell.
 
 ## Targets and measured results
 
@@ -83,7 +80,7 @@ Figures that involve the SRAMs rest on their typical-only timing views with a 10
 | `rtl/` | SystemVerilog RTL, one module per file; `tree_aggregator` is the top |
 | `tb/` | self-checking top-level testbench and the SRAM simulation models |
 | `model/` | bit-exact reference model in Python and the generator of `tests/cases/` |
-| `tests/` | generated cases, unit testbenches, the four-state reset check and the scan shift bench |
+| `tests/` | generated cases, unit testbenches, the four-state reset check, the reset crossing bench and the scan shift bench |
 | `constraints/` | SDC for the functional and scan-shift modes, and the layout's SDC |
 | `flow/` | floorplan, pins, power grid, scan, placement, clock tree and routing scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
@@ -97,7 +94,8 @@ Figures that involve the SRAMs rest on their typical-only timing views with a 10
 The test command is `make ci`. It runs the reference model's checks, the bench, coverage and mutants through
 sign-off, both unit benches, the ECO copies' locked limits, design and bench, synthesis, floorplan and placement, the
 floorplan and scan check, the equivalence check of the placed netlist against the RTL, the scan shift simulation of
-the placed netlist, the early sign-off on the placed design, the SLVT share and the four-state reset check, and for the
+the placed netlist, the early sign-off on the placed design, the SLVT share, the four-state reset check and the reset
+crossing bench, and for the
 compact derivative its locked limits, design and bench, synthesis, placement, floorplan check at its own level and
 early sign-off, in about 25 minutes.
 
@@ -107,7 +105,7 @@ ECO B's, each from its patched copy of the sources (`eco/`), and beside that cha
 its own copy (ECO C's with `eco/compact_power.patch`) to GDS (`make compact`, configuration
 `signoff/tree_aggregator_compact.toml`). It runs the whole sign-off on each revision, one session
 at a time on CPUs 7 to 14, and beside them the project's own checks of all five on CPUs 0 to 6: scan shift
-through every chain, the four-state reset check, SLVT share, floorplan and scan targets, the ECOs' frozen power grid,
+through every chain, the four-state reset check, the reset crossing bench, SLVT share, floorplan and scan targets, the ECOs' frozen power grid,
 ECO C's mask layers, clock-path slew and skew in each mode at SS, TT and FF, the compact derivative's rounding clone
 paths, macro clock gates (slew, lead and enable), gate cover runs and equivalence proofs, the formal proofs and the
 unit benches.
@@ -127,7 +125,20 @@ Z3 and Yosys's ABC, KLayout's Python module, Verilator, Python 3 with NumPy, Tcl
 Closed:
 - Specification, interface, design review and integration notes (`doc/`), the bit-exact reference model and the
   generated cases.
-- Full RTL at L = 8 with all 13 macros, frozen at `c358bd6`; the bench's twelve runs pass on every revision.
+- Full RTL at L = 8 with all 13 macros, that of `c358bd6` with the reset crossing mend of `d9c4194`; the bench's
+  twelve runs pass on every revision.
+- Reset crossings (release 1.5): the table request and acknowledge cross as 0 from the fall of their own domain's
+  reset pin, taken from each reset synchronizer's output without its scan bypass, and the tree statistics cross by a
+  four-phase request and acknowledge that a core reset leaves alone and the APB reset, synchronized into `clk`,
+  clears. From a random power-up state, with both resets at their minimum lengths together or overlapping in either
+  order, every register, the core's tables and ECO C's rounding reach their reset values, and after an APB reset
+  TREE_CYCLES stays 0 until a tree finishes. The reset crossing bench (`tests/resets/`, 15,800 trials a revision
+  from random states) failed 923 trials on the RTL before the mend and passes on all five revisions; the
+  specification's Resets and Clock-domain crossings sections, the interface and the integration notes describe the
+  mended design (`runs/reset_crossings.rst`). Every ECO script and patch is still in use: the base was laid out
+  again from its new RTL and ECO A, B and C ran unchanged on its routed database.
+- Documents: the luma lead rule of B_MAX - 510 = 2,048 cycles, the power-up order of the resets (each must fall
+  before the other rises) and nine cases where the documents were wrong or silent, with the block unchanged.
 - The base layout after the hand-off review: the IR check fed at the chip's M8 crossings (`runs/ir_feed_points.rst`);
   hold buffers down from 3,474 to about 1,100 by clocking the macros 75 ps ahead of their drivers and stitching each
   scan chain by clock gate domain (`runs/hold_buffers.rst`); DRC read on 279 of the 555 windows in seven draws with
@@ -135,11 +146,10 @@ Closed:
 - Spare cells in the base: 36 groups of gates, ties and flops spread by the logic around them, with more in the
   upward and downward passes and the APB registers and none in macro halos, pin access or empty routing channels,
   and a flop beside each weighted product. The spare flops sit on free clock leaves and in the scan chains from the
-  start. The base was laid out again from the frozen RTL with no other change (`runs/spare_cells.rst`, specification
-  section Floorplan).
-- ECO A (rounded weighted products): 29 tie cells swapped on the routed base, with its frozen table; the no-clip
+  start (`runs/spare_cells.rst`, specification section Floorplan).
+- ECO A (rounded weighted products): 24 tie cells swapped on the routed base, with its frozen table; the no-clip
   proofs pass on the rounded lanes (`runs/eco_a_function.rst`, `runs/eco_a_layout.rst`).
-- ECO B (sticky saturation bit, STATUS bit 8): 89 instances on ECO A's routed database, 15 flops on existing leaves
+- ECO B (sticky saturation bit, STATUS bit 8): 88 instances on ECO A's routed database, 15 flops on existing leaves
   and chains (`runs/eco_b_layout.rst`, `runs/eco_b_tests.rst`). Its own bench sets, reads and clears SATURATION
   through a read fault of the accumulator memory's model and catches 28 of 30 mutants alone
   (`runs/eco_b_release_bench.rst`). A clear cut short by an APB reset in the cycle of its write is now tested
@@ -199,8 +209,9 @@ Open:
   (`runs/power_recovery.rst`, section The standard cells). Address and write data are not held (at most 0.9 mW).
 - The accumulator macro's gate leads its drivers by far more than it needs, since the tap choice bounds the lead
   only from below, and the layout's repair put 306 hold buffers on its read paths that the final extraction does not
-  need (1,101 in all, against release 1.3's 1,041). The own lead check's 10 ps tolerance below 75 ps is a judgement;
-  the smallest lead of release 1.4 is 88.9 ps at SS.
+  need (1,101 in all in release 1.4, against release 1.3's 1,041; not counted again in release 1.5). The own lead
+  check's 10 ps tolerance below 75 ps is a judgement, and release 1.5's smallest lead, 67.0 ps at SS on
+  `u_winner_0`, lies inside it.
 - The compact equivalence proofs leave out the edge lists' reads behind their gates (the gate cover simulation
   covers them), the macros' own behaviour on an edge without access, glitches and gate timing, shift mode, and the
   routed netlist (`tools/README.rst`).
@@ -211,13 +222,22 @@ Open:
   which were not compared with flat timing. The shift mode has no timing model.
 - ECO C changes every metal and via layer from M1 to M7, because each rewired pin is reached on M1 and the nets that
   lost their wires were routed again on all layers. Holding the upper layers was not tried.
-- ROUNDING resets on presetn and feeds the crossing directly, so an APB reset while a commit crosses gives the core
-  1 in place of the committed value (review row F3); it needs the core in reset or clk stopped at the block's
-  clocks. The reset values of the two pass copies cannot be seen at the ports (`runs/eco_c_tests.rst`).
+- ROUNDING resets on presetn and feeds the crossing directly, so an APB reset while a commit crosses can give the core
+  1 in place of the committed value (review row F3); at the block's clocks it needs `clk` stopped between the core's
+  synchronizer taking the request and its copy. The reset values of the two pass copies cannot be seen at the ports (`runs/eco_c_tests.rst`).
 - ECO B's saturation phase runs at one pclk phase and cannot tell at the ports which pass's flag set the bit (the
   unit bench covers each flag). The saturation clear's timing needs `clk` at least twice as fast as `pclk`.
-- A core reset within a pclk period of a tree's finish can leave TREE_CYCLES at its old value; the interface states
-  it.
+- The reset crossing bench misses three single mutations of the mended RTL: the table acknowledge's gate (it matters
+  only for a commit in flight during a core reset, and the bench writes no register), and the tree request's clear
+  by the APB reset and the tree acknowledge put into APB reset, each of which hides behind the other. It applies
+  resets only at their minimum lengths and without traffic, and sees the passes' table copies only through a tile in
+  every thousandth trial.
+- What TREE_CYCLES shows when `pclk` stops, and the timing of the tree handshake at other clock ratios, are stated in
+  the documents from the RTL and not simulated. A tree that finishes within about one `clk` cycle of the capture
+  after `pclk` restarts can give a word from two trees.
+- Read from the RTL and not simulated: the APB registers complete a transfer from their internal ready register, so
+  an access in its completing cycle when `presetn` falls also takes effect inside at the first `pclk` edge; the
+  ports show what the interface gives, and in ECO B a clear request can then reach the core for one cycle.
 - Four mutants of the base survive that cannot be seen at the ports (`runs/mutants_first.rst`).
 - The clock tree is the tree builder's own topology with hand-placed macro clock taps; no hand-laid trunk.
 - 276 of the 555 DRC windows were never read, 77 of them over the macros (`runs/drc_coverage.rst`).
