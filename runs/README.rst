@@ -414,3 +414,21 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - die 45,043 (compact); 64.75 mW
+   * - Reset crossing mend with its gates on the bypassed reset outputs and a third reset synchronizer, base: shift-mode recovery and setup missed by up to 3.82 ns (reset_crossings.rst)
+     - 87d0e0c
+     - sign-off slack, electrical, clocks only
+     - +44.1
+     - 0 in ``func``
+     - +7.9
+     - not run
+     - not run
+     - core 50,876
+   * - Reset crossing mend on the unbypassed reset outputs, base: slack in both modes and crossings passed (reset_crossings.rst)
+     - f9df934
+     - sign-off slack, crossings only
+     - +43.4
+     - 0
+     - +10.4
+     - not run
+     - not run
+     - core 50,876

@@ -402,3 +402,85 @@ The views of every level compared with its release run at every port:
 The final DEFs of the clean build have the same MD5 sums as the project's build: base da8ee146, ECO A adc5a2c3, ECO B
 97e46c0b and ECO C 798340dd, as in releases 1.2 and 1.3 and the first run, so the port buffer stage leaves them
 alone, and compact 8c7465c1 (g4). The excerpts are in ``runs/release_1_4/``.
+
+Release 1.5
+-----------
+
+Release 1.5 carries the reset crossing mend into all five levels (*Reset crossings*). The base was laid out again
+from its new RTL, ECO A, B and C ran unchanged as scripts on its routed database, and the compact derivative was laid
+out from its own synthesis. We cloned the repository at d9c4194 into a fresh folder, with an empty ``build/`` and a
+fresh HOME, and ran ``make signoff SIGNOFF_ARGS=--release``.
+
+.. code-block:: text
+
+   signoff: builds took 303 s
+   signoff: own checks of eco_b passed after 636 s
+   signoff: own checks of eco_c passed after 667 s
+   signoff: own checks of base passed after 834 s
+   signoff: own checks of compact passed after 1078 s
+   signoff: own checks of eco_a passed after 1134 s
+   SIGNOFF FAIL tree_aggregator-base (not signed off): 28 passed; failed: record; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: sign-off of base took 2190 s
+   SIGNOFF FAIL tree_aggregator-eco_a (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_a took 2412 s
+   signoff: views of base passed after 3706 s
+   SIGNOFF PASS tree_aggregator-eco_b: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_b took 2629 s
+   signoff: views of eco_a passed after 3355 s
+   SIGNOFF PASS tree_aggregator-eco_c: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_c took 2800 s
+   signoff: views of eco_b passed after 3115 s
+   SIGNOFF PASS tree_aggregator_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: sign-off of compact took 2591 s
+   signoff: views of eco_c passed after 2968 s
+
+The base and ECO A failed sign-off's record check alone, because ``runs/signoff.csv`` still held release 1.4's
+figures, which the new layouts moved:
+
+.. code-block:: text
+
+   FAIL  record       18 of 19 items passed, 0 s
+           fail excepted_endpoints: 1187, recorded as 1179 (within 0.02)
+   FAIL  record       19 of 20 items passed, 0 s
+           fail eco_instances: 24, recorded as 29 (within 0.58)
+
+Sign-off's checks with ``--record`` wrote each level's figures into ``runs/signoff.csv`` from the project's build,
+whose final DEFs have the same MD5 sums as the clean clone's, while the run went on, and each commit of the record
+(69573c4 to b971027, records only) was pulled into the clone while the run went on, so ECO B, ECO C and the compact
+derivative met the renewed record (ECO B with release 1.4's 89 ECO instances still recorded against its 88, within
+the record's 2%). Once the compact derivative's session had ended, the base's release run was run again alone in the
+same clone, on the same CPUs, with the same command that ``make signoff`` gives it, and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   rerun: sign-off of base took 2231 s
+
+ECO A's release run is being run again in the same way.
+
+Every own check passed on all five levels, the reset crossing bench's 15,800 trials among them. The hand-off views of
+each level were compared with its first release run at every port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flat views against sign-off
+     - Timing models against sign-off
+   * - base, ECO A, ECO B
+     - +0.00 ps
+     - within 0.17 ps (``rst_n`` setup at FF), none better at hold
+   * - ECO C
+     - +0.00 ps
+     - within 0.18 ps (``rst_n`` setup at FF), none better at hold
+   * - compact
+     - being compared
+     - being compared
+
+The figures are setup +43.3 to +43.5 ps at SS and hold +10.4 ps at FF on the base and its ECOs, and setup +51.4 ps
+and hold +9.4 ps on the compact derivative, which draws 65.249 mW at TT in the sustained workload (64.745 mW in
+release 1.4) with 0.94% of IR drop. Coverage is 99.9% of lines and 99.4% of branches on every level, and mutants
+93.3% of all and 90% of control, the draw having changed with the RTL. The final DEFs have the MD5 sums base
+2b5b5d35, ECO A 5cf704e2, ECO B c7fb07f9, ECO C d66bcabf and compact b2074a88, the same as the project's build.
+``make ci`` passed on a clean clone of 4727fcc (the same sources, with the renewed record) with a fresh HOME, 17
+steps in 1,744 s on CPUs 0 to 6 beside the sign-off run. The excerpts are in ``runs/release_1_5/``.

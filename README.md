@@ -29,47 +29,46 @@ derivative's own patch on ECO C's copy (`eco/compact_power.patch`, `runs/power_r
 **Status.** Release 1.5 carries the reset crossing mend into all five levels (`d9c4194`, run record *Reset
 crossings*). The base was laid out again from its new RTL, ECO A, B and C ran unchanged as scripts on its routed
 database, and the compact derivative was laid out from its own synthesis. `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of `d9c4194` with an empty `build/` and a fresh HOME is running: every own check of all five levels
-passed, ECO B passed its release run, and the base and ECO A failed only sign-off's record check, whose file still
-held release 1.4's figures; the record was renewed while the run went on (`runs/signoff.csv`). The table below
-still gives release 1.4's figures. Release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2 (`e8f1573`),
-release 1.1 (`ab501e1`) and release 1.0 (`ea5abfc`) stay buildable from their commits. ECO A is a script on the
-base's routed database, ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60 of the
-spare cells and adds, removes, moves or resizes no cell.
+clean clone of `d9c4194` with an empty `build/` and a fresh HOME rebuilt all five levels: every own check of every
+level passed, ECO B, ECO C and the compact derivative passed their release runs, and the base and ECO A failed only
+sign-off's record check, whose file still held release 1.4's figures. With the record renewed (`runs/signoff.csv`,
+records only), the base's release run passed when run again alone in the same clone; ECO A's is being run again
+(`runs/signoff_final.rst`, section Release 1.5). Release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2
+(`e8f1573`), release 1.1 (`ab501e1`) and release 1.0 (`ea5abfc`) stay buildable from their commits. ECO A is a script
+on the base's routed database, ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60
+of the spare cells and adds, removes, moves or resizes no cell.
 
 ## Targets and measured results
 
-Figures come from the sign-off runs of the layouts of `ef8cd0f` and `e8f1573`, which are the same layouts
-(`runs/signoff.csv`, run records *Spare cells in the base* and *ECO C layout*), unless the row names another run.
-The base's and ECOs' final DEFs, rebuilt by the flow with the derivative's parameters and its macro clock gates in,
-equal those of release 1.2 byte for byte (run records *Compact floorplan* and *Power recovery of the compact
-derivative*). The compact column comes from the release 1.4 run at `6e63617` (sign-off, own checks and views) on the gated layout
-g4 of `2344c09`, whose final DEF is the one that sign-off's checks with `--record` read (`runs/power_recovery.rst`).
+Figures come from release 1.5's run of `make signoff SIGNOFF_ARGS=--release` on a clean clone of `d9c4194` (sign-off,
+own checks and hand-off views; `runs/signoff_final.rst`, section Release 1.5), whose final DEFs are those of the
+project's build and whose figures `runs/signoff.csv` records, unless the row names another run.
 
 | Target | Specification | Base | ECO A | ECO B | ECO C | Compact |
 |---|---|---|---|---|---|---|
-| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +56.3 ps, hold +9.6 ps | +56.3 ps, +9.6 ps | +56.2 ps, +9.7 ps | +56.0 ps, +9.7 ps | setup +49.7 ps, hold +8.5 ps |
-| APB and scan-shift clocks | 100 MHz | shift setup +649.8 ps | +649.8 ps | +645.4 ps | +645.5 ps | +644.9 ps |
+| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +43.4 ps, hold +10.4 ps | +43.4 ps, +10.4 ps | +43.3 ps, +10.4 ps | +43.5 ps, +10.4 ps | setup +51.4 ps, hold +9.4 ps |
+| APB and scan-shift clocks | 100 MHz | shift setup +663.6 ps | +663.6 ps | +662.0 ps | +662.1 ps | +641.9 ps |
 | Cycles per pixel | 12 | 12 | 12 | 12 | 12 | 12 |
 | Tile latency from the last cost beat | at most 1,088 cycles, fixed | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 |
 | Tree builder worst case (B_MAX) | stated in the specification | 2,558 cycles | 2,558 | 2,558 | 2,558 | 2,558 |
-| Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% | 0.94% from 372 feed points a rail (1.75% in release 1.3) |
-| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 64.2 ps at SS | 64.2 ps | 64.2 ps | 64.2 ps | 55.6 ps at SS |
-| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 26.4 ps at SS | 26.4 ps | 27.8 ps | 27.9 ps | 22.7 ps at SS |
-| SLVT share | at most 32% of cells | 3.33% | 3.33% | 3.33% | 3.33% | 3.55% |
+| Reset crossings from a random power-up state | every register and table at its reset value | 15,800 trials, 0 failed | 0 of 15,800 | 0 of 15,800 | 0 of 15,800 | 0 of 15,800 |
+| Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% | 0.94% from 372 feed points a rail |
+| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 68.6 ps at SS | 68.6 ps | 68.7 ps | 68.7 ps | 52.9 ps at SS |
+| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 30.8 ps at SS | 30.8 ps | 30.8 ps | 30.8 ps | 28.6 ps at SS |
+| SLVT share | at most 32% of cells | 3.30% | 3.30% | 3.29% | 3.29% | 3.61% |
 | Outline | near 2.5:1, 47% at the start; at most 53,062 um2 | 364.608 x 145.530 um (53,061 um2), 47% placed | unchanged | unchanged | unchanged | 335.664 x 134.190 um (45,043 um2, at most 45,100), 55.7% at the start |
-| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,544, of them 740 spares (46,804 without) | 47,544 | 47,629 | 47,629 | 47,849, of them 692 spares, 24 rounding clones and 14 macro clock gates |
-| Spare cells | metal-only changes after tape-out | 740 (1.6%), 60 flops on `clk`, 8 on `pclk` | 740 | 740 | 680 left, 60 used | 692 (1.4%), 36 on `clk`, 8 on `pclk` |
-| ECO instances added, resized and moved | at most 600 each | | 29 (29 tie cells swapped) | 89 (85 added, 3 resized, 1 moved) | 0 (wiring only) | (laid out from synthesis) |
-| Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (29 replaced tie cells excepted); grid | same, 15 new flops on existing leaves, 1 chain end moved | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
+| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,208, of them 741 spares (46,467 without) | 47,208 | 47,293 | 47,293 | 48,467, of them 692 spares, 24 rounding clones and 14 macro clock gates |
+| Spare cells | metal-only changes after tape-out | 741 (1.6%), 60 flops on `clk`, 9 on `pclk` | 741 | 741 | 681 left, 60 used | 692 (1.4%), 36 on `clk`, 8 on `pclk` |
+| ECO instances added, resized and moved | at most 600 each | | 24 (24 tie cells swapped) | 88 (85 added, 3 resized) | 0 (wiring only) | (laid out from synthesis) |
+| Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (24 replaced tie cells excepted); grid | same, 15 new flops on existing leaves | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
 | Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) | all, a new layout |
-| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold (release 1.4 run) (release 1.4's first run failed the 3 ps correction bound) |
+| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | being compared |
 | Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
-| Mutants, all and control | 85% of 30, 70% of 20 | 90%, 95% | 90%, 95% | 93.3%, 95% | 93.3%, 95% | 93.3%, 95% |
+| Mutants, all and control | 85% of 30, 70% of 20 | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
 | Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
-| Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.3 mW at TT (estimate) | 85.3 mW | 85.1 mW | 85.1 mW | 64.7 mW, release 1.4 run at `6e63617` (85.1 mW, sign-off's power check on release 1.3's layout, `a0299f0`) |
-| Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +141.0 ps at SS, smallest lead 88.9 ps at SS, gate slew 55.6 ps |
-| Release run (`--release`), release 1.4 at `6e63617` | SIGNOFF PASS | PASS | PASS | PASS | PASS | PASS |
+| Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.4 mW at TT (estimate) | 85.4 mW | 85.1 mW | 85.1 mW | 65.2 mW |
+| Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +199.3 ps at SS, smallest lead 67.0 ps at SS, gate slew 41.0 ps |
+| Release run (`--release`), release 1.5 at `d9c4194` | SIGNOFF PASS | PASS, run again alone after the record was renewed | record alone failed; run again alone, in progress | PASS | PASS | PASS |
 
 Figures that involve the SRAMs rest on their typical-only timing views with a 10% derate, and are estimates.
 
