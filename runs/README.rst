@@ -432,3 +432,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - not run
      - not run
      - core 50,876
+   * - Release 1.5, clean clone, make signoff with release runs: ECO B, ECO C and compact SIGNOFF PASS, base and ECO A failed the stale record alone and passed when run again with it renewed; every own check and all views passed (signoff_final.rst, reset_crossings.rst)
+     - d9c4194
+     - sign-off, --release
+     - +43.3 (ECO B) to +51.4 (compact)
+     - 0
+     - +9.4 (compact) to +10.4
+     - 0
+     - 0
+     - die 45,043 (compact); 65.25 mW

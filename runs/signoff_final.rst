@@ -433,6 +433,9 @@ fresh HOME, and ran ``make signoff SIGNOFF_ARGS=--release``.
    SIGNOFF PASS tree_aggregator_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    signoff: sign-off of compact took 2591 s
    signoff: views of eco_c passed after 2968 s
+   signoff: views of compact passed after 3088 s
+   signoff: sign-off sessions and own checks took 15710 s
+   signoff: failed: base:signoff eco_a:signoff
 
 The base and ECO A failed sign-off's record check alone, because ``runs/signoff.csv`` still held release 1.4's
 figures, which the new layouts moved:
@@ -449,14 +452,18 @@ whose final DEFs have the same MD5 sums as the clean clone's, while the run went
 (69573c4 to b971027, records only) was pulled into the clone while the run went on, so ECO B, ECO C and the compact
 derivative met the renewed record (ECO B with release 1.4's 89 ECO instances still recorded against its 88, within
 the record's 2%). Once the compact derivative's session had ended, the base's release run was run again alone in the
-same clone, on the same CPUs, with the same command that ``make signoff`` gives it, and passed:
+same clone, on the same CPUs, with the same command that ``make signoff`` gives it, and then ECO A's, and both
+passed:
 
 .. code-block:: text
 
    SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    rerun: sign-off of base took 2231 s
+   SIGNOFF PASS tree_aggregator-eco_a: 31 passed; not applicable: antenna, rebuilt, levels
+   rerun: sign-off of eco_a took 2428 s
 
-ECO A's release run is being run again in the same way.
+So every level is SIGNOFF PASS at ``--release``: base 29 checks, ECO A, B and C 31 each, and the compact derivative
+30.
 
 Every own check passed on all five levels, the reset crossing bench's 15,800 trials among them. The hand-off views of
 each level were compared with its first release run at every port:
@@ -474,8 +481,8 @@ each level were compared with its first release run at every port:
      - +0.00 ps
      - within 0.18 ps (``rst_n`` setup at FF), none better at hold
    * - compact
-     - being compared
-     - being compared
+     - +0.00 ps
+     - within 0.26 ps (``rst_n`` setup at SS), none better at hold
 
 The figures are setup +43.3 to +43.5 ps at SS and hold +10.4 ps at FF on the base and its ECOs, and setup +51.4 ps
 and hold +9.4 ps on the compact derivative, which draws 65.249 mW at TT in the sustained workload (64.745 mW in

@@ -32,8 +32,9 @@ database, and the compact derivative was laid out from its own synthesis. `make 
 clean clone of `d9c4194` with an empty `build/` and a fresh HOME rebuilt all five levels: every own check of every
 level passed, ECO B, ECO C and the compact derivative passed their release runs, and the base and ECO A failed only
 sign-off's record check, whose file still held release 1.4's figures. With the record renewed (`runs/signoff.csv`,
-records only), the base's release run passed when run again alone in the same clone; ECO A's is being run again
-(`runs/signoff_final.rst`, section Release 1.5). Release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2
+records only), the base's and ECO A's release runs passed when run again alone in the same clone, so every level
+is SIGNOFF PASS at `--release`, and the hand-off views of all five passed (`runs/signoff_final.rst`, section Release
+1.5, excerpts in `runs/release_1_5/`). Release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2
 (`e8f1573`), release 1.1 (`ab501e1`) and release 1.0 (`ea5abfc`) stay buildable from their commits. ECO A is a script
 on the base's routed database, ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60
 of the spare cells and adds, removes, moves or resizes no cell.
@@ -62,13 +63,13 @@ project's build and whose figures `runs/signoff.csv` records, unless the row nam
 | ECO instances added, resized and moved | at most 600 each | | 24 (24 tie cells swapped) | 88 (85 added, 3 resized) | 0 (wiring only) | (laid out from synthesis) |
 | Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (24 replaced tie cells excepted); grid | same, 15 new flops on existing leaves | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
 | Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) | all, a new layout |
-| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | being compared |
+| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.26 ps, none better at hold |
 | Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
 | Mutants, all and control | 85% of 30, 70% of 20 | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
 | Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
 | Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.4 mW at TT (estimate) | 85.4 mW | 85.1 mW | 85.1 mW | 65.2 mW |
 | Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +199.3 ps at SS, smallest lead 67.0 ps at SS, gate slew 41.0 ps |
-| Release run (`--release`), release 1.5 at `d9c4194` | SIGNOFF PASS | PASS, run again alone after the record was renewed | record alone failed; run again alone, in progress | PASS | PASS | PASS |
+| Release run (`--release`), release 1.5 at `d9c4194` | SIGNOFF PASS | PASS, run again alone after the record was renewed | PASS, run again alone after the record was renewed | PASS | PASS | PASS |
 
 Figures that involve the SRAMs rest on their typical-only timing views with a 10% derate, and are estimates.
 
