@@ -655,9 +655,9 @@ The table gives the outcome wherever two requests meet on one register, table or
        core reset never changes TREE_CYCLES by itself.
    * - Tree that finishes shortly before, during or just after an APB reset
      - An update still on its way when ``presetn`` falls is dropped, and TREE_CYCLES returns to 0. A tree that
-       finishes while ``presetn`` is low, or up to the second ``clk`` edge after the second ``pclk`` edge after
-       ``presetn`` rises, never shows. A tree that finishes from the fourth ``clk`` edge after that ``pclk`` edge on
-       shows as usual, and one that finishes at the third may do either. TREE_CYCLES reads 0 until the next tree
+       finishes while ``presetn`` is low, or up to the first ``clk`` edge after the second ``pclk`` edge after
+       ``presetn`` rises, never shows. A tree that finishes from the third ``clk`` edge after that ``pclk`` edge on
+       shows as usual, and one that finishes at the second may do either. TREE_CYCLES reads 0 until the next tree
        that shows, whatever core resets follow.
    * - Last cost beat of a pair offered in the wrong phase
      - Refused for one cycle and accepted in the next, as given under "Phase rule".
