@@ -138,7 +138,10 @@ Closed:
   mended design (`runs/reset_crossings.rst`). Every ECO script and patch is still in use: the base was laid out
   again from its new RTL and ECO A, B and C ran unchanged on its routed database.
 - Documents: the luma lead rule of B_MAX - 510 = 2,048 cycles, the power-up order of the resets (each must fall
-  before the other rises) and nine cases where the documents were wrong or silent, with the block unchanged.
+  before the other rises) and nine cases where the documents were wrong or silent, with the block unchanged. The
+  interface's window in which a tree around the end of an APB reset never shows is one `clk` edge earlier than it
+  said (up to the first `clk` edge after the second `pclk` edge after `presetn` rises; shows from the third), as the
+  specification's Crossing recovery gives; the block is unchanged.
 - The base layout after the hand-off review: the IR check fed at the chip's M8 crossings (`runs/ir_feed_points.rst`);
   hold buffers down from 3,474 to about 1,100 by clocking the macros 75 ps ahead of their drivers and stitching each
   scan chain by clock gate domain (`runs/hold_buffers.rst`); DRC read on 279 of the 555 windows in seven draws with
