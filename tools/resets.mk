@@ -23,6 +23,10 @@ RESETS_SOURCES = $(RESETS_RTL) $(RESETS_CELLS) $(RESETS_MODELS) $(RESETS_BENCH)
 RESETS_CROSSING = $(filter %/table_crossing.sv,$(RESETS_RTL))
 RESETS_ROUNDING ?= $(if $(shell grep -ls pending_rounding $(RESETS_CROSSING)),dut.u_table_crossing.pending_rounding)
 
+# ECO B and later hold the saturation flags. Case apb_completing forces the upward clip net named here to set one,
+# and checks SATURATION only where it is named.
+RESETS_SATURATION ?= $(if $(filter %/saturation_status.sv,$(RESETS_RTL)),dut.upward_clip)
+
 # Simulator
 # Every trial draws the whole block's flops and memories again from its own seed with $poppy_redraw, which
 # needs the block's specify blocks dropped. The fast form of the redraw gave the same logs as the plain one,
@@ -30,7 +34,8 @@ RESETS_ROUNDING ?= $(if $(shell grep -ls pending_rounding $(RESETS_CROSSING)),du
 RESETS_POPPY = poppy sim --timescale 1ns/1ps --threads 1 --top reset_crossing_tb \
     --two-state=random:1 --two-state-module tree_aggregator --two-state-untimed --redraw-fast \
     '+define+RANDOM_START(seed)=$$poppy_redraw(seed);' \
-    $(if $(RESETS_ROUNDING),+define+ROUNDING_PATH=$(RESETS_ROUNDING))
+    $(if $(RESETS_ROUNDING),+define+ROUNDING_PATH=$(RESETS_ROUNDING)) \
+    $(if $(RESETS_SATURATION),+define+SATURATION_CLIP=$(RESETS_SATURATION))
 
 # Each line of the runs file is one simulation, up to RESETS_JOBS at once. A run counts only with exit 0, its
 # summary line and RESETS PASS as its last line, so a missing simulator, file or summary fails the target.
@@ -46,7 +51,8 @@ resets:
 	@test -s $(RESETS_RUNS) || { echo "resets: no runs in $(RESETS_RUNS)"; exit 1; }
 	@mkdir -p $(RESETS_DIR)
 	@rm -f $(RESETS_DIR)/run_*.log $(RESETS_DIR)/run_*.status $(RESETS_DIR)/summaries.txt
-	@echo "resets: $(RESETS_DESIGN), rounding $(or $(RESETS_ROUNDING),not in this revision), logs in $(RESETS_DIR)"
+	@echo "resets: $(RESETS_DESIGN), rounding $(or $(RESETS_ROUNDING),not in this revision)," \
+	    "saturation $(or $(RESETS_SATURATION),not in this revision), logs in $(RESETS_DIR)"
 	@number=0; \
 	while read -r name arguments; do \
 	    case "$$name" in ""|\#*) continue ;; esac; \
@@ -72,8 +78,10 @@ resets:
 	        if [ "$$status" != 0 ] || [ "$$last" != "RESETS PASS" ]; then failed=1; fi; \
 	    fi; \
 	done; \
-	awk '{ name = $$2; sub(":", "", name); trials[name] += $$3; failures[name] += $$5; } \
-	    END { for (name in trials) printf "case %-12s %5d trials, %4d failed\n", name, trials[name], failures[name]; }' \
+	awk '{ name = $$2; sub(":", "", name); trials[name] += $$3; failures[name] += $$5; \
+	       if (match($$0, /[0-9]+ disagree/)) disagreements[name] += substr($$0, RSTART, RLENGTH - 9); } \
+	    END { for (name in trials) printf "case %-17s %5d trials, %4d failed, %4d disagree with the documents\n", \
+	          name, trials[name], failures[name], disagreements[name]; }' \
 	    $(RESETS_DIR)/summaries.txt | sort; \
 	for name in $$(awk '$$1 !~ /^#/ { print $$1 }' $(RESETS_RUNS) | sort -u); do \
 	    grep -q "^case $$name:" $(RESETS_DIR)/summaries.txt || { echo "resets: case $$name has no summary"; failed=1; }; \
