@@ -4,13 +4,10 @@
 module reset_crossing_tb;
 
   // Clocks and resets, in ps
-  localparam longint CLK_PERIOD = 1122;
-  localparam longint CLK_FIRST_RISE = 561;
-  localparam longint PCLK_PERIOD = 10000;
+  localparam longint CLK_PERIOD_NOMINAL = 1122;
+  localparam longint PCLK_PERIOD_NOMINAL = 10000;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int APB_RESET_CYCLES = 4;
-  localparam longint CORE_RESET_LENGTH = CORE_RESET_CYCLES * CLK_PERIOD;
-  localparam longint APB_RESET_LENGTH = APB_RESET_CYCLES * PCLK_PERIOD;
 
   // The core reset falls and rises this long before a clk edge, so the core sees exactly 16 edges in reset
   localparam longint EDGE_LEAD_MIN = 20;
@@ -36,6 +33,10 @@ module reset_crossing_tb;
   localparam int TREE_UPDATE_PCLK = 4;
   localparam int APB_WAIT_LIMIT = 16;
   localparam int READY_WAIT_LIMIT = 4096;
+  localparam int LUMA_LAST_EDGE = 253;
+  localparam int TREE_OFFSET_LOW = -14;
+  localparam int TREE_OFFSET_HIGH = 6;
+  localparam int SWITCH_TILES = 6;
 
   // Registers
   localparam logic [31:0] ID_VALUE = 32'h5441_0100;
@@ -50,6 +51,10 @@ module reset_crossing_tb;
 `else
   localparam logic [31:0] CONTROL_RESET = 32'h0000_0000;
 `endif
+
+  // Every commit of the later cases truncates in ECO C, so that a tile shows which commit its rounding came from
+  localparam logic [31:0] COMMIT_WRITE = 32'h0000_0001;
+  localparam logic [31:0] COMMIT_CONTROL = 32'h0000_0000;
 
   // Ports
   logic        clk;
@@ -114,48 +119,76 @@ module reset_crossing_tb;
       #(real'(at - now()) / 1000.0);
   endtask
 
+  // Clock periods, nominal unless a run gives +clk_period_ps or +pclk_period_ps
+  function automatic longint period_plusarg(input string name, input longint nominal);
+    longint value;
+    if ($value$plusargs({name, "=%d"}, value) && value > 0)
+      return value;
+    return nominal;
+  endfunction
+
+  longint clk_period = period_plusarg("clk_period_ps", CLK_PERIOD_NOMINAL);
+  longint pclk_period = period_plusarg("pclk_period_ps", PCLK_PERIOD_NOMINAL);
+  longint clk_first_rise = period_plusarg("clk_period_ps", CLK_PERIOD_NOMINAL) / 2;
+  longint core_reset_length = CORE_RESET_CYCLES * period_plusarg("clk_period_ps", CLK_PERIOD_NOMINAL);
+  longint apb_reset_length = APB_RESET_CYCLES * period_plusarg("pclk_period_ps", PCLK_PERIOD_NOMINAL);
+
   function automatic longint clk_rise_after(input longint at);
     longint count;
-    if (at < CLK_FIRST_RISE)
-      return CLK_FIRST_RISE;
-    count = (at - CLK_FIRST_RISE) / CLK_PERIOD + 1;
-    return CLK_FIRST_RISE + count * CLK_PERIOD;
+    if (at < clk_first_rise)
+      return clk_first_rise;
+    count = (at - clk_first_rise) / clk_period + 1;
+    return clk_first_rise + count * clk_period;
   endfunction
 
   function automatic longint clk_distance(input longint at);
     longint offset;
-    offset = (at - CLK_FIRST_RISE) % CLK_PERIOD;
+    offset = (at - clk_first_rise) % clk_period;
     if (offset < 0)
-      offset += CLK_PERIOD;
-    return offset < CLK_PERIOD - offset ? offset : CLK_PERIOD - offset;
+      offset += clk_period;
+    return offset < clk_period - offset ? offset : clk_period - offset;
   endfunction
 
   // Clocks
-  // clk runs freely. pclk is moved to a new phase before each trial, while the state that it clocks is
-  // about to be drawn again anyway.
+  // Both run from their first rise until moved. pclk is moved to a new phase before each trial, while the state
+  // that it clocks is about to be drawn again anyway, and either clock is stopped by moving its next rise far
+  // ahead while it is low.
   longint pclk_first_rise;
+  event clk_rephase;
   event pclk_rephase;
 
   initial begin
     clk = 1'b0;
     forever begin
-      #0.561;
-      clk = ~clk;
+      fork
+        begin
+          wait_until(clk_first_rise);
+          forever begin
+            clk = 1'b1;
+            #(real'(clk_period / 2) / 1000.0);
+            clk = 1'b0;
+            #(real'(clk_period - clk_period / 2) / 1000.0);
+          end
+        end
+        @(clk_rephase);
+      join_any
+      disable fork;
+      clk = 1'b0;
     end
   end
 
   initial begin
     pclk = 1'b0;
-    pclk_first_rise = 5000;
+    pclk_first_rise = PCLK_PERIOD_NOMINAL / 2;
     forever begin
       fork
         begin
           wait_until(pclk_first_rise);
           forever begin
             pclk = 1'b1;
-            #5.0;
+            #(real'(pclk_period / 2) / 1000.0);
             pclk = 1'b0;
-            #5.0;
+            #(real'(pclk_period - pclk_period / 2) / 1000.0);
           end
         end
         @(pclk_rephase);
@@ -165,6 +198,18 @@ module reset_crossing_tb;
     end
   end
 
+  task automatic stop_clk();
+    clk_first_rise = now() + 1000000000;
+    ->clk_rephase;
+    #0;
+  endtask
+
+  task automatic restart_clk(input longint at);
+    clk_first_rise = at;
+    ->clk_rephase;
+    #0;
+  endtask
+
   task automatic set_pclk_rise(input longint at);
     pclk_first_rise = at;
     ->pclk_rephase;
@@ -173,10 +218,18 @@ module reset_crossing_tb;
 
   function automatic longint pclk_distance(input longint at);
     longint offset;
-    offset = (at - pclk_first_rise) % PCLK_PERIOD;
+    offset = (at - pclk_first_rise) % pclk_period;
     if (offset < 0)
-      offset += PCLK_PERIOD;
-    return offset < PCLK_PERIOD - offset ? offset : PCLK_PERIOD - offset;
+      offset += pclk_period;
+    return offset < pclk_period - offset ? offset : pclk_period - offset;
+  endfunction
+
+  function automatic longint pclk_rise_after(input longint at);
+    longint count;
+    if (at < pclk_first_rise)
+      return pclk_first_rise;
+    count = (at - pclk_first_rise) / pclk_period + 1;
+    return pclk_first_rise + count * pclk_period;
   endfunction
 
   int cycle;
@@ -206,13 +259,17 @@ module reset_crossing_tb;
   int trials_failed;
   int random_starts;
   int tiles_checked;
+  int misplaced_trees;
+  int second_edge_shown;
 
   function automatic void differ(input string message);
     differences.push_back(message);
   endfunction
 
   function automatic string ns(input longint picoseconds);
-    return $sformatf("%0d.%03d ns", picoseconds / 1000, picoseconds % 1000);
+    longint size;
+    size = picoseconds < 0 ? -picoseconds : picoseconds;
+    return $sformatf("%s%0d.%03d ns", picoseconds < 0 ? "-" : "", size / 1000, size % 1000);
   endfunction
 
   function automatic void close_trial();
@@ -270,14 +327,20 @@ module reset_crossing_tb;
   endtask
 
   // APB master
-  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit done);
+  // apb_completed_at holds the pclk edge at which the last access completed.
+  longint apb_completed_at;
+  int apb_wait_limit = APB_WAIT_LIMIT;
+
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] write_data,
+                            output logic [31:0] data, output bit done);
     int waits;
     @(posedge pclk);
     #(real'(DRIVE_DELAY) / 1000.0);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
-    apb_pwrite = 1'b0;
+    apb_pwrite = write;
     apb_paddr = address;
+    apb_pwdata = write_data;
     @(posedge pclk);
     #(real'(DRIVE_DELAY) / 1000.0);
     apb_penable = 1'b1;
@@ -288,19 +351,32 @@ module reset_crossing_tb;
       if (apb_pready === 1'b1)
         break;
       waits++;
-      if (waits > APB_WAIT_LIMIT) begin
+      if (waits > apb_wait_limit) begin
         done = 1'b0;
         break;
       end
     end
+    apb_completed_at = now();
     data = apb_prdata;
     if (!done)
-      differ($sformatf("read of %h never completes", address));
+      differ($sformatf("%s of %h never completes", write ? "write" : "read", address));
     else if (apb_pslverr !== 1'b0)
-      differ($sformatf("read of %h: pslverr is %b", address, apb_pslverr));
+      differ($sformatf("%s of %h: pslverr is %b", write ? "write" : "read", address, apb_pslverr));
     #(real'(DRIVE_DELAY) / 1000.0);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = 32'h0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address, output logic [31:0] data, output bit done);
+    apb_access(1'b0, address, 32'h0, data, done);
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    bit done;
+    apb_access(1'b1, address, value, data, done);
   endtask
 
   task automatic expect_register(input string name, input logic [11:0] address, input logic [31:0] expected);
@@ -326,6 +402,18 @@ module reset_crossing_tb;
   logic [63:0] cost_memory [CASE_TILES * TILE_BEATS];
   logic [31:0] luma_memory [CASE_TILES * LUMA_BEATS];
   logic [15:0] disp_memory [CASE_TILES * TILE_PIXELS];
+
+  // The table_switch case: its tiles under the reset table and under the alternate table
+  logic [63:0] switch_cost [SWITCH_TILES * TILE_BEATS];
+  logic [31:0] switch_luma [SWITCH_TILES * LUMA_BEATS];
+  logic [15:0] switch_disp_reset [SWITCH_TILES * TILE_PIXELS];
+  logic [15:0] switch_disp_committed [SWITCH_TILES * TILE_PIXELS];
+  logic [15:0] switch_disp_alternate_rounded [SWITCH_TILES * TILE_PIXELS];
+  logic [15:0] switch_disp_reset_truncated [SWITCH_TILES * TILE_PIXELS];
+  logic [7:0] alternate_entries [32];
+  logic [255:0] alternate_table;
+  int switch_builder [SWITCH_TILES];
+  int switch_tiles [$];
 
   task automatic load_case();
     int handle;
@@ -363,14 +451,86 @@ module reset_crossing_tb;
       $fatal(1, "case %s lacks some of its cost, luma or disparity words", case_folder);
   endtask
 
+  // Tiles whose bursts differ under every pair of outcome sets
+  task automatic load_switch_case(input string folder);
+    int handle;
+    string line;
+    int values [SWITCH_TILES];
+    bit distinct;
+    handle = $fopen({folder, "/case.txt"}, "r");
+    if (handle == 0)
+      $fatal(1, "case %s/case.txt is missing", folder);
+    foreach (switch_builder[tile])
+      switch_builder[tile] = 0;
+    while (!$feof(handle)) begin
+      line = "";
+      void'($fgets(line, handle));
+      if ($sscanf(line, "builder_cycles %d %d %d %d %d %d", values[0], values[1], values[2], values[3], values[4],
+                  values[5]) == 6)
+        foreach (values[tile])
+          switch_builder[tile] = values[tile];
+    end
+    $fclose(handle);
+    if (switch_builder[SWITCH_TILES - 1] == 0)
+      $fatal(1, "case %s gives no tree time for each of its %0d tiles", folder, SWITCH_TILES);
+    foreach (switch_disp_alternate_rounded[i]) begin
+      switch_disp_alternate_rounded[i] = 'x;
+      switch_disp_reset_truncated[i] = 'x;
+    end
+    $readmemh({folder, "/cost.hex"}, switch_cost, 0, SWITCH_TILES * TILE_BEATS - 1);
+    $readmemh({folder, "/luma.hex"}, switch_luma, 0, SWITCH_TILES * LUMA_BEATS - 1);
+    $readmemh({folder, "/disp.hex"}, switch_disp_reset, 0, SWITCH_TILES * TILE_PIXELS - 1);
+    $readmemh({folder, "/table_alt.hex"}, alternate_entries, 0, 31);
+`ifdef ROUNDING_PATH
+    $readmemh({folder, "/disp_alt_truncated.hex"}, switch_disp_committed, 0, SWITCH_TILES * TILE_PIXELS - 1);
+    $readmemh({folder, "/disp_alt.hex"}, switch_disp_alternate_rounded, 0, SWITCH_TILES * TILE_PIXELS - 1);
+    $readmemh({folder, "/disp_truncated.hex"}, switch_disp_reset_truncated, 0, SWITCH_TILES * TILE_PIXELS - 1);
+`else
+    $readmemh({folder, "/disp_alt.hex"}, switch_disp_committed, 0, SWITCH_TILES * TILE_PIXELS - 1);
+`endif
+    for (int weight = 0; weight < WEIGHTS; weight++)
+      alternate_table[8*weight +: 8] = alternate_entries[weight];
+    if ($isunknown(alternate_table) || $isunknown(switch_cost[SWITCH_TILES * TILE_BEATS - 1])
+        || $isunknown(switch_luma[SWITCH_TILES * LUMA_BEATS - 1])
+        || $isunknown(switch_disp_reset[SWITCH_TILES * TILE_PIXELS - 1])
+        || $isunknown(switch_disp_committed[SWITCH_TILES * TILE_PIXELS - 1])
+        || (OUTCOME_SETS > 2 && $isunknown(switch_disp_reset_truncated[SWITCH_TILES * TILE_PIXELS - 1])))
+      $fatal(1, "case %s lacks some of its words", folder);
+    for (int tile = 0; tile < SWITCH_TILES; tile++) begin
+      distinct = 1'b1;
+      for (int first = 0; first < OUTCOME_SETS; first++)
+        for (int second = first + 1; second < OUTCOME_SETS; second++) begin
+          bit same;
+          same = 1'b1;
+          for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+            if (switch_word(first, tile * TILE_PIXELS + pixel) !== switch_word(second, tile * TILE_PIXELS + pixel))
+              same = 1'b0;
+          if (same)
+            distinct = 1'b0;
+        end
+      if (distinct)
+        switch_tiles.push_back(tile);
+    end
+    if (switch_tiles.size() < 2)
+      $fatal(1, "case %s has only %0d tiles that tell its tables apart", folder, switch_tiles.size());
+  endtask
+
+  function automatic int switch_tile(input int number);
+    return switch_tiles[number % switch_tiles.size()];
+  endfunction
+
   // Streams
-  task automatic send_luma(input int tile, output int last_cycle);
+  // Source 0 is the short case and source 1 the table_switch case. luma_last_time holds the edge that took
+  // the last beat.
+  longint luma_last_time;
+
+  task automatic send_luma(input int tile, output int last_cycle, input int source = 0);
     int waits;
     @(posedge clk);
     #(real'(DRIVE_DELAY) / 1000.0);
     for (int beat = 0; beat < LUMA_BEATS; beat++) begin
       luma_valid = 1'b1;
-      luma_data = luma_memory[tile * LUMA_BEATS + beat];
+      luma_data = source == 0 ? luma_memory[tile * LUMA_BEATS + beat] : switch_luma[tile * LUMA_BEATS + beat];
       waits = 0;
       forever begin
         @(posedge clk);
@@ -385,18 +545,19 @@ module reset_crossing_tb;
         end
       end
       last_cycle = cycle;
+      luma_last_time = now();
       #(real'(DRIVE_DELAY) / 1000.0);
     end
     luma_valid = 1'b0;
   endtask
 
-  task automatic send_costs(input int tile, output int last_cycle);
+  task automatic send_costs(input int tile, output int last_cycle, input int source = 0);
     int waits;
     @(posedge clk);
     #(real'(DRIVE_DELAY) / 1000.0);
     for (int beat = 0; beat < TILE_BEATS; beat++) begin
       cost_valid = 1'b1;
-      cost_data = cost_memory[tile * TILE_BEATS + beat];
+      cost_data = source == 0 ? cost_memory[tile * TILE_BEATS + beat] : switch_cost[tile * TILE_BEATS + beat];
       waits = 0;
       forever begin
         @(posedge clk);
@@ -417,10 +578,37 @@ module reset_crossing_tb;
   endtask
 
   logic [15:0] burst [$];
+  longint disp_times [$];
 
   always @(posedge clk)
-    if (disp_valid === 1'b1)
+    if (disp_valid === 1'b1) begin
       burst.push_back(disp_data);
+      disp_times.push_back(now());
+    end
+
+  // A table_switch tile whose sources stop when rst_n falls, as sources reset with the core would
+  task automatic send_tile_abortable(input int tile, output int luma_last, output int cost_last, output bit complete);
+    complete = 1'b0;
+    luma_last = 0;
+    cost_last = 0;
+    fork
+      begin
+        fork
+          begin
+            fork
+              send_luma(tile, luma_last, 1);
+              send_costs(tile, cost_last, 1);
+            join
+            complete = 1'b1;
+          end
+          @(negedge rst_n);
+        join_any
+        disable fork;
+      end
+    join
+    luma_valid = 1'b0;
+    cost_valid = 1'b0;
+  endtask
 
   // One tile through the ports, compared with the case's words
   task automatic check_tile(input int tile);
@@ -467,30 +655,33 @@ module reset_crossing_tb;
     if (presetn === 1'b0)
       apb_reset_edges++;
 
-  task automatic core_reset_at(input longint fall);
+  task automatic core_reset_at(input longint fall, input int cycles = CORE_RESET_CYCLES);
     fork
       begin
         wait_until(fall);
         rst_n = 1'b0;
         core_reset_edges = 0;
-        wait_until(fall + CORE_RESET_LENGTH);
+        wait_until(fall + cycles * clk_period);
         rst_n = 1'b1;
-        if (core_reset_edges != CORE_RESET_CYCLES)
-          $fatal(1, "rst_n was low for %0d clk edges in trial %0d", core_reset_edges, trial);
+        if (core_reset_edges != cycles)
+          $fatal(1, "rst_n was low for %0d clk edges in trial %0d, planned %0d", core_reset_edges, trial, cycles);
       end
     join_none
   endtask
 
-  task automatic apb_reset_at(input longint fall);
+  // The register model of case traffic returns to the reset values with the pin, because every access that
+  // completes later completes after the reset.
+  task automatic apb_reset_at(input longint fall, input int cycles = APB_RESET_CYCLES);
     fork
       begin
         wait_until(fall);
         presetn = 1'b0;
         apb_reset_edges = 0;
-        wait_until(fall + APB_RESET_LENGTH);
+        model_reset();
+        wait_until(fall + cycles * pclk_period);
         presetn = 1'b1;
-        if (apb_reset_edges != APB_RESET_CYCLES)
-          $fatal(1, "presetn was low for %0d pclk edges in trial %0d", apb_reset_edges, trial);
+        if (apb_reset_edges != cycles)
+          $fatal(1, "presetn was low for %0d pclk edges in trial %0d, planned %0d", apb_reset_edges, trial, cycles);
       end
     join_none
   endtask
@@ -508,10 +699,10 @@ module reset_crossing_tb;
     int slots;
     if (number % 2 == 0) begin
       low = DRAW_GUARD;
-      high = PCLK_PERIOD - DRAW_GUARD;
+      high = pclk_period - DRAW_GUARD;
     end else begin
-      low = PCLK_PERIOD - 1100;
-      high = PCLK_PERIOD - DRAW_GUARD;
+      low = pclk_period - 1100;
+      high = pclk_period - DRAW_GUARD;
     end
     slots = count / 2 > 0 ? count / 2 : 1;
     return low + (high - low) * longint'(number / 2 % slots) / slots + random_range(0, (high - low) / slots);
@@ -522,12 +713,12 @@ module reset_crossing_tb;
   task automatic place_pclk(input longint fall, inout longint phase, input longint draw);
     forever begin
       pclk_first_rise = fall + phase;
-      while (pclk_first_rise - PCLK_PERIOD > now() + 1000)
-        pclk_first_rise -= PCLK_PERIOD;
+      while (pclk_first_rise - pclk_period > now() + 1000)
+        pclk_first_rise -= pclk_period;
       if (pclk_distance(draw) >= DRAW_GUARD && pclk_distance(fall) >= DRAW_GUARD)
         break;
       phase += 3 * DRAW_GUARD;
-      if (phase > PCLK_PERIOD - DRAW_GUARD)
+      if (phase > pclk_period - DRAW_GUARD)
         phase = DRAW_GUARD;
     end
     set_pclk_rise(pclk_first_rise);
@@ -554,7 +745,7 @@ module reset_crossing_tb;
     draw_start_state(fall);
     core_reset_at(fall);
     apb_reset_at(fall);
-    check_after_both(fall + CORE_RESET_LENGTH, fall + APB_RESET_LENGTH);
+    check_after_both(fall + core_reset_length, fall + apb_reset_length);
   endtask
 
   // Case core_first: presetn falls 10 to 14 clk cycles after rst_n
@@ -563,7 +754,7 @@ module reset_crossing_tb;
     longint apb_fall;
     longint phase;
     fall = core_fall_near(now() + 15000);
-    apb_fall = fall + random_range(10 * CLK_PERIOD, 14 * CLK_PERIOD);
+    apb_fall = fall + random_range(10 * clk_period, 14 * clk_period);
     phase = pclk_phase(trial, count);
     place_pclk(apb_fall, phase, fall - DRAW_LEAD);
     trial_setting = $sformatf("presetn falls %s after rst_n, first pclk edge %s after that", ns(apb_fall - fall),
@@ -571,7 +762,7 @@ module reset_crossing_tb;
     draw_start_state(fall);
     core_reset_at(fall);
     apb_reset_at(apb_fall);
-    check_after_both(fall + CORE_RESET_LENGTH, apb_fall + APB_RESET_LENGTH);
+    check_after_both(fall + core_reset_length, apb_fall + apb_reset_length);
   endtask
 
   // Case apb_first: rst_n falls while presetn is low, down to the smallest overlaps
@@ -583,27 +774,27 @@ module reset_crossing_tb;
     longint core_fall;
     longint overlap;
     longint phase;
-    core_fall = core_fall_near(now() + 15000 + APB_RESET_LENGTH);
-    phase = random_range(DRAW_GUARD, PCLK_PERIOD - DRAW_GUARD);
+    core_fall = core_fall_near(now() + 15000 + apb_reset_length);
+    phase = random_range(DRAW_GUARD, pclk_period - DRAW_GUARD);
     case (trial % 4)
-      0: overlap = random_range(1, 3 * CLK_PERIOD);
-      1: overlap = random_range(1, PCLK_PERIOD);
-      2: overlap = random_range(1, APB_RESET_LENGTH - 1);
+      0: overlap = random_range(1, 3 * clk_period);
+      1: overlap = random_range(1, pclk_period);
+      2: overlap = random_range(1, apb_reset_length - 1);
       default: begin
         if (trial / 4 % 2 == 0) begin
-          overlap = random_range(1, CLK_PERIOD);
+          overlap = random_range(1, clk_period);
           phase = random_range(DRAW_GUARD, 1500);
         end else begin
-          overlap = random_range(APB_RESET_LENGTH - CLK_PERIOD, APB_RESET_LENGTH - 1);
-          phase = random_range(PCLK_PERIOD - 1100, PCLK_PERIOD - DRAW_GUARD);
+          overlap = random_range(apb_reset_length - clk_period, apb_reset_length - 1);
+          phase = random_range(pclk_period - 1100, pclk_period - DRAW_GUARD);
         end
       end
     endcase
-    fall = core_fall + overlap - APB_RESET_LENGTH;
+    fall = core_fall + overlap - apb_reset_length;
     while (clk_distance(fall - DRAW_LEAD) < DRAW_GUARD) begin
       fall += DRAW_GUARD;
       overlap += DRAW_GUARD;
-      if (overlap >= APB_RESET_LENGTH) begin
+      if (overlap >= apb_reset_length) begin
         fall -= 4 * DRAW_GUARD;
         overlap -= 4 * DRAW_GUARD;
       end
@@ -614,7 +805,7 @@ module reset_crossing_tb;
     draw_start_state(fall);
     apb_reset_at(fall);
     core_reset_at(core_fall);
-    check_after_both(core_fall + CORE_RESET_LENGTH, fall + APB_RESET_LENGTH);
+    check_after_both(core_fall + core_reset_length, fall + apb_reset_length);
   endtask
 
   // Case tree_cycles: one or two trees, then an APB reset alone and a core reset alone
@@ -645,14 +836,14 @@ module reset_crossing_tb;
 
     // Both resets, as in case together
     fall = core_fall_near(now() + 15000);
-    phase = random_range(DRAW_GUARD, PCLK_PERIOD - DRAW_GUARD);
+    phase = random_range(DRAW_GUARD, pclk_period - DRAW_GUARD);
     place_pclk(fall, phase, fall - DRAW_LEAD);
     trees = trial % 4 == 3 ? 2 : 1;
     trial_setting = $sformatf("%0d %s, both resets fall together", trees, trees == 1 ? "tree" : "trees");
     draw_start_state(fall);
     core_reset_at(fall);
     apb_reset_at(fall);
-    wait_until(fall + APB_RESET_LENGTH);
+    wait_until(fall + apb_reset_length);
     read_tree("after both resets", 32'h0);
 
     for (int tree = 0; tree < trees; tree++)
@@ -660,24 +851,955 @@ module reset_crossing_tb;
 
     // APB reset alone
     @(posedge pclk);
-    apb_fall = now() + random_range(DRAW_GUARD, PCLK_PERIOD - DRAW_GUARD);
+    apb_fall = now() + random_range(DRAW_GUARD, pclk_period - DRAW_GUARD);
     apb_reset_at(apb_fall);
-    wait_until(apb_fall + APB_RESET_LENGTH);
+    wait_until(apb_fall + apb_reset_length);
     read_tree("after the APB reset", 32'h0);
 
     // Core reset alone, at a phase against pclk swept over the trials
     repeat (random_range(0, 3)) @(posedge pclk);
-    core_phase = PCLK_PERIOD * longint'(trial % count) / count + random_range(0, PCLK_PERIOD / count);
-    core_fall = core_fall_near(pclk_first_rise + ((now() - pclk_first_rise) / PCLK_PERIOD + 1) * PCLK_PERIOD
+    core_phase = pclk_period * longint'(trial % count) / count + random_range(0, pclk_period / count);
+    core_fall = core_fall_near(pclk_first_rise + ((now() - pclk_first_rise) / pclk_period + 1) * pclk_period
                                + core_phase);
     trial_setting = $sformatf("%0d %s, rst_n falls %s after a pclk edge", trees, trees == 1 ? "tree" : "trees",
-                              ns((core_fall - pclk_first_rise) % PCLK_PERIOD));
+                              ns((core_fall - pclk_first_rise) % pclk_period));
     core_reset_at(core_fall);
-    wait_until(core_fall + CORE_RESET_LENGTH);
+    wait_until(core_fall + core_reset_length);
     repeat (10) @(posedge pclk);
     read_tree("10 pclk cycles after the core reset", 32'h0);
     repeat (10) @(posedge pclk);
     read_tree("20 pclk cycles after the core reset", 32'h0);
+  endtask
+
+  // Shared steps of the later cases
+
+  // Both resets together at their minimum lengths from a random start state, with pclk at a random phase
+  task automatic start_clean();
+    longint fall;
+    longint phase;
+    fall = core_fall_near(now() + 15000);
+    phase = random_range(DRAW_GUARD, pclk_period - DRAW_GUARD);
+    place_pclk(fall, phase, fall - DRAW_LEAD);
+    draw_start_state(fall);
+    core_reset_at(fall);
+    apb_reset_at(fall);
+    wait_until(fall + (core_reset_length > apb_reset_length ? core_reset_length : apb_reset_length));
+    repeat (8) @(posedge clk);
+    repeat (2) @(posedge pclk);
+  endtask
+
+  function automatic logic [31:0] tree_word(input int count, input int tree_time);
+    return {16'(count), 4'h0, 12'(tree_time)};
+  endfunction
+
+  // A read whose setup phase ends at or after the given time
+  task automatic read_sampled_after(input longint at, input logic [11:0] address, output logic [31:0] data,
+                                    output bit done);
+    wait_until(at - 2 * pclk_period + DRIVE_DELAY);
+    apb_read(address, data, done);
+  endtask
+
+  task automatic write_table(input logic [255:0] table_value);
+    for (int index = 0; index < TABLE_REGISTERS; index++)
+      apb_write(ADDRESS_TABLE + 12'(4 * index), table_value[32*index +: 32]);
+  endtask
+
+  task automatic wait_commit_idle(input string when);
+    logic [31:0] data;
+    bit done;
+    for (int poll = 0; poll < 20; poll++) begin
+      apb_read(ADDRESS_STATUS, data, done);
+      if (!done || data[0] === 1'b0)
+        return;
+    end
+    differ($sformatf("COMMIT_BUSY still 1 forty pclk cycles %s", when));
+  endtask
+
+  task automatic expect_table_registers(input string when, input logic [255:0] expected);
+    for (int index = 0; index < TABLE_REGISTERS; index++)
+      expect_register($sformatf("SIM_TABLE_%0d %s", index, when), ADDRESS_TABLE + 12'(4 * index),
+                      expected[32*index +: 32]);
+  endtask
+
+  // Outcome sets of a table_switch tile: the reset table with the reset rounding, the alternate table as the
+  // commits below send it, and in ECO C the two mixes of table and rounding
+  localparam int SET_RESET = 0;
+  localparam int SET_COMMITTED = 1;
+  localparam int SET_ALTERNATE_ROUNDED = 2;
+  localparam int SET_RESET_TRUNCATED = 3;
+`ifdef ROUNDING_PATH
+  localparam int OUTCOME_SETS = 4;
+  localparam int SET_RESET_COMMITTED = SET_RESET_TRUNCATED;
+`else
+  localparam int OUTCOME_SETS = 2;
+  localparam int SET_RESET_COMMITTED = SET_RESET;
+`endif
+
+  function automatic string set_name(input int set);
+    case (set)
+      SET_RESET: return "reset table";
+      SET_COMMITTED: return "committed table";
+      SET_ALTERNATE_ROUNDED: return "committed table with the reset rounding";
+      SET_RESET_TRUNCATED: return "reset table with the committed rounding";
+      -2: return "a burst of the wrong length";
+      default: return "neither table";
+    endcase
+  endfunction
+
+  function automatic logic [15:0] switch_word(input int set, input int index);
+    case (set)
+      SET_RESET: return switch_disp_reset[index];
+      SET_COMMITTED: return switch_disp_committed[index];
+      SET_ALTERNATE_ROUNDED: return switch_disp_alternate_rounded[index];
+      default: return switch_disp_reset_truncated[index];
+    endcase
+  endfunction
+
+  function automatic int classify_burst(input int tile);
+    bit same;
+    if (burst.size() != TILE_PIXELS)
+      return -2;
+    for (int set = 0; set < OUTCOME_SETS; set++) begin
+      same = 1'b1;
+      for (int pixel = 0; pixel < TILE_PIXELS; pixel++)
+        if (burst[pixel] !== switch_word(set, tile * TILE_PIXELS + pixel)) begin
+          same = 1'b0;
+          break;
+        end
+      if (same)
+        return set;
+    end
+    return -1;
+  endfunction
+
+  // One table_switch tile through the ports, from an idle block
+  task automatic run_switch_tile(input int tile, output int outcome);
+    int luma_last;
+    int cost_last;
+    burst.delete();
+    fork
+      send_luma(tile, luma_last, 1);
+      send_costs(tile, cost_last, 1);
+    join
+    while (cycle < cost_last + LATENCY + TILE_PIXELS + 8)
+      @(posedge clk);
+    tiles_checked++;
+    outcome = classify_burst(tile);
+  endtask
+
+  function automatic string set_list(input bit allowed [OUTCOME_SETS]);
+    string text;
+    text = "";
+    for (int set = 0; set < OUTCOME_SETS; set++)
+      if (allowed[set])
+        text = {text, text == "" ? "" : " or ", set_name(set)};
+    return text;
+  endfunction
+
+  task automatic check_outcome(input string what, input int outcome, input bit allowed [OUTCOME_SETS]);
+    if (outcome < 0 || !allowed[outcome])
+      differ($sformatf("%s uses the %s, expected the %s", what, set_name(outcome), set_list(allowed)));
+  endtask
+
+  // A finding where the block and the documents part. Counted and shown in every run, and failed with +strict.
+  bit strict;
+  int disagreeing_trials;
+  bit trial_disagrees;
+
+  function automatic void disagree(input string message);
+    if (strict) begin
+      differ({message, " (documents)"});
+    end else begin
+      if (!trial_disagrees && disagreeing_trials < 6)
+        $display("NOTE %s trial %0d (start state %0d, %s): %s", case_name, trial, trial_seed, trial_setting,
+                 message);
+      trial_disagrees = 1'b1;
+    end
+  endfunction
+
+  // Case commit_core_reset: a commit in flight when rst_n falls
+  // W is the pclk edge at which the COMMIT write completes. The APB side can take the acknowledge first at W + 1,
+  // and drops the request two edges after that.
+  task automatic trial_commit_core_reset(input int count);
+    longint commit_edge;
+    longint acknowledge_edge;
+    longint drop_edge;
+    longint fall;
+    longint rise;
+    longint sample;
+    int cycles;
+    int tile;
+    int outcome;
+    bit allowed [OUTCOME_SETS];
+    logic [31:0] data;
+    bit done;
+
+    start_clean();
+    write_table(alternate_table);
+    commit_edge = pclk_rise_after(now()) + 2 * pclk_period;
+    acknowledge_edge = commit_edge + pclk_period;
+    drop_edge = commit_edge + 3 * pclk_period;
+    case (trial % 3)
+      0: fall = acknowledge_edge + random_range(-3000, 500);
+      1: fall = commit_edge + random_range(-25000, 70000);
+      default: fall = commit_edge + random_range(-3000, 15000);
+    endcase
+    while (clk_distance(fall) < 20)
+      fall += 25;
+    cycles = trial % 2 == 0 ? CORE_RESET_CYCLES : int'(random_range(24, 80));
+    rise = fall + cycles * clk_period;
+    tile = switch_tile(trial);
+    trial_setting = $sformatf("rst_n falls %s after the commit's edge W for %0d clk cycles, tile %0d",
+                              ns(fall - commit_edge), cycles, tile);
+    core_reset_at(fall, cycles);
+    apb_write(ADDRESS_CONTROL, COMMIT_WRITE);
+    if (apb_completed_at != commit_edge)
+      $fatal(1, "commit of trial %0d completed at %s, planned at %s", trial, ns(apb_completed_at), ns(commit_edge));
+
+    // The outcome that the documents give
+    foreach (allowed[set])
+      allowed[set] = 1'b0;
+    if (fall < acknowledge_edge - 60) begin
+      allowed[SET_COMMITTED] = 1'b1;
+    end else if (fall <= acknowledge_edge + 60) begin
+      allowed[SET_COMMITTED] = 1'b1;
+      allowed[SET_RESET] = 1'b1;
+    end else if (rise + 6 * clk_period < drop_edge) begin
+      allowed[SET_COMMITTED] = 1'b1;
+    end else if (rise > drop_edge + 2 * clk_period) begin
+      allowed[SET_RESET] = 1'b1;
+    end else begin
+      allowed[SET_COMMITTED] = 1'b1;
+      allowed[SET_RESET] = 1'b1;
+    end
+
+    // COMMIT_BUSY stays up while the core is in reset, when the acknowledge cannot have been taken
+    sample = commit_edge + 4 * pclk_period;
+    if (fall < acknowledge_edge - 60 && sample > fall && sample < rise - 2000) begin
+      read_sampled_after(sample, ADDRESS_STATUS, data, done);
+      if (done && data[1:0] !== 2'b01)
+        differ($sformatf("STATUS reads %h while the core is still in reset, expected COMMIT_BUSY 1 and CORE_BUSY 0",
+                         data));
+    end
+
+    wait_until(rise);
+    repeat (8) @(posedge clk);
+    wait_commit_idle("after the core reset");
+    run_switch_tile(tile, outcome);
+    check_outcome($sformatf("tile %0d after the core reset", tile), outcome, allowed);
+    expect_register("CONTROL after the commit", ADDRESS_CONTROL, 32'h0);
+    expect_table_registers("after the core reset", alternate_table);
+    read_tree("after the tile", tree_word(1, switch_builder[tile]));
+  endtask
+
+  // Case tree_apb_reset: a tree that finishes at each clk edge around the end of an APB reset
+  // C1 is the first clk edge after the second pclk edge after presetn rises. A tree that finishes up to C1 never
+  // shows, one from C3 on shows, and one at C2 may do either. A tree finishes at the clk edge at which the core
+  // raises its request, K + 1 edges after the edge that takes the tile's last luma beat.
+  int offset_index;
+  int offsets_seen [int];
+
+  function automatic int offsets_low();
+    int low;
+    low = 0;
+    foreach (offsets_seen[offset])
+      if (offset < low)
+        low = offset;
+    return low;
+  endfunction
+
+  function automatic int offsets_high();
+    int high;
+    high = 0;
+    foreach (offsets_seen[offset])
+      if (offset > high)
+        high = offset;
+    return high;
+  endfunction
+
+  task automatic trial_tree_apb_reset(input int count);
+    int offset;
+    int apb_cycles;
+    int tree_time;
+    int last;
+    int actual;
+    longint rise;
+    longint second_edge;
+    longint first_clk;
+    longint finish;
+    longint start;
+    logic [31:0] word;
+    logic [31:0] data;
+    logic [31:0] again;
+    bit done;
+
+    start_clean();
+    tree_time = builder_cycles[0];
+    word = tree_word(1, tree_time);
+    if (trial % 4 == 3) begin
+      offset = -int'(random_range(15, 70));
+    end else begin
+      offset = TREE_OFFSET_LOW + offset_index % (TREE_OFFSET_HIGH - TREE_OFFSET_LOW + 1);
+      offset_index++;
+    end
+    apb_cycles = trial % 5 == 4 ? int'(random_range(5, 24)) : APB_RESET_CYCLES;
+
+    rise = now() + (tree_time + 400) * clk_period + random_range(0, pclk_period);
+    forever begin
+      while (pclk_distance(rise) < DRAW_GUARD)
+        rise += DRAW_GUARD;
+      second_edge = pclk_rise_after(pclk_rise_after(rise));
+      if (clk_distance(second_edge) >= DRAW_GUARD)
+        break;
+      rise += pclk_period;
+    end
+    first_clk = clk_rise_after(second_edge);
+    start = first_clk + (offset - tree_time - 1 - LUMA_LAST_EDGE) * clk_period;
+    apb_reset_at(rise - apb_cycles * pclk_period, apb_cycles);
+    wait_until(start - clk_period / 2);
+    send_luma(0, last);
+    finish = luma_last_time + (tree_time + 1) * clk_period;
+    actual = int'((finish - first_clk) / clk_period);
+    if (actual != offset)
+      misplaced_trees++;
+    offsets_seen[actual] = 1;
+    trial_setting = $sformatf("tree at C1%s%0d, presetn low for %0d pclk cycles, rises %s before a pclk edge",
+                              actual < 0 ? "" : "+", actual, apb_cycles, ns(pclk_rise_after(rise) - rise));
+
+    wait_until((finish > rise ? finish : rise) + 3 * pclk_period);
+    apb_read(ADDRESS_TREE, data, done);
+    if (done) begin
+      if (actual <= 0 && data !== 32'h0)
+        differ($sformatf("TREE_CYCLES reads %h for a tree at C1%0d, expected 0", data, actual));
+      if (actual == 1 && data !== 32'h0 && data !== word)
+        differ($sformatf("TREE_CYCLES reads %h for a tree at C2, expected 0 or %h", data, word));
+      if (actual >= 2 && data !== word)
+        differ($sformatf("TREE_CYCLES reads %h for a tree at C1+%0d, expected %h", data, actual, word));
+      if (actual == 1)
+        second_edge_shown += data === word;
+    end
+    repeat (8) @(posedge pclk);
+    apb_read(ADDRESS_TREE, again, done);
+    if (done && again !== data)
+      differ($sformatf("TREE_CYCLES reads %h eight pclk cycles later, after %h", again, data));
+  endtask
+
+  // Case tree_clk_stop: clk stops at some point of a tree's handshake, and presetn falls and rises meanwhile
+  // With clk stopped the clear in the core cannot act, and only the acknowledge keeps the tree from showing.
+  task automatic trial_tree_clk_stop(input int count);
+    int last;
+    int finish_cycle;
+    int stop_after;
+    int apb_cycles;
+    bit restart_during;
+    longint fall;
+    longint rise;
+    longint restart;
+
+    start_clean();
+    send_luma(0, last);
+    finish_cycle = last + builder_cycles[0] + 1;
+    stop_after = trial % 48;
+    forever begin
+      @(posedge clk);
+      if (cycle >= finish_cycle + stop_after)
+        break;
+    end
+    @(negedge clk);
+    stop_clk();
+
+    apb_cycles = trial % 3 == 2 ? int'(random_range(5, 10)) : APB_RESET_CYCLES;
+    fall = now() + random_range(2000, 30000);
+    while (pclk_distance(fall) < DRAW_GUARD)
+      fall += DRAW_GUARD;
+    rise = fall + apb_cycles * pclk_period;
+    restart_during = trial % 4 == 3;
+    restart = restart_during ? fall + random_range(1000, apb_cycles * pclk_period - 1000)
+                             : rise + 12 * pclk_period + random_range(0, pclk_period);
+    trial_setting = $sformatf("clk stopped %0d edges after the tree, presetn low for %0d pclk cycles, clk %s",
+                              stop_after, apb_cycles, restart_during ? "runs again during the reset"
+                                                                     : "runs again 12 pclk cycles after it");
+    apb_reset_at(fall, apb_cycles);
+    if (restart_during) begin
+      wait_until(restart - 100);
+      restart_clk(restart);
+      wait_until(rise);
+      read_tree("after the APB reset", 32'h0);
+    end else begin
+      wait_until(rise);
+      read_tree("after the APB reset with clk stopped", 32'h0);
+      repeat (4) @(posedge pclk);
+      read_tree("later with clk stopped", 32'h0);
+      wait_until(restart - 100);
+      restart_clk(restart);
+    end
+    repeat (20) @(posedge pclk);
+    read_tree("20 pclk cycles after clk runs again", 32'h0);
+    send_luma(1, last);
+    wait_until(luma_last_time + (builder_cycles[1] + 1) * clk_period + 3 * pclk_period);
+    read_tree("after the next tree", tree_word(2, builder_cycles[1]));
+  endtask
+
+  // Case traffic: either reset or both, longer than their minimum, with a tile streaming and APB accesses under
+  // way, and in a third of the trials a commit crossing
+  logic [255:0] model_table;
+  logic [31:0] model_control;
+  bit traffic_stop;
+  bit stream_done;
+  bit resets_done;
+  bit commit_crossing;
+  longint commit_done_at;
+  longint commit_planned_at;
+  int commit_set;
+  event commit_planned;
+
+  function automatic void model_reset();
+    model_table = reset_table;
+    model_control = CONTROL_RESET;
+  endfunction
+
+  task automatic traffic_access();
+    int choice;
+    int index;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit done;
+    choice = int'(random_range(0, 9));
+    index = int'(random_range(0, TABLE_REGISTERS - 1));
+    case (choice)
+      0, 1, 2: begin
+        apb_read(ADDRESS_TABLE + 12'(4 * index), data, done);
+        if (done && data !== model_table[32*index +: 32])
+          differ($sformatf("SIM_TABLE_%0d reads %h during traffic, expected %h", index, data,
+                           model_table[32*index +: 32]));
+      end
+      3, 4: begin
+        value = random_word();
+        apb_write(ADDRESS_TABLE + 12'(4 * index), value);
+        model_table[32*index +: 32] = value;
+      end
+      5: begin
+        apb_read(ADDRESS_ID, data, done);
+        if (done && data !== ID_VALUE)
+          differ($sformatf("ID reads %h during traffic", data));
+      end
+      6: begin
+        apb_read(ADDRESS_CONTROL, data, done);
+        if (done && data !== model_control)
+          differ($sformatf("CONTROL reads %h during traffic, expected %h", data, model_control));
+      end
+      7: apb_read(ADDRESS_STATUS, data, done);
+      8: apb_read(ADDRESS_TREE, data, done);
+      default: repeat (int'(random_range(1, 20))) @(posedge pclk);
+    endcase
+  endtask
+
+  task automatic traffic_commit(input logic [255:0] table_value);
+    repeat (int'(random_range(5, 250))) @(posedge pclk);
+    write_table(table_value);
+    model_table = table_value;
+    commit_planned_at = pclk_rise_after(now()) + 2 * pclk_period;
+    ->commit_planned;
+    apb_write(ADDRESS_CONTROL, COMMIT_WRITE);
+    commit_done_at = apb_completed_at;
+    commit_set = model_table === alternate_table ? SET_COMMITTED
+               : model_table === reset_table ? SET_RESET_COMMITTED : -1;
+    model_control = COMMIT_CONTROL;
+  endtask
+
+  task automatic trial_traffic(input int count);
+    int kind;
+    bit precommit;
+    int core_cycles;
+    int apb_cycles;
+    int tile;
+    int next_tile;
+    int core_set;
+    int outcome;
+    int luma_last;
+    int cost_last;
+    bit complete;
+    bit core_first;
+    longint first_fall;
+    longint core_fall;
+    longint apb_fall;
+    longint core_rise;
+    longint apb_rise;
+    longint last_rise;
+    longint next_start;
+    int late_words;
+    bit allowed [OUTCOME_SETS];
+    bit in_flight [OUTCOME_SETS];
+    logic [255:0] other_table;
+
+    start_clean();
+    model_reset();
+    core_set = SET_RESET;
+    precommit = trial % 2 == 1;
+    if (precommit) begin
+      write_table(alternate_table);
+      apb_write(ADDRESS_CONTROL, COMMIT_WRITE);
+      wait_commit_idle("after the first commit");
+      model_table = alternate_table;
+      model_control = COMMIT_CONTROL;
+      core_set = SET_COMMITTED;
+    end
+    other_table = precommit ? reset_table : alternate_table;
+    kind = trial % 3;
+    commit_crossing = trial / 6 % 3 == 0;
+    core_cycles = random_range(0, 3) == 0 ? CORE_RESET_CYCLES : int'(random_range(17, 300));
+    apb_cycles = random_range(0, 3) == 0 ? APB_RESET_CYCLES : int'(random_range(5, 40));
+    core_first = random_range(0, 1) == 1;
+    tile = switch_tile(trial);
+    next_tile = switch_tile(trial + 1);
+    commit_set = -1;
+    commit_done_at = 0;
+    traffic_stop = 1'b0;
+    stream_done = 1'b0;
+    resets_done = 1'b0;
+    core_fall = 0;
+    apb_fall = 0;
+    disp_times.delete();
+    burst.delete();
+    complete = 1'b0;
+    apb_wait_limit = APB_WAIT_LIMIT + 64;
+
+    fork
+      begin
+        send_tile_abortable(tile, luma_last, cost_last, complete);
+        if (complete)
+          while (cycle < cost_last + LATENCY + TILE_PIXELS + 8)
+            @(posedge clk);
+        stream_done = 1'b1;
+      end
+      begin
+        if (commit_crossing)
+          traffic_commit(other_table);
+        while (!traffic_stop)
+          traffic_access();
+      end
+      begin
+        if (commit_crossing) begin
+          @(commit_planned);
+          first_fall = commit_planned_at + random_range(-25000, 70000);
+        end else begin
+          first_fall = now() + random_range(100, 4300) * clk_period;
+        end
+        while (clk_distance(first_fall) < 20 || pclk_distance(first_fall) < DRAW_GUARD)
+          first_fall += 25;
+        case (kind)
+          0: core_fall = first_fall;
+          1: apb_fall = first_fall;
+          default: begin
+            if (core_first) begin
+              core_fall = first_fall;
+              apb_fall = core_fall + random_range(0, core_cycles * clk_period - 100);
+            end else begin
+              apb_fall = first_fall;
+              core_fall = apb_fall + random_range(0, apb_cycles * pclk_period - 100);
+            end
+            while (clk_distance(core_fall) < 20)
+              core_fall += 25;
+            while (pclk_distance(apb_fall) < DRAW_GUARD)
+              apb_fall += 25;
+          end
+        endcase
+        core_rise = core_fall + core_cycles * clk_period;
+        apb_rise = apb_fall + apb_cycles * pclk_period;
+        if (kind != 1)
+          core_reset_at(core_fall, core_cycles);
+        if (kind != 0)
+          apb_reset_at(apb_fall, apb_cycles);
+        last_rise = kind == 0 ? core_rise : kind == 1 ? apb_rise : (core_rise > apb_rise ? core_rise : apb_rise);
+        wait_until(last_rise);
+        if (kind != 1) begin
+          wait_until(core_rise);
+          repeat (9) @(posedge clk);
+          if (luma_ready !== 1'b1 || cost_ready !== 1'b1)
+            differ($sformatf("9 clk cycles after rst_n rises luma_ready is %b and cost_ready %b", luma_ready,
+                             cost_ready));
+        end
+        resets_done = 1'b1;
+      end
+      begin
+        wait (stream_done && resets_done);
+        traffic_stop = 1'b1;
+      end
+    join
+    apb_wait_limit = APB_WAIT_LIMIT;
+    trial_setting = $sformatf("%s%s%s, rst_n %0d clk cycles from %s, presetn %0d pclk cycles from %s, tile %0d",
+                              kind == 0 ? "core reset" : kind == 1 ? "APB reset" : "both resets",
+                              precommit ? " after a commit" : "", commit_crossing ? " with a commit crossing" : "",
+                              core_cycles, kind == 1 ? "-" : ns(core_fall), apb_cycles,
+                              kind == 0 ? "-" : ns(apb_fall), tile);
+
+    // The tile in flight
+    foreach (in_flight[set])
+      in_flight[set] = set == core_set || (commit_crossing && set == commit_set);
+    if (kind == 1) begin
+      if (!complete)
+        differ("the tile in flight was not taken during an APB reset alone");
+      else
+        check_outcome($sformatf("tile %0d in flight", tile), classify_burst(tile), in_flight);
+    end
+
+    // The table that the core holds now
+    foreach (allowed[set])
+      allowed[set] = 1'b0;
+    if (!commit_crossing) begin
+      allowed[kind == 1 ? core_set : SET_RESET] = 1'b1;
+    end else if (commit_set < 0) begin
+      $fatal(1, "trial %0d committed a table that the bench does not know", trial);
+    end else if (kind != 0 && commit_done_at > apb_fall) begin
+      allowed[commit_set] = 1'b1;
+    end else if (kind == 2) begin
+      allowed[SET_RESET] = 1'b1;
+    end else if (kind == 1) begin
+      if (apb_fall < clk_rise_after(commit_done_at) - 20)
+        allowed[core_set] = 1'b1;
+      else if (apb_fall > clk_rise_after(commit_done_at) + 20)
+        allowed[commit_set] = 1'b1;
+      else begin
+        allowed[core_set] = 1'b1;
+        allowed[commit_set] = 1'b1;
+      end
+    end else begin
+      if (core_fall < commit_done_at + pclk_period - 60) begin
+        allowed[commit_set] = 1'b1;
+      end else if (core_fall <= commit_done_at + pclk_period + 60) begin
+        allowed[commit_set] = 1'b1;
+        allowed[SET_RESET] = 1'b1;
+      end else if (core_rise + 6 * clk_period < commit_done_at + 3 * pclk_period) begin
+        allowed[commit_set] = 1'b1;
+      end else if (core_rise > commit_done_at + 3 * pclk_period + 2 * clk_period) begin
+        allowed[SET_RESET] = 1'b1;
+      end else begin
+        allowed[commit_set] = 1'b1;
+        allowed[SET_RESET] = 1'b1;
+      end
+    end
+
+    // Registers and streams after the resets
+    repeat (20) @(posedge clk);
+    wait_commit_idle("after the resets");
+    expect_register("STATUS after the resets", ADDRESS_STATUS, 32'h0);
+    expect_register("ID after the resets", ADDRESS_ID, ID_VALUE);
+    expect_register("CONTROL after the resets", ADDRESS_CONTROL, model_control);
+    expect_table_registers("after the resets", model_table);
+    next_start = now();
+    run_switch_tile(next_tile, outcome);
+    check_outcome($sformatf("tile %0d after the resets", next_tile), outcome, allowed);
+    if (kind != 1) begin
+      late_words = 0;
+      foreach (disp_times[i])
+        if (disp_times[i] > core_fall + CORE_RESET_CYCLES * clk_period && disp_times[i] < next_start)
+          late_words++;
+      if (late_words > 0)
+        differ($sformatf("%0d disparity words after the minimum length of the core reset", late_words));
+    end
+    read_tree("after the next tile", tree_word(kind == 1 ? 2 : 1, switch_builder[next_tile]));
+  endtask
+
+  // Case pclk_stop: pclk stops around the handshake of tree A, and tree B finishes while it is stopped or around
+  // its restart at edge E1
+  // U is the edge at which TREE_CYCLES takes A, two edges after the first pclk edge after A finishes. If pclk
+  // stops before U + 3, a tree that finishes while it is stopped never shows. Without a tile to take them, the
+  // two tree order buffers hold two trees, so each trial builds two.
+  int mixed_words;
+  int lost_after_capture;
+  int shown_early;
+
+  task automatic trial_pclk_stop(input int count);
+    int last;
+    int stop_index;
+    bit exception;
+    bit pending;
+    longint finish_a;
+    longint first_edge_a;
+    longint update_a;
+    longint stop_edge;
+    longint finish_b;
+    longint restart;
+    longint capture;
+    longint final_sample;
+    logic [31:0] word_a;
+    logic [31:0] word_b;
+    logic [31:0] expected;
+    logic [31:0] data;
+    bit done;
+
+    start_clean();
+    send_luma(0, last);
+    finish_a = luma_last_time + (builder_cycles[0] + 1) * clk_period;
+    first_edge_a = pclk_rise_after(finish_a);
+    update_a = first_edge_a + 2 * pclk_period;
+    stop_index = trial % 12 - 3;
+    stop_edge = first_edge_a + stop_index * pclk_period;
+    exception = stop_edge >= update_a && stop_edge <= update_a + 2 * pclk_period;
+    pending = stop_edge < update_a;
+    word_a = tree_word(1, builder_cycles[0]);
+    word_b = tree_word(2, builder_cycles[1]);
+
+    wait_until(stop_edge);
+    @(negedge pclk);
+    set_pclk_rise(now() + 1000000000);
+    wait_until(finish_a + clk_period);
+    send_luma(1, last);
+    finish_b = luma_last_time + (builder_cycles[1] + 1) * clk_period;
+    if (trial % 4 == 3)
+      restart = finish_b + random_range(30, 60) * pclk_period;
+    else
+      restart = finish_b + random_range(-8 * pclk_period, 8 * pclk_period);
+    while (clk_distance(restart) < 5)
+      restart += 7;
+    set_pclk_rise(restart);
+
+    // The edge at which TREE_CYCLES takes the latest tree after the restart, while A's update is pending
+    capture = restart + 2 * pclk_period;
+    if (pending && stop_edge >= first_edge_a - pclk_period)
+      capture = restart + (update_a - pclk_period - stop_edge) / pclk_period * pclk_period;
+    trial_setting = $sformatf("pclk stops after edge %0d of A's handshake (%s), B finishes %s after E1%s",
+                              stop_index, exception ? "before U + 3" : pending ? "A pending" : "A shown",
+                              ns(finish_b - restart),
+                              pending ? $sformatf(", %s after the capture", ns(finish_b - capture)) : "");
+
+    // A read at E1 + 4, before B if B comes later
+    if (finish_b < restart || finish_b > restart + 6 * pclk_period) begin
+      read_sampled_after(restart + 4 * pclk_period, ADDRESS_TREE, data, done);
+      expected = finish_b < restart && !exception ? word_b : word_a;
+      if (done && data !== expected)
+        differ($sformatf("TREE_CYCLES reads %h four pclk cycles after the restart, expected %h", data, expected));
+    end
+
+    // The last word, once everything has settled
+    final_sample = (finish_b > restart ? finish_b : restart) + 8 * pclk_period;
+    read_sampled_after(final_sample, ADDRESS_TREE, data, done);
+    if (!done)
+      return;
+    if (pending && finish_b >= capture - 2 * clk_period && finish_b <= capture + 2 * clk_period) begin
+      if (data !== word_a && data !== word_b) begin
+        if ((data & ~(word_a | word_b)) == 0 && (~data & word_a & word_b) == 0)
+          mixed_words++;
+        else
+          differ($sformatf("TREE_CYCLES reads %h at the end, neither A (%h) nor B (%h) nor a mix", data, word_a,
+                           word_b));
+      end
+    end else if (exception && finish_b < restart) begin
+      if (data !== word_a)
+        differ($sformatf("TREE_CYCLES reads %h at the end, expected A (%h): B finished while pclk was stopped",
+                         data, word_a));
+    end else if (exception && finish_b < restart + 3 * pclk_period) begin
+      if (data !== word_a && data !== word_b)
+        differ($sformatf("TREE_CYCLES reads %h at the end, expected A (%h) or B (%h)", data, word_a, word_b));
+      if (data === word_b)
+        shown_early++;
+    end else if (data !== word_b) begin
+      if (pending && data === word_a && finish_b > capture) begin
+        lost_after_capture++;
+        disagree($sformatf("B finishes %s after the edge at which TREE_CYCLES takes A after the restart and never shows (%h, expected %h within 4 pclk cycles)",
+                           ns(finish_b - capture), data, word_b));
+      end else begin
+        differ($sformatf("TREE_CYCLES reads %h at the end, expected B (%h)", data, word_b));
+      end
+    end
+  endtask
+
+  // Case ratio: the tree handshake with clk and pclk at the periods given by +clk_period_ps and +pclk_period_ps
+  task automatic tree_at_ratio(input int tile, input int count);
+    int last;
+    logic [31:0] data;
+    bit done;
+    send_luma(tile, last);
+    read_sampled_after(luma_last_time + (builder_cycles[tile] + 1 + 4) * clk_period + 4 * pclk_period, ADDRESS_TREE,
+                       data, done);
+    if (done && data !== tree_word(count, builder_cycles[tile]))
+      differ($sformatf("TREE_CYCLES reads %h four pclk cycles after tree %0d, expected %h", data, count,
+                       tree_word(count, builder_cycles[tile])));
+  endtask
+
+  task automatic trial_ratio(input int count);
+    longint fall;
+    trial_setting = $sformatf("clk %s, pclk %s", ns(clk_period), ns(pclk_period));
+    start_clean();
+    read_tree("after both resets", 32'h0);
+    tree_at_ratio(0, 1);
+
+    repeat (int'(random_range(0, 3))) @(posedge pclk);
+    fall = now() + random_range(DRAW_GUARD, pclk_period - DRAW_GUARD);
+    apb_reset_at(fall);
+    wait_until(fall + apb_reset_length);
+    read_tree("after an APB reset", 32'h0);
+
+    // Both tree order buffers now hold a tree that no tile takes, so a core reset comes before the next
+    fall = core_fall_near(now() + random_range(0, pclk_period));
+    core_reset_at(fall);
+    wait_until(fall + core_reset_length);
+    repeat (10) @(posedge pclk);
+    read_tree("after a core reset", 32'h0);
+    tree_at_ratio(1, 1);
+    repeat (int'(random_range(0, 3))) @(posedge pclk);
+    fall = core_fall_near(now() + random_range(0, pclk_period));
+    core_reset_at(fall);
+    wait_until(fall + core_reset_length);
+    repeat (10) @(posedge pclk);
+    read_tree("after a second core reset", tree_word(1, builder_cycles[1]));
+    tree_at_ratio(0, 1);
+  endtask
+
+  // Case apb_completing: presetn falls in the cycle in which an access completes
+  // The master either holds the access, as the protocol asks, or lets it go after the edge that would have
+  // completed it, as a master in the same reset does.
+  task automatic trial_apb_completing(input int count);
+    int kind;
+    bit hold;
+    int apb_cycles;
+    int index;
+    int outcome;
+    int edges;
+    longint access_edge;
+    longint fall;
+    longint rise;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [11:0] address;
+    bit write;
+    bit done;
+    bit flag_set;
+    bit allowed [OUTCOME_SETS];
+    logic [255:0] expected_table;
+
+    start_clean();
+    kind = trial % 4;
+    hold = trial / 4 % 2 == 0;
+    apb_cycles = trial / 8 % 4 == 3 ? int'(random_range(5, 12)) : APB_RESET_CYCLES;
+    index = int'(random_range(0, TABLE_REGISTERS - 1));
+    value = random_word();
+    flag_set = 1'b0;
+    case (kind)
+      0: begin
+        address = ADDRESS_TABLE + 12'(4 * index);
+        write = 1'b1;
+      end
+      1: begin
+        write_table(alternate_table);
+        address = ADDRESS_CONTROL;
+        write = 1'b1;
+        value = COMMIT_WRITE;
+      end
+      2: begin
+`ifdef SATURATION_CLIP
+        @(negedge clk);
+        force `SATURATION_CLIP = 1'b1;
+        @(negedge clk);
+        release `SATURATION_CLIP;
+        repeat (6) @(posedge pclk);
+        apb_read(ADDRESS_STATUS, data, done);
+        if (done && data[8] !== 1'b1)
+          differ($sformatf("STATUS reads %h after a forced saturation, expected SATURATION 1", data));
+        flag_set = 1'b1;
+`endif
+        address = ADDRESS_STATUS;
+        write = 1'b1;
+        value = 32'h0000_0100;
+      end
+      default: begin
+        address = ADDRESS_TABLE + 12'(4 * index);
+        write = 1'b0;
+        value = 32'h0;
+      end
+    endcase
+
+    // Setup and access phases, and presetn falling inside the access cycle
+    @(posedge pclk);
+    #(real'(DRIVE_DELAY) / 1000.0);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? value : 32'h0;
+    @(posedge pclk);
+    access_edge = now();
+    #(real'(DRIVE_DELAY) / 1000.0);
+    apb_penable = 1'b1;
+    fall = access_edge + random_range(DRIVE_DELAY + 50, pclk_period - DRAW_GUARD);
+    rise = fall + apb_cycles * pclk_period;
+    trial_setting = $sformatf("%s of %h, presetn falls %s into the access cycle for %0d pclk cycles, master %s",
+                              kind == 0 ? "SIM_TABLE write" : kind == 1 ? "COMMIT write"
+                              : kind == 2 ? (flag_set ? "SATURATION clear with a flag held" : "STATUS write")
+                              : "SIM_TABLE read", address, ns(fall - access_edge), apb_cycles,
+                              hold ? "holds the access" : "lets it go");
+    #0.010;
+    if (apb_pready !== 1'b1)
+      differ($sformatf("apb_pready is %b in the access cycle before the reset", apb_pready));
+    apb_reset_at(fall, apb_cycles);
+    wait_until(fall + 1);
+    if (apb_pready !== 1'b0)
+      differ("apb_pready stays 1 after presetn falls");
+    @(posedge pclk);
+    if (apb_pready !== 1'b0)
+      differ("the access completes at the first pclk edge after presetn falls");
+    #(real'(DRIVE_DELAY) / 1000.0);
+    if (!hold) begin
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+    end
+    @(posedge pclk);
+    if (apb_prdata !== 32'h0 || apb_pslverr !== 1'b0)
+      differ($sformatf("at the second pclk edge after presetn falls apb_prdata is %h and apb_pslverr %b",
+                       apb_prdata, apb_pslverr));
+
+    // A held access completes at the fifth pclk edge after presetn rises
+    wait_until(rise);
+    if (hold) begin
+      edges = 0;
+      forever begin
+        @(posedge pclk);
+        edges++;
+        if (apb_pready === 1'b1 || edges > 12)
+          break;
+      end
+      if (edges != 5)
+        differ($sformatf("the held access completes at pclk edge %0d after presetn rises, expected the fifth", edges));
+      if (!write && apb_prdata !== reset_table[32*index +: 32])
+        differ($sformatf("the held read returns %h, expected the reset value %h", apb_prdata,
+                         reset_table[32*index +: 32]));
+      if (apb_pslverr !== 1'b0)
+        differ("the held access completes with an error");
+      #(real'(DRIVE_DELAY) / 1000.0);
+      apb_psel = 1'b0;
+      apb_penable = 1'b0;
+      apb_pwrite = 1'b0;
+    end else begin
+      repeat (5) @(posedge pclk);
+    end
+    repeat (4) @(posedge pclk);
+
+    // What the registers and the core show
+    expected_table = reset_table;
+    if (kind == 0 && hold)
+      expected_table[32*index +: 32] = value;
+    expect_table_registers("after the reset", expected_table);
+    expect_register("CONTROL after the reset", ADDRESS_CONTROL, kind == 1 && hold ? COMMIT_CONTROL : CONTROL_RESET);
+    apb_read(ADDRESS_STATUS, data, done);
+    if (done) begin
+      if (data[1:0] !== 2'b00)
+        differ($sformatf("STATUS reads %h after the reset, expected COMMIT_BUSY and CORE_BUSY 0", data));
+      if (flag_set && !hold && data[8] !== 1'b1)
+        disagree($sformatf("STATUS reads %h after the reset: the clear that never completed at the ports cleared the held flag, where presetn alone keeps it and sets SATURATION again",
+                           data));
+      if (flag_set && hold && data[8] !== 1'b0)
+        differ($sformatf("STATUS reads %h after the held clear completed", data));
+      if (!flag_set && data[8] !== 1'b0)
+        differ($sformatf("STATUS reads %h, SATURATION set without a flag", data));
+    end
+    if (kind == 1) begin
+      foreach (allowed[set])
+        allowed[set] = 1'b0;
+      allowed[hold ? SET_RESET_COMMITTED : SET_RESET] = 1'b1;
+      run_switch_tile(switch_tile(trial), outcome);
+      check_outcome("the tile after the reset", outcome, allowed);
+    end
   endtask
 
   // Run
@@ -718,6 +1840,8 @@ module reset_crossing_tb;
     if (!$value$plusargs("tile_after_failures=%d", tile_after_failures))
       tile_after_failures = 0;
     load_case();
+    load_switch_case({case_folder.substr(0, case_folder.len() - 7), "/table_switch"});
+    strict = $test$plusargs("strict");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 20);
     void'(random_word());
 
@@ -733,11 +1857,18 @@ module reset_crossing_tb;
         "core_first": trial_core_first(trials);
         "apb_first": trial_apb_first(trials);
         "tree_cycles": trial_tree_cycles(trials);
+        "commit_core_reset": trial_commit_core_reset(trials);
+        "tree_apb_reset": trial_tree_apb_reset(trials);
+        "tree_clk_stop": trial_tree_clk_stop(trials);
+        "traffic": trial_traffic(trials);
+        "pclk_stop": trial_pclk_stop(trials);
+        "ratio": trial_ratio(trials);
+        "apb_completing": trial_apb_completing(trials);
         default: $fatal(1, "unknown case %s", case_name);
       endcase
 
       // A tile through the ports now and then, and after a failed trial, so that a wrong table shows
-      if (case_name != "tree_cycles") begin
+      if (case_name == "together" || case_name == "core_first" || case_name == "apb_first") begin
         if (differences.size() > 0 && tile_failures < tile_after_failures) begin
           tile_failures++;
           check_tile(0);
@@ -746,10 +1877,19 @@ module reset_crossing_tb;
         end
       end
       close_trial();
+      if (trial_disagrees)
+        disagreeing_trials++;
+      trial_disagrees = 1'b0;
     end
 
-    $display("case %s: %0d trials, %0d failed, %0d tiles compared, start state away from reset in %0d", case_name,
-             trials, trials_failed, tiles_checked, random_starts);
+    if (case_name == "tree_apb_reset")
+      $display("note: trees placed from C1%0d to C1+%0d, %0d away from their planned edge, %0d at C2 shown",
+               offsets_low(), offsets_high(), misplaced_trees, second_edge_shown);
+    if (case_name == "pclk_stop")
+      $display("note: %0d words from two trees, %0d trees shown within three pclk cycles of the restart, %0d lost after the capture",
+               mixed_words, shown_early, lost_after_capture);
+    $display("case %s: %0d trials, %0d failed, %0d tiles compared, start state away from reset in %0d, %0d disagree with the documents",
+             case_name, trials, trials_failed, tiles_checked, random_starts, disagreeing_trials);
     if (random_starts < trials / 2) begin
       $display("RESETS FAIL: the start state was drawn away from reset in only %0d of %0d trials", random_starts,
                trials);
