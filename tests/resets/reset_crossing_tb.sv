@@ -1170,7 +1170,8 @@ module reset_crossing_tb;
     apb_read(ADDRESS_TREE, data, done);
     if (done) begin
       if (actual <= 0 && data !== 32'h0)
-        differ($sformatf("TREE_CYCLES reads %h for a tree at C1%0d, expected 0", data, actual));
+        differ($sformatf("TREE_CYCLES reads %h for a tree at C1%s%0d, expected 0", data, actual < 0 ? "" : "+",
+                         actual));
       if (actual == 1 && data !== 32'h0 && data !== word)
         differ($sformatf("TREE_CYCLES reads %h for a tree at C2, expected 0 or %h", data, word));
       if (actual >= 2 && data !== word)
