@@ -262,7 +262,7 @@ Seen and not seen
 
 No word from two trees was seen in 480 trials of ``pclk_stop``. The simulation has no delays, so all bits of the
 held word change at one ``clk`` edge and are taken at one ``pclk`` edge, and such a word cannot arise in it. A tree at
-C2 never showed on any revision (about 57 trials each). In the case of ``pclk`` stopped before U + 3, three trees
+C2 never showed on any revision (42 trials each). In the case of ``pclk`` stopped before U + 3, three trees
 that finished within three ``pclk`` cycles of the restart showed; the interface says that TREE_CYCLES next changes
 with the first tree at least three cycles after the restart, which the bench reads as allowing either.
 
