@@ -199,9 +199,9 @@ the interface gives 0, and 28 trees at C2 show where the mended RTL shows none. 
 Counts on the five revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make resets`` with the bench of commit ``80198e3`` (``73ad368`` changes only a message) on each revision's copy. Every case has the same count of failed trials (0)
-and of disagreements on all five, except ``apb_completing``, whose clear of SATURATION has no flag to act on in the
-base and ECO A.
+``make resets`` with the bench of commit ``80198e3`` (``73ad368`` changes only a message) on each revision's copy.
+Every case has the same count of failed trials (0) and of disagreements on all five, except ``apb_completing``, whose
+clear of SATURATION has no flag to act on in the base and ECO A.
 
 .. list-table::
    :header-rows: 1
