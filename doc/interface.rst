@@ -419,7 +419,11 @@ While ``pclk`` is stopped TREE_CYCLES waits. When ``pclk`` runs again it takes t
 TREE_CYCLES, the trees that finished while it was stopped never show, and TREE_CYCLES next changes with the first
 tree that finishes at least three ``pclk`` cycles after ``pclk`` has started again. A tree that finishes within about
 one ``clk`` cycle of the edge at which TREE_CYCLES takes the latest value after a stop can give a word whose bits come
-from two trees.
+from two trees. A tree that finishes after that edge, while the handshake of the value just taken is still closing,
+may never show. That handshake closes about three ``pclk`` cycles and three ``clk`` cycles after the edge, and until
+then a new tree raises its request for one ``clk`` cycle only, which the APB side sees only if a ``pclk`` edge takes
+it. TREE_CYCLES then keeps the value taken until the next tree. With ``pclk`` running, trees finish too far apart for
+this to happen.
 
 Errors
 ------
@@ -586,7 +590,9 @@ Resets
        the reset returns it. A handshake in progress finishes normally, because its synchronizers have no reset and
        ``clk`` keeps running.
    * - ``presetn`` alone
-     - SATURATION and the clear request return to 0, and the core keeps its flags. A flag still held sets the bit
+     - SATURATION and the clear request return to 0, and the core keeps its flags, unless a write of 1 to bit 8 was
+       in its access cycle when ``presetn`` fell. That write takes effect inside although the master may let it go,
+       and it clears the flags, so SATURATION stays 0 until a later saturation. Otherwise a flag still held sets the bit
        again at the fourth ``pclk`` edge after ``presetn`` rises, unless a handshake is still finishing, so a read
        that completes at the fifth edge returns 0 and a later read returns 1. A handshake cut short by the reset
        has reached the core, because the request stays up for at least two ``pclk`` cycles, and SATURATION is not
@@ -689,7 +695,10 @@ The table gives the outcome wherever two requests meet on one register, table or
    * - APB access under way when ``presetn`` falls, or that starts during or just after an APB reset
      - Waits with ``apb_pready`` at 0 and completes at the fifth ``pclk`` edge after ``presetn`` rises. It completes
        as an access that starts after the reset would, so a COMMIT write that was waiting for COMMIT_BUSY completes
-       without error.
+       without error. An access whose access cycle has begun when ``presetn`` falls also takes effect inside at the
+       next ``pclk`` edge, whether the master holds it or lets it go. The reset undoes a SIM_TABLE or CONTROL write
+       and drops the COMMIT's request, so only a write of 1 to STATUS bit 8 in the ECO B revision shows. It clears
+       the core's saturation flags, as given under "Saturation status", section Resets.
    * - APB accesses while the core is in reset
      - Complete normally. CORE_BUSY reads 0 and COMMIT_BUSY as given above.
    * - Core reset during a burst

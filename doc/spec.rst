@@ -689,6 +689,13 @@ edge after the fall, and the core sees that within three more ``clk`` edges. The
 before the clear of the request releases, two to three ``clk`` edges after the second ``pclk`` edge after ``presetn``
 rises, which with the minimum length is the sixth ``pclk`` edge after the fall or later.
 
+These lengths and the edge counts under Crossing recovery are derived at the block's clocks, 891 MHz and 100 MHz.
+With ``clk`` slower than that, ``presetn`` must also stay low for at least three ``clk`` cycles, or the two-flop
+synchronizer into ``clk`` can miss the APB reset, and a tree that finishes just after the reset then shows. With
+``clk`` at 10 MHz and ``pclk`` at 100 MHz, four ``pclk`` cycles are less than one ``clk`` cycle, and the reset
+crossing bench sees a tree at the first ``clk`` edge after the second ``pclk`` edge after the rise show in 3 of 100
+trials (run record *Reset crossings*, section Second round of the reset crossing bench).
+
 What each reset does
 --------------------
 
