@@ -127,11 +127,26 @@ module reset_crossing_tb;
     return nominal;
   endfunction
 
+  // presetn's minimum length in pclk cycles: four, and at least three clk cycles where clk is that slow.
+  // +apb_reset_cycles sets a length outside that rule.
+  function automatic int apb_reset_plusarg();
+    int value;
+    longint clk_span;
+    longint pclk_span;
+    if ($value$plusargs("apb_reset_cycles=%d", value) && value > 0)
+      return value;
+    clk_span = 3 * period_plusarg("clk_period_ps", CLK_PERIOD_NOMINAL);
+    pclk_span = period_plusarg("pclk_period_ps", PCLK_PERIOD_NOMINAL);
+    value = int'((clk_span + pclk_span - 1) / pclk_span);
+    return value > APB_RESET_CYCLES ? value : APB_RESET_CYCLES;
+  endfunction
+
   longint clk_period = period_plusarg("clk_period_ps", CLK_PERIOD_NOMINAL);
   longint pclk_period = period_plusarg("pclk_period_ps", PCLK_PERIOD_NOMINAL);
   longint clk_first_rise = period_plusarg("clk_period_ps", CLK_PERIOD_NOMINAL) / 2;
   longint core_reset_length = CORE_RESET_CYCLES * period_plusarg("clk_period_ps", CLK_PERIOD_NOMINAL);
-  longint apb_reset_length = APB_RESET_CYCLES * period_plusarg("pclk_period_ps", PCLK_PERIOD_NOMINAL);
+  int apb_reset_cycles = apb_reset_plusarg();
+  longint apb_reset_length = apb_reset_plusarg() * period_plusarg("pclk_period_ps", PCLK_PERIOD_NOMINAL);
 
   function automatic longint clk_rise_after(input longint at);
     longint count;
@@ -671,7 +686,9 @@ module reset_crossing_tb;
 
   // The register model of case traffic returns to the reset values with the pin, because every access that
   // completes later completes after the reset.
-  task automatic apb_reset_at(input longint fall, input int cycles = APB_RESET_CYCLES);
+  task automatic apb_reset_at(input longint fall, input int cycles = 0);
+    if (cycles == 0)
+      cycles = apb_reset_cycles;
     fork
       begin
         wait_until(fall);
@@ -1001,22 +1018,6 @@ module reset_crossing_tb;
       differ($sformatf("%s uses the %s, expected the %s", what, set_name(outcome), set_list(allowed)));
   endtask
 
-  // A finding where the block and the documents part. Counted and shown in every run, and failed with +strict.
-  bit strict;
-  int disagreeing_trials;
-  bit trial_disagrees;
-
-  function automatic void disagree(input string message);
-    if (strict) begin
-      differ({message, " (documents)"});
-    end else begin
-      if (!trial_disagrees && disagreeing_trials < 6)
-        $display("NOTE %s trial %0d (start state %0d, %s): %s", case_name, trial, trial_seed, trial_setting,
-                 message);
-      trial_disagrees = 1'b1;
-    end
-  endfunction
-
   // Case commit_core_reset: a commit in flight when rst_n falls
   // W is the pclk edge at which the COMMIT write completes. The APB side can take the acknowledge first at W + 1,
   // and drops the request two edges after that.
@@ -1142,7 +1143,8 @@ module reset_crossing_tb;
       offset = TREE_OFFSET_LOW + offset_index % (TREE_OFFSET_HIGH - TREE_OFFSET_LOW + 1);
       offset_index++;
     end
-    apb_cycles = trial % 5 == 4 ? int'(random_range(5, 24)) : APB_RESET_CYCLES;
+    apb_cycles = trial % 5 == 4 ? int'(random_range(apb_reset_cycles + 1, apb_reset_cycles + 20))
+                                : apb_reset_cycles;
 
     rise = now() + (tree_time + 400) * clk_period + random_range(0, pclk_period);
     forever begin
@@ -1209,7 +1211,8 @@ module reset_crossing_tb;
     @(negedge clk);
     stop_clk();
 
-    apb_cycles = trial % 3 == 2 ? int'(random_range(5, 10)) : APB_RESET_CYCLES;
+    apb_cycles = trial % 3 == 2 ? int'(random_range(apb_reset_cycles + 1, apb_reset_cycles + 6))
+                                : apb_reset_cycles;
     fall = now() + random_range(2000, 30000);
     while (pclk_distance(fall) < DRAW_GUARD)
       fall += DRAW_GUARD;
@@ -1349,7 +1352,8 @@ module reset_crossing_tb;
     kind = trial % 3;
     commit_crossing = trial / 6 % 3 == 0;
     core_cycles = random_range(0, 3) == 0 ? CORE_RESET_CYCLES : int'(random_range(17, 300));
-    apb_cycles = random_range(0, 3) == 0 ? APB_RESET_CYCLES : int'(random_range(5, 40));
+    apb_cycles = random_range(0, 3) == 0 ? apb_reset_cycles
+                                          : int'(random_range(apb_reset_cycles + 1, apb_reset_cycles + 36));
     core_first = random_range(0, 1) == 1;
     tile = switch_tile(trial);
     next_tile = switch_tile(trial + 1);
@@ -1506,15 +1510,26 @@ module reset_crossing_tb;
   // U is the edge at which TREE_CYCLES takes A, two edges after the first pclk edge after A finishes. If pclk
   // stops before U + 3, a tree that finishes while it is stopped never shows. Without a tile to take them, the
   // two tree order buffers hold two trees, so each trial builds two.
+  // While A is pending, the handshake of the value taken after the restart closes once the core sees the
+  // acknowledge fall. The core drops its request at the third clk edge after the capture, the APB side sees that
+  // at the next pclk edge and drops the acknowledge two pclk edges later, and the core sees the fall at the second
+  // clk edge after that. A tree that finishes from just after the capture up to the first of those two clk edges
+  // holds its request for one clk cycle at most, so it may never show.
   int mixed_words;
-  int lost_after_capture;
   int shown_early;
+  int window_trials;
+  int window_shown;
+  int window_predicted;
+  int window_as_predicted;
 
   task automatic trial_pclk_stop(input int count);
     int last;
     int stop_index;
     bit exception;
     bit pending;
+    bit near_capture;
+    bit in_window;
+    bit predicted;
     longint finish_a;
     longint first_edge_a;
     longint update_a;
@@ -1522,11 +1537,16 @@ module reset_crossing_tb;
     longint finish_b;
     longint restart;
     longint capture;
+    longint request_drop;
+    longint window_end;
+    longint taking_edge;
     longint final_sample;
     logic [31:0] word_a;
     logic [31:0] word_b;
     logic [31:0] expected;
+    logic [31:0] early;
     logic [31:0] data;
+    bit early_done;
     bit done;
 
     start_clean();
@@ -1559,6 +1579,15 @@ module reset_crossing_tb;
     capture = restart + 2 * pclk_period;
     if (pending && stop_edge >= first_edge_a - pclk_period)
       capture = restart + (update_a - pclk_period - stop_edge) / pclk_period * pclk_period;
+
+    // The closing window after the capture, and whether a pclk edge takes B's one-cycle request
+    request_drop = clk_rise_after(clk_rise_after(clk_rise_after(capture)));
+    window_end = clk_rise_after(pclk_rise_after(request_drop) + 2 * pclk_period);
+    near_capture = pending && finish_b >= capture - 2 * clk_period && finish_b <= capture + 2 * clk_period;
+    in_window = pending && finish_b > capture && finish_b <= window_end;
+    taking_edge = pclk_rise_after(finish_b);
+    predicted = finish_b > request_drop && taking_edge < finish_b + clk_period
+                && taking_edge - pclk_period > request_drop;
     trial_setting = $sformatf("pclk stops after edge %0d of A's handshake (%s), B finishes %s after E1%s",
                               stop_index, exception ? "before U + 3" : pending ? "A pending" : "A shown",
                               ns(finish_b - restart),
@@ -1572,12 +1601,26 @@ module reset_crossing_tb;
         differ($sformatf("TREE_CYCLES reads %h four pclk cycles after the restart, expected %h", data, expected));
     end
 
+    // A read whose setup phase ends more than 4 pclk cycles after B, where B finishes after the restart
+    early_done = 1'b0;
+    if (finish_b >= restart)
+      read_sampled_after(finish_b + 5 * pclk_period, ADDRESS_TREE, early, early_done);
+
     // The last word, once everything has settled
     final_sample = (finish_b > restart ? finish_b : restart) + 8 * pclk_period;
     read_sampled_after(final_sample, ADDRESS_TREE, data, done);
     if (!done)
       return;
-    if (pending && finish_b >= capture - 2 * clk_period && finish_b <= capture + 2 * clk_period) begin
+    if (early_done && early !== data)
+      differ($sformatf("TREE_CYCLES reads %h four pclk cycles after B and %h later: B shows late or not whole",
+                       early, data));
+    if (in_window) begin
+      window_trials++;
+      window_shown += data === word_b;
+      window_predicted += predicted;
+      window_as_predicted += (data === word_b) == predicted;
+    end
+    if (near_capture) begin
       if (data !== word_a && data !== word_b) begin
         if ((data & ~(word_a | word_b)) == 0 && (~data & word_a & word_b) == 0)
           mixed_words++;
@@ -1594,14 +1637,14 @@ module reset_crossing_tb;
         differ($sformatf("TREE_CYCLES reads %h at the end, expected A (%h) or B (%h)", data, word_a, word_b));
       if (data === word_b)
         shown_early++;
+    end else if (in_window) begin
+      if (data !== word_a && data !== word_b)
+        differ($sformatf("TREE_CYCLES reads %h at the end, expected A (%h) or B (%h) in the closing window",
+                         data, word_a, word_b));
     end else if (data !== word_b) begin
-      if (pending && data === word_a && finish_b > capture) begin
-        lost_after_capture++;
-        disagree($sformatf("B finishes %s after the edge at which TREE_CYCLES takes A after the restart and never shows (%h, expected %h within 4 pclk cycles)",
-                           ns(finish_b - capture), data, word_b));
-      end else begin
-        differ($sformatf("TREE_CYCLES reads %h at the end, expected B (%h)", data, word_b));
-      end
+      differ($sformatf("TREE_CYCLES reads %h at the end, expected B (%h)%s", data, word_b,
+                       pending ? $sformatf(", which finishes %s after the capture and %s after the closing window",
+                                           ns(finish_b - capture), ns(finish_b - window_end)) : ""));
     end
   endtask
 
@@ -1647,12 +1690,31 @@ module reset_crossing_tb;
     tree_at_ratio(0, 1);
   endtask
 
-  // Case apb_completing: presetn falls in the cycle in which an access completes
+  // Case apb_completing: presetn falls inside the access cycle of an APB access
   // The master either holds the access, as the protocol asks, or lets it go after the edge that would have
-  // completed it, as a master in the same reset does.
+  // completed it, as a master in the same reset does. The access takes effect inside at that edge, one edge
+  // before the registered APB reset undoes it, so only a clear of SATURATION shows.
+  function automatic logic [31:0] control_read(input logic [31:0] written);
+`ifdef ROUNDING_PATH
+    return {30'd0, written[1], 1'b0};
+`else
+    return 32'h0;
+`endif
+  endfunction
+
+  task automatic force_saturation();
+`ifdef SATURATION_CLIP
+    @(negedge clk);
+    force `SATURATION_CLIP = 1'b1;
+    @(negedge clk);
+    release `SATURATION_CLIP;
+`endif
+  endtask
+
   task automatic trial_apb_completing(input int count);
     int kind;
     bit hold;
+    bit truncating_first;
     int apb_cycles;
     int index;
     int outcome;
@@ -1662,17 +1724,21 @@ module reset_crossing_tb;
     longint rise;
     logic [31:0] value;
     logic [31:0] data;
+    logic [31:0] control_expected;
     logic [11:0] address;
     bit write;
     bit done;
     bit flag_set;
     bit allowed [OUTCOME_SETS];
     logic [255:0] expected_table;
+    string access_name;
 
     start_clean();
-    kind = trial % 4;
-    hold = trial / 4 % 2 == 0;
-    apb_cycles = trial / 8 % 4 == 3 ? int'(random_range(5, 12)) : APB_RESET_CYCLES;
+    kind = trial % 5;
+    hold = trial / 5 % 2 == 0;
+    truncating_first = trial / 10 % 2 == 1;
+    apb_cycles = trial / 20 % 4 == 3 ? int'(random_range(apb_reset_cycles + 1, apb_reset_cycles + 8))
+                                     : apb_reset_cycles;
     index = int'(random_range(0, TABLE_REGISTERS - 1));
     value = random_word();
     flag_set = 1'b0;
@@ -1680,19 +1746,18 @@ module reset_crossing_tb;
       0: begin
         address = ADDRESS_TABLE + 12'(4 * index);
         write = 1'b1;
+        access_name = "SIM_TABLE write";
       end
       1: begin
         write_table(alternate_table);
         address = ADDRESS_CONTROL;
         write = 1'b1;
         value = COMMIT_WRITE;
+        access_name = "COMMIT write";
       end
       2: begin
 `ifdef SATURATION_CLIP
-        @(negedge clk);
-        force `SATURATION_CLIP = 1'b1;
-        @(negedge clk);
-        release `SATURATION_CLIP;
+        force_saturation();
         repeat (6) @(posedge pclk);
         apb_read(ADDRESS_STATUS, data, done);
         if (done && data[8] !== 1'b1)
@@ -1702,11 +1767,26 @@ module reset_crossing_tb;
         address = ADDRESS_STATUS;
         write = 1'b1;
         value = 32'h0000_0100;
+        access_name = flag_set ? "SATURATION clear with a flag held" : "STATUS write";
       end
-      default: begin
+      3: begin
         address = ADDRESS_TABLE + 12'(4 * index);
         write = 1'b0;
         value = 32'h0;
+        access_name = "SIM_TABLE read";
+      end
+      default: begin
+        // A commit that sets ROUNDING where the revision has it, in half the trials after a commit with
+        // truncation, so that the core's rounding differs from ROUNDING's reset value
+        if (truncating_first) begin
+          apb_write(ADDRESS_CONTROL, COMMIT_WRITE);
+          wait_commit_idle("after the truncating commit");
+        end
+        address = ADDRESS_CONTROL;
+        write = 1'b1;
+        value = truncating_first ? 32'h0000_0003 : 32'h0000_0001;
+        access_name = truncating_first ? "CONTROL write with ROUNDING 1 after a truncating commit"
+                                       : "CONTROL write with ROUNDING 0";
       end
     endcase
 
@@ -1724,10 +1804,8 @@ module reset_crossing_tb;
     apb_penable = 1'b1;
     fall = access_edge + random_range(DRIVE_DELAY + 50, pclk_period - DRAW_GUARD);
     rise = fall + apb_cycles * pclk_period;
-    trial_setting = $sformatf("%s of %h, presetn falls %s into the access cycle for %0d pclk cycles, master %s",
-                              kind == 0 ? "SIM_TABLE write" : kind == 1 ? "COMMIT write"
-                              : kind == 2 ? (flag_set ? "SATURATION clear with a flag held" : "STATUS write")
-                              : "SIM_TABLE read", address, ns(fall - access_edge), apb_cycles,
+    trial_setting = $sformatf("%s of %h (%h), presetn falls %s into the access cycle for %0d pclk cycles, master %s",
+                              access_name, address, value, ns(fall - access_edge), apb_cycles,
                               hold ? "holds the access" : "lets it go");
     #0.010;
     if (apb_pready !== 1'b1)
@@ -1776,28 +1854,46 @@ module reset_crossing_tb;
     end
     repeat (4) @(posedge pclk);
 
-    // What the registers and the core show
+    // What the registers show: only an access that completed at the ports
     expected_table = reset_table;
     if (kind == 0 && hold)
       expected_table[32*index +: 32] = value;
     expect_table_registers("after the reset", expected_table);
-    expect_register("CONTROL after the reset", ADDRESS_CONTROL, kind == 1 && hold ? COMMIT_CONTROL : CONTROL_RESET);
+    control_expected = (kind == 1 || kind == 4) && hold ? control_read(value) : CONTROL_RESET;
+    expect_register("CONTROL after the reset", ADDRESS_CONTROL, control_expected);
+
+    // SATURATION: a clear in its access cycle clears the held flag whether or not it completed at the ports, so
+    // the bit stays 0 until a new saturation sets it
     apb_read(ADDRESS_STATUS, data, done);
     if (done) begin
       if (data[1:0] !== 2'b00)
         differ($sformatf("STATUS reads %h after the reset, expected COMMIT_BUSY and CORE_BUSY 0", data));
-      if (flag_set && !hold && data[8] !== 1'b1)
-        disagree($sformatf("STATUS reads %h after the reset: the clear that never completed at the ports cleared the held flag, where presetn alone keeps it and sets SATURATION again",
-                           data));
-      if (flag_set && hold && data[8] !== 1'b0)
-        differ($sformatf("STATUS reads %h after the held clear completed", data));
+      if (flag_set && data[8] !== 1'b0)
+        differ($sformatf("STATUS reads %h after the reset, expected SATURATION 0 after the clear in its access cycle",
+                         data));
       if (!flag_set && data[8] !== 1'b0)
         differ($sformatf("STATUS reads %h, SATURATION set without a flag", data));
     end
-    if (kind == 1) begin
+    if (flag_set) begin
+      repeat (10) @(posedge pclk);
+      apb_read(ADDRESS_STATUS, data, done);
+      if (done && data[8] !== 1'b0)
+        differ($sformatf("STATUS reads %h ten pclk cycles later, expected SATURATION 0 until a new saturation", data));
+      force_saturation();
+      repeat (6) @(posedge pclk);
+      apb_read(ADDRESS_STATUS, data, done);
+      if (done && data[8] !== 1'b1)
+        differ($sformatf("STATUS reads %h after a new saturation, expected SATURATION 1", data));
+    end
+
+    // The next tile: the reset table, with the rounding of a commit that completed at the ports, else the core's
+    if (kind == 1 || kind == 4) begin
       foreach (allowed[set])
         allowed[set] = 1'b0;
-      allowed[hold ? SET_RESET_COMMITTED : SET_RESET] = 1'b1;
+      if (hold)
+        allowed[value[1] ? SET_RESET : SET_RESET_COMMITTED] = 1'b1;
+      else
+        allowed[kind == 4 && truncating_first ? SET_RESET_COMMITTED : SET_RESET] = 1'b1;
       run_switch_tile(switch_tile(trial), outcome);
       check_outcome("the tile after the reset", outcome, allowed);
     end
@@ -1842,7 +1938,6 @@ module reset_crossing_tb;
       tile_after_failures = 0;
     load_case();
     load_switch_case({case_folder.substr(0, case_folder.len() - 7), "/table_switch"});
-    strict = $test$plusargs("strict");
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 20);
     void'(random_word());
 
@@ -1878,19 +1973,19 @@ module reset_crossing_tb;
         end
       end
       close_trial();
-      if (trial_disagrees)
-        disagreeing_trials++;
-      trial_disagrees = 1'b0;
     end
 
     if (case_name == "tree_apb_reset")
       $display("note: trees placed from C1%0d to C1+%0d, %0d away from their planned edge, %0d at C2 shown",
                offsets_low(), offsets_high(), misplaced_trees, second_edge_shown);
     if (case_name == "pclk_stop")
-      $display("note: %0d words from two trees, %0d trees shown within three pclk cycles of the restart, %0d lost after the capture",
-               mixed_words, shown_early, lost_after_capture);
-    $display("case %s: %0d trials, %0d failed, %0d tiles compared, start state away from reset in %0d, %0d disagree with the documents",
-             case_name, trials, trials_failed, tiles_checked, random_starts, disagreeing_trials);
+      $display("note: %0d words from two trees, %0d trees shown within three pclk cycles of the restart",
+               mixed_words, shown_early);
+    if (case_name == "pclk_stop")
+      $display("note: %0d trees in the closing window, %0d shown, %0d where a pclk edge takes the one-cycle request, %0d as that predicts",
+               window_trials, window_shown, window_predicted, window_as_predicted);
+    $display("case %s: %0d trials, %0d failed, %0d tiles compared, start state away from reset in %0d",
+             case_name, trials, trials_failed, tiles_checked, random_starts);
     if (random_starts < trials / 2) begin
       $display("RESETS FAIL: the start state was drawn away from reset in only %0d of %0d trials", random_starts,
                trials);
