@@ -78,10 +78,8 @@ resets:
 	        if [ "$$status" != 0 ] || [ "$$last" != "RESETS PASS" ]; then failed=1; fi; \
 	    fi; \
 	done; \
-	awk '{ name = $$2; sub(":", "", name); trials[name] += $$3; failures[name] += $$5; \
-	       if (match($$0, /[0-9]+ disagree/)) disagreements[name] += substr($$0, RSTART, RLENGTH - 9); } \
-	    END { for (name in trials) printf "case %-17s %5d trials, %4d failed, %4d disagree with the documents\n", \
-	          name, trials[name], failures[name], disagreements[name]; }' \
+	awk '{ name = $$2; sub(":", "", name); trials[name] += $$3; failures[name] += $$5; } \
+	    END { for (name in trials) printf "case %-17s %5d trials, %4d failed\n", name, trials[name], failures[name]; }' \
 	    $(RESETS_DIR)/summaries.txt | sort; \
 	for name in $$(awk '$$1 !~ /^#/ { print $$1 }' $(RESETS_RUNS) | sort -u); do \
 	    grep -q "^case $$name:" $(RESETS_DIR)/summaries.txt || { echo "resets: case $$name has no summary"; failed=1; }; \
