@@ -116,6 +116,9 @@ finishes at the ``clk`` edge at which the core raises its request, and with the 
 after the edge that takes the tile's last luma beat, where K is the tree time that TREE_CYCLES gives (2,046 edges for
 the short case's first tile, measured on the base). The cases place their trees by that rule and check the placement.
 
+Every ``presetn`` in the bench lasts at least four ``pclk`` cycles and three ``clk`` cycles, as the specification's
+section Minimum lengths asks, so 30 ``pclk`` cycles at ``clk`` 100 ns, 6 at 20 ns and 4 at the block's clocks.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 10 72
@@ -131,10 +134,11 @@ the short case's first tile, measured on the base). The cases place their trees 
        the reset table where the request has dropped before the core left reset, and one of the two in between.
        STATUS read during a long core reset must show COMMIT_BUSY 1, and SIM_TABLE keeps the alternate table.
    * - ``tree_apb_reset``
-     - 1,200
+     - 1,400
      - A tree at every ``clk`` edge from C1 - 14 to C1 + 6 (C1 is the first ``clk`` edge after the second ``pclk``
-       edge after ``presetn`` rises), a quarter from C1 - 70 to C1 - 15, presetn low for 4 or 5 to 24 cycles.
-       TREE_CYCLES must read 0 up to C1, the tree's word from C3 on, either at C2, and the same eight cycles later.
+       edge after ``presetn`` rises), a quarter from C1 - 70 to C1 - 15, ``presetn`` low for its minimum length or
+       up to 20 cycles longer. TREE_CYCLES must read 0 up to C1, the tree's word from C3 on, either at C2, and the
+       same eight cycles later. 1,200 trials at the block's clocks, and 100 each with ``clk`` at 100 ns and 20 ns.
    * - ``tree_clk_stop``
      - 480
      - ``clk`` stops 0 to 47 edges after a tree finishes, and ``presetn`` falls and rises while it is stopped (in a
@@ -151,27 +155,77 @@ the short case's first tile, measured on the base). The cases place their trees 
      - 480
      - ``pclk`` stops at each edge from three before to eight after tree A's first ``pclk`` edge, and tree B finishes
        while it is stopped or within 8 cycles of the restart. Checked against the interface, section Fields, on
-       TREE_CYCLES when ``pclk`` stops.
+       TREE_CYCLES when ``pclk`` stops, with the closing window below. Every tree that shows must show whole, and
+       a tree that finishes after the restart must show within 4 ``pclk`` cycles or not at all.
    * - ``ratio``
      - 40
      - Trees, an APB reset and two core resets with ``clk`` at 20 ns and 100 ns and ``pclk`` at 10 ns, and with
-       ``pclk`` at 40 ns and 80 ns and ``clk`` at 1.122 ns. Each tree must show within 4 ``pclk`` cycles.
+       ``pclk`` at 40 ns and 80 ns and ``clk`` at 1.122 ns. Each tree must show within 4 ``pclk`` cycles, and
+       TREE_CYCLES must read 0 after the APB reset and after the first core reset.
    * - ``apb_completing``
-     - 160
-     - ``presetn`` falls inside the access cycle of a SIM_TABLE write, a COMMIT, a write of 1 to SATURATION (with a
-       flag held in ECO B and later) or a read. The master either holds the access or lets it go after the edge that
-       would have completed it. ``apb_pready`` must fall at once, the held access complete at the fifth ``pclk``
-       edge after ``presetn`` rises, and the registers, SATURATION and the next tile show the access only if it
-       completed at the ports.
+     - 200
+     - ``presetn`` falls inside the access cycle of a SIM_TABLE write, a COMMIT, a write of 1 to STATUS bit 8 (with a
+       flag held in ECO B and later), a read, or a CONTROL write with ROUNDING (0x00000001, or 0x00000003 after a
+       commit with truncation). The master either holds the access or lets it go after the edge that would have
+       completed it. ``apb_pready`` must fall at once, and the held access complete at the fifth ``pclk`` edge after
+       ``presetn`` rises. The registers and the next tile show a table or CONTROL write only if it completed at the
+       ports, and SATURATION reads 0 after the clear either way.
 
-A trial where the block and the documents part is counted and printed with ``NOTE`` in every run, and failed when
-the run has ``+strict``. ``tests/resets/misses.txt`` runs those trials strictly, and fails.
+``tests/resets/misses.txt`` holds the runs that fail and stay out of the run list that CI runs. It now holds one
+run, which lies outside the documented rule (below).
+
+The corrected rules
+~~~~~~~~~~~~~~~~~~~
+
+The bench of ``80198e3`` counted, without failing them, 25 trials of ``pclk_stop``, 20 of ``apb_completing`` in
+ECO B, ECO C and the compact derivative, and 3 of 100 at ``clk`` 100 ns with a 4-cycle ``presetn`` as disagreements
+with the documents, and ``38bfe2f`` corrected the documents to state how the block behaves in all three places. The
+bench now checks each corrected rule strictly.
+
+*A tree after the capture that follows a restart of* ``pclk``. Let P be the ``pclk`` edge at which TREE_CYCLES takes
+the latest value after the restart, where the acknowledge rises. The RTL of the status crossing and its two-flop
+synchronizers gives these steps:
+
+- the core sees the acknowledge through two flops and drops its request at the third ``clk`` edge after P
+- the APB side's synchronizer takes the low request at the next ``pclk`` edge, which is P + 1 wherever three ``clk``
+  cycles are shorter than one ``pclk`` cycle, and the acknowledge falls two ``pclk`` edges later, at P + 3
+- the core sees that fall at the second ``clk`` edge after P + 3, and until then a tree's request is cleared at the
+  next ``clk`` edge
+
+So a tree that finishes at a ``clk`` edge after P, up to and including the first ``clk`` edge after P + 3, may never
+show. At the block's clocks the window ends 30.0 to 31.1 ns after P. Up to the third ``clk`` edge after P the request
+has not yet dropped and the tree never shows. Later in the window its request lasts one ``clk`` cycle, and it shows
+only if a ``pclk`` edge after P + 1 falls inside that cycle (P + 2 or P + 3 at the block's clocks), because the edge
+before it then saw the request low. The interface's "about three ``pclk`` cycles and three ``clk`` cycles" covers
+this window. The bench accepts either outcome inside the window, and outside it every tree must show within 4
+``pclk`` cycles. On every revision 27 of the 480 trials finished inside the window, 3.3 to 30.0 ns after P, and 2
+of them showed (19.4 and 29.9 ns after P, with P + 2 and P + 3 inside their one-cycle requests). All 27 did as the
+one-cycle request predicts, and the first tree after the window (31.5 ns after P, whose window ended at 30.4 ns)
+showed.
+
+*An access whose access cycle has begun when* ``presetn`` *falls*. It completes inside at the next ``pclk`` edge
+from the registered ready, one edge before the registered APB reset undoes it. In ECO B and later a write of 1 to
+STATUS bit 8 then clears the held flag. The bench checks that SATURATION reads 0 after the reset and on a read ten
+``pclk`` cycles later, and 1 again after a new saturation, with the master holding the access or letting it go (40
+trials a revision). In ECO C and the compact derivative a CONTROL write with ROUNDING in the same cycle leaves
+ROUNDING at its reset value, so CONTROL reads 0x00000002 when the master lets the access go, and the rounding written
+(0x00000000 or 0x00000002) when the held access completes after the reset. The next tile uses the reset table, with
+the core's rounding from before the access when the master lets it go, since the reset holds back the COMMIT's
+request, and with the written rounding when the master holds it (40 trials a revision, 20 of them after a commit
+with truncation, so that the core's rounding differs from ROUNDING's reset value).
+
+*A slower* ``clk``. With ``presetn`` at least three ``clk`` cycles long, ``tree_apb_reset`` at ``clk`` 100 ns and 20 ns
+places trees from C1 - 70 to C1 + 6 and passes its rule in all 200 trials, and ``ratio`` passes at both periods. The
+minimum 4-cycle ``presetn`` at ``clk`` 100 ns stays in ``misses.txt`` as a run outside the documented rule. It
+shows why the rule is there, since it fails 3 of 100 trials on every revision. In trial 18 of seed 67, ``presetn`` is
+low for 4 cycles and rises 4.791 ns before a ``pclk`` edge, the synchronizer into ``clk`` misses the reset, and a tree
+at C1 reads 0x000107FD where the interface gives 0.
 
 Mutants
 ~~~~~~~
 
-Each mutation was made in a copy of the base's sources, and the whole run list run on it. With no mutation every case
-passes on every revision.
+Each mutation was made in a copy of the base's or an ECO copy's sources, and the whole run list, or the case
+named, was run on it with the bench of ``48b6246``. With no mutation every case passes on every revision.
 
 .. list-table::
    :header-rows: 1
@@ -179,16 +233,37 @@ passes on every revision.
 
    * - Mutation
      - Case that fails
-     - Failed trials, whole list
+     - Failed trials
    * - table acknowledge without its gate (``acknowledge_sent = acknowledge``)
      - ``commit_core_reset``
      - 55 of 600, every other case 0
    * - tree request without the APB reset's clear
      - ``tree_apb_reset``
-     - 423 of 1,200, every other case 0
+     - 429 of 1,400 (423 at the block's clocks, 3 at ``clk`` 100 ns, 3 at 20 ns), every other case 0
    * - tree acknowledge held at 0 during the APB reset
-     - ``tree_clk_stop``, ``ratio``
-     - 190 of 480, and 1 of 40 at ``clk`` 100 ns
+     - ``tree_clk_stop``
+     - 190 of 480, every other case 0
+   * - one more ``clk`` flop on the tree acknowledge, which widens the window by a ``clk`` cycle
+     - ``pclk_stop``
+     - 2 of 480, trees 31.496 and 31.757 ns after P, just past the window
+   * - two more ``pclk`` flops on the tree request
+     - ``pclk_stop``
+     - 323 of 480, 62 of them with a tree that shows later than 4 ``pclk`` cycles
+   * - ECO B, the saturation clear gated by the APB reset pin
+     - ``apb_completing``
+     - 20 of 200, every clear that the master lets go
+   * - ECO B, the clear request never dropped
+     - ``apb_completing``
+     - 20 of 200, no new saturation sets SATURATION after a held clear
+   * - ECO C, the table request not gated by the APB reset
+     - ``apb_completing``
+     - 40 of 200, the tile after every COMMIT and ROUNDING write that the master lets go
+   * - ECO C, ROUNDING without its reset
+     - ``apb_completing``
+     - 103 of 200, CONTROL reads 0x00000000
+
+The third mutation also failed 1 of 40 trials of ``ratio`` at ``clk`` 100 ns with the bench of ``80198e3``. That
+failure came from the 4-cycle ``presetn``, which ``ratio`` no longer applies at that clock.
 
 A typical failure of the first: "rst_n falls 9.348 ns after the commit's edge W for 30 clk cycles, tile 3: STATUS
 reads 00000000 while the core is still in reset, expected COMMIT_BUSY 1 and CORE_BUSY 0; tile 3 after the core reset
@@ -199,74 +274,67 @@ the interface gives 0, and 28 trees at C2 show where the mended RTL shows none. 
 Counts on the five revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make resets`` with the bench of commit ``80198e3`` (``73ad368`` changes only a message) on each revision's copy.
-Every case has the same count of failed trials (0) and of disagreements on all five, except ``apb_completing``, whose
-clear of SATURATION has no flag to act on in the base and ECO A.
+``make resets`` with the bench of ``48b6246`` and the make include of ``6a18e88`` on the base and on copies of the
+four other revisions patched as ``eco/eco.mk`` patches them. Every case has the same count on all five.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 12 12 52
+   :widths: 30 14 14
 
    * - Case
      - Trials
      - Failed
-     - Disagree with the documents
-   * - ``together``, ``core_first``, ``apb_first``, ``tree_cycles``
-     - 11,800
+   * - ``together``
+     - 4,000
      - 0
+   * - ``core_first``
+     - 3,000
      - 0
-   * - ``commit_core_reset``, ``tree_apb_reset``, ``tree_clk_stop``, ``traffic``, ``ratio``
-     - 2,620
+   * - ``apb_first``
+     - 4,000
      - 0
+   * - ``tree_cycles``
+     - 800
+     - 0
+   * - ``commit_core_reset``
+     - 600
+     - 0
+   * - ``tree_apb_reset``
+     - 1,400
+     - 0
+   * - ``tree_clk_stop``
+     - 480
+     - 0
+   * - ``traffic``
+     - 300
      - 0
    * - ``pclk_stop``
      - 480
      - 0
-     - 25 on every revision
-   * - ``apb_completing``
-     - 160
+   * - ``ratio``
+     - 40
      - 0
-     - 0 on the base and ECO A, 20 on ECO B, ECO C and the compact derivative
+   * - ``apb_completing``
+     - 200
+     - 0
+   * - ``misses.txt`` (outside the rule)
+     - 100
+     - 3
 
-The whole list took 52 s on the base at four jobs, and 76 to 87 s on each ECO copy at two jobs with four revisions
-running together.
-
-Where the block and the documents part
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-- A tree that finishes shortly after TREE_CYCLES takes a pending tree once ``pclk`` runs again never shows. In trial
-  26 of seed 57, ``pclk`` stops after the edge before A's first ``pclk`` edge, so A's update is still pending, and B
-  finishes 8.855 ns after the edge at which TREE_CYCLES takes A after the restart. TREE_CYCLES reads 0x000107FD (A)
-  from then on and never 0x000207F7 (B). The interface, section Fields, says that TREE_CYCLES is updated within 4
-  ``pclk`` cycles after each tree finishes. B finishes while A's request is still raised, or while the core still
-  sees the acknowledge, so it raises no new request. All 25 such trials had A pending and B 3.3 to 30.0 ns after
-  that edge. The paragraph's exception covers only a tree within about one ``clk`` cycle of that edge.
-- In ECO B and later, a write of 1 to SATURATION that meets the fall of ``presetn`` in its access cycle clears a held
-  flag, although it never completes at the ports. In trial 6 of seed 55 the access cycle starts at ``pclk`` edge E1,
-  ``presetn`` falls 8.371 ns later for 4 cycles, and the master lets the access go after E2. STATUS then reads
-  0x00000000. The interface, section Saturation status, Resets, says that after ``presetn`` alone the core keeps its
-  flags and a held flag sets SATURATION again, so a later read returns 1. Inside, the access completes at E2 from
-  the registered ready, the clear request stays up until the registered APB reset clears it at E3, and the core
-  clears its flags. All 20 such trials show it. A master that holds the access sees it complete at the fifth edge
-  after ``presetn`` rises, as the interface gives. A SIM_TABLE write or a COMMIT in the same cycle also takes effect
-  inside, but the register reset at E3 and the gated table request hide both, and the ports show what the
-  interface gives.
-- With ``clk`` at 100 ns, an APB reset of its minimum length can pass without the tree request's clear, because the
-  unbypassed reset is high for less than one ``clk`` period. A tree at C1 then shows (trial 18 of seed 67,
-  ``presetn`` low 4 cycles and rising 4.791 ns before a ``pclk`` edge: 0x000107FD where the interface gives 0), in 3
-  of 100 trials. The documents name no range of clock ratios, and the minimum lengths are derived at the block's
-  clocks. This run is in the list of misses and not in the bench's run list.
+The whole list of 15,300 trials took 61 to 67 s on each revision at four jobs, with two revisions running side by
+side on four cores each (56 s on the base alone).
 
 Seen and not seen
 ~~~~~~~~~~~~~~~~~
 
 No word from two trees was seen in 480 trials of ``pclk_stop``. The simulation has no delays, so all bits of the
 held word change at one ``clk`` edge and are taken at one ``pclk`` edge, and such a word cannot arise in it. A tree at
-C2 never showed on any revision (42 trials each). In the case of ``pclk`` stopped before U + 3, three trees
-that finished within three ``pclk`` cycles of the restart showed; the interface says that TREE_CYCLES next changes
-with the first tree at least three cycles after the restart, which the bench reads as allowing either.
+C2 never showed on any revision (42 trials each at the block's clocks and 3 at each slower ``clk``). In the case of
+``pclk`` stopped before U + 3, three trees that finished within three ``pclk`` cycles of the restart showed; the
+interface says that TREE_CYCLES next changes with the first tree at least three cycles after the restart, which the
+bench reads as allowing either.
 
 Not checked: the disparity words of a tile cut by a core reset (only that none follows the minimum length), CORE_BUSY
 while a tile streams, the saturation clear's timing under a reset, ratios between ``clk`` and ``pclk`` other than
-the four listed, resets with a clock stopped other than the APB reset of ``tree_clk_stop``, scan mode, and four
-states.
+the four listed, resets with a clock stopped other than the APB reset of ``tree_clk_stop``, the closing window at
+other clock ratios (``pclk_stop`` runs at the block's clocks only), scan mode, and four states.
