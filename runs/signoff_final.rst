@@ -465,7 +465,7 @@ passed:
 So every level is SIGNOFF PASS at ``--release``: base 29 checks, ECO A, B and C 31 each, and the compact derivative
 30.
 
-Every own check passed on all five levels, the reset crossing bench's 15,800 trials among them. The hand-off views of
+Every own check passed on all five levels, the reset crossing bench's 11,800 trials among them. The hand-off views of
 each level were compared with its first release run at every port:
 
 .. list-table::
