@@ -52,7 +52,7 @@ project's build and whose figures `runs/signoff.csv` records, unless the row nam
 | Cycles per pixel | 12 | 12 | 12 | 12 | 12 | 12 |
 | Tile latency from the last cost beat | at most 1,088 cycles, fixed | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 |
 | Tree builder worst case (B_MAX) | stated in the specification | 2,558 cycles | 2,558 | 2,558 | 2,558 | 2,558 |
-| Reset crossings from a random power-up state | every register and table at its reset value | 15,800 trials, 0 failed | 0 of 15,800 | 0 of 15,800 | 0 of 15,800 | 0 of 15,800 |
+| Reset crossings from a random power-up state | every register and table at its reset value | 11,800 trials, 0 failed | 0 of 11,800 | 0 of 11,800 | 0 of 11,800 | 0 of 11,800 |
 | Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% | 0.94% from 372 feed points a rail |
 | Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 68.6 ps at SS | 68.6 ps | 68.7 ps | 68.7 ps | 52.9 ps at SS |
 | Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 30.8 ps at SS | 30.8 ps | 30.8 ps | 30.8 ps | 28.6 ps at SS |
@@ -132,11 +132,22 @@ Closed:
   four-phase request and acknowledge that a core reset leaves alone and the APB reset, synchronized into `clk`,
   clears. From a random power-up state, with both resets at their minimum lengths together or overlapping in either
   order, every register, the core's tables and ECO C's rounding reach their reset values, and after an APB reset
-  TREE_CYCLES stays 0 until a tree finishes. The reset crossing bench (`tests/resets/`, 15,800 trials a revision
+  TREE_CYCLES stays 0 until a tree finishes. The reset crossing bench (`tests/resets/`, 11,800 trials a revision
   from random states) failed 923 trials on the RTL before the mend and passes on all five revisions; the
   specification's Resets and Clock-domain crossings sections, the interface and the integration notes describe the
   mended design (`runs/reset_crossings.rst`). Every ECO script and patch is still in use: the base was laid out
   again from its new RTL and ECO A, B and C ran unchanged on its routed database.
+- Reset crossing bench, second round (bench `48b6246`, not part of release 1.5's run): commits in flight around
+  longer core resets, trees at every `clk` edge around the end of an APB reset, an APB reset with `clk` stopped,
+  resets under stream and APB traffic, `pclk` stopping around a tree, other clock ratios, and `presetn` falling in
+  an access cycle. It checks the interface and specification strictly, and each of the three single mutations that
+  the first form missed now fails a case. The 15,300 trials a revision pass on all five revisions (`make resets`,
+  about a minute a revision). It found three places where the documents did not say what the block does, and the
+  documents now do (`38bfe2f`, block unchanged): after `pclk` restarts, a tree that finishes while the handshake of
+  the value just taken is closing may never show (27 of 480 trials fell in that window, 2 showed); a write whose
+  access cycle meets the fall of `presetn` takes effect inside, which shows only for ECO B's clear of SATURATION;
+  and with `clk` slower than the block's, `presetn` must also last three `clk` cycles (`runs/reset_crossings.rst`,
+  section Second round of the reset crossing bench).
 - Documents: the luma lead rule of B_MAX - 510 = 2,048 cycles, the power-up order of the resets (each must fall
   before the other rises) and nine cases where the documents were wrong or silent, with the block unchanged. The
   interface's window in which a tree around the end of an APB reset never shows is one `clk` edge earlier than it
@@ -230,17 +241,12 @@ Open:
   synchronizer taking the request and its copy. The reset values of the two pass copies cannot be seen at the ports (`runs/eco_c_tests.rst`).
 - ECO B's saturation phase runs at one pclk phase and cannot tell at the ports which pass's flag set the bit (the
   unit bench covers each flag). The saturation clear's timing needs `clk` at least twice as fast as `pclk`.
-- The reset crossing bench misses three single mutations of the mended RTL: the table acknowledge's gate (it matters
-  only for a commit in flight during a core reset, and the bench writes no register), and the tree request's clear
-  by the APB reset and the tree acknowledge put into APB reset, each of which hides behind the other. It applies
-  resets only at their minimum lengths and without traffic, and sees the passes' table copies only through a tile in
-  every thousandth trial.
-- What TREE_CYCLES shows when `pclk` stops, and the timing of the tree handshake at other clock ratios, are stated in
-  the documents from the RTL and not simulated. A tree that finishes within about one `clk` cycle of the capture
-  after `pclk` restarts can give a word from two trees.
-- Read from the RTL and not simulated: the APB registers complete a transfer from their internal ready register, so
-  an access in its completing cycle when `presetn` falls also takes effect inside at the first `pclk` edge; the
-  ports show what the interface gives, and in ECO B a clear request can then reach the core for one cycle.
+- The reset crossing bench stops `pclk` only at the block's clocks, so the closing window of the tree handshake at
+  other ratios is derived from the RTL and not simulated. A TREE_CYCLES word from two trees cannot arise in its
+  simulation, which has no delays. It sees the passes' table copies through a tile in every thousandth trial of its
+  first four cases, and runs no scan mode and no four-state start. At `clk` 100 ns, `presetn` of four `pclk` cycles
+  (shorter than the specification's rule) fails 3 of 100 trials; that run stays out of `make ci`
+  (`tests/resets/misses.txt`).
 - Four mutants of the base survive that cannot be seen at the ports (`runs/mutants_first.rst`).
 - The clock tree is the tree builder's own topology with hand-placed macro clock taps; no hand-laid trunk.
 - 276 of the 555 DRC windows were never read, 77 of them over the macros (`runs/drc_coverage.rst`).
