@@ -20,7 +20,12 @@ FLOW_MAKE = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -f $(FLOW_HOME)
     NUM_CORES=$(FLOW_CORES) OPENROAD_EXE=$(LAYPNR) \
     SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(FLOW_RESULTS)/1_2_yosys.sdc \
     DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' \
-    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_ARGS)
+    -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_HOLD_REPAIR) $(FLOW_ARGS)
+
+# Hold repair of the compact derivative at the clock tree and global route, limited to the ends that miss
+ifeq ($(FLOW_VARIANT),compact)
+FLOW_HOLD_REPAIR = HOLD_REPAIR_TCL=$(abspath tools/hold_repair.tcl) PRE_GLOBAL_ROUTE_TCL=$(abspath tools/hold_repair.tcl)
+endif
 
 # Stages in order, with the copies that close each step
 FLOW_STAGES = 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn 2_floorplan \
@@ -46,8 +51,8 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) $(wildcard constraints/*.sdc)
 FLOW_HOOKS = 2_1_floorplan:flow/config.mk,flow/outline.tcl,flow/scan_swap.tcl,flow/keep_clips.tcl,flow/floorplan.tcl,flow/tapcell.tcl,flow/pdn.tcl \
     3_1_place_gp_skip_io:flow/global_place_skip_io.tcl,flow/spare_cells.tcl,flow/rounding_clones.tcl,flow/scan_stitch.tcl 3_2_place_iop:flow/io_placement.tcl \
     3_3_place_gp:flow/place_checks.tcl 3_4_place_resized:flow/port_buffers.tcl 3_5_place_dp:flow/place_repair.tcl,flow/place_checks.tcl \
-    4_1_cts:flow/parasitics.tcl,flow/cts_macro_detach.tcl,flow/cts_macro_attach.tcl,flow/cts_repair.tcl,flow/timing_summary.tcl \
-    5_1_grt:flow/grt_report.tcl
+    4_1_cts:tools/hold_repair.tcl,flow/parasitics.tcl,flow/cts_macro_detach.tcl,flow/cts_macro_attach.tcl,flow/cts_repair.tcl,flow/timing_summary.tcl \
+    5_1_grt:tools/hold_repair.tcl,flow/grt_report.tcl
 
 flow-stale:
 	@for entry in $(FLOW_HOOKS); do \
