@@ -8,6 +8,9 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 
 # Setup and hold at both corners
+if {[info exists ::env(HOLD_REPAIR_TCL)]} {
+    source $::env(HOLD_REPAIR_TCL)
+}
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
