@@ -1324,6 +1324,15 @@ together leave two delay buffers on the compact layout, where four were needed w
 the gated register domains more at SS than at FF, and the layout's hold repair, which loads both corners in one
 session, pays for the difference with hold buffers, so we keep their number low.
 
+*Hold repair of the compact derivative.* The layout's hold repair aims for 10 ps of hold slack at both corners. In its
+stock form it also pads ends that already meet that margin narrowly, and on the compact layout of release 1.5 that put
+770 buffers on the read paths out of the accumulator and the first upward result memory, which meet the margin at
+every corner without them. These paths are the closest of the macros' read paths, because each memory's clock comes
+about 80 ps ahead of the registers that it feeds and its typical view stands in at SS. The compact derivative's repair
+at the clock tree and global route therefore works only on the ends that miss the margin, and its layout has 542 hold
+buffers in place of 1,601 (run record *Hold repair of the compact derivative*). The base keeps the stock repair,
+because its routed database is the start of the ECOs.
+
 The gate's edge leads the macro pin by the gate's and the buffer's delay, so an enable has the period less the lead,
 that delay, the gate's setup (about 71 ps at SS) and the uncertainty, about 0.8 ns. Every gate enable is therefore
 taken from registers with at most a few gates behind them. The own clock checks find every gate whose output reaches

@@ -74,16 +74,16 @@ tree_aggregator_compact,bench_pixel_cycles,12
 tree_aggregator_compact,bench_tile_latency_cycles,1047
 tree_aggregator_compact,bench_tile_latency_spread,0
 tree_aggregator_compact,bench_tree_cycles,2558
-tree_aggregator_compact,cell_area_um2,7142.6
+tree_aggregator_compact,cell_area_um2,7059.91
 tree_aggregator_compact,core_area_um2,43031.6
 tree_aggregator_compact,die_area_um2,45042.8
 tree_aggregator_compact,excepted_endpoints,1207
 tree_aggregator_compact,exceptions,15
-tree_aggregator_compact,hold_slack_ns,0.00937
+tree_aggregator_compact,hold_slack_ns,0.007952
 tree_aggregator_compact,max_delays_ns,1.122
 tree_aggregator_compact,period_ns,1.122
-tree_aggregator_compact,power_mw,65.2494
-tree_aggregator_compact,setup_slack_ns,0.051373
+tree_aggregator_compact,power_mw,65.1459
+tree_aggregator_compact,setup_slack_ns,0.053512
 tree_aggregator_compact,synth_cells,42921
 tree_aggregator_compact,timed_endpoints,41058
-tree_aggregator_compact,wire_length_um,377542
+tree_aggregator_compact,wire_length_um,376994
