@@ -24,51 +24,54 @@ workload (85.1 mW ungated), against the 75 mW that the chip gives each of its tw
 derivative's own patch on ECO C's copy (`eco/compact_power.patch`, `runs/power_recovery.rst`).
 
 ![Routed base (left) and compact derivative (right) at the same scale, release 1.3 layouts](runs/layout_base_routed_same_scale.png)
-![Routed compact derivative, release 1.5](runs/layout_compact_release.png)
+![Routed compact derivative, release 1.6](runs/layout_compact_release.png)
 
-**Status.** Release 1.5 carries the reset crossing mend into all five levels (`d9c4194`, run record *Reset
-crossings*). The base was laid out again from its new RTL, ECO A, B and C ran unchanged as scripts on its routed
-database, and the compact derivative was laid out from its own synthesis. `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of `d9c4194` with an empty `build/` and a fresh HOME rebuilt all five levels: every own check of every
-level passed, ECO B, ECO C and the compact derivative passed their release runs, and the base and ECO A failed only
-sign-off's record check, whose file still held release 1.4's figures. With the record renewed (`runs/signoff.csv`,
-records only), the base's and ECO A's release runs passed when run again alone in the same clone, so every level
-is SIGNOFF PASS at `--release`, and the hand-off views of all five passed (`runs/signoff_final.rst`, section Release
-1.5, excerpts in `runs/release_1_5/`). Release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2
+**Status.** Release 1.6 (`671d06b`) lays the compact derivative out again with its hold repair limited to the ends
+that miss the margin, which takes its hold buffers from 1,601 to 542 (run record *Hold repair of the compact
+derivative*), and adds the reset crossing bench's second round to every level's own checks. The base and ECO A, B
+and C are unchanged: their final DEFs are byte for byte those of release 1.5. `make signoff SIGNOFF_ARGS=--release`
+on a clean clone of `671d06b` with an empty `build/` and a fresh HOME runs all five levels, the compact derivative
+first: its release run is SIGNOFF PASS (30 checks), and every own check of all five levels passed
+(`runs/signoff_final.rst`, section Release 1.6, excerpts in `runs/release_1_6/`). The base's and the ECOs' release
+runs and the hand-off views were still running when this was written; their figures below come from release 1.5
+(`d9c4194`), whose final DEFs they share. Release 1.5, release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2
 (`e8f1573`), release 1.1 (`ab501e1`) and release 1.0 (`ea5abfc`) stay buildable from their commits. ECO A is a script
 on the base's routed database, ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60
 of the spare cells and adds, removes, moves or resizes no cell.
 
 ## Targets and measured results
 
-Figures come from release 1.5's run of `make signoff SIGNOFF_ARGS=--release` on a clean clone of `d9c4194` (sign-off,
-own checks and hand-off views; `runs/signoff_final.rst`, section Release 1.5), whose final DEFs are those of the
-project's build and whose figures `runs/signoff.csv` records, unless the row names another run.
+The compact column and the reset crossing row come from release 1.6's run of `make signoff SIGNOFF_ARGS=--release`
+on a clean clone of `671d06b` (sign-off and own checks; `runs/signoff_final.rst`, section Release 1.6). The base and
+ECO columns come from release 1.5's run on a clean clone of `d9c4194` (sign-off, own checks and hand-off views;
+section Release 1.5), whose final DEFs release 1.6 rebuilt byte for byte. `runs/signoff.csv` records the figures of
+all five, unless the row names another run.
 
 | Target | Specification | Base | ECO A | ECO B | ECO C | Compact |
 |---|---|---|---|---|---|---|
-| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +43.4 ps, hold +10.4 ps | +43.4 ps, +10.4 ps | +43.3 ps, +10.4 ps | +43.5 ps, +10.4 ps | setup +51.4 ps, hold +9.4 ps |
-| APB and scan-shift clocks | 100 MHz | shift setup +663.6 ps | +663.6 ps | +662.0 ps | +662.1 ps | +641.9 ps |
+| Core clock, 891 MHz (1.122 ns) | setup at SS 0.63 V 100 C, hold at SS and FF, both modes | setup +43.4 ps, hold +10.4 ps | +43.4 ps, +10.4 ps | +43.3 ps, +10.4 ps | +43.5 ps, +10.4 ps | setup +53.5 ps, hold +8.0 ps |
+| APB and scan-shift clocks | 100 MHz | shift setup +663.6 ps | +663.6 ps | +662.0 ps | +662.1 ps | +654.3 ps |
 | Cycles per pixel | 12 | 12 | 12 | 12 | 12 | 12 |
 | Tile latency from the last cost beat | at most 1,088 cycles, fixed | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 | 1,047, spread 0 |
 | Tree builder worst case (B_MAX) | stated in the specification | 2,558 cycles | 2,558 | 2,558 | 2,558 | 2,558 |
-| Reset crossings from a random power-up state | every register and table at its reset value | 11,800 trials, 0 failed | 0 of 11,800 | 0 of 11,800 | 0 of 11,800 | 0 of 11,800 |
+| Reset crossings from a random power-up state | every register and table at its reset value, and the interface's rows on resets | 15,300 trials, 0 failed | 0 of 15,300 | 0 of 15,300 | 0 of 15,300 | 0 of 15,300 |
 | Static IR drop, fed at the chip's M8 crossings | 3% per rail | 1.78% (estimate) | 1.78% | 1.78% | 1.78% | 0.94% from 372 feed points a rail |
-| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 68.6 ps at SS | 68.6 ps | 68.7 ps | 68.7 ps | 52.9 ps at SS |
-| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 30.8 ps at SS | 30.8 ps | 30.8 ps | 30.8 ps | 28.6 ps at SS |
-| SLVT share | at most 32% of cells | 3.30% | 3.30% | 3.29% | 3.29% | 3.61% |
+| Clock-path slew at every tree pin, 3 corners, 2 modes | 70 ps (SDC) | 68.6 ps at SS | 68.6 ps | 68.7 ps | 68.7 ps | 52.6 ps at SS |
+| Clock skew at registers (own check, sign-off's extraction) | within sign-off's bars | 30.8 ps at SS | 30.8 ps | 30.8 ps | 30.8 ps | 27.8 ps at SS |
+| SLVT share | at most 32% of cells | 3.30% | 3.30% | 3.29% | 3.29% | 3.69% |
 | Outline | near 2.5:1, 47% at the start; at most 53,062 um2 | 364.608 x 145.530 um (53,061 um2), 47% placed | unchanged | unchanged | unchanged | 335.664 x 134.190 um (45,043 um2, at most 45,100), 55.7% at the start |
-| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,208, of them 741 spares (46,467 without) | 47,208 | 47,293 | 47,293 | 48,467, of them 692 spares, 24 rounding clones and 14 macro clock gates |
+| Placed cells (no taps, fill or decap) | about 50,000 (planned) | 47,208, of them 741 spares (46,467 without) | 47,208 | 47,293 | 47,293 | 47,408, of them 692 spares, 24 rounding clones and 14 macro clock gates; 542 hold buffers |
 | Spare cells | metal-only changes after tape-out | 741 (1.6%), 60 flops on `clk`, 9 on `pclk` | 741 | 741 | 681 left, 60 used | 692 (1.4%), 36 on `clk`, 8 on `pclk` |
 | ECO instances added, resized and moved | at most 600 each | | 24 (24 tie cells swapped) | 88 (85 added, 3 resized) | 0 (wiring only) | (laid out from synthesis) |
 | Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (24 replaced tie cells excepted); grid | same, 15 new flops on existing leaves | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
 | Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) | all, a new layout |
-| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.26 ps, none better at hold |
+| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | release 1.6: running (release 1.5's layout: flat 0.00 ps, models within 0.26 ps) |
 | Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
 | Mutants, all and control | 85% of 30, 70% of 20 | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
 | Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
-| Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.4 mW at TT (estimate) | 85.4 mW | 85.1 mW | 85.1 mW | 65.2 mW |
-| Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +199.3 ps at SS, smallest lead 67.0 ps at SS, gate slew 41.0 ps |
+| Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.4 mW at TT (estimate) | 85.4 mW | 85.1 mW | 85.1 mW | 65.1 mW |
+| Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +204.9 ps at SS, smallest lead 68.1 ps at SS, gate slew 41.1 ps |
+| Release run (`--release`), release 1.6 at `671d06b` | SIGNOFF PASS | running | running | running | running | PASS (30 checks) |
 | Release run (`--release`), release 1.5 at `d9c4194` | SIGNOFF PASS | PASS, run again alone after the record was renewed | PASS, run again alone after the record was renewed | PASS | PASS | PASS |
 
 Figures that involve the SRAMs rest on their typical-only timing views with a 10% derate, and are estimates.
@@ -203,6 +206,11 @@ Closed:
   sign-off fault; the base still to 47 +/- 1.5%. Whole sign-off SIGNOFF PASS and every own check passed
   (`runs/compact_floorplan.rst`). The sign-off configuration shares modes, scan, crossings and macro models with the
   base through `signoff/common.toml`.
+- Hold repair of the compact derivative (release 1.6): the layout's hold repair at the clock tree and global route
+  works only on the ends that miss its 10 ps margin. Its stock form also padded ends that met the margin narrowly,
+  which put 770 buffers on the read paths out of the accumulator and the first upward result memory of release
+  1.5's layout, none of them needed at the final extraction. The compact layout now has 542 hold buffers against
+  1,601, with setup +53.5 ps, hold +8.0 ps and 65.1 mW at sign-off (`runs/compact_hold_repair.rst`).
 - Power recovery of the compact derivative (release 1.4): 64.7 mW at TT in the sustained workload against 75 mW
   (85.1 mW in release 1.3). Every macro clock pin has a clock gate behind the memory wrapper's gate cell, opened by the macro's
   registered chip enable, or for the edge lists by the luma write, the walk's read and Kruskal's ownership, and held
@@ -221,11 +229,11 @@ Open:
   synthesis tool's inferred register gates (230 gates on 3,517 bits) measured 62.3 mW, 2.4 mW less, but tripled the
   hold buffers, and had no bench, equivalence, scan, clock or views check; it is not released
   (`runs/power_recovery.rst`, section The standard cells). Address and write data are not held (at most 0.9 mW).
-- The accumulator macro's gate leads its drivers by far more than it needs, since the tap choice bounds the lead
-  only from below, and the layout's repair put 306 hold buffers on its read paths that the final extraction does not
-  need (1,101 in all in release 1.4, against release 1.3's 1,041; not counted again in release 1.5). The own lead
-  check's 10 ps tolerance below 75 ps is a judgement, and release 1.5's smallest lead, 67.0 ps at SS on
-  `u_winner_0`, lies inside it.
+- Of the compact derivative's 542 hold buffers, 181 meet the margin without them at the final extraction; the
+  repair at placement and at the clock tree added them, judging by placement parasitics. The base keeps the stock
+  hold repair and its 807 buffers from the clock tree and global route, because a change of its layout would start
+  the ECOs again; how many of them it needs was not counted. The own lead check's 10 ps tolerance below 75 ps is a
+  judgement, and release 1.6's smallest lead, 68.1 ps at SS on `u_winner_0`, lies inside it.
 - The compact equivalence proofs leave out the edge lists' reads behind their gates (the gate cover simulation
   covers them), the macros' own behaviour on an edge without access, glitches and gate timing, shift mode, and the
   routed netlist (`tools/README.rst`).
