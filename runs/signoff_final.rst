@@ -491,3 +491,32 @@ release 1.4) with 0.94% of IR drop. Coverage is 99.9% of lines and 99.4% of bran
 2b5b5d35, ECO A 5cf704e2, ECO B c7fb07f9, ECO C d66bcabf and compact b2074a88, the same as the project's build.
 ``make ci`` passed on a clean clone of 4727fcc (the same sources, with the renewed record) with a fresh HOME, 17
 steps in 1,744 s on CPUs 0 to 6 beside the sign-off run. The excerpts are in ``runs/release_1_5/``.
+
+Release 1.6
+-----------
+
+Release 1.6 lays the compact derivative out again with its hold repair limited to the ends that miss the margin
+(*Hold repair of the compact derivative*) and runs the reset crossing bench's second round among every level's own
+checks (*Reset crossings*, section Second round of the reset crossing bench). The base's and the ECOs' sources and
+scripts are unchanged, and the new flow setting applies to the compact derivative alone. We cloned the repository at
+671d06b into a fresh folder, with an empty ``build/`` and a fresh HOME, and ran ``make signoff
+SIGNOFF_ARGS=--release REVISIONS="compact base eco_a eco_b eco_c"``, which puts the compact derivative's session
+first. The builds took 360 s.
+
+.. code-block:: text
+
+   signoff: own checks of eco_b passed after 1206 s
+   signoff: own checks of eco_c passed after 1304 s
+   signoff: own checks of base passed after 1671 s
+   signoff: own checks of eco_a passed after 1765 s
+   signoff: own checks of compact passed after 1780 s
+   SIGNOFF PASS tree_aggregator_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+   signoff: sign-off of compact took 2794 s
+
+The compact derivative's figures are setup +53.5 ps at SS, hold +8.0 ps at FF, shift setup +654.3 ps, 65.146 mW at TT
+in the sustained workload, 0.94% of IR drop and 376,994 um of wire, with coverage and mutants as in release 1.5
+(28 of 30 and 18 of 20 killed, the same four survivors). Its own checks give clock slew 52.6 ps and skew 27.8 ps at SS,
+SLVT 3.69% of 47,408 cells, the smallest macro lead 68.1 ps at SS (``u_winner_0``), the worst gate enable +204.9 ps
+and gate slew 41.1 ps. The reset crossing bench ran 15,300 trials on each level and none failed. ``make ci`` passed on a
+clean clone of 671d06b with a fresh HOME, 17 steps in about 41 minutes on CPUs 0 to 6 beside the sign-off run. The
+excerpts are in ``runs/release_1_6/``.

@@ -19,7 +19,7 @@ C folded in through their patches) from its own synthesis in 335.664 x 134.190 u
 the same flow with its outline, macro columns, channel widths and spare set as parameters (`make compact`). The
 union-find file stands alone against the west edge so that the tree builder has room beside its memories, and the
 rounding register is cloned beside each of the 24 weighted products (`runs/compact_floorplan.rst`). A clock gate in
-front of every macro clock pin, opened by the macro's access, holds the derivative at 65.2 mW at TT in the sustained
+front of every macro clock pin, opened by the macro's access, holds the derivative at 65.1 mW at TT in the sustained
 workload (85.1 mW ungated), against the 75 mW that the chip gives each of its two blocks. The gating is the
 derivative's own patch on ECO C's copy (`eco/compact_power.patch`, `runs/power_recovery.rst`).
 
