@@ -441,3 +441,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - 0
      - die 45,043 (compact); 65.25 mW
+   * - Compact derivative with the hold repair limited to ends that miss the margin: 542 hold buffers against 1,601 (compact_hold_repair.rst)
+     - 9f90204
+     - sign-off size, placement, routing, power, slack, constrained, exceptions, clocks
+     - +53.5
+     - 0
+     - +8.0
+     - 0
+     - not run
+     - die 45,043 (compact); 65.15 mW
