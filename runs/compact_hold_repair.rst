@@ -61,5 +61,6 @@ padded beyond it, and it stays above the 0 ps that the limits ask. The macro clo
 the leads in the hold count's macro table moved by at most 0.7 ps. The 181 buffers that still meet the margin without them were added at placement and at the clock
 tree, where the repair judges by placement parasitics.
 
-Not done: the base's 807 repair buffers at the clock tree and global route were not tried with the same setting,
-because any change of the base's layout would start the ECOs again.
+Not done: the base was not laid out with the same setting, because any change of the base's layout would start the
+ECOs again. By the same count on its final DEF (MD5 2b5b5d35), 187 of its 822 hold buffers meet the margin without
+them: 85 between registers, 76 into macros, 17 on scan links, 6 at input ports and 3 on test controls.

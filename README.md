@@ -231,8 +231,9 @@ Open:
   (`runs/power_recovery.rst`, section The standard cells). Address and write data are not held (at most 0.9 mW).
 - Of the compact derivative's 542 hold buffers, 181 meet the margin without them at the final extraction; the
   repair at placement and at the clock tree added them, judging by placement parasitics. The base keeps the stock
-  hold repair and its 807 buffers from the clock tree and global route, because a change of its layout would start
-  the ECOs again; how many of them it needs was not counted. The own lead check's 10 ps tolerance below 75 ps is a
+  hold repair, because a change of its layout would start the ECOs again; of its 822 hold buffers, 187 meet the
+  margin without them (`make -f scripts/hold.mk hold-buffers HOLD_VARIANT=base` on the build of `671d06b`, whose
+  base DEF is release 1.5's). The own lead check's 10 ps tolerance below 75 ps is a
   judgement, and release 1.6's smallest lead, 68.1 ps at SS on `u_winner_0`, lies inside it.
 - The compact equivalence proofs leave out the edge lists' reads behind their gates (the gate cover simulation
   covers them), the macros' own behaviour on an edge without access, glitches and gate timing, shift mode, and the
