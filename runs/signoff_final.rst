@@ -512,6 +512,8 @@ first. The builds took 360 s.
    signoff: own checks of compact passed after 1780 s
    SIGNOFF PASS tree_aggregator_compact: 30 passed; not applicable: frozen, antenna, rebuilt, levels
    signoff: sign-off of compact took 2794 s
+   SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   signoff: sign-off of base took 2243 s
 
 The compact derivative's figures are setup +53.5 ps at SS, hold +8.0 ps at FF, shift setup +654.3 ps, 65.146 mW at TT
 in the sustained workload, 0.94% of IR drop and 376,994 um of wire, with coverage and mutants as in release 1.5
