@@ -514,11 +514,14 @@ first. The builds took 360 s.
    signoff: sign-off of compact took 2794 s
    SIGNOFF PASS tree_aggregator-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff: sign-off of base took 2243 s
+   signoff: views of compact passed after 2928 s
 
 The compact derivative's figures are setup +53.5 ps at SS, hold +8.0 ps at FF, shift setup +654.3 ps, 65.146 mW at TT
 in the sustained workload, 0.94% of IR drop and 376,994 um of wire, with coverage and mutants as in release 1.5
 (28 of 30 and 18 of 20 killed, the same four survivors). Its own checks give clock slew 52.6 ps and skew 27.8 ps at SS,
 SLVT 3.69% of 47,408 cells, the smallest macro lead 68.1 ps at SS (``u_winner_0``), the worst gate enable +204.9 ps
-and gate slew 41.1 ps. The reset crossing bench ran 15,300 trials on each level and none failed. ``make ci`` passed on a
+and gate slew 41.1 ps. Its hand-off views, compared with that session at every port (428 checks a corner), read
++0.00 ps flat and the timing models within 0.10 ps (SS 0.08, TT 0.10, FF 0.09), none better at hold. The reset
+crossing bench ran 15,300 trials on each level and none failed. ``make ci`` passed on a
 clean clone of 671d06b with a fresh HOME, 17 steps in about 41 minutes on CPUs 0 to 6 beside the sign-off run. The
 excerpts are in ``runs/release_1_6/``.

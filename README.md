@@ -33,7 +33,7 @@ and C are unchanged: their final DEFs are byte for byte those of release 1.5. `m
 on a clean clone of `671d06b` with an empty `build/` and a fresh HOME runs all five levels, the compact derivative
 first: its release run is SIGNOFF PASS (30 checks), and every own check of all five levels passed
 (`runs/signoff_final.rst`, section Release 1.6, excerpts in `runs/release_1_6/`). The base's and the ECOs' release
-runs and the hand-off views were still running when this was written; their figures below come from release 1.5
+runs and their hand-off views were still running when this was written (the compact derivative's views passed); their figures below come from release 1.5
 (`d9c4194`), whose final DEFs they share. Release 1.5, release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2
 (`e8f1573`), release 1.1 (`ab501e1`) and release 1.0 (`ea5abfc`) stay buildable from their commits. ECO A is a script
 on the base's routed database, ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60
@@ -65,7 +65,7 @@ all five, unless the row names another run.
 | ECO instances added, resized and moved | at most 600 each | | 24 (24 tie cells swapped) | 88 (85 added, 3 resized) | 0 (wiring only) | (laid out from synthesis) |
 | Frozen items | unchanged by the ECOs | | placement, pins, pin order, ports, outline, clock tree (24 replaced tie cells excepted); grid | same, 15 new flops on existing leaves | base layers, placement, pins, pin order, ports, outline, clock tree with no exception; grid | (laid out from synthesis) |
 | Masks changed against ECO B | | | | | M1 to M7 and V1 to V6; no base layer (`make mask-layers`) | all, a new layout |
-| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | release 1.6: running (release 1.5's layout: flat 0.00 ps, models within 0.26 ps) |
+| Hand-off views (Liberty, SPEF) against sign-off | within 1 ps at every port, never better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.17 ps, none better at hold | flat 0.00 ps, models within 0.18 ps, none better at hold | flat 0.00 ps, models within 0.10 ps, none better at hold |
 | Coverage of lines and branches | 90% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% | 99.9%, 99.4% |
 | Mutants, all and control | 85% of 30, 70% of 20 | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% | 93.3%, 90% |
 | Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
