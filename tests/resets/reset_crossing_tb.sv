@@ -275,7 +275,6 @@ module reset_crossing_tb;
   int random_starts;
   int tiles_checked;
   int misplaced_trees;
-  int second_edge_shown;
 
   function automatic void differ(input string message);
     differences.push_back(message);
@@ -1095,27 +1094,14 @@ module reset_crossing_tb;
 
   // Case tree_apb_reset: a tree that finishes at each clk edge around the end of an APB reset
   // C1 is the first clk edge after the second pclk edge after presetn rises. A tree that finishes up to C1 never
-  // shows, one from C3 on shows, and one at C2 may do either. A tree finishes at the clk edge at which the core
-  // raises its request, K + 1 edges after the edge that takes the tile's last luma beat.
+  // shows, one from C3 on shows, and one at C2 may do either. A tree finishes K edges after the edge that takes the
+  // tile's last luma beat, where K is its tree time, and the core raises its request one edge later.
   int offset_index;
-  int offsets_seen [int];
+  int trees_at [int];
+  int shown_at [int];
 
-  function automatic int offsets_low();
-    int low;
-    low = 0;
-    foreach (offsets_seen[offset])
-      if (offset < low)
-        low = offset;
-    return low;
-  endfunction
-
-  function automatic int offsets_high();
-    int high;
-    high = 0;
-    foreach (offsets_seen[offset])
-      if (offset > high)
-        high = offset;
-    return high;
+  function automatic string edge_name(input int offset);
+    return $sformatf("C1%s%0d", offset < 0 ? "" : "+", offset);
   endfunction
 
   task automatic trial_tree_apb_reset(input int count);
@@ -1156,36 +1142,60 @@ module reset_crossing_tb;
       rise += pclk_period;
     end
     first_clk = clk_rise_after(second_edge);
-    start = first_clk + (offset - tree_time - 1 - LUMA_LAST_EDGE) * clk_period;
+    start = first_clk + (offset - tree_time - LUMA_LAST_EDGE) * clk_period;
     apb_reset_at(rise - apb_cycles * pclk_period, apb_cycles);
     wait_until(start - clk_period / 2);
     send_luma(0, last);
-    finish = luma_last_time + (tree_time + 1) * clk_period;
+    finish = luma_last_time + tree_time * clk_period;
     actual = int'((finish - first_clk) / clk_period);
     if (actual != offset)
       misplaced_trees++;
-    offsets_seen[actual] = 1;
-    trial_setting = $sformatf("tree at C1%s%0d, presetn low for %0d pclk cycles, rises %s before a pclk edge",
-                              actual < 0 ? "" : "+", actual, apb_cycles, ns(pclk_rise_after(rise) - rise));
+    if (!trees_at.exists(actual)) begin
+      trees_at[actual] = 0;
+      shown_at[actual] = 0;
+    end
+    trees_at[actual]++;
+    trial_setting = $sformatf("tree finishes at %s, presetn low for %0d pclk cycles, rises %s before a pclk edge",
+                              edge_name(actual), apb_cycles, ns(pclk_rise_after(rise) - rise));
 
-    wait_until((finish > rise ? finish : rise) + 3 * pclk_period);
+    wait_until((finish > rise ? finish : rise) + clk_period + 3 * pclk_period);
     apb_read(ADDRESS_TREE, data, done);
     if (done) begin
       if (actual <= 0 && data !== 32'h0)
-        differ($sformatf("TREE_CYCLES reads %h for a tree at C1%s%0d, expected 0", data, actual < 0 ? "" : "+",
-                         actual));
+        differ($sformatf("TREE_CYCLES reads %h for a tree that finishes at %s, expected 0", data,
+                         edge_name(actual)));
       if (actual == 1 && data !== 32'h0 && data !== word)
-        differ($sformatf("TREE_CYCLES reads %h for a tree at C2, expected 0 or %h", data, word));
+        differ($sformatf("TREE_CYCLES reads %h for a tree that finishes at C2, expected 0 or %h", data, word));
       if (actual >= 2 && data !== word)
-        differ($sformatf("TREE_CYCLES reads %h for a tree at C1+%0d, expected %h", data, actual, word));
-      if (actual == 1)
-        second_edge_shown += data === word;
+        differ($sformatf("TREE_CYCLES reads %h for a tree that finishes at %s, expected %h", data,
+                         edge_name(actual), word));
+      shown_at[actual] += data === word;
     end
     repeat (8) @(posedge pclk);
     apb_read(ADDRESS_TREE, again, done);
     if (done && again !== data)
       differ($sformatf("TREE_CYCLES reads %h eight pclk cycles later, after %h", again, data));
   endtask
+
+  // Trees and shown trees by the edge at which they finish, those before C1-14 together
+  function automatic void report_tree_edges();
+    int early_trees;
+    int early_shown;
+    early_trees = 0;
+    early_shown = 0;
+    foreach (trees_at[offset])
+      if (offset < TREE_OFFSET_LOW) begin
+        early_trees += trees_at[offset];
+        early_shown += shown_at[offset];
+      end
+    $display("note: %0d trees placed away from their planned edge", misplaced_trees);
+    $display("note: trees finishing before %s: %0d, shown %0d", edge_name(TREE_OFFSET_LOW), early_trees,
+             early_shown);
+    foreach (trees_at[offset])
+      if (offset >= TREE_OFFSET_LOW)
+        $display("note: trees finishing at %s: %0d, shown %0d", edge_name(offset), trees_at[offset],
+                 shown_at[offset]);
+  endfunction
 
   // Case tree_clk_stop: clk stops at some point of a tree's handshake, and presetn falls and rises meanwhile
   // With clk stopped the clear in the core cannot act, and only the acknowledge keeps the tree from showing.
@@ -1976,8 +1986,7 @@ module reset_crossing_tb;
     end
 
     if (case_name == "tree_apb_reset")
-      $display("note: trees placed from C1%0d to C1+%0d, %0d away from their planned edge, %0d at C2 shown",
-               offsets_low(), offsets_high(), misplaced_trees, second_edge_shown);
+      report_tree_edges();
     if (case_name == "pclk_stop")
       $display("note: %0d words from two trees, %0d trees shown within three pclk cycles of the restart",
                mixed_words, shown_early);
