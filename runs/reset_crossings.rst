@@ -111,10 +111,14 @@ Second round of the reset crossing bench
 
 The first form of the bench left three single mutations of the mended RTL alive, applied resets only at their minimum
 lengths to an idle block, and never stopped a clock. Seven cases were added to the same bench and its run list, each
-checking what the ports show against *Tree aggregator interface* and *Tree aggregator specification*. A tree
-finishes at the ``clk`` edge at which the core raises its request, and with the builder idle that edge is K + 1 edges
-after the edge that takes the tile's last luma beat, where K is the tree time that TREE_CYCLES gives (2,046 edges for
-the short case's first tile, measured on the base). The cases place their trees by that rule and check the placement.
+checking what the ports show against *Tree aggregator interface* and *Tree aggregator specification*. The interface
+gives the tree time as the ``clk`` cycles from the last luma beat to the finished tree, so a tree finishes at the edge
+F that lies K edges after the edge that takes the tile's last luma beat, where K is the tree time that TREE_CYCLES
+gives (2,045 for the short case's first tile). ``tree_done`` is high in the cycle after F, and the core raises its
+request at F + 1. A probe in a copy of the bench saw ``tree_done`` rise 2,045 edges after the last luma beat on the
+base. Case ``tree_apb_reset`` places and names its trees by F and checks the placement. Until ``7bee467`` it placed
+them by the request edge, one edge later. The other cases still count from the request edge, and their figures
+below are given at it.
 
 Every ``presetn`` in the bench lasts at least four ``pclk`` cycles and three ``clk`` cycles, as the specification's
 section Minimum lengths asks, so 30 ``pclk`` cycles at ``clk`` 100 ns, 6 at 20 ns and 4 at the block's clocks.
@@ -135,10 +139,11 @@ section Minimum lengths asks, so 30 ``pclk`` cycles at ``clk`` 100 ns, 6 at 20 n
        STATUS read during a long core reset must show COMMIT_BUSY 1, and SIM_TABLE keeps the alternate table.
    * - ``tree_apb_reset``
      - 1,400
-     - A tree at every ``clk`` edge from C1 - 14 to C1 + 6 (C1 is the first ``clk`` edge after the second ``pclk``
-       edge after ``presetn`` rises), a quarter from C1 - 70 to C1 - 15, ``presetn`` low for its minimum length or
-       up to 20 cycles longer. TREE_CYCLES must read 0 up to C1, the tree's word from C3 on, either at C2, and the
-       same eight cycles later. 1,200 trials at the block's clocks, and 100 each with ``clk`` at 100 ns and 20 ns.
+     - A tree that finishes at every ``clk`` edge from C1 - 14 to C1 + 6 (C1 is the first ``clk`` edge after the
+       second ``pclk`` edge after ``presetn`` rises), a quarter from C1 - 70 to C1 - 15, ``presetn`` low for its
+       minimum length or up to 20 cycles longer. TREE_CYCLES must read 0 for a tree that finishes up to C1, the
+       tree's word from C3 on, either at C2, and the same eight cycles later. 1,200 trials at the block's clocks, and
+       100 each with ``clk`` at 100 ns and 20 ns.
    * - ``tree_clk_stop``
      - 480
      - ``clk`` stops 0 to 47 edges after a tree finishes, and ``presetn`` falls and rises while it is stopped (in a
@@ -217,15 +222,16 @@ with truncation, so that the core's rounding differs from ROUNDING's reset value
 *A slower* ``clk``. With ``presetn`` at least three ``clk`` cycles long, ``tree_apb_reset`` at ``clk`` 100 ns and 20 ns
 places trees from C1 - 70 to C1 + 6 and passes its rule in all 200 trials, and ``ratio`` passes at both periods. The
 minimum 4-cycle ``presetn`` at ``clk`` 100 ns stays in ``misses.txt`` as a run outside the documented rule. It
-shows why the rule is there, since it fails 3 of 100 trials on every revision. In trial 18 of seed 67, ``presetn`` is
-low for 4 cycles and rises 4.791 ns before a ``pclk`` edge, the synchronizer into ``clk`` misses the reset, and a tree
-at C1 reads 0x000107FD where the interface gives 0.
+shows why the rule is there, since it fails 3 of 100 trials on every revision. In trial 17 of seed 67, ``presetn``
+is low for 4 cycles and rises 8.557 ns before a ``pclk`` edge, the synchronizer into ``clk`` misses the reset, and a
+tree that finishes at C1 - 1 reads 0x000107FD where the interface gives 0.
 
 Mutants
 ~~~~~~~
 
 Each mutation was made in a copy of the base's or an ECO copy's sources, and the whole run list, or the case
-named, was run on it with the bench of ``48b6246``. With no mutation every case passes on every revision.
+named, was run on it with the bench of ``48b6246``, and the mutations of the tree request's clear also with the
+bench of ``7bee467``. With no mutation every case passes on every revision.
 
 .. list-table::
    :header-rows: 1
@@ -239,7 +245,12 @@ named, was run on it with the bench of ``48b6246``. With no mutation every case 
      - 55 of 600, every other case 0
    * - tree request without the APB reset's clear
      - ``tree_apb_reset``
-     - 429 of 1,400 (423 at the block's clocks, 3 at ``clk`` 100 ns, 3 at 20 ns), every other case 0
+     - 480 of 1,400 with ``7bee467`` (468 at the block's clocks, 6 at ``clk`` 100 ns, 6 at 20 ns), 429 with
+       ``48b6246``, every other case 0
+   * - APB reset into ``clk`` through one flop in place of two, so the request's clear ends one edge early
+     - ``tree_apb_reset``
+     - 48 of 1,400 with ``7bee467``, every tree that finishes at C1, every other case 0. The bench of ``48b6246``
+       passes it in all cases
    * - tree acknowledge held at 0 during the APB reset
      - ``tree_clk_stop``
      - 190 of 480, every other case 0
@@ -267,15 +278,22 @@ failure came from the 4-cycle ``presetn``, which ``ratio`` no longer applies at 
 
 A typical failure of the first: "rst_n falls 9.348 ns after the commit's edge W for 30 clk cycles, tile 3: STATUS
 reads 00000000 while the core is still in reset, expected COMMIT_BUSY 1 and CORE_BUSY 0; tile 3 after the core reset
-uses the reset table, expected the committed table". Of the second, trees from C1 - 9 to C1 show 0x000107FD where
-the interface gives 0, and 28 trees at C2 show where the mended RTL shows none. Of the third, TREE_CYCLES reads
-0x000107FD four ``pclk`` cycles after the APB reset with ``clk`` stopped, where it must read 0.
+uses the reset table, expected the committed table". Of the second, trees that finish from C1 - 10 to C1 show
+0x000107FD where the interface gives 0. Of the one-flop clear, each tree that finishes at C1 shows 0x000107FD. Of the
+third, TREE_CYCLES reads 0x000107FD four ``pclk`` cycles after the APB reset with ``clk`` stopped, where it must read
+0.
+
+A clear that acts one ``clk`` edge later (the synchronized APB reset through one more flop before it clears the
+request) keeps every tree that finishes at C2 from showing. The interface allows either outcome at C2, so the bench
+of ``7bee467`` passes it in all 1,400 trials of ``tree_apb_reset``, while that of ``48b6246`` failed it in 48, because
+it asked a tree with its request at C3 to show. Trees that finish from C3 on still show in it, as the row asks.
 
 Counts on the five revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make resets`` with the bench of ``48b6246`` and the make include of ``6a18e88`` on the base and on copies of the
-four other revisions patched as ``eco/eco.mk`` patches them. Every case has the same count on all five.
+``make resets`` with the bench of ``7bee467`` and the make include of ``6a18e88`` on the base and on copies of the
+four other revisions patched as ``eco/eco.mk`` patches them. Every case has the same count on all five, as with the
+bench of ``48b6246``.
 
 .. list-table::
    :header-rows: 1
@@ -321,18 +339,57 @@ four other revisions patched as ``eco/eco.mk`` patches them. Every case has the 
      - 100
      - 3
 
-The whole list of 15,300 trials took 61 to 67 s on each revision at four jobs, with two revisions running side by
-side on four cores each (56 s on the base alone).
+The whole list of 15,300 trials took 38 to 39 s on each revision at four jobs on seven cores, one revision at a
+time (61 to 67 s with the bench of ``48b6246``, two revisions side by side on four cores each).
+
+Trees of ``tree_apb_reset`` by the edge at which they finish, the same on all five revisions (1,200 trials at the
+block's clocks and 100 each at ``clk`` 100 ns and 20 ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 42
+
+   * - Finishing edge
+     - Trees
+     - Shown
+     - Rule
+   * - C1 - 70 to C1 - 15
+     - 350
+     - 0
+     - never shows
+   * - C1 - 14 to C1 - 1
+     - 714
+     - 0
+     - never shows
+   * - C1
+     - 48
+     - 0
+     - never shows
+   * - C2
+     - 48
+     - 48
+     - either
+   * - C3
+     - 48
+     - 48
+     - shows
+   * - C1 + 3 to C1 + 6
+     - 192
+     - 192
+     - shows
+
+Each of C1, C2 and C3 has 42 trees at the block's clocks and 3 at each slower ``clk``. A tree that finishes at C2
+shows because its request rises at C3, one edge after the synchronized APB reset last clears it.
 
 Seen and not seen
 ~~~~~~~~~~~~~~~~~
 
 No word from two trees was seen in 480 trials of ``pclk_stop``. The simulation has no delays, so all bits of the
-held word change at one ``clk`` edge and are taken at one ``pclk`` edge, and such a word cannot arise in it. A tree at
-C2 never showed on any revision (42 trials each at the block's clocks and 3 at each slower ``clk``). In the case of
-``pclk`` stopped before U + 3, three trees that finished within three ``pclk`` cycles of the restart showed; the
-interface says that TREE_CYCLES next changes with the first tree at least three cycles after the restart, which the
-bench reads as allowing either.
+held word change at one ``clk`` edge and are taken at one ``pclk`` edge, and such a word cannot arise in it. A tree
+that finishes at C2 always showed and one at C1 never did, so the outcome of the edge where the interface allows
+either was seen only one way. In the case of ``pclk`` stopped before U + 3, three trees that finished within three
+``pclk`` cycles of the restart showed; the interface says that TREE_CYCLES next changes with the first tree at least
+three cycles after the restart, which the bench reads as allowing either.
 
 Not checked: the disparity words of a tile cut by a core reset (only that none follows the minimum length), CORE_BUSY
 while a tile streams, the saturation clear's timing under a reset, ratios between ``clk`` and ``pclk`` other than
