@@ -140,7 +140,9 @@ Closed:
   specification's Resets and Clock-domain crossings sections, the interface and the integration notes describe the
   mended design (`runs/reset_crossings.rst`). Every ECO script and patch is still in use: the base was laid out
   again from its new RTL and ECO A, B and C ran unchanged on its routed database.
-- Reset crossing bench, second round (bench `48b6246`, not part of release 1.5's run): commits in flight around
+- Reset crossing bench, second round (in release 1.6's own checks; since `7bee467` its trees around the end of an
+  APB reset are placed by the edge at which they finish as the interface defines it, and that form passed `make
+  resets` on all five levels outside the release run): commits in flight around
   longer core resets, trees at every `clk` edge around the end of an APB reset, an APB reset with `clk` stopped,
   resets under stream and APB traffic, `pclk` stopping around a tree, other clock ratios, and `presetn` falling in
   an access cycle. It checks the interface and specification strictly, and each of the three single mutations that
@@ -255,7 +257,10 @@ Open:
   simulation, which has no delays. It sees the passes' table copies through a tile in every thousandth trial of its
   first four cases, and runs no scan mode and no four-state start. At `clk` 100 ns, `presetn` of four `pclk` cycles
   (shorter than the specification's rule) fails 3 of 100 trials; that run stays out of `make ci`
-  (`tests/resets/misses.txt`).
+  (`tests/resets/misses.txt`). Its cases other than the trees around the end of an APB reset still time a tree by
+  the core's request edge, one edge after the tree finishes as the interface defines it, and the closing window of
+  `pclk_stop` was derived that way. In its simulation, which has no delays, a tree that finishes at the second `clk`
+  edge after the APB reset's release always shows, so the other outcome that the interface allows was never seen.
 - Four mutants of the base survive that cannot be seen at the ports (`runs/mutants_first.rst`).
 - The clock tree is the tree builder's own topology with hand-placed macro clock taps; no hand-laid trunk.
 - 276 of the 555 DRC windows were never read, 77 of them over the macros (`runs/drc_coverage.rst`).
