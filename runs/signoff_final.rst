@@ -521,6 +521,9 @@ first. The builds took 360 s.
    SIGNOFF PASS tree_aggregator-eco_b: 31 passed; not applicable: antenna, rebuilt, levels
    signoff: sign-off of eco_b took 2264 s
    signoff: views of eco_a passed after 2504 s
+   SIGNOFF PASS tree_aggregator-eco_c: 31 passed; not applicable: antenna, rebuilt, levels
+   signoff: sign-off of eco_c took 2164 s
+   signoff: views of eco_b passed after 2306 s
 
 The compact derivative's figures are setup +53.5 ps at SS, hold +8.0 ps at FF, shift setup +654.3 ps, 65.146 mW at TT
 in the sustained workload, 0.94% of IR drop and 376,994 um of wire, with coverage and mutants as in release 1.5

@@ -71,7 +71,7 @@ all five, unless the row names another run.
 | Routing, DRC, LVS | clean, M1 to M7 | 0 router, 0 DRC, LVS passed | same | same | same | 0 router, 0 DRC, LVS passed |
 | Power in the sustained workload | recorded; compact at most 75 mW at TT | 85.4 mW at TT (estimate) | 85.4 mW | 85.1 mW | 85.1 mW | 65.1 mW |
 | Macro clock gates | compact: every macro clock pin gated by its access | | | | | 14 gates; worst enable +204.9 ps at SS, smallest lead 68.1 ps at SS, gate slew 41.1 ps |
-| Release run (`--release`), release 1.6 at `671d06b` | SIGNOFF PASS | PASS (29 checks) | PASS (31 checks) | PASS (31 checks) | running | PASS (30 checks) |
+| Release run (`--release`), release 1.6 at `671d06b` | SIGNOFF PASS | PASS (29 checks) | PASS (31 checks) | PASS (31 checks) | PASS (31 checks) | PASS (30 checks) |
 | Release run (`--release`), release 1.5 at `d9c4194` | SIGNOFF PASS | PASS, run again alone after the record was renewed | PASS, run again alone after the record was renewed | PASS | PASS | PASS |
 
 Figures that involve the SRAMs rest on their typical-only timing views with a 10% derate, and are estimates.
