@@ -450,3 +450,12 @@ typical views with a 10% derate, so every figure here is an estimate until sign-
      - 0
      - not run
      - die 45,043 (compact); 65.15 mW
+   * - Release 1.6, clean clone, make signoff with release runs: all five levels SIGNOFF PASS, every own check and all views passed; base and ECO DEFs as release 1.5 (signoff_final.rst, compact_hold_repair.rst)
+     - 671d06b
+     - sign-off, --release
+     - +43.3 (ECO B) to +53.5 (compact)
+     - 0
+     - +8.0 (compact) to +10.4
+     - 0
+     - 0
+     - die 45,043 (compact); 65.15 mW

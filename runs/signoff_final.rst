@@ -524,6 +524,14 @@ first. The builds took 360 s.
    SIGNOFF PASS tree_aggregator-eco_c: 31 passed; not applicable: antenna, rebuilt, levels
    signoff: sign-off of eco_c took 2164 s
    signoff: views of eco_b passed after 2306 s
+   signoff: views of eco_c passed after 2300 s
+   signoff: sign-off sessions and own checks took 13798 s
+   signoff: every revision passed the sign-off command and the project's own checks
+
+So every level is SIGNOFF PASS at ``--release``: base 29 checks, ECO A, B and C 31 each, and the compact derivative
+30. The base's and the ECOs' figures equal release 1.5's to the digit, and their hand-off views read +0.00 ps flat
+and models within 0.17 ps (ECO C 0.18 ps), none better at hold. The final DEFs have the MD5 sums base 2b5b5d35,
+ECO A 5cf704e2, ECO B c7fb07f9, ECO C d66bcabf (release 1.5's) and compact 4f840742, the same as the project's build.
 
 The compact derivative's figures are setup +53.5 ps at SS, hold +8.0 ps at FF, shift setup +654.3 ps, 65.146 mW at TT
 in the sustained workload, 0.94% of IR drop and 376,994 um of wire, with coverage and mutants as in release 1.5
@@ -532,5 +540,7 @@ SLVT 3.69% of 47,408 cells, the smallest macro lead 68.1 ps at SS (``u_winner_0`
 and gate slew 41.1 ps. Its hand-off views, compared with that session at every port (428 checks a corner), read
 +0.00 ps flat and the timing models within 0.10 ps (SS 0.08, TT 0.10, FF 0.09), none better at hold. The reset
 crossing bench ran 15,300 trials on each level and none failed. ``make ci`` passed on a
-clean clone of 671d06b with a fresh HOME, 17 steps in about 41 minutes on CPUs 0 to 6 beside the sign-off run. The
+clean clone of 671d06b with a fresh HOME, 17 steps in about 41 minutes on CPUs 0 to 6 beside the sign-off run, and
+again on a clean clone of 07d506c, which holds the reset crossing bench's last change (trees placed by their
+finishing edge). The
 excerpts are in ``runs/release_1_6/``.

@@ -30,22 +30,21 @@ derivative's own patch on ECO C's copy (`eco/compact_power.patch`, `runs/power_r
 that miss the margin, which takes its hold buffers from 1,601 to 542 (run record *Hold repair of the compact
 derivative*), and adds the reset crossing bench's second round to every level's own checks. The base and ECO A, B
 and C are unchanged: their final DEFs are byte for byte those of release 1.5. `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of `671d06b` with an empty `build/` and a fresh HOME runs all five levels, the compact derivative
-first: its release run is SIGNOFF PASS (30 checks), and every own check of all five levels passed
-(`runs/signoff_final.rst`, section Release 1.6, excerpts in `runs/release_1_6/`). The base's and the ECOs' release
-runs and their hand-off views were still running when this was written (the compact derivative's views passed); their figures below come from release 1.5
-(`d9c4194`), whose final DEFs they share. Release 1.5, release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2
-(`e8f1573`), release 1.1 (`ab501e1`) and release 1.0 (`ea5abfc`) stay buildable from their commits. ECO A is a script
-on the base's routed database, ECO B a script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60
-of the spare cells and adds, removes, moves or resizes no cell.
+on a clean clone of `671d06b` with an empty `build/` and a fresh HOME rebuilt all five levels, and every level is
+SIGNOFF PASS at `--release` (base 29 checks, ECO A, B and C 31 each, compact 30), every own check of every level
+passed, and the hand-off views of all five passed (`runs/signoff_final.rst`, section Release 1.6, excerpts in
+`runs/release_1_6/`). The later commits change only the reset crossing bench, records and documents. Release 1.5
+(`d9c4194`), release 1.4 (`6e63617`), release 1.3 (`7386097`), release 1.2 (`e8f1573`), release 1.1 (`ab501e1`) and
+release 1.0 (`ea5abfc`) stay buildable from their commits. ECO A is a script on the base's routed database, ECO B a
+script on ECO A's, and ECO C a change of wiring only on ECO B's, which uses 60 of the spare cells and adds, removes,
+moves or resizes no cell.
 
 ## Targets and measured results
 
-The compact column and the reset crossing row come from release 1.6's run of `make signoff SIGNOFF_ARGS=--release`
-on a clean clone of `671d06b` (sign-off and own checks; `runs/signoff_final.rst`, section Release 1.6). The base and
-ECO columns come from release 1.5's run on a clean clone of `d9c4194` (sign-off, own checks and hand-off views;
-section Release 1.5), whose final DEFs release 1.6 rebuilt byte for byte. `runs/signoff.csv` records the figures of
-all five, unless the row names another run.
+Figures come from release 1.6's run of `make signoff SIGNOFF_ARGS=--release` on a clean clone of `671d06b` (sign-off,
+own checks and hand-off views; `runs/signoff_final.rst`, section Release 1.6), whose final DEFs are those of the
+project's build and whose figures `runs/signoff.csv` records, unless the row names another run. The base's and the
+ECOs' figures are those of release 1.5 to the digit, since their final DEFs are the same.
 
 | Target | Specification | Base | ECO A | ECO B | ECO C | Compact |
 |---|---|---|---|---|---|---|
